@@ -1,0 +1,572 @@
+Kohatu-PSU interface
+====================
+
+Kohatu-PSU takes four streams of warp stores on its west edge, merges them
+into 64-byte puts and sends the puts, followed by the signal writes that
+depend on them, on the link's transmit port at its east edge. The link
+acknowledges puts on two acknowledgment ports. Software sees a small register
+block on an AHB-Lite slave port. This document gives every port and format,
+and the outcome wherever two requests can meet on one address or resource.
+It is written so that a testbench can be built from it alone.
+
+All core-side ports are sampled on the rising edge of ``clk``. A transfer on a
+valid/ready port happens at a rising edge where both ``valid`` and ``ready``
+are high. Cycle counts are counted in ``clk`` cycles from that edge.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, may be asserted and released at any time
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, released on an ``hclk`` edge
+   * - ``st0_valid`` .. ``st3_valid``
+     - in
+     - 1
+     - ``clk``
+     - store port i holds a beat
+   * - ``st0_ready`` .. ``st3_ready``
+     - out
+     - 1
+     - ``clk``
+     - store port i accepts the beat (registered)
+   * - ``st0_signal`` .. ``st3_signal``
+     - in
+     - 1
+     - ``clk``
+     - the beat is a signal request, not stores
+   * - ``st0_beat`` .. ``st3_beat``
+     - in
+     - 656
+     - ``clk``
+     - beat, see `Store beat`_
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``clk``
+     - a put or a signal write is on the transmit port (registered)
+   * - ``tx_data``
+     - out
+     - 512
+     - ``clk``
+     - line data, word w at bits ``[32w+31:32w]``
+   * - ``tx_mask``
+     - out
+     - 64
+     - ``clk``
+     - byte enables, byte b of word w at bit ``4w+b``
+   * - ``tx_header``
+     - out
+     - 72
+     - ``clk``
+     - see `Transmit header`_
+   * - ``tx_credit``
+     - in
+     - 1
+     - ``clk``
+     - one credit returned per cycle in which it is high
+   * - ``ack0_valid``, ``ack1_valid``
+     - in
+     - 1
+     - ``clk``
+     - acknowledgment port j holds an acknowledgment
+   * - ``ack0_ready``, ``ack1_ready``
+     - out
+     - 1
+     - ``clk``
+     - acknowledgment port j takes it (registered)
+   * - ``ack0_data``, ``ack1_data``
+     - in
+     - 16
+     - ``clk``
+     - ``{count[4:0], signal_id[10:0]}``
+   * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, held low in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     -
+     - scan chains, see the specification
+
+Store beat
+----------
+
+A beat carries 16 lanes and a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[37l+31:37l]``
+     - lane l data, 32 bits (l = 0 to 15)
+   * - ``[37l+35:37l+32]``
+     - lane l word index within the line (0 to 15)
+   * - ``[37l+36]``
+     - lane l valid
+   * - ``[602:592]``
+     - signal ID
+   * - ``[643:603]``
+     - line address (address of the 64-byte line, byte address bits 46:6)
+   * - ``[655:644]``
+     - remote PE
+
+The header is ``beat[655:592] = {remote_pe[11:0], line_address[40:0],
+signal_id[10:0]}``. A lane writes all four bytes of its word.
+
+With ``stI_signal`` high the beat is a signal request for the signal ID in
+its header. Its lanes are read as follows, and their valid bits and word
+indices are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane bits
+     - Field
+   * - lane 0 data
+     - value[31:0]
+   * - lane 1 data
+     - value[63:32]
+   * - lane 2 data ``[3:0]``
+     - operation (0 set, 1 add; other codes are carried unchanged)
+   * - lane 2 data ``[6:4]``
+     - word offset of the 8-byte signal word within the line
+
+The signal word's 8-byte address is ``{line_address, offset[2:0]}`` (44 bits).
+
+Merging stores into puts
+------------------------
+
+Each slice keeps at most one open put. An accepted store beat with at least
+one valid lane merges into the open put when the open put has the same header
+(remote PE, line address and signal ID). Otherwise the open put closes and the
+beat opens a new put. A store beat with no valid lane is accepted and
+discarded, and counts as an idle cycle.
+
+Two lanes of one beat that name the same word: the higher-numbered lane wins.
+A later beat overwrites the words that it writes in the open put and leaves the
+others. The put's mask has four bits set for every word written.
+
+The open put closes when:
+
+* a store beat arrives whose header differs in any field,
+* a signal request arrives on the same port (the put closes, then the request
+  follows it),
+* its mask becomes all ones (it closes with that beat),
+* ``IDLE_CYCLES`` consecutive cycles pass without an accepted store beat
+  (``IDLE_CYCLES`` 0 acts as 1).
+
+One put therefore never holds the stores of two signals, and never holds
+stores from two sides of a signal request.
+
+Puts from one store port leave the transmit port in the order in which they
+closed. The order of puts from different ports is free.
+
+Transmit header
+---------------
+
+``tx_header = {kind[1:0], remote_pe[11:0], byte_address[46:0], tag[10:0]}``,
+with ``kind`` at ``[71:70]``, ``remote_pe`` at ``[69:58]``, ``byte_address``
+at ``[57:11]`` and ``tag`` at ``[10:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Transfer
+     - Byte address
+     - Tag
+     - Data and mask
+   * - 2'b01
+     - put
+     - ``{line_address, 6'b0}``
+     - signal ID
+     - merged line and its byte mask
+   * - 2'b10
+     - signal write
+     - ``{signal_address[43:0], 3'b0}``
+     - ``{7'b0, operation[3:0]}``
+     - ``tx_data[63:0]`` = value, rest 0; ``tx_mask`` = ``64'hff``
+
+Kinds 2'b00 and 2'b11 are never sent.
+
+Signals
+-------
+
+A signal request on signal S is written to the transmit port only after every
+put to S that reached the tracker before the request has been acknowledged.
+Every put to S from the same store port that closed before the request is such
+a put. A put to S from another port may or may not be covered, depending on
+whether its count reached the tracker first. A put to S counted after the
+request was accepted, but before the count returned to zero, delays the write
+too.
+
+Each signal has a pending count. A put increments the count of the signal in
+its header when the put's increment is taken by the tracker, which is before
+the put can leave the block. An acknowledgment ``{count, signal_id}`` subtracts
+``count`` from that signal's count. ``count`` 0 is legal and changes nothing.
+
+A signal S is armed from the moment its request is accepted by the tracker
+until its signal write is taken by the transmit port. While S is armed, a
+second request for S waits at its store port's update path, which stalls only
+that store port, and is accepted after the first write has been taken. Two
+writes of one signal therefore leave in the order in which their requests were
+accepted. The order of writes to different signals is free.
+
+Up to 256 signals can be armed at once. A request that finds all 256 armed-table
+slots in use waits in the same way until a slot is freed.
+
+Cases where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lanes of one beat to one word
+     - the higher lane's data is kept
+   * - Beats to one line with different signal IDs (or PEs)
+     - separate puts, each tagged with its own signal ID
+   * - A signal request with an open put on its port
+     - the put closes and is counted before the request is accepted
+   * - A staging write and a staging read in one cycle
+     - not possible: the staging memory is single-port and serves one of them;
+       the slice stalls its input when needed, never drops or reorders
+   * - Increments from several ports and acknowledgments to one signal in one cycle
+     - all are applied in that cycle's combined sum; the count never sees a
+       partial sum below zero that the full sum would not give
+   * - A request for a signal that is already armed
+     - waits until the earlier write has been taken; only its port stalls
+   * - A request with the armed table full
+     - waits until a slot is freed; only its port stalls
+   * - A request that finds the count at zero
+     - the signal write is issued at once (no acknowledgment needed)
+   * - An acknowledgment that would take a count below zero
+     - the count stays at zero, ``STATUS.UNDERFLOW`` is set and the signal ID is
+       kept in ``UNDERFLOW_ID`` if the flag was clear
+   * - Link credits at zero
+     - nothing is sent; puts and signal writes wait, store ports stall once the
+       slices' queues fill, counts keep being updated
+   * - Signal writes and puts ready in one cycle
+     - the signal write goes first; puts are served round robin among the slices
+
+Transmit port and credits
+-------------------------
+
+The block sends one transfer in each cycle in which ``tx_valid`` is high, and
+only with a credit in hand. The credit counter is zero after ``rst_n``. Each
+cycle with ``tx_credit`` high adds one credit, usable for a transfer decided in
+the next cycle. The counter holds up to 255 credits, so the link's pool must not
+exceed 255.
+
+The link is reset with ``rst_n``. After ``rst_n`` is released the link must not
+return its first credit before it has sampled ``ack0_ready`` high, which is after
+the block's count sweep, so no credit is returned to a counter that is still
+held in reset.
+
+Acknowledgment ports
+--------------------
+
+``ackJ_data = {count[4:0], signal_id[10:0]}``. The link holds an acknowledgment
+while ``ackJ_ready`` is low. Both ports can deliver an acknowledgment in every
+cycle. ``ackJ_ready`` is low while the core is in reset and during the count
+sweep that follows, and when the tracker's queues are full.
+
+Reset
+-----
+
+``rst_n`` resets the core: the slices, the tracker and the egress. It passes a
+two-stage synchronizer and the reset stations of the top, so the core enters
+and leaves reset at most four ``clk`` edges after ``rst_n`` changes. After reset the tracker clears all 2,048 counts in 128
+cycles. Every ``stI_ready`` and ``ackJ_ready`` is low from the edge at which the
+core enters reset until the sweep ends. Puts, requests and counts held at the
+time of a core reset are discarded. The link's credit and acknowledgment
+state is reset with ``rst_n`` as well.
+
+``hresetn`` resets the register block only. It is used directly as a
+synchronous reset in the ``hclk`` domain, so a transfer can start on the first
+``hclk`` edge after its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core side
+     - Register side
+   * - ``rst_n`` alone, mid-traffic
+     - traffic in flight is dropped; readies low until the sweep ends; the core's
+       copy of ``IDLE_CYCLES`` returns to its reset value, then is copied again
+       from the register side
+     - registers keep their values and respond; ``STATUS.CORE_READY`` reads 0
+       until the sweep has ended
+   * - ``hresetn`` alone, mid-traffic
+     - traffic continues; the reset value of ``IDLE_CYCLES`` is copied into the
+       core after ``hresetn`` is released
+     - registers return to reset values; ``STATUS`` reads the core's current state
+
+Registers
+---------
+
+The register block decodes ``haddr[7:0]`` and answers every transfer with zero
+wait states and ``hresp`` OKAY, except that a write to ``IDLE_CYCLES`` while an
+earlier copy to the core is in flight is held with ``hreadyout`` low until that
+copy is done. Only 32-bit transfers (``hsize`` 2) write a register; narrower
+writes are ignored. Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5053_5501
+     - block identifier and version
+   * - 0x04
+     - ``IDLE_CYCLES``
+     - RW
+     - 8
+     - ``[7:0]`` idle cycles before a slice closes its open put
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``CORE_READY`` (core out of reset and sweep done), bit 1
+       ``UNDERFLOW`` (sticky), bit 2 ``BUSY`` (a slice holds an open or queued
+       put), bit 3 ``COPY_BUSY`` (an ``IDLE_CYCLES`` copy is in flight)
+   * - 0x0C
+     - ``UNDERFLOW_ID``
+     - RO
+     - 0
+     - ``[10:0]`` signal ID of the first underflow since ``UNDERFLOW`` was last
+       cleared
+   * - 0x10
+     - ``CLEAR``
+     - WO
+     - 0
+     - write bit 1 as 1 to clear ``UNDERFLOW``; reads 0
+
+Status bits reach the register side through two-stage synchronizers, so they
+lag the core by up to three ``hclk`` cycles, and a cleared ``UNDERFLOW`` reads
+1 until the clear has reached the core and the result has come back.
+
+Latency
+-------
+
+Without contention (credits in hand, no other traffic):
+
+* a store beat that closes its put (full mask) leaves as a put at most 14
+  cycles after the beat was accepted,
+* a signal write leaves at most 13 cycles after the acknowledgment that takes
+  its count to zero was accepted.
+
+Latency is counted from the cycle in which the beat or acknowledgment was
+accepted to the cycle in which ``tx_valid`` is high with the result.
+
+Partition ports
+===============
+
+Slice (``psu_slice``)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and the top's synchronized core reset (synchronous)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+   * - ``cfg_run``
+     - in
+     - 1
+     - high once the tracker's sweep has ended; ``in_ready`` is low while it is low
+   * - ``cfg_idle_cycles``
+     - in
+     - 8
+     - core copy of ``IDLE_CYCLES``
+   * - ``sts_busy``
+     - out
+     - 1
+     - an open put, a put not yet granted, or an update not yet taken
+   * - ``in_valid``, ``in_ready``, ``in_signal``, ``in_beat``
+     - in, out, in, in
+     - 1, 1, 1, 656
+     - own store stream; ``in_ready`` is registered
+   * - ``ft_in``, ``ft_out``
+     - in, out
+     - 658, 658
+     - feedthrough, ``ft_out = ft_in`` through buffers only
+   * - ``ft_ret_in``, ``ft_ret_out``
+     - in, out
+     - 1, 1
+     - feedthrough return, ``ft_ret_out = ft_ret_in``
+   * - ``out_valid``, ``out_next_valid``
+     - out
+     - 1, 1
+     - a released put is at the head; a second released put is behind it (registered)
+   * - ``out_data``, ``out_mask``, ``out_header``
+     - out
+     - 512, 64, 72
+     - the head put in transmit format (registered)
+   * - ``out_grant``
+     - in
+     - 1
+     - the head is taken at the end of this cycle
+   * - ``upd_valid``, ``upd_kind``, ``upd_data``
+     - out
+     - 1, 2, 36
+     - update port beat (registered)
+   * - ``upd_taken``
+     - in
+     - 1
+     - the tracker has taken the oldest update beat not yet taken
+
+A feedthrough carries a store stream as ``{valid, signal, beat[655:0]}`` and
+a put stream as ``{8'b0, out_next_valid, out_valid, out_header, out_mask,
+out_data}``; its return carries ``in_ready`` or ``out_grant``.
+
+Tracker (``psu_tracker``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, in, out
+     - 1, 1, 1, 4, 4
+     - as for the slice
+   * - ``upd_valid``, ``upd_kind``, ``upd_data``
+     - in
+     - 4, 8, 144
+     - update ports, port k at bit k, ``[2k+1:2k]`` and ``[36k+35:36k]``
+   * - ``upd_taken``
+     - out
+     - 4
+     - taken pulses, one per beat, in beat order (registered)
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - in, out, in
+     - 2, 2, 32
+     - acknowledgment ports, port j at bit j and ``[16j+15:16j]``; ``ack_ready`` registered
+   * - ``sig_valid``, ``sig_next_valid``, ``sig_data``, ``sig_header``
+     - out
+     - 1, 1, 64, 72
+     - signal-write stream, same rules as the slice's put stream (registered)
+   * - ``sig_grant``
+     - in
+     - 1
+     - the head signal write is taken at the end of this cycle
+   * - ``sts_ready``
+     - out
+     - 1
+     - the count sweep has ended (registered)
+   * - ``sts_underflow``, ``sts_underflow_id``
+     - out
+     - 1, 11
+     - sticky underflow flag and the first signal ID (registered)
+   * - ``cfg_underflow_clear``
+     - in
+     - 1
+     - one-cycle pulse that clears the underflow flag
+
+Update port
+-----------
+
+The update port carries increments and arms from a slice to the tracker in the
+slice's stream order. It is credit based: a slice holds 6 credits after reset,
+spends one for each beat it sends, and gets one back with each ``upd_taken``
+pulse. The tracker has a 6-beat buffer for each port. Beats of one arm are
+sent in order with no other beat between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``upd_kind``
+     - Beat
+     - ``upd_data``
+   * - 2'b00
+     - increment
+     - ``[10:0]`` signal ID, rest 0
+   * - 2'b01
+     - arm, first beat
+     - payload bits ``[35:0]``
+   * - 2'b10
+     - arm, second and third beats
+     - payload bits ``[71:36]``, ``[107:72]``
+   * - 2'b11
+     - arm, last beat
+     - payload bits ``[143:108]``
+
+The arm payload is ``{9'b0, value[63:0], operation[3:0], signal_address[43:0],
+remote_pe[11:0], signal_id[10:0]}``.
+
+An increment is taken when it enters the tracker's count logic, after which
+an acknowledgment for the same put can only be applied after it. An arm's four
+beats are taken only when the arm is accepted, so nothing behind an arm that
+waits is taken. A slice sends a put's increment when the put closes and sends an
+arm when a signal request reaches its line builder. A put is released to the
+egress (counted in ``out_valid``) only after its increment has been taken.
+
+Put and signal-write streams
+----------------------------
+
+The slice (``out_*``) and the tracker (``sig_*``) present their head entry with
+``valid`` and the presence of a second entry with ``next_valid``, both from
+registers. The egress asserts the grant from a register. In a cycle with the
+grant high the egress captures the head, and the source drops it at the end of
+that cycle. The egress grants in cycle c+1 only if ``valid`` was high in cycle c
+with no grant in c, or ``next_valid`` was high in c with a grant in c. A source
+never withdraws an entry that it has presented.
