@@ -5,9 +5,7 @@ Kohatu-PSU takes four streams of warp stores on its west edge, merges them
 into 64-byte puts and sends the puts, followed by the signal writes that
 depend on them, on the link's transmit port at its east edge. The link
 acknowledges puts on two acknowledgment ports. Software sees a small register
-block on an AHB-Lite slave port. This document gives every port and format,
-and the outcome wherever two requests can meet on one address or resource.
-It is written so that a testbench can be built from it alone.
+block on an AHB-Lite slave port.
 
 All core-side ports are sampled on the rising edge of ``clk``. A transfer on a
 valid/ready port happens at a rising edge where both ``valid`` and ``ready``
@@ -20,7 +18,7 @@ Top-level ports
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Clock
      - Description
@@ -123,7 +121,7 @@ Top-level ports
      - in, out
      - 8
      -
-     - scan chains, see the specification
+     - scan chains (Kohatu-PSU design specification, section Scan)
 
 Store beat
 ----------
@@ -165,7 +163,7 @@ indices are ignored.
    * - lane 1 data
      - value[63:32]
    * - lane 2 data ``[3:0]``
-     - operation (0 set, 1 add; other codes are carried unchanged)
+     - operation (0 set, 1 add, other codes carried unchanged)
    * - lane 2 data ``[6:4]``
      - word offset of the 8-byte signal word within the line
 
@@ -223,7 +221,7 @@ at ``[57:11]`` and ``tag`` at ``[10:0]``.
      - signal write
      - ``{signal_address[43:0], 3'b0}``
      - ``{7'b0, operation[3:0]}``
-     - ``tx_data[63:0]`` = value, rest 0; ``tx_mask`` = ``64'hff``
+     - ``tx_data[63:0]`` = value, rest 0, and ``tx_mask`` = ``64'hff``
 
 Kinds 2'b00 and 2'b11 are never sent.
 
@@ -262,31 +260,33 @@ Cases where requests meet
    * - Case
      - Outcome
    * - Two lanes of one beat to one word
-     - the higher lane's data is kept
+     - The higher lane's data is kept.
    * - Beats to one line with different signal IDs (or PEs)
-     - separate puts, each tagged with its own signal ID
+     - They form separate puts, each tagged with its own signal ID.
    * - A signal request with an open put on its port
-     - the put closes and is counted before the request is accepted
+     - The put closes and is counted before the request is accepted.
    * - A staging write and a staging read in one cycle
-     - not possible: the staging memory is single-port and serves one of them;
-       the slice stalls its input when needed, never drops or reorders
+     - Cannot happen. The staging memory is single-port and serves one of
+       them, and the slice stalls its input when needed, never dropping or
+       reordering a put.
    * - Increments from several ports and acknowledgments to one signal in one cycle
-     - all are applied in that cycle's combined sum; the count never sees a
-       partial sum below zero that the full sum would not give
+     - All are applied as one combined sum in that cycle, so the count never
+       sees a partial sum below zero that the full sum would not give.
    * - A request for a signal that is already armed
-     - waits until the earlier write has been taken; only its port stalls
+     - It waits until the earlier write has been taken. Only its port stalls.
    * - A request with the armed table full
-     - waits until a slot is freed; only its port stalls
+     - It waits until a slot is freed. Only its port stalls.
    * - A request that finds the count at zero
-     - the signal write is issued at once (no acknowledgment needed)
+     - The signal write is issued at once, with no acknowledgment needed.
    * - An acknowledgment that would take a count below zero
-     - the count stays at zero, ``STATUS.UNDERFLOW`` is set and the signal ID is
-       kept in ``UNDERFLOW_ID`` if the flag was clear
+     - The count stays at zero and ``STATUS.UNDERFLOW`` is set. The signal ID
+       is kept in ``UNDERFLOW_ID`` if the flag was clear.
    * - Link credits at zero
-     - nothing is sent; puts and signal writes wait, store ports stall once the
-       slices' queues fill, counts keep being updated
+     - Nothing is sent. Puts and signal writes wait, the store ports stall
+       once the slices' queues fill, and counts are still updated.
    * - Signal writes and puts ready in one cycle
-     - the signal write goes first; puts are served round robin among the slices
+     - The signal write goes first. Puts are served round robin among the
+       slices.
 
 Transmit port and credits
 -------------------------
@@ -313,13 +313,14 @@ sweep that follows, and when the tracker's queues are full.
 Reset
 -----
 
-``rst_n`` resets the core: the slices, the tracker and the egress. It passes a
-two-stage synchronizer and the reset stations of the top, so the core enters
-and leaves reset at most four ``clk`` edges after ``rst_n`` changes. After reset the tracker clears all 2,048 counts in 128
-cycles. Every ``stI_ready`` and ``ackJ_ready`` is low from the edge at which the
-core enters reset until the sweep ends. Puts, requests and counts held at the
-time of a core reset are discarded. The link's credit and acknowledgment
-state is reset with ``rst_n`` as well.
+``rst_n`` resets the core, which is the slices, the tracker and the egress. It
+passes a two-stage synchronizer and the reset stations of the top, so the core
+enters and leaves reset at most four ``clk`` edges after ``rst_n`` changes.
+After reset the tracker clears all 2,048 counts in 128 cycles. Every
+``stI_ready`` and ``ackJ_ready`` is low from the edge at which the core enters
+reset until the sweep ends. Puts, requests and counts held at the time of a
+core reset are discarded. The link's credit and acknowledgment state is reset
+with ``rst_n`` as well.
 
 ``hresetn`` resets the register block only. It is used directly as a
 synchronous reset in the ``hclk`` domain, so a transfer can start on the first
@@ -332,15 +333,16 @@ synchronous reset in the ``hclk`` domain, so a transfer can start on the first
      - Core side
      - Register side
    * - ``rst_n`` alone, mid-traffic
-     - traffic in flight is dropped; readies low until the sweep ends; the core's
-       copy of ``IDLE_CYCLES`` returns to its reset value, then is copied again
-       from the register side
-     - registers keep their values and respond; ``STATUS.CORE_READY`` reads 0
-       until the sweep has ended
+     - Traffic in flight is dropped, and the readies are low until the sweep
+       ends. The core's copy of ``IDLE_CYCLES`` returns to its reset value and
+       is then copied again from the register side.
+     - Registers keep their values and respond. ``STATUS.CORE_READY`` reads 0
+       until the sweep has ended.
    * - ``hresetn`` alone, mid-traffic
-     - traffic continues; the reset value of ``IDLE_CYCLES`` is copied into the
-       core after ``hresetn`` is released
-     - registers return to reset values; ``STATUS`` reads the core's current state
+     - Traffic continues. The reset value of ``IDLE_CYCLES`` is copied into
+       the core after ``hresetn`` is released.
+     - Registers return to their reset values. ``STATUS`` reads the core's
+       current state.
 
 Registers
 ---------
@@ -348,8 +350,8 @@ Registers
 The register block decodes ``haddr[7:0]`` and answers every transfer with zero
 wait states and ``hresp`` OKAY, except that a write to ``IDLE_CYCLES`` while an
 earlier copy to the core is in flight is held with ``hreadyout`` low until that
-copy is done. Only 32-bit transfers (``hsize`` 2) write a register; narrower
-writes are ignored. Unmapped addresses read 0 and ignore writes.
+copy is done. Only 32-bit transfers (``hsize`` 2) write a register, and
+narrower writes are ignored. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +375,7 @@ writes are ignored. Unmapped addresses read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``CORE_READY`` (core out of reset and sweep done), bit 1
-       ``UNDERFLOW`` (sticky), bit 2 ``BUSY`` (a slice holds an open or queued
-       put), bit 3 ``COPY_BUSY`` (an ``IDLE_CYCLES`` copy is in flight)
+     - see `STATUS fields`_
    * - 0x0C
      - ``UNDERFLOW_ID``
      - RO
@@ -386,7 +386,28 @@ writes are ignored. Unmapped addresses read 0 and ignore writes.
      - ``CLEAR``
      - WO
      - 0
-     - write bit 1 as 1 to clear ``UNDERFLOW``; reads 0
+     - writing 1 to bit 1 clears ``UNDERFLOW``, reads 0
+
+.. _STATUS fields:
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``CORE_READY``
+     - core out of reset and sweep done
+   * - 1
+     - ``UNDERFLOW``
+     - an acknowledgment would have taken a count below zero (sticky)
+   * - 2
+     - ``BUSY``
+     - a slice holds an open or queued put
+   * - 3
+     - ``COPY_BUSY``
+     - an ``IDLE_CYCLES`` copy is in flight
 
 Status bits reach the register side through two-stage synchronizers, so they
 lag the core by up to three ``hclk`` cycles, and a cleared ``UNDERFLOW`` reads
@@ -406,16 +427,16 @@ Latency is counted from the cycle in which the beat or acknowledgment was
 accepted to the cycle in which ``tx_valid`` is high with the result.
 
 Partition ports
-===============
+---------------
 
 Slice (``psu_slice``)
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Description
    * - ``clk``, ``rst_n``
@@ -429,7 +450,7 @@ Slice (``psu_slice``)
    * - ``cfg_run``
      - in
      - 1
-     - high once the tracker's sweep has ended; ``in_ready`` is low while it is low
+     - high once the tracker's sweep has ended, ``in_ready`` low while it is low
    * - ``cfg_idle_cycles``
      - in
      - 8
@@ -441,7 +462,7 @@ Slice (``psu_slice``)
    * - ``in_valid``, ``in_ready``, ``in_signal``, ``in_beat``
      - in, out, in, in
      - 1, 1, 1, 656
-     - own store stream; ``in_ready`` is registered
+     - own store stream, ``in_ready`` registered
    * - ``ft_in``, ``ft_out``
      - in, out
      - 658, 658
@@ -453,7 +474,8 @@ Slice (``psu_slice``)
    * - ``out_valid``, ``out_next_valid``
      - out
      - 1, 1
-     - a released put is at the head; a second released put is behind it (registered)
+     - a released put is at the head, and a second released put is behind it
+       (registered)
    * - ``out_data``, ``out_mask``, ``out_header``
      - out
      - 512, 64, 72
@@ -473,16 +495,16 @@ Slice (``psu_slice``)
 
 A feedthrough carries a store stream as ``{valid, signal, beat[655:0]}`` and
 a put stream as ``{8'b0, out_next_valid, out_valid, out_header, out_mask,
-out_data}``; its return carries ``in_ready`` or ``out_grant``.
+out_data}``. Its return carries ``in_ready`` or ``out_grant``.
 
 Tracker (``psu_tracker``)
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Description
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -500,7 +522,8 @@ Tracker (``psu_tracker``)
    * - ``ack_valid``, ``ack_ready``, ``ack_data``
      - in, out, in
      - 2, 2, 32
-     - acknowledgment ports, port j at bit j and ``[16j+15:16j]``; ``ack_ready`` registered
+     - acknowledgment ports, port j at bit j and ``[16j+15:16j]``, ``ack_ready``
+       registered
    * - ``sig_valid``, ``sig_next_valid``, ``sig_data``, ``sig_header``
      - out
      - 1, 1, 64, 72
@@ -523,7 +546,7 @@ Tracker (``psu_tracker``)
      - one-cycle pulse that clears the underflow flag
 
 Update port
------------
+~~~~~~~~~~~
 
 The update port carries increments and arms from a slice to the tracker in the
 slice's stream order. It is credit based: a slice holds 6 credits after reset,
@@ -553,15 +576,15 @@ sent in order with no other beat between them.
 The arm payload is ``{9'b0, value[63:0], operation[3:0], signal_address[43:0],
 remote_pe[11:0], signal_id[10:0]}``.
 
-An increment is taken when it enters the tracker's count logic, after which
-an acknowledgment for the same put can only be applied after it. An arm's four
+An increment is taken when it enters the tracker's count logic, so an
+acknowledgment of the same put is always applied after it. An arm's four
 beats are taken only when the arm is accepted, so nothing behind an arm that
 waits is taken. A slice sends a put's increment when the put closes and sends an
 arm when a signal request reaches its line builder. A put is released to the
 egress (counted in ``out_valid``) only after its increment has been taken.
 
 Put and signal-write streams
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice (``out_*``) and the tracker (``sig_*``) present their head entry with
 ``valid`` and the presence of a second entry with ``next_valid``, both from

@@ -1,0 +1,182 @@
+Kohatu-PSU design review
+========================
+
+The architecture was reviewed before design work began, by working concrete
+cases through it and recomputing its budgets. Rows R1 to R12 are the faults
+found there. Rows S1 to S6 were found in a later reading of the revised
+architecture. Every fix is part of the Kohatu-PSU design specification, and
+the runs named are those listed in its section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A put was counted when it left its slice's staging queue, and arms rode
+       the put stream to one shared arm port. A second arm for an armed signal
+       waited at that port while a counted put sat unsent behind it, so the
+       count never reached zero and every slice stopped (put, arm, put, arm,
+       put on one signal, or two slices on one signal).
+     - high
+     - Increments and arms share each slice's update port in stream order.
+       A put is released only after its increment is taken, and a held arm
+       stalls only its slice, before any later put is counted.
+     - Top bench, run ``one_signal_two_slices``, ending with every signal
+       written. Murphi message model (deadlock).
+   * - R2
+     - Two beats to one line with different signal IDs merged into one put
+       with a single tag, so the other signal's write could leave before its
+       stores were acknowledged.
+     - high
+     - A put closes on a beat whose header differs in any field.
+     - Top bench, run ``merge_cases``, with the write order checked against
+       the acknowledgments.
+   * - R3
+     - An arm reached the tracker by a path separate from the increments, so
+       it could read a count whose increment still waited behind a busy bank
+       and fire before its put was sent.
+     - high
+     - Arms pass through the same bank queues in arrival order, behind every
+       increment already taken.
+     - Murphi bank pipeline model. Tracker bench, run ``busy_bank_arm``.
+   * - R4
+     - Signal ID bits [3:1] chose the bank and one half was written per
+       access, so signals 0 to 3 reached only two banks and the tracker gave
+       2,000 updates per 1,000 cycles instead of 4,000.
+     - medium
+     - Bits [2:0] choose the bank, both halves are updated in one access, and
+       queued updates to one signal merge.
+     - Tracker bench, runs ``workload`` (consecutive IDs) and
+       ``shared_bank``.
+   * - R5
+     - A core reset alone with puts in flight left the credit counter wrong
+       and let stale acknowledgments retire new puts, so a signal fired early.
+       Acknowledgments could also arrive while the counts were being cleared.
+     - high
+     - The link's credit and acknowledgment state is reset with ``rst_n``,
+       the credit counter resets to zero, and every ready stays low through
+       the count sweep.
+     - Top bench, run ``core_reset``.
+   * - R6
+     - The acknowledgment ports could not be stalled, so acknowledgments to
+       different signals in one bank overflowed its queue. With link credits
+       at zero, fires backed up into the count pipeline.
+     - high
+     - Each acknowledgment port has a ready. Each armed slot has a
+       pending-fire bit, drained as the egress takes signal writes.
+     - Tracker bench, run ``shared_bank``. Top bench, run
+       ``credits_withheld``.
+   * - R7
+     - A two-stage synchronizer on ``hresetn`` held the register block in
+       reset through the first address phase after release, so that transfer
+       was lost with an OKAY response.
+     - high
+     - ``hresetn`` is used directly as a synchronous reset in the ``hclk``
+       domain.
+     - Top bench, run ``fabric_reset``.
+   * - R8
+     - The feedthrough's 659 wires did not fit beside the slice's own data in
+       an 80 um slice whose SRAMs block M1 to M4 (1,308 wires against about
+       1,320 routable tracks).
+     - high
+     - Each slice keeps a feedthrough band of about 26 um, sized from the
+       track count, and the outline is derived with it.
+     - Slice global route, with its congestion map and overflow in runs/.
+   * - R9
+     - Egress buffers for each slice, sized to the credit round trip, cost
+       7,800 to 10,400 flip-flops and took the top to 15,000 to 20,000 cells
+       against 12,000.
+     - high
+     - The egress pulls puts from each slice's output buffer with a registered
+       grant, so the top holds no buffer per slice.
+     - Top synthesis, size check. Top bench, runs ``workload`` and
+       ``lone_slice``.
+   * - R10
+     - One feed point for each bump at a 50 um pitch gave 1.7% to 2.9% of
+       drop at the top, above its share, while a partition needs less than
+       its share.
+     - high
+     - The limit is shared as 0.4% in a partition and 1.6% at the top, and
+       each bump is modelled as the M9 strap segments under its pad.
+     - ``signoff`` ir check at each level.
+   * - R11
+     - The staging SRAMs have pins on one edge only, and a row of three left
+       a pin edge against a neighbour. Each input also needs about 50 ps of
+       hold, roughly five buffers.
+     - medium
+     - The SRAMs are mirrored in alternation with a logic channel of about
+       15 um at every pin edge. The SRAM clock pins hang on the register
+       tree, and the sizes count the hold buffers.
+     - Floorplan target check (macro orientation, keep-outs). Hold buffer
+       count of the slice run in runs/.
+   * - R12
+     - A size limit at twice the planned size let the size check, which
+       allows 1.5 times the limit, pass three times the planned size.
+     - medium
+     - The limit is set so that 1.5 times it is twice the planned size
+       (28,000, 25,400 and 16,000 cells).
+     - ``signoff`` size check at each level.
+   * - S1
+     - A register station with two entries on the update port accepted a
+       put's increment behind an arm that the tracker held. The slice took
+       the increment as counted and released the put, which was sent and
+       acknowledged before the tracker counted it. The acknowledgment was
+       discarded as an underflow, the count later stuck at one, and the
+       signal was never written.
+     - high
+     - The update port is credit based, and the taken pulse comes from the
+       tracker's count logic. A put is released only on its own increment's
+       taken pulse, and the output buffer has four entries to cover the
+       round trip.
+     - Top bench, run ``held_arm``.
+   * - S2
+     - Pending-fire bits keep no order, so two requests for one signal (set
+       1, then set 2) made while the egress had no credit could leave in
+       reverse order.
+     - high
+     - A signal stays armed until the egress has taken its write, and its
+       next arm waits at its port. Order between different signals is free,
+       as the interface states.
+     - Top bench, run ``credits_withheld``.
+   * - S3
+     - Credits returned by the link in the cycles just after reset reached a
+       counter still held in reset by the synchronizer and were lost for
+       good.
+     - high
+     - The link returns its first credit only after it has seen
+       ``ack0_ready`` high, and ``ack0_ready`` rises only after the core has
+       left reset and the sweep has ended.
+     - Top bench, run ``core_reset``, with credits returned from the first
+       allowed cycle and every credit used.
+   * - S4
+     - Two slices armed one signal a cycle apart. Both entered the bank queue
+       before the armed bit was written, and the second learned that the
+       signal was armed only after leaving its port.
+     - high
+     - An arm waits at its port while its check passes through the bank
+       queue, and the bank answers accepted or refused. A refused arm is
+       retried, and nothing behind it on that port is taken.
+     - Murphi bank pipeline and message models. Top bench, run
+       ``one_signal_two_slices``.
+   * - S5
+     - With one slice abstract for both columns, a straight feedthrough and
+       matching pin heights were impossible while ``in_*`` and ``ft_in`` sat
+       at different heights.
+     - medium
+     - ``in_*`` is interleaved with ``ft_in`` on the west edge and ``ft_out``
+       with ``out_*`` on the east edge, over one common span, with room in
+       the slice to fan into the band.
+     - Slice floorplan script and the floorplan target check. Top global
+       route, once the top is placed.
+   * - S6
+     - After one stall a lone busy slice stayed at half rate, because every
+       put then passed the single-port staging queue with both a write and a
+       read.
+     - medium
+     - Reads go first until the queue is empty, and then the bypass resumes.
+     - Top bench, run ``lone_slice``.
