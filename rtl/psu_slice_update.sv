@@ -1,0 +1,178 @@
+module psu_slice_update (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         event_increment,
+  input  logic [10:0]  event_signal_id,
+  input  logic         event_arm,
+  input  logic [134:0] arm_payload,
+  output logic         event_room,
+  output logic         arm_free,
+  output logic         upd_valid,
+  output logic [1:0]   upd_kind,
+  output logic [35:0]  upd_data,
+  input  logic         upd_taken,
+  output logic         taken_increment,
+  output logic         busy
+);
+
+  localparam int CREDITS = 6;
+
+  // event queue, an arm entry stands for the arm register
+  logic [11:0] queue_entry [8];
+  logic [2:0]  queue_read;
+  logic [2:0]  queue_write;
+  logic [3:0]  queue_count;
+  logic        queue_empty;
+
+  assign queue_empty = (queue_count == 4'd0);
+
+  // every consumed beat adds at most two events
+  assign event_room = (queue_count <= 4'd6);
+
+  // arm register
+  logic         arm_busy;
+  logic [134:0] arm;
+  logic [1:0]   arm_beat;
+  logic         arm_clk;
+
+  assign arm_free = !arm_busy;
+
+  psu_clock_gate u_arm_gate (
+    .clk         (clk),
+    .enable      (event_arm),
+    .test_enable (scan_en),
+    .gated_clk   (arm_clk)
+  );
+
+  always_ff @(posedge arm_clk) begin
+    arm <= arm_payload;
+  end
+
+  // beats sent and not yet taken
+  logic       flight_increment [8];
+  logic [2:0] flight_read;
+  logic [2:0] flight_write;
+  logic [2:0] flight_count;
+  logic       credit;
+
+  logic       taken;
+
+  // upd_taken arrives late in the cycle, so it is registered before any use
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= upd_taken;
+    end
+  end
+
+  assign credit = (flight_count != 3'(CREDITS));
+  assign taken_increment = taken && flight_increment[flight_read];
+
+  // sender, every event enters the queue and an increment that finds it empty leaves in the same cycle
+  logic        head_valid;
+  logic        head_arm;
+  logic [10:0] head_signal_id;
+  logic        send;
+  logic        pop;
+  logic [1:0]  push_count;
+  logic [1:0]  arm_kind;
+  logic [35:0] arm_data;
+  logic [143:0] arm_beats;
+
+  assign head_valid = !queue_empty || event_increment;
+  assign head_arm = !queue_empty && queue_entry[queue_read][11];
+  assign head_signal_id = queue_empty ? event_signal_id : queue_entry[queue_read][10:0];
+  assign send = head_valid && credit;
+  assign pop = send && (!head_arm || arm_beat == 2'd3);
+  assign push_count = 2'(event_increment) + 2'(event_arm);
+
+  assign arm_beats = {9'd0, arm};
+  assign arm_data = arm_beats[36*arm_beat +: 36];
+
+  always_comb begin
+    case (arm_beat)
+      2'd0: arm_kind = 2'b01;
+      2'd3: arm_kind = 2'b11;
+      default: arm_kind = 2'b10;
+    endcase
+  end
+
+  // kind and data load in every cycle, so only upd_valid waits for the close decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_kind <= 2'b00;
+    end else begin
+      upd_valid <= send;
+      upd_kind <= head_arm ? arm_kind : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_data <= head_arm ? arm_data : {25'd0, head_signal_id};
+  end
+
+  // queue state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+      arm_busy <= 1'b0;
+      arm_beat <= 2'd0;
+    end else begin
+      queue_write <= queue_write + 3'(push_count);
+      queue_count <= queue_count + 4'(push_count) - 4'(pop);
+      if (pop) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      if (send && head_arm) begin
+        arm_beat <= arm_beat + 2'd1;
+      end
+      if (event_arm) begin
+        arm_busy <= 1'b1;
+      end else if (pop && head_arm) begin
+        arm_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_increment) begin
+      queue_entry[queue_write] <= {1'b0, event_signal_id};
+    end else if (event_arm) begin
+      queue_entry[queue_write] <= {1'b1, 11'd0};
+    end
+    if (event_increment && event_arm) begin
+      queue_entry[queue_write + 3'd1] <= {1'b1, 11'd0};
+    end
+  end
+
+  // flight record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_read <= 3'd0;
+      flight_write <= 3'd0;
+      flight_count <= 3'd0;
+    end else begin
+      if (send) begin
+        flight_write <= flight_write + 3'd1;
+      end
+      if (taken) begin
+        flight_read <= flight_read + 3'd1;
+      end
+      flight_count <= flight_count + 3'(send) - 3'(taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      flight_increment[flight_write] <= !head_arm;
+    end
+  end
+
+  assign busy = !queue_empty || arm_busy || (flight_count != 3'd0);
+
+endmodule
