@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# every step runs, so that one landing shows all its failures; the exit status
+# is non-zero if any step failed or could not run
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-4}
+levels="psu_slice psu_tracker kohatu_psu"
+logs=build/ci
+mkdir -p $logs
+
+passed=0
+failed=0
+failures=""
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures|$name"
+    echo "== $name: FAILED"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "== $name"
+  "$@"
+  local status=$?
+  echo "== $name took $(( $(date +%s) - start )) s"
+  record "$name" $status
+}
+
+# the floorplan check must refuse a layout with misplaced pins and unmirrored
+# macros, and refuse it for those reasons rather than by stopping early
+bad_floorplan_fails() {
+  local log=$logs/floorplan_bad_slice.log
+  if scripts/check_floorplan.sh psu_slice tests/cases/floorplan_bad_slice.def >$log 2>&1; then
+    cat $log
+    echo "the floorplan check passed tests/cases/floorplan_bad_slice.def"
+    return 1
+  fi
+  cat $log
+  grep -q '^FAIL pin_sides: ' $log &&
+    grep -q '^FAIL macro_mirroring: ' $log &&
+    grep -q '^floorplan targets psu_slice: ' $log
+}
+
+# benches on the RTL, beside the flow
+declare -A bench_jobs
+for level in $levels; do
+  signoff run signoff/$level.toml --only lock,design,bench >$logs/$level.bench.log 2>&1 &
+  bench_jobs[$level]=$!
+done
+
+# the slice through global placement, the tracker and the top through synthesis
+step "flow" make -k -j 3 NUM_THREADS=$threads psu_slice-place psu_tracker-synth kohatu_psu-synth
+
+for level in $levels; do
+  wait ${bench_jobs[$level]}
+  status=$?
+  echo "== $level bench"
+  cat $logs/$level.bench.log
+  record "$level bench" $status
+done
+
+# constraints and taps before routing
+step "psu_slice early" signoff run signoff/psu_slice.toml --early build/psu_slice/4_place.odb
+step "psu_tracker early" signoff run signoff/psu_tracker.toml --early build/psu_tracker/1_synth.v
+step "kohatu_psu early" signoff run signoff/kohatu_psu.toml --early build/kohatu_psu/1_synth.v
+
+# floorplan and scan targets
+step "psu_slice floorplan" scripts/check_floorplan.sh psu_slice build/psu_slice/4_place.odb
+step "floorplan check on a bad layout" bad_floorplan_fails
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps:${failures//|/$'\n  '}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]

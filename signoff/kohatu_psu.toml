@@ -1,0 +1,98 @@
+include = "signoff/kohatu_psu.limits.toml"
+design = "designs/kohatu_psu.json"
+
+[files]
+synth = "build/kohatu_psu/1_synth.v"
+odb = "build/kohatu_psu/6_final.odb"
+gds = "build/kohatu_psu/6_final.gds"
+
+[[macro]]
+name = "psu_slice"
+lef = "build/psu_slice/psu_slice.lef"
+gds = "build/psu_slice/6_final.gds"
+lib = { slow = "build/psu_slice/psu_slice_slow.lib", typical = "build/psu_slice/psu_slice_typical.lib", fast = "build/psu_slice/psu_slice_fast.lib" }
+
+[[macro]]
+name = "psu_tracker"
+lef = "build/psu_tracker/psu_tracker.lef"
+gds = "build/psu_tracker/6_final.gds"
+lib = { slow = "build/psu_tracker/psu_tracker_slow.lib", typical = "build/psu_tracker/psu_tracker_typical.lib", fast = "build/psu_tracker/psu_tracker_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kohatu_psu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kohatu_psu.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after synthesis and stitched with the partitions' chains after placement"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset is asynchronous and enters only the two-stage psu_reset_sync, whose output feeds the reset stations"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_en is held high in shift, so the synchronizer's first stage loads its chain input and the raw reset reaches no register"
+
+# register block to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.copy_request*", "u_regs.clear_request*"]
+to = ["u_config_copy.u_request_sync.first_stage*"]
+reason = "the copy toggle and the clear request are levels held in hclk registers, each on its own psu_sync bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.copy_data*"]
+to = ["u_config_copy.idle_cycles*"]
+reason = "copy_data is held from the copy toggle until its acknowledge returns, and is loaded only when the synchronized toggle differs from copy_ack"
+
+# core to register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_copy.*"]
+to = ["u_regs.u_status_sync.first_stage*", "u_regs.u_ack_sync.first_stage*"]
+reason = "status levels and handshake acknowledges come from single core registers, each on its own psu_sync bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tracker*"]
+to = ["u_regs.underflow_id_held*"]
+reason = "the tracker holds the underflow signal ID while its sticky flag is set, and the register side captures it once the synchronized flag is seen"
+
+# top ports that the specification's budgets leave open in func
+[[timing.port]]
+name = ["clk", "rst_n"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
