@@ -1,0 +1,1208 @@
+`timescale 1ns/1ps
+
+module psu_tracker_tb;
+
+  import psu_model::*;
+
+  localparam int SWEEP_CYCLES = 128;
+  localparam int READY_LIMIT = 136;
+  localparam int UPDATE_CREDITS = 6;
+  localparam int SIGNAL_LATENCY_BOUND = 11;
+  localparam int ARM_LATENCY_BOUND = 16;
+  localparam int UNDERFLOW_DELAY = 12;
+
+  // clock
+
+  real clk_period;
+  real clk_high;
+  logic clk;
+
+  initial begin
+    clk_period = 0.8889;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(clk_period - clk_high) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  // design
+
+  logic rst_n;
+  logic scan_en;
+  logic [3:0] scan_in;
+  wire [3:0] scan_out;
+  logic [3:0] upd_valid;
+  logic [7:0] upd_kind;
+  logic [143:0] upd_data;
+  wire [3:0] upd_taken;
+  logic [1:0] ack_valid;
+  wire [1:0] ack_ready;
+  logic [31:0] ack_data;
+  wire sig_valid;
+  wire sig_next_valid;
+  wire [63:0] sig_data;
+  wire [71:0] sig_header;
+  logic sig_grant;
+  wire sts_ready;
+  wire sts_underflow;
+  wire [10:0] sts_underflow_id;
+  logic cfg_underflow_clear;
+
+  psu_tracker dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .upd_valid(upd_valid),
+    .upd_kind(upd_kind),
+    .upd_data(upd_data),
+    .upd_taken(upd_taken),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .sig_valid(sig_valid),
+    .sig_next_valid(sig_next_valid),
+    .sig_data(sig_data),
+    .sig_header(sig_header),
+    .sig_grant(sig_grant),
+    .sts_ready(sts_ready),
+    .sts_underflow(sts_underflow),
+    .sts_underflow_id(sts_underflow_id),
+    .cfg_underflow_clear(cfg_underflow_clear)
+  );
+
+  // bench state
+
+  psu_tracker_model model;
+  psu_random random;
+  string test_name;
+  int seed;
+  longint cycle;
+  longint cycle_limit;
+  int errors;
+
+  int reset_low_edges;
+  int release_edges;
+  bit reset_long;
+  bit ready_up;
+
+  // update ports
+  typedef struct {
+    bit is_arm;
+    int signal;
+    logic [11:0] pe;
+    logic [43:0] address;
+    logic [3:0] operation;
+    logic [63:0] value;
+    int gap;
+  } operation_t;
+
+  operation_t operations [4][$];
+  update_beat_t drive [4][$];
+  int credits [4];
+  bit port_sent [4];
+  update_beat_t port_beat [4];
+  bit port_enable [4];
+
+  // acknowledgments
+  typedef struct {
+    int signal;
+    longint due;
+  } unacked_t;
+
+  typedef struct {
+    logic [15:0] data;
+    bit legal;
+  } ack_t;
+
+  unacked_t unacked [$];
+  bit ack_hold [SIGNALS];
+  bit ack_auto;
+  int ack_delay_min;
+  int ack_delay_max;
+  int ack_combine_max;
+  int zero_ack_percent;
+  bit ack_enable [2];
+  ack_t ack_inject [2][$];
+  bit ack_busy [2];
+  ack_t ack_current [2];
+  longint ack_accepted_cycle [2];
+  longint first_ack_ready [2];
+
+  // signal-write stream
+  bit grant_driven;
+  bit egress_hold;
+  int grant_percent;
+  bit head_valid;
+  bit previous_grant;
+  logic [71:0] head_header;
+  logic [63:0] head_data;
+  int head_arm;
+  bit previous_next_valid;
+
+  // underflow expectations
+  bit underflow_expected;
+  longint underflow_cycle;
+  int underflow_first;
+  longint clear_cycle;
+  bit clear_driven;
+
+  // figures
+  longint window_start;
+  longint window_end;
+  longint window_updates;
+  int watch_signal;
+  longint watch_updates;
+  longint increments_taken;
+  longint acks_taken;
+  longint writes_granted;
+  int max_signal_latency;
+  int max_arm_latency;
+  bit measure_latency;
+  int signal_samples;
+
+  typedef struct {
+    longint cycle;
+    int signal;
+    logic [63:0] value;
+  } write_log_t;
+
+  write_log_t write_log [$];
+
+  // signals updated in the last cycles, for the reset run
+  typedef struct {
+    longint cycle;
+    int signal;
+  } touch_t;
+
+  touch_t touched [$];
+
+  function automatic void fail(string text);
+    $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, text);
+    errors++;
+    if (errors >= 5) begin
+      $finish;
+    end
+  endfunction
+
+  function automatic void bench_reset();
+    for (int port = 0; port < 4; port++) begin
+      drive[port].delete();
+      credits[port] = UPDATE_CREDITS;
+      port_sent[port] = 1'b0;
+    end
+    unacked.delete();
+    for (int port = 0; port < 2; port++) begin
+      ack_inject[port].delete();
+      ack_busy[port] = 1'b0;
+    end
+    head_valid = 1'b0;
+    previous_grant = 1'b0;
+    previous_next_valid = 1'b0;
+    underflow_expected = 1'b0;
+    clear_cycle = -100;
+    first_ack_ready[0] = -1;
+    first_ack_ready[1] = -1;
+    model.reset();
+  endfunction
+
+  function automatic bit ack_pick(output ack_t ack);
+    int signal;
+    int limit;
+    int count;
+    int index;
+    signal = -1;
+    foreach (unacked[position]) begin
+      if (unacked[position].due <= cycle && !ack_hold[unacked[position].signal]) begin
+        signal = unacked[position].signal;
+        break;
+      end
+    end
+    if (signal < 0) begin
+      return 1'b0;
+    end
+    limit = random.range(1, ack_combine_max);
+    count = 0;
+    index = 0;
+    while (index < unacked.size() && count < limit) begin
+      if (unacked[index].signal == signal && unacked[index].due <= cycle) begin
+        unacked.delete(index);
+        count++;
+      end else begin
+        index++;
+      end
+    end
+    ack.data = {5'(count), 11'(signal)};
+    ack.legal = 1'b1;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit held;
+    bit in_window;
+    string error;
+    ack_t ack;
+    int arm_index;
+    int latency;
+    operation_t operation;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog after %0d cycles: %0d beats untaken, %0d arms unwritten", cycle_limit,
+                     model.untaken(), model.unwritten()));
+      $finish;
+    end
+    in_window = cycle >= window_start && cycle < window_end;
+
+    if (!rst_n) begin
+      reset_low_edges++;
+      if (reset_low_edges == 1) begin
+        bench_reset();
+      end
+      if (reset_low_edges >= 2) begin
+        reset_long = 1'b1;
+      end
+      release_edges = 0;
+      ready_up = 1'b0;
+    end else begin
+      reset_low_edges = 0;
+      release_edges++;
+    end
+
+    // outputs while in reset or sweeping
+    held = (reset_low_edges >= 2) || (rst_n && reset_long && release_edges <= SWEEP_CYCLES);
+    if (held) begin
+      if (ack_ready != 2'b0 || upd_taken != 4'b0 || sig_valid || sig_next_valid || sts_ready || sts_underflow) begin
+        fail($sformatf("outputs during reset or sweep: ack_ready %b upd_taken %b sig_valid %b sig_next_valid %b sts_ready %b sts_underflow %b",
+                       ack_ready, upd_taken, sig_valid, sig_next_valid, sts_ready, sts_underflow));
+      end
+    end
+    if (rst_n && reset_long) begin
+      if (sts_ready && !ready_up) begin
+        ready_up = 1'b1;
+      end
+      if (ready_up && !sts_ready) begin
+        fail("sts_ready fell without a reset");
+      end
+      if (release_edges == READY_LIMIT && (!ready_up || ack_ready != 2'b11)) begin
+        fail($sformatf("sts_ready %b ack_ready %b, %0d cycles after reset release", sts_ready, ack_ready, READY_LIMIT));
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (ack_ready[port] && first_ack_ready[port] < 0) begin
+          first_ack_ready[port] = cycle;
+        end
+      end
+    end
+
+    if (rst_n && !held) begin
+      // signal-write stream, against the previous cycle's entry and grant
+      if (head_valid && !previous_grant) begin
+        if (!sig_valid || sig_header != head_header || sig_data != head_data) begin
+          fail($sformatf("signal write withdrawn or changed: valid %b header %h data %h, was %h %h", sig_valid,
+                         sig_header, sig_data, head_header, head_data));
+        end
+      end
+      if (head_valid && previous_grant && previous_next_valid && !sig_valid) begin
+        fail("sig_next_valid was high, but no entry followed the granted one");
+      end
+      if (sig_next_valid && !sig_valid) begin
+        fail("sig_next_valid without sig_valid");
+      end
+      if (grant_driven && !sig_valid) begin
+        fail("granted cycle with no signal write presented");
+      end
+      if (sig_valid && (!head_valid || previous_grant)) begin
+        error = model.present(sig_header, sig_data, cycle, arm_index);
+        if (error != "") begin
+          fail(error);
+        end
+        head_arm = arm_index;
+        if (arm_index >= 0) begin
+          write_log.push_back('{cycle: cycle, signal: model.write_signal, value: sig_data});
+          if (measure_latency && model.write_ack_cycle > model.write_arm_cycle + 20) begin
+            latency = int'(cycle - model.write_ack_cycle);
+            signal_samples++;
+            if (latency > max_signal_latency) begin
+              max_signal_latency = latency;
+            end
+            if (latency > SIGNAL_LATENCY_BOUND) begin
+              fail($sformatf("signal %0d written %0d cycles after its last acknowledgment", model.write_signal, latency));
+            end
+          end
+        end
+      end
+      if (sig_valid && grant_driven && head_arm >= 0) begin
+        model.grant(head_arm, cycle);
+        writes_granted++;
+      end
+      head_valid = sig_valid;
+      head_header = sig_header;
+      head_data = sig_data;
+      previous_next_valid = sig_next_valid;
+      previous_grant = grant_driven;
+
+      // update ports
+      for (int port = 0; port < 4; port++) begin
+        if (upd_taken[port]) begin
+          if (model.sent[port].size() > 0 && model.sent[port][0].kind == 2'b00) begin
+            increments_taken++;
+            if (in_window) begin
+              window_updates++;
+            end
+            if (int'(model.sent[port][0].data[10:0]) == watch_signal && in_window) begin
+              watch_updates++;
+            end
+            if (ack_auto) begin
+              unacked.push_back('{signal: int'(model.sent[port][0].data[10:0]),
+                                  due: cycle + random.range(ack_delay_min, ack_delay_max)});
+            end
+          end
+          if (model.sent[port].size() > 0 && model.sent[port][0].kind == 2'b00) begin
+            touched.push_back('{cycle: cycle, signal: int'(model.sent[port][0].data[10:0])});
+          end
+          error = model.taken(port, cycle);
+          if (error != "") begin
+            fail(error);
+          end
+          credits[port]++;
+          if (credits[port] > UPDATE_CREDITS) begin
+            fail($sformatf("update port %0d credits above %0d", port, UPDATE_CREDITS));
+          end
+        end
+      end
+
+      // acknowledgments
+      for (int port = 0; port < 2; port++) begin
+        if (ack_busy[port] && ack_ready[port]) begin
+          if (ack_current[port].legal) begin
+            touched.push_back('{cycle: cycle, signal: int'(ack_current[port].data[10:0])});
+            model.acknowledge(int'(ack_current[port].data[10:0]), int'(ack_current[port].data[15:11]), cycle);
+          end else if (!underflow_expected) begin
+            underflow_expected = 1'b1;
+            underflow_cycle = cycle;
+            underflow_first = int'(ack_current[port].data[10:0]);
+          end
+          acks_taken++;
+          if (in_window) begin
+            window_updates++;
+            if (int'(ack_current[port].data[10:0]) == watch_signal) begin
+              watch_updates++;
+            end
+          end
+          ack_accepted_cycle[port] = cycle;
+          ack_busy[port] = 1'b0;
+        end
+      end
+
+      while (touched.size() > 64) begin
+        void'(touched.pop_front());
+      end
+
+      // underflow flag and its first signal ID
+      if (clear_driven) begin
+        clear_cycle = cycle;
+        underflow_expected = 1'b0;
+      end
+      if (sts_underflow && !underflow_expected && cycle > clear_cycle + 3) begin
+        fail($sformatf("sts_underflow high on legal traffic (id %0d)", sts_underflow_id));
+      end
+      if (underflow_expected && cycle > underflow_cycle + UNDERFLOW_DELAY && !sts_underflow) begin
+        fail($sformatf("sts_underflow low %0d cycles after an acknowledgment below zero", UNDERFLOW_DELAY));
+      end
+      if (underflow_expected && sts_underflow && sts_underflow_id != 11'(underflow_first)) begin
+        fail($sformatf("sts_underflow_id %0d, expected %0d", sts_underflow_id, underflow_first));
+      end
+    end
+
+    // next update beats
+    for (int port = 0; port < 4; port++) begin
+      port_sent[port] = 1'b0;
+      if (rst_n && !held && port_enable[port]) begin
+        if (drive[port].size() == 0 && operations[port].size() > 0) begin
+          if (operations[port][0].gap > 0) begin
+            operations[port][0].gap--;
+          end else begin
+            operation = operations[port].pop_front();
+            if (operation.is_arm) begin
+              arm_index = model.new_arm(11'(operation.signal), operation.pe, operation.address, operation.operation,
+                                        operation.value);
+              for (int part = 0; part < 4; part++) begin
+                drive[port].push_back(model.arm_beat(arm_index, part));
+              end
+            end else begin
+              drive[port].push_back(model.increment_beat(operation.signal));
+            end
+          end
+        end
+        if (drive[port].size() > 0 && credits[port] > 0) begin
+          port_beat[port] = drive[port].pop_front();
+          port_sent[port] = 1'b1;
+          model.beat_sent(port, port_beat[port], cycle);
+          credits[port]--;
+        end
+      end
+    end
+
+    // next acknowledgments
+    if (rst_n) begin
+      for (int port = 0; port < 2; port++) begin
+        if (!ack_busy[port]) begin
+          if (ack_inject[port].size() > 0) begin
+            ack_current[port] = ack_inject[port].pop_front();
+            ack_busy[port] = 1'b1;
+          end else if (ack_enable[port] && ack_pick(ack)) begin
+            ack_current[port] = ack;
+            ack_busy[port] = 1'b1;
+          end else if (ack_enable[port] && random.chance(zero_ack_percent)) begin
+            ack_current[port].data = {5'd0, 11'(random.below(SIGNALS))};
+            ack_current[port].legal = 1'b1;
+            ack_busy[port] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // the grant follows the stream rule, throttled by the bench
+    grant_driven = rst_n && !held && !egress_hold && random.chance(grant_percent)
+                   && ((sig_valid && !grant_driven) || (sig_next_valid && grant_driven));
+
+    for (int port = 0; port < 4; port++) begin
+      upd_valid[port] <= port_sent[port];
+      upd_kind[2 * port +: 2] <= port_sent[port] ? port_beat[port].kind : 2'(random.next());
+      upd_data[36 * port +: 36] <= port_sent[port] ? port_beat[port].data : 36'(random.next());
+    end
+    for (int port = 0; port < 2; port++) begin
+      ack_valid[port] <= ack_busy[port];
+      ack_data[16 * port +: 16] <= ack_busy[port] ? ack_current[port].data : 16'(random.next());
+    end
+    sig_grant <= grant_driven;
+    cfg_underflow_clear <= clear_driven;
+    clear_driven = 1'b0;
+  end
+
+  // scenario helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int count;
+    count = 0;
+    while (!(rst_n && ready_up)) begin
+      @(negedge clk);
+      count++;
+      if (count > 1000) begin
+        fail("sts_ready never rose");
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic bit drained();
+    for (int port = 0; port < 4; port++) begin
+      if (operations[port].size() > 0 || drive[port].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (ack_busy[port] || ack_inject[port].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return model.untaken() == 0 && model.unwritten() == 0 && unacked.size() == 0;
+  endfunction
+
+  task automatic wait_drained(int limit, string what);
+    int count;
+    count = 0;
+    while (!drained()) begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s not drained after %0d cycles: %0d beats untaken, %0d arms unwritten, %0d puts unacknowledged",
+                       what, limit, model.untaken(), model.unwritten(), unacked.size()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint written_cycle(logic [63:0] value);
+    foreach (write_log[index]) begin
+      if (write_log[index].value == value) begin
+        return write_log[index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_written(logic [63:0] value, int limit, string what);
+    for (int count = 0; count <= limit; count++) begin
+      if (written_cycle(value) >= 0) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("%s: write of value %h missing after %0d cycles", what, value, limit));
+  endtask
+
+  int value_count;
+
+  function automatic logic [63:0] unique_value();
+    value_count++;
+    return {random.word(), 16'(random.next()), 16'(value_count)};
+  endfunction
+
+  task automatic increment(int port, int signal, int gap = 0);
+    operation_t operation;
+    operation = '{is_arm: 1'b0, signal: signal, pe: '0, address: '0, operation: '0, value: '0, gap: gap};
+    operations[port].push_back(operation);
+  endtask
+
+  task automatic arm(int port, int signal, logic [63:0] value, int gap = 0);
+    operation_t operation;
+    operation.is_arm = 1'b1;
+    operation.signal = signal;
+    operation.pe = 12'(random.next());
+    operation.address = 44'({random.word(), random.word()});
+    operation.operation = 4'(random.below(16));
+    operation.value = value;
+    operation.gap = gap;
+    operations[port].push_back(operation);
+  endtask
+
+  task automatic inject_ack(int port, int signal, int count, bit legal);
+    ack_inject[port].push_back('{data: {5'(count), 11'(signal)}, legal: legal});
+  endtask
+
+  task automatic clear_underflow();
+    @(negedge clk);
+    clear_driven = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  function automatic int taken_count(int signal);
+    return model.taken_increments(signal);
+  endfunction
+
+  task automatic wait_taken(int signal, int count, int limit, string what);
+    for (int step = 0; step <= limit; step++) begin
+      if (taken_count(signal) >= count) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("%s: %0d of %0d increments of signal %0d taken", what, taken_count(signal), count, signal));
+  endtask
+
+  task automatic finish();
+    if (signal_samples > 0 || test_name == "arm_zero") begin
+      $display("FIGURE tracker_signal_latency_cycles %0d", max_signal_latency);
+      if (signal_samples == 0) begin
+        fail("no signal latency measured");
+      end
+    end
+    if (model.untaken() != 0 || model.unwritten() != 0) begin
+      fail($sformatf("%0d beats untaken and %0d arms unwritten at the end", model.untaken(), model.unwritten()));
+    end
+    $display("run %s: %0d increments, %0d acknowledgments, %0d writes in %0d cycles", test_name, increments_taken,
+             acks_taken, writes_granted, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int base;
+    wait_ready();
+
+    // four increments a cycle to consecutive IDs, and both acknowledgment ports busy
+    base = 0;
+    for (int step = 0; step < 2400; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        increment(port, (base + 4 * step + port) % 256);
+      end
+    end
+    window_start = cycle + 300;
+    window_end = window_start + 1500;
+    wait_cycles(int'(window_end - cycle) + 2);
+    $display("FIGURE tracker_updates_per_1000_cycles %0d", (window_updates * 1000) / (window_end - window_start));
+    wait_drained(4000, "workload");
+
+    // arms among the updates
+    zero_ack_percent = 3;
+    grant_percent = 70;
+    for (int step = 0; step < 300; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        int signal;
+        signal = random.below(SIGNALS);
+        increment(port, signal);
+        if (step % 10 == 9) begin
+          arm(port, signal, unique_value());
+        end
+      end
+    end
+    wait_drained(4000, "workload with arms");
+  endtask
+
+  task automatic run_same_signal(bit all_ports);
+    int signal;
+    logic [63:0] value;
+    wait_ready();
+    signal = 1234;
+    watch_signal = signal;
+    ack_delay_min = 2;
+    ack_delay_max = 6;
+
+    // one signal updated every cycle, by one port or by all four
+    for (int step = 0; step < 1600; step++) begin
+      for (int port = 0; port < (all_ports ? 4 : 1); port++) begin
+        increment(port, signal);
+      end
+      if (step == 800) begin
+        value = unique_value();
+        arm(all_ports ? 2 : 1, signal, value);
+      end
+    end
+    window_start = cycle + 200;
+    window_end = window_start + 1000;
+    wait_cycles(int'(window_end - cycle) + 2);
+    $display("FIGURE same_signal_updates_per_1000_cycles %0d", (watch_updates * 1000) / (window_end - window_start));
+    wait_drained(8000, "same signal");
+  endtask
+
+  task automatic run_bank_load();
+    int signal;
+    int loaded [$];
+    logic [63:0] value;
+    wait_ready();
+    ack_auto = 1'b0;
+
+    for (int round = 0; round < 6; round++) begin
+      int bank;
+      int arm_port;
+      int increment_port;
+      bank = (3 * round + 1) % 8;
+      arm_port = round % 4;
+      increment_port = (round < 3) ? arm_port : (arm_port + 1) % 4;
+
+      // counts in one bank, then a stream of acknowledgments to it on both ports
+      loaded.delete();
+      for (int index = 0; index < 48; index++) begin
+        signal = (8 * (index + 48 * round) + bank) % SIGNALS;
+        loaded.push_back(signal);
+        for (int count = 0; count < 2; count++) begin
+          increment(index % 4, signal);
+        end
+      end
+      wait_drained(400, "bank load");
+      foreach (loaded[index]) begin
+        inject_ack(index % 2, loaded[index], 1, 1'b1);
+        inject_ack(1 - index % 2, loaded[index], 1, 1'b1);
+      end
+
+      // a put's increment and its arm reach the loaded bank behind the acknowledgments
+      signal = (8 * (1000 + round) + bank) % SIGNALS;
+      value = unique_value();
+      ack_hold[signal] = 1'b1;
+      wait_cycles(4);
+      increment(increment_port, signal);
+      arm(arm_port, signal, value, increment_port == arm_port ? 0 : 12);
+      wait_taken(signal, 1, 100, "increment behind the acknowledgments");
+      wait_cycles(150);
+      if (written_cycle(value) >= 0 && model.covered(model.find_arm(value)) > 0) begin
+        fail($sformatf("signal %0d written before its increment was acknowledged", signal));
+      end
+      inject_ack(round % 2, signal, 1, 1'b1);
+      wait_written(value, 40, "arm behind the acknowledgments");
+      ack_hold[signal] = 1'b0;
+      wait_drained(400, "bank load round");
+    end
+  endtask
+
+  task automatic run_ack_bank();
+    int signals [$];
+    logic [63:0] values [$];
+    wait_ready();
+    ack_auto = 1'b0;
+
+    // counts of four on 96 signals of bank 3, armed
+    for (int index = 0; index < 96; index++) begin
+      signals.push_back((8 * index + 3) % SIGNALS);
+      for (int count = 0; count < 4; count++) begin
+        increment((index + count) % 4, signals[index]);
+      end
+    end
+    wait_drained(600, "bank 3 counts");
+    for (int index = 0; index < 96; index++) begin
+      values.push_back(unique_value());
+      arm(index % 4, signals[index], values[index]);
+    end
+    wait_cycles(200);
+
+    // two acknowledgments a cycle to one bank, some to one signal on both ports
+    for (int round = 0; round < 2; round++) begin
+      foreach (signals[index]) begin
+        if (index % 3 == 0) begin
+          inject_ack(0, signals[index], 1, 1'b1);
+          inject_ack(1, signals[index], 1, 1'b1);
+        end else begin
+          inject_ack(round, signals[index], 2, 1'b1);
+        end
+      end
+    end
+    wait_drained(1500, "two acknowledgments a cycle to one bank");
+    foreach (values[index]) begin
+      if (written_cycle(values[index]) < 0) begin
+        fail($sformatf("signal %0d never written", signals[index]));
+      end
+    end
+
+    // four ports and both acknowledgment ports on one bank
+    ack_auto = 1'b1;
+    ack_delay_min = 1;
+    ack_delay_max = 8;
+    window_start = cycle + 100;
+    window_end = window_start + 600;
+    for (int step = 0; step < 250; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        increment(port, (8 * random.below(256) + 5) % SIGNALS);
+      end
+      if (step % 25 == 24) begin
+        arm(step % 4, (8 * random.below(256) + 5) % SIGNALS, unique_value());
+      end
+    end
+    wait_cycles(int'(window_end - cycle) + 2);
+    $display("FIGURE same_bank_updates_per_1000_cycles %0d", (window_updates * 1000) / (window_end - window_start));
+    wait_drained(3000, "one bank from every port");
+  endtask
+
+  task automatic run_table_full();
+    logic [63:0] values [$];
+    logic [63:0] extra;
+    int held_signal;
+    longint start;
+    wait_ready();
+    ack_auto = 1'b0;
+
+    // 256 armed signals, each with a count of one
+    for (int index = 0; index < TABLE_SLOTS + 1; index++) begin
+      increment(index % 4, index);
+    end
+    wait_drained(400, "counts for a full table");
+    start = cycle;
+    for (int index = 0; index < TABLE_SLOTS; index++) begin
+      values.push_back(unique_value());
+      arm(index % 4, index, values[index]);
+    end
+    for (int count = 0; model.armed_count < TABLE_SLOTS; count++) begin
+      if (count > 3000) begin
+        fail($sformatf("%0d of %0d arms taken", model.armed_count, TABLE_SLOTS));
+        break;
+      end
+      @(negedge clk);
+    end
+    $display("FIGURE tracker_table_fill_cycles %0d", cycle - start);
+
+    // one more arm waits and stalls only its own port
+    held_signal = TABLE_SLOTS;
+    extra = unique_value();
+    arm(0, held_signal, extra);
+    increment(0, 1500);
+    wait_cycles(20);
+    for (int index = 0; index < 12; index++) begin
+      increment(1 + index % 3, 1600 + index);
+    end
+    wait_cycles(100);
+    if (taken_count(1500) != 0) begin
+      fail("increment behind a held arm was taken");
+    end
+    for (int index = 0; index < 12; index++) begin
+      if (taken_count(1600 + index) != 1) begin
+        fail("increment on another port stalled behind a held arm");
+      end
+    end
+
+    // a write frees a slot
+    inject_ack(1, 77, 1, 1'b1);
+    wait_written(values[77], 40, "write from a full table");
+    wait_cycles(40);
+    if (taken_count(1500) != 1) begin
+      fail("held arm not taken after a slot was freed");
+    end
+    for (int index = 0; index < TABLE_SLOTS + 1; index++) begin
+      if (index != 77) begin
+        inject_ack(index % 2, index, 1, 1'b1);
+      end
+    end
+    inject_ack(0, 1500, 1, 1'b1);
+    for (int index = 0; index < 12; index++) begin
+      inject_ack(1, 1600 + index, 1, 1'b1);
+    end
+    wait_drained(2000, "full table");
+    if (written_cycle(extra) < 0) begin
+      fail("held arm never written");
+    end
+  endtask
+
+  task automatic run_arm_zero();
+    logic [63:0] values [4];
+    longint start;
+    wait_ready();
+    ack_delay_min = 30;
+    ack_delay_max = 40;
+
+    // arms that find the count at zero are written at once
+    for (int index = 0; index < 8; index++) begin
+      values[0] = unique_value();
+      start = cycle;
+      arm(index % 4, 40 + index, values[0]);
+      wait_written(values[0], ARM_LATENCY_BOUND + 6, "arm at zero");
+      if (written_cycle(values[0]) - start > max_arm_latency) begin
+        max_arm_latency = int'(written_cycle(values[0]) - start);
+      end
+      wait_cycles(10);
+    end
+    $display("FIGURE tracker_arm_at_zero_cycles %0d", max_arm_latency);
+    if (max_arm_latency > ARM_LATENCY_BOUND) begin
+      fail($sformatf("arm at zero written after %0d cycles", max_arm_latency));
+    end
+
+    // a second arm for an armed signal waits until the write is taken
+    egress_hold = 1'b1;
+    values[0] = unique_value();
+    values[1] = unique_value();
+    arm(0, 500, values[0]);
+    arm(1, 500, values[1], 5);
+    increment(1, 501, 0);
+    for (int index = 0; index < 20; index++) begin
+      arm(2 + index % 2, 600 + index, unique_value());
+    end
+    wait_cycles(100);
+    if (taken_count(501) != 0) begin
+      fail("increment behind a held arm was taken");
+    end
+    egress_hold = 1'b0;
+    wait_drained(500, "held arm");
+    if (written_cycle(values[0]) > written_cycle(values[1])) begin
+      fail("writes of one signal out of order");
+    end
+
+    // signal latency from the last acknowledgment
+    measure_latency = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      int signal;
+      signal = 700 + 9 * index;
+      values[0] = unique_value();
+      for (int count = 0; count <= index % 3; count++) begin
+        increment(index % 4, signal);
+      end
+      arm(index % 4, signal, values[0]);
+      wait_written(values[0], 200, "armed signal");
+    end
+
+    // stalls of the egress at random
+    wait_drained(300, "latency");
+    measure_latency = 1'b0;
+    grant_percent = 40;
+    for (int index = 0; index < 200; index++) begin
+      increment(index % 4, 800 + index % 16);
+      if (index % 5 == 0) begin
+        arm((index + 1) % 4, 800 + index % 16, unique_value());
+      end
+    end
+    wait_drained(3000, "egress stalls");
+  endtask
+
+  task automatic run_underflow();
+    logic [63:0] value;
+    wait_ready();
+
+    // the first signal ID is kept until the flag is cleared
+    inject_ack(0, 0, 0, 1'b1);
+    wait_cycles(30);
+    inject_ack(1, 1027, 1, 1'b0);
+    wait_cycles(20);
+    inject_ack(0, 13, 3, 1'b0);
+    wait_cycles(20);
+    if (!sts_underflow || sts_underflow_id != 11'd1027) begin
+      fail($sformatf("underflow %b id %0d, expected 1 and 1027", sts_underflow, sts_underflow_id));
+    end
+    clear_underflow();
+    wait_cycles(20);
+    inject_ack(0, 13, 1, 1'b0);
+    wait_cycles(20);
+    clear_underflow();
+    wait_cycles(20);
+
+    // counts below zero stay at zero
+    value = unique_value();
+    ack_hold[1027] = 1'b1;
+    increment(2, 1027);
+    arm(2, 1027, value);
+    wait_cycles(100);
+    if (written_cycle(value) >= 0) begin
+      fail("arm after an underflow written before its increment was acknowledged");
+    end
+    ack_hold[1027] = 1'b0;
+    wait_written(value, 100, "arm after an underflow");
+
+    // underflow beside legal updates, and an underflow with count at its largest
+    for (int index = 0; index < 40; index++) begin
+      increment(index % 4, 1100 + index);
+    end
+    inject_ack(1, 1999, 31, 1'b0);
+    wait_drained(600, "legal updates beside an underflow");
+    clear_underflow();
+    wait_drained(200, "underflow");
+  endtask
+
+  task automatic run_reset();
+    logic [63:0] values [$];
+    int recent [$];
+    int signal;
+    wait_ready();
+
+    // armed signals with counts of one
+    for (int index = 0; index < 8; index++) begin
+      ack_hold[400 + index] = 1'b1;
+      increment(index % 4, 400 + index);
+      arm(index % 4, 400 + index, unique_value());
+    end
+    wait_cycles(60);
+    if (model.armed_count != 8) begin
+      fail($sformatf("%0d of 8 arms taken before reset", model.armed_count));
+    end
+
+    // every bank busy, and one bank loaded past its queue, when the reset comes. Only increments are
+    // sent, so that nothing queued nets out to zero.
+    ack_auto = 1'b0;
+    for (int step = 0; step < 200; step++) begin
+      for (int port = 0; port < 3; port++) begin
+        signal = (step % 2 == 0) ? (8 * random.below(256) + 5) % SIGNALS : random.below(SIGNALS);
+        increment(port, signal);
+      end
+
+      // arms on the first rows, written at once, so that slot map writes are in flight at the reset
+      if (step % 4 == 0) begin
+        arm(3, 64 + step % 32, unique_value());
+      end else begin
+        increment(3, random.below(SIGNALS));
+      end
+    end
+    inject_ack(0, 999, 1, 1'b0);
+    wait_cycles(120);
+    @(negedge clk);
+    foreach (touched[index]) begin
+      if (touched[index].cycle >= cycle - 40) begin
+        recent.push_back(touched[index].signal);
+      end
+    end
+    rst_n = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      operations[port].delete();
+    end
+    wait_cycles(10);
+    rst_n = 1'b1;
+
+    // a second reset in the sweep
+    wait_cycles(50);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+
+    // acknowledgments offered from release, taken in the first cycle after the sweep
+    wait_cycles(1);
+    inject_ack(0, 1500, 1, 1'b0);
+    inject_ack(1, 12, 0, 1'b1);
+    wait_ready();
+    wait_cycles(3);
+    if (ack_accepted_cycle[0] != first_ack_ready[0] || ack_accepted_cycle[1] != first_ack_ready[1]) begin
+      fail($sformatf("acknowledgments taken in cycles %0d and %0d, their readies rose in cycles %0d and %0d",
+                     ack_accepted_cycle[0], ack_accepted_cycle[1], first_ack_ready[0], first_ack_ready[1]));
+    end
+    wait_cycles(20);
+    if (!sts_underflow || sts_underflow_id != 11'd1500) begin
+      fail($sformatf("underflow %b id %0d after the first acknowledgment after reset", sts_underflow, sts_underflow_id));
+    end
+    clear_underflow();
+
+    // counts and arms are gone, so arms on armed and counted signals are written at once
+    for (int index = 0; index < 8; index++) begin
+      values.push_back(unique_value());
+      arm(index % 4, 400 + index, values[index]);
+    end
+    recent.sort();
+    for (int index = 0; index < recent.size(); index++) begin
+      if (index == 0 || recent[index] != recent[index - 1]) begin
+        values.push_back(unique_value());
+        arm(index % 4, recent[index], values[values.size() - 1]);
+      end
+    end
+    for (int index = 0; index < 32; index++) begin
+      values.push_back(unique_value());
+      arm(index % 4, 64 + index, values[values.size() - 1]);
+    end
+    foreach (values[index]) begin
+      wait_written(values[index], 80, "arm on a signal counted or armed before reset");
+    end
+    for (int index = 0; index < 8; index++) begin
+      ack_hold[400 + index] = 1'b0;
+    end
+    ack_auto = 1'b1;
+    for (int step = 0; step < 100; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        increment(port, random.below(SIGNALS));
+      end
+    end
+    wait_drained(1000, "traffic after reset");
+  endtask
+
+  task automatic run_random();
+    int signals [12];
+
+    // pairs that share a bank row, one in each half
+    for (int index = 0; index < 12; index += 2) begin
+      signals[index] = random.chance(50) ? 16 * random.below(128) + random.below(2) : random.below(SIGNALS);
+      signals[index + 1] = signals[index] ^ 8;
+    end
+    ack_delay_min = 1;
+    ack_delay_max = random.range(4, 60);
+    ack_combine_max = random.range(1, 31);
+    zero_ack_percent = 4;
+    grant_percent = random.range(30, 100);
+    wait_ready();
+
+    for (int port = 0; port < 4; port++) begin
+      for (int step = 0; step < 400; step++) begin
+        int signal;
+        signal = signals[random.below(12)];
+        if (random.chance(85)) begin
+          increment(port, signal, random.chance(70) ? 0 : random.below(6));
+        end else begin
+          arm(port, signal, unique_value(), random.below(3));
+        end
+      end
+    end
+    fork
+      begin
+        for (int round = 0; round < 8; round++) begin
+          wait_cycles(random.range(50, 200));
+          egress_hold = random.chance(40);
+          port_enable[random.below(4)] = random.chance(70);
+        end
+        egress_hold = 1'b0;
+        foreach (port_enable[port]) begin
+          port_enable[port] = 1'b1;
+        end
+      end
+    join_none
+    wait_drained(12000, "random updates");
+  endtask
+
+  // test selection
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    seed = 1;
+    value_count = 0;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 6007 + 3);
+    model = new();
+    cycle_limit = 30000;
+    reset_low_edges = 0;
+    release_edges = 0;
+    reset_long = 1'b0;
+    ready_up = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      credits[port] = UPDATE_CREDITS;
+      port_sent[port] = 1'b0;
+      port_beat[port] = '{kind: 2'b00, data: '0, arm: -1, index: -1, cycle: 0};
+      port_enable[port] = 1'b1;
+    end
+    foreach (ack_hold[index]) begin
+      ack_hold[index] = 1'b0;
+    end
+    ack_auto = 1'b1;
+    ack_delay_min = 2;
+    ack_delay_max = 12;
+    ack_combine_max = 31;
+    zero_ack_percent = 0;
+    for (int port = 0; port < 2; port++) begin
+      ack_enable[port] = 1'b1;
+      ack_busy[port] = 1'b0;
+      ack_current[port] = '{data: '0, legal: 1'b0};
+      ack_accepted_cycle[port] = -1;
+    end
+    grant_driven = 1'b0;
+    egress_hold = 1'b0;
+    grant_percent = 100;
+    head_valid = 1'b0;
+    previous_grant = 1'b0;
+    first_ack_ready[0] = -1;
+    first_ack_ready[1] = -1;
+    head_header = '0;
+    head_data = '0;
+    head_arm = -1;
+    previous_next_valid = 1'b0;
+    underflow_expected = 1'b0;
+    underflow_cycle = 0;
+    underflow_first = 0;
+    clear_cycle = -100;
+    clear_driven = 1'b0;
+    window_start = -1;
+    window_end = -1;
+    window_updates = 0;
+    watch_signal = -1;
+    watch_updates = 0;
+    increments_taken = 0;
+    acks_taken = 0;
+    writes_granted = 0;
+    max_signal_latency = 0;
+    max_arm_latency = 0;
+    measure_latency = 1'b0;
+    signal_samples = 0;
+
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    upd_valid = '0;
+    upd_kind = '0;
+    upd_data = '0;
+    ack_valid = '0;
+    ack_data = '0;
+    sig_grant = 1'b0;
+    cfg_underflow_clear = 1'b0;
+    wait_cycles(12);
+    rst_n = 1'b1;
+
+    case (test_name)
+      "workload": run_workload();
+      "same_signal": run_same_signal(1'b0);
+      "same_signal_all": run_same_signal(1'b1);
+      "bank_load": run_bank_load();
+      "ack_bank": run_ack_bank();
+      "table_full": run_table_full();
+      "arm_zero": run_arm_zero();
+      "underflow": run_underflow();
+      "reset": run_reset();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
