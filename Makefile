@@ -1,0 +1,120 @@
+LEVEL ?= psu_slice
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+PARTITIONS := psu_slice psu_tracker
+LEVELS := $(PARTITIONS) kohatu_psu
+STAGES := synth floorplan pdn global place groute abstract
+
+.PHONY: all libs model ci signoff $(STAGES)
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+
+all: psu_slice-groute kohatu_psu-place
+
+$(STAGES): %: $(LEVEL)-%
+
+# kit libraries, unpacked once so that Yosys and ABC read them directly
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := build/flow/lib
+LIB_SOURCES := $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_*_nldm_*.lib*)))
+LIBS := $(addprefix $(LIB_DIR)/,$(notdir $(LIB_SOURCES:.gz=)))
+MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram_256x128
+LIBS += $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_slow.lib $(LIB_DIR)/$(macro)_fast.lib)
+
+libs: $(LIBS)
+
+$(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(LIB_DIR)
+	zcat $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(LIB_DIR)
+	cp $< $@
+
+$(LIB_DIR)/%_slow.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(LIB_DIR)
+	sed 's/^library(\(.*\))/library(\1_slow)/' $< > $@
+
+$(LIB_DIR)/%_fast.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(LIB_DIR)
+	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# sources of each level; the top reads the partitions' RTL for their ports only
+rtl_psu_slice := $(sort $(wildcard rtl/psu_slice*.sv)) rtl/psu_sram_64x256.sv rtl/psu_clock_gate.sv
+rtl_psu_tracker := $(sort $(wildcard rtl/psu_tracker*.sv)) rtl/psu_rf_128x64.sv \
+  rtl/psu_sram_256x128.sv rtl/psu_clock_gate.sv
+rtl_kohatu_psu := rtl/kohatu_psu.sv $(sort $(wildcard rtl/psu_top_*.sv)) rtl/psu_sync.sv \
+  rtl/psu_reset_sync.sv $(sort $(rtl_psu_slice) $(rtl_psu_tracker))
+
+# partition views that the top is built from
+views_psu_slice := build/psu_slice/psu_slice.lef build/psu_slice/psu_slice_slow.lib \
+  build/psu_slice/psu_slice_fast.lib
+views_psu_tracker := build/psu_tracker/psu_tracker.lef build/psu_tracker/psu_tracker_slow.lib \
+  build/psu_tracker/psu_tracker_fast.lib
+blocks_kohatu_psu := $(views_psu_slice) $(views_psu_tracker)
+
+STAGE := flow/stage.sh
+COMMON := flow/stage.sh flow/asap7.tcl flow/common.tcl
+OPENROAD := openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
+
+define level_rules
+$(1)-synth: libs
+	@LEVEL=$(1) RTL_FILES="$$(rtl_$(1))" $$(STAGE) $(1) synth \
+	  "flow/stage.sh flow/asap7.tcl flow/synth.tcl flow/abc.script flow/clock_gate_map.v \
+	  flow/$(1)/settings.tcl $$(rtl_$(1))" \
+	  "build/$(1)/1_synth.v" \
+	  yosys -c flow/synth.tcl
+
+$(1)-floorplan: $(1)-synth $(if $(filter kohatu_psu,$(1)),$(PARTITIONS:%=%-abstract))
+	@LEVEL=$(1) $$(STAGE) $(1) floorplan \
+	  "$$(COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/$(1)/settings.tcl \
+	  flow/$(1)/floorplan.tcl constraints/$(1).sdc build/$(1)/1_synth.v $$(blocks_$(1))" \
+	  "build/$(1)/2_floorplan.odb" \
+	  $$(OPENROAD) flow/floorplan.tcl
+
+$(1)-pdn: $(1)-floorplan
+	@LEVEL=$(1) $$(STAGE) $(1) pdn \
+	  "$$(COMMON) flow/pdn.tcl flow/$(1)/settings.tcl flow/$(1)/pdn.tcl build/$(1)/2_floorplan.odb" \
+	  "build/$(1)/3_pdn.odb" \
+	  $$(OPENROAD) flow/pdn.tcl
+
+$(1)-global: $(1)-pdn
+	@LEVEL=$(1) $$(STAGE) $(1) global \
+	  "$$(COMMON) flow/global_place.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  build/$(1)/3_pdn.odb $$(blocks_$(1))" \
+	  "build/$(1)/4_1_global_place.odb" \
+	  $$(OPENROAD) flow/global_place.tcl
+
+$(1)-place: $(1)-global
+	@LEVEL=$(1) $$(STAGE) $(1) place \
+	  "$$(COMMON) flow/place.tcl flow/buffer_tree.tcl flow/picture.py flow/$(1)/settings.tcl \
+	  constraints/$(1).sdc build/$(1)/4_1_global_place.odb $$(blocks_$(1))" \
+	  "build/$(1)/4_place.odb" \
+	  $$(OPENROAD) flow/place.tcl
+
+$(1)-groute: $(1)-place
+	@LEVEL=$(1) $$(STAGE) $(1) groute \
+	  "$$(COMMON) flow/groute.tcl flow/$(1)/settings.tcl build/$(1)/4_place.odb" \
+	  "build/$(1)/reports/groute.txt" \
+	  $$(OPENROAD) flow/groute.tcl
+
+$(1)-abstract: $(1)-place
+	@LEVEL=$(1) $$(STAGE) $(1) abstract \
+	  "$$(COMMON) flow/abstract.sh flow/abstract.tcl flow/$(1)/settings.tcl constraints/$(1).sdc build/$(1)/4_place.odb" \
+	  "$$(views_$(1))" \
+	  flow/abstract.sh
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+model:
+	$(MAKE) -C model/murphi
+
+ci:
+	bash scripts/ci.sh
+
+signoff: all
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || exit 1; \
+	done

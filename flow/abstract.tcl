@@ -1,0 +1,15 @@
+source flow/common.tcl
+
+set corner $::env(CORNER)
+read_db $out/4_place.odb
+read_corners [list $corner]
+read_constraints
+set_parasitics
+estimate_parasitics -placement
+
+# the view carries the block's own clock latency, not the source's
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+}

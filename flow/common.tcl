@@ -1,0 +1,183 @@
+source flow/asap7.tcl
+
+set level $::env(LEVEL)
+set out build/$level
+source flow/$level/settings.tcl
+set_thread_count $::env(NUM_THREADS)
+
+proc read_views {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $::macros {
+    read_lef [macro_lef $macro]
+  }
+  foreach partition $::partitions {
+    read_lef build/$partition/$partition.lef
+  }
+}
+
+# slow for setup, fast for hold; the SRAMs have a typical view only, which the
+# SDC derates
+proc read_corners {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [dict get {slow SS fast FF} $corner]
+    foreach lib [cell_libs $kit_corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $::macros {
+      read_liberty -corner $corner [macro_lib $macro $corner]
+    }
+    foreach partition $::partitions {
+      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+    }
+  }
+}
+
+# every get_* in the SDC must match something
+proc read_constraints {} {
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::flow_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::flow_COMMAND {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc constraints/$::level.sdc} message]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    rename ::flow_$command ::$command
+  }
+  if {$failed} {
+    error "constraints/$::level.sdc: $message"
+  }
+}
+
+proc picture_lefs {} {
+  set lefs [concat [list $::tech_lef] $::cell_lefs]
+  foreach macro $::macros {
+    lappend lefs [macro_lef $macro]
+  }
+  foreach partition $::partitions {
+    lappend lefs build/$partition/$partition.lef
+  }
+  return $lefs
+}
+
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # the platform's clock figure is an average over layers, and the trunks run on M5
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {odb} {
+  read_db $odb
+  read_corners
+  read_constraints
+  set_parasitics
+}
+
+proc write_stage {name} {
+  write_db $::out/$name.odb
+}
+
+# fails on a supply pin left open, so no later stage sees a floating cell
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# fails on a macro outside the core, off the placement grid or on another macro
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    set site_dbu [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+    set row_dbu [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
+    if {([$box xMin] - [$core xMin]) % $site_dbu != 0 || ([$box yMin] - [$core yMin]) % $row_dbu != 0} {
+      error "macro $name is off the site grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# fails on an endpoint that no constraint reaches
+proc check_constrained {} {
+  set report $::out/reports/unconstrained.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} {
+    puts $text
+    error "timing setup is incomplete, see $report"
+  }
+}
+
+# standard cells over the core less macros, their halos and exclusive regions,
+# as the floorplan targets count it; the blocked gaps lie inside the halos
+proc level_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set cells 0.0
+  set taken 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+      set taken [expr {$taken + ([$box getDX] + 2 * $::macro_halo * $dbu) * ([$box getDY] + 2 * $::macro_halo * $dbu)}]
+    } else {
+      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      foreach box [$region getBoundaries] {
+        set taken [expr {$taken + double([$box getDX]) * [$box getDY]}]
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+          set master [$inst getMaster]
+          set cells [expr {$cells - double([$master getWidth]) * [$master getHeight]}]
+        }
+      }
+    }
+  }
+  return [expr {100.0 * $cells / (double([$core dx]) * [$core dy] - $taken)}]
+}

@@ -1,0 +1,34 @@
+source flow/common.tcl
+
+load_stage $out/3_pdn.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# buffers that a region or group holds stay; ABC's own buffering goes
+set kept {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    lappend kept [$inst getName]
+  }
+}
+if {[llength $kept] > 0} {
+  set_dont_touch [get_cells $kept]
+}
+remove_buffers
+if {[llength $kept] > 0} {
+  unset_dont_touch [get_cells $kept]
+}
+
+# every port gets its own buffer, except the feedthroughs, which have theirs
+# in the band, and the nets that get a tree
+set own_buffers [get_nets [concat $tree_nets $unbuffered_ports]]
+set_dont_touch $own_buffers
+buffer_ports -inputs -outputs
+unset_dont_touch $own_buffers
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding
+
+write_stage 4_1_global_place

@@ -1,0 +1,26 @@
+# synthesis
+set top kohatu_psu
+set partitions {psu_slice psu_tracker}
+set macros {}
+set clock_period_ps 888.9
+
+# floorplan
+set channel_limit 12.0
+set block_halo 2.0
+set macro_halo $block_halo
+set utilization 0.50
+set strip_min_width 20.0
+
+# placement
+set top_routing_layer M7
+set place_density 0.60
+set cell_padding 1
+set tree_nets {scan_en}
+set unbuffered_ports {}
+set tree_group 16
+set tree_leaf_cell BUFx4_ASAP7_75t_L
+set tree_trunk_cell BUFx8_ASAP7_75t_L
+
+# global route
+set routing_adjustment 0.25
+set routing_iterations 10

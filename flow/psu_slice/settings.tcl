@@ -1,0 +1,36 @@
+# synthesis
+set top psu_slice
+set partitions {}
+set macros {fakeram7_64x256}
+set clock_period_ps 888.9
+
+# floorplan
+# two slice rows and the middle channel set the die's height, which is about
+# 2.5 times less than its width; the height keeps the M4 and M6 tracks
+# symmetric under MX (0.168 + 0.192 n)
+set die_height 100.008
+set core_margin 1.08
+set utilization 0.48
+set macro_halo 2.0
+# the tag SRAM carries the fewest live bits, so it stands farthest from the
+# output buffer at the east edge
+set sram_order {*u_tag* *u_data_low* *u_data_high*}
+set pin_channel 15.0
+set band_track_share 0.75
+set m6_strap_share 0.13
+set slot_start 1.6
+set slot_pitch 0.096
+
+# placement
+set top_routing_layer M6
+set place_density 0.60
+set cell_padding 1
+set tree_nets {scan_en}
+set unbuffered_ports {ft_in* ft_out* ft_ret_in ft_ret_out}
+set tree_group 16
+set tree_leaf_cell BUFx4_ASAP7_75t_L
+set tree_trunk_cell BUFx8_ASAP7_75t_L
+
+# global route
+set routing_adjustment 0.25
+set routing_iterations 10

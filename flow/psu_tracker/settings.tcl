@@ -1,0 +1,27 @@
+# synthesis
+set top psu_tracker
+set partitions {}
+set macros {fakeregfile_128x64 fakeram_256x128}
+set clock_period_ps 888.9
+
+# floorplan
+# the tracker sits in the die's south-east corner below the top region
+set die_height 100.008
+set core_margin 1.08
+set utilization 0.54
+set macro_halo 2.0
+set min_channel 10.0
+
+# placement
+set top_routing_layer M6
+set place_density 0.65
+set cell_padding 1
+set tree_nets {scan_en}
+set unbuffered_ports {}
+set tree_group 16
+set tree_leaf_cell BUFx4_ASAP7_75t_L
+set tree_trunk_cell BUFx8_ASAP7_75t_L
+
+# global route
+set routing_adjustment 0.25
+set routing_iterations 10
