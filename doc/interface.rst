@@ -549,9 +549,9 @@ Update port
 ~~~~~~~~~~~
 
 The update port carries increments and arms from a slice to the tracker in the
-slice's stream order. It is credit based: a slice holds 6 credits after reset,
+slice's stream order. It is credit based: a slice holds 8 credits after reset,
 spends one for each beat it sends, and gets one back with each ``upd_taken``
-pulse. The tracker has a 6-beat buffer for each port. Beats of one arm are
+pulse. The tracker has an 8-beat buffer for each port. Beats of one arm are
 sent in order with no other beat between them.
 
 .. list-table::

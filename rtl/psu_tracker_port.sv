@@ -24,7 +24,7 @@ module psu_tracker_port (
   input  logic         disarm_event
 );
 
-  localparam int BEATS = 6;
+  localparam int BEATS = 8;
 
   localparam logic [1:0] KIND_INCREMENT = 2'b00;
   localparam logic [1:0] KIND_ARM_FIRST = 2'b01;
@@ -39,8 +39,8 @@ module psu_tracker_port (
 
   logic [1:0]  kind [BEATS];
   logic [35:0] data [BEATS];
-  logic [2:0]  count;
-  logic [2:0]  position;
+  logic [3:0]  count;
+  logic [3:0]  position;
   logic        consumed;
   logic        take;
   logic        pop;
@@ -59,11 +59,11 @@ module psu_tracker_port (
   // a beat taken in the last cycle is still at index 0 and leaves at this
   // edge, so the next one is presented. This keeps the combining stage out
   // of the buffer's shift path.
-  assign head_valid = count > {2'b00, consumed};
+  assign head_valid = count > {3'b000, consumed};
   assign head_id = consumed ? data[1][10:0] : data[0][10:0];
   assign head_kind = consumed ? kind[1] : kind[0];
   assign increment_valid = run && head_valid && head_kind == KIND_INCREMENT && state == ARM_IDLE;
-  assign arm_ready = run && !consumed && count >= 3'd4 && kind[0] == KIND_ARM_FIRST && state == ARM_IDLE;
+  assign arm_ready = run && !consumed && count >= 4'd4 && kind[0] == KIND_ARM_FIRST && state == ARM_IDLE;
 
   // a continuation beat with no arm ahead of it is dropped
   assign stray = run && head_valid && head_kind[1] && state == ARM_IDLE;
@@ -75,11 +75,11 @@ module psu_tracker_port (
   // buffer, oldest beat at index 0
   assign take = (increment_valid && increment_take) || stray || state == ARM_DRAIN;
   assign pop = consumed || state == ARM_DRAIN;
-  assign position = count - {2'b00, pop};
+  assign position = count - {3'b000, pop};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < BEATS; i++) begin
-      if (beat_valid && position == 3'(i)) begin
+      if (beat_valid && position == 4'(i)) begin
         kind[i] <= beat_kind;
         data[i] <= beat_data;
       end else if (pop && i < BEATS - 1) begin
@@ -91,12 +91,12 @@ module psu_tracker_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      count <= 4'd0;
       consumed <= 1'b0;
       taken <= 1'b0;
     end else begin
-      if (beat_valid && position != 3'(BEATS)) begin
-        count <= position + 3'd1;
+      if (beat_valid && position != 4'(BEATS)) begin
+        count <= position + 4'd1;
       end else begin
         count <= position;
       end

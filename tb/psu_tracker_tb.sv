@@ -6,7 +6,7 @@ module psu_tracker_tb;
 
   localparam int SWEEP_CYCLES = 128;
   localparam int READY_LIMIT = 136;
-  localparam int UPDATE_CREDITS = 6;
+  localparam int UPDATE_CREDITS = 8;
   localparam int SIGNAL_LATENCY_BOUND = 11;
   localparam int ARM_LATENCY_BOUND = 16;
   localparam int UNDERFLOW_DELAY = 12;
