@@ -1,6 +1,6 @@
 module psu_slice #(
   parameter int LANES_PER_CYCLE = 16,
-  parameter int OUT_ENTRIES = 5
+  parameter int OUT_ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -193,16 +193,15 @@ module psu_slice #(
   );
 
   // staging queue and bypass
-  logic [$clog2(OUT_ENTRIES+1)-1:0] out_count_next;
+  logic         room;
+  logic         staging_read;
   logic         put_valid;
   logic [511:0] put_data;
   logic [15:0]  put_mask;
   logic [63:0]  put_header;
   logic         staging_busy;
 
-  psu_slice_staging #(
-    .OUT_ENTRIES (OUT_ENTRIES)
-  ) u_staging (
+  psu_slice_staging u_staging (
     .clk            (clk),
     .rst_n          (local_rst_n),
     .closed_valid   (closed_valid),
@@ -210,7 +209,8 @@ module psu_slice #(
     .closed_mask    (closed_mask),
     .closed_header  (closed_header),
     .closed_taken   (closed_taken),
-    .out_count_next (out_count_next),
+    .room           (room),
+    .read           (staging_read),
     .put_valid      (put_valid),
     .put_data       (put_data),
     .put_mask       (put_mask),
@@ -232,7 +232,8 @@ module psu_slice #(
     .put_mask        (put_mask),
     .put_header      (put_header),
     .taken_increment (taken_increment),
-    .out_count_next  (out_count_next),
+    .staging_read    (staging_read),
+    .room            (room),
     .out_valid       (out_valid),
     .out_next_valid  (out_next_valid),
     .out_data        (out_data),
@@ -242,13 +243,17 @@ module psu_slice #(
     .busy            (output_busy)
   );
 
-  // status
+  // status, stored inverted so that the flop's QN output drives the pin
+  logic sts_busy_n;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      sts_busy <= 1'b0;
+      sts_busy_n <= 1'b1;
     end else begin
-      sts_busy <= intake_busy || crossbar_busy || builder_busy || update_busy || staging_busy || output_busy;
+      sts_busy_n <= !(intake_busy || crossbar_busy || builder_busy || update_busy || staging_busy || output_busy);
     end
   end
+
+  assign sts_busy = !sts_busy_n;
 
 endmodule

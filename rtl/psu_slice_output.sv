@@ -1,5 +1,5 @@
 module psu_slice_output #(
-  parameter int OUT_ENTRIES = 5
+  parameter int OUT_ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -9,7 +9,8 @@ module psu_slice_output #(
   input  logic [15:0]  put_mask,
   input  logic [63:0]  put_header,
   input  logic         taken_increment,
-  output logic [$clog2(OUT_ENTRIES+1)-1:0] out_count_next,
+  input  logic         staging_read,
+  output logic         room,
   output logic         out_valid,
   output logic         out_next_valid,
   output logic [511:0] out_data,
@@ -19,81 +20,25 @@ module psu_slice_output #(
   output logic         busy
 );
 
-  localparam int COUNT_BITS = $clog2(OUT_ENTRIES + 1);
+  localparam int COUNT_BITS = $clog2(OUT_ENTRIES + 2);
   localparam int BEHIND = OUT_ENTRIES - 1;
   localparam int POINTER_BITS = (BEHIND > 1) ? $clog2(BEHIND) : 1;
-
-  // the head register drives the port, the entries behind it form a small ring
-  logic [15:0]             head_mask;
-  logic [63:0]             head_header;
-  logic [511:0]            behind_data [BEHIND];
-  logic [15:0]             behind_mask [BEHIND];
-  logic [63:0]             behind_header [BEHIND];
-  logic [POINTER_BITS-1:0] behind_read;
-  logic [POINTER_BITS-1:0] behind_write;
-  logic [COUNT_BITS-1:0]   out_count;
-  logic                    head_valid;
-  logic                    behind_empty;
-  logic                    head_from_behind;
-
-  logic head_load;
-  logic behind_pop;
-  logic behind_push;
-
-  assign head_valid = (out_count != '0);
-  assign behind_empty = (out_count <= COUNT_BITS'(1));
-  assign out_count_next = out_count + COUNT_BITS'(put_valid) - COUNT_BITS'(out_grant);
-  assign head_load = (!head_valid || out_grant) && (!behind_empty || put_valid);
-  assign behind_pop = head_load && !behind_empty;
-  assign behind_push = put_valid && !(head_load && behind_empty);
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     next_pointer = (pointer == POINTER_BITS'(BEHIND - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      behind_read <= '0;
-      behind_write <= '0;
-      out_count <= '0;
-      head_from_behind <= 1'b0;
-    end else begin
-      if (behind_pop) begin
-        behind_read <= next_pointer(behind_read);
-      end
-      if (behind_push) begin
-        behind_write <= next_pointer(behind_write);
-      end
-      out_count <= out_count_next;
-      // a copy of the count that only drives the wide head multiplexer
-      head_from_behind <= (out_count_next > COUNT_BITS'(1));
-    end
-  end
+  // every put enters the ring, and the head register loads only from the ring, so a put reaches the head a
+  // cycle after it arrives, which the wait for its increment hides
+  logic                    head_valid;
+  logic [COUNT_BITS-1:0]   out_count;
+  logic [POINTER_BITS-1:0] ring_read;
+  logic [POINTER_BITS-1:0] ring_write;
+  logic [511:0]            ring_data [BEHIND];
+  logic [15:0]             ring_mask [BEHIND];
+  logic [63:0]             ring_header [BEHIND];
 
-  // head register
-  logic head_clk;
-
-  psu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (head_from_behind) begin
-      out_data <= behind_data[behind_read];
-      head_mask <= behind_mask[behind_read];
-      head_header <= behind_header[behind_read];
-    end else begin
-      out_data <= put_data;
-      head_mask <= put_mask;
-      head_header <= put_header;
-    end
-  end
-
-  // entries behind the head
-  for (genvar e = 0; e < BEHIND; e++) begin : g_behind
+  for (genvar e = 0; e < BEHIND; e++) begin : g_ring
     logic         entry_clk;
     logic [511:0] entry_data;
     logic [15:0]  entry_mask;
@@ -101,7 +46,7 @@ module psu_slice_output #(
 
     psu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (behind_push && (behind_write == POINTER_BITS'(e))),
+      .enable      (put_valid && (ring_write == POINTER_BITS'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -112,41 +57,136 @@ module psu_slice_output #(
       entry_header <= put_header;
     end
 
-    assign behind_data[e] = entry_data;
-    assign behind_mask[e] = entry_mask;
-    assign behind_header[e] = entry_header;
+    assign ring_data[e] = entry_data;
+    assign ring_mask[e] = entry_mask;
+    assign ring_header[e] = entry_header;
   end
 
   // release: the puts whose increments were taken are the oldest ones in the buffer
   logic [6:0]            taken_ahead;
   logic [COUNT_BITS-1:0] released_count;
-  logic [COUNT_BITS-1:0] released_next;
   logic                  release_put;
 
   assign release_put = (taken_ahead != 7'd0 || taken_increment) && (out_count != released_count || put_valid);
-  assign released_next = released_count + COUNT_BITS'(release_put) - COUNT_BITS'(out_grant);
 
-  always_ff @(posedge clk) begin
+  // next state for both values of out_grant, with the reset folded in, so the late grant only selects
+  // between two kept nets in front of each register it reaches
+  logic                    ring_waiting;
+  logic [COUNT_BITS-1:0]   count_next;
+  logic [COUNT_BITS-1:0]   released_next;
+  logic                    load_kept;
+  logic [POINTER_BITS-1:0] read_next;
+
+  assign ring_waiting = (out_count > COUNT_BITS'(head_valid));
+  assign count_next = out_count + COUNT_BITS'(put_valid);
+  assign released_next = released_count + COUNT_BITS'(release_put);
+  assign load_kept = !head_valid && ring_waiting;
+  assign read_next = next_pointer(ring_read);
+
+  typedef struct packed {
+    logic                    load;
+    logic                    head_valid;
+    logic [COUNT_BITS-1:0]   out_count;
+    logic [COUNT_BITS-1:0]   released_count;
+    logic [POINTER_BITS-1:0] ring_read;
+    logic                    room;
+    logic                    out_valid;
+    logic                    out_next_valid;
+  } grant_state_t;
+
+  (* keep *) grant_state_t granted;
+  (* keep *) grant_state_t kept;
+  grant_state_t            selected;
+
+  // room counts a staging read in flight, which already owns a place in the buffer
+  always_comb begin
+    granted.load = ring_waiting;
+    granted.head_valid = ring_waiting;
+    granted.out_count = count_next - 1'b1;
+    granted.released_count = released_next - 1'b1;
+    granted.ring_read = ring_waiting ? read_next : ring_read;
+    granted.room = (count_next + COUNT_BITS'(staging_read)) <= COUNT_BITS'(OUT_ENTRIES);
+    granted.out_valid = ring_waiting && (released_next > COUNT_BITS'(1));
+    granted.out_next_valid = ring_waiting && (released_next > COUNT_BITS'(2));
+
+    kept.load = load_kept;
+    kept.head_valid = head_valid || ring_waiting;
+    kept.out_count = count_next;
+    kept.released_count = released_next;
+    kept.ring_read = load_kept ? read_next : ring_read;
+    kept.room = (count_next + COUNT_BITS'(staging_read)) < COUNT_BITS'(OUT_ENTRIES);
+    kept.out_valid = (head_valid || ring_waiting) && (released_next != '0);
+    kept.out_next_valid = (head_valid || ring_waiting) && (released_next > COUNT_BITS'(1));
+
     if (!rst_n) begin
-      taken_ahead <= 7'd0;
-      released_count <= '0;
-      out_valid <= 1'b0;
-      out_next_valid <= 1'b0;
-    end else begin
-      taken_ahead <= taken_ahead + 7'(taken_increment) - 7'(release_put);
-      released_count <= released_next;
-      out_valid <= (released_next != '0);
-      out_next_valid <= (released_next > COUNT_BITS'(1));
+      granted = '0;
+      kept = '0;
+      granted.room = 1'b1;
+      kept.room = 1'b1;
     end
   end
 
-  // transmit format, kind 2'b01 and a line-aligned byte address
-  for (genvar w = 0; w < 16; w++) begin : g_mask
-    assign out_mask[4*w +: 4] = {4{head_mask[w]}};
+  assign selected = out_grant ? granted : kept;
+
+  // the port registers are stored inverted because the kit's flops have a QN output only, which then
+  // drives the pin without an inverter
+  logic out_valid_n;
+  logic out_next_valid_n;
+
+  always_ff @(posedge clk) begin
+    head_valid <= selected.head_valid;
+    out_count <= selected.out_count;
+    released_count <= selected.released_count;
+    ring_read <= selected.ring_read;
+    room <= selected.room;
+    out_valid_n <= !selected.out_valid;
+    out_next_valid_n <= !selected.out_next_valid;
   end
 
-  assign out_header = {2'b01, head_header[63:11], 6'd0, head_header[10:0]};
+  assign out_valid = !out_valid_n;
+  assign out_next_valid = !out_next_valid_n;
 
-  assign busy = head_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_write <= '0;
+      taken_ahead <= 7'd0;
+    end else begin
+      if (put_valid) begin
+        ring_write <= next_pointer(ring_write);
+      end
+      taken_ahead <= taken_ahead + 7'(taken_increment) - 7'(release_put);
+    end
+  end
+
+  // head register
+  logic head_clk;
+
+  psu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (selected.load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  logic [511:0] out_data_n;
+  logic [15:0]  head_mask_n;
+  logic [63:0]  head_header_n;
+
+  always_ff @(posedge head_clk) begin
+    out_data_n <= ~ring_data[ring_read];
+    head_mask_n <= ~ring_mask[ring_read];
+    head_header_n <= ~ring_header[ring_read];
+  end
+
+  assign out_data = ~out_data_n;
+
+  // transmit format, four mask bits a word, kind 2'b01 and a line-aligned byte address
+  for (genvar w = 0; w < 16; w++) begin : g_mask
+    assign out_mask[4*w +: 4] = {4{!head_mask_n[w]}};
+  end
+
+  assign out_header = {2'b01, ~head_header_n[63:11], 6'd0, ~head_header_n[10:0]};
+
+  assign busy = (out_count != '0);
 
 endmodule

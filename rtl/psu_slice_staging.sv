@@ -1,6 +1,4 @@
-module psu_slice_staging #(
-  parameter int OUT_ENTRIES = 5
-) (
+module psu_slice_staging (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         closed_valid,
@@ -8,15 +6,14 @@ module psu_slice_staging #(
   input  logic [15:0]  closed_mask,
   input  logic [63:0]  closed_header,
   output logic         closed_taken,
-  input  logic [$clog2(OUT_ENTRIES+1)-1:0] out_count_next,
+  input  logic         room,
+  output logic         read,
   output logic         put_valid,
   output logic [511:0] put_data,
   output logic [15:0]  put_mask,
   output logic [63:0]  put_header,
   output logic         busy
 );
-
-  localparam int COUNT_BITS = $clog2(OUT_ENTRIES + 1);
 
   logic [5:0] write_address;
   logic [5:0] read_address;
@@ -25,9 +22,7 @@ module psu_slice_staging #(
   logic       queue_empty;
   logic       queue_full;
   logic       read_pending;
-  logic       room;
   logic       bypass;
-  logic       read;
   logic       write;
 
   // reads go first while the buffer has room, so newly closed puts wait until the queue has drained
@@ -37,7 +32,7 @@ module psu_slice_staging #(
   assign closed_taken = bypass || write;
   assign queue_count_next = queue_count + 7'(write) - 7'(read);
 
-  // room, empty and full are kept as registers because the line builder's stall decision starts from them
+  // empty and full are kept as registers because the line builder's stall decision starts from them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= 6'd0;
@@ -46,7 +41,6 @@ module psu_slice_staging #(
       queue_empty <= 1'b1;
       queue_full <= 1'b0;
       read_pending <= 1'b0;
-      room <= 1'b1;
     end else begin
       if (write) begin
         write_address <= write_address + 6'd1;
@@ -58,8 +52,6 @@ module psu_slice_staging #(
       queue_empty <= (queue_count_next == 7'd0);
       queue_full <= (queue_count_next == 7'd64);
       read_pending <= read;
-      // a read in flight already owns a place in the output buffer
-      room <= (out_count_next + COUNT_BITS'(read)) < COUNT_BITS'(OUT_ENTRIES);
     end
   end
 

@@ -16,7 +16,7 @@ module psu_slice_update (
   output logic         busy
 );
 
-  localparam int CREDITS = 6;
+  localparam int CREDITS = 8;
 
   // event queue, an arm entry stands for the arm register
   logic [11:0] queue_entry [8];
@@ -53,21 +53,18 @@ module psu_slice_update (
   logic       flight_increment [8];
   logic [2:0] flight_read;
   logic [2:0] flight_write;
-  logic [2:0] flight_count;
+  logic [3:0] flight_count;
   logic       credit;
 
   logic       taken;
 
-  // upd_taken arrives late in the cycle, so it is registered before any use
+  // upd_taken arrives late in the cycle, so it goes straight into a register without reset, which is safe
+  // because the tracker holds it low in reset and sends no pulse until a beat has been sent
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken <= 1'b0;
-    end else begin
-      taken <= upd_taken;
-    end
+    taken <= upd_taken;
   end
 
-  assign credit = (flight_count != 3'(CREDITS));
+  assign credit = (flight_count != 4'(CREDITS));
   assign taken_increment = taken && flight_increment[flight_read];
 
   // sender, every event enters the queue and an increment that finds it empty leaves in the same cycle
@@ -99,20 +96,29 @@ module psu_slice_update (
     endcase
   end
 
-  // kind and data load in every cycle, so only upd_valid waits for the close decision
+  // kind and data load in every cycle, so only upd_valid waits for the close decision. The port registers are
+  // stored inverted because the kit's flops have a QN output only, which then drives the pin without an inverter.
+  logic        upd_valid_n;
+  logic [1:0]  upd_kind_n;
+  logic [35:0] upd_data_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upd_valid <= 1'b0;
-      upd_kind <= 2'b00;
+      upd_valid_n <= 1'b1;
+      upd_kind_n <= 2'b11;
     end else begin
-      upd_valid <= send;
-      upd_kind <= head_arm ? arm_kind : 2'b00;
+      upd_valid_n <= !send;
+      upd_kind_n <= ~(head_arm ? arm_kind : 2'b00);
     end
   end
 
   always_ff @(posedge clk) begin
-    upd_data <= head_arm ? arm_data : {25'd0, head_signal_id};
+    upd_data_n <= ~(head_arm ? arm_data : {25'd0, head_signal_id});
   end
+
+  assign upd_valid = !upd_valid_n;
+  assign upd_kind = ~upd_kind_n;
+  assign upd_data = ~upd_data_n;
 
   // queue state
   always_ff @(posedge clk) begin
@@ -155,7 +161,7 @@ module psu_slice_update (
     if (!rst_n) begin
       flight_read <= 3'd0;
       flight_write <= 3'd0;
-      flight_count <= 3'd0;
+      flight_count <= 4'd0;
     end else begin
       if (send) begin
         flight_write <= flight_write + 3'd1;
@@ -163,7 +169,7 @@ module psu_slice_update (
       if (taken) begin
         flight_read <= flight_read + 3'd1;
       end
-      flight_count <= flight_count + 3'(send) - 3'(taken);
+      flight_count <= flight_count + 4'(send) - 4'(taken);
     end
   end
 
@@ -173,6 +179,6 @@ module psu_slice_update (
     end
   end
 
-  assign busy = !queue_empty || arm_busy || (flight_count != 3'd0);
+  assign busy = !queue_empty || arm_busy || (flight_count != 4'd0);
 
 endmodule
