@@ -4,8 +4,10 @@ Kohatu-PSU design review
 The architecture was reviewed before design work began, by working concrete
 cases through it and recomputing its budgets. Rows R1 to R12 are the faults
 found there. Rows S1 to S6 were found in a later reading of the revised
-architecture. Every fix is part of the Kohatu-PSU design specification, and
-the runs named are those listed in its section Verification.
+architecture, and rows M1, M2 and B2, B3 come from the Murphi models of the
+tracker's protocol and changed the design. Every fix is part of the
+Kohatu-PSU design specification, and the benches and runs named are those
+listed in its section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -26,15 +28,15 @@ the runs named are those listed in its section Verification.
      - Increments and arms share each slice's update port in stream order.
        A put is released only after its increment is taken, and a held arm
        stalls only its slice, before any later put is counted.
-     - Top bench, run ``one_signal_two_slices``, ending with every signal
-       written. Murphi message model (deadlock).
+     - Top bench, runs ``signal_loop`` and ``held_arm``, ending with every
+       signal written. Murphi message model (every signal written).
    * - R2
      - Two beats to one line with different signal IDs merged into one put
        with a single tag, so the other signal's write could leave before its
        stores were acknowledged.
      - high
      - A put closes on a beat whose header differs in any field.
-     - Top bench, run ``merge_cases``, with the write order checked against
+     - Top bench, run ``same_line``, with the write order checked against
        the acknowledgments.
    * - R3
      - An arm reached the tracker by a path separate from the increments, so
@@ -43,16 +45,17 @@ the runs named are those listed in its section Verification.
      - high
      - Arms pass through the same bank queues in arrival order, behind every
        increment already taken.
-     - Murphi bank pipeline model. Tracker bench, run ``busy_bank_arm``.
+     - Murphi bank pipeline model. Tracker bench, run ``bank_load``.
    * - R4
      - Signal ID bits [3:1] chose the bank and one half was written per
        access, so signals 0 to 3 reached only two banks and the tracker gave
        2,000 updates per 1,000 cycles instead of 4,000.
      - medium
-     - Bits [2:0] choose the bank, both halves are updated in one access, and
-       queued updates to one signal merge.
-     - Tracker bench, runs ``workload`` (consecutive IDs) and
-       ``shared_bank``.
+     - Bits [2:0] choose the bank, and both halves are updated in one access.
+       The updates of one signal in one cycle are combined (the merge into
+       queued updates that was planned here was removed, see B2, B3).
+     - Tracker bench, runs ``workload`` (consecutive IDs) and ``ack_bank``
+       (IDs that share a bank).
    * - R5
      - A core reset alone with puts in flight left the credit counter wrong
        and let stale acknowledgments retire new puts, so a signal fired early.
@@ -61,7 +64,7 @@ the runs named are those listed in its section Verification.
      - The link's credit and acknowledgment state is reset with ``rst_n``,
        the credit counter resets to zero, and every ready stays low through
        the count sweep.
-     - Top bench, run ``core_reset``.
+     - Top bench, run ``core_reset``. Tracker bench, run ``reset``.
    * - R6
      - The acknowledgment ports could not be stalled, so acknowledgments to
        different signals in one bank overflowed its queue. With link credits
@@ -69,8 +72,7 @@ the runs named are those listed in its section Verification.
      - high
      - Each acknowledgment port has a ready. Each armed slot has a
        pending-fire bit, drained as the egress takes signal writes.
-     - Tracker bench, run ``shared_bank``. Top bench, run
-       ``credits_withheld``.
+     - Tracker bench, run ``ack_bank``. Top bench, run ``credits``.
    * - R7
      - A two-stage synchronizer on ``hresetn`` held the register block in
        reset through the first address phase after release, so that transfer
@@ -86,7 +88,8 @@ the runs named are those listed in its section Verification.
      - high
      - Each slice keeps a feedthrough band of about 26 um, sized from the
        track count, and the outline is derived with it.
-     - Slice global route, with its congestion map and overflow in runs/.
+     - Floorplan target check (band height) on the placed slice. Slice
+       global route (``make psu_slice-groute``), with its congestion report.
    * - R9
      - Egress buffers for each slice, sized to the credit round trip, cost
        7,800 to 10,400 flip-flops and took the top to 15,000 to 20,000 cells
@@ -94,8 +97,8 @@ the runs named are those listed in its section Verification.
      - high
      - The egress pulls puts from each slice's output buffer with a registered
        grant, so the top holds no buffer per slice.
-     - Top synthesis, size check. Top bench, runs ``workload`` and
-       ``lone_slice``.
+     - ``signoff`` size check of the top. Top bench, runs ``workload`` and
+       ``single_slice``.
    * - R10
      - One feed point for each bump at a 50 um pitch gave 1.7% to 2.9% of
        drop at the top, above its share, while a partition needs less than
@@ -112,8 +115,9 @@ the runs named are those listed in its section Verification.
      - The SRAMs are mirrored in alternation with a logic channel of about
        15 um at every pin edge. The SRAM clock pins hang on the register
        tree, and the sizes count the hold buffers.
-     - Floorplan target check (macro orientation, keep-outs). Hold buffer
-       count of the slice run in runs/.
+     - Floorplan target check (macro orientation, keep-outs). The hold
+       buffer count needs the clock tree, which the flow does not build
+       yet.
    * - R12
      - A size limit at twice the planned size let the size check, which
        allows 1.5 times the limit, pass three times the planned size.
@@ -129,11 +133,11 @@ the runs named are those listed in its section Verification.
        discarded as an underflow, the count later stuck at one, and the
        signal was never written.
      - high
-     - The update port is credit based, and the taken pulse comes from the
-       tracker's count logic. A put is released only on its own increment's
-       taken pulse, and the output buffer has four entries to cover the
-       round trip.
-     - Top bench, run ``held_arm``.
+     - The update port is credit based, with eight credits, and the taken
+       pulse comes from the tracker's combining stage. A put is released only
+       on its own increment's taken pulse, and the output buffer has six
+       entries to cover the round trip.
+     - Top bench, runs ``held_arm`` and ``single_slice``.
    * - S2
      - Pending-fire bits keep no order, so two requests for one signal (set
        1, then set 2) made while the egress had no credit could leave in
@@ -142,7 +146,7 @@ the runs named are those listed in its section Verification.
      - A signal stays armed until the egress has taken its write, and its
        next arm waits at its port. Order between different signals is free,
        as the interface states.
-     - Top bench, run ``credits_withheld``.
+     - Top bench, run ``credits``. Tracker bench, run ``arm_zero``.
    * - S3
      - Credits returned by the link in the cycles just after reset reached a
        counter still held in reset by the synchronizer and were lost for
@@ -151,8 +155,8 @@ the runs named are those listed in its section Verification.
      - The link returns its first credit only after it has seen
        ``ack0_ready`` high, and ``ack0_ready`` rises only after the core has
        left reset and the sweep has ended.
-     - Top bench, run ``core_reset``, with credits returned from the first
-       allowed cycle and every credit used.
+     - Top bench, run ``credits_early``, with credits returned from the
+       first allowed cycle and every credit used.
    * - S4
      - Two slices armed one signal a cycle apart. Both entered the bank queue
        before the armed bit was written, and the second learned that the
@@ -162,7 +166,7 @@ the runs named are those listed in its section Verification.
        queue, and the bank answers accepted or refused. A refused arm is
        retried, and nothing behind it on that port is taken.
      - Murphi bank pipeline and message models. Top bench, run
-       ``one_signal_two_slices``.
+       ``signal_loop``.
    * - S5
      - With one slice abstract for both columns, a straight feedthrough and
        matching pin heights were impossible while ``in_*`` and ``ft_in`` sat
@@ -171,7 +175,7 @@ the runs named are those listed in its section Verification.
      - ``in_*`` is interleaved with ``ft_in`` on the west edge and ``ft_out``
        with ``out_*`` on the east edge, over one common span, with room in
        the slice to fan into the band.
-     - Slice floorplan script and the floorplan target check. Top global
+     - Floorplan target check (pin sides and matched heights). Top global
        route, once the top is placed.
    * - S6
      - After one stall a lone busy slice stayed at half rate, because every
@@ -179,4 +183,32 @@ the runs named are those listed in its section Verification.
        read.
      - medium
      - Reads go first until the queue is empty, and then the bypass resumes.
-     - Top bench, run ``lone_slice``.
+     - Top bench, run ``single_slice`` (rate after a credit stall).
+   * - M1
+     - An increment waited in one port's buffer while another port's arm for
+       the same signal entered the combining stage. Taken as having reached
+       the tracker, the put was not seen by the arm, so the write could leave
+       before that put was acknowledged.
+     - high
+     - A put reaches the tracker when its increment enters the combining
+       stage, where the taken pulse is raised. An arm covers the increments
+       that entered before it or in the same cycle, applied first.
+     - Tracker bench, runs ``bank_load``, ``arm_zero`` and ``random``. Top
+       bench, run ``signal_loop``.
+   * - M2
+     - A refused arm waited for a disarm that had passed while its check was
+       in flight, and its port stalled for good.
+     - high
+     - A refused arm retries after any disarm seen since it was issued,
+       including one in the cycle of issue.
+     - Tracker bench, runs ``arm_zero`` and ``random``.
+   * - B2, B3
+     - A merge into a queued entry summed an acknowledgment that took an
+       armed count to zero with a later increment, so the zero and the fire
+       were lost. A merge could also let an increment pass an arm check queued
+       behind the entry.
+     - high
+     - Nothing is merged into a queued entry. Only the updates of one signal
+       in one cycle are combined.
+     - Tracker bench, runs ``ack_bank``, ``arm_zero`` and ``random``, with
+       ``workload`` showing the rate without the merge.

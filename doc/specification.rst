@@ -18,29 +18,56 @@ and the repeaters of the long buses belong to the top. Ports, formats and the
 outcome of every case where requests meet are given in the Kohatu-PSU
 interface.
 
+Pipeline edges in this specification are counted from 1 at the edge that
+accepts a beat or an acknowledgment. A result loaded at edge n is seen at the
+ports n cycles after acceptance, as the Kohatu-PSU interface counts latency.
+
 Coalescing slice
 ----------------
 
 A slice takes its store stream on ``in_*`` and presents its closed puts to
-the egress on ``out_*``. Its pipeline is counted from the edge at which a beat
-is accepted.
+the egress on ``out_*``.
 
 ==== ==========================================================================
 Edge Stage
 ==== ==========================================================================
-1    input register at the west edge
-2    crossbar, lane-to-word match and last-writer select (the highest lane wins)
-3    crossbar, word multiplexers, merged line and word mask
-4    line builder, the beat merges into the open put or closes it
-5    staging write, or bypass into the output buffer at the east edge
-7    output buffer loaded from the staging memories (read at edge 6)
+1    port register, loaded from the pins
+2    match register of the crossbar, with the lane-to-word match and the
+     last-writer select (the highest lane wins) one-hot for each word
+3    merged register of the crossbar, with the merged line and word mask from
+     the word multiplexers and the line builder's flags (same header, full
+     mask, any valid lane)
+4    line builder, where the beat merges into the open put or closes it, and
+     a closed put enters the closed register and its increment the update
+     port
+5    bypass into the output buffer, or staging write
+6    head register of the output buffer (a put from the staging queue enters
+     the buffer one edge after its read)
+8    ``out_valid``, after the increment's taken pulse (registered at edge 7)
 ==== ==========================================================================
 
-The rules for closing a put are those of the Kohatu-PSU interface (section
-Merging stores into puts). A signal request closes the open put. The put's
-increment goes out on the update port first and the request follows it as an
-arm, so increments and arms reach the tracker in stream order. Signal requests
-never enter the staging queue.
+The store port leaves little of the cycle, so the pins go straight into the
+port register, which loads at every edge with ``in_ready`` high, valid beat or
+not. One skid entry behind it holds a beat that meets a stall of the crossbar.
+``in_ready`` comes from a flop of its own and is computed without
+``in_valid``. It is raised only when the beat that may be accepted now and the
+one that may be accepted next would both find a place if the crossbar stalled,
+and only while ``cfg_run`` is high.
+
+The idle time that closes a put is counted at the port, where every cycle
+without an accepted store beat counts, including cycles with ``in_ready``
+low. A beat that follows an expired idle time carries a close bit through the
+crossbar, and a put with no beat behind it is closed by the line builder once
+the beats accepted before the expiry have been merged. The exact rule is that
+of the Kohatu-PSU interface (section Merging stores into puts), together with
+the other rules for closing a put.
+
+A signal request takes the same path to edge 3, where lanes 0 to 2 land on
+words 0 to 2. At edge 4 it closes the open put and loads the slice's arm
+register. The put's increment goes out on the update port first and the arm
+follows it, so increments and arms reach the tracker in stream order. Signal
+requests never enter the staging queue. A second signal request waits at the
+line builder while the arm register still holds the previous arm.
 
 The crossbar width is a parameter of ``psu_slice``.
 
@@ -50,24 +77,36 @@ The crossbar width is a parameter of ``psu_slice``.
    * - Parameter
      - Planned
      - Accepted
+     - Built
      - Effect
    * - ``LANES_PER_CYCLE``
      - 16
-     - 8 to 16, chosen after trial synthesis
-     - Below 16 a beat takes two cycles in the crossbar, the slice accepts one
-       beat every two cycles, and the store path is one edge longer.
+     - 8 to 16
+     - 16
+     - Below 16 a beat takes two passes in the crossbar, the slice accepts one
+       beat every two cycles, and the store path is longer.
+
+At 8 lanes the store latency is 12 cycles and four busy slices give 500 puts
+per 1,000 cycles, half the egress target (top bench, runs ``latency`` and
+``workload``, with the slice built at 8 lanes).
 
 Staging queue and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The staging queue holds up to 64 closed puts in three single-port
 ``psu_sram_64x256`` memories. Two of them hold the line data (words 0 to 7 and
-8 to 15), and the third holds the word mask and the put header. The memories
-share one address and serve either one write or one read per cycle.
+8 to 15), and the third holds the 16-bit word mask and the 64-bit header as
+the line builder left them. The byte mask and the transmit header are formed
+by wiring at the output. The memories share one address and serve either one
+write or one read per cycle. Words that no lane wrote are zero from the
+crossbar on, so the bytes outside the mask are zero in ``out_data``.
 
-The output buffer at the east edge holds four puts in flip-flops and presents
-the oldest to the egress. Each cycle the slice chooses as follows, where room
-counts the reads still in flight.
+The output buffer at the east edge holds six puts in flip-flops
+(``OUT_ENTRIES``), a head register that drives ``out_*`` and a ring of five
+entries. Every put enters the ring, from the bypass or from a staging read,
+and the head loads only from the ring. Room counts the puts in the buffer and
+a staging read in flight, and it is registered. Each cycle the slice chooses
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +123,10 @@ counts the reads still in flight.
    * - has room
      - empty, nothing in flight
      - A newly closed put takes the bypass.
-   * - full
+   * - no room
      - not full
      - A newly closed put is written into the queue.
-   * - full
+   * - no room
      - full
      - A newly closed put waits.
 
@@ -101,43 +140,54 @@ write and a read of a single-port memory, and the slice would stay at half
 rate.
 
 A put in the output buffer is presented (``out_valid``) only once it is
-released. The slice counts the taken pulses of its increment beats and
+released. The slice registers the taken pulses of its increment beats and
 releases puts in close order, one for each such pulse, so a put is released
-on the taken pulse of its own increment. Without contention a put is loaded at
-edge 5, released at edge 7, granted in the cycle after edge 8 and gone at
-edge 9. Four entries cover those four cycles, so a lone slice sustains one put
-per cycle. A register station added on the update path would lengthen that
-time by a cycle and would need a fifth entry.
+on the taken pulse of its own increment. Without contention a put enters the
+ring at edge 5, is released at edge 8, granted at edge 9 and gone at edge 10,
+so it holds an entry for five cycles. The registered room adds a sixth, and
+six entries carry a lone slice at one put per cycle. That sizing assumes the
+tracker's answer two cycles after ``upd_valid``, which the Kohatu-PSU
+interface states (section Update port). A station on the update path would
+need more entries.
+
+``sts_busy`` is high while any stage holds a beat, an open or closed put, a
+put not yet granted, or an update not yet taken.
 
 Update port
 ~~~~~~~~~~~
 
-Each slice has an update port to the tracker, about 40 wires along the
-middle channel, with no station on the way. Its beats and credits are given in
-the Kohatu-PSU interface (section Update port). A slice sends a put's increment
-when the put closes, and an arm of four beats when a signal request reaches the
-line builder.
+Each slice has an update port to the tracker, 40 wires along the middle
+channel, with no station on the way. Its beats and credits are given in the
+Kohatu-PSU interface (section Update port). Increments and arm markers wait
+in an event queue of eight entries, and an arm is sent from the arm register
+as four beats in consecutive cycles. An increment that finds the queue empty
+and a credit in hand is loaded into the ``upd_valid`` register at edge 4,
+together with the closed put.
 
-The taken pulse comes from the tracker's count logic, not from a buffer on the
-way, because a station or buffer that accepted an increment is not the tracker
-counting it. A two-entry station could accept a put's increment behind an arm
-that the tracker holds. The slice would then release the put, the link could
-acknowledge it before the tracker counted it, the acknowledgment would be
-discarded as an underflow, and the count would later stick at one.
+The taken pulse comes from the tracker's combining stage, not from a buffer on
+the way, because a station or buffer that accepted an increment is not the
+tracker counting it. A two-entry station could accept a put's increment behind
+an arm that the tracker holds. The slice would then release the put, the link
+could acknowledge it before the tracker counted it, the acknowledgment would
+be discarded as an underflow, and the count would later stick at one.
 
-A beat's credit is spent at edge 4 and returns at edge 7, so three credits
-carry one beat per cycle. The six credits also hold a whole arm, whose beats
-stay in the tracker's port buffer until the arm is accepted, with room for two
-beats behind it.
+A beat's credit is spent at the edge that loads ``upd_valid`` (edge 4). The
+beat enters the tracker's port buffer at edge 5 and its combining stage at
+edge 6, where ``upd_taken`` is registered. The slice registers the pulse at
+edge 7 and returns the credit to its counter at edge 8, so the credit can be
+spent again at edge 9. Five credits therefore carry one beat per cycle. The
+eight credits also let a whole arm and four beats behind it wait in the
+tracker's port buffer, whose eight entries match the credits, so a beat never
+finds the buffer full.
 
 An arm waits at its port while its check passes through the bank queue of its
-signal, behind every increment already taken, and the bank answers accepted or
-refused. The check is refused while an earlier write of the signal is still to
-be taken (see Arms and signal writes), or when no slot of the armed table is
-free. A refused arm stays at its port and nothing behind it is taken, which
-stalls only that slice. A freed slot sets a retry flag for each port, and
-a refused arm is checked again once its flag is set. The flag is cleared when
-a check is issued, so a release during a check in flight is not missed.
+signal, behind every increment already taken, and the bank answers accepted
+or refused. The check is refused while the signal is armed (see Arms and
+signal writes). A refused arm stays at its port and nothing behind it is
+taken, which stalls only that slice. It frees its slot and is issued again
+after a disarm. A disarm seen at any time since the arm was issued counts,
+including one in the cycle of issue, because that disarm may have reached the
+bank after the check.
 
 Tracker
 -------
@@ -154,55 +204,106 @@ Signal ID bits  Selects
 [10:4]          row
 =============== ===================
 
-=========== ==== ===================================================
-Entry field Bits Use
-=========== ==== ===================================================
-count       22   puts counted and not yet acknowledged
-armed       1    a request waits for the count to reach zero
-firing      1    the request's write is pending in its slot
-slot        8    armed-table slot, valid while armed or firing
-=========== ==== ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Field
+     - Use
+   * - [15:0], [47:32]
+     - count
+     - puts counted and not yet acknowledged
+   * - [16], [48]
+     - armed
+     - a request holds a slot for this signal
+   * - [17], [49]
+     - fired
+     - the request's write has been decided
+   * - [25:18], [57:50]
+     - slot
+     - armed-table slot, valid while armed
+   * - [31:26], [62:58]
+     - slot map
+     - signal ID bits [5:0] and [10:6] of one slot, rows 0 to 31 only
+   * - [63]
+     - spare
+     - written 0
+
+The count has 16 bits. A signal's count is the number of its puts counted
+and not yet acknowledged. At most 71 counted puts wait in a slice (64 in the
+staging queue, six in the output buffer and one in the closed register), 285
+in the block with the transmit register, and a link that returns each credit
+only after the transfer has been acknowledged holds at most 255 more. A count
+therefore stays at or below 540. The add takes the low nine bits at once and
+prepares the upper seven one up and one down, so a count that did pass 65,535
+would carry out of those seven bits and be handled as an underflow.
 
 Counting
 ~~~~~~~~
 
-Each cycle the combining buffer sums, per signal, the beats of the four update
-ports and the two acknowledgment ports. An increment adds one and an
-acknowledgment subtracts its count. An increment is taken when it enters the
-combining buffer, and its taken pulse is registered at the same edge. The sums
-join the queue of their bank. A queue entry is a row with a sum for each half,
-and an arm check is an entry of its own. A new sum merges into a queued entry
-of its row only if no arm check of that row stands behind that entry, so no
-update moves ahead of an arm. When a bank queue cannot take a cycle's sums,
-the tracker holds its port buffers and lowers ``ack0_ready`` and
-``ack1_ready``.
+Each cycle the combining stage takes at most one beat from each update port,
+one acknowledgment from each acknowledgment port and one disarm. Sources that
+name the same signal form one group, whose sum is applied at once. An
+increment adds one and an acknowledgment subtracts its count. An arm travels
+with the group of its signal, so the increments of the same cycle are applied
+first and the arm covers them. An arm and a disarm of one signal never share a
+group. The disarm goes, and the arm waits a cycle and then sees the disarm.
 
-Each bank has its pipeline beside it.
+An increment is taken when its group is accepted, and its taken pulse is
+registered at that edge. A bank accepts at most two groups a cycle (entries A
+and B) as its queue room allows, sources turned away in the last cycle first,
+then by source index. A source that is not accepted waits. An update port
+keeps the beat at the head of its buffer, and an acknowledgment stays in its
+port's three-entry buffer, whose registered ``ack_ready`` falls when it is
+full.
+
+Groups are never merged into entries already queued. Merging could hide a
+zero, when an acknowledgment that takes an armed count to zero is summed with
+a later increment, or could let an increment pass an arm check queued behind
+the entry. Only the updates of one signal in one cycle are combined, which
+the Kohatu-PSU interface allows.
+
+Each bank has a queue of two entries and its pipeline beside it. When the
+queue is empty, entry A goes straight to the read. The room offered to the
+combining stage counts this cycle's entries A and B as entering the queue and
+the head as leaving whenever it pops.
 
 ========== =================================================================
 Stage      Action
 ========== =================================================================
-read       the row of the queue head is read
-read data  the word is registered
-add        both halves are updated, the new counts tested for zero, and
-           pending-fire bits set
-write      both halves are written back in one access
+read       the row of the queue head is read, one edge after the combining
+           stage, or later for a head that waits for a fire token
+read data  the word is registered, with match flags for the two results that
+           the read could not see
+add        both halves are updated, the new counts tested for zero and the
+           fires decided, the word is written back in the same cycle, and
+           the fires are registered
 ========== =================================================================
 
-A read does not yet see the results of the two updates ahead of it, so the add
-stage takes those from the results in flight. The bypass covers the whole
-entry, so an arm check also sees an arm accepted in the cycle before. The add,
-zero test and bypass close in one cycle from registered read data, which lets
-one signal be updated every cycle. An acknowledgment that would take a count
-below zero is handled in the add stage as the Kohatu-PSU interface states
-(section Cases where requests meet).
+A read does not see the result written at the edge of the read, because the
+macro returns the old word then, nor the result computed while the read data
+is registered. The add takes the newer of those two results when its row
+matches, and the bypass covers the whole entry, so an arm check also sees an
+arm accepted just before it. The add, zero test and bypass close in one cycle
+from registered read data, which lets one signal be updated every cycle. Each
+field of the word has its own write mask, so an update writes only the fields
+that it can change. An acknowledgment that would take a count below zero is
+handled in the add stage as the Kohatu-PSU interface states (section Cases
+where requests meet).
+
+The fire logic has two set ports, so at most two entries that can fire leave
+the bank queues in one cycle. An entry can fire if it has a negative sum or is
+an arm check. Such a head pops only with a token that the token arbiter
+granted in the cycle before, and the arbiter serves the banks in turn, starting
+from the first one that it turned away. A slot-map read takes a bank's read
+port for one cycle, and so does the cycle kept free for a slot-map write. The
+bank's head waits in that cycle.
 
 Arms and signal writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted arm takes a slot of the armed table, one single-port
-``psu_sram_256x128`` of 256 slots. Free slots are handed out in rotating
-order, so a slot just freed is seldom reused at once.
+An accepted arm holds a slot of the armed table, one single-port
+``psu_sram_256x128`` of 256 slots.
 
 ============== ====
 Slot field     Bits
@@ -213,36 +314,50 @@ remote PE      12
 operation      4
 ============== ====
 
-The fields use 124 of the 128 bits. The table is read by the fire logic and
-written by accepted arms. A read goes first when both are ready, and an arm's
-beats are taken only after its slot has been written.
+The fields use 124 of the 128 bits. An arm is issued once its four beats are
+in its port buffer, a slot is free, the arm register is free and the fire
+logic does not read the table in that cycle, with the ports in turn. It takes the lowest free slot, its table
+word is written at once, and it waits in the arm register for the combining
+stage. Four edges after the table write, the slot's map entry (its signal ID)
+is written into the spare bits of bank s[2:0], row s[7:3] for slot s. The
+bank's read port is taken two cycles before that write, so no count write
+meets it.
 
-An accepted arm sets the armed bit, or the firing bit if the count is
-already zero. An update that takes an armed count to zero moves the entry
-from armed to firing in the same write. Each move to firing sets the slot's
-pending-fire bit. A firing entry ignores later counts that return to zero,
-because a put counted after the write was decided and acknowledged before the
-write was taken would otherwise fire the slot a second time. The fire logic
-picks a pending slot whose table write is done, reads it, and loads the
-signal write into a two-entry output buffer that drives ``sig_*``, so the
-count pipeline never waits for the egress.
+In the bank the check is accepted if the entry is not armed. It sets the armed
+bit and the slot, and the fired bit if the count is already zero. The port
+then takes the arm's four beats in consecutive cycles. An update that takes an
+armed count to zero sets the fired bit in the same write. Each move to fired
+goes to the fire logic, which reads the table at once if it can and otherwise
+sets the slot's pending-fire bit. A fired entry ignores later counts that
+return to zero, because a put counted after the write was decided and
+acknowledged before the write was taken would otherwise fire the slot a second
+time.
 
-A signal stays armed until the egress has taken its write, which frees the
-slot. An arm check is refused while the entry is armed, or firing with its
-slot still in use, so two writes of one signal leave in the order of their
-requests. The entry is not cleared when the slot is freed, because the table
-holds no signal ID to find it by. If the slot has been handed to another
-signal meanwhile, a new arm for the first signal also waits for that
-signal's write, which costs time but never order. Pending-fire bits keep no
-order, and writes to different signals may leave in any order.
+The fire logic reads the table for a fire of this cycle, or else for the
+lowest pending slot, when at most one of its two output entries and a read
+in flight is in use, and when fewer than four earlier reads still wait for
+their disarm to enter the combining stage. A read goes ahead of an arm's
+table write. The table data loads straight into the output buffer that drives
+``sig_*``, so the count pipeline never waits for the egress.
+
+The egress takes a write on ``sig_grant``. The slot is marked free in the next
+cycle, and in the cycle after that the slot's map entry is read, taking the
+bank's read port. The signal ID found there becomes a disarm, which waits in a
+pool of four and enters the combining stage as its seventh source. In the
+bank it clears the armed and fired bits. An arm for the signal that reaches
+the bank before the disarm is refused and is issued again after it, so two
+writes of one signal leave in the order of their requests. Pending-fire bits
+keep no order, and writes to different signals may leave in any order.
 
 Count sweep
 ~~~~~~~~~~~
 
-After the core leaves reset the tracker writes zero to rows 0 to 127 of all
-eight banks together, one row per cycle, so the sweep takes 128 cycles. The
-slot and pending-fire bits are reset directly. The store and acknowledgment
-readies stay low until the sweep has ended.
+After the core leaves reset the tracker clears the count, armed, fired and
+slot fields of rows 0 to 127 of all eight banks together, one row per cycle,
+so the sweep takes 128 cycles. The slot map is not cleared, because every map
+entry is written before it is read. The table's slot-busy and pending-fire
+bits are reset directly. ``ack_ready`` rises with ``sts_ready``, and the store readies two
+edges later, after ``cfg_run`` and the slices' ready registers.
 
 Egress
 ------
@@ -251,14 +366,18 @@ The egress grants one source per cycle, and only with a credit in hand. The
 tracker's signal writes come first, and the slices' puts are served round
 robin, starting after the slice served last. The grant is registered and
 follows the stream rule of the Kohatu-PSU interface (section Put and
-signal-write streams). The granted head is loaded into the transmit register
-at the east edge.
+signal-write streams). The grant registers have a second copy that drives the
+select of the transmit multiplexer, so the copy fed back into the decision
+does not carry its 650 loads. The granted head is loaded into the transmit
+register at the east edge, and with no grant that register loads zero.
 
-The credit counter has 8 bits and is reset to zero. It counts ``tx_credit``
-pulses and is decremented by each grant. A credit that arrived while the
-counter was still held in reset would be lost for good, so the link returns
-its first credit only after it has seen ``ack0_ready`` high. That is after the
-core has left reset and the sweep has ended.
+The credit counter has 8 bits, is reset to zero and wraps above 255. It counts
+``tx_credit`` pulses and is charged from the grant registers one cycle after
+the decision. The decision subtracts a grant still in flight, so the late
+valids never reach the counter. A credit that arrived while the counter was
+still held in reset would be lost for good, so the link returns its first
+credit only after it has seen ``ack0_ready`` high. That is after the core has
+left reset and the sweep has ended.
 
 Register block
 --------------
@@ -272,8 +391,7 @@ Latency
 -------
 
 Both bounds are the specification's limits (block implementation
-specification, Targets), counted in ``clk`` edges from the edge at which the
-beat or acknowledgment is accepted.
+specification, Targets).
 
 .. list-table:: Store beat to put
    :header-rows: 1
@@ -282,48 +400,53 @@ beat or acknowledgment is accepted.
      - Put
      - Increment
    * - 1 to 3
-     - input register and crossbar
+     - port register and crossbar
      -
    * - 4
      - line builder closes the put
-     - loaded into the update-port register
+     - loaded into the ``upd_valid`` register
    * - 5
-     - bypass into the output buffer
-     - tracker port register
+     - bypass into the output buffer's ring
+     - tracker port buffer
    * - 6
-     - held
-     - taken by the combining buffer, pulse registered
+     - head register
+     - combining stage, ``upd_taken`` registered
    * - 7
+     - held
+     - taken pulse registered in the slice
+   * - 8
      - released, ``out_valid`` registered
      -
-   * - 8
+   * - 9
      - grant registered
      -
-   * - 9
-     - transmit register, ``tx_valid`` high
+   * - 10
+     - transmit register
      -
 
-The store path takes 9 edges against a bound of 14 (10 at a crossbar width
-below 16). The 5 spare edges are the budget for stations on the long ingress
-and egress buses.
+The store path takes 10 edges against a bound of 14 (top bench, run
+``latency``: 10 cycles). The 4 spare edges are the budget for stations on the
+long ingress and egress buses.
 
 ========= ===============================================================
 Edge      Acknowledgment to signal write
 ========= ===============================================================
-1         acknowledgment register
-2         combining buffer
-3         bank read
-4         read data register
-5         add, zero test and pending-fire bit
-6         armed-table read
-7         table data register
-8         tracker output register, ``sig_valid`` high
+1         acknowledgment port buffer
+2         combining stage
+3         fire token granted, the head waits in the bank queue
+4         bank read
+5         read data register
+6         add, zero test, write and fire registered
+7         armed-table read
+8         tracker output register, ``sig_valid``
 9         grant registered
-10        transmit register, ``tx_valid`` high
+10        transmit register
 ========= ===============================================================
 
-The signal path takes 10 edges against a bound of 13, which leaves 3 edges
-for stations on the acknowledgment and transmit paths.
+The signal path takes 10 edges against a bound of 13 (top bench, run
+``latency``: 10 cycles, and tracker bench, run ``arm_zero``: ``sig_valid`` 8
+cycles after the acknowledgment). The 3 spare edges are the budget for
+stations on the acknowledgment and transmit paths.
 
 Throughput
 ----------
@@ -334,30 +457,36 @@ Throughput
    * - Unit
      - Rate
      - Derivation
-     - Measured by
+     - Measured
    * - slice
      - one beat per cycle
      - Each stage takes one beat per cycle at a crossbar width of 16, and the
-       bypass with a four-entry output buffer carries one put per cycle.
-     - top bench, run ``lone_slice``
+       bypass with a six-entry output buffer carries one put per cycle.
+     - top bench, run ``single_slice``: 1,000 puts per 1,000 cycles, also
+       after a credit stall and after a signal request
    * - four slices
      - one put per cycle together
      - Four slices take four beats per cycle, so they close one put per
        cycle while a put averages four beats or fewer.
-     - top bench, run ``workload``
+     - top bench, run ``workload``: 4,000 beats per 1,000 cycles
    * - egress
      - one 64-byte put per cycle
      - 64 bytes at 1.125 GHz is 72 GB/s.
-     - ``FIGURE egress_puts_per_1000_cycles``
+     - top bench, run ``workload``: 1,000 puts per 1,000 cycles
    * - tracker, spread signal IDs
      - four updates per cycle
      - Eight banks each take one access per cycle, which covers four update
        ports and two acknowledgment ports.
-     - ``FIGURE tracker_updates_per_1000_cycles``
+     - tracker bench, run ``workload``: 5,931 updates per 1,000 cycles
    * - tracker, one signal
      - one update per cycle
      - The count loop closes in one cycle through the bypass.
-     - ``FIGURE same_signal_updates_per_1000_cycles``
+     - tracker bench, runs ``same_signal`` and ``same_signal_all``: 1,693
+       and 5,067 updates per 1,000 cycles
+   * - tracker, one bank
+     - one access per cycle
+     - Every update port and acknowledgment port aimed at one bank.
+     - tracker bench, run ``ack_bank``: 1,006 updates per 1,000 cycles
 
 Memories
 --------
@@ -447,8 +576,9 @@ the partition pins. Hold inside a partition reads a few picoseconds worse in
 flat timing than at the partition alone, so each partition closes hold with
 10 ps of margin beyond the uncertainty (planning estimate).
 
-Wide registers that load rarely, such as the output buffer entries and the
-arm register, are clocked through ``psu_clock_gate``. Its test input is
+Wide registers, such as the slice's port register, crossbar stages, output
+buffer entries and arm register and the tracker's signal-write buffer, are
+clocked through ``psu_clock_gate``. Its test input is
 ``scan_en``, so gated flops shift in ``shift``.
 
 Clock domain crossings
@@ -462,26 +592,32 @@ Clock domain crossings
      - Scheme
    * - ``IDLE_CYCLES`` copy
      - ``hclk`` to ``clk``
-     - Toggle handshake. The value is held while the request toggles through
-       ``psu_sync``, and the core returns the request as acknowledge.
+     - Toggle handshake. The value is held, and not reset, while the request
+       toggles through ``psu_sync``, and the core returns the request as
+       acknowledge.
    * - ``UNDERFLOW`` clear
      - ``hclk`` to ``clk``
-     - Four-phase handshake through ``psu_sync``. The core turns it into one
-       pulse of ``cfg_underflow_clear``.
+     - Four-phase handshake through ``psu_sync``. The core turns the rising
+       request into one pulse of ``cfg_underflow_clear``. A toggle would not
+       do, because ``hresetn`` clearing a toggled request would look like a
+       new clear to the core.
    * - ``CORE_READY``, ``UNDERFLOW``, ``BUSY``
      - ``clk`` to ``hclk``
-     - Levels through ``psu_sync``.
+     - Levels, each from a register in the core, through ``psu_sync``.
    * - ``UNDERFLOW_ID``
      - ``clk`` to ``hclk``
-     - Held in the core while the flag is set, and captured once the
-       synchronized flag is high.
+     - Held in the core while the flag is set, and captured one cycle after
+       the synchronized flag is high.
 
 Either domain can be reset alone, and a handshake cut short by one side must
-not hang the other. The core's acknowledge of the copy is not reset, so it
-follows the request through a core reset. After ``hresetn`` the register side
-waits until any acknowledge still in flight has arrived before it starts a
-copy or a clear. The register side copies ``IDLE_CYCLES`` again whenever the
-synchronized ``CORE_READY`` rises.
+not hang the other. The core's acknowledges are not reset, so they follow the
+requests through a core reset. After ``hresetn`` the register side starts no
+copy or clear for four ``hclk`` cycles, which is long enough for an
+acknowledge still in flight to arrive. The register side copies
+``IDLE_CYCLES`` again whenever the synchronized ``CORE_READY`` rises. That
+includes the end of ``hresetn`` while the core runs, because the register
+side then sees ``CORE_READY`` rise from its reset value.
+
 
 Resets
 ------
@@ -493,15 +629,19 @@ Resets
      - Path
      - Enters and leaves
    * - ``rst_n``
-     - ``psu_reset_sync`` (two stages), a reset station for each partition at
-       the top, and a local register in each partition
-     - at most four ``clk`` edges after ``rst_n`` changes
+     - ``psu_reset_sync`` (two stages), a reset station for each partition and
+       one for the top's core logic, and in each slice one more register
+     - at the fourth ``clk`` edge after ``rst_n`` changes, and at the fifth
+       for a slice apart from its ``in_ready`` register
    * - ``hresetn``
      - used directly as a synchronous reset of the register block
      - at the next ``hclk`` edge
 
 Every register resets synchronously or not at all, because no ASAP7 scan flop
-has an asynchronous reset. ``hresetn`` is not synchronized, because AHB-Lite
+has an asynchronous reset. A slice registers its reset pin once more, because
+the reset arrives from a station in the top region over the middle channel.
+Its ``in_ready`` registers also take the pin directly, so the store port
+closes an edge earlier. ``hresetn`` is not synchronized, because AHB-Lite
 releases it on an ``hclk`` edge and a master may start a transfer on the next
 edge. After a core reset, the store and acknowledgment readies stay low
 through the count sweep, the credit counter starts at zero, and the link's
@@ -509,7 +649,9 @@ credit and acknowledgment state is reset with ``rst_n`` as well. What a reset
 of one domain alone does is given in the Kohatu-PSU interface (section Reset).
 Each domain's reset is tested alone, in mid-traffic, and with an access in the
 first cycle after it ends (top bench, runs ``core_reset`` and
-``fabric_reset``).
+``fabric_reset``, and tracker bench, run ``reset``). The top bench measures
+132 cycles from the release of ``rst_n`` to ``ack0_ready`` high (run
+``core_reset``).
 
 Scan
 ----
@@ -654,7 +796,9 @@ All figures in this section are planning estimates. About a quarter of the
 cells in a slice are flip-flops: the input register, three stage registers of
 about 650 bits, the 2,592-bit output buffer and about 200 control flops, some
 5,400 in all. The tracker's port buffers, bank pipeline registers and per-slot
-bits come to a similar share. A scan flop (``SDFHx1``) takes 0.36 um2, and with
+bits come to a similar share. The slice as built holds more flip-flops than
+that (a skid entry, the open and closed puts and a six-entry output buffer of
+3,552 bits), so the outline is derived again from the first synthesis. A scan flop (``SDFHx1``) takes 0.36 um2, and with
 the fractional sizes barred the other cells take about 0.09 um2, so a cell
 takes 0.16 um2 on average. Utilization counts cell area over the core less
 macros, halos of 2 um and the band.
@@ -728,11 +872,11 @@ Partition port budgets
 ----------------------
 
 A budget is the delay allowed outside a port, counted from the mean clock
-arrival at the registers behind it, in the ``func`` mode unless the row says
-otherwise. The top-level rows are the specification's limits, and the
-partition rows follow from the top's wire lengths and stations.
+arrival at the registers behind it, in the ``func`` mode. Every port has
+2,000 ps in ``shift``. The top-level budgets are the specification's limits,
+apart from the scan ports.
 
-.. list-table::
+.. list-table:: Top level
    :header-rows: 1
 
    * - Port group
@@ -755,10 +899,142 @@ partition rows follow from the top's wire lengths and stations.
      - 900 ps
      - 900 ps
      - specification's limit, on ``hclk``
-   * - all ports in ``shift``
-     - 2000 ps
-     - 2000 ps
-     - specification's limit, scan shift at 100 MHz
+   * - ``scan_in``, ``scan_out``
+     - 300 ps
+     - 300 ps
+     - the top's own figure, scan is timed in ``shift``
+
+The partition budgets share one core cycle (888.9 ps less 25 ps of
+uncertainty, 863.9 ps) between a partition, the top and the next partition.
+They are planned with 20 ps for a crossing of a channel or of the top's edge
+strip, 240 ps from pin to pin through a slice's feedthrough, and 400 ps for
+the wires of about 400 um between the slices and the tracker. A port's budget
+is then the sum of the delays outside it, and what is left of 863.9 ps is the
+partition's own.
+
+.. list-table:: Slice (``psu_slice``)
+   :header-rows: 1
+
+   * - Port group
+     - Budget in
+     - Budget out
+     - Derivation
+   * - ``in_valid``, ``in_signal``, ``in_beat``
+     - 680 ps
+     -
+     - 400 at the die edge, 20 to ``u_slice0``, 240 through its
+       feedthrough and 20 across the channel to ``u_slice2``. The slice keeps
+       183.9 ps to its port register.
+   * - ``in_ready``
+     -
+     - 723.9 ps
+     - The slice drives it within 140 ps. 20 ps of channel bring it to
+       ``ft_ret_in`` of the western slice at 160 ps.
+   * - ``ft_in``
+     - 420 ps
+     -
+     - A store stream arrives after 400 at the die edge and 20 to the slice,
+       a put stream at 220 ps.
+   * - ``ft_out``
+     -
+     - 203.9 ps
+     - 420 plus 240 through the feedthrough gives 660 ps
+   * - ``ft_ret_in``
+     - 160 ps
+     -
+     - ``in_ready`` or the grant, 140 at the driver and 20 of channel
+   * - ``ft_ret_out``
+     -
+     - 463.9 ps
+     - 160 plus 240 through the feedthrough gives 400 ps
+   * - ``out_valid``, ``out_next_valid``, ``out_data``, ``out_mask``, ``out_header``
+     -
+     - 663.9 ps
+     - The slice drives them within 200 ps. 20 of channel reach ``ft_in`` of
+       the eastern slice at 220, 240 through it reach the top at 460, and
+       403.9 ps are left to the egress.
+   * - ``out_grant``
+     - 420 ps
+     -
+     - the grant register within 140, 20 to ``ft_ret_in`` of the eastern
+       slice, 240 through it and 20 back across the channel
+   * - ``upd_valid``, ``upd_kind``, ``upd_data``
+     -
+     - 663.9 ps
+     - The slice drives them within 200 ps, and 400 ps of wire reach the
+       tracker.
+   * - ``upd_taken``
+     - 600 ps
+     -
+     - 200 in the tracker and 400 of wire
+   * - ``cfg_run``, ``cfg_idle_cycles``
+     - 500 ps
+     -
+     - from registers in the top region
+   * - ``sts_busy``
+     -
+     - 600 ps
+     - to a register in the top region
+   * - ``rst_n``
+     - 250 ps
+     -
+     - from the slice's reset station in the middle channel
+   * - ``scan_in``, ``scan_out``
+     - 500 ps
+     - 500 ps
+     - scan paths in ``func``, which only need to be safe
+
+.. list-table:: Tracker (``psu_tracker``)
+   :header-rows: 1
+
+   * - Port group
+     - Budget in
+     - Budget out
+     - Derivation
+   * - ``upd_valid``, ``upd_kind``, ``upd_data``
+     - 600 ps
+     -
+     - 200 in the slice and 400 of wire
+   * - ``upd_taken``
+     -
+     - 663.9 ps
+     - The tracker drives it within 200 ps, and 400 ps of wire reach the
+       slice.
+   * - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - 470 ps
+     - 470 ps
+     - 450 at the die edge and 20 to the tracker, which stands against the
+       east edge
+   * - ``sig_valid``, ``sig_next_valid``, ``sig_data``, ``sig_header``
+     -
+     - 663.9 ps
+     - The tracker drives them within 200 ps, to the egress in the top
+       region beside it.
+   * - ``sig_grant``
+     - 300 ps
+     -
+     - from the egress grant register beside the tracker
+   * - ``sts_ready``, ``sts_underflow``, ``sts_underflow_id``
+     -
+     - 600 ps
+     - to registers in the top region
+   * - ``cfg_underflow_clear``
+     - 500 ps
+     -
+     - from a register in the top region
+   * - ``rst_n``
+     - 250 ps
+     -
+     - from the tracker's reset station
+   * - ``scan_in``, ``scan_out``
+     - 500 ps
+     - 500 ps
+     - scan paths in ``func``, which only need to be safe
+
+The store port's ready reaches the die edge of ``st2_ready`` and
+``st3_ready`` at 420 ps (140 in ``u_slice2``, 20, 240 through ``u_slice0`` and
+20), which leaves 443.9 ps against the 400 ps limit. The budgets stand in each
+partition's constraints and its sign-off configuration.
 
 Sizes
 -----
@@ -792,88 +1068,211 @@ allows 1.5 times the limit, which is twice the planned size. The crossbar
 width moves the slice most. Hold repair at the SRAM inputs is the largest
 unknown. At the worst case of five buffers an input it adds about 4,000 cells
 to a slice (792 inputs) and 6,400 to the tracker (1,290 inputs), which the
-size limits still cover. No cell count is measured yet.
+size limits still cover. These are planned sizes, and measured counts
+belong in the run records.
 
 Verification
 ------------
 
-A reference model of the transactions is written before the RTL. For a
-sequence of store beats, acknowledgments and credits it gives the puts and
-signal writes that must leave, with the order rules of the Kohatu-PSU
-interface, and the benches check against it.
+A reference model of the transactions, in SystemVerilog, was written before
+the RTL and is shared by both benches. For a sequence of store beats, update
+beats, acknowledgments and credits it gives the puts and signal writes that
+must leave, with the order rules of the Kohatu-PSU interface. A signal write
+is checked against the puts that the interface says it must cover, which is
+necessary but not exact, because the interface leaves the rest free.
 
 The top-level bench is self-checking, written from the interface by someone
 other than the RTL's author, and tests the slices where they stand. The
-tracker has a bench of its own. Run names are planned names.
+tracker has a bench of its own, which drives its ports as the slices and the
+egress would. Both run each named run from ``+test=NAME``, and the runs are
+listed in the design descriptions.
+
+.. list-table:: Top bench (``kohatu_psu_tb``)
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - All four ports busy with four-beat puts, then mixed traffic with
+       signal requests for activity. Prints
+       ``egress_puts_per_1000_cycles`` and
+       ``ingress_beats_per_1000_cycles``.
+   * - ``latency``
+     - Lone full lines and four-beat lines on each port, and requests whose
+       last acknowledgment arrives long after the arm. Prints
+       ``store_latency_cycles`` and ``signal_latency_cycles``.
+   * - ``core_reset``
+     - Core reset alone in mid-traffic with acknowledgments held, a second
+       reset during the sweep, a store on every port and two acknowledgments
+       (one below zero, one of count 0) taken in the first cycle of their
+       readies, ``STATUS`` read through the reset, requests on signals
+       counted before the reset, and the core's ``IDLE_CYCLES`` restored.
+       Prints ``release_to_ready_cycles``.
+   * - ``fabric_reset``
+     - Fabric reset alone in mid-traffic, a write and a read of
+       ``IDLE_CYCLES`` in the first cycle after ``hresetn``, and a second
+       fabric reset that returns ``IDLE_CYCLES`` to 8 in the core.
+   * - ``signal_loop``
+     - Put, request, put, request on one signal from two slices at once, and
+       two slices arming one signal a cycle apart.
+   * - ``same_line``
+     - One line with alternating signal IDs and PEs, with the first signal's
+       acknowledgments held, so that the second signal is written and the
+       first is not.
+   * - ``credits``
+     - The pool spent while puts queue and signals fire, two requests for one
+       signal (set 1, then set 2) from one port and from two ports with no
+       credit in hand, and credits withheld at random.
+   * - ``credits_early``
+     - A pool of 24 returned from the first allowed cycle, every credit
+       used, and a pool of 255 after a core reset.
+   * - ``single_slice``
+     - One slice with a full line every cycle, also after a credit stall and
+       after a signal request. Prints three ``single_slice`` figures.
+   * - ``held_arm``
+     - Put A, arm X twice, put B for S and arm S on one port with X's
+       acknowledgments held, so that nothing behind the held arm is written.
+   * - ``registers``
+     - Reset values, the map's repeats, unmapped offsets, ignored writes,
+       back-to-back ``IDLE_CYCLES`` writes, the idle close at gaps around
+       ``IDLE_CYCLES`` 3, 0 and 20, underflows with ``UNDERFLOW_ID`` and
+       ``CLEAR``, and ``BUSY`` with an open put.
+   * - ``random``
+     - Random traffic on all ports, with random pools, delays and credit
+       stalls, against the reference model.
+
+.. list-table:: Tracker bench (``psu_tracker_tb``)
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Four increments a cycle to consecutive IDs with both acknowledgment
+       ports busy, then arms among the updates. Prints
+       ``tracker_updates_per_1000_cycles``.
+   * - ``same_signal``
+     - One signal updated every cycle from one port, with an arm midway.
+       Prints ``same_signal_updates_per_1000_cycles``.
+   * - ``same_signal_all``
+     - The same from all four ports.
+   * - ``bank_load``
+     - One bank loaded with acknowledgments on both ports, then a put's
+       increment and its arm to that bank, from one port and from two.
+   * - ``ack_bank``
+     - Two acknowledgments a cycle to one bank, some to one signal on both
+       ports, then every port aimed at one bank. Prints
+       ``same_bank_updates_per_1000_cycles``.
+   * - ``table_full``
+     - 256 armed signals, one more arm that waits and stalls only its own
+       port, and a write that frees a slot. Prints
+       ``tracker_table_fill_cycles``.
+   * - ``arm_zero``
+     - Arms at count zero, a second arm for an armed signal while the egress
+       is held, signal latency from the last acknowledgment, and egress
+       stalls. Prints ``tracker_arm_at_zero_cycles`` and
+       ``tracker_signal_latency_cycles``.
+   * - ``underflow``
+     - The first underflow ID kept until cleared, counts held at zero, and an
+       underflow of 31 beside legal updates.
+   * - ``reset``
+     - Reset with armed signals, busy banks and slot-map writes in flight, a
+       second reset in the sweep, acknowledgments taken in the first cycle
+       after it, and arms on signals counted or armed before the reset.
+   * - ``random``
+     - Random updates and arms on pairs of signals that share a row, with
+       random grants and port stalls.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The tracker's count and arm protocol was model-checked in Murphi before its
+RTL was written. ``make model`` runs both models outside CI with Rumur (three
+threads), in about 2 minutes 15 seconds.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bench, run
-     - Content
-   * - top, ``workload``
-     - All four slices busy, credits returned at once. Prints ``FIGURE
-       egress_puts_per_1000_cycles`` and gives the activity for power.
-   * - top, ``latency``
-     - Single beats and acknowledgments without contention. Prints ``FIGURE
-       store_latency_cycles`` and ``FIGURE signal_latency_cycles``.
-   * - top, ``merge_cases``
-     - The merge cases of the interface, including one line with two signal
-       IDs.
-   * - top, ``one_signal_two_slices``
-     - A put-with-signal loop on one signal from two slices at once, and two
-       slices arming one signal a cycle apart.
-   * - top, ``held_arm``
-     - An arm held for an armed signal, with a put for another signal behind
-       it.
-   * - top, ``credits_withheld``
-     - Credits withheld while signals fire, with two requests for one signal.
-   * - top, ``core_reset``
-     - Core reset alone in mid-traffic, a store and an acknowledgment in the
-       first cycle after the sweep, and credits returned from the first
-       allowed cycle.
-   * - top, ``fabric_reset``
-     - Fabric reset alone in mid-traffic, and an AHB-Lite write and read in
-       the first cycle after ``hresetn``.
-   * - top, ``lone_slice``
-     - One busy slice at one put per cycle, then after a stall.
-   * - top, ``registers``
-     - All registers, an underflow and its clear.
-   * - top, ``random``
-     - Random traffic on all ports against the reference model.
-   * - tracker, ``workload``
-     - More than four updates per cycle on IDs spread over the banks. Prints
-       ``FIGURE tracker_updates_per_1000_cycles``.
-   * - tracker, ``same_signal``
-     - One signal updated every cycle. Prints ``FIGURE
-       same_signal_updates_per_1000_cycles``.
-   * - tracker, ``shared_bank``
-     - Updates on IDs that share a bank, and two acknowledgments per cycle to
-       one bank.
-   * - tracker, ``busy_bank_arm``
-     - A bank loaded with acknowledgments, then a put's increment and its arm
-       to that bank.
-   * - tracker, ``arm_refused``
-     - Arms for an armed signal and with the table full, retried until
-       accepted.
-   * - tracker, ``late_put``
-     - A put counted and acknowledged while its signal's write waits for the
-       egress, which must give one write only, and a new arm for that signal
-       after its slot has gone to another signal.
+   * - Model
+     - Size
+     - Left out
+     - Result
+   * - messages
+     - Two slices, two signals, two puts on the first slice and one on the
+       second, one request on each, one armed-table slot, one link credit,
+       bank queues of two, an output buffer of two and a disarm pool of two.
+       A message that a state does not expect is an error.
+     - An arm is one beat, each update buffer holds one beat, the two
+       acknowledgment ports are one channel (acknowledgments of one signal
+       commute), and each signal has its own bank queue, so two signals in
+       one bank entry are left to the bank model.
+     - 3,395,149 states in 66 s, no error
+   * - bank pipeline
+     - One bank cycle by cycle with combining entries A and B, a queue of
+       two, the read, read-data and add stages with the bypass and the write,
+       three signals (two sharing row 0), two slots whose map entries sit in
+       this bank, counts up to three, and runs of four groups and two arms.
+     - The combining stage is reduced to its output, at most two groups a
+       cycle, the other seven banks are left out, and the token arbiter only
+       turns a head away, never twice running.
+     - 460,567 states in 48 s, no error
 
-The tracker's count and arm protocol is model-checked in Murphi before its RTL
-is written, with ``make model`` outside CI. The message model holds two
-slices, one acknowledgment port, two signals, one armed-table slot and one
-link credit, which is the smallest size at which arms, acknowledgments and
-credits collide. It treats a message that a state does not expect as an error.
-The bank pipeline model runs one bank cycle by cycle with its queue, read,
-read data, add and write stages, the bypass, the armed and firing bits, two
-slots and their pending-fire bits, and arm checks from two ports, with only
-the stalls and bypasses stated here. Both check that no signal is written
-before every put counted ahead of its request is acknowledged, that two writes
-of one signal leave in request order, that a slot has one owner, and that
-nothing deadlocks. They leave out data values, the staging queue and the
-egress beyond its credit. Each counterexample becomes a bench run.
+The message model checks that no signal is written before every put counted
+ahead of its arm is acknowledged, that two writes of one signal leave in
+request order, that an armed slot has one owner and a pending slot is busy, that
+every released put was counted, and that every put is acknowledged and every
+signal written. The bank model checks each result against the serial
+application of the groups in arrival order: counts, fires, arm answers, the
+set of updates that an arm sees, and the signal that a map read returns.
+
+The counterexamples found on the way, and the decisions they forced, are the
+following. Each is exercised by the bench runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Model
+     - Counterexample and decision
+     - Bench runs
+   * - M1
+     - messages
+     - When a put counts. An arm covers the increments that entered the
+       combining stage before it or in the same cycle, and the taken pulse is
+       raised there.
+     - tracker bench, ``bank_load``, ``arm_zero`` and ``random``, and top
+       bench, ``signal_loop``
+   * - M2
+     - messages
+     - Lost wakeup. A refused arm waited for a disarm that had already passed
+       while its check was in flight. It now retries after any disarm seen
+       since it was issued.
+     - tracker bench, ``arm_zero`` and ``random``
+   * - B1
+     - bank
+     - The bypass needs two results, the one written at the edge of the read
+       and the one written at the edge of the read-data register.
+     - tracker bench, ``same_signal``, ``same_signal_all``, ``workload``
+       and ``random``
+   * - B2
+     - bank
+     - Merging into a queued entry could hide a zero, so an armed signal
+       missed the fire that serial application gives. There is no merge into
+       queued entries.
+     - tracker bench, ``ack_bank`` and ``random``
+   * - B3
+     - bank
+     - Merging into a queued entry let an increment pass an arm check queued
+       behind it. Removed with B2.
+     - tracker bench, ``arm_zero`` and ``random``
+   * - B4
+     - bank
+     - The queue room counted only some pops. It now counts the head as
+       leaving whenever it pops and this cycle's entries as entering.
+     - tracker bench, ``workload`` and ``table_full``
+
+No bench run checks the absence of a merge directly. B2 and B3 are covered in
+the sense that the runs named produce the situations in which a merge would
+have failed.
 
 Mutants are run from the first landing whose bench passes, and coverage from
 RTL freeze on. The project's own scripts simulate a scan shift through each
