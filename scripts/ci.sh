@@ -53,10 +53,10 @@ bad_floorplan_fails() {
     grep -q '^floorplan targets psu_slice: ' $log
 }
 
-# benches on the RTL, beside the flow
+# benches and mutants on the RTL, beside the flow
 declare -A bench_jobs
 for level in $levels; do
-  signoff run signoff/$level.toml --only lock,design,bench >$logs/$level.bench.log 2>&1 &
+  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 >$logs/$level.bench.log 2>&1 &
   bench_jobs[$level]=$!
 done
 
