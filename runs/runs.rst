@@ -1,0 +1,112 @@
+Runs
+====
+
+Placement runs are timed at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, the specification's uncertainty and ideal clocks. Hold is at the fast
+corner. Area is the standard-cell area that OpenROAD reports after placement.
+The RTL state is the commit that the run followed, with the edits named in its
+record where the work tree held more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P01
+     - psu_slice
+     - placement
+     - -2451.9
+     - -4,273,009.5
+     - -9.5
+     - not run
+     - not run
+     - not recorded
+     - p01_slice_scan_enable.rst
+   * - P02
+     - psu_slice
+     - placement
+     - -79.8
+     - -500.6
+     - -10.1
+     - not run
+     - not run
+     - 9,838
+     - p04_slice_port_registers.rst
+   * - P03
+     - psu_slice
+     - placement
+     - -15.1
+     - -15.1
+     - -9.8
+     - not run
+     - not run
+     - 9,838
+     - p04_slice_port_registers.rst
+   * - P04
+     - psu_slice
+     - placement
+     - +0.1
+     - 0.0
+     - -6.7
+     - not run
+     - not run
+     - 10,121
+     - p04_slice_port_registers.rst
+   * - G05
+     - psu_slice
+     - global route
+     - -170.1
+     - -2,916.4
+     - not run
+     - 16 in 13 gcells
+     - not run
+     - 9,838
+     - g05_slice_congestion.rst
+   * - P06
+     - psu_tracker
+     - placement
+     - +8.2
+     - 0.0
+     - -9.2
+     - not run
+     - not run
+     - 8,052
+     - none
+   * - P07
+     - kohatu_psu
+     - placement
+     - -24.2
+     - -36.9
+     - +15.8
+     - not run
+     - not run
+     - 103,965 with partitions
+     - none
+   * - B01
+     - kohatu_psu
+     - top bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b01_lone_slice_rate.rst
+   * - C01
+     - all
+     - CI on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c01_first_ci.rst
