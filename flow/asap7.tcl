@@ -12,9 +12,12 @@ set cell_lefs [list \
 set threshold_flavours {LVT RVT SLVT}
 set flop_flavour LVT
 
-proc cell_libs {corner} {
+proc cell_libs {corner {flavours {}}} {
+  if {$flavours eq ""} {
+    set flavours $::threshold_flavours
+  }
   set libs {}
-  foreach flavour $::threshold_flavours {
+  foreach flavour $flavours {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       lappend libs [glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_*.lib]
     }
@@ -27,6 +30,10 @@ proc cell_libs {corner} {
 proc macro_lib {name {corner slow}} {
   return $::lib_dir/${name}_$corner.lib
 }
+
+# every memory the design uses; the top reads them all because its partitions'
+# sources name them
+set kit_macros {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128}
 
 proc macro_lef {name} {
   return $::platform_dir/lef/$name.lef

@@ -105,7 +105,8 @@ proc check_supplies {} {
   }
 }
 
-# fails on a macro outside the core, off the placement grid or on another macro
+# fails on a macro outside the core or on another macro, and on a memory off
+# the site grid; partitions stand on the 0.192 um track grid instead
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -125,7 +126,8 @@ proc check_macros {} {
     }
     set site_dbu [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
     set row_dbu [expr {round($::row_height * [$block getDbUnitsPerMicron])}]
-    if {([$box xMin] - [$core xMin]) % $site_dbu != 0 || ([$box yMin] - [$core yMin]) % $row_dbu != 0} {
+    set memory [expr {[[$inst getMaster] getName] in $::kit_macros}]
+    if {$memory && (([$box xMin] - [$core xMin]) % $site_dbu != 0 || ([$box yMin] - [$core yMin]) % $row_dbu != 0)} {
       error "macro $name is off the site grid"
     }
     foreach {other other_box} $boxes {
@@ -138,15 +140,32 @@ proc check_macros {} {
   }
 }
 
-# fails on an endpoint that no constraint reaches
+# fails on an endpoint that no constraint reaches; a level may name the
+# endpoints that only its unstitched scan chains leave open
 proc check_constrained {} {
   set report $::out/reports/unconstrained.txt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
   set channel [open $report]
-  set text [string trim [read $channel]]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {$text ne ""} {
-    puts $text
+  set open {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} {
+      continue
+    }
+    set waived 0
+    foreach pattern $::unstitched_endpoints {
+      if {[string match $pattern $name]} {
+        set waived 1
+      }
+    }
+    if {!$waived} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    puts [join $open \n]
     error "timing setup is incomplete, see $report"
   }
 }

@@ -4,10 +4,8 @@ load_stage $out/4_place.odb
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 
-tee -file $out/reports/groute.txt {
-  global_route -allow_congestion -congestion_iterations $routing_iterations \
-    -congestion_report_file $out/reports/congestion.rpt
-}
+tee -file $out/reports/groute.txt [list global_route -allow_congestion -verbose \
+  -congestion_iterations $routing_iterations -congestion_report_file $out/reports/congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $out/reports/groute.txt
 report_tns -max -digits 1 >> $out/reports/groute.txt

@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -16,7 +17,8 @@ STYLES = {
 
 def main():
     def_file, png_file = sys.argv[1], sys.argv[2]
-    lef_files = sys.argv[3:]
+    # the reader takes relative LEF paths from the DEF's folder
+    lef_files = [os.path.abspath(path) for path in sys.argv[3:]]
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config

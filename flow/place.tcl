@@ -7,6 +7,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 estimate_parasitics -placement
 
+# A partition's timing view puts no slew limit on its pins, so a long top net
+# into one would get no repeaters: every pin is held to the kit's 320 ps.
+set_max_transition 320 [current_design]
+
 # trees for the nets of thousands of loads, then electrical repair, with the
 # repair buffers on a grouped path joining its group
 foreach net $tree_nets {
@@ -47,7 +51,7 @@ puts $channel "before timing repair"
 close $channel
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
-repair_timing -setup -skip_last_gasp -max_utilization 70
+repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring
 global_connect

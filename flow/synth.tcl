@@ -10,6 +10,10 @@ set liberty_args {}
 foreach lib $slow_libs {
   lappend liberty_args -liberty $lib
 }
+set mapping_args {}
+foreach lib [cell_libs SS $logic_flavours] {
+  lappend mapping_args -liberty $lib
+}
 set dont_use_args {}
 foreach pattern $dont_use_cells {
   lappend dont_use_args -dont_use $pattern
@@ -19,7 +23,7 @@ foreach pattern $dont_use_cells {
 foreach lib $slow_libs {
   read_liberty -lib -overwrite $lib
 }
-foreach macro $macros {
+foreach macro $kit_macros {
   read_liberty -lib -overwrite [macro_lib $macro]
 }
 
@@ -54,7 +58,7 @@ puts $channel "set_load 3.9"
 close $channel
 
 setundef -zero
-abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args \
+abc -script flow/abc.script {*}$mapping_args {*}$dont_use_args \
   -constr $constraint_file -D $clock_period_ps
 splitnets
 opt_clean -purge
@@ -67,6 +71,22 @@ opt_clean -purge
 check -assert -mapped
 tee -o $out/reports/synth_stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# The partitions keep the parameter values that elaboration wrote on them,
+# which OpenROAD's netlist reader refuses; their abstracts are built with
+# those same defaults, so the values are dropped from the instances.
+if {[llength $partitions] > 0} {
+  set channel [open $out/1_synth.v]
+  set netlist [read $channel]
+  close $channel
+  foreach module $partitions {
+    set pattern [string map [list MODULE $module] {\n( *)MODULE #\(\n(?: *\.\w+\([^()\n]*\),?\n)+ *\) }]
+    regsub -all $pattern $netlist "\n\\1$module " netlist
+  }
+  set channel [open $out/1_synth.v w]
+  puts -nonewline $channel $netlist
+  close $channel
+}
 
 # cell counts for the size and threshold checks
 proc count {args} {

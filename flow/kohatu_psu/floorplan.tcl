@@ -37,7 +37,7 @@ set tracker_height [microns [[$tracker getMaster] getHeight]]
 # 12 um and no less than 12 um less one step.
 set column_x [snap_down [expr {$slice_width + $channel_limit}] 0.192]
 set row_y [snap_down [expr {$slice_height + $channel_limit}] 0.192]
-set die_height [expr {$row_y + $slice_height}]
+set die_height [snap_up [expr {$row_y + $slice_height}] $row_height]
 
 # the top region is the strip east of the second column and the area above
 # the tracker; the strip is as wide as the top's own cells need
@@ -46,14 +46,22 @@ set strip_width [expr {max($strip_min_width, \
   ($cell_area / $utilization - ($tracker_width + $block_halo) * ($die_height - $tracker_height - $block_halo)) \
   / $die_height)}]
 set tracker_x [snap_up [expr {$strip_x + $strip_width + $block_halo}] 0.192]
-set die_width [expr {$tracker_x + $tracker_width}]
+set die_width [snap_up [expr {$tracker_x + $tracker_width}] $site_width]
 puts [format "top: die %.3f x %.3f um (%.2f to 1), channels %.3f and %.3f um, strip %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$column_x - $slice_width}] \
   [expr {$row_y - $slice_height}] [expr {$tracker_x - $block_halo - $strip_x}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 [snap_down $die_width $site_width] [snap_down $die_height $row_height]]
+  -core_area [list 0 0 $die_width $die_height]
 make_level_tracks
+
+# the die's south edge would cut the lowest rail in half, so the lowest row
+# of the channels goes
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # slices two by two, with the mirrored row at the south so that both rows put
 # their bands and their south-edge pins on the middle channel

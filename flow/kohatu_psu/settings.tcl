@@ -3,6 +3,8 @@ set top kohatu_psu
 set partitions {psu_slice psu_tracker}
 set macros {}
 set clock_period_ps 888.9
+# SLVT is left to timing repair, because ABC gave the ports' short paths 36%
+set logic_flavours {LVT RVT}
 
 # floorplan
 set channel_limit 12.0
@@ -16,7 +18,13 @@ set top_routing_layer M7
 set place_density 0.60
 set cell_padding 1
 set tree_nets {scan_en}
-set unbuffered_ports {}
+# OpenROAD counts the partitions into the top's utilization
+set repair_max_utilization 90
+# store and acknowledgment ports abut the partition pins that buffer them
+set unbuffered_ports {st* ack*}
+# the partitions' scan outputs are constant until their chains are stitched,
+# so the top's scan outputs have no path yet
+set unstitched_endpoints {scan_out*}
 set tree_group 16
 set tree_leaf_cell BUFx4_ASAP7_75t_L
 set tree_trunk_cell BUFx8_ASAP7_75t_L

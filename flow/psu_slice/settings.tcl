@@ -3,12 +3,13 @@ set top psu_slice
 set partitions {}
 set macros {fakeram7_64x256}
 set clock_period_ps 888.9
+set logic_flavours {LVT RVT SLVT}
 
 # floorplan
 # two slice rows and the middle channel set the die's height, which is about
 # 2.5 times less than its width; the height keeps the M4 and M6 tracks
 # symmetric under MX (0.168 + 0.192 n)
-set die_height 100.008
+set die_height 109.032
 set core_margin 1.08
 set utilization 0.48
 set macro_halo 2.0
@@ -26,6 +27,8 @@ set top_routing_layer M6
 set place_density 0.60
 set cell_padding 1
 set tree_nets {scan_en}
+set repair_max_utilization 70
+set unstitched_endpoints {}
 set unbuffered_ports {ft_in* ft_out* ft_ret_in ft_ret_out}
 set tree_group 16
 set tree_leaf_cell BUFx4_ASAP7_75t_L

@@ -80,7 +80,7 @@ set column_x [list \
   [expr {$table_x + $table_width + 2 * $channel + 3 * $bank_width + 4 * $macro_halo}]]
 set column_x [lmap x $column_x {snap_down $x $site_width}]
 set bank_y [list [pin_row $core_y0]]
-lappend bank_y [pin_row [snap_up [expr {[lindex $bank_y 0] + $bank_height + 2 * $macro_halo}] $row_height]]
+lappend bank_y [pin_row [snap_up [expr {[lindex $bank_y 0] + $bank_height}] $row_height]]
 set index 0
 foreach x $column_x orient {R0 MY R0 MY} {
   foreach y $bank_y {

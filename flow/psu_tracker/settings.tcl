@@ -3,6 +3,7 @@ set top psu_tracker
 set partitions {}
 set macros {fakeregfile_128x64 fakeram_256x128}
 set clock_period_ps 888.9
+set logic_flavours {LVT RVT SLVT}
 
 # floorplan
 # the tracker sits in the die's south-east corner below the top region
@@ -17,6 +18,8 @@ set top_routing_layer M6
 set place_density 0.65
 set cell_padding 1
 set tree_nets {scan_en}
+set repair_max_utilization 70
+set unstitched_endpoints {}
 set unbuffered_ports {}
 set tree_group 16
 set tree_leaf_cell BUFx4_ASAP7_75t_L
