@@ -195,6 +195,7 @@ module kohatu_psu_tb;
   } write_log_t;
 
   write_log_t write_log [$];
+  int put_log [$];
   longint tx_puts;
   longint tx_writes;
   longint tx_transfers;
@@ -226,6 +227,7 @@ module kohatu_psu_tb;
   bit ahb_address_valid;
   bit ahb_data_valid;
   logic [31:0] ahb_result [int];
+  int ahb_waits [int];
   bit ahb_done [int];
   int ahb_next_id;
   int ahb_wait;
@@ -314,6 +316,7 @@ module kohatu_psu_tb;
       reset_low_edges++;
       if (reset_low_edges == 1) begin
         link_reset();
+        reset_long = 1'b0;
       end
       if (reset_low_edges >= 5) begin
         reset_long = 1'b1;
@@ -389,6 +392,7 @@ module kohatu_psu_tb;
             fail(error);
           end else begin
             tx_puts++;
+            put_log.push_back(model.put_port);
             if (cycle >= window_start && cycle < window_end) begin
               window_puts++;
             end
@@ -446,7 +450,8 @@ module kohatu_psu_tb;
           ack_busy[port] = 1'b0;
         end
       end
-      if (ack_ready[0]) begin
+      // the core acts on rst_n four edges late, so a short reset can leave ack0_ready high just after it
+      if (ack_ready[0] && release_edges > 5) begin
         link_started = 1'b1;
       end
 
@@ -541,6 +546,7 @@ module kohatu_psu_tb;
     end else if (hreadyout) begin
       if (ahb_data_valid) begin
         ahb_result[ahb_data.id] = hrdata;
+        ahb_waits[ahb_data.id] = ahb_wait;
         ahb_done[ahb_data.id] = 1'b1;
       end
       ahb_data_valid = 1'b0;
@@ -734,6 +740,49 @@ module kohatu_psu_tb;
   endfunction
 
   // traffic construction
+
+  // puts left per port after the first entries of the put log
+  function automatic void puts_waiting(int first, int sent [4], output int waiting [4]);
+    waiting = sent;
+    for (int index = 0; index < first; index++) begin
+      waiting[put_log[index]]--;
+    end
+  endfunction
+
+  // puts logged from entry first on take the ports in turn while every port in the set still has one waiting
+  function automatic void check_round_robin(int first, int sent [4], bit [3:0] ports, string what);
+    int waiting [4];
+    int previous;
+    int expected;
+    int checked;
+    puts_waiting(first, sent, waiting);
+    previous = -1;
+    checked = 0;
+    for (int index = first; index < put_log.size(); index++) begin
+      foreach (waiting[port]) begin
+        if (ports[port] && waiting[port] <= 0) begin
+          if (checked < 4) begin
+            fail($sformatf("%s: only %0d puts in round robin order", what, checked));
+          end
+          return;
+        end
+      end
+      if (previous >= 0) begin
+        expected = previous;
+        do begin
+          expected = (expected + 1) % 4;
+        end while (!ports[expected]);
+        if (put_log[index] != expected) begin
+          fail($sformatf("%s: put from port %0d after one from port %0d, expected port %0d", what, put_log[index],
+                         previous, expected));
+          return;
+        end
+        checked++;
+      end
+      waiting[put_log[index]]--;
+      previous = put_log[index];
+    end
+  endfunction
 
   function automatic logic [11:0] port_pe(int port);
     logic [9:0] upper;
@@ -995,12 +1044,13 @@ module kohatu_psu_tb;
     final_checks(1'b0);
   endtask
 
+  bit status_polling;
+
   task automatic run_core_reset();
     logic [31:0] data;
     logic [63:0] values [4];
     logic [10:0] stale [4];
     bit skip [4];
-    bit polling;
     int ready_reads;
     int reset_reads;
     realtime assert_time;
@@ -1027,14 +1077,14 @@ module kohatu_psu_tb;
     end
 
     // register accesses go on through the core reset
-    polling = 1'b1;
+    status_polling = 1'b1;
     ready_reads = 0;
     reset_reads = 0;
     assert_time = 1.0e9;
     release_time = 1.0e9;
     fork
       begin
-        while (polling) begin
+        while (status_polling) begin
           ahb_read({24'b0, REG_STATUS}, data);
           if ($realtime > assert_time + 4 * clk_period + 12.0 && $realtime < release_time + SWEEP_CYCLES * clk_period) begin
             reset_reads++;
@@ -1058,10 +1108,20 @@ module kohatu_psu_tb;
     model.set_idle(3, 8);
     @(negedge clk);
     rst_n = 1'b0;
+
+    // beats go on until the store readies fall, so each port register holds a beat that the reset must drop
     for (int port = 0; port < 4; port++) begin
       send_queue[port].delete();
+      for (int index = 0; index < 8; index++) begin
+        send(port, full_beat(port_pe(port), random_line(), 11'(500 + port)), 1'b0);
+      end
     end
-    wait_cycles(40);
+    wait_cycles(12);
+    for (int port = 0; port < 4; port++) begin
+      send_queue[port].delete();
+      port_busy[port] = 1'b0;
+    end
+    wait_cycles(28);
     rst_n = 1'b1;
 
     // a reset that lands in the sweep restarts it
@@ -1126,7 +1186,7 @@ module kohatu_psu_tb;
       end
     end
     wait_drained(3000, "idle probe after core reset");
-    polling = 1'b0;
+    status_polling = 1'b0;
     wait_hclk(10);
     if (reset_reads == 0 || ready_reads == 0) begin
       fail("STATUS not sampled during and after the core reset");
@@ -1135,6 +1195,33 @@ module kohatu_psu_tb;
     ahb_expect({24'b0, REG_UNDERFLOW_ID}, 32'h5a5, '1, "UNDERFLOW_ID after reset");
     ahb_write({24'b0, REG_CLEAR}, 32'h2);
     status_wait(32'h1, 32'h3, 20, "CLEAR after reset");
+
+    // a reset of one cycle while the slices are stalled and every port register holds a beat
+    return_hold = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 100; index++) begin
+        send(port, full_beat(port_pe(port), random_line(), 11'(random.below(SIGNALS))), 1'b0);
+      end
+    end
+    wait_cycles(300);
+    if (st_ready != 4'b0) begin
+      fail($sformatf("store readies %b with the link out of credits", st_ready));
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      send_queue[port].delete();
+      port_busy[port] = 1'b0;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    return_hold = 1'b0;
+    tx_transfers = 0;
+    wait_core_ready();
+    wait_cycles(200);
+    if (tx_transfers != 0 || !drained()) begin
+      fail($sformatf("%0d transfers after a reset of one cycle that found the slices stalled", tx_transfers));
+    end
     final_checks(1'b0);
   endtask
 
@@ -1143,6 +1230,7 @@ module kohatu_psu_tb;
     int write_id;
     int read_id;
     int id_read;
+    int late_write;
     idle_link();
     wait_core_ready();
     set_idle_cycles(5);
@@ -1168,8 +1256,16 @@ module kohatu_psu_tb;
     write_id = ahb_post(1'b1, {24'b0, REG_IDLE_CYCLES}, 32'd12);
     read_id = ahb_post(1'b0, {24'b0, REG_IDLE_CYCLES}, '0);
     id_read = ahb_post(1'b0, {24'b0, REG_ID}, '0);
+    late_write = ahb_post(1'b1, {24'b0, REG_IDLE_CYCLES}, 32'd12);
     hreset_request = 6;
     ahb_wait_done(write_id, data);
+    ahb_wait_done(late_write, data);
+
+    // no copy starts in the first four cycles after release, so both writes finish without wait states
+    if (ahb_waits[write_id] != 0 || ahb_waits[late_write] != 0) begin
+      fail($sformatf("IDLE_CYCLES writes in the first four cycles after hresetn saw %0d and %0d wait states",
+                     ahb_waits[write_id], ahb_waits[late_write]));
+    end
     ahb_wait_done(read_id, data);
     if (data != 32'd12) begin
       fail($sformatf("IDLE_CYCLES reads %h after a write in the first cycle after hresetn", data));
@@ -1273,6 +1369,20 @@ module kohatu_psu_tb;
       ack_hold[early] = 1'b0;
       wait_drained(500, "same line, two signals");
     end
+
+    // a request with the header of the open put closes it, and its lanes never join it
+    for (int round = 0; round < 16; round++) begin
+      int port;
+      port = round % 4;
+      pe = port_pe(port);
+      line = random_line();
+      late = 11'(1300 + round);
+      late_value = unique_value();
+      send(port, quarter_beat(pe, line, late, round % 4), 1'b0);
+      send_request(port, pe, line, late, late_value, 4'd1);
+      wait_written(late_value, 200, "request with the header of the open put");
+    end
+    wait_drained(500, "requests with the header of the open put");
     final_checks(1'b0);
   endtask
 
@@ -1280,6 +1390,8 @@ module kohatu_psu_tb;
     logic [63:0] values [4];
     longint first;
     longint second;
+    int released;
+    int sent [4];
     idle_link();
     set_pool(16);
     return_hold = 1'b1;
@@ -1310,8 +1422,11 @@ module kohatu_psu_tb;
     if (tx_transfers != 16) begin
       fail($sformatf("%0d transfers sent on a pool of 16 credits", tx_transfers));
     end
+    released = put_log.size();
     return_hold = 1'b0;
     wait_drained(3000, "credit release");
+    sent = '{30, 30, 30, 30};
+    check_round_robin(released, sent, 4'b1111, "four slices after a credit stall");
     first = written_cycle(values[0]);
     second = written_cycle(values[1]);
     if (first < 0 || second < 0 || first > second) begin
@@ -1322,6 +1437,20 @@ module kohatu_psu_tb;
     if (first < 0 || second < 0 || first > second) begin
       fail($sformatf("writes of one signal from two ports in cycles %0d and %0d, expected port 1 first", first, second));
     end
+
+    // two slices alternate
+    return_hold = 1'b1;
+    put_log.delete();
+    for (int index = 0; index < 20; index++) begin
+      send(1, full_beat(port_pe(1), random_line(), 11'd41), 1'b0);
+      send(3, full_beat(port_pe(3), random_line(), 11'd43), 1'b0);
+    end
+    wait_cycles(200);
+    released = put_log.size();
+    return_hold = 1'b0;
+    wait_drained(3000, "two slices after a credit stall");
+    sent = '{0, 20, 0, 20};
+    check_round_robin(released, sent, 4'b1010, "two slices after a credit stall");
 
     // credits withheld at random with a small pool
     ack_delay_max = 60;
@@ -1447,6 +1576,7 @@ module kohatu_psu_tb;
   endtask
 
   task automatic run_held_arm();
+    int port;
     logic [10:0] armed;
     logic [10:0] other;
     logic [11:0] pe;
@@ -1455,7 +1585,6 @@ module kohatu_psu_tb;
     wait_core_ready();
 
     for (int round = 0; round < 4; round++) begin
-      int port;
       longint puts;
       port = round;
       armed = 11'(700 + round);
@@ -1484,6 +1613,62 @@ module kohatu_psu_tb;
       end
       wait_drained(500, "held arm");
     end
+
+    // all 256 slots of the armed table in use, then one request more, which waits for a free slot
+    begin
+      logic [63:0] table_values [257];
+      logic [10:0] signal;
+      longint puts;
+      puts = tx_puts;
+      for (int index = 0; index < 256; index++) begin
+        port = index % 4;
+        signal = 11'(1024 + index);
+        table_values[index] = unique_value();
+        ack_hold[signal] = 1'b1;
+        send(port, full_beat(port_pe(port), random_line(), signal), 1'b0);
+        send_request(port, port_pe(port), random_line(), signal, table_values[index], 4'd1);
+      end
+      wait_cycles(1000);
+
+      // every request found a slot, so the puts behind them are counted and sent
+      for (port = 0; port < 4; port++) begin
+        send(port, full_beat(port_pe(port), random_line(), 11'(1600 + port)), 1'b0);
+      end
+      wait_cycles(200);
+      if (tx_puts - puts != 260) begin
+        fail($sformatf("%0d of 260 puts sent with 256 requests armed", tx_puts - puts));
+      end
+      table_values[256] = unique_value();
+      send_request(0, port_pe(0), random_line(), 11'd1400, table_values[256], 4'd1);
+      wait_cycles(100);
+      foreach (table_values[index]) begin
+        if (written_cycle(table_values[index]) >= 0) begin
+          fail($sformatf("signal write %0d of 257 sent with its count held or the armed table full", index));
+          break;
+        end
+      end
+      for (int index = 0; index < 256; index++) begin
+        ack_hold[1024 + index] = 1'b0;
+      end
+      wait_drained(3000, "full armed table");
+      foreach (table_values[index]) begin
+        wait_written(table_values[index], 10, "full armed table");
+      end
+    end
+
+    // requests at count zero from all four ports in one cycle, in four banks
+    for (int round = 0; round < 8; round++) begin
+      logic [63:0] burst_values [4];
+      for (port = 0; port < 4; port++) begin
+        burst_values[port] = unique_value();
+        send_request(port, port_pe(port), random_line(), 11'(1500 + 8 * round + 2 * port + round % 2),
+                     burst_values[port], 4'd1);
+      end
+      foreach (burst_values[index]) begin
+        wait_written(burst_values[index], 100, "requests from four ports in one cycle");
+      end
+    end
+    wait_drained(500, "requests from four ports in one cycle");
     final_checks(1'b0);
   endtask
 
