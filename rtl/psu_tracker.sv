@@ -92,12 +92,16 @@ module psu_tracker (
 
   // fire logic
   logic         table_busy;
-  logic [7:0]   grant_slot;
+  logic         taken_valid;
+  logic [7:0]   taken_slot;
   logic         disarm_valid;
   logic [10:0]  disarm_id;
 
   // underflow
   logic         underflow_any;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         underflow_several;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]   underflow_source;
   logic [10:0]  underflow_first;
 
@@ -145,6 +149,7 @@ module psu_tracker (
       .clk             (clk),
       .rst_n           (rst_n),
       .run             (sts_ready),
+      .run_next        (sts_ready || sweep_last),
       .beat_valid      (upd_valid[k]),
       .beat_kind       (upd_kind[2*k +: 2]),
       .beat_data       (upd_data[36*k +: 36]),
@@ -221,8 +226,8 @@ module psu_tracker (
     .arm_select     (arm_select),
     .arm_port       (arm_port),
     .arm_take       (arm_take),
-    .grant_valid    (sig_grant && sig_valid),
-    .grant_slot     (grant_slot),
+    .taken_valid    (taken_valid),
+    .taken_slot     (taken_slot),
     .free_request   (free_request),
     .free_slot      (port_slot),
     .free_done      (free_done),
@@ -296,7 +301,8 @@ module psu_tracker (
     .sig_data       (sig_data),
     .sig_header     (sig_header),
     .sig_grant      (sig_grant),
-    .grant_slot     (grant_slot),
+    .taken_valid    (taken_valid),
+    .taken_slot     (taken_slot),
     .map_read       (map_read),
     .map_read_next  (map_read_next),
     .map_read_row   (map_read_row),
@@ -313,6 +319,7 @@ module psu_tracker (
   ) u_underflow (
     .request (bank_underflow),
     .any     (underflow_any),
+    .several (underflow_several),
     .index   (underflow_source)
   );
 

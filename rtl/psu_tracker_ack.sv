@@ -14,41 +14,72 @@ module psu_tracker_ack (
 );
 
   logic [15:0] entry [3];
-  logic [1:0]  count;
-  logic [1:0]  position;
-  logic        push;
+  logic [15:0] entry_next [3];
+  logic [2:0]  filled;
+  logic [2:0]  held;
+  logic [2:0]  kept;
+  logic [2:0]  free;
+  logic [2:0]  arrival;
+  logic [2:0]  arrival_next;
+  logic        arrived;
   logic        consumed;
+  logic        consumed_next;
+  logic        head_held;
+  logic        head_arrival;
 
-  // an acknowledgment taken in the last cycle leaves at this edge, and the
-  // next one is presented meanwhile
-  assign push = ack_valid && ack_ready;
-  assign position = count - {1'b0, consumed};
+  // entries in use as a thermometer code, with ack_valid going straight
+  // into a flop that adds the written entry in the next cycle
+  assign filled = held | (arrived ? arrival : '0);
+  assign kept = consumed ? {1'b0, filled[2:1]} : filled;
+  assign free = ~kept & {kept[1:0], 1'b1};
+  assign arrival_next = ack_ready ? free : '0;
 
-  assign head_valid = count > {1'b0, consumed};
-  assign head_id = consumed ? entry[1][10:0] : entry[0][10:0];
-  assign head_count = consumed ? entry[1][15:11] : entry[0][15:11];
-
-  always_ff @(posedge clk) begin
+  // the first free entry is written whether or not an acknowledgment
+  // arrives, which keeps ack_valid off the entry enables
+  always_comb begin
     for (int i = 0; i < 3; i++) begin
-      if (push && position == 2'(i)) begin
-        entry[i] <= ack_data;
+      if (free[i]) begin
+        entry_next[i] = ack_data;
       end else if (consumed && i < 2) begin
-        entry[i] <= entry[i + 1];
+        entry_next[i] = entry[i + 1];
+      end else begin
+        entry_next[i] = entry[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry <= entry_next;
+    arrived <= ack_valid;
+  end
+
+  // an acknowledgment taken in the last cycle leaves at this edge, and the
+  // head registers already hold the next one
+  assign head_valid = head_held || (arrived && head_arrival);
+  assign consumed_next = head_valid && head_take;
+
+  always_ff @(posedge clk) begin
+    head_id <= consumed_next ? entry_next[1][10:0] : entry_next[0][10:0];
+    head_count <= consumed_next ? entry_next[1][15:11] : entry_next[0][15:11];
   end
 
   // ready is a register, high only when one more acknowledgment fits while
   // the one that the combining stage may take in this cycle is still here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      held <= '0;
+      arrival <= '0;
+      head_held <= 1'b0;
+      head_arrival <= 1'b0;
       consumed <= 1'b0;
       ack_ready <= 1'b0;
     end else begin
-      count <= position + {1'b0, push};
-      consumed <= head_valid && head_take;
-      ack_ready <= run_next && position + {1'b0, push} < 2'd3;
+      held <= kept;
+      arrival <= arrival_next;
+      head_held <= consumed_next ? kept[1] : kept[0];
+      head_arrival <= consumed_next ? arrival_next[1] : arrival_next[0];
+      consumed <= consumed_next;
+      ack_ready <= run_next && !kept[2] && !(ack_valid && arrival_next[2]);
     end
   end
 

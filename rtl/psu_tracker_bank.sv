@@ -44,11 +44,6 @@ module psu_tracker_bank (
   localparam logic [1:0] OP_DISARM = 2'b10;
   localparam logic [1:0] OP_CLEAR = 2'b11;
 
-  // a count entry is {slot, fired, armed, count} in the low 26 bits of its
-  // half, and the top 6 bits of each half in rows 0 to 31 hold the slot map
-  localparam logic [63:0] COUNT_MASK = 64'h03ff_ffff_03ff_ffff;
-  localparam logic [63:0] MAP_MASK = 64'hfc00_0000_fc00_0000;
-
   // bank queue, oldest at index 0
   logic        queue_valid [DEPTH];
   logic [6:0]  queue_row [DEPTH];
@@ -67,6 +62,7 @@ module psu_tracker_bank (
   logic [1:0]  head_port;
   logic [1:0]  head_need;
   logic        stolen;
+  logic        pop_ready;
   logic        pop;
   logic        pop_queue;
   logic        a_insert;
@@ -115,6 +111,8 @@ module psu_tracker_bank (
   logic [1:0]  execute_token;
   logic        execute_map;
   logic [2:1]  execute_match;
+  logic [1:0]  execute_count_write;
+  logic [1:0]  execute_slot_write;
   logic [62:0] read_data;
 
   logic [6:0]  result_row;
@@ -182,7 +180,8 @@ module psu_tracker_bank (
   // fire pops only with tokens that the arbiter granted in the cycle before,
   // for the head it would have now.
   assign stolen = map_read || map_steal;
-  assign pop = head_valid && !stolen && !sweep && (head_need == 2'b00 || grant);
+  assign pop_ready = head_valid && !stolen && (head_need == 2'b00 || grant);
+  assign pop = pop_ready && !sweep;
   assign pop_queue = pop && head_from_queue;
   assign a_insert = new_valid[0] && !(pop && !head_from_queue);
 
@@ -202,8 +201,10 @@ module psu_tracker_bank (
   end
 
   // room for at most two new groups in the next cycle, counting the groups
-  // of this cycle as entering the queue
-  assign free = 3'(DEPTH) - {1'b0, count} - {2'b00, new_valid[0]} - {2'b00, new_valid[1]} + {2'b00, pop};
+  // of this cycle as entering the queue. The sweep is left out, which keeps
+  // its wide fanout off the combining stage, because no group can reach a
+  // bank before the sweep has ended.
+  assign free = 3'(DEPTH) - {1'b0, count} - {2'b00, new_valid[0]} - {2'b00, new_valid[1]} + {2'b00, pop_ready};
   assign room = free[2] ? 2'd0 : free[1] ? 2'd2 : free[1:0];
 
   // queue after the pop
@@ -322,6 +323,21 @@ module psu_tracker_bank (
     read_data <= macro_data[62:0];
   end
 
+  // the count and slot fields are written only when the update can change
+  // them, and each has its own mask register, because one register cannot
+  // drive all 52 count mask pins in time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      execute_count_write <= 2'b00;
+      execute_slot_write <= 2'b00;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        execute_count_write[h] <= read_valid && (read_op == OP_CLEAR || read_delta[h] != 9'd0);
+        execute_slot_write[h] <= read_valid && (read_op == OP_CLEAR || (read_op == OP_ARM && read_half == 1'(h)));
+      end
+    end
+  end
+
   // add, zero test and bypass, and the write of the result
   always_comb begin
     if (execute_match[1]) begin
@@ -345,6 +361,7 @@ module psu_tracker_bank (
       logic [9:0]  low;
       logic [7:0]  high;
       logic [15:0] sum;
+      logic [15:0] cancel;
       logic        below;
       logic        zero;
       logic        arm_here;
@@ -367,7 +384,11 @@ module psu_tracker_bank (
       endcase
       sum = {high[6:0], low[8:0]};
       below = high[7];
-      zero = below || sum == 16'd0;
+
+      // the zero test compares the count with the negated delta, which is
+      // ready before the bypass, rather than waiting for the sum
+      cancel = -{{7{execute_delta[h][8]}}, execute_delta[h]};
+      zero = below || count_in == cancel;
       arm_here = execute_op == OP_ARM && execute_half == 1'(h);
       disarm_here = execute_op == OP_DISARM && execute_half == 1'(h);
       accept = arm_here && !armed;
@@ -414,10 +435,18 @@ module psu_tracker_bank (
   assign fire_slot = {result_data[51:44], result_data[25:18]};
   assign underflow_row = result_row;
 
-  // a count write and a map write never meet, so the word carries both and
-  // the mask picks one
+  // a count entry is {slot, fired, armed, count} in the low 26 bits of its
+  // half, and the top 6 bits of each half in rows 0 to 31 hold the slot map.
+  // A count write and a map write never meet, so the word carries both and
+  // the mask picks the fields.
   assign write_address = execute_valid ? execute_row : {2'b00, map_write_row};
   assign write_word = {1'b0, map_write_id[10:6], result[51:26], map_write_id[5:0], result[25:0]};
-  assign write_mask = execute_valid ? COUNT_MASK : MAP_MASK;
+
+  for (genvar h = 0; h < 2; h++) begin : g_mask
+    assign write_mask[32*h +: 16] = {16{execute_count_write[h]}};
+    assign write_mask[32*h + 16 +: 2] = {2{execute_valid}};
+    assign write_mask[32*h + 18 +: 8] = {8{execute_slot_write[h]}};
+    assign write_mask[32*h + 26 +: 6] = {6{map_write}};
+  end
 
 endmodule

@@ -17,7 +17,8 @@ module psu_tracker_fire (
   output logic [63:0]  sig_data,
   output logic [71:0]  sig_header,
   input  logic         sig_grant,
-  output logic [7:0]   grant_slot,
+  output logic         taken_valid,
+  output logic [7:0]   taken_slot,
 
   output logic [7:0]   map_read,
   output logic [7:0]   map_read_next,
@@ -36,6 +37,9 @@ module psu_tracker_fire (
   logic [255:0] pending;
   logic         any_pending;
   logic         pending_found;
+  logic         pending_several;
+  logic         clear_lowest;
+  logic         set_any;
   logic [7:0]   pending_slot;
   logic         room;
   logic         fire_read;
@@ -53,10 +57,14 @@ module psu_tracker_fire (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic         head_valid;
-  logic [123:0] head_word;
+  logic [123:0] head_word_n;
   logic [7:0]   head_slot;
   logic         next_valid;
-  logic [123:0] next_word;
+  logic [123:0] next_word_n;
+  logic         head_valid_next;
+  logic         next_valid_next;
+  logic         sig_valid_n;
+  logic         sig_next_valid_n;
   logic [7:0]   next_slot;
   logic         keep_head;
   logic         head_load;
@@ -66,11 +74,12 @@ module psu_tracker_fire (
 
   logic         map_early;
   logic [7:0]   map_early_slot;
-  logic         map_request;
-  logic [7:0]   map_request_slot;
 
   logic [10:0]  disarm [POOL];
+  logic [10:0]  disarm_next [POOL];
   logic [2:0]   disarm_count;
+  logic [2:0]   disarm_count_next;
+  logic         disarm_taken_next;
   logic         disarm_push;
   logic [10:0]  disarm_push_id;
   logic [2:0]   disarm_position;
@@ -97,6 +106,7 @@ module psu_tracker_fire (
   ) u_pending (
     .request (pending),
     .any     (pending_found),
+    .several (pending_several),
     .index   (pending_slot)
   );
 
@@ -122,6 +132,10 @@ module psu_tracker_fire (
   assign table_busy = fire_read;
 
   // pending-fire bits of the fires that are not read at once
+  assign set_any = (fresh_valid[0] && !(fire_read && pick == 2'd1))
+                   || (fresh_valid[1] && !(fire_read && pick == 2'd2));
+  assign clear_lowest = fire_read && pick == 2'd0 && pending_found;
+
   always_comb begin
     set_mask = '0;
     clear_mask = '0;
@@ -131,18 +145,20 @@ module psu_tracker_fire (
     if (fresh_valid[1] && !(fire_read && pick == 2'd2)) begin
       set_mask[fresh_slot[1]] = 1'b1;
     end
-    if (fire_read && pick == 2'd0 && pending_found) begin
+    if (clear_lowest) begin
       clear_mask[pending_slot] = 1'b1;
     end
   end
 
+  // whether any bit stays pending is found without the 256-bit masks, so the
+  // fires of this cycle reach the register through a few gates only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       any_pending <= 1'b0;
     end else begin
       pending <= (pending & ~clear_mask) | set_mask;
-      any_pending <= ((pending & ~clear_mask) | set_mask) != '0;
+      any_pending <= set_any || (clear_lowest ? pending_several : pending_found);
     end
   end
 
@@ -173,13 +189,29 @@ module psu_tracker_fire (
   assign head_load = !keep_head && (next_valid || read_valid);
   assign next_load = read_valid && (keep_head ? !next_valid : next_valid);
 
+  assign head_valid_next = keep_head || next_valid || read_valid;
+  assign next_valid_next = keep_head ? next_valid || read_valid : next_valid && read_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      head_valid <= keep_head || next_valid || read_valid;
-      next_valid <= keep_head ? next_valid || read_valid : next_valid && read_valid;
+      head_valid <= head_valid_next;
+      next_valid <= next_valid_next;
+    end
+  end
+
+  // the pins have copies of their own, and these and the two entries are
+  // stored inverted, so that the kit's inverting flop outputs drive the pins
+  // with no gate between
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sig_valid_n <= 1'b1;
+      sig_next_valid_n <= 1'b1;
+    end else begin
+      sig_valid_n <= !head_valid_next;
+      sig_next_valid_n <= !next_valid_next;
     end
   end
 
@@ -200,54 +232,49 @@ module psu_tracker_fire (
 
   always_ff @(posedge head_clock) begin
     if (next_valid) begin
-      head_word <= next_word;
+      head_word_n <= next_word_n;
       head_slot <= next_slot;
     end else begin
-      head_word <= table_data[123:0];
+      head_word_n <= ~table_data[123:0];
       head_slot <= read_valid_slot;
     end
   end
 
   always_ff @(posedge next_clock) begin
-    next_word <= table_data[123:0];
+    next_word_n <= ~table_data[123:0];
     next_slot <= read_valid_slot;
   end
 
-  assign sig_valid = head_valid;
-  assign sig_next_valid = next_valid;
-  assign sig_data = head_word[123:60];
-  assign sig_header = {2'b10, head_word[59:48], head_word[47:4], 3'b000, 7'd0, head_word[3:0]};
-  assign grant_slot = head_slot;
+  assign sig_valid = !sig_valid_n;
+  assign sig_next_valid = !sig_next_valid_n;
+  assign sig_data = ~head_word_n[123:60];
+  assign sig_header = {2'b10, ~head_word_n[59:48], ~head_word_n[47:4], 3'b000, 7'd0, ~head_word_n[3:0]};
 
   // slot map read of a taken write, in the bank that holds its map entry.
   // The bank learns of it a cycle ahead, so that it asks for no token then.
+  // Both bank selects are registered, because they gate the bank pops and
+  // the token requests.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_early <= 1'b0;
-      map_request <= 1'b0;
+      map_read_next <= '0;
+      map_read <= '0;
     end else begin
       map_early <= sig_grant && head_valid;
-      map_request <= map_early;
+      for (int b = 0; b < 8; b++) begin
+        map_read_next[b] <= sig_grant && head_valid && head_slot[2:0] == 3'(b);
+      end
+      map_read <= map_read_next;
     end
   end
 
   always_ff @(posedge clk) begin
     map_early_slot <= head_slot;
-    map_request_slot <= map_early_slot;
+    map_read_row <= map_early_slot[7:3];
   end
 
-  always_comb begin
-    map_read = '0;
-    map_read_next = '0;
-    if (map_request) begin
-      map_read[map_request_slot[2:0]] = 1'b1;
-    end
-    if (map_early) begin
-      map_read_next[map_early_slot[2:0]] = 1'b1;
-    end
-  end
-
-  assign map_read_row = map_request_slot[7:3];
+  assign taken_valid = map_early;
+  assign taken_slot = map_early_slot;
 
   // disarms wait here for room in their bank queue
   always_comb begin
@@ -260,30 +287,39 @@ module psu_tracker_fire (
     end
   end
 
-  // a disarm taken in the last cycle leaves at this edge, and the next one
-  // is presented meanwhile
-  assign disarm_valid = disarm_count > {2'b00, disarm_taken};
-  assign disarm_id = disarm_taken ? disarm[1] : disarm[0];
+  // a disarm taken in the last cycle leaves at this edge, and the head
+  // registers already hold the next one
   assign disarm_position = disarm_count - {2'b00, disarm_taken};
+  assign disarm_count_next = disarm_position + {2'b00, disarm_push};
+  assign disarm_taken_next = disarm_valid && disarm_take;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < POOL; i++) begin
       if (disarm_push && disarm_position == 3'(i)) begin
-        disarm[i] <= disarm_push_id;
+        disarm_next[i] = disarm_push_id;
       end else if (disarm_taken && i < POOL - 1) begin
-        disarm[i] <= disarm[i + 1];
+        disarm_next[i] = disarm[i + 1];
+      end else begin
+        disarm_next[i] = disarm[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    disarm <= disarm_next;
+    disarm_id <= disarm_taken_next ? disarm_next[1] : disarm_next[0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       disarm_count <= 3'd0;
       disarm_taken <= 1'b0;
+      disarm_valid <= 1'b0;
       pool <= 3'd0;
     end else begin
-      disarm_count <= disarm_position + {2'b00, disarm_push};
-      disarm_taken <= disarm_valid && disarm_take;
+      disarm_count <= disarm_count_next;
+      disarm_taken <= disarm_taken_next;
+      disarm_valid <= disarm_count_next > {2'b00, disarm_taken_next};
       pool <= pool + {2'b00, fire_read} - {2'b00, disarm_take};
     end
   end

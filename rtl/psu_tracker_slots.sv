@@ -14,8 +14,8 @@ module psu_tracker_slots (
   output logic [1:0]   arm_port,
   input  logic         arm_take,
 
-  input  logic         grant_valid,
-  input  logic [7:0]   grant_slot,
+  input  logic         taken_valid,
+  input  logic [7:0]   taken_slot,
   input  logic [3:0]   free_request,
   input  logic [31:0]  free_slot,
   output logic [3:0]   free_done,
@@ -29,11 +29,16 @@ module psu_tracker_slots (
 
   logic [255:0] busy;
   logic         any_free;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         several_free;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]   turn;
   logic [3:0]   arm_choice;
   logic [1:0]   choice_port;
   logic [7:0]   clear_slot;
   logic         arm_valid;
+  logic         written;
+  logic [7:0]   written_slot;
 
   logic         map_valid [4];
   logic [7:0]   map_slot [4];
@@ -45,6 +50,7 @@ module psu_tracker_slots (
   ) u_free (
     .request (~busy),
     .any     (any_free),
+    .several (several_free),
     .index   (arm_slot)
   );
 
@@ -89,11 +95,13 @@ module psu_tracker_slots (
 
   assign arm_select = arm_valid ? 4'b0001 << arm_port : 4'b0000;
 
-  // one slot freed a cycle, a taken signal write before a refused arm
+  // one slot freed a cycle, a taken signal write before a refused arm. The
+  // write frees its slot in the cycle after its grant, because the grant
+  // arrives late in the cycle.
   always_comb begin
     free_done = '0;
-    clear_slot = grant_slot;
-    if (!grant_valid) begin
+    clear_slot = taken_slot;
+    if (!taken_valid) begin
       for (int k = 3; k >= 0; k--) begin
         if (free_request[k]) begin
           free_done = '0;
@@ -104,14 +112,29 @@ module psu_tracker_slots (
     end
   end
 
+  // the slot of an arm write is marked a cycle later, which is safe because
+  // the arm register holds off the next arm write for that cycle, and keeps
+  // the fires that block the arm write off the 256 busy flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= arm_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_slot <= arm_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
     end else begin
-      if (arm_write) begin
-        busy[arm_slot] <= 1'b1;
+      if (written) begin
+        busy[written_slot] <= 1'b1;
       end
-      if (grant_valid || free_done != '0) begin
+      if (taken_valid || free_done != '0) begin
         busy[clear_slot] <= 1'b0;
       end
     end
@@ -142,14 +165,17 @@ module psu_tracker_slots (
     end
   end
 
-  always_comb begin
-    map_steal = '0;
-    map_steal_next = '0;
-    if (map_valid[1]) begin
-      map_steal[map_slot[1][2:0]] = 1'b1;
-    end
-    if (map_valid[0]) begin
-      map_steal_next[map_slot[0][2:0]] = 1'b1;
+  // both steal selects are registered by bank, because they gate the bank
+  // pops and the token requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_steal_next <= '0;
+      map_steal <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        map_steal_next[b] <= arm_write && arm_slot[2:0] == 3'(b);
+      end
+      map_steal <= map_steal_next;
     end
   end
 
