@@ -55,13 +55,13 @@ views_psu_tracker := build/psu_tracker/psu_tracker.lef build/psu_tracker/psu_tra
 blocks_kohatu_psu := $(views_psu_slice) $(views_psu_tracker)
 
 STAGE := flow/stage.sh
-COMMON := flow/stage.sh flow/asap7.tcl flow/common.tcl
+COMMON := flow/asap7.tcl flow/common.tcl
 OPENROAD := openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
 
 define level_rules
 $(1)-synth: libs
 	@LEVEL=$(1) RTL_FILES="$$(rtl_$(1))" $$(STAGE) $(1) synth \
-	  "flow/stage.sh flow/asap7.tcl flow/synth.tcl flow/abc.script flow/clock_gate_map.v \
+	  "flow/asap7.tcl flow/synth.tcl flow/abc.script flow/clock_gate_map.v \
 	  flow/$(1)/settings.tcl $$(rtl_$(1))" \
 	  "build/$(1)/1_synth.v" \
 	  yosys -c flow/synth.tcl

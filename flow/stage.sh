@@ -26,7 +26,8 @@ done
 
 key=$(
   {
-    echo "$stage $*"
+    # the thread count stays out of the key
+    echo "$stage $1"
     case $1 in
       yosys) yosys -V ;;
       openroad) openroad -version 2>/dev/null | head -1 ;;
