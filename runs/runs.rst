@@ -90,6 +90,16 @@ record where the work tree held more.
      - not run
      - 103,965 with partitions
      - none
+   * - P08
+     - psu_tracker
+     - placement
+     - +27.7
+     - 0.0
+     - -9.4
+     - not run
+     - not run
+     - not recorded
+     - p08_tracker_timing.rst
    * - B01
      - kohatu_psu
      - top bench

@@ -31,7 +31,7 @@ a sign-off figure.
 | Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5931 | tracker bench `workload` (C01) | 38d30b8 |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (C01) | 38d30b8 |
 | Slice placed setup slack at SS, 888.9 ps | no worse than -45 ps at placement | +0.1 ps | P04 | see runs |
-| Tracker placed setup slack at SS | no worse than -45 ps at placement | +8.2 ps | P06 | see runs |
+| Tracker placed setup slack at SS | no worse than -45 ps at placement | +27.7 ps | P08 | 8983932 |
 | Top placed setup slack at SS | no worse than -45 ps at placement | -24.2 ps | P07 | see runs |
 | Slice utilization | 48% | 49.7% | floorplan check in C01 | 38d30b8 |
 | Tracker utilization | 54% | 54.9% | P06 | see runs |
