@@ -120,3 +120,13 @@ record where the work tree held more.
      - 
      - 
      - c01_first_ci.rst
+   * - C02
+     - all
+     - CI on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c02_landing_ci.rst

@@ -1,0 +1,37 @@
+C02: CI on the landing commit
+=============================
+
+``make ci`` ran on a clean clone of commit 3eb7b38 (the tracker's timing
+change and the stronger top bench). The flow step was stopped by a signal from
+outside the run while the slice's power grid was being built, so the flow,
+early and floorplan steps were run again on a second clean clone of the same
+commit (C02b). Together the two runs cover every step of ``scripts/ci.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - psu_slice bench and mutants
+     - passed, 5 survivors
+     - 194 s and 401 s
+   * - psu_tracker bench
+     - passed
+     - 49 s
+   * - psu_tracker mutants
+     - 23 of 30 and control passed: the timing change moved the draw;
+       listed in signoff/pending, verdict open
+     - 367 s
+   * - kohatu_psu bench and mutants
+     - passed: 27 of 30 and 15 of 20 caught
+     - 174 s and 969 s
+   * - flow, early checks, floorplan check (C02b)
+     - see the README for the result of C02b
+     -
+
+The tracker's surviving mutants (result bypass register bit, the
+acknowledgment buffer's reset, a node of the pending search tree, the fire
+token, the bank room count, the combining stage's second group and the fresh
+fire slot) need checks in the tracker bench. They are the first work of the
+next round.
