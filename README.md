@@ -38,6 +38,7 @@ a sign-off figure.
 | Outline | about 2.5:1, channels at most 12 um | 2.55:1, channels 11.9 um | P07 | see runs |
 | SLVT share | at most 32% of cells | slice 6.6%, tracker 10.5%, top 0.1% | P04, P06, P07 | see runs |
 | Slice synthesized logic cells | planned 21,000 (check at 42,000) | 27,039 | P04 | see runs |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 2 of 2 items, top 27 and 15, tracker 23 of 30 (open) | C02 | 3eb7b38 |
 | Static IR drop | 0.4% partition, 1.6% top | not run | | |
 | Flat timing with parasitics | setup and hold met | not run | | |
 | DRC, LVS, antennas | clean | not run | | |
@@ -77,6 +78,9 @@ only what changed. `NUM_THREADS` (default 4) pins the thread count.
 
 ## Open items
 
+- The tracker's mutants: 23 of 30 caught against 26 after its timing change
+  moved the draw. The item stands in signoff/pending with its figure, and the
+  tracker bench needs checks for the new survivors (runs/c02_landing_ci.rst).
 - Scan chains are not stitched; flops are swapped for scan flops before
   placement.
 - No clock tree, routing, GDS, hand-off views or full `signoff run` yet.
