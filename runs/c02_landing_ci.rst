@@ -26,9 +26,16 @@ commit (C02b). Together the two runs cover every step of ``scripts/ci.sh``.
    * - kohatu_psu bench and mutants
      - passed: 27 of 30 and 15 of 20 caught
      - 174 s and 969 s
-   * - flow, early checks, floorplan check (C02b)
-     - see the README for the result of C02b
-     -
+   * - C02b: flow, psu_slice through placement, psu_tracker and kohatu_psu synthesis
+     - passed; slice placed at +2.6 ps setup WNS (-44.9 before repair), hold
+       -7.3 ps, utilization 49.6%, 32,327 cells, SLVT 5.5%
+     - 1,394 s on a loaded machine
+   * - C02b: early checks at every level
+     - passed (partial by design)
+     - 197 s, 60 s, 60 s
+   * - C02b: floorplan target check and its failing case
+     - 15 of 15 targets, and the failing case fails
+     - 4 s
 
 The tracker's surviving mutants (result bypass register bit, the
 acknowledgment buffer's reset, a node of the pending search tree, the fire

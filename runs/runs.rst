@@ -130,3 +130,13 @@ record where the work tree held more.
      - 
      - 
      - c02_landing_ci.rst
+   * - C02b
+     - psu_slice
+     - placement in CI
+     - +2.6
+     - 0.0
+     - -7.3
+     - not run
+     - not run
+     - 10,044
+     - c02_landing_ci.rst

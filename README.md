@@ -30,14 +30,14 @@ a sign-off figure.
 | Lone slice, full lines | 1000 puts per 1000 cycles | 1000, also after a stall | top bench `single_slice` (C01) | 38d30b8 |
 | Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5931 | tracker bench `workload` (C01) | 38d30b8 |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (C01) | 38d30b8 |
-| Slice placed setup slack at SS, 888.9 ps | no worse than -45 ps at placement | +0.1 ps | P04 | see runs |
+| Slice placed setup slack at SS, 888.9 ps | no worse than -45 ps at placement | +2.6 ps | C02b | 3eb7b38 |
 | Tracker placed setup slack at SS | no worse than -45 ps at placement | +27.7 ps | P08 | 8983932 |
 | Top placed setup slack at SS | no worse than -45 ps at placement | -24.2 ps | P07 | see runs |
-| Slice utilization | 48% | 49.7% | floorplan check in C01 | 38d30b8 |
+| Slice utilization | 48% | 49.6% | floorplan check in C02b | 3eb7b38 |
 | Tracker utilization | 54% | 54.9% | P06 | see runs |
 | Outline | about 2.5:1, channels at most 12 um | 2.55:1, channels 11.9 um | P07 | see runs |
-| SLVT share | at most 32% of cells | slice 6.6%, tracker 10.5%, top 0.1% | P04, P06, P07 | see runs |
-| Slice synthesized logic cells | planned 21,000 (check at 42,000) | 27,039 | P04 | see runs |
+| SLVT share | at most 32% of cells | slice 5.5%, tracker 10.5%, top 0.1% | C02b, P06, P07 | see runs |
+| Slice synthesized logic cells | planned 21,000 (check at 42,000) | 27,039 | C02b | 3eb7b38 |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 2 of 2 items, top 27 and 15, tracker 23 of 30 (open) | C02 | 3eb7b38 |
 | Static IR drop | 0.4% partition, 1.6% top | not run | | |
 | Flat timing with parasitics | setup and hold met | not run | | |
