@@ -20,7 +20,7 @@ LIB_SOURCES := $(filter-out %_250407.lib.gz,$(foreach group,AO INVBUF OA SIMPLE 
   $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_*_nldm_*.lib*)))
 LIBS := $(addprefix $(LIB_DIR)/,$(notdir $(LIB_SOURCES:.gz=)))
 MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram_256x128
-LIBS += $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_slow.lib $(LIB_DIR)/$(macro)_fast.lib)
+LIBS += $(foreach corner,slow typical fast,$(MACROS:%=$(LIB_DIR)/%_$(corner).lib))
 
 libs: $(LIBS)
 
@@ -36,11 +36,15 @@ $(LIB_DIR)/%_slow.lib: $(PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(LIB_DIR)
 	sed 's/^library(\(.*\))/library(\1_slow)/' $< > $@
 
+$(LIB_DIR)/%_typical.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(LIB_DIR)
+	sed 's/^library(\(.*\))/library(\1_typical)/' $< > $@
+
 $(LIB_DIR)/%_fast.lib: $(PLATFORM)/lib/NLDM/%.lib
 	@mkdir -p $(LIB_DIR)
 	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
 
-# sources of each level; the top reads the partitions' RTL for their ports only
+# sources of each level, where the top reads the partitions' RTL for their ports only
 rtl_psu_slice := $(sort $(wildcard rtl/psu_slice*.sv)) rtl/psu_sram_64x256.sv rtl/psu_clock_gate.sv
 rtl_psu_tracker := $(sort $(wildcard rtl/psu_tracker*.sv)) rtl/psu_rf_128x64.sv \
   rtl/psu_sram_256x128.sv rtl/psu_clock_gate.sv
@@ -48,10 +52,8 @@ rtl_kohatu_psu := rtl/kohatu_psu.sv $(sort $(wildcard rtl/psu_top_*.sv)) rtl/psu
   rtl/psu_reset_sync.sv $(sort $(rtl_psu_slice) $(rtl_psu_tracker))
 
 # partition views that the top is built from
-views_psu_slice := build/psu_slice/psu_slice.lef build/psu_slice/psu_slice_slow.lib \
-  build/psu_slice/psu_slice_fast.lib
-views_psu_tracker := build/psu_tracker/psu_tracker.lef build/psu_tracker/psu_tracker_slow.lib \
-  build/psu_tracker/psu_tracker_fast.lib
+views_psu_slice := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/psu_slice/psu_slice$(view))
+views_psu_tracker := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/psu_tracker/psu_tracker$(view))
 blocks_kohatu_psu := $(views_psu_slice) $(views_psu_tracker)
 
 STAGE := flow/stage.sh

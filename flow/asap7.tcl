@@ -31,7 +31,7 @@ proc macro_lib {name {corner slow}} {
   return $::lib_dir/${name}_$corner.lib
 }
 
-# every memory the design uses; the top reads them all because its partitions'
+# every memory the design uses, all read by the top because its partitions'
 # sources name them
 set kit_macros {fakeram7_64x256 fakeregfile_128x64 fakeram_256x128}
 

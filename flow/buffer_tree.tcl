@@ -1,4 +1,4 @@
-# The resizer buffers a net of thousands of loads as one long chain, so
+# the resizer buffers a net of thousands of loads as one long chain, so
 # scan_en and the resets get a tree built here instead: the loads are split
 # in halves across their longer extent until a group is small enough for one
 # buffer, and the buffers are treated the same way level by level.

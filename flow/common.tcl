@@ -18,12 +18,12 @@ proc read_views {} {
   }
 }
 
-# slow for setup, fast for hold; the SRAMs have a typical view only, which the
-# SDC derates
+# slow for setup, fast for hold, typical for the partitions' power views, and
+# the SRAMs' typical view in all three, which the SDC derates
 proc read_corners {{corners {slow fast}}} {
   define_corners {*}$corners
   foreach corner $corners {
-    set kit_corner [dict get {slow SS fast FF} $corner]
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     foreach lib [cell_libs $kit_corner] {
       read_liberty -corner $corner $lib
     }
@@ -106,7 +106,7 @@ proc check_supplies {} {
 }
 
 # fails on a macro outside the core or on another macro, and on a memory off
-# the site grid; partitions stand on the 0.192 um track grid instead
+# the site grid, while partitions stand on the 0.192 um track grid instead
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -140,7 +140,7 @@ proc check_macros {} {
   }
 }
 
-# fails on an endpoint that no constraint reaches; a level may name the
+# fails on an endpoint that no constraint reaches, though a level may name the
 # endpoints that only its unstitched scan chains leave open
 proc check_constrained {} {
   set report $::out/reports/unconstrained.txt
@@ -170,33 +170,70 @@ proc check_constrained {} {
   }
 }
 
-# standard cells over the core less macros, their halos and exclusive regions,
-# as the floorplan targets count it; the blocked gaps lie inside the halos
+# area of a union of rectangles {x0 y0 x1 y1}, by a sweep across y
+proc union_area {rects} {
+  set edges [lsort -real -unique [concat [lmap rect $rects {lindex $rect 1}] [lmap rect $rects {lindex $rect 3}]]]
+  set area 0.0
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set spans [lsort -real -index 0 [lmap rect $rects {
+      if {[lindex $rect 1] > $y0 || [lindex $rect 3] < $y1} continue
+      list [lindex $rect 0] [lindex $rect 2]
+    }]]
+    set covered 0.0
+    set reach -1e9
+    foreach span $spans {
+      lassign $span x0 x1
+      set x0 [expr {max($x0, $reach)}]
+      if {$x1 > $x0} {
+        set covered [expr {$covered + $x1 - $x0}]
+        set reach $x1
+      }
+    }
+    set area [expr {$area + $covered * ($y1 - $y0)}]
+  }
+  return $area
+}
+
+# standard cells without taps over the core less macros with their halos,
+# hard blockages and exclusive regions, as the floorplan targets count it
 proc level_utilization {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
+  set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
+    [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
   set cells 0.0
-  set taken 0.0
+  set taken {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
     if {[$master isBlock]} {
-      set taken [expr {$taken + ([$box getDX] + 2 * $::macro_halo * $dbu) * ([$box getDY] + 2 * $::macro_halo * $dbu)}]
-    } else {
-      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+      lappend taken [list [expr {[$box xMin] / $dbu - $::macro_halo}] [expr {[$box yMin] / $dbu - $::macro_halo}] \
+        [expr {[$box xMax] / $dbu + $::macro_halo}] [expr {[$box yMax] / $dbu + $::macro_halo}]]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+      set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend taken [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
   }
   foreach region [$block getRegions] {
     if {[$region getRegionType] eq "EXCLUSIVE"} {
       foreach box [$region getBoundaries] {
-        set taken [expr {$taken + double([$box getDX]) * [$box getDY]}]
-        foreach inst [[lindex [$region getGroups] 0] getInsts] {
-          set master [$inst getMaster]
-          set cells [expr {$cells - double([$master getWidth]) * [$master getHeight]}]
-        }
+        lappend taken [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+          [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
       }
     }
   }
-  return [expr {100.0 * $cells / (double([$core dx]) * [$core dy] - $taken)}]
+  lassign $core_box cx0 cy0 cx1 cy1
+  set clipped [lmap rect $taken {
+    lassign $rect x0 y0 x1 y1
+    list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]
+  }]
+  set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $clipped]}]
+  return [expr {100.0 * $cells / $free}]
 }

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
-# buffers that a region or group holds stay; ABC's own buffering goes
+# ABC's own buffering goes, but buffers that a group holds stay
 set kept {}
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {

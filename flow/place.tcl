@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 estimate_parasitics -placement
 
-# A partition's timing view puts no slew limit on its pins, so a long top net
+# a partition's timing view puts no slew limit on its pins, so a long top net
 # into one would get no repeaters: every pin is held to the kit's 320 ps.
 set_max_transition 320 [current_design]
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # usage: flow/stage.sh LEVEL STAGE "INPUTS" "OUTPUTS" COMMAND [ARGS...]
-#
-# A stage is keyed on the content of its inputs, not on file dates, because
-# the checkout is laid anew. It runs again only when the key has changed or an
-# output is missing.
+
+# a stage is keyed on the content of its inputs, not on file dates, because
+# the checkout is laid anew, and runs again only when the key has changed or an
+# output is missing
 set -euo pipefail
 
 level=$1

@@ -72,8 +72,8 @@ check -assert -mapped
 tee -o $out/reports/synth_stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
 
-# The partitions keep the parameter values that elaboration wrote on them,
-# which OpenROAD's netlist reader refuses; their abstracts are built with
+# the partitions keep the parameter values that elaboration wrote on them,
+# which OpenROAD's netlist reader refuses. Their abstracts are built with
 # those same defaults, so the values are dropped from the instances.
 if {[llength $partitions] > 0} {
   set channel [open $out/1_synth.v]

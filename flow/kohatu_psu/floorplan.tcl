@@ -32,7 +32,7 @@ set slice_height [microns [$slice_master getHeight]]
 set tracker_width [microns [[$tracker getMaster] getWidth]]
 set tracker_height [microns [[$tracker getMaster] getHeight]]
 
-# Partition origins stay on multiples of 0.192 um, where the M4 to M7 track
+# partition origins stay on multiples of 0.192 um, where the M4 to M7 track
 # grids of the top and of the partitions coincide, so the channels are at most
 # 12 um and no less than 12 um less one step.
 set column_x [snap_down [expr {$slice_width + $channel_limit}] 0.192]
@@ -40,16 +40,14 @@ set row_y [snap_down [expr {$slice_height + $channel_limit}] 0.192]
 set die_height [snap_up [expr {$row_y + $slice_height}] $row_height]
 
 # the top region is the strip east of the second column and the area above
-# the tracker; the strip is as wide as the top's own cells need
-set strip_x [expr {$column_x + $slice_width + $block_halo}]
-set strip_width [expr {max($strip_min_width, \
-  ($cell_area / $utilization - ($tracker_width + $block_halo) * ($die_height - $tracker_height - $block_halo)) \
-  / $die_height)}]
-set tracker_x [snap_up [expr {$strip_x + $strip_width + $block_halo}] 0.192]
+# the tracker. The strip runs between partitions, so it is no wider than a
+# channel, and the die's length gives the area above the tracker.
+set strip_x [expr {$column_x + $slice_width}]
+set tracker_x [snap_down [expr {$strip_x + $channel_limit}] 0.192]
 set die_width [snap_up [expr {$tracker_x + $tracker_width}] $site_width]
-puts [format "top: die %.3f x %.3f um (%.2f to 1), channels %.3f and %.3f um, strip %.2f um" \
+puts [format "top: die %.3f x %.3f um (%.2f to 1), channels %.3f and %.3f um, strip %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$column_x - $slice_width}] \
-  [expr {$row_y - $slice_height}] [expr {$tracker_x - $block_halo - $strip_x}]]
+  [expr {$row_y - $slice_height}] [expr {$tracker_x - $strip_x}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -73,7 +71,7 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} x [list 0 0 $column_x $column
 place_macro -macro_name [$tracker getName] -location [list $tracker_x 0] -orientation R0 -exact
 $tracker setPlacementStatus FIRM
 
-# The channels carry only wires and their repeaters: soft blockages keep the
+# the channels carry only wires and their repeaters, so soft blockages keep the
 # placer's own cells out while repair buffers may still land there.
 set channels [list \
   [list $slice_width 0 $column_x $die_height] \

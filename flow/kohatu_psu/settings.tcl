@@ -3,15 +3,13 @@ set top kohatu_psu
 set partitions {psu_slice psu_tracker}
 set macros {}
 set clock_period_ps 888.9
-# SLVT is left to timing repair, because ABC gave the ports' short paths 36%
+# ABC made 36% of the top's cells SLVT, so SLVT is left to timing repair
 set logic_flavours {LVT RVT}
 
 # floorplan
 set channel_limit 12.0
 set block_halo 2.0
 set macro_halo $block_halo
-set utilization 0.50
-set strip_min_width 20.0
 
 # placement
 set top_routing_layer M7

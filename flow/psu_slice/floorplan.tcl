@@ -32,31 +32,37 @@ set band_tracks_per_um [expr {$band_track_share * (1.0 / 0.048 + (1.0 - $m6_stra
 set band_height [snap_up [expr {$feedthrough_wires / $band_tracks_per_um}] $row_height]
 
 # outline: the height is fixed by the die's outline, the width by the
-# utilization over the core less the SRAM row, its halos and the band
+# utilization over the core less the SRAM row with its halos and the band
 set core_height [snap_down [expr {$die_height - 2 * $core_margin}] $row_height]
-set sram_blocked [expr {3 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 [snap_up $core_margin $row_height]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+# the SRAM row sits on a row boundary where the SRAM pins fall on M4 tracks
+set sram_y [snap_down [expr {$core_y1 - $sram_height}] $row_height]
+while {abs(fmod($sram_y, 0.048)) > 1e-6 && abs(fmod($sram_y, 0.048) - 0.048) > 1e-6} {
+  set sram_y [expr {$sram_y - $row_height}]
+}
+set sram_rects {}
+foreach x [list 0 [expr {$sram_width + $pin_channel}] [expr {2 * $sram_width + $pin_channel + 2 * $macro_halo}]] {
+  lappend sram_rects [list [expr {$x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
+    [expr {$x + $sram_width + $macro_halo}] [expr {min($sram_y + $sram_height + $macro_halo, $core_y1)}]]
+}
+set sram_blocked [union_area $sram_rects]
 set core_width [snap_up [expr {($cell_area / $utilization + $sram_blocked) \
   / ($core_height - $band_height)}] $site_width]
 set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.192]
+set core_x1 [expr {$core_x0 + $core_width}]
 puts [format "slice: band %.2f um for %d wires, core %.2f x %.2f um, die %.3f x %.3f um" \
   $band_height $feedthrough_wires $core_width $core_height $die_width $die_height]
 
-set core_x0 [snap_up $core_margin $site_width]
-set core_y0 [snap_up $core_margin $row_height]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_level_tracks
 
 # SRAM row along the north edge, anchored east next to the output buffer.
-# Orientations alternate so that the first two face one channel, the last
+# orientations alternate so that the first two face one channel, the last
 # faces the east channel, and the back-to-back pair shares one blocked gap.
-# The row sits on a row boundary where the SRAM pins fall on M4 tracks.
-set sram_y [snap_down [expr {$core_y1 - $sram_height}] $row_height]
-while {abs(fmod($sram_y, 0.048)) > 1e-6 && abs(fmod($sram_y, 0.048) - 0.048) > 1e-6} {
-  set sram_y [expr {$sram_y - $row_height}]
-}
 set east_x [snap_down [expr {$core_x1 - $pin_channel - $sram_width}] $site_width]
 set middle_x [snap_down [expr {$east_x - 2 * $macro_halo - $sram_width}] $site_width]
 set west_x [snap_down [expr {$middle_x - $pin_channel - $sram_width}] $site_width]

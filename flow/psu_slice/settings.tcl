@@ -6,9 +6,9 @@ set clock_period_ps 888.9
 set logic_flavours {LVT RVT SLVT}
 
 # floorplan
-# two slice rows and the middle channel set the die's height, which is about
-# 2.5 times less than its width; the height keeps the M4 and M6 tracks
-# symmetric under MX (0.168 + 0.192 n)
+# the height gives the die its 2.5 to 1 outline with two slice rows and the
+# middle channel, and is 0.168 + 0.192 n um so that the M4 and M6 track grids
+# stay symmetric under MX
 set die_height 109.032
 set core_margin 1.08
 set utilization 0.48

@@ -34,32 +34,6 @@ if {[llength $banks] != 8 || $table eq ""} {
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 lassign [size_of $table] table_width table_height
 
-# Banks stand in four columns of two, mirrored in alternation so that each
-# back-to-back pair of columns shares a blocked gap and every pin edge faces
-# a logic channel. The armed table stands at the west edge with its pins
-# facing the first channel, which it shares with the first bank column.
-# The three channels are as wide as the utilization allows.
-set core_height [snap_down [expr {$die_height - 2 * $core_margin}] $row_height]
-set macro_blocked [expr {8 * ($bank_width + 2 * $macro_halo) * ($bank_height + 2 * $macro_halo) \
-  + ($table_width + 2 * $macro_halo) * ($table_height + 2 * $macro_halo)}]
-set core_width [snap_up [expr {($cell_area / $utilization + $macro_blocked) / $core_height}] $site_width]
-set channel [expr {($core_width - $table_width - 4 * $bank_width - 4 * $macro_halo) / 3}]
-if {$channel < $min_channel} {
-  set channel $min_channel
-  set core_width [snap_up [expr {$table_width + 4 * $bank_width + 4 * $macro_halo + 3 * $channel}] $site_width]
-}
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.192]
-puts [format "tracker: core %.2f x %.2f um, die %.3f x %.3f um, channels %.2f um" \
-  $core_width $core_height $die_width $die_height $channel]
-
-set core_x0 [snap_up $core_margin $site_width]
-set core_y0 [snap_up $core_margin $row_height]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-make_level_tracks
-
 # macro rows on row boundaries where their M4 pins fall on tracks
 proc pin_row {y} {
   while {abs(fmod($y, 0.048)) > 1e-6 && abs(fmod($y, 0.048) - 0.048) > 1e-6} {
@@ -68,19 +42,56 @@ proc pin_row {y} {
   return $y
 }
 
-set table_x $core_x0
+# banks stand in four columns of two, mirrored in alternation so that each
+# back-to-back pair of columns shares a blocked gap and every pin edge faces
+# a logic channel. The armed table stands at the west edge with its pins
+# facing the first channel, which it shares with the first bank column.
+# the three channels are as wide as the utilization allows.
+set core_height [snap_down [expr {$die_height - 2 * $core_margin}] $row_height]
+set core_x0 [snap_up $core_margin $site_width]
+set core_y0 [snap_up $core_margin $row_height]
+set core_y1 [expr {$core_y0 + $core_height}]
 set table_y [pin_row $core_y0]
+set bank_y [list [pin_row $core_y0]]
+lappend bank_y [pin_row [snap_up [expr {[lindex $bank_y 0] + $bank_height}] $row_height]]
+
+# the macros with their halos, at channels of the minimum width, which leaves
+# their area unchanged
+proc column_offsets {channel} {
+  set first [expr {$::table_width + $channel}]
+  set second [expr {$first + 2 * $::bank_width + 2 * $::macro_halo + $channel}]
+  return [list $first [expr {$first + $::bank_width + 2 * $::macro_halo}] \
+    $second [expr {$second + $::bank_width + 2 * $::macro_halo}]]
+}
+set macro_rects [list [list 0 [expr {$table_y - $macro_halo}] [expr {$table_width + $macro_halo}] \
+  [expr {$table_y + $table_height + $macro_halo}]]]
+foreach x [column_offsets $min_channel] {
+  foreach y $bank_y {
+    lappend macro_rects [list [expr {$x - $macro_halo}] [expr {max($y - $macro_halo, $core_y0)}] \
+      [expr {$x + $bank_width + $macro_halo}] [expr {$y + $bank_height + $macro_halo}]]
+  }
+}
+set macro_blocked [union_area $macro_rects]
+set core_width [snap_up [expr {($cell_area / $utilization + $macro_blocked) / $core_height}] $site_width]
+set channel [expr {($core_width - $table_width - 4 * $bank_width - 4 * $macro_halo) / 3}]
+if {$channel < $min_channel} {
+  set channel $min_channel
+  set core_width [snap_up [expr {$table_width + 4 * $bank_width + 4 * $macro_halo + 3 * $channel}] $site_width]
+}
+set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.192]
+set core_x1 [expr {$core_x0 + $core_width}]
+puts [format "tracker: core %.2f x %.2f um, die %.3f x %.3f um, channels %.2f um" \
+  $core_width $core_height $die_width $die_height $channel]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+make_level_tracks
+
+set table_x $core_x0
 place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation MY -exact
 $table setPlacementStatus FIRM
 
-set column_x [list \
-  [expr {$table_x + $table_width + $channel}] \
-  [expr {$table_x + $table_width + $channel + $bank_width + 2 * $macro_halo}] \
-  [expr {$table_x + $table_width + 2 * $channel + 2 * $bank_width + 2 * $macro_halo}] \
-  [expr {$table_x + $table_width + 2 * $channel + 3 * $bank_width + 4 * $macro_halo}]]
-set column_x [lmap x $column_x {snap_down $x $site_width}]
-set bank_y [list [pin_row $core_y0]]
-lappend bank_y [pin_row [snap_up [expr {[lindex $bank_y 0] + $bank_height}] $row_height]]
+set column_x [lmap x [column_offsets $channel] {snap_down [expr {$table_x + $x}] $site_width}]
 set index 0
 foreach x $column_x orient {R0 MY R0 MY} {
   foreach y $bank_y {
