@@ -39,6 +39,16 @@ hierarchy -check -top $top
 techmap -map flow/clock_gate_map.v t:psu_clock_gate
 hierarchy -check -top $top
 
+# register copies that a level keeps apart, which opt_merge would otherwise
+# fold into one register with the whole fanout
+if {[info exists keep_registers]} {
+  yosys proc
+  flatten
+  foreach pattern $keep_registers {
+    setattr -set keep 1 w:$pattern %ci1 c:* %i
+  }
+}
+
 # generic synthesis, flat inside the level
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 

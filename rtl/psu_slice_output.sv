@@ -168,14 +168,52 @@ module psu_slice_output #(
     .gated_clk   (head_clk)
   );
 
+  // the head multiplexer selects by one-hot copies of the read pointer, one for each data word and one for
+  // the mask and header, because a single select net spanning 650 bits misses the period after routing.
+  // Synthesis keeps the copies apart (select_copy).
+  logic [BEHIND-1:0] select_next;
+  logic [BEHIND-1:0] group_select [17];
+
+  always_comb begin
+    select_next = '0;
+    select_next[selected.ring_read] = 1'b1;
+  end
+
+  for (genvar g = 0; g < 17; g++) begin : g_select
+    logic [BEHIND-1:0] select_copy;
+
+    always_ff @(posedge clk) begin
+      select_copy <= select_next;
+    end
+
+    assign group_select[g] = select_copy;
+  end
+
+  logic [511:0] head_data;
+  logic [15:0]  head_mask;
+  logic [63:0]  head_header;
+
+  always_comb begin
+    head_data = '0;
+    head_mask = '0;
+    head_header = '0;
+    for (int e = 0; e < BEHIND; e++) begin
+      for (int w = 0; w < 16; w++) begin
+        head_data[32*w +: 32] = head_data[32*w +: 32] | (ring_data[e][32*w +: 32] & {32{group_select[w][e]}});
+      end
+      head_mask = head_mask | (ring_mask[e] & {16{group_select[16][e]}});
+      head_header = head_header | (ring_header[e] & {64{group_select[16][e]}});
+    end
+  end
+
   logic [511:0] out_data_n;
   logic [15:0]  head_mask_n;
   logic [63:0]  head_header_n;
 
   always_ff @(posedge head_clk) begin
-    out_data_n <= ~ring_data[ring_read];
-    head_mask_n <= ~ring_mask[ring_read];
-    head_header_n <= ~ring_header[ring_read];
+    out_data_n <= ~head_data;
+    head_mask_n <= ~head_mask;
+    head_header_n <= ~head_header;
   end
 
   assign out_data = ~out_data_n;

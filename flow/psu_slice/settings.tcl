@@ -4,6 +4,7 @@ set partitions {}
 set macros {fakeram7_64x256}
 set clock_period_ps 888.9
 set logic_flavours {LVT RVT SLVT}
+set keep_registers {*select_copy*}
 
 # floorplan
 # the height gives the die its 2.5 to 1 outline with two slice rows and the
@@ -33,6 +34,13 @@ set unbuffered_ports {ft_in* ft_out* ft_ret_in ft_ret_out}
 set tree_group 16
 set tree_leaf_cell BUFx4_ASAP7_75t_L
 set tree_trunk_cell BUFx8_ASAP7_75t_L
+
+# clock tree and repair
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 10
 
 # global route
 set routing_adjustment 0.25
