@@ -9,6 +9,7 @@ module psu_tracker_tb;
   localparam int UPDATE_CREDITS = 8;
   localparam int SIGNAL_LATENCY_BOUND = 11;
   localparam int ARM_LATENCY_BOUND = 16;
+  localparam int TOKEN_WAIT_BOUND = 4;
   localparam int UNDERFLOW_DELAY = 12;
 
   // clock
@@ -162,6 +163,7 @@ module psu_tracker_tb;
   longint writes_granted;
   int max_signal_latency;
   int max_arm_latency;
+  int max_busy_arm_latency;
   bit measure_latency;
   int signal_samples;
 
@@ -599,6 +601,16 @@ module psu_tracker_tb;
     fail($sformatf("%s: %0d of %0d increments of signal %0d taken", what, taken_count(signal), count, signal));
   endtask
 
+  task automatic wait_armed(int count, int limit, string what);
+    for (int step = 0; step <= limit; step++) begin
+      if (model.armed_count >= count) begin
+        return;
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("%s: %0d of %0d arms taken", what, model.armed_count, count));
+  endtask
+
   task automatic finish();
     if (signal_samples > 0 || test_name == "arm_zero") begin
       $display("FIGURE tracker_signal_latency_cycles %0d", max_signal_latency);
@@ -784,12 +796,135 @@ module psu_tracker_tb;
     wait_cycles(int'(window_end - cycle) + 2);
     $display("FIGURE same_bank_updates_per_1000_cycles %0d", (window_updates * 1000) / (window_end - window_start));
     wait_drained(3000, "one bank from every port");
+    ack_auto = 1'b0;
+
+    // the second of two acknowledgments to one row takes an armed count to zero, one, two and three
+    // cycles after the first, in every bank and half. Count-zero acknowledgments to the next bank
+    // space them out.
+    signals.delete();
+    values.delete();
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          signals.push_back(16 * (40 + 2 * spacing + half) + 8 * half + bank);
+          increment(bank % 4, signals[signals.size() - 1]);
+          increment(bank % 4, signals[signals.size() - 1] ^ 8);
+        end
+      end
+    end
+    wait_drained(200, "counts for the row bypass");
+    foreach (signals[index]) begin
+      values.push_back(unique_value());
+      arm(index % 4, signals[index], values[index]);
+    end
+    wait_armed(signals.size(), 600, "arms for the row bypass");
+    foreach (signals[index]) begin
+      inject_ack(0, signals[index] ^ 8, 1, 1'b1);
+      for (int gap = 0; gap < index / 16; gap++) begin
+        inject_ack(0, signals[index] ^ 1, 0, 1'b1);
+      end
+      inject_ack(0, signals[index], 1, 1'b1);
+    end
+    wait_drained(400, "row bypass");
+    foreach (values[index]) begin
+      if (written_cycle(values[index]) < 0) begin
+        fail($sformatf("signal %0d never written after acknowledgments to its row", signals[index]));
+      end
+    end
+
+    // fires on both acknowledgment ports in one cycle, the first in a bank that update port 0 loads
+    // in the same cycles, so that its group is often the second of the bank
+    for (int bank = 0; bank < 8; bank++) begin
+      int first [8];
+      int second [8];
+      int loaded [8];
+      signals.delete();
+      values.delete();
+      for (int index = 0; index < 8; index++) begin
+        first[index] = 16 * (100 + index) + 8 * (index % 2) + bank;
+        second[index] = 16 * (110 + index) + 8 * (index / 2 % 2) + (bank + 1 + index % 7) % 8;
+        loaded[index] = 16 * (120 + index) + 8 * (index % 2) + bank;
+        increment(index % 4, first[index]);
+        increment((index + 1) % 4, second[index]);
+        signals.push_back(first[index]);
+      end
+      for (int index = 0; index < 8; index++) begin
+        signals.push_back(second[index]);
+      end
+      wait_drained(200, "counts for paired fires");
+      foreach (signals[index]) begin
+        values.push_back(unique_value());
+        arm(index % 4, signals[index], values[index]);
+      end
+      wait_armed(signals.size(), 400, "arms for paired fires");
+      for (int index = 0; index < 8; index++) begin
+        increment(0, loaded[index]);
+        inject_ack(0, first[index], 1, 1'b1);
+        inject_ack(1, second[index], 1, 1'b1);
+      end
+      wait_drained(300, "paired fires");
+      foreach (values[index]) begin
+        if (written_cycle(values[index]) < 0) begin
+          fail($sformatf("signal %0d never written in a paired fire beside bank %0d", signals[index], bank));
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        inject_ack(index % 2, loaded[index], 1, 1'b1);
+      end
+      wait_drained(100, "loaded bank after paired fires");
+    end
+
+    // two fires a cycle from neighbouring banks, so that the later bank in the token order fires on
+    // the second set port. Every bank and half takes that place in four rounds, from odd and even
+    // slots that are given in the order of the arms.
+    for (int round = 0; round < 4; round++) begin
+      int later [16];
+      int earlier [16];
+      signals.delete();
+      values.delete();
+      for (int place = 0; place < 16; place++) begin
+        int target;
+        target = (place + 16 - round) % 16;
+        later[place] = 16 * (64 + place) + 8 * (target / 8) + target % 8;
+        earlier[place] = 16 * (80 + place) + 8 * (1 - target / 8) + (target + 7) % 8;
+        increment(place % 4, later[place]);
+        increment((place + 1) % 4, earlier[place]);
+        if (round < 2) begin
+          signals.push_back(earlier[place]);
+          signals.push_back(later[place]);
+        end else begin
+          signals.push_back(later[place]);
+          signals.push_back(earlier[place]);
+        end
+      end
+      wait_drained(200, "counts for fires from neighbouring banks");
+      foreach (signals[index]) begin
+        values.push_back(unique_value());
+        arm(index % 4, signals[index], values[index]);
+      end
+      wait_armed(signals.size(), 400, "arms for fires from neighbouring banks");
+      for (int place = 0; place < 16; place++) begin
+        inject_ack(0, earlier[place], 1, 1'b1);
+        inject_ack(1, later[place], 1, 1'b1);
+      end
+      wait_drained(300, "fires from neighbouring banks");
+      foreach (values[index]) begin
+        if (written_cycle(values[index]) < 0) begin
+          fail($sformatf("signal %0d never written in a fire from neighbouring banks", signals[index]));
+        end
+      end
+    end
   endtask
 
   task automatic run_table_full();
     logic [63:0] values [$];
     logic [63:0] extra;
     int held_signal;
+    int slot_signal [TABLE_SLOTS];
+    logic [63:0] slot_value [TABLE_SLOTS];
+    int next_signal;
+    logic [47:0] pattern;
+    logic [47:0] first_pattern;
     longint start;
     wait_ready();
     ack_auto = 1'b0;
@@ -839,6 +974,7 @@ module psu_tracker_tb;
     if (taken_count(1500) != 1) begin
       fail("held arm not taken after a slot was freed");
     end
+
     for (int index = 0; index < TABLE_SLOTS + 1; index++) begin
       if (index != 77) begin
         inject_ack(index % 2, index, 1, 1'b1);
@@ -852,6 +988,71 @@ module psu_tracker_tb;
     if (written_cycle(extra) < 0) begin
       fail("held arm never written");
     end
+
+    // fires left pending in each pair of neighbouring slots. The two slots above the pair are read
+    // first and held in the output buffer, so both fires of the pair wait and the lower slot is read
+    // while the upper one is still pending. Slots are given lowest first, so arms sent one after
+    // another on one port fill the table, and refill the four freed slots, in order.
+    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+      slot_signal[slot] = 1024 + slot;
+      increment(slot % 4, slot_signal[slot]);
+    end
+    wait_drained(400, "counts for a second full table");
+    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+      slot_value[slot] = unique_value();
+      arm(0, slot_signal[slot], slot_value[slot]);
+    end
+    wait_armed(TABLE_SLOTS, 4000, "arms for a second full table");
+    next_signal = 300;
+    for (int pair = 0; pair < TABLE_SLOTS / 2; pair++) begin
+      int slots [4];
+      int refill [4];
+      for (int index = 0; index < 4; index++) begin
+        slots[index] = (2 * pair + index) % TABLE_SLOTS;
+      end
+      for (int index = 0; index < 4; index++) begin
+        refill[index] = (2 * pair + 2 < TABLE_SLOTS) ? slots[index] : slots[(index + 2) % 4];
+      end
+      egress_hold = 1'b1;
+      inject_ack(0, slot_signal[slots[2]], 1, 1'b1);
+      inject_ack(1, slot_signal[slots[3]], 1, 1'b1);
+      wait_cycles(12);
+      inject_ack(0, slot_signal[slots[0]], 1, 1'b1);
+      inject_ack(1, slot_signal[slots[1]], 1, 1'b1);
+      wait_cycles(12);
+      egress_hold = 1'b0;
+
+      // every pair starts from the same full output buffer, and a pending slot is read as soon as the
+      // buffer has room, so the stream must show the same valid pattern for every pair
+      pattern = '0;
+      for (int step = 0; step < 24; step++) begin
+        @(negedge clk);
+        pattern = {pattern[45:0], sig_valid, sig_next_valid};
+      end
+      foreach (slots[index]) begin
+        wait_written(slot_value[slots[index]], 20, $sformatf("pending fire of slot pair %0d", pair));
+      end
+      if (pair == 0) begin
+        first_pattern = pattern;
+      end else if (pattern != first_pattern) begin
+        fail($sformatf("slot pair %0d drained with sig_valid and sig_next_valid %b, pair 0 with %b", pair, pattern,
+                       first_pattern));
+      end
+      wait_cycles(4);
+      foreach (refill[index]) begin
+        slot_signal[refill[index]] = next_signal;
+        slot_value[refill[index]] = unique_value();
+        increment(pair % 4, next_signal);
+        arm(pair % 4, next_signal, slot_value[refill[index]]);
+        next_signal++;
+      end
+      wait_armed(TABLE_SLOTS, 200, "arms refilling a slot pair");
+    end
+
+    for (int slot = 0; slot < TABLE_SLOTS; slot++) begin
+      inject_ack(slot % 2, slot_signal[slot], 1, 1'b1);
+    end
+    wait_drained(2000, "second full table");
   endtask
 
   task automatic run_arm_zero();
@@ -921,6 +1122,54 @@ module psu_tracker_tb;
       end
     end
     wait_drained(3000, "egress stalls");
+
+    // arms at zero while both acknowledgment ports keep the two banks before the arm's bank asking
+    // for fire tokens every cycle. The token arbiter serves a bank that it turned away first, so the
+    // arm may lose only a few cycles to the acknowledgments. The arm's bank steps through the banks
+    // at every stride, so that each bank is turned away after each other bank, and the arbiter starts
+    // from a different bank each time.
+    grant_percent = 100;
+    ack_auto = 1'b0;
+    for (int stride = 1; stride < 8; stride++) begin
+      int chains;
+      chains = stride % 2 == 1 ? 1 : stride == 4 ? 4 : 2;
+      for (int origin = 0; origin < chains; origin++) begin
+        for (int step = 0; step <= 8 / chains; step++) begin
+          arm_beside_busy_banks((origin + step * stride) % 8);
+        end
+      end
+    end
+    $display("arm at zero beside busy banks: %0d cycles at most", max_busy_arm_latency);
+  endtask
+
+  task automatic arm_beside_busy_banks(int bank);
+    int loaded [2];
+    int latency;
+    logic [63:0] value;
+    longint start;
+    loaded[0] = 16 * 60 + (bank + 6) % 8;
+    loaded[1] = 16 * 61 + 8 + (bank + 7) % 8;
+    for (int count = 0; count < 64; count++) begin
+      increment(count % 4, loaded[count % 2]);
+    end
+    wait_drained(200, "counts for busy banks");
+    for (int count = 0; count < 32; count++) begin
+      inject_ack(0, loaded[0], 1, 1'b1);
+      inject_ack(1, loaded[1], 1, 1'b1);
+    end
+    wait_cycles(6);
+    value = unique_value();
+    start = cycle;
+    arm(bank % 4, 16 * 62 + 8 * (bank % 2) + bank, value);
+    wait_written(value, 60, "arm at zero beside busy banks");
+    latency = int'(written_cycle(value) - start);
+    if (latency > ARM_LATENCY_BOUND + TOKEN_WAIT_BOUND) begin
+      fail($sformatf("arm at zero in bank %0d written after %0d cycles beside busy banks", bank, latency));
+    end
+    if (latency > max_busy_arm_latency) begin
+      max_busy_arm_latency = latency;
+    end
+    wait_drained(200, "busy banks");
   endtask
 
   task automatic run_underflow();
@@ -1007,6 +1256,15 @@ module psu_tracker_tb;
         recent.push_back(touched[index].signal);
       end
     end
+
+    // increments whose taken pulse has not been seen may have been counted just before the reset
+    for (int port = 0; port < 4; port++) begin
+      foreach (model.sent[port][index]) begin
+        if (model.sent[port][index].kind == 2'b00) begin
+          recent.push_back(int'(model.sent[port][index].data[10:0]));
+        end
+      end
+    end
     rst_n = 1'b0;
     for (int port = 0; port < 4; port++) begin
       operations[port].delete();
@@ -1066,6 +1324,31 @@ module psu_tracker_tb;
       end
     end
     wait_drained(1000, "traffic after reset");
+
+    // a reset of one cycle, sampled together with an acknowledgment on each port. Both are dropped
+    // with the reset, so they must not reach the swept counts as underflows.
+    ack_auto = 1'b0;
+    wait_cycles(20);
+    inject_ack(0, 1300, 1, 1'b1);
+    inject_ack(1, 1301, 1, 1'b1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    values.delete();
+    for (int index = 0; index < 2; index++) begin
+      values.push_back(unique_value());
+      arm(index, 1300 + index, values[index]);
+    end
+    wait_cycles(40);
+    if (sts_underflow) begin
+      fail($sformatf("underflow of signal %0d after a reset of one cycle", sts_underflow_id));
+    end
+    foreach (values[index]) begin
+      wait_written(values[index], 40, "arm after a reset of one cycle");
+    end
+    wait_drained(200, "reset of one cycle");
   endtask
 
   task automatic run_random();
@@ -1173,6 +1456,7 @@ module psu_tracker_tb;
     writes_granted = 0;
     max_signal_latency = 0;
     max_arm_latency = 0;
+    max_busy_arm_latency = 0;
     measure_latency = 1'b0;
     signal_samples = 0;
 
