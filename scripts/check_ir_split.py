@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+# usage: scripts/check_ir_split.py TOP_REPORT PARTITION_REPORT... (sign-off's report.json files)
+import json
+import re
+import sys
+
+TOP = "kohatu_psu"
+PARTITIONS = {"psu_slice", "psu_tracker"}
+RAILS = ("VDD", "VSS")
+TOTAL_PCT = 2.0
+PERCENT = re.compile(r"(-?\d+(?:\.\d+)?)\s*%")
+
+
+class Unusable(Exception):
+    pass
+
+
+def rail_drops(path):
+    try:
+        with open(path) as channel:
+            report = json.load(channel)
+    except (OSError, ValueError) as error:
+        raise Unusable(f"cannot read {path} ({error})")
+    level = report.get("name")
+    ir = report.get("checks", {}).get("ir")
+    if not isinstance(ir, dict) or not ir.get("items"):
+        raise Unusable(f"{path} ({level}) has no ir check with items")
+
+    # sign-off's help names the ir figures but not the items, so one item is
+    # taken to stand for each supply net, with the drop in % first in its text
+    drops = {}
+    for item in ir["items"]:
+        name = str(item.get("name", ""))
+        for rail in RAILS:
+            if rail in name.split("/"):
+                match = PERCENT.search(str(item.get("text", "")))
+                if not match:
+                    raise Unusable(f"{path} ({level}): item {name} gives no drop in %: {item.get('text')!r}")
+                drops[rail] = float(match.group(1))
+    for rail in RAILS:
+        if rail not in drops:
+            raise Unusable(f"{path} ({level}) has no ir item for {rail}")
+
+    # the items' worst must be the check's own figure, or the texts were misread
+    figure = ir.get("figures", {}).get("ir_drop_pct", {})
+    worst = figure.get("value") if isinstance(figure, dict) else None
+    if not isinstance(worst, (int, float)):
+        raise Unusable(f"{path} ({level}) has no ir_drop_pct figure")
+    if abs(max(drops.values()) - worst) > 0.01:
+        raise Unusable(f"{path} ({level}): the rails' worst {max(drops.values())} % is not ir_drop_pct {worst} %")
+    return level, drops
+
+
+def main():
+    if len(sys.argv) < 3:
+        print(f"usage: {sys.argv[0]} TOP_REPORT PARTITION_REPORT...", file=sys.stderr)
+        sys.exit(2)
+    levels = {}
+    try:
+        for path in sys.argv[1:]:
+            level, drops = rail_drops(path)
+            if level != TOP and level not in PARTITIONS:
+                raise Unusable(f"{path} is the report of {level}, which is not a level of {TOP}")
+            if level in levels:
+                raise Unusable(f"{level} is given twice")
+            levels[level] = drops
+        for level in [TOP] + sorted(PARTITIONS):
+            if level not in levels:
+                raise Unusable(f"no report of {level} is given")
+    except Unusable as error:
+        print(f"FAIL ir_split: {error}")
+        sys.exit(1)
+
+    over = []
+    for rail in RAILS:
+        for level in [TOP] + sorted(PARTITIONS):
+            print(f"{rail} {level} {levels[level][rail]:.3f} %")
+        partition = max(sorted(PARTITIONS), key=lambda level: levels[level][rail])
+        total = levels[TOP][rail] + levels[partition][rail]
+        print(f"{rail} total {total:.3f} % ({TOP} and {partition}, limit {TOTAL_PCT:.1f} %)")
+        if total > TOTAL_PCT:
+            over.append(f"{rail} drops {total:.3f} % in {TOP} and {partition}")
+    if over:
+        print(f"FAIL ir_split: {', '.join(over)}, above {TOTAL_PCT:.1f} %")
+        sys.exit(1)
+    print("PASS ir_split")
+
+
+main()
