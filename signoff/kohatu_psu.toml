@@ -96,3 +96,23 @@ input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "psu_slice_crossbar"
+text = ["if (match_first || match_hit[w])"]
+reason = "with LANES_PER_CYCLE at 16 every beat takes a single pass, so match_first is loaded with 1 by each beat and the else arm, which keeps a word across passes, cannot be reached"
+
+[[coverage.exclude]]
+module = "psu_tracker_bank"
+text = ["assign room = free[2] ? 2'd0"]
+reason = "the combining stage accepts no more groups for a bank than the room given in the cycle before, so the two-entry queue never overfills and free stays between 0 and 2"
+
+[[coverage.exclude]]
+module = "psu_tracker_port"
+text = ["default: begin"]
+reason = "the arm state takes only the five named codes, from reset and from every transition, so the three unused codes of its 3-bit encoding are never reached"
+
+[[coverage.exclude]]
+module = "psu_tracker_token"
+text = ["allow[b] = both[b]"]
+reason = "a bank asks for both halves only if one group needs both, but each accepted group is a single signal and needs the token of its own half, so both is never set"

@@ -110,3 +110,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "psu_slice_crossbar"
+text = ["if (match_first || match_hit[w])"]
+reason = "with LANES_PER_CYCLE at 16 every beat takes a single pass, so match_first is loaded with 1 by each beat and the else arm, which keeps a word across passes, cannot be reached"

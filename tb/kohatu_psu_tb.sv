@@ -150,6 +150,7 @@ module kohatu_psu_tb;
   beat_t port_beat [4];
   bit port_is_signal [4];
   longint port_accepted [4];
+  int port_beats [4];
 
   // link credits
   int credit_pool;
@@ -371,6 +372,7 @@ module kohatu_psu_tb;
           model.accept_beat(port, port_beat[port], port_is_signal[port], cycle);
           port_busy[port] = 1'b0;
           port_accepted[port] = cycle;
+          port_beats[port]++;
           beats_accepted++;
           if (cycle >= window_start && cycle < window_end) begin
             window_beats++;
@@ -387,6 +389,9 @@ module kohatu_psu_tb;
         tx_transfers++;
         credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
         if (tx_header[71:70] == KIND_PUT) begin
+          if ((tx_data & ~byte_enables(tx_mask)) != '0) begin
+            fail($sformatf("put %h has data outside its mask %h", tx_header, tx_mask));
+          end
           error = model.check_put(tx_data, tx_mask, tx_header, cycle);
           if (error != "") begin
             fail(error);
@@ -431,6 +436,8 @@ module kohatu_psu_tb;
         end else begin
           fail($sformatf("transfer kind %b in header %h", tx_header[71:70], tx_header));
         end
+      end else if (release_edges > 6 && (tx_data != '0 || tx_mask != '0 || tx_header != '0)) begin
+        fail("tx_data, tx_mask or tx_header not zero with tx_valid low");
       end
 
       // a credit pulse is usable for a transfer decided in the next cycle
@@ -1051,6 +1058,7 @@ module kohatu_psu_tb;
     logic [63:0] values [4];
     logic [10:0] stale [4];
     bit skip [4];
+    int stall_beats [4];
     int ready_reads;
     int reset_reads;
     realtime assert_time;
@@ -1199,6 +1207,7 @@ module kohatu_psu_tb;
     // a reset of one cycle while the slices are stalled and every port register holds a beat
     return_hold = 1'b1;
     for (int port = 0; port < 4; port++) begin
+      stall_beats[port] = port_beats[port];
       for (int index = 0; index < 100; index++) begin
         send(port, full_beat(port_pe(port), random_line(), 11'(random.below(SIGNALS))), 1'b0);
       end
@@ -1206,6 +1215,13 @@ module kohatu_psu_tb;
     wait_cycles(300);
     if (st_ready != 4'b0) begin
       fail($sformatf("store readies %b with the link out of credits", st_ready));
+    end
+
+    // each slice holds 71 puts before it stalls (staging queue, output buffer and closed register)
+    for (int port = 0; port < 4; port++) begin
+      if (port_beats[port] - stall_beats[port] < 71) begin
+        fail($sformatf("store port %0d stalled after %0d full lines", port, port_beats[port] - stall_beats[port]));
+      end
     end
     @(negedge clk);
     rst_n = 1'b0;
@@ -1287,6 +1303,17 @@ module kohatu_psu_tb;
     wait_cycles(80);
     model.set_idle(8, 8);
     wait_drained(8000, "traffic across fabric reset");
+
+    // a fabric reset with UNDERFLOW set, after which UNDERFLOW_ID is captured again
+    inject_ack(0, 11'h4d3, 1, 1'b0);
+    status_wait(32'h3, 32'h3, 20, "UNDERFLOW ahead of hresetn");
+    ahb_expect({24'b0, REG_UNDERFLOW_ID}, 32'h4d3, '1, "UNDERFLOW_ID ahead of hresetn");
+    hreset_request = 3;
+    wait_hclk(6);
+    ahb_expect({24'b0, REG_STATUS}, 32'h3, 32'h3, "UNDERFLOW after hresetn");
+    ahb_expect({24'b0, REG_UNDERFLOW_ID}, 32'h4d3, '1, "UNDERFLOW_ID captured again after hresetn");
+    ahb_write({24'b0, REG_CLEAR}, 32'h2);
+    status_wait(32'h1, 32'h3, 20, "CLEAR after hresetn");
     final_checks(1'b0);
   endtask
 
@@ -1656,6 +1683,25 @@ module kohatu_psu_tb;
       end
     end
 
+    // more than 512 puts of one signal unacknowledged, so its count carries into the upper bits
+    begin
+      logic [63:0] deep_value;
+      ack_hold[11'd1960] = 1'b1;
+      for (int index = 0; index < 560; index++) begin
+        port = index % 4;
+        send(port, full_beat(port_pe(port), random_line(), 11'd1960), 1'b0);
+      end
+      deep_value = unique_value();
+      send_request(0, port_pe(0), random_line(), 11'd1960, deep_value, 4'd1);
+      wait_cycles(700);
+      if (written_cycle(deep_value) >= 0) begin
+        fail("signal written with 560 puts unacknowledged");
+      end
+      ack_hold[11'd1960] = 1'b0;
+      wait_drained(3000, "count above 512");
+      wait_written(deep_value, 10, "count above 512");
+    end
+
     // requests at count zero from all four ports in one cycle, in four banks
     for (int round = 0; round < 8; round++) begin
       logic [63:0] burst_values [4];
@@ -1735,6 +1781,17 @@ module kohatu_psu_tb;
             send(port, sparse_beat(pe, line, 11'(port), 20), 1'b0, gaps[index]);
           end
         end
+
+        // beats without a valid lane count as idle cycles
+        for (int empties = idle - 1; empties <= idle + 1; empties++) begin
+          pe = port_pe(port);
+          line = random_line();
+          send(port, sparse_beat(pe, line, 11'(port), 20), 1'b0, 30);
+          for (int index = 0; index < empties; index++) begin
+            send(port, empty_beat(pe, line, 11'(port)), 1'b0);
+          end
+          send(port, sparse_beat(pe, line, 11'(port), 20), 1'b0);
+        end
       end
       wait_drained(4000, "idle close");
     end
@@ -1759,6 +1816,22 @@ module kohatu_psu_tb;
     ahb_expect({24'b0, REG_UNDERFLOW_ID}, 32'h2a, '1, "UNDERFLOW_ID after CLEAR");
     ahb_write({24'b0, REG_CLEAR}, 32'h2);
     status_wait(32'h1, 32'h3, 20, "second CLEAR");
+
+    // underflows go on through a clear, so the flag stays set and UNDERFLOW_ID takes the later signal
+    inject_ack(1, 11'h155, 1, 1'b0);
+    status_wait(32'h3, 32'h3, 20, "UNDERFLOW ahead of a clear under underflows");
+    ahb_expect({24'b0, REG_UNDERFLOW_ID}, 32'h155, '1, "UNDERFLOW_ID ahead of a clear under underflows");
+    for (int index = 0; index < 100; index++) begin
+      inject_ack(0, 11'h6b2, 1, 1'b0);
+      inject_ack(1, 11'h6b2, 1, 1'b0);
+    end
+    ahb_write({24'b0, REG_CLEAR}, 32'h2);
+    wait_drained(400, "underflows through a clear");
+    wait_hclk(20);
+    ahb_expect({24'b0, REG_STATUS}, 32'h3, 32'h3, "UNDERFLOW after a clear under underflows");
+    ahb_expect({24'b0, REG_UNDERFLOW_ID}, 32'h6b2, '1, "UNDERFLOW_ID after a clear under underflows");
+    ahb_write({24'b0, REG_CLEAR}, 32'h2);
+    status_wait(32'h1, 32'h3, 20, "third CLEAR");
 
     // the count stayed at zero, so a put and its request still wait for the acknowledgment
     pe = port_pe(2);
@@ -1875,6 +1948,7 @@ module kohatu_psu_tb;
       port_beat[port] = '0;
       port_is_signal[port] = 1'b0;
       port_accepted[port] = -1;
+      port_beats[port] = 0;
     end
     credit_pool = 64;
     credit_owed = 0;
