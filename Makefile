@@ -4,12 +4,15 @@ export NUM_THREADS
 
 PARTITIONS := psu_slice psu_tracker
 LEVELS := $(PARTITIONS) kohatu_psu
-STAGES := synth floorplan pdn global place groute abstract
+STAGES := synth floorplan pdn global place groute cts route final gds abstract
 
 .PHONY: all libs model ci signoff $(STAGES)
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: handoff $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) handoff))
 
-all: psu_slice-groute kohatu_psu-place
+all: handoff
+
+# GDS, LEF, Liberty at three corners, netlist and SPEF of every level
+handoff: $(LEVELS:%=%-handoff)
 
 $(STAGES): %: $(LEVEL)-%
 
@@ -51,10 +54,11 @@ rtl_psu_tracker := $(sort $(wildcard rtl/psu_tracker*.sv)) rtl/psu_rf_128x64.sv 
 rtl_kohatu_psu := rtl/kohatu_psu.sv $(sort $(wildcard rtl/psu_top_*.sv)) rtl/psu_sync.sv \
   rtl/psu_reset_sync.sv $(sort $(rtl_psu_slice) $(rtl_psu_tracker))
 
-# partition views that the top is built from
-views_psu_slice := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/psu_slice/psu_slice$(view))
-views_psu_tracker := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/psu_tracker/psu_tracker$(view))
-blocks_kohatu_psu := $(views_psu_slice) $(views_psu_tracker)
+# abstract and timing views of each level, from which the top is built
+views = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/$(1)/$(1)$(view))
+blocks_kohatu_psu := $(call views,psu_slice) $(call views,psu_tracker)
+gds_kohatu_psu := $(PARTITIONS:%=build/%/6_final.gds)
+chains_kohatu_psu := $(PARTITIONS:%=build/%/reports/scan_chains.txt)
 
 STAGE := flow/stage.sh
 COMMON := flow/asap7.tcl flow/common.tcl
@@ -101,11 +105,41 @@ $(1)-groute: $(1)-place
 	  "build/$(1)/reports/groute.txt" \
 	  $$(OPENROAD) flow/groute.tcl
 
-$(1)-abstract: $(1)-place
+$(1)-cts: $(1)-place
+	@LEVEL=$(1) $$(STAGE) $(1) cts \
+	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  build/$(1)/4_place.odb $$(blocks_$(1)) $$(chains_$(1))" \
+	  "build/$(1)/5_cts.odb" \
+	  $$(OPENROAD) flow/cts.tcl
+
+$(1)-route: $(1)-cts
+	@LEVEL=$(1) $$(STAGE) $(1) route \
+	  "$$(COMMON) flow/route.tcl flow/fill.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  build/$(1)/5_cts.odb $$(blocks_$(1))" \
+	  "build/$(1)/5_route.odb" \
+	  $$(OPENROAD) flow/route.tcl
+
+$(1)-final: $(1)-route
+	@LEVEL=$(1) $$(STAGE) $(1) final \
+	  "$$(COMMON) flow/finish.tcl flow/fill.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  build/$(1)/5_route.odb $$(blocks_$(1))" \
+	  "build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef" \
+	  $$(OPENROAD) flow/finish.tcl
+
+$(1)-gds: $(1)-final $(if $(filter kohatu_psu,$(1)),$(PARTITIONS:%=%-gds))
+	@LEVEL=$(1) $$(STAGE) $(1) gds \
+	  "flow/gds.sh build/$(1)/6_final.def $$(gds_$(1))" \
+	  "build/$(1)/6_final.gds" \
+	  flow/gds.sh $(1) $(1) $$(gds_$(1))
+
+$(1)-abstract: $(1)-final
 	@LEVEL=$(1) $$(STAGE) $(1) abstract \
-	  "$$(COMMON) flow/abstract.sh flow/abstract.tcl flow/$(1)/settings.tcl constraints/$(1).sdc build/$(1)/4_place.odb" \
-	  "$$(views_$(1))" \
+	  "$$(COMMON) flow/abstract.sh flow/abstract.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  build/$(1)/6_final.odb build/$(1)/6_final.spef $$(blocks_$(1))" \
+	  "$$(call views,$(1))" \
 	  flow/abstract.sh
+
+$(1)-handoff: $(1)-gds $(1)-abstract
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,11 +1,11 @@
 source flow/common.tcl
 
 set corner $::env(CORNER)
-read_db $out/4_place.odb
+read_db $out/6_final.odb
 read_corners [list $corner]
+read_spef -corner $corner $out/6_final.spef
+set ::clock_tree_built 1
 read_constraints
-set_parasitics
-estimate_parasitics -placement
 
 # the view carries the block's own clock latency, not the source's
 set_clock_latency -source 0 [all_clocks]

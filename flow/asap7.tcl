@@ -44,6 +44,8 @@ proc macro_lef {name} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFL* SDFL* DFFASRHQNx1_* ICG* SDF* DHL* DLL*}
 
 set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set tie_low_cell TIELOx1_ASAP7_75t_L
 set buffer_cell BUFx2_ASAP7_75t_L

@@ -210,7 +210,7 @@ proc level_utilization {} {
     if {[$master isBlock]} {
       lappend taken [list [expr {[$box xMin] / $dbu - $::macro_halo}] [expr {[$box yMin] / $dbu - $::macro_halo}] \
         [expr {[$box xMax] / $dbu + $::macro_halo}] [expr {[$box yMax] / $dbu + $::macro_halo}]]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     }
   }

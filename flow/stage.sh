@@ -35,6 +35,12 @@ key=$(
     for file in $inputs; do
       sha256sum "$file"
     done
+    # settings that a first pass may give from the environment
+    for knob in ROUTE_REPAIR ROUTE_ITERATIONS; do
+      if [ -n "${!knob:-}" ]; then
+        echo "$knob=${!knob}"
+      fi
+    done
   } | sha256sum | cut -d' ' -f1
 )
 

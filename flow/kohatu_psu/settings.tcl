@@ -27,6 +27,13 @@ set tree_group 16
 set tree_leaf_cell BUFx4_ASAP7_75t_L
 set tree_trunk_cell BUFx8_ASAP7_75t_L
 
+# clock tree and repair
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 10
+
 # global route
 set routing_adjustment 0.25
 set routing_iterations 10

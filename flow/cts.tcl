@@ -1,0 +1,242 @@
+source flow/common.tcl
+
+read_db $out/4_place.odb
+read_corners
+set_parasitics
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# scan chains by location
+source flow/scan_stitch.tcl
+
+# the memories' clock pins leave the tree builder and join the register tree
+# afterwards, because on a macro tree of their own they were clocked far ahead
+# of the flops that feed them
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend memory_clocks $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+read_constraints
+
+# clock gates at the leaves
+source flow/clock_gates.tcl
+set gate_cluster_size 16
+set free_clock_buffer BUFx4_ASAP7_75t_L
+clone_clock_gates $gate_cluster_size ICGx4_ASAP7_75t_L
+
+# the clones' test enables join the scan_en leaf of their original, and
+# repair_design leaves that net alone under case analysis, so it gets a tree
+source flow/buffer_tree.tcl
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > $tree_group + 1} {
+      lappend enable_nets [$net getName]
+    }
+  }
+}
+foreach net [lsort -unique $enable_nets] {
+  buffer_tree $net $tree_group $tree_leaf_cell $tree_trunk_cell
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# clock tree
+# the trees start at the clock ports only, so each gate drives its cluster
+# directly and the gated flops stand one gate delay behind the free ones. A
+# partition's tree ignores insertion delay, because its only macros are the
+# gates, while the top balances to its partitions' registers.
+set tree_nets {}
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL"} {
+    lappend tree_nets [[$bterm getNet] getName]
+  }
+}
+set tree_args [list -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load \
+  -clk_nets $tree_nets]
+if {[llength $partitions] == 0} {
+  lappend tree_args -no_insertion_delay
+}
+clock_tree_synthesis {*}$tree_args
+
+# each memory gets a buffer of its own beside its clock pin, a twin of the
+# leaf buffer of the nearest flop that the same clock net reaches through tree
+# buffers only. Hung on that leaf net directly, the pin's long wire made the
+# memory 125 ps later than the flops that feed it.
+proc tree_source {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return [$net getName]
+    }
+    set net $input
+  }
+}
+
+foreach {memory_pin source} $memory_clocks {
+  set memory [$memory_pin getInst]
+  lassign [$memory_pin getAvgXY] found x y
+  if {!$found} {
+    error "[$memory getName]: no location for its clock pin"
+  }
+  set best NULL
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      if {[tree_source $clock] eq $source} {
+        set best $clock
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "[$memory getName]: no flop on the tree of $source"
+  }
+  set leaf NULL
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "[$memory getName]: the leaf net [$best getName] has no buffer driver"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set name [$memory getName]_[[$memory_pin getMTerm] getName]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $memory_pin connect $net
+  set width [[$leaf getMaster] getWidth]
+  $buffer setLocation [expr {int($x) - $width - 2000}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[$memory getName]/[[$memory_pin getMTerm] getName] clock from [$parent getName]"
+}
+detailed_placement
+
+# the free flops of each leaf go behind one buffer, which stands in for the
+# gate delay in front of the gated flops
+set free_buffers 0
+foreach net [$block getNets] {
+  set leaf NULL
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]] || [llength $flops] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $free_clock_buffer] [$net getName]_free]
+  set free_net [odb::dbNet_create $block [$net getName]_free]
+  $free_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $free_net
+  set xs {}
+  set ys {}
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $free_net
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+    [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+  $buffer setPlacementStatus PLACED
+  incr free_buffers
+}
+puts "free flop buffers: $free_buffers"
+detailed_placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set report $out/reports/cts.txt
+set channel [open $report w]
+puts $channel "after the tree"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 \
+  -format full_clock_expanded > $out/reports/cts_tree_hold.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 \
+  -format full_clock_expanded > $out/reports/cts_tree_setup.txt
+write_stage 5_0_tree
+
+# timing repair
+repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+global_connect
+write_stage 5_cts
+
+# reports
+estimate_parasitics -placement
+set channel [open $report a]
+puts $channel "after repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_latency -digits 1 >> $out/reports/cts_latency.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 \
+  -fields {fanout capacitance slew} > $out/reports/cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $out/reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
+
+check_placement -verbose
+check_supplies

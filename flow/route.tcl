@@ -1,0 +1,64 @@
+source flow/common.tcl
+source flow/fill.tcl
+
+read_db $out/5_cts.odb
+read_corners
+set_parasitics
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+
+# global route, then repair on its parasitics
+set report $out/reports/route.txt
+tee -file $report [list global_route -allow_congestion -verbose \
+  -congestion_iterations $routing_iterations -congestion_report_file $out/reports/route_congestion.rpt]
+estimate_parasitics -global_routing
+set channel [open $report a]
+puts $channel "after global route"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+
+# a first pass through every level may leave this repair out (ROUTE_REPAIR=0)
+# to reach a routed database sooner
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
+    -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out/reports/route_congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
+set channel [open $report a]
+puts $channel "after repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 \
+  > $out/reports/groute_setup.txt
+write_stage 5_1_grt
+
+# fill goes in ahead of the router, because decap cells added after routing
+# can break spacing to its wires
+filler_placement $fill_cells
+global_connect
+
+# detailed route
+set end_iteration 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set end_iteration $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
+check_antennas -report_file $out/reports/antenna.txt
+write_stage 5_route
