@@ -563,18 +563,37 @@ and late, on cells and nets.
 
 The core clock enters on the north edge at the channel between the slice
 columns, runs down it to the middle channel, and from there to the
-partitions' clock pins and to the egress. Each partition is built to one stated
-insertion delay, planned at 250 ps at the slow corner (planning estimate). A
-slice's flip-flops, counted under Outline derivation, need five buffer levels
-at about 20 sinks to a leaf buffer and a branching of four above the leaves,
-and a level takes about 50 ps. The figure is replaced by the first clock
-tree's. The SRAM clock pins hang on the register tree, not on a separate macro
-tree, because a macro tree clocks the SRAMs early and adds to the hold repair
-at their inputs. The top balances its own registers to
-the partitions' registers by flat timing, not by the tree builder's view of
-the partition pins. Hold inside a partition reads a few picoseconds worse in
-flat timing than at the partition alone, so each partition closes hold with
-10 ps of margin beyond the uncertainty (planning estimate).
+partitions' clock pins and to the egress. Each partition's tree starts at its
+clock pin, and its insertion delay is stated as the mean clock latency of its
+registers at the slow corner. It was planned at 250 ps, because a slice's
+flip-flops, counted under Outline derivation, need five buffer levels at
+about 20 sinks to a leaf buffer and a branching of four above the leaves, and
+a level takes about 50 ps. The first slice tree gives 253.7 ps at the slow
+corner and 154.3 ps at the fast one (run T11), so the stated insertion delay
+of a partition is 250 ps at the slow corner, and the top balances to it.
+
+Most flops sit behind a clock gate (7,636 of the slice's 7,975). A single
+gate for a register of 600 flops, with a subtree behind it, left the gated
+flops up to 300 ps away from the free ones (run T11). The flow therefore
+clones every gate down to one gate for each group of at most 16 flops,
+placed among them, and builds the tree from the clock pin to the gates and
+free flops only. A gated flop then stands one gate delay (about 50 ps at the
+slow corner) behind its leaf buffer, and the free flops of each leaf go behind
+one buffer that stands in for that delay. The clones share the original's
+enable and test enable, and their test enables get a buffer tree of their own.
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree,
+because a macro tree clocks the SRAMs early and adds to the hold repair at
+their inputs. Each SRAM clock pin has a buffer of its own beside the pin, a
+copy of the nearest flop's leaf buffer, driven from that leaf's parent net.
+On the leaf net itself, the pin's 125 ps of wire made the SRAM later than the
+flops that write it. The top balances its own registers to the partitions'
+registers by flat timing, not by the tree builder's view of the partition
+pins. Hold inside a partition reads a few picoseconds worse in flat timing
+than at the partition alone, so each partition closes hold with 10 ps of
+margin beyond the uncertainty (planning estimate). Across a partition
+interface, the registers at both ends must be within 60 ps of each other in
+flat timing.
 
 Wide registers, such as the slice's port register, crossbar stages, output
 buffer entries and arm register and the tracker's signal-write buffer, are

@@ -6,6 +6,14 @@ read_corners
 set_parasitics
 set block [ord::get_db_block]
 
+# a Verilog netlist can't declare a net and an instance of one name, which
+# the flow's buffer trees gave
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 global_connect
 check_supplies
 write_stage 6_final

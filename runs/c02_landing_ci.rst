@@ -42,3 +42,14 @@ acknowledgment buffer's reset, a node of the pending search tree, the fire
 token, the bank room count, the combining stage's second group and the fresh
 fire slot) need checks in the tracker bench. They are the first work of the
 next round.
+
+C03: CI on the flow changes of commit 2c003d2
+---------------------------------------------
+
+The flow changes of commit 2c003d2 (typical timing views, the ``scan_en``
+bisection tree, the 320 ps transition limit, the tracker bank columns) were
+run through ``bash .ci/run`` on a clean clone with an empty HOME before they
+were committed. All 9 steps passed (``ci: 9 passed, 0 failed``). The flow
+step took 1,642 s on a loaded machine and the early checks 109, 61 and 63 s.
+The tracker's mutants stood at 23 of 30 as in C02 (open row), and the slice's
+and the top's mutants passed (487 s and 1,103 s).

@@ -140,3 +140,63 @@ record where the work tree held more.
      - not run
      - 10,044
      - c02_landing_ci.rst
+   * - C03
+     - all
+     - CI on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c02_landing_ci.rst
+   * - P09
+     - kohatu_psu
+     - placement
+     - +56.7
+     - 0.0
+     - +15.8
+     - not run
+     - not run
+     - 102,837 with partitions
+     - none
+   * - G09
+     - psu_slice
+     - global route
+     - -90.2
+     - -4,338.4
+     - not run
+     - 11
+     - not run
+     - not recorded
+     - g09_slice_head_select.rst
+   * - G10
+     - psu_slice
+     - global route
+     - -177.2
+     - -13,579.8
+     - -2.6 (placement)
+     - 8
+     - not run
+     - 9,878
+     - g09_slice_head_select.rst
+   * - T11
+     - psu_slice
+     - clock tree
+     - -135.3
+     - -14,401.8
+     - -1.7
+     - not run
+     - not run
+     - not recorded
+     - t11_slice_clock_tree.rst
+   * - T12
+     - psu_tracker
+     - clock tree
+     - +1.7
+     - 0.0
+     - +7.5
+     - not run
+     - not run
+     - not recorded
+     - t11_slice_clock_tree.rst

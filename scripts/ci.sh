@@ -53,10 +53,49 @@ bad_floorplan_fails() {
     grep -q '^floorplan targets psu_slice: ' $log
 }
 
+# each own check must refuse its bad input with a verdict of its own, rather
+# than by stopping early
+refuses() {
+  local name=$1
+  local verdict=$2
+  shift 2
+  local log=$logs/bad_$name.log
+  if "$@" >$log 2>&1; then
+    cat $log
+    echo "$name passed its bad input"
+    return 1
+  fi
+  if ! grep -q -- "$verdict" $log; then
+    cat $log
+    echo "$name stopped without the verdict '$verdict'"
+    return 1
+  fi
+  echo "$name refused its bad input: $(grep -m1 -- "$verdict" $log)"
+}
+
+bad_inputs_fail() {
+  local status=0
+  refuses utilization "FAIL utilization/psu_slice: " \
+    scripts/check_utilization.sh psu_slice tests/cases/util_crowded_slice.def || status=1
+  refuses slvt "FAIL slvt/psu_tracker: " \
+    scripts/check_slvt.py psu_tracker tests/cases/slvt_heavy_tracker.v || status=1
+  refuses ir_split "FAIL ir_split: " \
+    scripts/check_ir_split.py tests/cases/ir_split_kohatu_psu.json tests/cases/ir_split_psu_slice.json \
+    tests/cases/ir_split_psu_tracker.json || status=1
+  refuses latency "FAIL latency: " \
+    scripts/check_latency.sh tests/cases/latency_slow_store.log || status=1
+  refuses xprop "FAIL xprop" \
+    env OUT=$logs/xprop_bad scripts/check_xprop.sh tests/cases/xprop_egress_credit_no_reset.sv || status=1
+  refuses port_skew "port skew FAIL: " \
+    env FLAT_SDC=tests/cases/skew_clock.sdc FLAT_TOP_MODULE=skew_top scripts/check_port_skew.sh \
+    $logs/skew_bad tests/cases/skew_top_late.v tests/cases/skew_slice.v tests/cases/skew_tracker.v || status=1
+  return $status
+}
+
 # benches and mutants on the RTL, beside the flow
 declare -A bench_jobs
 for level in $levels; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 >$logs/$level.bench.log 2>&1 &
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 3 >$logs/$level.bench.log 2>&1 &
   bench_jobs[$level]=$!
 done
 
@@ -79,6 +118,15 @@ step "kohatu_psu early" signoff run signoff/kohatu_psu.toml --early build/kohatu
 # floorplan and scan targets
 step "psu_slice floorplan" scripts/check_floorplan.sh psu_slice build/psu_slice/4_place.odb
 step "floorplan check on a bad layout" bad_floorplan_fails
+
+# own checks on what CI builds
+step "psu_slice utilization" scripts/check_utilization.sh psu_slice build/psu_slice/4_place.odb
+step "psu_slice SLVT share" scripts/check_slvt.py psu_slice build/psu_slice/4_place.odb
+step "bench latencies" env OUT=$logs/latency scripts/check_latency.sh
+step "unknowns after reset" env OUT=$logs/xprop scripts/check_xprop.sh
+
+# and each of them on its bad input
+step "own checks on bad inputs" bad_inputs_fail
 
 if [ $failed -gt 0 ]; then
   echo "failed steps:${failures//|/$'\n  '}"

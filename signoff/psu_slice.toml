@@ -115,3 +115,10 @@ load_ff = 4.0
 module = "psu_slice_crossbar"
 text = ["if (match_first || match_hit[w])"]
 reason = "with LANES_PER_CYCLE at 16 every beat takes a single pass, so match_first is loaded with 1 by each beat and the else arm, which keeps a word across passes, cannot be reached"
+
+# fixed fields of the put header in the transmit format
+[[allow]]
+what = "constant_output"
+names = ["out_header[71]", "out_header[70]", "out_header[16]", "out_header[15]", "out_header[14]",
+  "out_header[13]", "out_header[12]", "out_header[11]"]
+reason = "a put has kind 2'b01 and a line-aligned byte address ({line_address, 6'b0})"

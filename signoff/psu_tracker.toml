@@ -89,3 +89,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# fixed fields of the signal-write header in the transmit format
+[[allow]]
+what = "constant_output"
+names = ["sig_header[71]", "sig_header[70]", "sig_header[13]", "sig_header[12]", "sig_header[11]",
+  "sig_header[10]", "sig_header[9]", "sig_header[8]", "sig_header[7]", "sig_header[6]", "sig_header[5]",
+  "sig_header[4]"]
+reason = "a signal write has kind 2'b10, a byte address of 8-byte words ({signal_address, 3'b0}) and a tag of {7'b0, operation}"
