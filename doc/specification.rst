@@ -675,27 +675,58 @@ first cycle after it ends (top bench, runs ``core_reset`` and
 Scan
 ----
 
-Scan shifts at 100 MHz in the ``shift`` mode. ASAP7's scan flop (``SDFH``) has
-only a ``QN`` output, and the chains are stitched from ``QN`` to the next
-``SI`` with no inverter between, so every flop inverts. A chain of N flops
-delivers ``scan_in`` at ``scan_out`` after N shifts, inverted when N is odd.
-Where a partition chain is part of a top chain, their lengths add. The shift
-simulation takes each chain's length from the scan report and expects that
-polarity.
+Scan shifts at 100 MHz in the ``shift`` mode, with ``scan_en`` held at 1 and
+both clocks running. Every flop is swapped for an ``SDFH`` of the same size
+and flavour before placement, and the chains are stitched by location at the
+start of the clock-tree stage. ASAP7's ``SDFH`` has only a ``QN`` output, and
+the chains run from ``QN`` to the next ``SI`` with no inverter between, so
+every flop inverts. A chain of N flops delivers at ``scan_out`` the bit
+shifted in N shifts earlier, inverted when N is odd. Where a partition chain
+is part of a top chain, the lengths add.
 
-========== ====== =====================================================
-Level      Chains Content
-========== ====== =====================================================
-partition  4      ``scan_in[3:0]`` to ``scan_out[3:0]``, balanced by length
-top        8      chains 0 to 3 through the four chains of one slice
-                  each, chains 4 to 6 through the tracker's four chains,
-                  and the top's own ``clk`` flops stitched into these
-                  seven to even them out, chain 7 the ``hclk`` domain alone
-========== ====== =====================================================
+Each partition has four chains, ``scan_in[k]`` to ``scan_out[k]``, equal to
+within one flop. The flops are split into four sectors by angle about the
+scan pins, and each sector is stitched out and back through rows, so a chain
+starts and ends near its pins. A buffer drives each ``scan_out`` from the
+last flop.
 
-No chain mixes the two clock domains, and no chain ends on a synchronizer's
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+   * - ``psu_slice``
+     - 4
+     - 1994, 1994, 1994, 1993 (run T11)
+   * - ``psu_tracker``
+     - 4
+     - 1361, 1361, 1361, 1360 (run T12)
+   * - ``kohatu_psu``
+     - 8
+     - chains 0 to 3 one slice each (7,975), chain 4 the tracker's chains 0
+       and 1 (2,722), chains 5 and 6 a tracker chain with 347 and 348 of the
+       top's own ``clk`` flops (1,708), chain 7 the 56 ``hclk`` flops of the
+       register block
+
+A flop's clock domain is found by tracing its clock pin through buffers,
+inverters and clock gates to ``clk`` or ``hclk``. The top's own ``clk`` flops
+go in front of the partition chain whose scan input is nearest, and pins
+less than 20 um apart share their flops so that the shorter chains take
+more. No chain mixes the two domains, and no chain ends on a synchronizer's
 first stage, so the value unloaded never comes straight from a flop that
-sampled an asynchronous input.
+sampled an asynchronous input. The test input of ``psu_clock_gate`` is
+``scan_en``, so gated flops shift.
+
+The stitching step fails on a flop left off the chains or with ``SI`` on its
+own ``QN``, on a test enable not driven from ``scan_en``, on a chain that
+crosses domains and on a chain that ends on a first stage. It reports each
+chain's length, parity, end flops and wire. The shift simulation
+(``scripts/scan_shift.sh``) runs the netlists in Icarus Verilog with the
+kit's cell models, shifts a random stream for the longest chain's length plus
+128 cycles, and checks every ``scan_out`` against the length and polarity in
+the report. It is zero-delay, so shift timing and hold are left to the
+``shift`` mode of the timing sign-off.
 
 Floorplan
 ---------

@@ -200,3 +200,23 @@ record where the work tree held more.
      - not run
      - not recorded
      - t11_slice_clock_tree.rst
+   * - R14
+     - psu_tracker
+     - routed, extracted
+     - -32.1
+     - -1,080.0
+     - +3.2
+     - 0
+     - 0
+     - 4,642 (sign-off cell area)
+     - r14_tracker_first_pass.rst
+   * - S15
+     - psu_tracker
+     - full sign-off run
+     - -32.1
+     - -1,080 (97 endpoints)
+     - +3.4
+     - 
+     - 0 (router), DRC deck pass
+     - 4,642
+     - r14_tracker_first_pass.rst

@@ -9,16 +9,23 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu placed, run P07](runs/kohatu_psu_place.png)
+![psu_tracker routed, run R14](runs/psu_tracker_final.png)
 
-The four slices stand two by two in the west, the top region is the strip east
-of them and the area above the tracker, and the tracker holds the south-east
-corner (run P07, die 585.6 by 230.0 um).
+The tracker after routing (run R14): its eight register-file banks stand in
+two columns of four at the middle of the partition, the armed table's SRAM
+along the west edge, and the standard cells (blue) around them. The four
+slices stand two by two in the west of the die, the top region is the strip
+east of them and the area above the tracker, and the tracker holds the
+south-east corner (run P09, die 585.6 by 230.0 um).
 
-**Status: not signed off.** The RTL is complete at full size and every level
-is placed with setup timing within 25 ps of the period. Scan stitching, clock
-trees, routing, GDS and the full sign-off run come next. No figure below is
-a sign-off figure.
+**Status: not signed off.** This is the first full pass. The tracker is
+routed with no router violation and has had its first full `signoff run`
+(run S15). The slice is routed with its clock tree, but its first tree left
+a congested layout, and it was routed with the repair after global route left
+out and three router iterations only (run R13). The top has been placed and
+its tree built on the partitions' placed views, not yet on their routed
+ones, and it is not routed. No figure below is a sign-off figure unless its
+run is a `signoff run`.
 
 ## Targets and measured results
 
