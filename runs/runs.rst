@@ -220,3 +220,13 @@ record where the work tree held more.
      - 0 (router), DRC deck pass
      - 4,642
      - r14_tracker_first_pass.rst
+   * - C04
+     - all
+     - CI on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst
