@@ -230,3 +230,13 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - F16
+     - all, flat
+     - flat timing of placed netlists
+     - +156.7
+     - 0
+     - -17.2
+     - 
+     - 
+     - 
+     - f16_flat_placed.rst
