@@ -89,7 +89,10 @@ listed in its section Verification.
      - Each slice keeps a feedthrough band of about 26 um, sized from the
        track count, and the outline is derived with it.
      - Floorplan target check (band height) on the placed slice. Slice
-       global route (``make psu_slice-groute``), with its congestion report.
+       global route (``make psu_slice-groute``), with its congestion report:
+       8 tracks of overflow at placement (run G10), none in the band. After
+       the first clock tree and its 5,606 hold buffers the overflow rose to
+       2,820, at the west and east pin edges, not in the band (run R13).
    * - R9
      - Egress buffers for each slice, sized to the credit round trip, cost
        7,800 to 10,400 flip-flops and took the top to 15,000 to 20,000 cells
@@ -106,7 +109,9 @@ listed in its section Verification.
      - high
      - The limit is shared as 0.4% in a partition and 1.6% at the top, and
        each bump is modelled as the M9 strap segments under its pad.
-     - ``signoff`` ir check at each level.
+     - ``signoff`` ir check at each level. The tracker read 1.23% on VDD
+       and 0.87% on VSS against its 0.4% (run S15), so its grid needs more
+       straps; the slice and the top are not yet measured.
    * - R11
      - The staging SRAMs have pins on one edge only, and a row of three left
        a pin edge against a neighbour. Each input also needs about 50 ps of
@@ -115,16 +120,22 @@ listed in its section Verification.
      - The SRAMs are mirrored in alternation with a logic channel of about
        15 um at every pin edge. The SRAM clock pins hang on the register
        tree, and the sizes count the hold buffers.
-     - Floorplan target check (macro orientation, keep-outs). The hold
-       buffer count needs the clock tree, which the flow does not build
-       yet.
+     - Floorplan target check (macro orientation, keep-outs). The first
+       slice trees (run T11) showed the SRAM inputs failing hold by up to
+       154 ps when an SRAM clock pin hung on a leaf net 125 ps of wire away,
+       and by 95 ps with a buffer of its own driven from the leaf's parent.
+       Hold repair of the whole slice then took 5,606 buffers, and the
+       worst setup paths ran through three of them in front of the store
+       port registers.
    * - R12
      - A size limit at twice the planned size let the size check, which
        allows 1.5 times the limit, pass three times the planned size.
      - medium
      - The limit is set so that 1.5 times it is twice the planned size
        (28,000, 25,400 and 16,000 cells).
-     - ``signoff`` size check at each level.
+     - ``signoff`` size check at each level. The tracker passed with 31,415
+       synthesized cells (run S15); the slice synthesizes 24,098 logic cells
+       (run G10).
    * - S1
      - A register station with two entries on the update port accepted a
        put's increment behind an arm that the tracker held. The slice took
