@@ -240,3 +240,13 @@ record where the work tree held more.
      - 
      - 
      - f16_flat_placed.rst
+   * - T17
+     - psu_slice
+     - clock tree, global route
+     - -116.4 (tree), -389.5 (global route)
+     - -11,641.1 (tree)
+     - -2.8
+     - 196
+     - not run
+     - not recorded
+     - t17_slice_hold_margin.rst
