@@ -52,3 +52,7 @@ The bad inputs and the verdicts they drew:
    FAIL latency: store_latency_cycles is 15, above 14, no FIGURE signal_latency_cycles
    FAIL xprop: 18 control signals were X or Z
    port skew FAIL: 4 interfaces measured, 1 failed, ... worst spread 137.5 ps
+
+C05 repeated the same CI on commit 8575555, which adds the tracker's sign-off
+record, the pending rows, the bus plan table and run records. All 14 steps
+passed again in about 31 minutes.

@@ -250,3 +250,13 @@ record where the work tree held more.
      - not run
      - not recorded
      - t17_slice_hold_margin.rst
+   * - C05
+     - all
+     - CI on a clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst
