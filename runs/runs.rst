@@ -260,3 +260,13 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - R13
+     - psu_slice
+     - routed, extracted (router capped)
+     - -402.5
+     - -49,370.3
+     - -33.9
+     - 2,820
+     - 9,205
+     - not recorded
+     - r13_slice_first_route.rst
