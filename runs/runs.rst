@@ -270,3 +270,23 @@ record where the work tree held more.
      - 9,205
      - not recorded
      - r13_slice_first_route.rst
+   * - P18
+     - kohatu_psu
+     - placement on routed views
+     - -348.1
+     - -5,756.8
+     - +7.1
+     - not run
+     - not run
+     - 101,207 with partitions
+     - p18_top_on_routed_views.rst
+   * - T19
+     - kohatu_psu
+     - clock tree, before repair
+     - -615.9
+     - not recorded
+     - -77.9
+     - not run
+     - not run
+     - not recorded
+     - p18_top_on_routed_views.rst

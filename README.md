@@ -24,8 +24,9 @@ first full `signoff run` (run S15): 25 checks pass, and setup timing (-32.1
 ps) and static IR drop fail. The slice is routed with scan chains and its
 clock tree, but its first tree left a congested layout, so it was routed
 without the repair after global route and with the router capped (run R13),
-and it has had no full sign-off run. The top is placed (run P09) and not yet
-routed. No figure below is a sign-off figure unless its run is a `signoff
+and it has had no full sign-off run. The top is placed on the partitions'
+routed views (run P18, setup -348.1 ps through the slice's store inputs) and
+has a first clock tree (T19), but it is not routed. No figure below is a sign-off figure unless its run is a `signoff
 run`.
 
 ## Targets and measured results
@@ -133,10 +134,10 @@ stage key records.
   reroute of the touched nets) was tried once: after repairing and rerouting
   213 nets the detailed router reported 459,500 markers at 30% of its first
   iteration, so it was stopped and is not part of the flow.
-- The top has been placed (P09) and its chains stitched and tree built only
-  on the partitions' placed views; with those views a partition's clock pin
-  carries the load of every flop (2,822 fF for the tracker), so that tree
-  means nothing. The top is not routed, and has no GDS, views or full
+- The top is placed on the partitions' routed views (P18). Its first tree
+  clocks its own registers at 706.8 ps against 241.3 ps at a slice's clock
+  pin (T19), and repair after the tree had not finished when this pass
+  closed. The top is not routed, and has no GDS, views or full
   `signoff run`.
 - Flat timing, the port-register skew check, the IR split and the bus plan
   table's layers wait for the routed top. The bus plan table is a first
