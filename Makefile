@@ -59,6 +59,10 @@ views = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/$(1)/$(1)$(vi
 blocks_kohatu_psu := $(call views,psu_slice) $(call views,psu_tracker)
 gds_kohatu_psu := $(PARTITIONS:%=build/%/6_final.gds)
 chains_kohatu_psu := $(PARTITIONS:%=build/%/reports/scan_chains.txt)
+branches_kohatu_psu := flow/partition_clocks.tcl
+# a level's closure settings for the tree and routing stages, where it has any
+closure = $(wildcard flow/$(1)/closure.tcl)
+$(foreach level,$(LEVELS),$(eval closure_$(level) := $(call closure,$(level))))
 
 STAGE := flow/stage.sh
 COMMON := flow/asap7.tcl flow/common.tcl
@@ -107,14 +111,14 @@ $(1)-groute: $(1)-place
 
 $(1)-cts: $(1)-place
 	@LEVEL=$(1) $$(STAGE) $(1) cts \
-	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
-	  build/$(1)/4_place.odb $$(blocks_$(1)) $$(chains_$(1))" \
+	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl \
+	  $$(closure_$(1)) $$(branches_$(1)) constraints/$(1).sdc build/$(1)/4_place.odb $$(blocks_$(1)) $$(chains_$(1))" \
 	  "build/$(1)/5_cts.odb" \
 	  $$(OPENROAD) flow/cts.tcl
 
 $(1)-route: $(1)-cts
 	@LEVEL=$(1) $$(STAGE) $(1) route \
-	  "$$(COMMON) flow/route.tcl flow/fill.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  "$$(COMMON) flow/route.tcl flow/fill.tcl flow/$(1)/settings.tcl $$(closure_$(1)) constraints/$(1).sdc \
 	  build/$(1)/5_cts.odb $$(blocks_$(1))" \
 	  "build/$(1)/5_route.odb" \
 	  $$(OPENROAD) flow/route.tcl

@@ -587,13 +587,33 @@ because a macro tree clocks the SRAMs early and adds to the hold repair at
 their inputs. Each SRAM clock pin has a buffer of its own beside the pin, a
 copy of the nearest flop's leaf buffer, driven from that leaf's parent net.
 On the leaf net itself, the pin's 125 ps of wire made the SRAM later than the
-flops that write it. The top balances its own registers to the partitions'
-registers by flat timing, not by the tree builder's view of the partition
-pins. Hold inside a partition reads a few picoseconds worse in flat timing
-than at the partition alone, so each partition closes hold with 10 ps of
-margin beyond the uncertainty (planning estimate). Across a partition
-interface, the registers at both ends must be within 60 ps of each other in
-flat timing.
+flops that write it.
+
+The top's tree is built for the top's own registers only. On one tree with
+the partition pins, the tree builder clocked the top's registers 465 ps after
+a slice's pin, well past the slice's registers (run T19). The partitions'
+clock pins are therefore kept off the tree builder's net. Once the top's tree
+is built, each partition pin gets a buffer beside it on the clock port's net,
+and that net is buffered every 50 um with LVT buffers. A partition's
+registers stand at its pin's latency plus its insertion delay, which its
+timing view gives as the mean of the clock pin's minimum and maximum clock
+tree path. Delay buffers in front of the root buffer of the top's tree, or in
+front of a partition pin, then bring the two together. The top's tree speeds
+up more from the slow corner to the fast one than a partition's tree does, so
+the balance is struck on the sum of the slow corner's late arrival and the
+fast corner's early arrival, and each corner keeps half of the difference.
+Flat timing then checks the result.
+
+Hold inside a partition reads a few picoseconds worse in flat timing than at
+the partition alone. The tracker therefore closes hold with 10 ps of margin
+beyond the uncertainty (planning estimate). The slice closes hold with no
+margin, because at its pin edges the margin's 5,606 hold buffers overflowed
+global route by 2,820 tracks (runs R13 and T17), and flat timing judges the
+paths across its boundary. The top closes hold with no margin. Its store and
+acknowledgment port nets abut the partition pins, so they take no repair
+buffer, and their hold belongs to the partitions' port budgets. Across a
+partition interface, the registers at both ends must be within 60 ps of each
+other in flat timing.
 
 Wide registers, such as the slice's port register, crossbar stages, output
 buffer entries and arm register and the tracker's signal-write buffer, are
@@ -815,10 +835,12 @@ Channels between partitions are at most 12 um wide and hold repeaters only.
 The middle channel between the slice rows carries the update ports, clocks,
 resets, scan and configuration of the four slices, about 240 wires against 328
 usable M4 and M6 tracks. The top region is placement area for the top's cells,
-not a channel. Its strip is set by the put streams of ``u_slice3`` and of
-``u_slice1`` (through ``u_slice3``), about 1,300 wires that turn north to the
-egress. On M3, M5 and M7 at three quarters of the tracks that is 27 um, and the
-strip is 30 um wide.
+not a channel. The put streams of ``u_slice3`` and of ``u_slice1`` (through
+``u_slice3``), about 1,300 wires, turn north to the egress in the strip east of
+the second column. On M3, M5 and M7 at three quarters of the tracks they would
+need 27 um, but the strip runs between partitions, so it is held to the 12 um
+channel limit, and the wires that it cannot take run north over the tracker
+on M7.
 
 Layers
 ~~~~~~
@@ -885,6 +907,50 @@ with slices 87 um tall. Each 0.01 um2 on the average cell adds about 6 um to a
 slice and 4 um to the tracker, so about 17 um to the die. The top region has
 about 20,000 um2 for the top's 12,000 cells, so its size is set by wiring, not
 by its cells.
+
+Measured outline
+~~~~~~~~~~~~~~~~
+
+The outline at RTL freeze follows from the first synthesis of the frozen RTL
+and the utilization targets above. Standard-cell area counts the scan flops
+that replace the plain ones before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Synthesized area
+     - Standard-cell area with scan
+     - Utilization
+     - Die
+   * - ``psu_slice``
+     - 28,456
+     - 4,373.9 um2
+     - 4,955.3 um2
+     - 48.0%
+     - 197.760 x 109.032 um
+   * - ``psu_tracker``
+     - 31,415
+     - 4,069.6 um2
+     - 4,466.4 um2
+     - 53.9%
+     - 139.776 x 100.008 um
+   * - ``kohatu_psu`` (own logic)
+     - 4,068
+     - 539.1 um2
+     -
+     -
+     - 559.116 x 230.040 um
+
+The slice's height is fixed at 109.032 um by its SRAM row, halo and pin span,
+and its width follows from the utilization. The die is then two slice rows and
+the middle channel tall, 2 x 109.032 + 11.928 = 229.992 um, or 230.040 um on
+the row grid. Its width is two slice columns, the channel between them, the
+strip and the tracker, 2 x 197.760 + 11.904 + 11.904 + 139.776 = 559.104 um,
+or 559.116 um on the site grid. The die is 2.43:1 and 128,620 um2 (0.129 mm2), and
+both channels and the strip are under the 12 um limit because the partition
+origins stay on the 0.192 um track grid.
 
 Power grid and IR drop
 ----------------------

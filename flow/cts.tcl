@@ -1,4 +1,9 @@
 source flow/common.tcl
+# a level's closure settings, which a later pass may change without touching
+# synthesis and placement
+if {[file exists flow/$level/closure.tcl]} {
+  source flow/$level/closure.tcl
+}
 
 read_db $out/4_place.odb
 read_corners
@@ -25,6 +30,14 @@ foreach inst [$block getInsts] {
       $iterm disconnect
     }
   }
+}
+
+# the top's partition clock pins leave the tree builder as well, and get a
+# branch of their own from the clock port, balanced after the tree is built
+set partition_branches {}
+if {[llength $partitions] > 0} {
+  source flow/partition_clocks.tcl
+  set partition_branches [detach_partition_clocks]
 }
 
 read_constraints
@@ -56,9 +69,10 @@ repair_design
 
 # clock tree
 # the trees start at the clock ports only, so each gate drives its cluster
-# directly and the gated flops stand one gate delay behind the free ones. A
-# partition's tree ignores insertion delay, because its only macros are the
-# gates, while the top balances to its partitions' registers.
+# directly and the gated flops stand one gate delay behind the free ones. No
+# tree counts a macro's insertion delay: the memories and the partitions are
+# off the tree builder's nets, and the top's partition branch is balanced by
+# the partitions' stated clock latency instead.
 set tree_nets {}
 foreach port {clk hclk} {
   set bterm [$block findBTerm $port]
@@ -66,13 +80,11 @@ foreach port {clk hclk} {
     lappend tree_nets [[$bterm getNet] getName]
   }
 }
+set tree_nets [concat $tree_nets $partition_branches]
 set tree_args [list -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load \
-  -clk_nets $tree_nets]
-if {[llength $partitions] == 0} {
-  lappend tree_args -no_insertion_delay
-}
+  -clk_nets $tree_nets -no_insertion_delay]
 clock_tree_synthesis {*}$tree_args
 
 # each memory gets a buffer of its own beside its clock pin, a twin of the
@@ -200,6 +212,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+if {[llength $partitions] > 0} {
+  balance_partition_clocks
+}
 set report $out/reports/cts.txt
 set channel [open $report w]
 puts $channel "after the tree"

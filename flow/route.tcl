@@ -1,5 +1,8 @@
 source flow/common.tcl
 source flow/fill.tcl
+if {[file exists flow/$level/closure.tcl]} {
+  source flow/$level/closure.tcl
+}
 
 read_db $out/5_cts.odb
 read_corners
@@ -26,16 +29,18 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
 # a first pass through every level may leave this repair out (ROUTE_REPAIR=0)
-# to reach a routed database sooner
+# to reach a routed database sooner. The repaired design is routed globally
+# afresh, because on the congested slice an incremental route after the repair
+# stopped with GRT-0232.
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
   repair_design
   repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
     -max_buffer_percent 20
   detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $out/reports/route_congestion_incremental.rpt
+  tee -append -file $report [list global_route -allow_congestion -verbose \
+    -congestion_iterations $routing_iterations \
+    -congestion_report_file $out/reports/route_congestion_repaired.rpt]
   estimate_parasitics -global_routing
 }
 set channel [open $report a]

@@ -1,0 +1,8 @@
+# closure settings of the top, read by the clock-tree and routing stages after
+# the level's settings
+
+# the store and acknowledgment ports abut the partition pins, so a hold buffer
+# on them has no row to stand in. Their hold is closed inside the partitions
+# against the mean clock arrival, and the top adds no margin beyond the
+# uncertainty.
+set hold_margin 0
