@@ -290,3 +290,23 @@ record where the work tree held more.
      - not run
      - not recorded
      - p18_top_on_routed_views.rst
+   * - T20
+     - kohatu_psu
+     - clock tree, repaired
+     - -456.3
+     - -39,773.7
+     - -42.3
+     - not run
+     - not run
+     - not recorded
+     - t20_top_partition_clock.rst
+   * - I21
+     - psu_tracker
+     - grid study on the routed R14 copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - i21_tracker_grid.rst
