@@ -35,12 +35,15 @@ key=$(
     for file in $inputs; do
       sha256sum "$file"
     done
-    # settings that a first pass may give from the environment
-    for knob in ROUTE_REPAIR ROUTE_ITERATIONS; do
-      if [ -n "${!knob:-}" ]; then
-        echo "$knob=${!knob}"
-      fi
-    done
+    # settings that a first pass may give the routing stage from the
+    # environment
+    if [ "$stage" = route ]; then
+      for knob in ROUTE_REPAIR ROUTE_ITERATIONS; do
+        if [ -n "${!knob:-}" ]; then
+          echo "$knob=${!knob}"
+        fi
+      done
+    fi
   } | sha256sum | cut -d' ' -f1
 )
 

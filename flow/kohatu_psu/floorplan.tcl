@@ -40,10 +40,10 @@ set row_y [snap_down [expr {$slice_height + $channel_limit}] 0.192]
 set die_height [snap_up [expr {$row_y + $slice_height}] $row_height]
 
 # the top region is the strip east of the second column and the area above
-# the tracker. The strip runs between partitions, so it is no wider than a
-# channel, and the die's length gives the area above the tracker.
+# the tracker. With a strip of a channel's width, global route overflowed by
+# 48,771 tracks, nearly all of them where u_slice3's put wires turn north.
 set strip_x [expr {$column_x + $slice_width}]
-set tracker_x [snap_down [expr {$strip_x + $channel_limit}] 0.192]
+set tracker_x [snap_down [expr {$strip_x + $strip_width}] 0.192]
 set die_width [snap_up [expr {$tracker_x + $tracker_width}] $site_width]
 puts [format "top: die %.3f x %.3f um (%.2f to 1), channels %.3f and %.3f um, strip %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$column_x - $slice_width}] \

@@ -8,6 +8,10 @@ set logic_flavours {LVT RVT}
 
 # floorplan
 set channel_limit 12.0
+# the strip east of the second column takes u_slice3's 1,318 put and
+# feedthrough wires north to the egress on its own vertical tracks, so it is
+# top region and not a channel
+set strip_width 30.0
 set block_halo 2.0
 set macro_halo $block_halo
 
