@@ -835,12 +835,12 @@ Channels between partitions are at most 12 um wide and hold repeaters only.
 The middle channel between the slice rows carries the update ports, clocks,
 resets, scan and configuration of the four slices, about 240 wires against 328
 usable M4 and M6 tracks. The top region is placement area for the top's cells,
-not a channel. The put streams of ``u_slice3`` and of ``u_slice1`` (through
-``u_slice3``), about 1,300 wires, turn north to the egress in the strip east of
-the second column. On M3, M5 and M7 at three quarters of the tracks they would
-need 27 um, but the strip runs between partitions, so it is held to the 12 um
-channel limit, and the wires that it cannot take run north over the tracker
-on M7.
+not a channel. Its strip is set by the put streams of ``u_slice3`` and of
+``u_slice1`` (through ``u_slice3``), 1,318 wires that turn north to the egress
+on the strip's own vertical tracks, since no horizontal layer of the top may
+cross a partition. On M3, M5 and M7 at three quarters of the tracks that is
+27 um, and the strip is 30 um wide. Held to a channel's 12 um, it gave 48,771
+tracks of global-route overflow where those wires turn (run R22).
 
 Layers
 ~~~~~~
@@ -941,16 +941,16 @@ that replace the plain ones before placement.
      - 539.1 um2
      -
      -
-     - 559.116 x 230.040 um
+     - 577.152 x 230.040 um
 
 The slice's height is fixed at 109.032 um by its SRAM row, halo and pin span,
 and its width follows from the utilization. The die is then two slice rows and
 the middle channel tall, 2 x 109.032 + 11.928 = 229.992 um, or 230.040 um on
 the row grid. Its width is two slice columns, the channel between them, the
-strip and the tracker, 2 x 197.760 + 11.904 + 11.904 + 139.776 = 559.104 um,
-or 559.116 um on the site grid. The die is 2.43:1 and 128,620 um2 (0.129 mm2), and
-both channels and the strip are under the 12 um limit because the partition
-origins stay on the 0.192 um track grid.
+strip and the tracker, 2 x 197.760 + 11.904 + 29.952 + 139.776 = 577.152 um.
+The die is 2.51:1 and 132,768 um2 (0.133 mm2). Both channels are under the 12
+um limit, and the strip under its 30 um, because the partition origins stay
+on the 0.192 um track grid.
 
 Power grid and IR drop
 ----------------------

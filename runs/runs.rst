@@ -310,3 +310,13 @@ record where the work tree held more.
      - 
      - 
      - i21_tracker_grid.rst
+   * - R22
+     - kohatu_psu
+     - global route (router stopped)
+     - -411.0
+     - -51,134.7
+     - -41.4
+     - 48,771 (12 um strip), 2,498 (30 um strip)
+     - not run
+     - not recorded
+     - r22_top_strip.rst
