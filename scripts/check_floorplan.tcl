@@ -641,26 +641,37 @@ proc is_repeater {master} {
 }
 
 # the next stops of a chain on a net: flop SI pins, repeater inputs, partition scan inputs, scan outputs
+# the chain's next stops beyond a net, looking through repeaters, since a
+# flop's QN net also feeds its functional loads through buffers of their own
 proc chain_sinks {net} {
   set sinks {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-      lappend sinks [list port [$bterm getName]]
+  set seen [dict create [$net getName] 1]
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName]]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[is_scan_flop $master] && $pin eq "SI"} {
-      lappend sinks [list flop $inst]
-    } elseif {[is_repeater $master]} {
-      lappend sinks [list repeater $inst]
-    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
-      lappend sinks [list partition $inst [string map {scan_in scan_out} $pin]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_flop $master] && $pin eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {[is_repeater $master]} {
+        set next [output_net $inst]
+        if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend frontier $next
+        }
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend sinks [list partition $inst [string map {scan_in scan_out} $pin]]
+      }
     }
   }
   return $sinks
@@ -721,9 +732,6 @@ if {[dict exists $targets scan_chains]} {
           dict set on_chain [$object getName] $name
           incr length
           set last [$object getName]
-          set net [output_net $object]
-        }
-        repeater {
           set net [output_net $object]
         }
         partition {

@@ -86,7 +86,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants at every level, the slice through placement, early sign-off checks at every level, the floorplan target check, the own checks and each own check on its bad input |
-| `make psu_tracker-route` | one level through one stage (stages: synth, floorplan, pdn, global, place, groute, cts, route, eco, final, gds, abstract) |
+| `make psu_tracker-route` | one level through one stage (stages: synth, floorplan, pdn, global, place, groute, cts, route, final, gds, abstract) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of every level; the SDC is constraints/LEVEL.sdc |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level (minutes to an hour; `make signoff` runs all three) |
 | `scripts/check_implementation.sh` | utilization, SLVT share, IR split, bench latencies and unknowns after reset |
@@ -96,8 +96,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 
 Stages are keyed on the content of their inputs, so a fresh checkout rebuilds
 only what changed. `NUM_THREADS` (default 4) pins the thread count. A first
-pass may set `ROUTE_REPAIR=0`, `ROUTE_ITERATIONS=N` or `ECO=0`, which the
-stage key records.
+pass may set `ROUTE_REPAIR=0` or `ROUTE_ITERATIONS=N` for the routing stage,
+whose key records them.
 
 ## What was run and what was not
 
