@@ -320,3 +320,23 @@ record where the work tree held more.
      - not run
      - not recorded
      - r22_top_strip.rst
+   * - R23, S24
+     - psu_tracker
+     - routed, extracted, full sign-off run
+     - -26.5
+     - -230.2
+     - +4.3
+     - 0
+     - 0
+     - 4,644.8 cells
+     - r23_tracker_second_pass.rst
+   * - C06
+     - all
+     - CI on a clean clone of a6dfc23
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst
