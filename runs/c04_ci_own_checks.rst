@@ -56,3 +56,7 @@ The bad inputs and the verdicts they drew:
 C05 repeated the same CI on commit 8575555, which adds the tracker's sign-off
 record, the pending rows, the bus plan table and run records. All 14 steps
 passed again in about 31 minutes.
+
+C06 repeated it on commit a6dfc23, after the flow's changes to the top's
+clock, the strip, the routing knobs and the floorplan check's scan tracer.
+All 14 steps passed in about 31 minutes.

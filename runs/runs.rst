@@ -328,7 +328,7 @@ record where the work tree held more.
      - +4.3
      - 0
      - 0
-     - 4,644.8 cells
+     - 4,644.8
      - r23_tracker_second_pass.rst
    * - C06
      - all
