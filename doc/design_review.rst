@@ -93,6 +93,9 @@ listed in its section Verification.
        8 tracks of overflow at placement (run G10), none in the band. After
        the first clock tree and its 5,606 hold buffers the overflow rose to
        2,820, at the west and east pin edges, not in the band (run R13).
+       Without the hold margin the tree took 2,361 buffers, global route
+       overflowed by 193 tracks and the router finished with no violation
+       after 13 iterations (run R25).
    * - R9
      - Egress buffers for each slice, sized to the credit round trip, cost
        7,800 to 10,400 flip-flops and took the top to 15,000 to 20,000 cells
@@ -110,8 +113,10 @@ listed in its section Verification.
      - The limit is shared as 0.4% in a partition and 1.6% at the top, and
        each bump is modelled as the M9 strap segments under its pad.
      - ``signoff`` ir check at each level. The tracker read 1.23% on VDD
-       and 0.87% on VSS against its 0.4% (run S15), so its grid needs more
-       straps; the slice and the top are not yet measured.
+       and 0.87% on VSS against its 0.4% (run S15). With M5 pairs every 2.7
+       um, a pair inside each halo edge and straps of its own over each bank
+       it reads 0.215% and 0.201% (runs I21 and S24). The slice, still on the first grid, reads 0.815% and 0.884% (run S26), and
+       the top has not been measured.
    * - R11
      - The staging SRAMs have pins on one edge only, and a row of three left
        a pin edge against a neighbour. Each input also needs about 50 ps of
@@ -126,7 +131,8 @@ listed in its section Verification.
        and by 95 ps with a buffer of its own driven from the leaf's parent.
        Hold repair of the whole slice then took 5,606 buffers, and the
        worst setup paths ran through three of them in front of the store
-       port registers.
+       port registers. Without the 10 ps margin the tree took 2,361 (run
+       T17, and R25 through routing).
    * - R12
      - A size limit at twice the planned size let the size check, which
        allows 1.5 times the limit, pass three times the planned size.
@@ -134,8 +140,8 @@ listed in its section Verification.
      - The limit is set so that 1.5 times it is twice the planned size
        (28,000, 25,400 and 16,000 cells).
      - ``signoff`` size check at each level. The tracker passed with 31,415
-       synthesized cells (run S15); the slice synthesizes 24,098 logic cells
-       (run G10).
+       synthesized cells (runs S15 and S24), and the slice with 28,456 (run
+       S26). The top synthesizes 4,068 cells of its own.
    * - S1
      - A register station with two entries on the update port accepted a
        put's increment behind an arm that the tracker held. The slice took

@@ -340,3 +340,13 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - R25, S26
+     - psu_slice
+     - routed, extracted, full sign-off run
+     - -245.0
+     - -38,547.5
+     - -43.3
+     - 193
+     - 0
+     - 5,488.8
+     - r25_slice_second_route.rst
