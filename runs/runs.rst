@@ -350,3 +350,23 @@ record where the work tree held more.
      - 0
      - 5,488.8
      - r25_slice_second_route.rst
+   * - R27
+     - kohatu_psu
+     - routed (router capped at three iterations), extracted, GDS
+     - -255.3
+     - -24,369.0
+     - -38.9
+     - 2,566
+     - 621
+     - not recorded
+     - r27_top_first_route.rst
+   * - F28
+     - all, flat
+     - flat timing of the routed levels (func)
+     - -306.7
+     - -74,140.2
+     - -55.2
+     - 
+     - 
+     - 
+     - f28_flat_routed.rst

@@ -9,25 +9,49 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![psu_tracker routed, run R14](runs/psu_tracker_final.png)
+![kohatu_psu routed, run R27](runs/kohatu_psu_final.png)
 
-The tracker after routing (run R14): its eight register-file banks stand in
-two columns of four at the middle of the partition, the armed table's SRAM
-along the west edge, and the standard cells (blue) around them. The four
-slices stand two by two in the west of the die, the top region is the strip
-east of them and the area above the tracker, and the tracker holds the
-south-east corner (run P09, die 585.6 by 230.0 um).
+The top after routing (run R27): the four slices (green) stand two by two in
+the west of the die with the 12 um channels between them, the top region is
+the 30 um strip east of them and the area above the tracker, filled with the
+top's cells and fill (blue), and the tracker holds the south-east corner. The
+die is 577.152 by 230.040 um. Pictures of the routed slice and tracker are in
+runs/.
 
-**Status: not signed off.** This is the first full pass, and it is not
-complete. The tracker is routed with no router violation and has had its
-first full `signoff run` (run S15): 25 checks pass, and setup timing (-32.1
-ps) and static IR drop fail. The slice is routed with scan chains and its
-clock tree, but its first tree left a congested layout, so it was routed
-without the repair after global route and with the router capped (run R13),
-and it has had no full sign-off run. The top is placed on the partitions'
-routed views (run P18, setup -348.1 ps through the slice's store inputs) and
-has a first clock tree (T19), but it is not routed. No figure below is a sign-off figure unless its run is a `signoff
-run`.
+**Status: not signed off.** The first full pass is not complete. The tracker is routed with
+no router violation on its second power grid and has had its second full
+`signoff run` (S24): 26 checks pass, among them static IR (0.215% and 0.201%
+against 0.4%), DRC and LVS, while setup (-26.5 ps in 17 endpoints) and one
+clock leaf's slew (78.4 ps against 60 ps) stay pending. The slice is routed
+with no router violation on its second clock tree (R25), with the repair after
+global route left out, so it misses setup by 245.0 ps and hold by 43.3 ps
+after extraction. Its first full `signoff run` (S26) passes 23 checks,
+among them DRC, LVS and routing, and fails slack, static IR (0.815% and 0.884%
+on its first grid), clock slew and electrical, each item pending. The top is placed on the partitions' second views,
+has its clock balanced to their registers, and is routed with the router
+capped at three iterations (R27, 621 markers left), with a GDS that merges the
+partitions'; it misses setup by 255.3 ps and hold by 38.9 ps on their views
+and has had no full `signoff run`. No figure below is a
+sign-off figure unless its run is a `signoff run`.
+
+## RTL freeze
+
+The RTL is frozen at commit aea3f8f, and no RTL file has changed since. The
+measured sizes at freeze and the die outline that the specification's
+utilization targets give are derived in the specification (Floorplan,
+Measured outline):
+
+| Level | Synthesized cells | Standard-cell area with scan | Utilization | Outline |
+|---|---|---|---|---|
+| `psu_slice` | 28,456 | 4,955.3 um2 | 48.0% | 197.760 x 109.032 um |
+| `psu_tracker` | 31,415 | 4,466.4 um2 | 53.9% | 139.776 x 100.008 um |
+| `kohatu_psu` | 4,068 of its own | 539.1 um2 | | 577.152 x 230.040 um, 2.51:1, 0.133 mm2 |
+
+The channels between partitions are 11.904 and 11.928 um, and the strip east
+of the second column is 29.952 um. The timing misses that remain with this RTL
+(the slice's store inputs and its grant input, the tracker's arrival flags
+into the armed table) are left to physical closure: port-register clocking,
+repair after global route and ECO on the routed databases. Coverage runs in CI at every level.
 
 ## Targets and measured results
 
@@ -41,21 +65,30 @@ run`.
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | -32.1 ps (97 endpoints) | S15 | a5195b5 |
-| Tracker hold slack at FF | 0 | +3.4 ps | S15 | a5195b5 |
-| Tracker static IR drop | 0.4% a rail | VDD 1.23%, VSS 0.87% | S15 | a5195b5 |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, deck and LVS pass, no antenna rules in the kit | S15 | a5195b5 |
-| Tracker power at TT on the bench workload | recorded | 83.7 mW | S15 | a5195b5 |
-| Slice setup slack at SS, routed and extracted | 0 | -402.5 ps, hold -33.9 ps | R13 | 6bb906c |
-| Slice router violations | 0 | 9,205 after four capped iterations | R13 | 6bb906c |
-| Slice global-route overflow after the clock tree | 0 | 2,820 tracks, 196 without the hold margin | R13, T17 | 6bb906c |
-| Slice synthesized logic cells | planned 21,000 (check at 42,000) | 24,098 | G10 | aea3f8f |
-| Slice utilization after placement | 48% | 49.8% | G10 | aea3f8f |
-| Tracker utilization, routed | 54% | 56.0% | R14 | 6bb906c |
-| Outline | about 2.5:1, channels at most 12 um | 2.55:1, channels 11.9 um | P09 | 2c003d2 |
-| Top placed setup slack at SS | no worse than -45 ps at placement | +56.7 ps | P09 | 2c003d2 |
+| Tracker setup slack at SS, routed and extracted | 0 | -26.5 ps (17 endpoints) | S24 | ae2986d |
+| Tracker hold slack at FF | 0 | +4.3 ps | S24 | ae2986d |
+| Tracker static IR drop | 0.4% a rail | VDD 0.215%, VSS 0.201% | S24 | ae2986d |
+| Tracker clock slew at TT | 60 ps | 78.4 ps at 14 of 5,443 pins | S24 | ae2986d |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, deck and LVS pass, no antenna rules in the kit | S24 | ae2986d |
+| Tracker power at TT on the bench workload | recorded | 84.5 mW | S24 | ae2986d |
+| Slice setup slack at SS, routed and extracted | 0 | -245.0 ps, hold -43.3 ps (flow's report) | R25 | b1122e7 |
+| Slice router violations | 0 | 0 after 13 iterations | R25 | b1122e7 |
+| Slice global-route overflow after the clock tree | 0 | 193 tracks | R25 | b1122e7 |
+| Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
+| Slice utilization after placement, routed | 48% | 49.8%, 53.2% | G10, R25 | b1122e7 |
+| Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
+| Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Flat timing with parasitics | setup and hold met | not run on routed views | | |
+| Slice static IR drop | 0.4% a rail | VDD 0.815%, VSS 0.884% | S26 | eade2f1 |
+| Slice DRC, LVS, routing | clean | pass (44 of 220 deck windows judged) | S26 | eade2f1 |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 87.1 ps, 684 ps on the `scan_en` tree | S26 | eade2f1 |
+| Slice power at TT on the top bench workload | recorded | 40.0 mW | S26 | eade2f1 |
+| Top router violations | 0 | 621 after three capped iterations | R27 | b1122e7 |
+| Top setup and hold on the partitions' views, extracted | 0 | -255.3 ps and -38.9 ps | R27 | b1122e7 |
+| Top global-route overflow | 0 | 2,566 tracks (48,771 with a 12 um strip) | R27, R22 | b1122e7 |
+| Flat timing, routed levels, `func` | setup and hold met | setup -306.7 ps (SS), hold -55.2 ps (FF) | F28 | b1122e7 |
+| Port-register skew across levels, SS | 60 ps | 253.0 ps, 32 of 38 interfaces over | F28 | b1122e7 |
+| Partition clock balance at the top | registers within a delay buffer | top 865.2 ps against partitions 834.8 to 873.6 ps (SS plus FF sums) | R27 | b1122e7 |
 
 The runs and the commit of the flow and RTL that each used are in
 runs/runs.rst.
@@ -101,47 +134,56 @@ whose key records them.
 
 ## What was run and what was not
 
-- The tracker has had one full `signoff run` (S15). The slice has had no full run yet,
-  because its routed database (R13) still has 9,205 router violations.
-  The top has not been routed, so it has had no full `signoff run`, and flat
-  timing, the bus plan table with routed layers and the IR split have not
-  been run on routed views. The bus plan generator and flat timing have only
-  run on placed netlists without parasitics.
+- Full `signoff run` at both partitions: the tracker twice (S15, S24) and the
+  slice once (S26). The top has had no full `signoff run`: its routed database
+(R27) still has 621 router markers, and the pass ended before a run.
+- Flat timing ran on the routed levels in `func` (F28): setup -306.7 ps at
+  SS in 1,011 endpoints and hold -55.2 ps at FF in 2,817, the worst across a
+  partition boundary. Its `shift` sessions had not finished when the pass
+  closed. The port-register skew check failed 32 of 38 interfaces against
+  60 ps (worst 253.0 ps, F28), and the bus plan table was written again from
+  the routed top (F28). The IR split waits for the top's own sign-off run.
 - The own checks were each seen to fail on their bad input, and CI runs those
-  cases. Utilization and SLVT share run in CI on the placed slice only.
-- The scan shift simulation passed on stitched netlists of the slice, the
-  tracker and the top, written from their placed databases, and failed on a
-  slice netlist with one broken link. It has not run on the routed netlists.
-  It is zero-delay and is not in CI, because the slice's netlist takes five
-  minutes and the top's 93.
+  cases (last on a clean clone in run C06). Utilization and SLVT share run in
+  CI on the placed slice only. The floorplan check's scan-chain tracer was
+  changed in this pass to look through repeaters, and was seen to fail on a
+  scratch copy of the slice's tree database with one flop's scan input joined
+  to another chain (not committed, because it is a database).
+- The scan shift simulation passed on the routed netlists of the slice and
+  the tracker (R25, R23) and on the stitched netlists of all three levels
+  from placement. It has not run on the top's routed netlist (93 minutes on
+  the placed one). It is zero-delay and is not in CI.
+- An ECO stage on the routed tracker (repair on extracted parasitics, then a
+  reroute of the touched nets) was tried twice on a copy of R14. The repair
+  estimated +2.3 ps of setup after 7 threshold swaps and 94 hold buffers, but
+  neither trial finished routing (DRT-1231 on an untouched net in the first,
+  stopped for memory in the second), so it is not in the flow.
 
 ## Open items
 
-- Slice clock tree and congestion. The first tree repaired hold to a 10 ps
-  margin with 5,606 buffers, which crowded the pin edges (2,820 tracks of
-  global-route overflow, run R13). Without the margin the tree takes 2,361
-  buffers and the overflow falls to 196 (run T17). The slice's clock skew is
-  191 ps, because free flops off the leaf nets got no stand-in buffer, and the
-  store inputs miss setup through their hold buffers (-135.3 ps after the
-  tree, T11). The clones' test enables on one `scan_en` leaf reached a slew of
-  1,976 ps in R13; the flow now builds a tree on them, which has not been
-  routed yet.
-- Slice routing: R13 left out the repair after global route and stopped the
-  router after three iterations, so it has router violations (9,205 after four iterations) and misses setup by 402.5 ps.
-- Tracker: setup -32.1 ps at SS in 97 endpoints and static IR of 1.23% (VDD)
-  and 0.87% (VSS) against 0.4% (S15, signoff/pending). An ECO stage on the
-  routed database (repair on extracted parasitics, incremental global route,
-  reroute of the touched nets) was tried once: after repairing and rerouting
-  213 nets the detailed router reported 459,500 markers at 30% of its first
-  iteration, so it was stopped and is not part of the flow.
-- The top is placed on the partitions' routed views (P18). Its first tree
-  clocks its own registers at 706.8 ps against 241.3 ps at a slice's clock
-  pin (T19), and repair after the tree had not finished when this pass
-  closed. The top is not routed, and has no GDS, views or full
-  `signoff run`.
-- Flat timing, the port-register skew check, the IR split and the bus plan
-  table's layers wait for the routed top. The bus plan table is a first
-  version from the placed top (P09) and flat timing without parasitics (F16).
+- Slice timing: setup -244.9 ps at the store inputs and -155.8 ps at
+  `out_valid`, hold -43.3 ps at the store inputs (S26). The port registers
+  stand before the mean clock arrival at SS and after it at FF, so hold
+  buffers at the crowded west edge cost setup. The next pass clocks the port
+  registers for both corners and repairs after global route once congestion
+  allows it.
+- Slice grid: 0.815% and 0.884% of drop (S26); the tracker's second grid
+  (I21) is to be applied to the slice.
+- Clock slew at TT: 87.1 ps in the slice and 78.4 ps in the tracker against
+  60 ps, at a few leaves; the flow gives the tree builder no transition limit
+  yet.
+- Slice electrical: the `scan_en` buffer tree reaches 684 ps of transition
+  without the repair after global route, and `scan_in[0]` has no buffer.
+- Tracker setup: -26.5 ps in 17 endpoints into the armed table SRAM (S24),
+  for the ECO stage once it routes clean.
+- Store-port hold at the top: the store and acknowledgment port nets abut the
+  partition pins and take no buffer at the top, and at FF the slice's
+  registers stand about 28 ps after the top's (T20). The slice's own port
+  budget needs a hold window on its store inputs.
+- Top routing: 621 markers after three capped iterations (R27), and global
+  route overflows by 2,566 tracks; the router has not been run to the end.
+  The top has no full `signoff run`, so the IR split and the top's own drop
+  are not measured.
 - Mutant survivors that no test catches, though all three levels pass the
   bars: in the tracker a constant that no input reaches and a read enable
   whose extra reads no output uses (S15); in the slice a RAM enable pin and
@@ -149,7 +191,6 @@ whose key records them.
   register block's held `UNDERFLOW_ID` inverted, two in the tracker's fire
   token, two memory pins, a redundant merge condition, a bit of the output
   buffer's granted state and the sweep's last flag, the last not analysed.
-- The RTL is not frozen. Coverage runs in CI from this landing.
 - The slice at `LANES_PER_CYCLE` 8 takes one beat every two cycles, so four
   slices then give 500 puts per 1000 cycles against the egress target; the
   design uses 16.
