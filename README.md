@@ -143,6 +143,11 @@ whose key records them.
   closed. The port-register skew check failed 32 of 38 interfaces against
   60 ps (worst 253.0 ps, F28), and the bus plan table was written again from
   the routed top (F28). The IR split waits for the top's own sign-off run.
+- The routed databases of this pass were built by `make`, the slice's
+  routing with `ROUTE_REPAIR=0` (R25) and the top's with `ROUTE_REPAIR=0
+  ROUTE_ITERATIONS=2` (R27). Both knobs are in those stages' keys, so a plain
+  `make` routes the slice and the top again with the repair after global
+  route and an uncapped router, which this pass did not complete.
 - The own checks were each seen to fail on their bad input, and CI runs those
   cases (last on a clean clone in run C06). Utilization and SLVT share run in
   CI on the placed slice only. The floorplan check's scan-chain tracer was
