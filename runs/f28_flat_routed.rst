@@ -26,6 +26,16 @@ routed top and the slow flat run's boundary pins.
      - -42,179.4 ps
      - 2,817
      - -55.2 ps
+   * - ``shift``, SS, setup
+     - +512.5 ps
+     - 0
+     - 0
+     - +512.5 ps
+   * - ``shift``, FF, hold
+     - -20.1 ps
+     - -390.9 ps
+     - 72
+     - -20.1 ps
 
 Flat timing reads setup 51 ps worse than the top's own report on the slice
 views (-255.3 ps) and 62 ps worse than the slice alone (-244.9 ps), and hold
@@ -47,6 +57,4 @@ slice's scan and reset pins, which meet the top's reset station at 728.0 ps:
    port skew FAIL: 38 interfaces measured, 32 failed, 0 without registers, worst spread 253.0 ps at u_slice0 scan, bound 60 ps, corner slow, mode func
 
 The bus plan table now gives each of its 22 segments with routed layers and
-flat slack. The ``shift`` sessions of flat timing had not finished when this pass
-closed, so only ``func`` is reported, and the IR split waits for the top's
-own sign-off run.
+flat slack. The IR split waits for the top's own sign-off run.

@@ -362,7 +362,7 @@ record where the work tree held more.
      - r27_top_first_route.rst
    * - F28
      - all, flat
-     - flat timing of the routed levels (func)
+     - flat timing of the routed levels, both modes
      - -306.7
      - -74,140.2
      - -55.2

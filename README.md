@@ -86,7 +86,7 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Top router violations | 0 | 621 after three capped iterations | R27 | b1122e7 |
 | Top setup and hold on the partitions' views, extracted | 0 | -255.3 ps and -38.9 ps | R27 | b1122e7 |
 | Top global-route overflow | 0 | 2,566 tracks (48,771 with a 12 um strip) | R27, R22 | b1122e7 |
-| Flat timing, routed levels, `func` | setup and hold met | setup -306.7 ps (SS), hold -55.2 ps (FF) | F28 | b1122e7 |
+| Flat timing, routed levels | setup and hold met | `func` setup -306.7 ps (SS), hold -55.2 ps (FF); `shift` hold -20.1 ps (FF) | F28 | b1122e7 |
 | Port-register skew across levels, SS | 60 ps | 253.0 ps, 32 of 38 interfaces over | F28 | b1122e7 |
 | Partition clock balance at the top | registers within a delay buffer | top 865.2 ps against partitions 834.8 to 873.6 ps (SS plus FF sums) | R27 | b1122e7 |
 
@@ -137,10 +137,10 @@ whose key records them.
 - Full `signoff run` at both partitions: the tracker twice (S15, S24) and the
   slice once (S26). The top has had no full `signoff run`: its routed database
 (R27) still has 621 router markers, and the pass ended before a run.
-- Flat timing ran on the routed levels in `func` (F28): setup -306.7 ps at
-  SS in 1,011 endpoints and hold -55.2 ps at FF in 2,817, the worst across a
-  partition boundary. Its `shift` sessions had not finished when the pass
-  closed. The port-register skew check failed 32 of 38 interfaces against
+- Flat timing ran on the routed levels in both modes (F28): in `func` setup
+  -306.7 ps at SS in 1,011 endpoints and hold -55.2 ps at FF in 2,817, the
+  worst across a partition boundary; in `shift` setup +512.5 ps and hold
+  -20.1 ps in 72 endpoints. The port-register skew check failed 32 of 38 interfaces against
   60 ps (worst 253.0 ps, F28), and the bus plan table was written again from
   the routed top (F28). The IR split waits for the top's own sign-off run.
 - The routed databases of this pass were built by `make`, the slice's
