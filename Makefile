@@ -63,6 +63,9 @@ branches_kohatu_psu := flow/partition_clocks.tcl
 # a level's closure settings for the tree and routing stages, where it has any
 closure = $(wildcard flow/$(1)/closure.tcl)
 $(foreach level,$(LEVELS),$(eval closure_$(level) := $(call closure,$(level))))
+# a level's routing settings for the routing stage, where it has any
+routing = $(wildcard flow/$(1)/routing.tcl)
+$(foreach level,$(LEVELS),$(eval routing_$(level) := $(call routing,$(level))))
 
 STAGE := flow/stage.sh
 COMMON := flow/asap7.tcl flow/common.tcl
@@ -118,7 +121,7 @@ $(1)-cts: $(1)-place
 
 $(1)-route: $(1)-cts
 	@LEVEL=$(1) $$(STAGE) $(1) route \
-	  "$$(COMMON) flow/route.tcl flow/fill.tcl flow/$(1)/settings.tcl $$(closure_$(1)) constraints/$(1).sdc \
+	  "$$(COMMON) flow/route.tcl flow/fill.tcl flow/$(1)/settings.tcl $$(closure_$(1)) $$(routing_$(1)) constraints/$(1).sdc \
 	  build/$(1)/5_cts.odb $$(blocks_$(1))" \
 	  "build/$(1)/5_route.odb" \
 	  $$(OPENROAD) flow/route.tcl

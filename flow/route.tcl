@@ -3,6 +3,21 @@ source flow/fill.tcl
 if {[file exists flow/$level/closure.tcl]} {
   source flow/$level/closure.tcl
 }
+# routing settings of the level, where it has any: the repair after global
+# route and the router's last iteration
+set route_repair 1
+set route_iterations 64
+if {[file exists flow/$level/routing.tcl]} {
+  source flow/$level/routing.tcl
+}
+# an experiment may override them from the environment; the stage's key
+# records the override
+if {[info exists ::env(ROUTE_REPAIR)]} {
+  set route_repair $::env(ROUTE_REPAIR)
+}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
 
 read_db $out/5_cts.odb
 read_corners
@@ -28,11 +43,10 @@ report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
-# a first pass through every level may leave this repair out (ROUTE_REPAIR=0)
-# to reach a routed database sooner. The repaired design is routed globally
-# afresh, because on the congested slice an incremental route after the repair
-# stopped with GRT-0232.
-if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+# a level may leave this repair out (route_repair 0 in its routing settings).
+# The repaired design is routed globally afresh, because on the congested
+# slice an incremental route after the repair stopped with GRT-0232.
+if {$route_repair} {
   repair_design
   repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
@@ -60,10 +74,6 @@ filler_placement $fill_cells
 global_connect
 
 # detailed route
-set end_iteration 64
-if {[info exists ::env(ROUTE_ITERATIONS)]} {
-  set end_iteration $::env(ROUTE_ITERATIONS)
-}
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $out/reports/antenna.txt
 write_stage 5_route

@@ -147,8 +147,12 @@ set transmit_y [expr {$tracker_height + $block_halo + 2.0}]
 place_edge_pins $transmit_m4 M4 east $transmit_y 0.192
 place_edge_pins $transmit_m6 M6 east [expr {$transmit_y + 0.096}] 0.192
 
-# north edge: clock and core reset in the middle, the AHB port and scan over
-# the top region
-place_edge_pins {clk rst_n} M5 north [expr {$die_width / 2}] 0.192
-set north [lmap port [concat [get_ports {h*}] [get_ports scan_*]] {get_full_name $port}]
+# north edge: the clock over the channel between the slice columns, as the
+# specification's clocking places it; the core reset, the AHB port and scan
+# over the top region, where the reset synchronizer and the register block
+# stand. A pin over a partition lies inside its blockage on M1 to M6: with
+# both at the middle of the die, over u_slice2, the reset and the clock were
+# routed across the slice with no track to use (run R27).
+place_edge_pins {clk} M5 north [snap_down [expr {($slice_width + $column_x) / 2}] 0.192] 0.192
+set north [lmap port [concat [get_ports rst_n] [get_ports {h*}] [get_ports scan_*]] {get_full_name $port}]
 place_edge_pins $north M5 north [expr {$strip_x + 1.0}] 0.192

@@ -128,9 +128,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 | `make model` | both Murphi models (outside CI, about 2 minutes) |
 
 Stages are keyed on the content of their inputs, so a fresh checkout rebuilds
-only what changed. `NUM_THREADS` (default 4) pins the thread count. A first
-pass may set `ROUTE_REPAIR=0` or `ROUTE_ITERATIONS=N` for the routing stage,
-whose key records them.
+only what changed. `NUM_THREADS` (default 4) pins the thread count. A
+level's routing settings (the repair after global route, the router's last
+iteration) stand in `flow/LEVEL/routing.tcl`; an experiment may override them
+with `ROUTE_REPAIR=0` or `ROUTE_ITERATIONS=N`, which the routing stage's key
+records.
 
 ## What was run and what was not
 
