@@ -83,6 +83,30 @@ from = ["u_tracker*"]
 to = ["u_regs.underflow_id_held*"]
 reason = "the tracker holds the underflow signal ID while its sticky flag is set, and the register side captures it once the synchronized flag is seen"
 
+# register block outputs that the register map fixes
+[[allow]]
+what = "constant_output"
+names = [
+  "hrdata[11]", "hrdata[13]", "hrdata[15]", "hrdata[18]", "hrdata[19]", "hrdata[21]",
+  "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[29]",
+  "hrdata[31]", "hresp"]
+reason = "every mapped register reads 0 above bit 10 except ID (0x5053_5501), so the bits that are 0 in ID read 0 at every address, and every transfer is answered OKAY (Kohatu-PSU interface, Registers)"
+
+# register block inputs that the register map does not decode
+[[allow]]
+what = "unread_input"
+names = [
+  "haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]",
+  "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]",
+  "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]",
+  "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]",
+  "haddr[31]", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]",
+  "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
+  "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+  "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+  "hwdata[30]", "hwdata[31]"]
+reason = "the register block decodes haddr[7:2] only, starts a transfer on htrans[1] alone, and its widest writable field is IDLE_CYCLES[7:0] (Kohatu-PSU interface, Registers)"
+
 # top ports that the specification's budgets leave open in func
 [[timing.port]]
 name = ["clk", "rst_n"]
