@@ -585,6 +585,53 @@ if {[llength $side_rows]} {
     [expr {[llength $mislayered] ? "[llength $mislayered] pins: [some $mislayered]" : "$count pins"}]
 }
 
+# no signal pin over a block unless it abuts the block's own pin on its net:
+# a block obstructs the layers of the level's pins, so any other pin inside or
+# against its outline can be reached only across it
+if {[dict exists $targets pins_clear_of_blocks] && [dict get $targets pins_clear_of_blocks]} {
+  set covered {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        lassign [box $shape] u0 v0 u1 v1
+        foreach inst $macro_insts rect $macro_boxes {
+          lassign $rect x0 y0 x1 y1
+          # against the outline counts too, because a pin on the die's edge
+          # has no area in common with a block that ends on that edge
+          if {!($u0 <= $x1 && $u1 >= $x0 && $v0 <= $y1 && $v1 >= $y0)} {
+            continue
+          }
+          # a pin that abuts the block's own pin on its net is reached there
+          set abutting 0
+          set net [$bterm getNet]
+          if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+              if {[$iterm getInst] ne $inst} {
+                continue
+              }
+              lassign [box [$iterm getBBox]] p0 q0 p1 q1
+              if {$u0 <= $p1 && $u1 >= $p0 && $v0 <= $q1 && $v1 >= $q0} {
+                set abutting 1
+              }
+            }
+          }
+          if {!$abutting} {
+            lappend covered "[$bterm getName] over [$inst getName]"
+          }
+        }
+      }
+    }
+  }
+  set covered [lsort -unique $covered]
+  result pins_clear_of_blocks [expr {$count > 0 && ![llength $covered]}] [expr {[llength $covered] ? \
+    "[llength $covered] pins: [some $covered]" : "$count pins, none over a block"}]
+}
+
 # east and west pins of a slice meet their neighbour's across the channel
 proc height {name} {
   set bterm [$::block findBTerm $name]
