@@ -43,11 +43,35 @@ report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
-# a level may leave this repair out (route_repair 0 in its routing settings).
+# a level may leave this repair out (route_repair 0 in its routing settings),
+# or repair only slew, capacitance and wire length (route_repair electrical).
 # The repaired design is routed globally afresh, because on the congested
 # slice an incremental route after the repair stopped with GRT-0232.
-if {$route_repair} {
+proc repair_electrical {} {
+  # repair_design leaves a net under case analysis alone, so a level may name
+  # ports whose case is lifted for it, such as scan_en with its buffer tree,
+  # and set again afterwards
+  set cases {}
+  if {[info exists ::repair_case_ports]} {
+    set cases $::repair_case_ports
+  }
+  foreach {port value} $cases {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design
+  foreach {port value} $cases {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+if {$route_repair eq "electrical"} {
+  repair_electrical
+  detailed_placement
+  tee -append -file $report [list global_route -allow_congestion -verbose \
+    -congestion_iterations $routing_iterations \
+    -congestion_report_file $out/reports/route_congestion_repaired.rpt]
+  estimate_parasitics -global_routing
+} elseif {$route_repair} {
+  repair_electrical
   repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
     -max_buffer_percent 20
