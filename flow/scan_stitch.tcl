@@ -472,6 +472,26 @@ proc scan_stitch::walk {k} {
     [expr {double($wire) / $dbu}] $members]
 }
 
+# partition scan output that drives scan_out[k], through repeaters
+proc scan_stitch::tail_pin {k} {
+  variable block
+  set net [[$block findBTerm "scan_out\[$k\]"] getNet]
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL" || [string match *dbBTerm* $source]} {
+      error "scan stitch: scan_out\[$k\] is driven by no partition pin"
+    }
+    set inst [$source getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $source
+    }
+    if {[repeater_kind $inst] == 0} {
+      error "scan stitch: scan_out\[$k\] is driven by [$inst getName], not by a partition pin"
+    }
+    set net [[signal_iterm $inst in] getNet]
+  }
+}
+
 proc scan_stitch::run {} {
   variable block
   variable dbu
@@ -533,16 +553,20 @@ proc scan_stitch::run {} {
     }
   }
 
-  # flops go ahead of the partition chains of their domain, and join pins
-  # closer than 20 um share theirs so that the shorter chains take more,
+  # flops go behind the partition chains of their domain, between the last
+  # partition scan output of a chain and its scan_out port, so that every
+  # partition scan input keeps the connection that the RTL gives it. Tail pins
+  # closer than 20 um share their flops so that the shorter chains take more,
   # because the tracker's pins stand 0.2 um apart
   set segments [dict create]
   set joined_domains {}
   set base [dict create]
+  set tails [dict create]
   dict for {k pin} $joins {
     set inst [$pin getInst]
     set domain [clock_root [[$inst findITerm clk] getNet]]
     dict set base $k [lindex [walk $k] 0]
+    dict set tails $k [tail_pin $k]
     dict lappend joined_domains $domain $k
   }
   dict for {domain members} $joined_domains {
@@ -551,11 +575,11 @@ proc scan_stitch::run {} {
     }
     set clusters {}
     foreach k $members {
-      set here [pin_location [dict get $joins $k]]
+      set here [pin_location [dict get $tails $k]]
       set placed 0
       for {set i 0} {$i < [llength $clusters]} {incr i} {
         set cluster [lindex $clusters $i]
-        if {[distance $here [pin_location [dict get $joins [lindex $cluster 0]]]] < 20 * $dbu} {
+        if {[distance $here [pin_location [dict get $tails [lindex $cluster 0]]]] < 20 * $dbu} {
           lset clusters $i [concat $cluster [list $k]]
           set placed 1
           break
@@ -571,7 +595,7 @@ proc scan_stitch::run {} {
       set nearest 0
       set nearest_distance Inf
       for {set i 0} {$i < [llength $clusters]} {incr i} {
-        set there [pin_location [dict get $joins [lindex $clusters $i 0]]]
+        set there [pin_location [dict get $tails [lindex $clusters $i 0]]]
         if {[distance $here $there] < $nearest_distance} {
           set nearest $i
           set nearest_distance [distance $here $there]
@@ -584,7 +608,7 @@ proc scan_stitch::run {} {
         continue
       }
       set counts [fill_levels [lmap k $cluster {dict get $base $k}] [llength $share]]
-      set centre [pin_location [dict get $joins [lindex $cluster 0]]]
+      set centre [pin_location [dict get $tails [lindex $cluster 0]]]
       foreach k $cluster run [split_by_angle $share $centre $counts] {
         dict set segments $k $run
       }
@@ -624,29 +648,35 @@ proc scan_stitch::run {} {
       continue
     }
     set port [$block findBTerm "scan_in\[$k\]"]
+    set end [pin_location [$block findBTerm "scan_out\[$k\]"]]
     if {[dict exists $joins $k]} {
-      set pin [dict get $joins $k]
-      set entry [$pin getNet]
-      set source [driver $entry]
-      set start [pin_location $source]
-      set end [pin_location $pin]
+      # the tail pin gets a net of its own into the first flop, and the last
+      # flop drives the tail's old net through a buffer, because its own
+      # output net carries its function
+      set tail [dict get $tails $k]
+      set exit [$tail getNet]
+      set entry [odb::dbNet_create $block "scan_tail_$k"]
+      $tail disconnect
+      $tail connect $entry
+      set start [pin_location $tail]
     } else {
       set entry [$port getNet]
       set start [pin_location $port]
-      set end [pin_location [$block findBTerm "scan_out\[$k\]"]]
     }
-    set sequence [order $flops $start $end]
-    if {![dict exists $joins $k]} {
-      set sequence [avoid_first_stage_end $sequence]
-    }
+    set sequence [avoid_first_stage_end [order $flops $start $end]]
     set net $entry
     foreach flop $sequence {
       link $net $flop
       set net [output_net [$flop findITerm QN]]
     }
     if {[dict exists $joins $k]} {
-      $pin disconnect
-      $pin connect $net
+      set last [lindex $sequence end]
+      lassign [$last getLocation] x y
+      set output [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "scan_out_buffer_$k"]
+      $output setLocation $x $y
+      $output setPlacementStatus PLACED
+      [$output findITerm A] connect $net
+      [$output findITerm Y] connect $exit
       continue
     }
 

@@ -42,7 +42,7 @@ sdc = ["constraints/kohatu_psu.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after synthesis and stitched with the partitions' chains after placement"
+reason = "the top's own flops are swapped for scan flops after synthesis and stitched by location behind the partitions' chains after placement, so each scan_out port is rewired and the partitions' scan inputs keep the RTL's connections"
 
 # core reset
 [[crossing]]
@@ -51,11 +51,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the raw core reset is asynchronous and enters only the two-stage psu_reset_sync, whose output feeds the reset stations"
 
+# fixed header fields, constants inside the partitions
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_en is held high in shift, so the synchronizer's first stage loads its chain input and the raw reset reaches no register"
+from = ["u_slice*.out_header", "u_tracker.sig_header"]
+to = ["u_egress.tx_header"]
+reason = "the fixed fields of the put and signal-write headers (kind, the alignment bits of the byte address, the signal write's tag) are constants inside the partitions, so their timing views give those output pins no arc and no clock; the egress captures a constant"
 
 # register block to core
 [[crossing]]
