@@ -156,3 +156,29 @@ place_edge_pins $transmit_m6 M6 east [expr {$transmit_y + 0.096}] 0.192
 place_edge_pins {clk} M5 north [snap_down [expr {($slice_width + $column_x) / 2}] 0.192] 0.192
 set north [lmap port [concat [get_ports rst_n] [get_ports {h*}] [get_ports scan_*]] {get_full_name $port}]
 place_edge_pins $north M5 north [expr {$strip_x + 1.0}] 0.192
+
+# the reset synchronizer and the reset stations stand in the top region, at
+# the strip's west edge beside the middle channel, as the specification's
+# resets place them: placed in the channel beside u_slice0 and u_slice1, the
+# stations' clock came through eight wire repeaters, 178 ps after the mean of
+# the top's port registers at SS (run S29)
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend reset_flops $inst
+  }
+}
+if {[llength $reset_flops] == 0} {
+  error "top floorplan: no reset synchronizer or station cells"
+}
+set reset_x [expr {$strip_x + 1.0}]
+set reset_y [expr {$row_y - $channel_limit / 2}]
+set reset_region [odb::dbRegion_create $block reset_stations]
+$reset_region setRegionType EXCLUSIVE
+odb::dbBox_create $reset_region [expr {round($reset_x * $dbu)}] [expr {round(($reset_y - 2.0) * $dbu)}] \
+  [expr {round(($reset_x + 8.0) * $dbu)}] [expr {round(($reset_y + 2.0) * $dbu)}]
+set reset_group [odb::dbGroup_create $reset_region reset_stations]
+foreach inst $reset_flops {
+  $reset_group addInst $inst
+}
+puts "top floorplan: [llength $reset_flops] reset cells in an 8 x 4 um region at ([format %.1f $reset_x], [format %.1f [expr {$reset_y - 2.0}]])"
