@@ -161,24 +161,36 @@ place_edge_pins $north M5 north [expr {$strip_x + 1.0}] 0.192
 # the strip's west edge beside the middle channel, as the specification's
 # resets place them: placed in the channel beside u_slice0 and u_slice1, the
 # stations' clock came through eight wire repeaters, 178 ps after the mean of
-# the top's port registers at SS (run S29)
+# the top's port registers at SS (run S29). They are fixed here on free sites
+# west of the strip's tap column, because the global placer diverged
+# (GPL-0304) on a region that holds only these eight flops.
 set reset_flops {}
 foreach inst [$block getInsts] {
-  if {[string match u_reset.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {[string match u_reset.* [$inst getName]] && [string match *DF* [[$inst getMaster] getName]]} {
     lappend reset_flops $inst
   }
 }
 if {[llength $reset_flops] == 0} {
-  error "top floorplan: no reset synchronizer or station cells"
+  error "top floorplan: no reset synchronizer or station flops"
 }
-set reset_x [expr {$strip_x + 1.0}]
-set reset_y [expr {$row_y - $channel_limit / 2}]
-set reset_region [odb::dbRegion_create $block reset_stations]
-$reset_region setRegionType EXCLUSIVE
-odb::dbBox_create $reset_region [expr {round($reset_x * $dbu)}] [expr {round(($reset_y - 2.0) * $dbu)}] \
-  [expr {round(($reset_x + 8.0) * $dbu)}] [expr {round(($reset_y + 2.0) * $dbu)}]
-set reset_group [odb::dbGroup_create $reset_region reset_stations]
-foreach inst $reset_flops {
-  $reset_group addInst $inst
+set reset_x [expr {round(($strip_x + 3.0) * $dbu)}]
+set reset_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {$y >= round(($row_y - $channel_limit / 2 - 1.5) * $dbu) && $y < round(($row_y - $channel_limit / 2 + 1.5) * $dbu) &&
+      [$box xMin] <= $reset_x && [$box xMax] >= $reset_x + round(8.0 * $dbu)} {
+    lappend reset_rows $row
+  }
 }
-puts "top floorplan: [llength $reset_flops] reset cells in an 8 x 4 um region at ([format %.1f $reset_x], [format %.1f [expr {$reset_y - 2.0}]])"
+set site_width [[[lindex $reset_rows 0] getSite] getWidth]
+set reset_x [expr {$reset_x / $site_width * $site_width}]
+foreach inst $reset_flops row [lrange $reset_rows 0 [expr {[llength $reset_flops] - 1}]] {
+  if {$row eq ""} {
+    error "top floorplan: too few rows for the reset flops"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $reset_x [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+}
+puts "top floorplan: [llength $reset_flops] reset flops fixed at x [format %.3f [expr {double($reset_x) / $dbu}]] um"
