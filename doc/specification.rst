@@ -724,16 +724,19 @@ last flop.
      - 1361, 1361, 1361, 1360 (run T12)
    * - ``kohatu_psu``
      - 8
-     - chains 0 to 3 one slice each (7,975), chain 4 the tracker's chains 0
-       and 1 (2,722), chains 5 and 6 a tracker chain with 347 and 348 of the
-       top's own ``clk`` flops (1,708), chain 7 the 56 ``hclk`` flops of the
-       register block
+     - chains 0 to 3 one slice each and up to one of the top's own ``clk``
+       flops (7,975 or 7,976), chain 4 the tracker's chains 0 and 1 (2,722),
+       chains 5 and 6 a tracker chain with 346 and 347 of the top's own
+       ``clk`` flops (1,707), chain 7 the 56 ``hclk`` flops of the register
+       block (run R30)
 
 A flop's clock domain is found by tracing its clock pin through buffers,
 inverters and clock gates to ``clk`` or ``hclk``. The top's own ``clk`` flops
-go in front of the partition chain whose scan input is nearest, and pins
-less than 20 um apart share their flops so that the shorter chains take
-more. No chain mixes the two domains, and no chain ends on a synchronizer's
+go behind the partition chain whose last scan output is nearest, between that
+output and the chain's ``scan_out``, and outputs less than 20 um apart share
+their flops so that the shorter chains take more. Every partition scan input
+therefore keeps the connection that the RTL gives it, and the top's flops
+change only what the ``scan_out`` ports see. No chain mixes the two domains, and no chain ends on a synchronizer's
 first stage, so the value unloaded never comes straight from a flop that
 sampled an asynchronous input. The test input of ``psu_clock_gate`` is
 ``scan_en``, so gated flops shift.
@@ -770,7 +773,9 @@ areas after the first synthesis and global route.
      - top region, a strip at full height that widens to the east edge above
        the tracker. It holds the egress, the transmit register (transmit pins
        on the north part of the east edge), the register block (AHB-Lite pins
-       on the north edge) and the reset synchronizer.
+       on the north edge), and the reset synchronizer and stations at the
+       strip's west edge beside the middle channel (``rst_n`` on the north
+       edge above the strip).
    * - south-east corner
      - ``u_tracker``, acknowledgment pins on its east edge at the die's east
        edge
@@ -858,7 +863,8 @@ Layers
      - M1 and M2 rails, straps on M5 and M6, supply pins on M6
    * - ``kohatu_psu``
      - M1 to M7, only M7 over the partitions
-     - M4 and M6 on the west and east edges, M5 on the north edge
+     - M4 and M6 on the west and east edges, M5 on the north edge, none over
+       a partition except where it meets the partition's own pin
      - grid on M8 and M9, via stacks to the partitions' M6 straps
 
 Outline derivation
