@@ -89,6 +89,16 @@ bad_inputs_fail() {
   refuses port_skew "port skew FAIL: " \
     env FLAT_SDC=tests/cases/skew_clock.sdc FLAT_TOP_MODULE=skew_top scripts/check_port_skew.sh \
     $logs/skew_bad tests/cases/skew_top_late.v tests/cases/skew_slice.v tests/cases/skew_tracker.v || status=1
+  local cases=$logs/abut_cases
+  mkdir -p $cases
+  for case in abut_part abut_part_nand abut_top abut_top_shifted; do
+    ABUT_CASE=$case ABUT_CASE_OUT=$cases openroad -no_splash -no_init -threads 1 -exit \
+      tests/cases/abut_cases.tcl >$cases/$case.log 2>&1 || status=1
+  done
+  refuses abutted_pin "FAIL port in_a: top pin" \
+    scripts/check_abutted_ports.sh $cases/abut_top_shifted.odb $cases/abut_part.odb || status=1
+  refuses abutted_logic "FAIL port in_a: load" \
+    scripts/check_abutted_ports.sh $cases/abut_top.odb $cases/abut_part_nand.odb || status=1
   return $status
 }
 
