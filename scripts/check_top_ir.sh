@@ -43,7 +43,7 @@ export TOP_ODB=$odb TOP_POWER=$power PARTITION_POWER="${partitions# }" LIMIT_PCT
 STEP=spread openroad -no_splash -no_init -threads 4 -exit scripts/check_top_ir.tcl >"$log" 2>&1 &&
   STEP=solve openroad -no_splash -no_init -threads 4 -exit scripts/check_top_ir.tcl >>"$log" 2>&1
 status=$?
-grep -E '^(PASS|FAIL) |sinks|takes|^top drop|with power' "$log"
+grep -E '^(PASS|FAIL) |sinks|takes|^top drop|with power|^pins of' "$log"
 if [ $status -ne 0 ] || ! grep -q '^top drop kohatu_psu: 2 passed, 0 failed' "$log"; then
   grep -E 'Error|ERROR' "$log" | head -5
   echo "top drop kohatu_psu: FAIL"

@@ -86,7 +86,7 @@ if {$::env(STEP) eq "spread"} {
       }
       set watts [expr {[dict get $partition_power $name] / 1000.0 / [llength $places]}]
       foreach place $places {
-        set sink [odb::dbInst_create $block [dict get $sink_masters $net_name] "sink_[incr sinks]"]
+        set sink [odb::dbInst_create $block [dict get $sink_masters $net_name] "sink_[$inst getName]_[incr sinks]"]
         $sink setLocation {*}$place
         $sink setPlacementStatus FIRM
         [$sink findITerm $net_name] connect $net
@@ -157,6 +157,7 @@ foreach net_name {VDD VSS} {
   gets $channel
   set worst_top 0.0
   set worst_sink 0.0
+  set worst_partition [dict create]
   set where ""
   set rows 0
   while {[gets $channel line] >= 0} {
@@ -166,10 +167,13 @@ foreach net_name {VDD VSS} {
     }
     incr rows
     set drop [expr {$net_name eq "VDD" ? $volts - $voltage : $voltage}]
-    if {[string match sink_* $name]} {
+    if {[regexp {^sink_(.+)_[0-9]+$} $name -> partition]} {
       if {$drop > $worst_sink} {
         set worst_sink $drop
         set where "$x, $y"
+      }
+      if {![dict exists $worst_partition $partition] || $drop > [dict get $worst_partition $partition]} {
+        dict set worst_partition $partition $drop
       }
       continue
     }
@@ -193,6 +197,9 @@ foreach net_name {VDD VSS} {
   puts [format "%s %s: %.3f%% (limit %s%%), top cells %.2f mV, partition pins %.2f mV at (%s)" \
     $verdict $net_name $percent $::env(LIMIT_PCT) [expr {1000 * $worst_top}] \
     [expr {1000 * $worst_sink}] $where]
+  dict for {partition drop} $worst_partition {
+    puts [format "pins of %s on %s: %.3f%%" $partition $net_name [expr {100.0 * $drop / $volts}]]
+  }
 }
 puts "top drop kohatu_psu: [expr {2 - $failed}] passed, $failed failed"
 if {$failed} {
