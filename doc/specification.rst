@@ -773,9 +773,10 @@ areas after the first synthesis and global route.
      - top region, a strip at full height that widens to the east edge above
        the tracker. It holds the egress, the transmit register (transmit pins
        on the north part of the east edge), the register block (AHB-Lite pins
-       on the north edge), and the reset synchronizer and stations at the
-       strip's west edge beside the middle channel (``rst_n`` on the north
-       edge above the strip).
+       on the north edge), and the reset synchronizer (``rst_n`` on the
+       north edge above the strip). The placer puts the reset stations; in
+       run R30 they stand in the middle channel, where their clock
+       comes late (port skew 177.6 ps at SS in sign-off run S29).
    * - south-east corner
      - ``u_tracker``, acknowledgment pins on its east edge at the die's east
        edge

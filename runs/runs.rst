@@ -370,3 +370,56 @@ record where the work tree held more.
      - 
      - 
      - f28_flat_routed.rst
+   * - S29
+     - kohatu_psu
+     - full sign-off run on R27, stopped in its deck check after 118 of 279
+       windows
+     - -254.3
+     - 
+     - -36.6
+     - 
+     - 
+     - 
+     - s29_top_first_signoff.rst
+   * - R30
+     - kohatu_psu
+     - routed clean, extracted, GDS, views
+     - -261.4
+     - 
+     - -49.5
+     - 0
+     - 0
+     - not recorded
+     - r30_top_second_route.rst
+   * - R32
+     - kohatu_psu
+     - stopped in the router's first iteration (22,843 violations, global
+       route 2,816 tracks over)
+     - 
+     - 
+     - -28.6
+     - 2,816
+     - 22,843
+     - 
+     - r30_top_second_route.rst
+   * - S31
+     - kohatu_psu
+     - full sign-off run on R30, cut off by the machine's shutdown in its deck
+       and mutant checks
+     - -260.6
+     - 
+     - -47.8
+     - 
+     - 
+     - 
+     - s31_top_second_signoff.rst
+   * - F30
+     - all, flat
+     - flat timing of R30 with R25 and R23, both modes
+     - -296.5
+     - -59,019.6
+     - -66.9
+     - 
+     - 
+     - 
+     - s31_top_second_signoff.rst

@@ -11,7 +11,7 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 
 ![kohatu_psu routed, run R27](runs/kohatu_psu_final.png)
 
-The top after routing (run R27): the four slices (green) stand two by two in
+The top after routing (run R27; R30's layout differs in its pins and repeaters): the four slices (green) stand two by two in
 the west of the die with the 12 um channels between them, the top region is
 the 30 um strip east of them and the area above the tracker, filled with the
 top's cells and fill (blue), and the tracker holds the south-east corner. The
@@ -28,10 +28,12 @@ global route left out, so it misses setup by 245.0 ps and hold by 43.3 ps
 after extraction. Its first full `signoff run` (S26) passes 23 checks,
 among them DRC, LVS and routing, and fails slack, static IR (0.815% and 0.884%
 on its first grid), clock slew and electrical, each item pending. The top is placed on the partitions' second views,
-has its clock balanced to their registers, and is routed with the router
-capped at three iterations (R27, 621 markers left), with a GDS that merges the
-partitions'; it misses setup by 255.3 ps and hold by 38.9 ps on their views
-and has had no full `signoff run`. No figure below is a
+has its clock balanced to their registers, and is routed with no router
+violation and no global-route overflow (R30), with a GDS that merges the
+partitions'; it misses setup by 261.4 ps and hold by 49.5 ps on their views
+(flow's report). Its first full `signoff run` (S29, on R27) stopped in the
+deck check, and its second (S31, on R30) was cut off in the deck and mutant
+checks when its machine was shut down, so the top has no complete run. No figure below is a
 sign-off figure unless its run is a `signoff run`.
 
 ## RTL freeze
@@ -83,11 +85,15 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Slice DRC, LVS, routing | clean | pass (44 of 220 deck windows judged) | S26 | eade2f1 |
 | Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 87.1 ps, 684 ps on the `scan_en` tree | S26 | eade2f1 |
 | Slice power at TT on the top bench workload | recorded | 40.0 mW | S26 | eade2f1 |
-| Top router violations | 0 | 621 after three capped iterations | R27 | b1122e7 |
-| Top setup and hold on the partitions' views, extracted | 0 | -255.3 ps and -38.9 ps | R27 | b1122e7 |
-| Top global-route overflow | 0 | 2,566 tracks (48,771 with a 12 um strip) | R27, R22 | b1122e7 |
-| Flat timing, routed levels | setup and hold met | `func` setup -306.7 ps (SS), hold -55.2 ps (FF); `shift` hold -20.1 ps (FF) | F28 | b1122e7 |
-| Port-register skew across levels, SS | 60 ps | 253.0 ps, 32 of 38 interfaces over | F28 | b1122e7 |
+| Top router violations | 0 | 0 after eight iterations (R27: 621, capped) | R30 | 82df67d |
+| Top setup and hold on the partitions' views, extracted | 0 | -261.4 ps and -49.5 ps (flow's report) | R30 | 82df67d |
+| Top slack in sign-off | 0 | setup -260.6 ps at SS, hold -47.8 ps at FF, output setup -28.4 ps (`scan_out[1]`) | S31, cut off | 82df67d |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 126.7 ps at 77 of 660 port registers, 64.6 ps at 17 pins | S31, cut off | 82df67d |
+| Top slew at SS | Liberty's and the SDC's limits | worst 428 ps, 146 pins over (S29: 1.42 ns, 405 pins) | S31, cut off | 82df67d |
+| Top static IR drop | 1.6% a rail | sign-off 6.09% and 5.79% with each partition's current at one point of each pin (S29, pending as 'tool:'); own check 1.58% and 1.28% with the current spread along the pins (R27) | S29, R27 | 19bde3c, 63984b9 |
+| Top global-route overflow | 0 | 0 (R27: 2,566 tracks with `clk` and `rst_n` over `u_slice2`) | R30 | 82df67d |
+| Flat timing, routed levels | setup and hold met | `func` setup -296.5 ps (SS), hold -66.9 ps (FF); `shift` setup +556.4 ps, hold -18.9 ps (FF) | F30 | 82df67d |
+| Port-register skew across levels, SS | 60 ps | 174.6 ps, 33 of 38 interfaces over | F30 | 82df67d |
 | Partition clock balance at the top | registers within a delay buffer | top 865.2 ps against partitions 834.8 to 873.6 ps (SS plus FF sums) | R27 | b1122e7 |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -137,19 +143,33 @@ records.
 ## What was run and what was not
 
 - Full `signoff run` at both partitions: the tracker twice (S15, S24) and the
-  slice once (S26). The top has had no full `signoff run`: its routed database
-(R27) still has 621 router markers, and the pass ended before a run.
-- Flat timing ran on the routed levels in both modes (F28): in `func` setup
-  -306.7 ps at SS in 1,011 endpoints and hold -55.2 ps at FF in 2,817, the
-  worst across a partition boundary; in `shift` setup +512.5 ps and hold
-  -20.1 ps in 72 endpoints. The port-register skew check failed 32 of 38 interfaces against
-  60 ps (worst 253.0 ps, F28), and the bus plan table was written again from
-  the routed top (F28). The IR split waits for the top's own sign-off run.
-- The routed databases of this pass were built by `make`, the slice's
-  routing with `ROUTE_REPAIR=0` (R25) and the top's with `ROUTE_REPAIR=0
-  ROUTE_ITERATIONS=2` (R27). Both knobs are in those stages' keys, so a plain
-  `make` routes the slice and the top again with the repair after global
-  route and an uncapped router, which this pass did not complete.
+  slice once (S26). The top has had no complete `signoff run`. S29 (on R27)
+  was stopped in its deck check after 118 of 279 windows, once its other
+  checks had reported; S31 (on R30) was cut off in its deck and mutant checks
+  when its machine was shut down, and size, placement, antenna, ir, drc, lvs,
+  parasitics, equiv, rtl, structure, crossings, mutants, levels and record had
+  not reported. Neither wrote a report, so runs/signoff.csv holds no top
+  figures.
+- Flat timing ran on the routed levels in both modes (F28 on R27, F30 on
+  R30): on R30 in `func` setup -296.5 ps at SS in 1,019 endpoints and hold
+  -66.9 ps at FF in 2,917, the worst across a partition boundary; in `shift`
+  setup +556.4 ps and hold -18.9 ps in 65 endpoints. The port-register skew
+  check failed 33 of 38 interfaces against 60 ps (worst 174.6 ps, F30), and
+  the bus plan table was written again from R30 (F30).
+- The IR split (`scripts/check_ir_split.py`) fails on the sign-off reports,
+  because the top's ir check lumps each partition's current (S29, pending as
+  'tool:'); the own drop check `scripts/check_top_ir.sh` stands in for the
+  top's share and read 1.58% and 1.28% on R27. With the slice's 0.884% (S26)
+  the slice's rail is over its own 0.4% share, so the split is open. The own
+  check has not run on R30.
+- The routed databases of this pass were built by `make`: the slice's routing
+  with the repair after global route left out (R25) and the top's with an
+  electrical-only repair and an uncapped router (R30). Both settings stand in
+  `flow/LEVEL/routing.tcl`, so a plain `make` builds them again with no
+  environment knob.
+- The abutted-port check (`scripts/check_abutted_ports.sh`) passed 2,672 ports
+  on R27 and fails on its bad cases in CI; it has not run on R30, so the one
+  port more that S31 found without a buffer (2,673) is not identified.
 - The own checks were each seen to fail on their bad input, and CI runs those
   cases (last on a clean clone in run C06). Utilization and SLVT share run in
   CI on the placed slice only. The floorplan check's scan-chain tracer was
@@ -158,8 +178,10 @@ records.
   to another chain (not committed, because it is a database).
 - The scan shift simulation passed on the routed netlists of the slice and
   the tracker (R25, R23) and on the stitched netlists of all three levels
-  from placement. It has not run on the top's routed netlist (93 minutes on
-  the placed one). It is zero-delay and is not in CI.
+  from placement. On the top's routed netlist (R30, with the top's flops
+  behind the partition chains) it was cut off with its machine and has not
+  finished (93 minutes on the placed one). It is zero-delay and is not in
+  CI.
 - An ECO stage on the routed tracker (repair on extracted parasitics, then a
   reroute of the touched nets) was tried twice on a copy of R14. The repair
   estimated +2.3 ps of setup after 7 threshold swaps and 94 hold buffers, but
@@ -187,10 +209,16 @@ records.
   partition pins and take no buffer at the top, and at FF the slice's
   registers stand about 28 ps after the top's (T20). The slice's own port
   budget needs a hold window on its store inputs.
-- Top routing: 621 markers after three capped iterations (R27), and global
-  route overflows by 2,566 tracks; the router has not been run to the end.
-  The top has no full `signoff run`, so the IR split and the top's own drop
-  are not measured.
+- Top: no complete `signoff run` yet (S29 and S31 were stopped). Pending
+  from S31: slew at 146 pins at SS after routing, which wants a repair on the
+  extracted database; clock port skew of 126.7 ps at SS and clock slew of
+  64.6 ps at TT; output setup at `scan_out[1]`, whose chain now ends on a
+  reset station in the middle channel; and the slices' store-port setup and
+  hold. The reset stations' placement in the strip (R32) overflowed global
+  route at the tracker's north-west corner and is not analysed.
+- Top items pending with a 'tool:' reason: the ir check's lumped partition
+  current (own drop check stands in), and parasitics and port buffers on the
+  abutted store and acknowledgment ports (own abutted-port check stands in).
 - Mutant survivors that no test catches, though all three levels pass the
   bars: in the tracker a constant that no input reaches and a read enable
   whose extra reads no output uses (S15); in the slice a RAM enable pin and
