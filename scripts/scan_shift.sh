@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: [SCAN_REPORT=file] [SCAN_WORK=folder] scripts/scan_shift.sh LEVEL NETLIST...
+# usage: [SCAN_REPORT=file] [SCAN_WORK=folder] [SCAN_JOBS=n] scripts/scan_shift.sh LEVEL NETLIST...
 # where the level's own netlist comes first and the partitions' follow it
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -68,9 +68,28 @@ iverilog -g2012 -s scan_shift_tb -DSCAN_DUT=$level -DSCAN_CHAINS=$chains $hclk \
   -o $work/scan_shift.vvp tb/scan_shift_tb.sv $work/cells/*.v tb/models/*.sv "$@" \
   > $work/build.log 2>&1 || { grep -v "sorry: ifnone" $work/build.log | head -20 || true; fail "the netlists do not compile"; }
 status=0
-vvp -n $work/scan_shift.vvp +chains=$work/chains.txt > $work/scan_shift.log 2>&1 || status=$?
-grep -E '^chain |^SCAN |^no |^cannot ' $work/scan_shift.log || true
-if [ $status -ne 0 ] || [ "$(grep '^SCAN ' $work/scan_shift.log | tail -n 1)" != "SCAN PASS" ]; then
-  grep -q '^SCAN FAIL' $work/scan_shift.log || echo "SCAN FAIL"
-  exit 1
+jobs=${SCAN_JOBS:-1}
+if [ "$jobs" -le 1 ]; then
+  vvp -n $work/scan_shift.vvp +chains=$work/chains.txt > $work/scan_shift.log 2>&1 || status=$?
+  grep -E '^chain |^SCAN |^no |^cannot ' $work/scan_shift.log || true
+  if [ $status -ne 0 ] || [ "$(grep '^SCAN ' $work/scan_shift.log | tail -n 1)" != "SCAN PASS" ]; then
+    grep -q '^SCAN FAIL' $work/scan_shift.log || echo "SCAN FAIL"
+    exit 1
+  fi
+else
+  # one process a chain, SCAN_JOBS at a time: each shifts its own chain and
+  # holds the others' inputs low, and every one of them must pass
+  rm -f $work/scan_shift_*.log
+  seq 0 $((chains - 1)) | xargs -P "$jobs" -I{} sh -c \
+    "vvp -n $work/scan_shift.vvp +chains=$work/chains.txt +only={} > $work/scan_shift_{}.log 2>&1" || status=1
+  for k in $(seq 0 $((chains - 1))); do
+    log=$work/scan_shift_$k.log
+    grep -E '^chain |^no |^cannot ' $log || echo "chain $k: no result"
+    [ "$(grep '^SCAN ' $log | tail -n 1)" = "SCAN PASS" ] || status=1
+  done
+  if [ $status -ne 0 ]; then
+    echo "SCAN FAIL"
+    exit 1
+  fi
+  echo "SCAN PASS"
 fi

@@ -42,6 +42,7 @@ module scan_shift_tb;
     int longest;
     int cycles;
     int failed;
+    int only;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $display("no +chains file");
@@ -63,6 +64,17 @@ module scan_shift_tb;
     end
     $fclose(file);
 
+    // +only=K shifts a random pattern through chain K alone and holds the
+    // other chains' inputs low, so that chains can run in separate processes
+    only = -1;
+    if ($value$plusargs("only=%d", only)) begin
+      if (only < 0 || only >= CHAINS) begin
+        $display("no chain %0d", only);
+        $display("SCAN FAIL");
+        $fatal(1);
+      end
+    end
+
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
       if (length[k] > longest) begin
@@ -76,7 +88,7 @@ module scan_shift_tb;
     for (int t = 0; t < cycles; t++) begin
       for (int k = 0; k < CHAINS; k++) begin
         bit value;
-        value = $urandom;
+        value = (only < 0 || only == k) ? $urandom : 1'b0;
         sent[k * cycles + t] = value;
         scan_in[k] = value;
       end
@@ -99,6 +111,9 @@ module scan_shift_tb;
 
     failed = 0;
     for (int k = 0; k < CHAINS; k++) begin
+      if (only >= 0 && k != only) begin
+        continue;
+      end
       if (length[k] == 0 || checked[k] < COMPARED || mismatches[k] > 0) begin
         failed++;
         if (mismatches[k] > 0) begin
