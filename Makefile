@@ -4,7 +4,7 @@ export NUM_THREADS
 
 PARTITIONS := psu_slice psu_tracker
 LEVELS := $(PARTITIONS) kohatu_psu
-STAGES := synth floorplan pdn global place groute cts route final gds abstract
+STAGES := synth floorplan pdn global place groute cts route eco final gds abstract
 
 .PHONY: all libs model ci signoff $(STAGES)
 .PHONY: handoff $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) handoff))
@@ -66,6 +66,11 @@ $(foreach level,$(LEVELS),$(eval closure_$(level) := $(call closure,$(level))))
 # a level's routing settings for the routing stage, where it has any
 routing = $(wildcard flow/$(1)/routing.tcl)
 $(foreach level,$(LEVELS),$(eval routing_$(level) := $(call routing,$(level))))
+# a level's ECO settings, where it has any: the ECO stage then repairs the
+# routed database, and the final stage starts from its result
+eco = $(wildcard flow/$(1)/eco.tcl)
+$(foreach level,$(LEVELS),$(eval eco_$(level) := $(call eco,$(level))))
+routed = $(if $(eco_$(1)),build/$(1)/5_eco.odb,build/$(1)/5_route.odb)
 
 STAGE := flow/stage.sh
 COMMON := flow/asap7.tcl flow/common.tcl
@@ -126,10 +131,17 @@ $(1)-route: $(1)-cts
 	  "build/$(1)/5_route.odb" \
 	  $$(OPENROAD) flow/route.tcl
 
-$(1)-final: $(1)-route
+$(1)-eco: $(1)-route
+	@LEVEL=$(1) $$(STAGE) $(1) eco \
+	  "$$(COMMON) flow/eco.sh flow/eco.tcl flow/fill.tcl flow/$(1)/settings.tcl $$(closure_$(1)) $$(eco_$(1)) \
+	  constraints/$(1).sdc build/$(1)/5_route.odb $$(blocks_$(1))" \
+	  "build/$(1)/5_eco.odb" \
+	  flow/eco.sh
+
+$(1)-final: $(if $(eco_$(1)),$(1)-eco,$(1)-route)
 	@LEVEL=$(1) $$(STAGE) $(1) final \
 	  "$$(COMMON) flow/finish.tcl flow/fill.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
-	  build/$(1)/5_route.odb $$(blocks_$(1))" \
+	  $$(call routed,$(1)) $$(blocks_$(1))" \
 	  "build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef" \
 	  $$(OPENROAD) flow/finish.tcl
 

@@ -1,7 +1,12 @@
 source flow/common.tcl
 source flow/fill.tcl
 
-read_db $out/5_route.odb
+# a level with ECO settings is finished from the ECO stage's database
+if {[file exists flow/$level/eco.tcl]} {
+  read_db $out/5_eco.odb
+} else {
+  read_db $out/5_route.odb
+}
 read_corners
 set_parasitics
 set block [ord::get_db_block]

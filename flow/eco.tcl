@@ -1,0 +1,135 @@
+# ECO on the routed database, for a level with flow/LEVEL/eco.tcl: repair on
+# extracted parasitics, then reroute only the nets whose pins changed or moved.
+# The router's work on the other nets stays as it was; the new and resized
+# cells are legalized with every other cell locked in place.
+source flow/common.tcl
+source flow/fill.tcl
+if {[file exists flow/$level/closure.tcl]} {
+  source flow/$level/closure.tcl
+}
+# the repairs of the level (electrical, setup, hold), the setup margin and
+# any ports whose case analysis is lifted for the electrical repair
+set eco_repairs {}
+set eco_setup_margin 0
+set repair_case_ports {}
+source flow/$level/eco.tcl
+
+read_db $out/5_route.odb
+read_corners
+set_parasitics
+set block [ord::get_db_block]
+# a net named as an instance (the flow's buffer trees give such names) reads
+# no parasitics back from SPEF, so it is renamed as the final stage renames it
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+# the first session only extracts (flow/eco.sh); each corner then reads the
+# extraction, as the final stage does
+if {$::env(ECO_PHASE) eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/5_eco_input.spef
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_eco_input.spef
+}
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+
+proc eco_report {title} {
+  set channel [open $::out/reports/eco.txt a]
+  puts $channel $title
+  close $channel
+  report_worst_slack -max -digits 1 >> $::out/reports/eco.txt
+  report_tns -max -digits 1 >> $::out/reports/eco.txt
+  report_worst_slack -min -digits 1 >> $::out/reports/eco.txt
+  report_tns -min -digits 1 >> $::out/reports/eco.txt
+}
+close [open $out/reports/eco.txt w]
+eco_report "extracted, before the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out/reports/eco_electrical_before.txt
+
+# each instance's master and place before the edits
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+
+global_route -start_incremental
+if {"electrical" in $eco_repairs} {
+  # repair_design leaves a net under case analysis alone, so the level may
+  # name ports whose case is lifted for it
+  foreach {port value} $repair_case_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach {port value} $repair_case_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+if {"setup" in $eco_repairs} {
+  # no buffer is removed from routed nets (buffer removal also crashed in
+  # Resizer::stitchTrees on the tracker's routed database)
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal \
+    -max_utilization $repair_max_utilization
+}
+if {"hold" in $eco_repairs} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+}
+eco_report "after the repair, on extracted parasitics of the old wires"
+
+# new and resized cells are legalized; the rest are locked where they stand
+set touched 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr touched
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the nets on a new, resized or moved cell lose their wires and are routed
+# again from the incremental global route
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![info exists before($name)] || $before($name) ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set channel [open $out/reports/eco.txt a]
+puts $channel "$touched cells new or resized, [dict size $nets] nets routed again"
+close $channel
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $out/reports/eco_antenna.txt
+write_stage 5_eco
