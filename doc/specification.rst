@@ -979,6 +979,15 @@ top         1.6%    11.2 mV
 total       2.0%    14 mV
 =========== ======= =======
 
+The top's share is measured with each partition's current drawn along its M6
+supply pins, where the partition's grid delivers it. The sign-off tool's ir
+check draws a hardened block's whole current at the midpoints of its pin
+shapes, each tied to one node, which reads about four times the drop at the
+tracker's pins (6.09% and 5.79% in run S29 against 1.58% and 1.28% spread,
+on R27). The project's own drop check (``scripts/check_top_ir.sh``)
+reproduces the lumped figure within 0.02% and stands in for the top's share
+until the tool spreads a block's current.
+
 IR analysis takes 3 mW for each ``fakeram7_64x256`` and ``fakeram_256x128``
 and 1.5 mW for each ``fakeregfile_128x64``. That is 9 mW in a slice, 15 mW in
 the tracker and 51 mW in all 21 macros.

@@ -41,8 +41,9 @@ unless named):
        broken (``checkConnectivity``) and stopped
    * - 4, stage (eight threads)
      - as 3, with the extraction in a session of its own
-     - router clean after five iterations; setup +4.6 ps and hold +4.4 ps
-       after extraction (the flow's final report)
+     - router clean after five iterations (345, 22, 19, 1, 0) in 10 min
+       5 s; setup +4.6 ps and hold +4.4 ps after extraction (the flow's
+       final report and sign-off run S38)
 
 Attempt 2 read different slack because SPEF gives no parasitics back to a
 net whose name is also an instance's, which the flow's buffer trees produce

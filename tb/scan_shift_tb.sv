@@ -81,7 +81,8 @@ module scan_shift_tb;
         longest = length[k];
       end
     end
-    cycles = longest + COMPARED;
+    // a chain shifted alone needs only its own length
+    cycles = ((only >= 0) ? length[only] : longest) + COMPARED;
     sent = new[CHAINS * cycles];
 
     // the bit driven before edge t is expected after edge t + length - 1
