@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-# usage: scripts/check_ir_split.py TOP_REPORT PARTITION_REPORT... (sign-off's report.json files)
+# usage: scripts/check_ir_split.py [--top-pins LOG] TOP_REPORT PARTITION_REPORT...
+# (sign-off's report.json files). With --top-pins, LOG is the output of
+# scripts/check_top_ir.sh, and each partition instance is judged with the
+# top's drop at its own pins in place of the top's worst drop.
 import json
 import re
 import sys
@@ -9,6 +12,9 @@ PARTITIONS = {"psu_slice", "psu_tracker"}
 RAILS = ("VDD", "VSS")
 TOTAL_PCT = 2.0
 PERCENT = re.compile(r"(-?\d+(?:\.\d+)?)\s*%")
+PINS = re.compile(r"^pins of (\S+) on (VDD|VSS): (\d+(?:\.\d+)?)%$")
+INSTANCES = {"u_slice0": "psu_slice", "u_slice1": "psu_slice", "u_slice2": "psu_slice",
+             "u_slice3": "psu_slice", "u_tracker": "psu_tracker"}
 
 
 class Unusable(Exception):
@@ -51,13 +57,45 @@ def rail_drops(path):
     return level, drops
 
 
+def pin_drops(path):
+    """the top's drop at each partition instance's pins, from the own drop check"""
+    try:
+        with open(path) as channel:
+            lines = channel.read().splitlines()
+    except OSError as error:
+        raise Unusable(f"cannot read {path} ({error})")
+    if not any(line.startswith("top drop kohatu_psu: ") for line in lines):
+        raise Unusable(f"{path} is not a complete log of scripts/check_top_ir.sh")
+    drops = {}
+    for line in lines:
+        match = PINS.match(line)
+        if match:
+            drops[(match.group(1), match.group(2))] = float(match.group(3))
+    for instance in INSTANCES:
+        for rail in RAILS:
+            if (instance, rail) not in drops:
+                raise Unusable(f"{path} gives no drop at the pins of {instance} on {rail}")
+    return drops
+
+
 def main():
-    if len(sys.argv) < 3:
-        print(f"usage: {sys.argv[0]} TOP_REPORT PARTITION_REPORT...", file=sys.stderr)
+    arguments = sys.argv[1:]
+    pins_log = None
+    if arguments[:1] == ["--top-pins"]:
+        if len(arguments) < 2:
+            print(f"usage: {sys.argv[0]} [--top-pins LOG] TOP_REPORT PARTITION_REPORT...", file=sys.stderr)
+            sys.exit(2)
+        pins_log = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        print(f"usage: {sys.argv[0]} [--top-pins LOG] TOP_REPORT PARTITION_REPORT...", file=sys.stderr)
         sys.exit(2)
     levels = {}
+    pins = None
     try:
-        for path in sys.argv[1:]:
+        if pins_log:
+            pins = pin_drops(pins_log)
+        for path in arguments:
             level, drops = rail_drops(path)
             if level != TOP and level not in PARTITIONS:
                 raise Unusable(f"{path} is the report of {level}, which is not a level of {TOP}")
@@ -75,11 +113,19 @@ def main():
     for rail in RAILS:
         for level in [TOP] + sorted(PARTITIONS):
             print(f"{rail} {level} {levels[level][rail]:.3f} %")
-        partition = max(sorted(PARTITIONS), key=lambda level: levels[level][rail])
-        total = levels[TOP][rail] + levels[partition][rail]
-        print(f"{rail} total {total:.3f} % ({TOP} and {partition}, limit {TOTAL_PCT:.1f} %)")
-        if total > TOTAL_PCT:
-            over.append(f"{rail} drops {total:.3f} % in {TOP} and {partition}")
+        if pins is None:
+            partition = max(sorted(PARTITIONS), key=lambda level: levels[level][rail])
+            total = levels[TOP][rail] + levels[partition][rail]
+            print(f"{rail} total {total:.3f} % ({TOP} and {partition}, limit {TOTAL_PCT:.1f} %)")
+            if total > TOTAL_PCT:
+                over.append(f"{rail} drops {total:.3f} % in {TOP} and {partition}")
+            continue
+        for instance, partition in INSTANCES.items():
+            total = pins[(instance, rail)] + levels[partition][rail]
+            print(f"{rail} {instance} total {total:.3f} % ({TOP} at its pins {pins[(instance, rail)]:.3f} % "
+                  f"and {partition} {levels[partition][rail]:.3f} %, limit {TOTAL_PCT:.1f} %)")
+            if total > TOTAL_PCT:
+                over.append(f"{rail} drops {total:.3f} % at {instance}")
     if over:
         print(f"FAIL ir_split: {', '.join(over)}, above {TOTAL_PCT:.1f} %")
         sys.exit(1)
