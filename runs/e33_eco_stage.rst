@@ -60,5 +60,11 @@ ps since the worst paths end inside the slices); its router stood at 2,932
 violations after the first iteration when it was stopped, because the top was
 to be rebuilt on the tracker's new views (R37).
 
-A scratch trial of the slice (electrical only, ``scan_en`` case lifted) is
-described in the slice section below.
+A scratch trial of the slice (R25's routed database, electrical repair only,
+with ``scan_en``'s case lifted, three threads) found 144 nets over the slew
+limit (the ``scan_en`` tree among them, S26's 718 pins), inserted 135 buffers
+and resized eight cells: 143 cells and 263 nets to route again. The router
+went 7,657, 1,195, 912, 446, 270, 164, 111, 87, 61, 61, 37, 12, 12 in 13
+iterations over about an hour, and was stopped there to free the cores for
+the top's sign-off run. So an electrical ECO of the slice routes nearly
+clean in its congested core, but no slice ECO is in the flow yet.

@@ -423,3 +423,65 @@ record where the work tree held more.
      - 
      - 
      - s31_top_second_signoff.rst
+   * - E33
+     - psu_tracker, kohatu_psu, psu_slice
+     - ECO trials on routed databases, then the ECO stage
+     - +4.6
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 
+     - e33_eco_stage.rst
+   * - R34
+     - all
+     - rebuilt by make on a new machine: partitions to their views, the top
+       through routing
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - r34_rebuild.rst
+   * - S35
+     - psu_tracker
+     - full sign-off run of the rebuild, record check passed
+     - -26.5
+     - 
+     - +4.3
+     - 
+     - 0
+     - 4,644.8
+     - r34_rebuild.rst
+   * - S36
+     - psu_slice
+     - full sign-off run of the rebuild, record check passed
+     - -244.9
+     - 
+     - -43.3
+     - 
+     - 0
+     - 5,488.8
+     - r34_rebuild.rst
+   * - R37
+     - psu_tracker, kohatu_psu
+     - tracker ECO, top rebuilt on its views through routing, ECO, GDS and
+       views
+     - -271.4
+     - -39,215.2
+     - -33.0
+     - 0
+     - 0
+     - 
+     - r37_eco_build.rst
+   * - S38
+     - psu_tracker
+     - full sign-off run after the ECO, slack passes
+     - +4.6
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 4,644.9
+     - r37_eco_build.rst

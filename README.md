@@ -9,32 +9,41 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R27](runs/kohatu_psu_final.png)
+![kohatu_psu routed, run R37](runs/kohatu_psu_final.png)
 
-The top after routing (run R27; R30's layout differs in its pins and repeaters): the four slices (green) stand two by two in
-the west of the die with the 12 um channels between them, the top region is
-the 30 um strip east of them and the area above the tracker, filled with the
-top's cells and fill (blue), and the tracker holds the south-east corner. The
-die is 577.152 by 230.040 um. Pictures of the routed slice and tracker are in
-runs/.
+The top after routing and its ECO (run R37): the four slices (green) stand
+two by two in the west of the die with the 12 um channels between them, the
+top region is the 30 um strip east of them and the area above the tracker,
+filled with the top's cells and fill (blue), and the tracker holds the
+south-east corner. The die is 577.152 by 230.040 um. Pictures of the routed
+slice and tracker are in runs/.
 
-**Status: not signed off.** The first full pass is not complete. The tracker is routed with
-no router violation on its second power grid and has had its second full
-`signoff run` (S24): 26 checks pass, among them static IR (0.215% and 0.201%
-against 0.4%), DRC and LVS, while setup (-26.5 ps in 17 endpoints) and one
-clock leaf's slew (78.4 ps against 60 ps) stay pending. The slice is routed
-with no router violation on its second clock tree (R25), with the repair after
-global route left out, so it misses setup by 245.0 ps and hold by 43.3 ps
-after extraction. Its first full `signoff run` (S26) passes 23 checks,
-among them DRC, LVS and routing, and fails slack, static IR (0.815% and 0.884%
-on its first grid), clock slew and electrical, each item pending. The top is placed on the partitions' second views,
-has its clock balanced to their registers, and is routed with no router
-violation and no global-route overflow (R30), with a GDS that merges the
-partitions'; it misses setup by 261.4 ps and hold by 49.5 ps on their views
-(flow's report). Its first full `signoff run` (S29, on R27) stopped in the
-deck check, and its second (S31, on R30) was cut off in the deck and mutant
-checks when its machine was shut down, so the top has no complete run. No figure below is a
-sign-off figure unless its run is a `signoff run`.
+**Status: not signed off.** The first full pass is complete: every level is
+routed with no router violation, has its GDS (the top's with the partitions'
+merged) and hand-off views, and has had a whole `signoff run`. No level says
+SIGNOFF PASS.
+
+- `psu_tracker` (R37, S38): after the routed database's ECO, 27 checks pass,
+  slack at every corner among them (setup +4.6 ps at SS, hold +4.4 ps at
+  FF), with DRC, LVS and static IR (0.215% and 0.201% against 0.4%). The
+  clock slew at TT stays open: 78.4 ps against 60 ps at 14 of 5,443 clock
+  pins behind one leaf.
+- `psu_slice` (R25, S26, again S36 on this machine): 24 checks pass, DRC, LVS
+  and routing among them; slack (setup -244.9 ps at SS, hold -43.3 ps at FF),
+  static IR (0.815% and 0.884% on its first grid), clock slew (87.1 ps at TT)
+  and electrical (the `scan_en` tree's slew, left without repair after global
+  route) stay open.
+- `kohatu_psu` (R37, S39): routed on the partitions' views with no overflow,
+  then repaired on extracted parasitics by the ECO stage (slew over the limit
+  at 146 pins in S31, at two after the ECO). S39's open items: the slices'
+  store-port setup (-272.0 ps at SS) and hold (-34.5 ps at FF), `scan_out[0]`
+  28.6 ps late, clock port skew (131.5 ps at SS, at the reset stations) and
+  clock slew (60.6 ps at TT at three pins), and three items whose reason
+  starts with 'tool:' (the ir check's lumped partition current, and
+  parasitics and port buffers on the 2,672 abutted store and acknowledgment
+  ports), for which own checks stand in and pass.
+
+No figure below is a sign-off figure unless its run is a `signoff run`.
 
 ## RTL freeze
 
@@ -67,12 +76,12 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | -26.5 ps (17 endpoints) | S24 | ae2986d |
-| Tracker hold slack at FF | 0 | +4.3 ps | S24 | ae2986d |
-| Tracker static IR drop | 0.4% a rail | VDD 0.215%, VSS 0.201% | S24 | ae2986d |
-| Tracker clock slew at TT | 60 ps | 78.4 ps at 14 of 5,443 pins | S24 | ae2986d |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, deck and LVS pass, no antenna rules in the kit | S24 | ae2986d |
-| Tracker power at TT on the bench workload | recorded | 84.5 mW | S24 | ae2986d |
+| Tracker setup slack at SS, routed and extracted | 0 | +4.6 ps after the ECO (S24: -26.5 ps in 17 endpoints) | S38 | e51373d |
+| Tracker hold slack at FF | 0 | +4.4 ps | S38 | e51373d |
+| Tracker static IR drop | 0.4% a rail | VDD 0.215%, VSS 0.201% | S24, S38 | e51373d |
+| Tracker clock slew at TT | 60 ps | 78.4 ps at 14 of 5,443 pins | S38 | e51373d |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, deck and LVS pass, no antenna rules in the kit | S38 | e51373d |
+| Tracker power at TT on the bench workload | recorded | 84.5 mW | S38 | e51373d |
 | Slice setup slack at SS, routed and extracted | 0 | -245.0 ps, hold -43.3 ps (flow's report) | R25 | b1122e7 |
 | Slice router violations | 0 | 0 after 13 iterations | R25 | b1122e7 |
 | Slice global-route overflow after the clock tree | 0 | 193 tracks | R25 | b1122e7 |
@@ -85,13 +94,14 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Slice DRC, LVS, routing | clean | pass (44 of 220 deck windows judged) | S26 | eade2f1 |
 | Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 87.1 ps, 684 ps on the `scan_en` tree | S26 | eade2f1 |
 | Slice power at TT on the top bench workload | recorded | 40.0 mW | S26 | eade2f1 |
-| Top router violations | 0 | 0 after eight iterations (R27: 621, capped) | R30 | 82df67d |
-| Top setup and hold on the partitions' views, extracted | 0 | -261.4 ps and -49.5 ps (flow's report) | R30 | 82df67d |
-| Top slack in sign-off | 0 | setup -260.6 ps at SS, hold -47.8 ps at FF, output setup -28.4 ps (`scan_out[1]`) | S31, cut off | 82df67d |
-| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 126.7 ps at 77 of 660 port registers, 64.6 ps at 17 pins | S31, cut off | 82df67d |
-| Top slew at SS | Liberty's and the SDC's limits | worst 428 ps, 146 pins over (S29: 1.42 ns, 405 pins) | S31, cut off | 82df67d |
-| Top static IR drop | 1.6% a rail | sign-off 6.09% and 5.79% with each partition's current at one point of each pin (S29, pending as 'tool:'); own check 1.58% and 1.28% with the current spread along the pins (R27) | S29, R27 | 19bde3c, 63984b9 |
-| Top global-route overflow | 0 | 0 (R27: 2,566 tracks with `clk` and `rst_n` over `u_slice2`) | R30 | 82df67d |
+| Top router violations | 0 | 0 after seven iterations, and 0 after the ECO's four (R30: 0; R27: 621, capped) | R37 | 72fcf78 |
+| Top setup and hold on the partitions' views, extracted | 0 | -271.4 ps and -33.0 ps (flow's report) | R37 | 72fcf78 |
+| Top slack in sign-off | 0 | setup -272.0 ps at SS (775 endpoints), hold -34.5 ps at FF (393), output setup -28.6 ps (`scan_out[0]`) | S39 | 72fcf78 |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 131.5 ps at 43 of 659 port registers (a reset station), 60.6 ps at 3 pins | S39 | 72fcf78 |
+| Top slew at SS | Liberty's and the SDC's limits | worst 339 ps, 2 pins over (S31 before the ECO: 428 ps, 146 pins) | S39 | 72fcf78 |
+| Top static IR drop | 1.6% a rail | sign-off 6.09% and 5.79% with each partition's current at one node of each pin (S39, pending as 'tool:'); own check 1.580% and 1.280% with the current spread along the pins (R37) | S39, R37 | 72fcf78 |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.850% (VDD at `u_tracker`) and 1.639% (VSS at `u_slice2`), own check `--top-pins` (R37, S36, S38); the slice's own 0.884% is over its 0.4% share | R37 | 72fcf78 |
+| Top global-route overflow | 0 | 0 (R27: 2,566 tracks with `clk` and `rst_n` over `u_slice2`) | R37 | 72fcf78 |
 | Flat timing, routed levels | setup and hold met | `func` setup -296.5 ps (SS), hold -66.9 ps (FF); `shift` setup +556.4 ps, hold -18.9 ps (FF) | F30 | 82df67d |
 | Port-register skew across levels, SS | 60 ps | 174.6 ps, 33 of 38 interfaces over | F30 | 82df67d |
 | Partition clock balance at the top | registers within a delay buffer | top 865.2 ps against partitions 834.8 to 873.6 ps (SS plus FF sums) | R27 | b1122e7 |
@@ -125,97 +135,95 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants at every level, the slice through placement, early sign-off checks at every level, the floorplan target check, the own checks and each own check on its bad input |
-| `make psu_tracker-route` | one level through one stage (stages: synth, floorplan, pdn, global, place, groute, cts, route, final, gds, abstract) |
+| `make psu_tracker-route` | one level through one stage (stages: synth, floorplan, pdn, global, place, groute, cts, route, eco where the level has ECO settings, final, gds, abstract) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of every level; the SDC is constraints/LEVEL.sdc |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level (minutes to an hour; `make signoff` runs all three) |
 | `scripts/check_implementation.sh` | utilization, SLVT share, IR split, bench latencies and unknowns after reset |
-| `scripts/scan_shift.sh LEVEL NETLIST...` | shifts a pattern through every scan chain of a netlist |
+| `scripts/scan_shift.sh LEVEL NETLIST...` | shifts a pattern through every scan chain of a netlist (`SCAN_JOBS=N`: one process a chain) |
+| `scripts/check_top_ir.sh TOP_ODB POWER_TSV PARTITION_REPORT...` | the top's static drop with each partition's current spread along its M6 pins (stands in for sign-off's ir at the top) |
+| `scripts/check_ir_split.py [--top-pins LOG] TOP_REPORT PARTITION_REPORT...` | partition plus top drop within 2% a rail, with `--top-pins` at each partition's own pins |
+| `scripts/check_abutted_ports.sh TOP_ODB PARTITION_ODB...` | each abutted store and acknowledgment port lies on its partition pin and meets a buffer behind it (stands in for sign-off's parasitics and port buffers there) |
 | `scripts/flat_timing.sh` | flat timing of the top with both partitions' netlists and SPEF, both modes, SS and FF |
 | `make model` | both Murphi models (outside CI, about 2 minutes) |
 
 Stages are keyed on the content of their inputs, so a fresh checkout rebuilds
 only what changed. `NUM_THREADS` (default 4) pins the thread count. A
 level's routing settings (the repair after global route, the router's last
-iteration) stand in `flow/LEVEL/routing.tcl`; an experiment may override them
+iteration) stand in `flow/LEVEL/routing.tcl`, and a level's ECO repairs on the
+routed database in `flow/LEVEL/eco.tcl`; an experiment may override them
 with `ROUTE_REPAIR=0` or `ROUTE_ITERATIONS=N`, which the routing stage's key
 records.
 
 ## What was run and what was not
 
-- Full `signoff run` at both partitions: the tracker twice (S15, S24) and the
-  slice once (S26). The top has had no complete `signoff run`. S29 (on R27)
-  was stopped in its deck check after 118 of 279 windows, once its other
-  checks had reported; S31 (on R30) was cut off in its deck and mutant checks
-  when its machine was shut down, and size, placement, antenna, ir, drc, lvs,
-  parasitics, equiv, rtl, structure, crossings, mutants, levels and record had
-  not reported. Neither wrote a report, so runs/signoff.csv holds no top
-  figures.
-- Flat timing ran on the routed levels in both modes (F28 on R27, F30 on
-  R30): on R30 in `func` setup -296.5 ps at SS in 1,019 endpoints and hold
+- Whole `signoff run` at every level. The tracker four times (S15, S24, S35
+  as a rebuild, S38 after its ECO), the slice twice (S26, S36 as a rebuild),
+  the top once to the end (S39, on R37). The top's earlier runs did not end:
+  S29 (on R27) was stopped in its deck check after 118 of 279 windows, and
+  S31 (on R30) was cut off when its machine was shut down; their records
+  give what they printed. S39's verdict: @S39VERDICT@
+- Every level was built again by `make` from committed files on a new
+  machine (R34): every stage figure and both partitions' sign-off figures
+  came out as before (S35, S36, whose record checks passed), so the flow
+  repeats at a fixed thread count.
+- The ECO stage (`flow/eco.sh`) runs for the tracker (setup) and the top
+  (electrical and setup), from the routed database, and the final stage
+  starts from its result (E33, R37). The slice has no ECO settings: a
+  scratch trial of an electrical ECO on the slice went to 12 router
+  violations in 13 iterations and was stopped (E33).
+- Flat timing ran on the routed levels in both modes on R27 (F28) and R30
+  (F30): on R30 in `func` setup -296.5 ps at SS in 1,019 endpoints and hold
   -66.9 ps at FF in 2,917, the worst across a partition boundary; in `shift`
   setup +556.4 ps and hold -18.9 ps in 65 endpoints. The port-register skew
   check failed 33 of 38 interfaces against 60 ps (worst 174.6 ps, F30), and
-  the bus plan table was written again from R30 (F30).
-- The IR split (`scripts/check_ir_split.py`) fails on the sign-off reports,
-  because the top's ir check lumps each partition's current (S29, pending as
-  'tool:'); the own drop check `scripts/check_top_ir.sh` stands in for the
-  top's share and read 1.58% and 1.28% on R27. With the slice's 0.884% (S26)
-  the slice's rail is over its own 0.4% share, so the split is open. The own
-  check has not run on R30.
-- The routed databases of this pass were built by `make`: the slice's routing
-  with the repair after global route left out (R25) and the top's with an
-  electrical-only repair and an uncapped router (R30). Both settings stand in
-  `flow/LEVEL/routing.tcl`, so a plain `make` builds them again with no
-  environment knob.
-- The abutted-port check (`scripts/check_abutted_ports.sh`) passed 2,672 ports
-  on R27 and fails on its bad cases in CI; it has not run on R30, so the one
-  port more that S31 found without a buffer (2,673) is not identified.
+  the bus plan table was written from R30 (F30). @FLAT@
+- Static drop at the top: sign-off's ir check draws each partition's current
+  at one node of each pin shape and reads 6.09% and 5.79% (S39, pending as
+  'tool:'). The own drop check (`scripts/check_top_ir.sh`) spreads it along
+  the partitions' M6 pins and reads 1.580% and 1.280% on R37 against 1.6%,
+  and fails at 7.855% with a tracker of 420 mW (tests/cases). The IR split
+  (`scripts/check_ir_split.py --top-pins`, with the own check's drop at each
+  partition's pins) @IRSPLIT@; on the sign-off reports alone it fails on the
+  lumped top figure. It is not part of `scripts/check_implementation.sh` yet.
+- The abutted-port check (`scripts/check_abutted_ports.sh`) passed all 2,672
+  store and acknowledgment ports of R37, which are the 2,672 ports that S39
+  finds without a buffer and the 2,672 nets without parasitics; it fails on
+  its bad cases in CI. S31's one port more (2,673, on R30) was not
+  identified.
 - The own checks were each seen to fail on their bad input, and CI runs those
-  cases (last on a clean clone in run C06). Utilization and SLVT share run in
-  CI on the placed slice only. The floorplan check's scan-chain tracer was
-  changed in this pass to look through repeaters, and was seen to fail on a
-  scratch copy of the slice's tree database with one flop's scan input joined
-  to another chain (not committed, because it is a database).
-- The scan shift simulation passed on the routed netlists of the slice and
-  the tracker (R25, R23) and on the stitched netlists of all three levels
-  from placement. On the top's routed netlist (R30, with the top's flops
-  behind the partition chains) it was cut off with its machine and has not
-  finished (93 minutes on the placed one). It is zero-delay and is not in
+  cases, but the drop check, which needs a routed top, was seen to fail here
+  only. Utilization and SLVT share run in CI on the placed slice only.
+- The scan shift simulation (`scripts/scan_shift.sh`, now one process a
+  chain with `SCAN_JOBS`) passed on the routed netlists of the slice (R25)
+  and of the repaired tracker (R37). @SCAN@ It is zero-delay and is not in
   CI.
-- An ECO stage on the routed tracker (repair on extracted parasitics, then a
-  reroute of the touched nets) was tried twice on a copy of R14. The repair
-  estimated +2.3 ps of setup after 7 threshold swaps and 94 hold buffers, but
-  neither trial finished routing (DRT-1231 on an untouched net in the first,
-  stopped for memory in the second), so it is not in the flow.
 
 ## Open items
 
 - Slice timing: setup -244.9 ps at the store inputs and -155.8 ps at
-  `out_valid`, hold -43.3 ps at the store inputs (S26). The port registers
-  stand before the mean clock arrival at SS and after it at FF, so hold
-  buffers at the crowded west edge cost setup. The next pass clocks the port
-  registers for both corners and repairs after global route once congestion
-  allows it.
-- Slice grid: 0.815% and 0.884% of drop (S26); the tracker's second grid
-  (I21) is to be applied to the slice.
-- Clock slew at TT: 87.1 ps in the slice and 78.4 ps in the tracker against
-  60 ps, at a few leaves; the flow gives the tree builder no transition limit
-  yet.
-- Slice electrical: the `scan_en` buffer tree reaches 684 ps of transition
-  without the repair after global route, and `scan_in[0]` has no buffer.
-- Tracker setup: -26.5 ps in 17 endpoints into the armed table SRAM (S24),
-  for the ECO stage once it routes clean.
+  `out_valid`, hold -43.3 ps at the store inputs (S26, S36). The port
+  registers stand before the mean clock arrival at SS and after it at FF, so
+  hold buffers at the crowded west edge cost setup. The top's worst setup and
+  hold paths are these same store inputs. The next pass clocks the port
+  registers for both corners.
+- Slice grid: 0.815% and 0.884% of drop (S26, S36); the tracker's second
+  grid (I21) is to be applied to the slice.
+- Slice electrical: the `scan_en` buffer tree's slew (684 ps) and two
+  capacitance misses, left by the routing without repair; an electrical ECO
+  of the slice (E33) is the next step, and `scan_in[0]` has no buffer.
+- Clock slew at TT: 87.1 ps in the slice, 78.4 ps in the tracker and 60.6 ps
+  at the top against 60 ps, at a few leaves; the flow gives the tree builder
+  no transition limit yet.
+- Top clock port skew: the reset stations stand in the middle channel behind
+  wire repeaters and are clocked 131.5 ps after the port registers' mean at
+  SS (S39); placing them in the strip (R32) overflowed global route at the
+  tracker's north-west corner and is not analysed.
+- Top output setup: `scan_out[0]` and `scan_out[1]` come from the reset
+  stations at the ends of chains 0 and 1, 28.6 ps late (S39), and two pins
+  stay over the slew limit after the ECO (339.3 and 324.8 ps against 320).
 - Store-port hold at the top: the store and acknowledgment port nets abut the
-  partition pins and take no buffer at the top, and at FF the slice's
-  registers stand about 28 ps after the top's (T20). The slice's own port
-  budget needs a hold window on its store inputs.
-- Top: no complete `signoff run` yet (S29 and S31 were stopped). Pending
-  from S31: slew at 146 pins at SS after routing, which wants a repair on the
-  extracted database; clock port skew of 126.7 ps at SS and clock slew of
-  64.6 ps at TT; output setup at `scan_out[1]`, whose chain now ends on a
-  reset station in the middle channel; and the slices' store-port setup and
-  hold. The reset stations' placement in the strip (R32) overflowed global
-  route at the tracker's north-west corner and is not analysed.
+  partition pins and take no buffer at the top; the slice's own port budget
+  needs a hold window on its store inputs.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
