@@ -116,14 +116,16 @@ listed in its section Verification.
        and 0.87% on VSS against its 0.4% (run S15). With M5 pairs every 2.7
        um, a pair inside each halo edge and straps of its own over each bank
        it reads 0.215% and 0.201% (runs I21 and S24). The slice, still on the first grid, reads 0.815% and 0.884% (run S26).
-       At the top (run S29, on R27) the ir check reads 6.09% and 5.79%
+       At the top (runs S29 and S39) the ir check reads 6.09% and 5.79%
        against 1.6%, at the tracker's M6 pins: the check draws a hardened
        block's whole current at the midpoints of its pin shapes. The
        project's own solver (``scripts/check_top_ir.sh``) reproduces that
-       figure within 0.02% and reads 1.58% and 1.28% with each partition's
-       current spread along its M6 pins, within the top's 1.6%; the top's
-       row stands pending with a reason that starts with 'tool:', and the
-       IR split stays open with the slice over its own share.
+       figure within 0.02% and reads 1.580% and 1.280% on R37 with each
+       partition's current spread along its M6 pins, within the top's 1.6%;
+       the top's rows stand pending with a reason that starts with 'tool:'.
+       Partition plus top at each partition's pins stays within 2% a rail
+       (``scripts/check_ir_split.py --top-pins``), but the slice is over its
+       own 0.4% share.
    * - R11
      - The staging SRAMs have pins on one edge only, and a row of three left
        a pin edge against a neighbour. Each input also needs about 50 ps of

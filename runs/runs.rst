@@ -485,3 +485,24 @@ record where the work tree held more.
      - 0
      - 4,644.9
      - r37_eco_build.rst
+   * - S39
+     - kohatu_psu
+     - first complete full sign-off run, on R37: 22 checks pass, drc fails
+       inside the tracker
+     - -272.0
+     - -39,660
+     - -34.5
+     - 
+     - 1,496
+     - 1,029.1
+     - s39_top_signoff.rst
+   * - F40
+     - all, flat
+     - flat timing of R37 with R25, both modes
+     - -371.3
+     - -72,121.8
+     - -64.7
+     - 
+     - 
+     - 
+     - s39_top_signoff.rst

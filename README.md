@@ -41,7 +41,9 @@ SIGNOFF PASS.
   clock slew (60.6 ps at TT at three pins), and three items whose reason
   starts with 'tool:' (the ir check's lumped partition current, and
   parasitics and port buffers on the 2,672 abutted store and acknowledgment
-  ports), for which own checks stand in and pass.
+  ports), for which own checks stand in and pass. Its deck check fails on
+  1,496 markers of one M4 rule inside the tracker, at its SRAMs' pins, which
+  no window of the tracker's own runs drew.
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -99,11 +101,13 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Top slack in sign-off | 0 | setup -272.0 ps at SS (775 endpoints), hold -34.5 ps at FF (393), output setup -28.6 ps (`scan_out[0]`) | S39 | 72fcf78 |
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 131.5 ps at 43 of 659 port registers (a reset station), 60.6 ps at 3 pins | S39 | 72fcf78 |
 | Top slew at SS | Liberty's and the SDC's limits | worst 339 ps, 2 pins over (S31 before the ECO: 428 ps, 146 pins) | S39 | 72fcf78 |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS and routing pass; deck: 1,496 markers of M4.W.3 inside the tracker at its SRAM pins (279 of 1,392 windows) | S39 | 72fcf78 |
+| Top power at TT on the bench workload | recorded | 253.6 mW | S39 | 72fcf78 |
 | Top static IR drop | 1.6% a rail | sign-off 6.09% and 5.79% with each partition's current at one node of each pin (S39, pending as 'tool:'); own check 1.580% and 1.280% with the current spread along the pins (R37) | S39, R37 | 72fcf78 |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.850% (VDD at `u_tracker`) and 1.639% (VSS at `u_slice2`), own check `--top-pins` (R37, S36, S38); the slice's own 0.884% is over its 0.4% share | R37 | 72fcf78 |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.813% (VDD) and 1.973% (VSS), both at `u_slice2`, own check `--top-pins` (R37, S36, S38); the slice's own 0.884% is over its 0.4% share | R37, S39 | 72fcf78 |
 | Top global-route overflow | 0 | 0 (R27: 2,566 tracks with `clk` and `rst_n` over `u_slice2`) | R37 | 72fcf78 |
-| Flat timing, routed levels | setup and hold met | `func` setup -296.5 ps (SS), hold -66.9 ps (FF); `shift` setup +556.4 ps, hold -18.9 ps (FF) | F30 | 82df67d |
-| Port-register skew across levels, SS | 60 ps | 174.6 ps, 33 of 38 interfaces over | F30 | 82df67d |
+| Flat timing, routed levels | setup and hold met | `func` setup -371.3 ps (SS), hold -64.7 ps (FF); `shift` setup +549.8 ps, hold -19.7 ps (FF) | F40 | 72fcf78 |
+| Port-register skew across levels, SS | 60 ps | 203.7 ps, 32 of 38 interfaces over | F40 | 72fcf78 |
 | Partition clock balance at the top | registers within a delay buffer | top 865.2 ps against partitions 834.8 to 873.6 ps (SS plus FF sums) | R27 | b1122e7 |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -161,7 +165,10 @@ records.
   the top once to the end (S39, on R37). The top's earlier runs did not end:
   S29 (on R27) was stopped in its deck check after 118 of 279 windows, and
   S31 (on R30) was cut off when its machine was shut down; their records
-  give what they printed. S39's verdict: @S39VERDICT@
+  give what they printed. S39's verdict is SIGNOFF FAIL: 22 checks pass, and drc fails on 1,496
+  markers of one rule (M4.W.3) inside the tracker, along its SRAMs' M4 pins,
+  where the tracker's own runs drew no deck window; ir, parasitics, slack,
+  clocks, electrical and levels are open on listed items.
 - Every level was built again by `make` from committed files on a new
   machine (R34): every stage figure and both partitions' sign-off figures
   came out as before (S35, S36, whose record checks passed), so the flow
@@ -176,18 +183,24 @@ records.
   -66.9 ps at FF in 2,917, the worst across a partition boundary; in `shift`
   setup +556.4 ps and hold -18.9 ps in 65 endpoints. The port-register skew
   check failed 33 of 38 interfaces against 60 ps (worst 174.6 ps, F30), and
-  the bus plan table was written from R30 (F30). @FLAT@
+  the bus plan table was written from R30 (F30). On R37 (F40): `func` setup
+  -371.3 ps at SS in 1,043 endpoints and hold -64.7 ps at FF in 2,943;
+  `shift` setup +549.8 ps and hold -19.7 ps in 79; port skew 32 of 38
+  interfaces over, worst 203.7 ps; the bus plan table is now written from R37
+  and F40.
 - Static drop at the top: sign-off's ir check draws each partition's current
   at one node of each pin shape and reads 6.09% and 5.79% (S39, pending as
   'tool:'). The own drop check (`scripts/check_top_ir.sh`) spreads it along
   the partitions' M6 pins and reads 1.580% and 1.280% on R37 against 1.6%,
   and fails at 7.855% with a tracker of 420 mW (tests/cases). The IR split
   (`scripts/check_ir_split.py --top-pins`, with the own check's drop at each
-  partition's pins) @IRSPLIT@; on the sign-off reports alone it fails on the
+  partition's pins) passes on R37 with S36 and S38: worst 1.813% on VDD and
+  1.973% on VSS, both at `u_slice2`, against 2%; on the sign-off reports alone it fails on the
   lumped top figure. It is not part of `scripts/check_implementation.sh` yet.
 - The abutted-port check (`scripts/check_abutted_ports.sh`) passed all 2,672
-  store and acknowledgment ports of R37, which are the 2,672 ports that S39
-  finds without a buffer and the 2,672 nets without parasitics; it fails on
+  store and acknowledgment ports of R37, as many as the ports that S39
+  finds without a buffer and the nets without parasitics (the names that S39
+  prints are among them; the two lists were not compared in full); it fails on
   its bad cases in CI. S31's one port more (2,673, on R30) was not
   identified.
 - The own checks were each seen to fail on their bad input, and CI runs those
@@ -195,7 +208,9 @@ records.
   only. Utilization and SLVT share run in CI on the placed slice only.
 - The scan shift simulation (`scripts/scan_shift.sh`, now one process a
   chain with `SCAN_JOBS`) passed on the routed netlists of the slice (R25)
-  and of the repaired tracker (R37). @SCAN@ It is zero-delay and is not in
+  and of the repaired tracker (R37), and on the top's routed netlist of R37
+  with both partitions' (eight chains, one process each, 37 minutes; the top's
+  flops behind the partition chains). It is zero-delay and is not in
   CI.
 
 ## Open items
@@ -224,6 +239,10 @@ records.
 - Store-port hold at the top: the store and acknowledgment port nets abut the
   partition pins and take no buffer at the top; the slice's own port budget
   needs a hold window on its store inputs.
+- Deck at the tracker's SRAM pins: 1,496 markers of M4.W.3 (M4 shapes 0.096
+  um tall) along the pins of the register files and the armed table, found
+  by the top's run (S39); the tracker's routing is to be repaired there and
+  its own runs given windows over its macros' pins.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
