@@ -63,14 +63,18 @@ The deck's M4 markers
 Every one of the 1,496 markers lies inside the tracker's outline, in two
 groups: over the eight ``fakeregfile_128x64`` macros (tracker x 44 to 117 um,
 y 2 to 70 um) and over the west end of the ``fakeram_256x128`` armed table
-(x 1 to 23 um, y 60 to 90 um). The markers are pairs of 0.096 um edges of M4
-shapes 0.216 um wide, along the macros' M4 pin edges (the pins are 0.024 um squares);
-0.096 um is four times M4's minimum width and not one of the widths that the technology LEF's width table allows (0.024, 0.12, 0.216, 0.312, 0.408 um). The
-slices' ``fakeram7_64x256`` pins show none. The tracker's own runs (S24,
-S35, S38) passed drc on 36 of its 154 windows, none of which drew these pins;
-two more draws of the tracker's windows (``--seed 2`` and ``--seed 3``) are
-in the record of the next run. Whether the shapes are the router's pin
-access or its patches was not analysed, and they were not repaired.
+(x 1 to 23 um, y 60 to 90 um). Each marker is a pair of 0.096 um edges of an
+M4 shape 0.216 um wide. The tracker's DEF has a power-grid via
+``via4_5_216_96_2_1_250_58`` at each place read (for one, tracker x 63.372
+um, y 37.536 um): the macro grid's M4 to M5 connection of the tracker's second
+grid (I21), 4,569 of them, whose M4 part takes the height of the macros' M4
+supply stripes, 0.096 um (the register file's LEF draws its VDD stripes
+0.096 um tall). 0.096 um is not one of the widths that the technology LEF's
+width table allows (0.024, 0.12, 0.216, 0.312, 0.408 um), so M4.W.3 flags
+every via. The slice has none of these vias. The tracker's own runs (S24,
+S35, S38) passed drc on 36 of its 154 windows, none of which held one. The
+fix, a via whose M4 part is 0.12 um tall or a connection that leaves M4
+alone, needs the tracker's grid stage again and was not made in this pass.
 
 Own checks on R37
 -----------------

@@ -42,8 +42,8 @@ SIGNOFF PASS.
   starts with 'tool:' (the ir check's lumped partition current, and
   parasitics and port buffers on the 2,672 abutted store and acknowledgment
   ports), for which own checks stand in and pass. Its deck check fails on
-  1,496 markers of one M4 rule inside the tracker, at its SRAMs' pins, which
-  no window of the tracker's own runs drew.
+  1,496 markers of one M4 rule at the tracker's macro-grid vias over its
+  SRAMs, which no window of the tracker's own runs drew.
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -101,7 +101,7 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Top slack in sign-off | 0 | setup -272.0 ps at SS (775 endpoints), hold -34.5 ps at FF (393), output setup -28.6 ps (`scan_out[0]`) | S39 | 72fcf78 |
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 131.5 ps at 43 of 659 port registers (a reset station), 60.6 ps at 3 pins | S39 | 72fcf78 |
 | Top slew at SS | Liberty's and the SDC's limits | worst 339 ps, 2 pins over (S31 before the ECO: 428 ps, 146 pins) | S39 | 72fcf78 |
-| Top DRC, LVS, routing | clean | router 0 violations, LVS and routing pass; deck: 1,496 markers of M4.W.3 inside the tracker at its SRAM pins (279 of 1,392 windows) | S39 | 72fcf78 |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS and routing pass; deck: 1,496 markers of M4.W.3 at the tracker's macro-grid vias (279 of 1,392 windows) | S39 | 72fcf78 |
 | Top power at TT on the bench workload | recorded | 253.6 mW | S39 | 72fcf78 |
 | Top static IR drop | 1.6% a rail | sign-off 6.09% and 5.79% with each partition's current at one node of each pin (S39, pending as 'tool:'); own check 1.580% and 1.280% with the current spread along the pins (R37) | S39, R37 | 72fcf78 |
 | IR split, partition plus top at its pins | 2% a rail | worst 1.813% (VDD) and 1.973% (VSS), both at `u_slice2`, own check `--top-pins` (R37, S36, S38); the slice's own 0.884% is over its 0.4% share | R37, S39 | 72fcf78 |
@@ -166,8 +166,8 @@ records.
   S29 (on R27) was stopped in its deck check after 118 of 279 windows, and
   S31 (on R30) was cut off when its machine was shut down; their records
   give what they printed. S39's verdict is SIGNOFF FAIL: 22 checks pass, and drc fails on 1,496
-  markers of one rule (M4.W.3) inside the tracker, along its SRAMs' M4 pins,
-  where the tracker's own runs drew no deck window; ir, parasitics, slack,
+  markers of one rule (M4.W.3) at the tracker's macro-grid vias over its
+  SRAMs, where the tracker's own runs drew no deck window; ir, parasitics, slack,
   clocks, electrical and levels are open on listed items.
 - Every level was built again by `make` from committed files on a new
   machine (R34): every stage figure and both partitions' sign-off figures
@@ -239,10 +239,11 @@ records.
 - Store-port hold at the top: the store and acknowledgment port nets abut the
   partition pins and take no buffer at the top; the slice's own port budget
   needs a hold window on its store inputs.
-- Deck at the tracker's SRAM pins: 1,496 markers of M4.W.3 (M4 shapes 0.096
-  um tall) along the pins of the register files and the armed table, found
-  by the top's run (S39); the tracker's routing is to be repaired there and
-  its own runs given windows over its macros' pins.
+- Deck at the tracker's macro grid: 1,496 markers of M4.W.3, found by the
+  top's run (S39), at the M4 to M5 power vias over the tracker's register
+  files and armed table (their M4 part is 0.096 um tall, as the macros' M4
+  supply stripes are, which the width table forbids). The tracker's grid
+  needs an allowed via, and its own runs drew no deck window with one.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
