@@ -25,9 +25,11 @@ SIGNOFF PASS.
 
 - `psu_tracker` (R37, S38): after the routed database's ECO, 27 checks pass,
   slack at every corner among them (setup +4.6 ps at SS, hold +4.4 ps at
-  FF), with DRC, LVS and static IR (0.215% and 0.201% against 0.4%). The
-  clock slew at TT stays open: 78.4 ps against 60 ps at 14 of 5,443 clock
-  pins behind one leaf.
+  FF), with LVS, static IR (0.215% and 0.201% against 0.4%) and DRC on the
+  36 of its 154 deck windows that its runs draw; the top's run found M4.W.3
+  markers at the tracker's macro-grid vias, which none of those windows
+  holds. The clock slew at TT stays open: 78.4 ps against 60 ps at 14 of
+  5,443 clock pins behind one leaf.
 - `psu_slice` (R25, S26, again S36 on this machine): 24 checks pass, DRC, LVS
   and routing among them; slack (setup -244.9 ps at SS, hold -43.3 ps at FF),
   static IR (0.815% and 0.884% on its first grid), clock slew (87.1 ps at TT)
@@ -64,7 +66,8 @@ The channels between partitions are 11.904 and 11.928 um, and the strip east
 of the second column is 29.952 um. The timing misses that remain with this RTL
 (the slice's store inputs and its grant input, the tracker's arrival flags
 into the armed table) are left to physical closure: port-register clocking,
-repair after global route and ECO on the routed databases. Coverage runs in CI at every level.
+repair after global route and ECO on the routed databases. The tracker's
+were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 
 ## Targets and measured results
 
@@ -82,7 +85,7 @@ repair after global route and ECO on the routed databases. Coverage runs in CI a
 | Tracker hold slack at FF | 0 | +4.4 ps | S38 | e51373d |
 | Tracker static IR drop | 0.4% a rail | VDD 0.215%, VSS 0.201% | S24, S38 | e51373d |
 | Tracker clock slew at TT | 60 ps | 78.4 ps at 14 of 5,443 pins | S38 | e51373d |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, deck and LVS pass, no antenna rules in the kit | S38 | e51373d |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 of 154 windows but the top's run (S39) finds M4.W.3 at its macro-grid vias, no antenna rules in the kit | S38, S39 | e51373d |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S38 | e51373d |
 | Slice setup slack at SS, routed and extracted | 0 | -245.0 ps, hold -43.3 ps (flow's report) | R25 | b1122e7 |
 | Slice router violations | 0 | 0 after 13 iterations | R25 | b1122e7 |
