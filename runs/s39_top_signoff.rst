@@ -71,10 +71,17 @@ grid (I21), 4,569 of them, whose M4 part takes the height of the macros' M4
 supply stripes, 0.096 um (the register file's LEF draws its VDD stripes
 0.096 um tall). 0.096 um is not one of the widths that the technology LEF's
 width table allows (0.024, 0.12, 0.216, 0.312, 0.408 um), so M4.W.3 flags
-every via. The slice has none of these vias. The tracker's own runs (S24,
-S35, S38) passed drc on 36 of its 154 windows, none of which held one. The
-fix, a via whose M4 part is 0.12 um tall or a connection that leaves M4
-alone, needs the tracker's grid stage again and was not made in this pass.
+every via. The slice has none of these vias. At the top, each via's M4 part
+stands alone in the merged GDS (read from window 275: one M4 polygon of 0.216
+by 0.096 um at the via), because the macros have no layout. The tracker's own
+runs (S24, S35, S38, and two more draws with ``--seed 2`` and ``--seed 3``,
+each 36 of 154 windows) passed drc: their windows hold vias of this kind
+inside their bounds, 91 to 304 of them, but no M4 polygon at any of them, so
+the tracker's deck, which takes the black-box macros as their LEF pins, does
+not judge the shapes over the macros. Whether the via's M4 would pass once
+merged with a macro's own 0.096 um stripe is not known. The fix, a via whose
+M4 part is 0.12 um tall or a connection that leaves M4 alone, needs the
+tracker's grid stage again and was not made in this pass.
 
 Own checks on R37
 -----------------
