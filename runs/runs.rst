@@ -506,3 +506,14 @@ record where the work tree held more.
      - 
      - 
      - s39_top_signoff.rst
+   * - C41
+     - all
+     - CI on a clean clone of cf1489e with an empty HOME: 14 of 14 passed,
+       the IR split's top-pins case among the bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst
