@@ -83,7 +83,7 @@ bad_inputs_fail() {
     scripts/check_ir_split.py tests/cases/ir_split_kohatu_psu.json tests/cases/ir_split_psu_slice.json \
     tests/cases/ir_split_psu_tracker.json || status=1
   refuses ir_split_top_pins "FAIL ir_split: VSS drops 2.050 % at u_slice1" \
-    scripts/check_ir_split.py --top-pins tests/cases/ir_split_top_pins.log tests/cases/ir_split_kohatu_psu.json \
+    scripts/check_ir_split.py --top-pins tests/cases/ir_split_top_pins.txt tests/cases/ir_split_kohatu_psu.json \
     tests/cases/ir_split_psu_slice.json tests/cases/ir_split_psu_tracker.json || status=1
   refuses latency "FAIL latency: " \
     scripts/check_latency.sh tests/cases/latency_slow_store.log || status=1
