@@ -508,8 +508,8 @@ record where the work tree held more.
      - s39_top_signoff.rst
    * - C41
      - all
-     - CI on a clean clone of cf1489e with an empty HOME: 14 of 14 passed,
-       the IR split's top-pins case among the bad inputs
+     - CI on clean clones of cf1489e and 6c83484 with an empty HOME: 14 of
+       14 passed each time, the IR split's top-pins case among the bad inputs
      - 
      - 
      - 
