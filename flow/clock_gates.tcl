@@ -3,24 +3,35 @@
 # gate for a whole register, the tree builder balanced the gated branches
 # against the free ones to within 300 ps only, and hold repair ran out of
 # buffers.
+#
+# A cluster is bounded by its number of flops and by the half perimeter of
+# its flops' box (diameter, in database units). On the slice's routed tree
+# of R25, ICGx4 leaves of up to 30 um half perimeter gave at most 46 ps of
+# clock slew at TT, and those over 40 um gave 51 to 87 ps against the 60 ps
+# limit; the tracker's one miss (78.4 ps, S38) was a gate of 14 flops over
+# 113 um.
 
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+proc sinks_extent {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set parts [expr {([llength $sinks] + $size - 1) / $size}]
-  set cut [expr {[llength $sinks] * ($parts / 2) / $parts}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-    [split_sinks [lrange $sorted $cut end] $size]]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-proc clone_clock_gates {size clone_master_name} {
+proc split_sinks {sinks size diameter} {
+  lassign [sinks_extent $sinks] width height
+  if {[llength $sinks] <= $size && ($width + $height <= $diameter || [llength $sinks] == 1)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set parts [expr {max(2, ([llength $sinks] + $size - 1) / $size)}]
+  set cut [expr {[llength $sinks] * ($parts / 2) / $parts}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+    [split_sinks [lrange $sorted $cut end] $size $diameter]]
+}
+
+proc clone_clock_gates {size diameter clone_master_name} {
   set block [ord::get_db_block]
   set clone_master [[ord::get_db] findMaster $clone_master_name]
   set gates {}
@@ -39,14 +50,17 @@ proc clone_clock_gates {size clone_master_name} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {[llength $sinks] <= $size} {
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set clusters [split_sinks $sinks $size $diameter]
+    if {[llength $clusters] == 1} {
       continue
     }
     set inputs {}
     foreach term {CLK ENA SE} {
       lappend inputs $term [[$gate findITerm $term] getNet]
     }
-    set clusters [split_sinks $sinks $size]
     set index 0
     foreach cluster $clusters {
       set xs [lmap sink $cluster {lindex $sink 1}]

@@ -45,12 +45,17 @@ read_constraints
 # clock gates at the leaves
 source flow/clock_gates.tcl
 set gate_cluster_size 16
+# the cluster's half perimeter, in um
+if {![info exists gate_cluster_diameter]} {
+  set gate_cluster_diameter 30.0
+}
 # a level's closure settings may give the free flops' leaf buffer a larger
 # size where its leaves carry more flops
 if {![info exists free_clock_buffer]} {
   set free_clock_buffer BUFx4_ASAP7_75t_L
 }
-clone_clock_gates $gate_cluster_size ICGx4_ASAP7_75t_L
+clone_clock_gates $gate_cluster_size [expr {int($gate_cluster_diameter * [$block getDbUnitsPerMicron])}] \
+  ICGx4_ASAP7_75t_L
 
 # the clones' test enables join the scan_en leaf of their original, and
 # repair_design leaves that net alone under case analysis, so it gets a tree
