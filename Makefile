@@ -99,14 +99,14 @@ $(1)-pdn: $(1)-floorplan
 
 $(1)-global: $(1)-pdn
 	@LEVEL=$(1) $$(STAGE) $(1) global \
-	  "$$(COMMON) flow/global_place.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  "$$(COMMON) flow/global_place.tcl flow/port_registers.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
 	  build/$(1)/3_pdn.odb $$(blocks_$(1))" \
 	  "build/$(1)/4_1_global_place.odb" \
 	  $$(OPENROAD) flow/global_place.tcl
 
 $(1)-place: $(1)-global
 	@LEVEL=$(1) $$(STAGE) $(1) place \
-	  "$$(COMMON) flow/place.tcl flow/buffer_tree.tcl flow/picture.py flow/$(1)/settings.tcl \
+	  "$$(COMMON) flow/place.tcl flow/port_registers.tcl flow/buffer_tree.tcl flow/picture.py flow/$(1)/settings.tcl \
 	  constraints/$(1).sdc build/$(1)/4_1_global_place.odb $$(blocks_$(1))" \
 	  "build/$(1)/4_place.odb" \
 	  $$(OPENROAD) flow/place.tcl
@@ -119,7 +119,7 @@ $(1)-groute: $(1)-place
 
 $(1)-cts: $(1)-place
 	@LEVEL=$(1) $$(STAGE) $(1) cts \
-	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl \
+	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/port_clocks.tcl flow/$(1)/settings.tcl \
 	  $$(closure_$(1)) $$(branches_$(1)) constraints/$(1).sdc build/$(1)/4_place.odb $$(blocks_$(1)) $$(chains_$(1))" \
 	  "build/$(1)/5_cts.odb" \
 	  $$(OPENROAD) flow/cts.tcl

@@ -74,7 +74,17 @@ foreach net [lsort -unique $enable_nets] {
 }
 detailed_placement
 estimate_parasitics -placement
+# repair_design skips a net under case analysis, but sign-off's electrical
+# check holds the scan_en tree to the slew limit in every mode (S26: 684 ps
+# at the slice's gate enables), so the case is lifted while it repairs
+set cased_enable [expr {[llength [get_ports -quiet scan_en]] > 0}]
+if {$cased_enable} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design
+if {$cased_enable} {
+  read_constraints
+}
 
 # clock tree
 # the trees start at the clock ports only, so each gate drives its cluster
@@ -221,6 +231,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+# a level may balance its port registers' clock leaves (ports other than the
+# listed ones)
+if {[info exists port_clock_skip]} {
+  source flow/port_clocks.tcl
+  balance_port_clocks $port_clock_skip $out/reports/port_clocks.txt
+  detailed_placement
+  estimate_parasitics -placement
+}
 if {[llength $partitions] > 0} {
   balance_partition_clocks
 }

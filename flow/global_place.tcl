@@ -27,8 +27,18 @@ set_dont_touch $own_buffers
 buffer_ports -inputs -outputs
 unset_dont_touch $own_buffers
 
+# a level that lists port registers holds them at their pins while the
+# placer works
+source flow/port_registers.tcl
+if {[info exists port_register_ports]} {
+  place_port_registers $port_register_ports $port_register_depth
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
+if {[info exists port_register_ports]} {
+  puts "port registers released: [release_port_registers]"
+}
 
 write_stage 4_1_global_place

@@ -3,6 +3,11 @@ source flow/buffer_tree.tcl
 
 load_stage $out/4_1_global_place.odb
 set block [ord::get_db_block]
+# a level may move named registers before legalization
+if {[info exists moved_registers]} {
+  source flow/port_registers.tcl
+  move_registers_to $moved_registers
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 estimate_parasitics -placement

@@ -6,3 +6,7 @@
 # against the mean clock arrival, and the top adds no margin beyond the
 # uncertainty.
 set hold_margin 0
+
+# the free flops' leaf buffer: BUFx4 leaves of 20 flops gave 60.6 ps of clock
+# slew at TT against the 60 ps limit (S39)
+set free_clock_buffer BUFx6f_ASAP7_75t_L

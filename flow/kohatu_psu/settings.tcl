@@ -41,3 +41,8 @@ set hold_margin 10
 # global route
 set routing_adjustment 0.25
 set routing_iterations 10
+# the stations of u_slice0 and u_slice1 stand beside those of u_slice2 and
+# u_slice3 in the top region: placed in the middle channel, their clock came
+# 131.5 ps after the mean of the top's port registers at SS (S39), and they
+# ended scan chains 0 and 1 far from the scan outputs
+set moved_registers {{{u_reset.slice_rst_n\[0\]*} 452.0 140.0} {{u_reset.slice_rst_n\[1\]*} 452.0 140.5}}

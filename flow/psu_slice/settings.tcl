@@ -24,6 +24,10 @@ set slot_start 1.6
 set slot_pitch 0.096
 
 # placement
+# the store registers and the put registers stand at their pins, within
+# this depth of the edge (um)
+set port_register_ports {in_valid in_signal in_beat* out_valid out_next_valid out_data* out_mask* out_header*}
+set port_register_depth 10.0
 set top_routing_layer M6
 set place_density 0.60
 set cell_padding 1
@@ -36,6 +40,8 @@ set tree_leaf_cell BUFx4_ASAP7_75t_L
 set tree_trunk_cell BUFx8_ASAP7_75t_L
 
 # clock tree and repair
+# the port registers' clock leaves are balanced, on every port but these
+set port_clock_skip {clk rst_n scan_en scan_in* scan_out* ft_in* ft_out* ft_ret_in ft_ret_out}
 set clock_root_cell BUFx24_ASAP7_75t_L
 set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
