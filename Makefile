@@ -56,6 +56,9 @@ rtl_kohatu_psu := rtl/kohatu_psu.sv $(sort $(wildcard rtl/psu_top_*.sv)) rtl/psu
 
 # abstract and timing views of each level, from which the top is built
 views = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/$(1)/$(1)$(view))
+# what the abstract stage hands on besides: each mode's SDC and the SPEF under
+# each corner's name
+handoff_views = $(call views,$(1)) $(foreach view,_func.sdc _shift.sdc _slow.spef _typical.spef _fast.spef,build/$(1)/$(1)$(view))
 blocks_kohatu_psu := $(call views,psu_slice) $(call views,psu_tracker)
 gds_kohatu_psu := $(PARTITIONS:%=build/%/6_final.gds)
 chains_kohatu_psu := $(PARTITIONS:%=build/%/reports/scan_chains.txt)
@@ -155,7 +158,7 @@ $(1)-abstract: $(1)-final
 	@LEVEL=$(1) $$(STAGE) $(1) abstract \
 	  "$$(COMMON) flow/abstract.sh flow/abstract.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
 	  build/$(1)/6_final.odb build/$(1)/6_final.spef $$(blocks_$(1))" \
-	  "$$(call views,$(1))" \
+	  "$$(call handoff_views,$(1))" \
 	  flow/abstract.sh
 
 $(1)-handoff: $(1)-gds $(1)-abstract

@@ -575,12 +575,26 @@ of a partition is 250 ps at the slow corner, and the top balances to it.
 Most flops sit behind a clock gate (7,636 of the slice's 7,975). A single
 gate for a register of 600 flops, with a subtree behind it, left the gated
 flops up to 300 ps away from the free ones (run T11). The flow therefore
-clones every gate down to one gate for each group of at most 16 flops,
-placed among them, and builds the tree from the clock pin to the gates and
-free flops only. A gated flop then stands one gate delay (about 50 ps at the
+clones every gate down to one gate for each group of at most 16 flops
+whose box has a half perimeter of at most 30 um, placed among them, and
+builds the tree from the clock pin to the gates and free flops only. The
+bound on the box holds the clock slew at TT under the 60 ps limit: on the
+slice's routed tree of R25, gates over up to 30 um of half perimeter gave at
+most 46 ps, and those over 40 um gave 51 to 87 ps. A gated flop then stands one gate delay (about 50 ps at the
 slow corner) behind its leaf buffer, and the free flops of each leaf go behind
 one buffer that stands in for that delay. The clones share the original's
 enable and test enable, and their test enables get a buffer tree of their own.
+
+A port budget counts from the mean clock arrival at all the registers of the
+level, so a port register clocked after that mean needs hold delay at its
+input, and one clocked before it loses setup. The slice's store and put
+registers therefore stand at their pins (placed there before global
+placement and held while the placer works), and after the tree is built
+each leaf driver of a port register that arrives early against the mean,
+on the sum of the slow corner's late and the fast corner's early arrival, gets
+delay buffers in front of it until it is within 15 ps of that mean (run
+E44). On R25's tree the store registers had stood a median 17 ps after the
+mean of the port registers at SS and the grant registers 34 ps before it.
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree,
 because a macro tree clocks the SRAMs early and adds to the hold repair at
@@ -774,9 +788,15 @@ areas after the first synthesis and global route.
        the tracker. It holds the egress, the transmit register (transmit pins
        on the north part of the east edge), the register block (AHB-Lite pins
        on the north edge), and the reset synchronizer (``rst_n`` on the
-       north edge above the strip). The placer puts the reset stations; in
-       run R30 they stand in the middle channel, where their clock
-       comes late (port skew 177.6 ps at SS in sign-off run S29).
+       north edge above the strip). The reset stations stand in the top
+       region above the tracker's north-west corner. The placer put those
+       of ``u_slice0`` and ``u_slice1`` in the middle channel, where the
+       top's tree reached them 139 ps after the mean of its registers at
+       SS on R37's placement parasitics (E45; 131.5 ps in sign-off run
+       S39), so the flow moves them beside the others once global
+       placement is done. Held there through global placement, they changed
+       the placer's result and global route overflowed at the tracker's
+       north-west corner (runs R32 and E45).
    * - south-east corner
      - ``u_tracker``, acknowledgment pins on its east edge at the die's east
        edge
