@@ -76,4 +76,4 @@ With the two far sinks gone, the tree's mean came 54 ps earlier and every
 station stands within 9 ps of it. Trial m is the top's flow from commit
 a29f46e on (``moved_registers`` in the top's settings, applied by
 ``flow/place.tcl``). Trial m also had the new clock gate clusters and the
-BUFx6f free-flop leaves. Its routed result is R48.
+BUFx6f free-flop leaves. Its routed result is R49.
