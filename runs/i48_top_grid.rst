@@ -49,7 +49,7 @@ With m7p every partition's pins read 0.24% to 0.79%, and the top's cells
 3.26 mV on VDD and 2.09 mV on VSS. The strip between the second column and
 the tracker keeps one M7 pair every 10.8 um, because u_slice3's put wires
 run north on its M3, M5 and M7 tracks (run R22). m7p is the top's grid from
-commit HEAD on (``flow/kohatu_psu/pdn.tcl``). Not judged in I48: routing
+commit c0c5bb5 on (``flow/kohatu_psu/pdn.tcl``). Not judged in I48: routing
 and DRC on the new grid, which the top's rebuild shows (R49), and the drop
 with the rebuilt partitions' power, which the split check measures again on
 R49.
