@@ -257,8 +257,15 @@ write_stage 5_0_tree
 
 # timing repair
 repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
+# a level may free hold buffer cells that the dont-use list bars
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent 40
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+}
 detailed_placement
 optimize_mirroring
 global_connect

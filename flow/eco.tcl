@@ -81,7 +81,14 @@ if {"setup" in $eco_repairs} {
     -max_utilization $repair_max_utilization
 }
 if {"hold" in $eco_repairs} {
+  # a level may free hold buffer cells that the dont-use list bars
+  if {[info exists hold_cells]} {
+    unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  if {[info exists hold_cells]} {
+    set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  }
 }
 eco_report "after the repair, on extracted parasitics of the old wires"
 

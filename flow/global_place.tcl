@@ -31,7 +31,7 @@ unset_dont_touch $own_buffers
 # placer works
 source flow/port_registers.tcl
 if {[info exists port_register_ports]} {
-  place_port_registers $port_register_ports $port_register_depth
+  place_port_registers $port_register_ports $port_register_depth $port_register_pitch
 }
 
 # global placement

@@ -1,7 +1,8 @@
 # port registers at their pins: the register that a listed input feeds through
 # its port buffer, or that drives a listed output through its port buffer, is
 # placed in the rows next to its pin before global placement and held there
-# while the placer works around it. On the slice's placement of R25 the store
+# while the placer works around it, at most a depth from the edge and about a
+# pitch from the next port register. On the slice's placement of R25 the store
 # registers stood a median 26 um and the put registers 22 um (up to 121 um)
 # from their pins, and the store inputs' hold buffers then detoured at SS.
 
@@ -105,7 +106,7 @@ proc slot_clear {spans x width site_w} {
   return 1
 }
 
-proc place_port_registers {patterns max_depth_um} {
+proc place_port_registers {patterns max_depth_um {pitch_um 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -173,7 +174,10 @@ proc place_port_registers {patterns max_depth_um} {
           $reg setOrient [$row getOrient]
           $reg setLocation $x $y0
           $reg setPlacementStatus FIRM
-          dict lappend taken $row [list $x [expr {$x + $width}]]
+          # the span that the next port register keeps clear of, so that
+          # they stand about one pitch apart
+          set pad [expr {max(0, (round($pitch_um * $dbu) - $width) / 2)}]
+          dict lappend taken $row [list [expr {$x - $pad}] [expr {$x + $width + $pad}]]
           incr placed
           set done 1
           break
