@@ -13,11 +13,16 @@ pdngen
 # multiple of 24 nm. pdngen sizes the M4 part of a via to the memory's supply
 # stripe (0.096 um), which the macro's own layout would cover; with a black-box
 # memory the via's M4 stands alone at the top (S39: 1,496 markers at the
-# tracker's via4_5_216_96). Each such via is replaced by a copy whose M4 part
-# is 24 nm taller, 12 nm beyond the stripe on either side.
+# tracker's via4_5_216_96). A via 24 nm taller than the stripe passed there but
+# crossed the stripe that the partition's deck windows draw from the memory's
+# abstract, and made a bent M4 (M4.AUX.3, run S47). Each such via is
+# therefore replaced by a copy with one row of cuts and an M4 part of one cut's
+# height, 24 nm, inside the stripe, reaching 11 nm beyond the cuts at either
+# end for the cut's enclosure (V4.M4.EN.1).
 proc legal_m4_vias {} {
   set block [ord::get_db_block]
   set step [expr {[$block getDbUnitsPerMicron] * 24 / 1000}]
+  set enclosure [expr {[$block getDbUnitsPerMicron] * 11 / 1000}]
   set replaced 0
   set copies {}
   foreach net {VDD VSS} {
@@ -33,9 +38,12 @@ proc legal_m4_vias {} {
         if {$height % (2 * $step) != 0} continue
         set name [$via getName]
         if {![dict exists $copies $name]} {
-          set copy [odb::dbVia_create $block ${name}_m4h[expr {$height + $step}]]
+          set copy [odb::dbVia_create $block ${name}_row1]
           $copy setViaGenerateRule [$via getViaGenerateRule]
-          $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] + $step / 2}]
+          $params setNumCutRows 1
+          $params setYBottomEnclosure 0
+          $params setYTopEnclosure 0
+          $params setXBottomEnclosure [expr {max([$params getXBottomEnclosure], $enclosure)}]
           $copy setViaParams $params
           dict set copies $name $copy
         }
@@ -48,7 +56,7 @@ proc legal_m4_vias {} {
       }
     }
   }
-  puts "legal_m4_vias: $replaced vias replaced by [dict size $copies] taller copies"
+  puts "legal_m4_vias: $replaced vias replaced by [dict size $copies] copies with one row of cuts"
 }
 legal_m4_vias
 
