@@ -1,7 +1,10 @@
 # ECO settings of the tracker, read by the ECO stage
 
-# setup only: S24 left -26.5 ps in 17 endpoints into the armed table SRAM's
-# write data, where a trial on the routed database (run E33) met setup with
-# 16 threshold swaps. The margin covers the extraction of the rerouted nets.
-set eco_repairs {setup}
+# electrical and setup. Setup: S24 left -26.5 ps in 17 endpoints into the
+# armed table SRAM's write data, where a trial on the routed database (run
+# E33) met setup with 16 threshold swaps. Electrical: with the clock gates
+# split by their flops' half perimeter, the enables of u_fire's next-slot
+# gate and its clone reached 320.9 ps of slew against 320 ps (S47). The
+# margin covers the extraction of the rerouted nets.
+set eco_repairs {electrical setup}
 set eco_setup_margin 5
