@@ -31,10 +31,7 @@ set slot_pitch 0.096
 set port_register_ports {in_valid in_signal in_beat* out_valid out_next_valid out_data* out_mask* out_header*}
 set port_register_depth 40.0
 set port_register_pitch 5.0
-# the hold repair may use the kit's hold buffers, which the flow's
-# dont-use list bars with the other fractional sizes: HB4xp67 gives 36 ps at
-# FF for 70 ps at SS in one cell, where BUFx2 gives 14 ps for 26 ps
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set top_routing_layer M6
 set place_density 0.60
 set cell_padding 1
