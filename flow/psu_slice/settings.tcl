@@ -24,14 +24,10 @@ set slot_start 1.6
 set slot_pitch 0.096
 
 # placement
-# the store registers and the put registers stand at their pins, within
-# a depth of the edge and about a pitch apart (um). Packed within 10 um of
-# the edge, they and the store inputs' hold buffers overflowed global route by
-# 10,217 tracks at both pin edges (run R46).
-set port_register_ports {in_valid in_signal in_beat* out_valid out_next_valid out_data* out_mask* out_header*}
-set port_register_depth 40.0
-set port_register_pitch 5.0
-
+# the port registers are left to the placer: held at their pins, packed
+# within 10 um of the edge they overflowed global route by 10,217 tracks (run
+# R46), and spread over 40 um with the store inputs' hold buffers by 2,949
+# (run R51)
 set top_routing_layer M6
 set place_density 0.60
 set cell_padding 1

@@ -1,0 +1,62 @@
+R46 and R48: slice rebuilds with its port registers at the pins, stopped
+=========================================================================
+
+Both runs rebuilt ``psu_slice`` from synthesis with the flow of E44 (port
+registers held at their pins through global placement, port-register clock
+leaves balanced to the mean of all registers, gate clusters bounded by their
+half perimeter, scan_en's tree repaired with its case lifted, M5 supply pairs
+at 1.8 um from I43). Each was stopped at its first global route, which is
+where the flow judges a placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R25 (S26's slice)
+     - R46 (commit a29f46e)
+     - R48 (commit f11cd4f)
+   * - Port registers
+     - where the placer put them
+     - within 10 um of the edge, packed
+     - within 40 um of the edge, about 5 um apart
+   * - Hold cells
+     - BUFx2
+     - BUFx2
+     - the kit's HB cells free as well
+   * - Placement setup, before and after repair
+     - -98.5 and -23.4 ps
+     - -27.1 and -0.2 ps
+     - -131.2 and +0.1 ps
+   * - After the tree's repair: setup, hold
+     - -116.4 ps, -2.8 ps
+     - -43.8 ps, -6.1 ps
+     - -62.4 ps, -40.4 ps
+   * - Hold buffers after the tree
+     - 2,361
+     - 2,617
+     - 982, and the repair stopped (RSZ-0066)
+   * - Global-route overflow
+     - 193 tracks
+     - 10,217 tracks
+     - 280 tracks
+   * - Setup and hold at global route
+     - -212.9 ps and -29.5 ps (R25's second attempt)
+     - -283.6 ps and -36.2 ps
+     - -217.9 ps and -115.5 ps
+
+R46: packed within 10 um of the edge, 1,236 port registers and the store
+inputs' 2,617 hold buffers overflowed global route at both pin edges (x 0
+to 20 um and 170 to 200 um, y 20 to 60 um; 4,443 tracks on M2 alone). The
+run was stopped before detailed routing.
+
+R48: spread over 40 um, the edges routed globally with 280 tracks of
+overflow. With the kit's HB hold buffers free, the hold repair chose cells of
+up to 70 ps at SS, which the store paths' setup could not take, and it
+stopped at -40.1 ps of hold (TNS -15.0 ns) after 982 buffers. The HB cells were barred again
+(commit b6fa0bf). The worst setup path after the tree was no longer a store
+input but the grant into the clock gate enables of the output buffer's head
+register (``out_grant`` to ``u_output.u_head_gate.u_icg_clone33/ENA``,
+-62.4 ps): split by their flops' half perimeter, that gate's clones spread
+across the output buffer, and the grant's fan-out tree reaches them all
+before the gates' early clock. The run was stopped after its global route.
+R51 is R48 with the flow's own hold buffers.
