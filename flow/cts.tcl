@@ -266,7 +266,13 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 }
-detailed_placement
+# a level's closure settings may let the legalizer move the repair buffers
+# further than its default reach (um)
+if {[info exists repair_displacement]} {
+  detailed_placement -max_displacement $repair_displacement
+} else {
+  detailed_placement
+}
 optimize_mirroring
 global_connect
 write_stage 5_cts

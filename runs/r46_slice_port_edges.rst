@@ -1,5 +1,5 @@
-R46 and R48: slice rebuilds with its port registers at the pins, stopped
-=========================================================================
+R46, R48 and R51: slice rebuilds with its port registers at the pins, stopped
+============================================================================
 
 Both runs rebuilt ``psu_slice`` from synthesis with the flow of E44 (port
 registers held at their pins through global placement, port-register clock
@@ -59,4 +59,20 @@ register (``out_grant`` to ``u_output.u_head_gate.u_icg_clone33/ENA``,
 -62.4 ps): split by their flops' half perimeter, that gate's clones spread
 across the output buffer, and the grant's fan-out tree reaches them all
 before the gates' early clock. The run was stopped after its global route.
-R51 is R48 with the flow's own hold buffers.
+
+R51 (commit b6fa0bf) is R48 with the flow's own hold buffers. The tree's
+repair placed 2,634 hold buffers and left setup at -107.5 ps (TNS -15.2 ns)
+and hold at -7.2 ps; the worst paths were the store inputs again, each
+through three hold buffers and its port buffer (about 200 ps at SS). Global
+route then overflowed by 2,949 tracks, and read setup -158.9 ps and hold
+-73.9 ps (TNS -32.0 ns): the port-register balance was struck on placement
+parasitics. The run was stopped before detailed routing.
+
+What the three runs show: at the store inputs the hold window (the input may
+change at the mean clock arrival, and the 5% derates take about 17 ps at FF
+from the register's and the reference's clock paths) costs two or three
+hold buffers an input, some 2,000 in all, and those buffers, not the
+registers, crowd the west edge. Packing the registers at the pin moves that
+crowd into the rows the pins' wires cross. The slice's next pass (R54)
+leaves the port registers to the placer and keeps the balance of their
+clock leaves, the grid, the bounded gate clusters and the scan_en repair.

@@ -6,3 +6,9 @@
 # global route by 2,820 tracks (runs R13 and T17). Flat timing judges the
 # paths across the slice's boundary instead.
 set hold_margin 0
+
+# the store inputs' hold buffers crowd the west edge beyond the legalizer's
+# default reach of 500 sites and 100 rows: with 2,734 of them it failed
+# (DPL-0036, run R54; E44 trial a also). It may move them 60 um across and
+# 30 um along the edge.
+set repair_displacement {60 30}
