@@ -63,9 +63,17 @@ proc repair_electrical {} {
     set_case_analysis $value [get_ports $port]
   }
 }
+# a level's closure settings may let the legalizer reach further (um)
+proc legalize_repair {} {
+  if {[info exists ::repair_displacement]} {
+    detailed_placement -max_displacement $::repair_displacement
+  } else {
+    detailed_placement
+  }
+}
 if {$route_repair eq "electrical"} {
   repair_electrical
-  detailed_placement
+  legalize_repair
   tee -append -file $report [list global_route -allow_congestion -verbose \
     -congestion_iterations $routing_iterations \
     -congestion_report_file $out/reports/route_congestion_repaired.rpt]
@@ -75,7 +83,7 @@ if {$route_repair eq "electrical"} {
   repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
     -max_buffer_percent 20
-  detailed_placement
+  legalize_repair
   tee -append -file $report [list global_route -allow_congestion -verbose \
     -congestion_iterations $routing_iterations \
     -congestion_report_file $out/reports/route_congestion_repaired.rpt]

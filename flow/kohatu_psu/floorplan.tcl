@@ -73,9 +73,14 @@ $tracker setPlacementStatus FIRM
 
 # the channels carry only wires and their repeaters, so soft blockages keep the
 # placer's own cells out while repair buffers may still land there.
+# The strip beside the tracker is kept free of them as well: u_slice3's put
+# wires turn north there, and where the placer filled it (445 cells between
+# y 60 and 100 um in R49, 22 in E45) global route overflowed by 2,833 tracks
+# at the tracker's north-west corner.
 set channels [list \
   [list $slice_width 0 $column_x $die_height] \
-  [list 0 $slice_height [expr {$column_x + $slice_width}] $row_y]]
+  [list 0 $slice_height [expr {$column_x + $slice_width}] $row_y] \
+  [list $strip_x 0 $tracker_x [expr {$tracker_height + $block_halo}]]]
 foreach box $channels {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
   $blockage setSoft

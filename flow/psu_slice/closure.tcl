@@ -9,6 +9,7 @@ set hold_margin 0
 
 # the store inputs' hold buffers crowd the west edge beyond the legalizer's
 # default reach of 500 sites and 100 rows: with 2,734 of them it failed
-# (DPL-0036, run R54; E44 trial a also). It may move them 60 um across and
-# 30 um along the edge.
+# (DPL-0036, run R54; E44 trial a also), and again after the route stage's
+# electrical repair. It may move repair buffers 60 um across and 30 um along
+# the edge, in the tree and the routing stages.
 set repair_displacement {60 30}
