@@ -517,3 +517,113 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - R42
+     - psu_tracker
+     - rebuilt from its grid with 0.12 um macro-grid vias and gate clusters bounded by half perimeter, through ECO and views
+     - +5.1
+     - 0.0
+     - +6.4
+     - 0
+     - 0
+     - 
+     - r42_tracker_vias.rst
+   * - I43
+     - psu_slice
+     - trial grids on S26's layout with sign-off's own drop scripts: M5 pairs at 1.8 um give 0.251%/0.265%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - i43_slice_grid.rst
+   * - E44
+     - psu_slice
+     - port registers at their pins and their clock leaves balanced, scratch trials from placement to the tree
+     - -41.9
+     - -2,940.1
+     - -3.9
+     - 
+     - 
+     - 
+     - e44_slice_port_clocks.rst
+   * - E45
+     - kohatu_psu
+     - reset stations held or moved, scratch trials to a trial global route: moved after global placement, overflow 0
+     - -137.6
+     - -2,225.8
+     - 
+     - 0
+     - 
+     - 
+     - e45_top_reset_stations.rst
+   * - R46
+     - psu_slice
+     - port registers packed within 10 um of the edge; stopped at global route
+     - -283.6
+     - -25,074.1
+     - -36.2
+     - 10,217
+     - 
+     - 
+     - r46_slice_port_edges.rst
+   * - S47
+     - psu_tracker
+     - full sign-off run on R42: 25 pass; drc (M4.AUX.3 at two vias), clocks (stale pending rows), electrical (two enables at 320.9 ps) fail
+     - +5.6
+     - 
+     - +6.4
+     - 
+     - 4
+     - 
+     - r42_tracker_vias.rst
+   * - R48
+     - psu_slice
+     - port registers spread over 40 um, HB hold cells free; hold repair stopped at -40.1 ps; stopped at global route
+     - -217.9
+     - -44,293.4
+     - -115.5
+     - 280
+     - 
+     - 
+     - r46_slice_port_edges.rst
+   * - I48
+     - kohatu_psu
+     - trial top grids on S39's layout with the own drop check: M7 pairs at 5.4 um over the partitions and the grid halo 0.2 um inside the placement halo, 0.791%/0.727%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - i48_top_grid.rst
+   * - R50
+     - psu_tracker
+     - rebuilt from its grid with one-row macro-grid vias, ECO electrical and setup, views with each mode's SDC
+     - +5.2
+     - 0.0
+     - +3.8
+     - 0
+     - 0
+     - 
+     - r50_tracker_signoff.rst
+   * - R51
+     - psu_slice
+     - R48 with the flow's own hold buffers; stopped at global route
+     - -158.9
+     - -14,919.1
+     - -73.9
+     - 2,949
+     - 
+     - 
+     - r46_slice_port_edges.rst
+   * - S52
+     - psu_tracker
+     - full sign-off run on R50: SIGNOFF PASS, 28 checks
+     - +5.6
+     - 
+     - +3.8
+     - 
+     - 0
+     - 4,655.3
+     - r50_tracker_signoff.rst
