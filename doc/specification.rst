@@ -618,6 +618,43 @@ the balance is struck on the sum of the slow corner's late arrival and the
 fast corner's early arrival, and each corner keeps half of the difference.
 Flat timing then checks the result.
 
+Measured insertion delays, the mean of each view's minimum and maximum clock
+tree path to the level's own registers (the timing views written from the
+routed layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - FF
+     - Run
+   * - ``psu_slice``
+     - 252.8 ps
+     - 165.0 ps
+     - R25
+   * - ``psu_tracker``
+     - 226.4 ps
+     - 148.0 ps
+     - R50
+   * - ``kohatu_psu`` (``clk``, its own registers)
+     - 267.8 ps
+     - 155.2 ps
+     - R49
+
+These are the targets that the top's branches are balanced to: each
+partition's registers stand at its pin's latency plus its insertion delay,
+and the top brings its own registers and each partition pin to the latest of
+those sums (SS late plus FF early) with delay buffers of about 20 ps of sum
+each. The interfaces need both ends within the slack that their budgets
+leave: a skew s between the registers at the two ends moves s of the cycle
+from one side's budget to the other's, in setup at SS and in hold at FF. The
+levels close hold with 0 ps (slice, top) and 10 ps (tracker) of margin, so
+flat hold bounds the skew first; the flat check holds every interface to 60
+ps (about 7% of the period) as the project's own bound, and F56 measured 27
+of 38 interfaces over it, worst 83.8 ps, inside the slice's own port
+registers (R25).
+
 Hold inside a partition reads a few picoseconds worse in flat timing than at
 the partition alone. The tracker therefore closes hold with 10 ps of margin
 beyond the uncertainty (planning estimate). The slice closes hold with no
@@ -866,7 +903,13 @@ not a channel. Its strip is set by the put streams of ``u_slice3`` and of
 on the strip's own vertical tracks, since no horizontal layer of the top may
 cross a partition. On M3, M5 and M7 at three quarters of the tracks that is
 27 um, and the strip is 30 um wide. Held to a channel's 12 um, it gave 48,771
-tracks of global-route overflow where those wires turn (run R22).
+tracks of global-route overflow where those wires turn (run R22). The strip's
+part beside the tracker, below the top region above it, carries those wires
+only: like the channels it is a soft placement blockage, which keeps the
+placer's own cells out and lets repair buffers in. Where the placer filled it
+(445 cells between 60 and 100 um in R49's first placement), global route
+overflowed by 2,833 tracks at the tracker's north-west corner; kept free,
+none (R49).
 
 Layers
 ~~~~~~

@@ -1,5 +1,5 @@
-R46, R48 and R51: slice rebuilds with its port registers at the pins, stopped
-============================================================================
+R46, R48, R51 and R54: slice rebuilds on the new grid and clock settings, stopped
+================================================================================
 
 Both runs rebuilt ``psu_slice`` from synthesis with the flow of E44 (port
 registers held at their pins through global placement, port-register clock
@@ -73,6 +73,22 @@ change at the mean clock arrival, and the 5% derates take about 17 ps at FF
 from the register's and the reference's clock paths) costs two or three
 hold buffers an input, some 2,000 in all, and those buffers, not the
 registers, crowd the west edge. Packing the registers at the pin moves that
-crowd into the rows the pins' wires cross. The slice's next pass (R54)
-leaves the port registers to the placer and keeps the balance of their
-clock leaves, the grid, the bounded gate clusters and the scan_en repair.
+crowd into the rows the pins' wires cross.
+
+R54 (commits eefbfc0 to 3da6515) leaves the port registers to the placer and
+keeps the balance of their clock leaves, the grid, the bounded gate clusters
+and the scan_en repair. Placement: setup -81.8 ps before repair and -7.2 ps
+after, hold -5.7 ps. The tree: 572 gate clones, 36 clock delay buffers, 2,734
+hold buffers, setup -119.4 ps (TNS -12.8 ns) and hold -8.1 ps after repair
+(R25: -116.4 ps, -11.6 ns, -2.8 ps), and no slew, capacitance or fanout
+violator left. Its first attempt stopped in the tree stage when the legalizer
+could not place the hold buffers at the west edge within its default reach
+(DPL-0036), and again in the routing stage after the electrical repair; with
+a reach of 60 by 30 um (``repair_displacement``, commits 287bc49 and
+3da6515) both passed. Global route overflowed by 1,701 tracks (R25: 193) and
+read setup -368.9 ps and hold -122.4 ps; after the electrical repair and a
+fresh global route, setup -241.6 ps (TNS -79.0 ns) and hold -63.4 ps. The
+router's first iteration stood at 41,500 violations when the run was stopped
+to free the machine for the top's sign-off run (R25's first iteration:
+24,045). Why global route reads hold so much worse than the tree's
+placement estimate was not analysed.

@@ -627,3 +627,53 @@ record where the work tree held more.
      - 0
      - 4,655.3
      - r50_tracker_signoff.rst
+   * - R49
+     - kohatu_psu
+     - rebuilt from its floorplan on R50's tracker and R25's slice: stations moved, I48's grid, the strip beside the tracker blocked; routing, ECO, GDS and views
+     - -229.7
+     - -14,839.3
+     - -56.8
+     - 0
+     - 0
+     - 
+     - r49_top_rebuild.rst
+   * - R54
+     - psu_slice
+     - port registers with the placer, their clock leaves balanced, new grid and gate clusters; stopped in the router's first iteration
+     - -241.6
+     - -78,992.5
+     - -63.4
+     - 1,701
+     - 
+     - 
+     - r46_slice_port_edges.rst
+   * - S53
+     - kohatu_psu
+     - full sign-off run on R49: 23 pass, drc among them; clocks fails on a stale pending row only; slack, electrical, ir, parasitics, levels open
+     - -229.6
+     - -14,780
+     - -56.7
+     - 
+     - 0
+     - 
+     - r49_top_rebuild.rst
+   * - F56
+     - all, flat
+     - flat timing of R49 with R25 and R50, both modes
+     - -207.2
+     - -53,637.5
+     - -58.7
+     - 
+     - 
+     - 
+     - r49_top_rebuild.rst
+   * - C57
+     - all
+     - CI on a clean clone of 3da6515 with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst

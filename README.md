@@ -9,43 +9,48 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R37](runs/kohatu_psu_final.png)
+![kohatu_psu routed, run R49](runs/kohatu_psu_final.png)
 
-The top after routing and its ECO (run R37): the four slices (green) stand
-two by two in the west of the die with the 12 um channels between them, the
-top region is the 30 um strip east of them and the area above the tracker,
-filled with the top's cells and fill (blue), and the tracker holds the
-south-east corner. The die is 577.152 by 230.040 um. Pictures of the routed
-slice and tracker are in runs/.
+The top after routing and its ECO (run R49): the four slices (green) stand
+two by two in the west of the die with the 12 um channels between them
+(hatched: soft placement blockages, which repair buffers may still use), the
+top region is the strip east of them and the area above the tracker, filled
+with the top's cells and fill (blue), and the tracker holds the south-east
+corner; the strip beside it is kept free of the placer's cells like a
+channel. The die is 577.152 by 230.040 um. Pictures of the routed tracker
+(R50) and slice (R25) are in runs/.
 
-**Status: not signed off.** The first full pass is complete: every level is
-routed with no router violation, has its GDS (the top's with the partitions'
-merged) and hand-off views, and has had a whole `signoff run`. No level says
-SIGNOFF PASS.
+**Status: `psu_tracker` is signed off; the slice and the top are not.**
 
-- `psu_tracker` (R37, S38): after the routed database's ECO, 27 checks pass,
-  slack at every corner among them (setup +4.6 ps at SS, hold +4.4 ps at
-  FF), with LVS, static IR (0.215% and 0.201% against 0.4%) and DRC on the
-  36 of its 154 deck windows that its runs draw; the top's run found M4.W.3
-  markers at the tracker's macro-grid vias, which none of those windows
-  holds. The clock slew at TT stays open: 78.4 ps against 60 ps at 14 of
-  5,443 clock pins behind one leaf.
-- `psu_slice` (R25, S26, again S36 on this machine): 24 checks pass, DRC, LVS
-  and routing among them; slack (setup -244.9 ps at SS, hold -43.3 ps at FF),
-  static IR (0.815% and 0.884% on its first grid), clock slew (87.1 ps at TT)
-  and electrical (the `scan_en` tree's slew, left without repair after global
-  route) stay open.
-- `kohatu_psu` (R37, S39): routed on the partitions' views with no overflow,
-  then repaired on extracted parasitics by the ECO stage (slew over the limit
-  at 146 pins in S31, at two after the ECO). S39's open items: the slices'
-  store-port setup (-272.0 ps at SS) and hold (-34.5 ps at FF), `scan_out[0]`
-  28.6 ps late, clock port skew (131.5 ps at SS, at the reset stations) and
-  clock slew (60.6 ps at TT at three pins), and three items whose reason
-  starts with 'tool:' (the ir check's lumped partition current, and
-  parasitics and port buffers on the 2,672 abutted store and acknowledgment
-  ports), for which own checks stand in and pass. Its deck check fails on
-  1,496 markers of one M4 rule at the tracker's macro-grid vias over its
-  SRAMs, which no window of the tracker's own runs drew.
+- `psu_tracker` (R50, S52): **SIGNOFF PASS psu_tracker: 28 passed**, with
+  slack at every corner (setup +5.6 ps at SS, hold +3.8 ps at FF), clock
+  slew 56.8 ps at TT, static drop 0.224% and 0.220% against 0.4%, LVS,
+  routing and the deck (whose judged windows hold 165 of the macro-grid
+  vias' cuts). Its macro-grid vias now have one row of cuts and a 24 nm M4
+  part inside the memories' supply stripes, and its clock gates are split by
+  their flops' half perimeter as well as their count.
+- `psu_slice` (R25, S26, again S36): 24 checks pass, DRC, LVS and routing
+  among them; slack (setup -244.9 ps at SS, hold -43.3 ps at FF), static IR
+  (0.815% and 0.884% on its first grid), clock slew (87.1 ps at TT) and
+  electrical (the `scan_en` tree's slew) stay open. The slice's grid (M5
+  pairs at 1.8 um, 0.251%/0.265% in trial I43), bounded gate clusters,
+  `scan_en` repair and port-register clock balance are in the flow, but no
+  slice built with them has been routed yet: port registers at the pins
+  overflowed global route at the pin edges (R46, R51), and the run that
+  leaves them to the placer (R54) was still routing when this landed.
+- `kohatu_psu` (R49, S53 on R50's tracker and R25's slice): SIGNOFF FAIL,
+  23 checks pass, the deck among them (its 279 judged windows hold 987 of the
+  tracker's macro-grid via cuts, where S39 found 1,496 M4.W.3 markers), and
+  LVS, routing and gatesim. clocks fails only because its pending row still
+  stood with nothing failing under it: the reset stations now stand beside
+  the others in the top region, and port skew and clock slew pass at every
+  corner; the row is gone since this landing. Open on listed items: slack
+  (setup -229.6 ps at SS and hold -56.7 ps at FF at the R25 slice's store
+  inputs, `scan_out[0]` 9.8 ps late), electrical (two pins at 326.6 and
+  325.1 ps against 320 ps), levels (the slice is OPEN), and three items whose
+  reason starts with 'tool:' (the ir check's lumped partition current, 4.081%
+  and 3.927% against the own check's 0.792% and 0.727% spread along the
+  pins; parasitics and port buffers on the 2,672 abutted ports).
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -81,12 +86,13 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | +4.6 ps after the ECO (S24: -26.5 ps in 17 endpoints) | S38 | e51373d |
-| Tracker hold slack at FF | 0 | +4.4 ps | S38 | e51373d |
-| Tracker static IR drop | 0.4% a rail | VDD 0.215%, VSS 0.201% | S24, S38 | e51373d |
-| Tracker clock slew at TT | 60 ps | 78.4 ps at 14 of 5,443 pins | S38 | e51373d |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 of 154 windows but the top's run (S39) finds M4.W.3 at its macro-grid vias, no antenna rules in the kit | S38, S39 | e51373d |
-| Tracker power at TT on the bench workload | recorded | 84.5 mW | S38 | e51373d |
+| Tracker setup slack at SS, routed and extracted | 0 | +5.6 ps (S24: -26.5 ps in 17 endpoints before the ECO stage) | S52 | e30529f |
+| Tracker hold slack at FF | 0 | +3.8 ps | S52 | e30529f |
+| Tracker static IR drop | 0.4% a rail | VDD 0.224%, VSS 0.220% | S52 | e30529f |
+| Tracker clock slew at TT | 60 ps | 56.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S52 | e30529f |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
+| Tracker power at TT on the bench workload | recorded | 84.5 mW | S52 | e30529f |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed | S52 | e30529f |
 | Slice setup slack at SS, routed and extracted | 0 | -245.0 ps, hold -43.3 ps (flow's report) | R25 | b1122e7 |
 | Slice router violations | 0 | 0 after 13 iterations | R25 | b1122e7 |
 | Slice global-route overflow after the clock tree | 0 | 193 tracks | R25 | b1122e7 |
@@ -99,19 +105,19 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Slice DRC, LVS, routing | clean | pass (44 of 220 deck windows judged) | S26 | eade2f1 |
 | Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 87.1 ps, 684 ps on the `scan_en` tree | S26 | eade2f1 |
 | Slice power at TT on the top bench workload | recorded | 40.0 mW | S26 | eade2f1 |
-| Top router violations | 0 | 0 after seven iterations, and 0 after the ECO's four (R30: 0; R27: 621, capped) | R37 | 72fcf78 |
-| Top setup and hold on the partitions' views, extracted | 0 | -271.4 ps and -33.0 ps (flow's report) | R37 | 72fcf78 |
-| Top slack in sign-off | 0 | setup -272.0 ps at SS (775 endpoints), hold -34.5 ps at FF (393), output setup -28.6 ps (`scan_out[0]`) | S39 | 72fcf78 |
-| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 131.5 ps at 43 of 659 port registers (a reset station), 60.6 ps at 3 pins | S39 | 72fcf78 |
-| Top slew at SS | Liberty's and the SDC's limits | worst 339 ps, 2 pins over (S31 before the ECO: 428 ps, 146 pins) | S39 | 72fcf78 |
-| Top DRC, LVS, routing | clean | router 0 violations, LVS and routing pass; deck: 1,496 markers of M4.W.3 at the tracker's macro-grid vias (279 of 1,392 windows) | S39 | 72fcf78 |
-| Top power at TT on the bench workload | recorded | 253.6 mW | S39 | 72fcf78 |
-| Top static IR drop | 1.6% a rail | sign-off 6.09% and 5.79% with each partition's current at one node of each pin (S39, pending as 'tool:'); own check 1.580% and 1.280% with the current spread along the pins (R37) | S39, R37 | 72fcf78 |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.813% (VDD) and 1.973% (VSS), both at `u_slice2`, own check `--top-pins` (R37, S36, S38); the slice's own 0.884% is over its 0.4% share | R37, S39 | 72fcf78 |
-| Top global-route overflow | 0 | 0 (R27: 2,566 tracks with `clk` and `rst_n` over `u_slice2`) | R37 | 72fcf78 |
-| Flat timing, routed levels | setup and hold met | `func` setup -371.3 ps (SS), hold -64.7 ps (FF); `shift` setup +549.8 ps, hold -19.7 ps (FF) | F40 | 72fcf78 |
-| Port-register skew across levels, SS | 60 ps | 203.7 ps, 32 of 38 interfaces over | F40 | 72fcf78 |
-| Partition clock balance at the top | registers within a delay buffer | top 865.2 ps against partitions 834.8 to 873.6 ps (SS plus FF sums) | R27 | b1122e7 |
+| Top router violations | 0 | 0 after seven iterations, and 0 after the ECO's six (R37: 0; R49's first placement overflowed and was stopped) | R49 | 3da6515 |
+| Top setup and hold on the partitions' views, extracted | 0 | -229.7 ps and -56.8 ps (flow's report; R37: -271.4 and -33.0) | R49 | 3da6515 |
+| Top slack in sign-off | 0 | setup -229.6 ps at SS (360 endpoints), hold -56.7 ps at FF (814), output setup -9.8 ps (`scan_out[0]`) | S53 | 3da6515 |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | pass at every corner (S39: 131.5 ps at a reset station, 60.6 ps) | S53 | 3da6515 |
+| Top slew at SS | Liberty's and the SDC's limits | worst 326.6 ps, 2 pins over | S53 | 3da6515 |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS and routing pass, deck passes its 279 windows, 11 of which hold 987 of the tracker's macro-grid via cuts (S39: 1,496 M4.W.3 markers there) | S53 | 3da6515 |
+| Top power at TT on the bench workload | recorded | 252.0 mW | S53 | 3da6515 |
+| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins (R37: 1.580%, 1.280%) | S53, R49 | 3da6515 |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.293% (VDD) and 1.468% (VSS), both at `u_slice2`, own check `--top-pins` with S53, S36 and S52; the slice's own 0.884% is over its 0.4% share | R49, S53 | 3da6515 |
+| Top global-route overflow | 0 | 0 (first placement of R49: 2,833 tracks at the tracker's corner, before the strip beside it was blocked) | R49 | 3da6515 |
+| Flat timing, routed levels | setup and hold met | `func` setup -207.2 ps (SS), hold -58.7 ps (FF); `shift` setup +559.3 ps, hold -13.5 ps (FF) | F56 | 3da6515 |
+| Port-register skew across levels, SS | 60 ps | 83.8 ps, 27 of 38 interfaces over | F56 | 3da6515 |
+| Partition clock balance at the top | registers within a delay buffer | top 833.9 ps against partitions 840.2 to 858.9 ps (SS plus FF sums) | R49 | 3da6515 |
 
 The runs and the commit of the flow and RTL that each used are in
 runs/runs.rst.
@@ -143,7 +149,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants at every level, the slice through placement, early sign-off checks at every level, the floorplan target check, the own checks and each own check on its bad input |
 | `make psu_tracker-route` | one level through one stage (stages: synth, floorplan, pdn, global, place, groute, cts, route, eco where the level has ECO settings, final, gds, abstract) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of every level; the SDC is constraints/LEVEL.sdc |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (each in a session of its own), netlist, SPEF under each corner's name (one extraction: the kit has one set of rules) and the SDC of each mode, of every level; doc/integration.rst says what each is |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level (minutes to an hour; `make signoff` runs all three) |
 | `scripts/check_implementation.sh` | utilization, SLVT share, IR split, bench latencies and unknowns after reset |
 | `scripts/scan_shift.sh LEVEL NETLIST...` | shifts a pattern through every scan chain of a netlist (`SCAN_JOBS=N`: one process a chain) |
@@ -163,90 +169,87 @@ records.
 
 ## What was run and what was not
 
-- Whole `signoff run` at every level. The tracker four times (S15, S24, S35
-  as a rebuild, S38 after its ECO), the slice twice (S26, S36 as a rebuild),
-  the top once to the end (S39, on R37). The top's earlier runs did not end:
-  S29 (on R27) was stopped in its deck check after 118 of 279 windows, and
-  S31 (on R30) was cut off when its machine was shut down; their records
-  give what they printed. S39's verdict is SIGNOFF FAIL: 22 checks pass, and drc fails on 1,496
-  markers of one rule (M4.W.3) at the tracker's macro-grid vias over its
-  SRAMs, where the tracker's own runs drew no deck window; ir, parasitics, slack,
-  clocks, electrical and levels are open on listed items.
+- Whole `signoff run` at every level. The tracker six times (S15, S24, S35
+  as a rebuild, S38 after its ECO, S47 on R42, S52 on R50, which says
+  SIGNOFF PASS), the slice twice (S26, S36 as a rebuild), the top twice to
+  the end (S39 on R37, S53 on R49). S53 took 36 minutes at -j 8; its verdict
+  and items are in runs/r49_top_rebuild.rst.
 - Every level was built again by `make` from committed files on a new
-  machine (R34): every stage figure and both partitions' sign-off figures
-  came out as before (S35, S36, whose record checks passed), so the flow
-  repeats at a fixed thread count.
-- The ECO stage (`flow/eco.sh`) runs for the tracker (setup) and the top
-  (electrical and setup), from the routed database, and the final stage
-  starts from its result (E33, R37). The slice has no ECO settings: a
-  scratch trial of an electrical ECO on the slice went to 12 router
-  violations in 13 iterations and was stopped (E33).
-- Flat timing ran on the routed levels in both modes on R27 (F28) and R30
-  (F30): on R30 in `func` setup -296.5 ps at SS in 1,019 endpoints and hold
-  -66.9 ps at FF in 2,917, the worst across a partition boundary; in `shift`
-  setup +556.4 ps and hold -18.9 ps in 65 endpoints. The port-register skew
-  check failed 33 of 38 interfaces against 60 ps (worst 174.6 ps, F30), and
-  the bus plan table was written from R30 (F30). On R37 (F40): `func` setup
-  -371.3 ps at SS in 1,043 endpoints and hold -64.7 ps at FF in 2,943;
-  `shift` setup +549.8 ps and hold -19.7 ps in 79; port skew 32 of 38
-  interfaces over, worst 203.7 ps; the bus plan table is now written from R37
-  and F40.
-- Static drop at the top: sign-off's ir check draws each partition's current
-  at one node of each pin shape and reads 6.09% and 5.79% (S39, pending as
-  'tool:'). The own drop check (`scripts/check_top_ir.sh`) spreads it along
-  the partitions' M6 pins and reads 1.580% and 1.280% on R37 against 1.6%,
-  and fails at 7.855% with a tracker of 420 mW (tests/cases). The IR split
-  (`scripts/check_ir_split.py --top-pins`, with the own check's drop at each
-  partition's pins) passes on R37 with S36 and S38: worst 1.813% on VDD and
-  1.973% on VSS, both at `u_slice2`, against 2%; on the sign-off reports alone it fails on the
-  lumped top figure. It is not part of `scripts/check_implementation.sh` yet.
-- The abutted-port check (`scripts/check_abutted_ports.sh`) passed all 2,672
-  store and acknowledgment ports of R37, as many as the ports that S39
-  finds without a buffer and the nets without parasitics (the names that S39
-  prints are among them; the two lists were not compared in full); it fails on
-  its bad cases in CI. S31's one port more (2,673, on R30) was not
-  identified.
+  machine (R34), and every stage figure came out as before, so the flow
+  repeats at a fixed thread count. In this pass the tracker was rebuilt twice
+  from its grid (R42, R50) and the top once from its floorplan (R49); the
+  slice was rebuilt four times from synthesis in a second checkout and each
+  run was stopped (R46, R48, R51, R54; runs/r46_slice_port_edges.rst).
+  R49 was built with `make -o` on the partitions' hand-off targets, because
+  the flow's later edits would otherwise have rebuilt the tracker from its
+  tree stage; the tracker's stages that R50 ran are those of commit e30529f.
+- The ECO stage runs for the tracker (electrical and setup) and the top
+  (electrical and setup). The slice has none: its ECO settings were added
+  with the port registers at the pins and taken out again with them.
+- Scratch trials, on copies of routed layouts with sign-off's own drop
+  scripts or the own drop check: the slice's grid (I43) and the top's grid
+  (I48). Trials of the slice's port-register placement and clocking from
+  placement to the tree (E44) and of the top's reset stations to a trial
+  global route (E45) ran in a scratch checkout of the flow.
+- Flat timing on R49 with R25's slice and R50's tracker (F56): `func` setup
+  -207.2 ps at SS in 934 endpoints and hold -58.7 ps at FF in 2,841; `shift`
+  setup +559.3 ps and hold -13.5 ps in 37. The port-register skew check
+  failed 27 of 38 interfaces against 60 ps (worst 83.8 ps, inside the R25
+  slice's store port), and the bus plan table is written from R49 and F56.
+- Static drop at the top: sign-off's ir check reads 4.081% and 3.927% on R49
+  (S53, pending as 'tool:'; 6.09% and 5.79% on the old grid in S39). The own
+  drop check (`scripts/check_top_ir.sh`) spreads each partition's current
+  along its M6 pins and reads 0.792% and 0.727% on R49 (1.580% and 1.280% on
+  R37, before the grid of I48); it fails at 7.855% with a tracker of 420 mW
+  (tests/cases). The IR split (`scripts/check_ir_split.py --top-pins`) passes
+  on R49 with S53, S36 and S52: worst 1.293% on VDD and 1.468% on VSS, both
+  at `u_slice2` (R37: 1.813% and 1.973%), with the R25 slice's own 0.815% and
+  0.884% still over its 0.4% share.
+- The abutted-port check passed all 2,672 store and acknowledgment ports of
+  R49, as many as S53 finds without a buffer and without parasitics.
 - The own checks were each seen to fail on their bad input, and CI runs those
-  cases, but the drop check, which needs a routed top, was seen to fail here
-  only. Utilization and SLVT share run in CI on the placed slice only.
-- The scan shift simulation (`scripts/scan_shift.sh`, now one process a
-  chain with `SCAN_JOBS`) passed on the routed netlists of the slice (R25)
-  and of the repaired tracker (R37), and on the top's routed netlist of R37
-  with both partitions' (eight chains, one process each, 37 minutes; the top's
-  flops behind the partition chains). It is zero-delay and is not in
-  CI.
+  cases (C57 on 3da6515: 14 of 14 passed), but the drop check, which needs a
+  routed top, was seen to fail here only. Utilization and SLVT share run in
+  CI on the placed slice only.
+- The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
+  netlists of R25 (slice), R37 (tracker and top); it was not run on R50's
+  tracker or R49's top in this pass. It is zero-delay and is not in CI.
 
 ## Open items
 
-- Slice timing: setup -244.9 ps at the store inputs and -155.8 ps at
-  `out_valid`, hold -43.3 ps at the store inputs (S26, S36). The port
-  registers stand before the mean clock arrival at SS and after it at FF, so
-  hold buffers at the crowded west edge cost setup. The top's worst setup and
-  hold paths are these same store inputs. The next pass clocks the port
-  registers for both corners.
-- Slice grid: 0.815% and 0.884% of drop (S26, S36); the tracker's second
-  grid (I21) is to be applied to the slice.
-- Slice electrical: the `scan_en` buffer tree's slew (684 ps) and two
-  capacitance misses, left by the routing without repair; an electrical ECO
-  of the slice (E33) is the next step, and `scan_in[0]` has no buffer.
-- Clock slew at TT: 87.1 ps in the slice, 78.4 ps in the tracker and 60.6 ps
-  at the top against 60 ps, at a few leaves; the flow gives the tree builder
-  no transition limit yet.
-- Top clock port skew: the reset stations stand in the middle channel behind
-  wire repeaters and are clocked 131.5 ps after the port registers' mean at
-  SS (S39); placing them in the strip (R32) overflowed global route at the
-  tracker's north-west corner and is not analysed.
-- Top output setup: `scan_out[0]` and `scan_out[1]` come from the reset
-  stations at the ends of chains 0 and 1, 28.6 ps late (S39), and two pins
-  stay over the slew limit after the ECO (339.3 and 324.8 ps against 320).
-- Store-port hold at the top: the store and acknowledgment port nets abut the
-  partition pins and take no buffer at the top; the slice's own port budget
-  needs a hold window on its store inputs.
-- Deck at the tracker's macro grid: 1,496 markers of M4.W.3, found by the
-  top's run (S39), at the M4 to M5 power vias over the tracker's register
-  files and armed table (their M4 part is 0.096 um tall, as the macros' M4
-  supply stripes are, which the width table forbids). The tracker's grid
-  needs an allowed via, and its own runs drew no deck window with one.
+- Slice timing at its store inputs: the input may change at the mean clock
+  arrival (a minimum budget of 0, which the top's store ports inherit from
+  the specification's limit) and the 5% derates take about 17 ps at FF from
+  the register's and the reference's clock paths, so hold costs two or three
+  buffers an input, about 2,000 in all, and those buffers crowd the west
+  edge. With them the store inputs miss setup (-244.9 ps in S26). Held at
+  their pins, the port registers overflowed global route at both pin edges
+  (R46 packed: 10,217 tracks; R51 spread over 40 um: 2,949); clocking the
+  store registers early was tried two ways and reached neither goal (E44).
+  `out_valid` (-155.8 ps) leaves a register that the placer puts 176 um from
+  its pin. The slice's next routed database is R54 (port registers with the
+  placer, their clock leaves balanced), which had 1,701 tracks of overflow at
+  global route when this landed.
+- Slice drop, clock slew and `scan_en` slew: fixed in the flow (1.8 um M5
+  pairs, gate clusters bounded by half perimeter, `scan_en` repaired with its
+  case lifted), not yet on a routed slice; `scan_in[0]` still has no port
+  buffer, because the scan ports get their first load only when the chains are
+  stitched, after the port buffers are placed.
+- The slice's ECO stage was set up and left out again with the port
+  registers; an electrical ECO trial went to 12 router violations in 13
+  iterations (E33).
+- Top (S53): the slices' store-port setup (-229.6 ps) and hold (-56.7 ps),
+  which follow the slice's port registers; the partition clock balance
+  overshoots by up to one delay buffer (slices 17 to 25 ps of SS-plus-FF
+  sum after the top's registers in R49), which adds to that hold;
+  `scan_out[0]` 9.8 ps late from `u_slice0`'s chain; two slew pins after the
+  ECO.
+- Flat timing and the bus plan (F56): `func` setup -207.2 ps (put stream 1
+  through `u_slice3`'s feedthrough), the entries and feedthroughs of store
+  ports 2 and 3 at -139 ps, hold -58.7 ps; port-register skew over 60 ps at
+  27 of 38 interfaces, worst inside the R25 slice's store port (83.8 ps).
+  The feedthrough band is read on M1 to M5 or M6, not on the M4 and M6 tracks
+  that the specification plans; building it as planned is not started.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
