@@ -134,7 +134,7 @@ runs/runs.rst.
 | designs/, signoff/ | design descriptions, sign-off configurations per level and the open items (signoff/pending) |
 | scripts/ | CI script, the project's own checks, scan shift simulation, port skew check, bus plan generator |
 | tests/cases/ | bad inputs that each own check must refuse |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes for the NIC, bus plan |
 | runs/ | run table, run records, layout pictures, sign-off figures (signoff.csv) |
 
 ## Tools and commands
