@@ -127,3 +127,11 @@ the entries and feedthroughs of store ports 2 and 3 (-139.1 and -137.0 ps)
 and put stream 0 (-129.4 ps); update port 1 is now +50.7 ps (F40: -3.2 ps).
 The abutted-port check (``scripts/check_abutted_ports.sh``) passed all 2,672
 store and acknowledgment ports of R49.
+
+R49 read the slice's scan report (``build/psu_slice/reports/scan_chains.txt``)
+as R46's tree stage had last written it: its chain lengths and parities equal
+R25's (1,994, 1,994, 1,994, 1,993), which is what the stitching uses, but the
+first and last flop names that the top's scan report prints for the slice
+chains are R46's, not those of R25's netlist. The top's chains 0 to 3 now
+hold no flop of the top's own, since the reset stations moved beside the
+tracker's chains: 7,975 flops each, then 2,722, 1,708, 1,708 and 56.
