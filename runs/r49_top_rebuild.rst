@@ -35,8 +35,9 @@ stopped. With the strip kept free (0 cells there), R49:
      - 4,394, 1,269, 821, 80, 14, 14, 0 (28 min)
    * - Partition clock balance, sums of SS late and FF early (ps)
      - top 865.2, partitions 834.8 to 873.6
-     - top 833.9, slices 851.1 to 858.9, tracker 840.2; one delay buffer
-       in front of the top's tree and two or three before each slice pin
+     - top 868.0, slices 877.2 to 888.1, tracker 873.9 (the target); four
+       delay buffers in front of the top's tree and three before each slice
+       pin
    * - ECO
      - 27 buffers, 35 resized, 143 nets
      - 17 cells new or resized, 42 nets; router 1,207, 85, 66, 7, 7, 0 (19
@@ -85,9 +86,10 @@ S53, the top's full sign-off run on R49 (``--record``, -j 8, 36 min)::
 
 The via count comes from the layer 45 shapes of 0.216 by 0.024 um in the
 windows' GDS that S53 wrote. The hold at the store inputs is worse than
-S39's: the slices' clock pins now come 17 to 25 ps (SS-plus-FF sum) after
-the top's registers, one delay buffer's overshoot of the partition clock
-balance, and the store nets take no buffer at the top.
+S39's: the slices' registers now come 9 to 20 ps (SS-plus-FF sum, placement
+parasitics) after the top's, within the balance's tolerance of 20 ps, where
+in R37 the top's stood after theirs, and the store nets take no buffer at
+the top.
 
 Own checks on R49: the top's drop with each partition's current spread
 along its M6 pins (``scripts/check_top_ir.sh``, S53's power) passes at

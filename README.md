@@ -117,7 +117,7 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Top global-route overflow | 0 | 0 (first placement of R49: 2,833 tracks at the tracker's corner, before the strip beside it was blocked) | R49 | 3da6515 |
 | Flat timing, routed levels | setup and hold met | `func` setup -207.2 ps (SS), hold -58.7 ps (FF); `shift` setup +559.3 ps, hold -13.5 ps (FF) | F56 | 3da6515 |
 | Port-register skew across levels, SS | 60 ps | 83.8 ps, 27 of 38 interfaces over | F56 | 3da6515 |
-| Partition clock balance at the top | registers within a delay buffer | top 833.9 ps against partitions 840.2 to 858.9 ps (SS plus FF sums) | R49 | 3da6515 |
+| Partition clock balance at the top | registers within a delay buffer | top 868.0 ps against partitions 873.9 to 888.1 ps (SS plus FF sums, placement parasitics) | R49 | 3da6515 |
 
 The runs and the commit of the flow and RTL that each used are in
 runs/runs.rst.
@@ -240,8 +240,8 @@ records.
   iterations (E33).
 - Top (S53): the slices' store-port setup (-229.6 ps) and hold (-56.7 ps),
   which follow the slice's port registers; the partition clock balance
-  overshoots by up to one delay buffer (slices 17 to 25 ps of SS-plus-FF
-  sum after the top's registers in R49), which adds to that hold;
+  leaves the slices' registers 9 to 20 ps of SS-plus-FF sum after the top's
+  (R49, placement parasitics), which adds to that hold;
   `scan_out[0]` 9.8 ps late from `u_slice0`'s chain; two slew pins after the
   ECO.
 - Flat timing and the bus plan (F56): `func` setup -207.2 ps (put stream 1
