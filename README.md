@@ -37,7 +37,9 @@ channel. The die is 577.152 by 230.040 um. Pictures of the routed tracker
   `scan_en` repair and port-register clock balance are in the flow, but no
   slice built with them has been routed yet: port registers at the pins
   overflowed global route at the pin edges (R46, R51), and the run that
-  leaves them to the placer (R54) was still routing when this landed.
+  leaves them to the placer (R54, 1,701 tracks of overflow) was stopped in
+  its router's first iteration to free the machine for the top's sign-off
+  run.
 - `kohatu_psu` (R49, S53 on R50's tracker and R25's slice): SIGNOFF FAIL,
   23 checks pass, the deck among them (its 279 judged windows hold 987 of the
   tracker's macro-grid via cuts, where S39 found 1,496 M4.W.3 markers), and
