@@ -229,9 +229,9 @@ records.
   (R46 packed: 10,217 tracks; R51 spread over 40 um: 2,949); clocking the
   store registers early was tried two ways and reached neither goal (E44).
   `out_valid` (-155.8 ps) leaves a register that the placer puts 176 um from
-  its pin. The slice's next routed database is R54 (port registers with the
-  placer, their clock leaves balanced), which had 1,701 tracks of overflow at
-  global route when this landed.
+  its pin. R54 (port registers with the placer, their clock leaves
+  balanced) had 1,701 tracks of overflow at global route and was stopped in
+  the router's first iteration.
 - Slice drop, clock slew and `scan_en` slew: fixed in the flow (1.8 um M5
   pairs, gate clusters bounded by half perimeter, `scan_en` repaired with its
   case lifted), not yet on a routed slice; `scan_in[0]` still has no port
