@@ -677,3 +677,13 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - C58
+     - all
+     - CI on a clean clone of 6057358 with an empty HOME: 14 of 14 passed (later commits change records, README and pending rows only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst

@@ -210,7 +210,7 @@ records.
 - The abutted-port check passed all 2,672 store and acknowledgment ports of
   R49, as many as S53 finds without a buffer and without parasitics.
 - The own checks were each seen to fail on their bad input, and CI runs those
-  cases (C57 on 3da6515: 14 of 14 passed), but the drop check, which needs a
+  cases (C57 on 3da6515 and C58 on 6057358: 14 of 14 passed each), but the drop check, which needs a
   routed top, was seen to fail here only. Utilization and SLVT share run in
   CI on the placed slice only.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
