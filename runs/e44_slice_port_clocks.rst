@@ -28,7 +28,7 @@ What the paths showed (S26, and a probe of R25's routed slice)
   -10.7 ps (down to -51.2). At FF: store +11.4, grant -25.7, put -9.0 ps.
 
 Port budgets count from the mean clock arrival at all the registers (the
-sign-off SDC helper picks the register nearest that mean as its reference
+sign-off SDC procedure at_mean_arrival picks the register nearest that mean as its reference
 pin), so a late store register needs hold delay at its input and an early
 grant register loses setup. The 5% derates on the reference's and the
 register's clock paths cost about 10% of the latency on top, in both
