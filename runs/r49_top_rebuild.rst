@@ -137,3 +137,8 @@ first and last flop names that the top's scan report prints for the slice
 chains are R46's, not those of R25's netlist. The top's chains 0 to 3 now
 hold no flop of the top's own, since the reset stations moved beside the
 tracker's chains: 7,975 flops each, then 2,722, 1,708, 1,708 and 56.
+
+The scan shift simulation (``scripts/scan_shift.sh``, six processes, 28
+minutes) passed all eight chains on the routed netlists of R49, R25 (slice)
+and R50 (tracker): chains 0 to 3 of 7,975 flops deliver the pattern
+inverted, as their odd length gives, and chains 4 to 7 true.
