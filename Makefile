@@ -122,7 +122,7 @@ $(1)-groute: $(1)-place
 
 $(1)-cts: $(1)-place
 	@LEVEL=$(1) $$(STAGE) $(1) cts \
-	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/port_clocks.tcl flow/$(1)/settings.tcl \
+	  "$$(COMMON) flow/cts.tcl flow/clock_gates.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/port_clocks.tcl flow/port_hold.tcl flow/$(1)/settings.tcl \
 	  $$(closure_$(1)) $$(branches_$(1)) constraints/$(1).sdc build/$(1)/4_place.odb $$(blocks_$(1)) $$(chains_$(1))" \
 	  "build/$(1)/5_cts.odb" \
 	  $$(OPENROAD) flow/cts.tcl

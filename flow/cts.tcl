@@ -255,6 +255,13 @@ report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 \
   -format full_clock_expanded > $out/reports/cts_tree_setup.txt
 write_stage 5_0_tree
 
+# a level may give the inputs whose data may change at the mean clock arrival
+# one sized hold cell each, ahead of the timing repair
+if {[info exists port_hold_ports]} {
+  source flow/port_hold.tcl
+  place_port_hold_cells $port_hold_ports $port_hold_margin $port_hold_guard $out/reports/port_hold.txt
+}
+
 # timing repair
 repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
 # a level may free hold buffer cells that the dont-use list bars

@@ -660,8 +660,19 @@ proc scan_stitch::run {} {
       $tail connect $entry
       set start [pin_location $tail]
     } else {
-      set entry [$port getNet]
+      # the scan input gets its port buffer here, since the port had no load
+      # when the ports were buffered: the slice's scan_in[0] met its first
+      # flop straight from the pin (run S26)
       set start [pin_location $port]
+      set entry [odb::dbNet_create $block "scan_in_buffered_$k"]
+      set input [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "scan_in_buffer_$k"]
+      set core [$block getCoreArea]
+      $input setLocation \
+        [expr {min(max(int([lindex $start 0]), [$core xMin]), [$core xMax] - [[$input getMaster] getWidth])}] \
+        [expr {min(max(int([lindex $start 1]), [$core yMin]), [$core yMax] - [[$input getMaster] getHeight])}]
+      $input setPlacementStatus PLACED
+      [$input findITerm A] connect [$port getNet]
+      [$input findITerm Y] connect $entry
     }
     set sequence [avoid_first_stage_end [order $flops $start $end]]
     set net $entry

@@ -13,3 +13,12 @@ set hold_margin 0
 # electrical repair. It may move repair buffers 60 um across and 30 um along
 # the edge, in the tree and the routing stages.
 set repair_displacement {60 30}
+
+# the store inputs may change at the mean clock arrival, so their port
+# registers need some 35 ps of data delay at FF. Each gets one sized delay
+# cell (flow/port_hold.tcl) in place of the two or three BUFx2 that the hold
+# repair chose, which crowded the west edge: on R46's tree (trial E59) 655 cells took hold
+# from -44.6 ps to -3.6 ps with setup at -19.2 ps worst and +25.6 ps median.
+set port_hold_ports {in_beat* in_valid in_signal}
+set port_hold_margin 15.0
+set port_hold_guard 15.0

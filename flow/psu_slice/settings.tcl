@@ -28,6 +28,13 @@ set slot_pitch 0.096
 # within 10 um of the edge they overflowed global route by 10,217 tracks (run
 # R46), and spread over 40 um with the store inputs' hold buffers by 2,949
 # (run R51)
+# out_valid and out_next_valid are the exception: their registers drive only
+# their pins, and left to the placer out_valid's stood 176 um from its pin
+# among the grant logic (run S26, -155.8 ps of output setup at SS), so those
+# two are held within 10 um of the east edge through global placement
+set port_register_ports {out_valid out_next_valid}
+set port_register_depth 10.0
+set port_register_pitch 0.0
 set top_routing_layer M6
 set place_density 0.60
 set cell_padding 1
