@@ -69,7 +69,14 @@ if {"electrical" in $eco_repairs} {
   foreach {port value} $repair_case_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  # a level may repair nets within a margin of the limits (percent), since the
+  # repair reads the old wires' extraction and the rerouted nets come out
+  # somewhat different
+  if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  } else {
+    repair_design
+  }
   foreach {port value} $repair_case_ports {
     set_case_analysis $value [get_ports $port]
   }

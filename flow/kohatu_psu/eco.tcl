@@ -9,3 +9,8 @@ set eco_repairs {electrical setup}
 set eco_setup_margin 5
 # scan_en is under case analysis in the flow's mode; its tree is repaired too
 set repair_case_ports {scan_en 0}
+# S53 left two egress put-select inputs at 326.6 and 325.1 ps against 320 ps,
+# on nets from u_slice3's feedthrough outputs that the ECO's repair had
+# passed on the old wires' extraction: nets within 10% of the limits are
+# repaired as well
+set eco_slew_margin 10
