@@ -158,6 +158,15 @@ place_edge_pins $transmit_m6 M6 east [expr {$transmit_y + 0.096}] 0.192
 # stand. A pin over a partition lies inside its blockage on M1 to M6: with
 # both at the middle of the die, over u_slice2, the reset and the clock were
 # routed across the slice with no track to use (run R27).
-place_edge_pins {clk} M5 north [snap_down [expr {($slice_width + $column_x) / 2}] 0.192] 0.192
-set north [lmap port [concat [get_ports rst_n] [get_ports {h*}] [get_ports scan_*]] {get_full_name $port}]
+set clock_x [snap_down [expr {($slice_width + $column_x) / 2}] 0.192]
+place_edge_pins {clk} M5 north $clock_x 0.192
+# chains 0 and 1 end in u_slice0's and u_slice1's own chains, whose scan
+# outputs stand on the middle channel at the slices' south-edge centre: their
+# scan outputs sit beside the clock over the channel between the columns,
+# where over the top region the wire ran some 470 um and scan_out[0] missed
+# its budget by 9.8 ps (S53)
+place_edge_pins {scan_out[0]} M5 north [expr {$clock_x - 0.768}] 0.192
+place_edge_pins {scan_out[1]} M5 north [expr {$clock_x + 0.768}] 0.192
+set north [lmap port [concat [get_ports rst_n] [get_ports {h*}] [get_ports {scan_en scan_in*}] \
+  [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]] {get_full_name $port}]
 place_edge_pins $north M5 north [expr {$strip_x + 1.0}] 0.192
