@@ -132,6 +132,10 @@ proc place_port_hold_cells {patterns margin guard report} {
     puts $channel "round $round: sizes [join [lmap m $::port_hold_sizes n $sizes {string cat [string range $m 0 2] " " $n}] {, }], $grown grown"
     if {$grown == 0} break
   }
+  # the last round's larger cells are legalized, and the parasitics estimated
+  # again for the repair that follows
+  detailed_placement
+  estimate_parasitics -placement
   set after_hold {}
   set after_setup {}
   dict for {key entry} $cells {
