@@ -136,6 +136,9 @@ proc place_port_hold_cells {patterns margin guard report} {
   # again for the repair that follows
   detailed_placement
   estimate_parasitics -placement
+  # the supplies are joined first: global_connect passes over a dont_touch
+  # instance, which left R60's 658 cells unpowered
+  global_connect
   set after_hold {}
   set after_setup {}
   dict for {key entry} $cells {
