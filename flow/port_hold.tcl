@@ -132,13 +132,13 @@ proc place_port_hold_cells {patterns margin guard report} {
     puts $channel "round $round: sizes [join [lmap m $::port_hold_sizes n $sizes {string cat [string range $m 0 2] " " $n}] {, }], $grown grown"
     if {$grown == 0} break
   }
-  # the last round's larger cells are legalized, and the parasitics estimated
-  # again for the repair that follows
+  # the supplies are joined before the cells are kept from the resizer, since
+  # global_connect passes over a dont_touch instance (R60 left 1,316 supply
+  # pins unconnected); then the last round's larger cells are legalized and
+  # the parasitics estimated again for the repair that follows
+  global_connect
   detailed_placement
   estimate_parasitics -placement
-  # the supplies are joined first: global_connect passes over a dont_touch
-  # instance, which left R60's 658 cells unpowered
-  global_connect
   set after_hold {}
   set after_setup {}
   dict for {key entry} $cells {
