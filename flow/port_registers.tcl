@@ -233,3 +233,62 @@ proc move_registers_to {items} {
   puts "moved registers: $moved"
   return $moved
 }
+
+# the gates that a listed input reaches first, through its port buffer, moved
+# after global placement to the centre of their own loads, for the detailed
+# placer to legalize. The slice's grant selects the output buffer's next
+# state, and the placer put its multiplexer among the early select inputs:
+# in R60 the head gate's enable mux stood at (46, 105) um, 150 um west of the
+# grant pin at (198, 65) and as far from the 38 gate clones it drives (x 138
+# to 195 um), and the path missed by 50.9 ps after the tree.
+proc move_port_cones {patterns} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set match 1 }
+    }
+    if {!$match || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    # the port buffer's output net, or the port's own net without one
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|BUF|TAP)} [$master getName]]} continue
+      set xs {}
+      set ys {}
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] found x y
+            if {$found} {
+              lappend xs $x
+              lappend ys $y
+            }
+          }
+        }
+      }
+      if {[llength $xs] == 0} continue
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "moved port cone cells: $moved"
+  if {$moved == 0} {
+    error "port cones: nothing moved for $patterns"
+  }
+  return $moved
+}
