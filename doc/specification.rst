@@ -587,14 +587,40 @@ enable and test enable, and their test enables get a buffer tree of their own.
 
 A port budget counts from the mean clock arrival at all the registers of the
 level, so a port register clocked after that mean needs hold delay at its
-input, and one clocked before it loses setup. The slice's store and put
-registers therefore stand at their pins (placed there before global
-placement and held while the placer works), and after the tree is built
-each leaf driver of a port register that arrives early against the mean,
-on the sum of the slow corner's late and the fast corner's early arrival, gets
-delay buffers in front of it until it is within 15 ps of that mean (run
-E44). On R25's tree the store registers had stood a median 17 ps after the
-mean of the port registers at SS and the grant registers 34 ps before it.
+input, and one clocked before it loses setup. After the tree is built, each
+leaf driver of a port register that arrives early against the mean, on the
+sum of the slow corner's late and the fast corner's early arrival, gets delay
+buffers in front of it until it is within 15 ps of that mean (run E44). On
+R25's tree the store registers had stood a median 17 ps after the mean of
+the port registers at SS and the grant registers 34 ps before it.
+
+The slice's port registers are left to the placer. Held at their pins
+through global placement, the store and put registers with the store
+inputs' hold buffers overflowed global route at the pin edges (runs R46 and
+R51). Two are held within 10 um of the east edge: ``out_valid`` and
+``out_next_valid``, whose registers drive only their pins, and whose
+register the placer had put 176 um from its pin among the grant logic (run
+S26).
+
+The store inputs may change at the mean clock arrival, so at FF their port
+registers need some 35 ps of data delay: the register's late and the
+reference's early clock path (5% derates each), 8 ps of hold uncertainty and
+the flop's hold time, against 14 ps from the port buffer. Timing repair gave
+each input two or three BUFx2, some 2,000 in all, and those crowded the west
+edge. Each store register therefore gets one delay cell of the kit's HB
+family in front of its D pin once the tree is built, the smallest whose fast
+delay lifts hold to 15 ps while setup at SS keeps 15 ps, and the cells are
+kept from the resizer (``flow/port_hold.tcl``). On R60's tree the 658 cells
+took the store inputs' hold from -51.4 ps to -9.3 ps (median +3.4 ps), with
+setup at +12.9 ps or better, and the hold repair that follows placed 1,217
+buffers in the whole slice (R54: 2,734).
+
+The grant arrives 420 ps into the cycle and selects the output buffer's
+next state. The gates that it reaches first are moved after global
+placement to the centre of their own loads: the placer had put the head
+gate's enable multiplexer among the early select inputs, 150 um from the
+grant pin and as far from the 38 gate clones it drives (R60, -50.9 ps after
+the tree).
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree,
 because a macro tree clocks the SRAMs early and adds to the hold repair at

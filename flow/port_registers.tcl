@@ -243,6 +243,7 @@ proc move_registers_to {items} {
 # to 195 um), and the path missed by 50.9 ps after the tree.
 proc move_port_cones {patterns} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set moved 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -251,39 +252,53 @@ proc move_port_cones {patterns} {
       if {[string match $pattern $name]} { set match 1 }
     }
     if {!$match || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    # the port buffer's output net, or the port's own net without one
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm Y] getNet]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|BUF|TAP)} [$master getName]]} continue
-      set xs {}
-      set ys {}
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lassign [$load getAvgXY] found x y
-            if {$found} {
-              lappend xs $x
-              lappend ys $y
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set pin_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    # the port buffer and the buffers that global placement's repair put
+    # behind it stand at the pin; the first gates beyond them at the centre
+    # of their loads
+    set frontier [list [$bterm getNet]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[dict exists $seen [$inst getName]]} continue
+          dict set seen [$inst getName] 1
+          set master [$inst getMaster]
+          if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]} continue
+          if {[string match BUF* [$master getName]]} {
+            $inst setLocation $pin_x $pin_y
+            $inst setPlacementStatus PLACED
+            incr moved
+            lappend next [[$inst findITerm Y] getNet]
+            continue
+          }
+          set xs {}
+          set ys {}
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] found x y
+                if {$found} {
+                  lappend xs $x
+                  lappend ys $y
+                }
+              }
             }
           }
+          if {[llength $xs] == 0} continue
+          $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+          $inst setPlacementStatus PLACED
+          incr moved
         }
       }
-      if {[llength $xs] == 0} continue
-      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr moved
+      set frontier $next
     }
   }
   puts "moved port cone cells: $moved"
