@@ -176,3 +176,9 @@ signoff: all
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || exit 1; \
 	done
+
+# the README's layout picture, rendered from the top's final GDS by metal
+# cover (scripts/render_layout.py); committed under runs/ with the run named
+.PHONY: picture
+picture: kohatu_psu-gds
+	$(PYTHON_EXE) scripts/render_layout.py build/kohatu_psu/6_final.gds runs/kohatu_psu_layout.png 1000
