@@ -616,11 +616,12 @@ setup at +12.9 ps or better, and the hold repair that follows placed 1,217
 buffers in the whole slice (R54: 2,734).
 
 The grant arrives 420 ps into the cycle and selects the output buffer's
-next state. The gates that it reaches first are moved after global
-placement to the centre of their own loads: the placer had put the head
-gate's enable multiplexer among the early select inputs, 150 um from the
-grant pin and as far from the 38 gate clones it drives (R60, -50.9 ps after
-the tree).
+next state: the read pointer's 17 select copies, the head gate's 41 clones
+and the output buffer's counters. Its cone is the slice's worst path after
+global route (R60: -196.5 ps at SS). Moving the cone's first gates to the
+centre of their loads after global placement (run R61) did not improve it at
+global route, and is not in the flow; the miss and the ways to close it are
+in the run record r60_slice_hold_cells.
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree,
 because a macro tree clocks the SRAMs early and adds to the hold repair at

@@ -8,11 +8,6 @@ if {[info exists moved_registers]} {
   source flow/port_registers.tcl
   move_registers_to $moved_registers
 }
-# and the first gates behind named late inputs
-if {[info exists moved_port_cones]} {
-  source flow/port_registers.tcl
-  move_port_cones $moved_port_cones
-}
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 estimate_parasitics -placement

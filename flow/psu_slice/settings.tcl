@@ -35,10 +35,6 @@ set slot_pitch 0.096
 set port_register_ports {out_valid out_next_valid}
 set port_register_depth 10.0
 set port_register_pitch 0.0
-# the grant arrives 420 ps into the cycle and selects the output buffer's next
-# state: the gates it reaches first stand at the centre of their own loads
-# (flow/port_registers.tcl, move_port_cones)
-set moved_port_cones {out_grant}
 set top_routing_layer M6
 set place_density 0.60
 set cell_padding 1
