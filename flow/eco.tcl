@@ -141,6 +141,24 @@ set channel [open $out/reports/eco.txt a]
 puts $channel "$touched cells new or resized, [dict size $nets] nets routed again"
 close $channel
 global_route -end_incremental
+# a level may route every net again from its guides: on the slice's ECO the
+# router stopped twice on pins of untouched flops without an access point
+# (DRT-1231 at SE pins, R60), once also with the nets of the cells beside the
+# changed ones rerouted
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  set channel [open $out/reports/eco.txt a]
+  puts $channel "every net routed again from its guides: $destroyed wires removed"
+  close $channel
+}
 
 filler_placement $fill_cells
 global_connect
