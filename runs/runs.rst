@@ -687,3 +687,43 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - S59
+     - kohatu_psu
+     - ``signoff run --only power,ir,parasitics,electrical`` with signoff 1.6d on R49, its 'tool:' rows tried again: the same 4.081% and 3.927% drop, and the same 2,672 abutted ports without parasitics or a buffer at the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r60_slice_hold_cells.rst
+   * - E59
+     - psu_slice
+     - trial on R46's tree: one sized HB cell for each store register, 655 cells, store hold -44.6 to -3.6 ps, setup -19.2 ps worst
+     - 
+     - 
+     - -3.6
+     - 
+     - 
+     - 
+     - r60_slice_hold_cells.rst
+   * - R60
+     - psu_slice
+     - from synthesis with the store hold cells (1,217 hold buffers after the tree, R54: 2,734); routed, 0 router violations; extracted before its ECO
+     - -227.6
+     - -42,706.4
+     - -22.4
+     - 107, then 101
+     - 0
+     - 
+     - r60_slice_hold_cells.rst
+   * - R61
+     - psu_slice
+     - R60 with the grant's first gates at their loads' centre and the full repair after global route; stopped in the router's first iteration, since global route read no gain
+     - -239.1
+     - -31,649.3
+     - -23.3
+     - 103, then 109
+     - 
+     - 
+     - r60_slice_hold_cells.rst
