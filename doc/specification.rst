@@ -1290,8 +1290,50 @@ allows 1.5 times the limit, which is twice the planned size. The crossbar
 width moves the slice most. Hold repair at the SRAM inputs is the largest
 unknown. At the worst case of five buffers an input it adds about 4,000 cells
 to a slice (792 inputs) and 6,400 to the tracker (1,290 inputs), which the
-size limits still cover. These are planned sizes, and measured counts
-belong in the run records.
+size limits still cover. These were the planned sizes; the measured ones
+follow.
+
+.. list-table:: Measured sizes (cells without taps and fill)
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized at RTL freeze
+     - Routed
+     - Run
+   * - ``psu_slice``
+     - 21,000
+     - 28,456
+     - 32,574 each
+     - R60
+   * - ``psu_tracker``
+     - 19,000
+     - 31,415
+     - 32,754
+     - R50
+   * - ``kohatu_psu`` (own logic)
+     - 12,000
+     - 4,063
+     - 5,150
+     - R63
+
+As routed, the block holds 168,200 cells (four slices, the tracker and the
+top's own, R60, R50 and R63), 17,049 taps and 21 SRAMs, against the brief's
+estimate of about 115,000 cells. What makes each differ from the first
+estimate:
+
+* The slice: synthesis of the 16-lane crossbar and the six-entry output
+  buffer with its 17 read-pointer copies came to 28,456 cells, 4,356 of them
+  buffers; placement, the clock gate clones (one for each 16 flops), the
+  tree and the repairs add about 4,100, among them 658 store hold cells and
+  1,217 hold buffers (R60).
+* The tracker: the banks, the combining stages and the signal-write buffer
+  synthesized to 31,415 cells with 5,443 flops; routing adds 1,339.
+* The top: it was planned with pipeline stations on the long buses, and
+  none has been added (the store ports abut the slices, and the streams run
+  through the slices' feedthrough bands), so its own logic is the egress,
+  the register block, the reset stations and the configuration copies:
+  4,063 cells at freeze and 5,150 routed.
 
 Verification
 ------------
