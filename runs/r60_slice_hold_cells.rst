@@ -134,3 +134,29 @@ at each register, between next states decoded ahead for both outcomes (the
 same function, but a change after the RTL freeze), or a station on the
 grant within the spare edges, a change of architecture with the design
 review that the specification asks of one.
+
+R60 routed, and its ECO
+-----------------------
+
+R60 went on through detailed route with the flow of commit e912f91 (router
+26,998, 9,159, 8,359, 505, 29, 4, 3, 3, 0 violations, 39 min at eight
+threads). Extracted, before any ECO: setup -227.6 ps (TNS -42.7 ns), hold
+-22.4 ps, and 443 pins over the slew limit, worst 898 ps at ``_27177_/A``.
+
+The slice then got an ECO stage (``flow/psu_slice/eco.tcl``: electrical,
+setup and hold, nets within 10% of the limits). On extracted parasitics its
+repair took setup to -101.2 ps (TNS -10.4 ns) and hold to -5.1 ps, with 849
+cells new or resized. Routing the change did not finish:
+
+* incremental, 1,623 nets: the router stopped on DRT-1231 (no access point
+  at ``u_output.g_ring[4].entry_header[35]$_DFF_P_/SE``, a flop the ECO had
+  not touched);
+* with the nets of the cells that abut a changed one in its row as well
+  (2,322 more): DRT-1231 again, at ``u_builder.open_data[491]$_DFFE_PP_/SE``;
+* every net again from its guides (33,310 wires removed, commit 545da0a):
+  30,156, 11,035, 9,792, 1,962, 840, 406, 247, 163, 133, 118, 94, 36, 36,
+  9, 9, 9 and then 3 violations from the 16th iteration on; at the 32nd the
+  kernel stopped the process for memory (21 GB) while the slice's and the
+  top's sign-off runs and flat timing ran beside it.
+
+So the slice of this pass is R60 without its ECO, and S62 judged that.

@@ -727,3 +727,33 @@ record where the work tree held more.
      - 
      - 
      - r60_slice_hold_cells.rst
+   * - C60
+     - all
+     - CI on a clean clone of b0a8d54 with an empty HOME, two threads: 14 of 14 passed (later commits change records, documents and pending rows only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst
+   * - R63
+     - kohatu_psu
+     - from its floorplan on R50's tracker and R60's slice (before its ECO); routed, 0 router violations, ECO 0
+     - -233.1
+     - -1,767.8
+     - -23.1
+     - 0
+     - 0
+     - 
+     - r63_top_rebuild.rst
+   * - F65
+     - all
+     - flat timing of R63 with R60's slice and R50's tracker: ``func`` setup -248.7 ps (SS, 1,974 endpoints), hold -38.5 ps (FF, 2,827); ``shift`` setup +553.1 ps, hold -12.5 ps (41); port skew 1 of 38 over (60.5 ps); bus plan from R63
+     - -248.7
+     - -123,128.1
+     - -38.5
+     - 
+     - 
+     - 
+     - r63_top_rebuild.rst

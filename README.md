@@ -9,16 +9,20 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R49](runs/kohatu_psu_final.png)
+![kohatu_psu routed, run R63, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R49): the four slices (green) stand
-two by two in the west of the die with the 12 um channels between them
-(hatched: soft placement blockages, which repair buffers may still use), the
-top region is the strip east of them and the area above the tracker, filled
-with the top's cells and fill (blue), and the tracker holds the south-east
-corner; the strip beside it is kept free of the placer's cells like a
-channel. The die is 577.152 by 230.040 um. Pictures of the routed tracker
-(R50) and slice (R25) are in runs/.
+The top after routing and its ECO (run R63), rendered from its GDS by
+`scripts/render_layout.py` (`make picture`): each pixel shows how much of it
+each metal layer covers, from the cells' first metal (blue) through M2 to M6
+to the top's M7 (dark teal). The four slices stand two by two in the west of
+the die, each with its row of three SRAMs (the pale squares with their
+supply grid) along its outer edge and its logic towards the middle channel;
+the strip east of them carries `u_slice3`'s put wires north on M7 to the
+egress, the top region above the tracker holds the top's own cells, and the
+tracker with its register files holds the south-east corner. The die is
+577.152 by 230.040 um. Pictures of the placed and routed levels as the flow
+draws them (cells, macros, regions and blockages as flat shapes) are in
+runs/.
 
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
