@@ -33,17 +33,21 @@ runs/.
   vias' cuts). Its macro-grid vias now have one row of cuts and a 24 nm M4
   part inside the memories' supply stripes, and its clock gates are split by
   their flops' half perimeter as well as their count.
-- `psu_slice` (R25, S26, again S36): 24 checks pass, DRC, LVS and routing
-  among them; slack (setup -244.9 ps at SS, hold -43.3 ps at FF), static IR
-  (0.815% and 0.884% on its first grid), clock slew (87.1 ps at TT) and
-  electrical (the `scan_en` tree's slew) stay open. The slice's grid (M5
-  pairs at 1.8 um, 0.251%/0.265% in trial I43), bounded gate clusters,
-  `scan_en` repair and port-register clock balance are in the flow, but no
-  slice built with them has been routed yet: port registers at the pins
-  overflowed global route at the pin edges (R46, R51), and the run that
-  leaves them to the placer (R54, 1,701 tracks of overflow) was stopped in
-  its router's first iteration to free the machine for the top's sign-off
-  run.
+- `psu_slice` (R60, S62): SIGNOFF FAIL, 23 checks pass, among them the
+  static drop (0.210% and 0.249% against 0.4%, S26: 0.815% and 0.884%),
+  clock slew (46.4 ps at TT, S26: 87.1 ps), port buffers, DRC, LVS and
+  routing. The store inputs now meet setup and hold, each through one sized
+  HB delay cell in front of its port register (S26: -244.9 ps and -43.3 ps
+  there). Open: setup -230.8 ps at SS on the grant's cone into the output
+  buffer's select copies (557 endpoints), output setup -70.4 ps at
+  `out_next_valid`, hold -22.4 ps at FF on flop-to-flop scan connections,
+  440 pins over the slew limit on nets routed around the west SRAM, one
+  capacitance pin and one port register's clock 49.9 ps early against a
+  bound of 44.4 ps. S62 judged R60 as routed: its ECO (setup -101.2 ps and
+  hold -5.1 ps after the repair, on extracted parasitics) did not finish its
+  route, and `failed` above also counts six pending rows that no longer had
+  anything failing under them (drop, clock slew, port buffers, output setup
+  at FF), now removed.
 - `kohatu_psu` (R49, S53 on R50's tracker and R25's slice): SIGNOFF FAIL,
   23 checks pass, the deck among them (its 279 judged windows hold 987 of the
   tracker's macro-grid via cuts, where S39 found 1,496 M4.W.3 markers), and
@@ -99,18 +103,18 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S52 | e30529f |
 | Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed | S52 | e30529f |
-| Slice setup slack at SS, routed and extracted | 0 | -245.0 ps, hold -43.3 ps (flow's report) | R25 | b1122e7 |
-| Slice router violations | 0 | 0 after 13 iterations | R25 | b1122e7 |
-| Slice global-route overflow after the clock tree | 0 | 193 tracks | R25 | b1122e7 |
+| Slice setup slack at SS, routed and extracted | 0 | -230.8 ps (grant cone), hold -22.4 ps at FF (scan connections); store inputs met (S26: -244.9 ps and -43.3 ps there) | S62 | 35c735c |
+| Slice router violations | 0 | 0 after nine iterations (R25: 13); its ECO's route stood at 3 after 32 and was stopped by the kernel for memory | R60 | e912f91 |
+| Slice global-route overflow after the clock tree | 0 | 107 tracks, then 101 after the electrical repair (R25: 193; R54: 1,701) | R60 | e912f91 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
-| Slice utilization after placement, routed | 48% | 49.8%, 53.2% | G10, R25 | b1122e7 |
+| Slice utilization after placement, routed | 48% | 49.7%, 53.7% | R60 | e912f91 |
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | VDD 0.815%, VSS 0.884% | S26 | eade2f1 |
-| Slice DRC, LVS, routing | clean | pass (44 of 220 deck windows judged) | S26 | eade2f1 |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 87.1 ps, 684 ps on the `scan_en` tree | S26 | eade2f1 |
-| Slice power at TT on the top bench workload | recorded | 40.0 mW | S26 | eade2f1 |
+| Slice static IR drop | 0.4% a rail | VDD 0.210%, VSS 0.249% (S26: 0.815%, 0.884% on the first grid) | S62 | 35c735c |
+| Slice DRC, LVS, routing | clean | pass | S62 | 35c735c |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 46.4 ps; 440 pins over 320 ps, worst 898 ps on nets routed around the west SRAM (the `scan_en` tree passes; S26: 87.1 ps and 684 ps there) | S62 | 35c735c |
+| Slice power at TT on the top bench workload | recorded | 39.8 mW (S26: 40.0 mW) | S62 | 35c735c |
 | Top router violations | 0 | 0 after seven iterations, and 0 after the ECO's six (R37: 0; R49's first placement overflowed and was stopped) | R49 | 3da6515 |
 | Top setup and hold on the partitions' views, extracted | 0 | -229.7 ps and -56.8 ps (flow's report; R37: -271.4 and -33.0) | R49 | 3da6515 |
 | Top slack in sign-off | 0 | setup -229.6 ps at SS (360 endpoints), hold -56.7 ps at FF (814), output setup -9.8 ps (`scan_out[0]`) | S53 | 3da6515 |
@@ -121,9 +125,9 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins (R37: 1.580%, 1.280%) | S53, R49 | 3da6515 |
 | IR split, partition plus top at its pins | 2% a rail | worst 1.293% (VDD) and 1.468% (VSS), both at `u_slice2`, own check `--top-pins` with S53, S36 and S52; the slice's own 0.884% is over its 0.4% share | R49, S53 | 3da6515 |
 | Top global-route overflow | 0 | 0 (first placement of R49: 2,833 tracks at the tracker's corner, before the strip beside it was blocked) | R49 | 3da6515 |
-| Flat timing, routed levels | setup and hold met | `func` setup -207.2 ps (SS), hold -58.7 ps (FF); `shift` setup +559.3 ps, hold -13.5 ps (FF) | F56 | 3da6515 |
-| Port-register skew across levels, SS | 60 ps | 83.8 ps, 27 of 38 interfaces over | F56 | 3da6515 |
-| Partition clock balance at the top | registers within a delay buffer | top 868.0 ps against partitions 873.9 to 888.1 ps (SS plus FF sums, placement parasitics) | R49 | 3da6515 |
+| Flat timing, routed levels | setup and hold met | `func` setup -248.7 ps (SS, 1,974 endpoints), hold -38.5 ps (FF, 2,827); `shift` setup +553.1 ps, hold -12.5 ps (FF, 41) (F56: -207.2, -58.7, +559.3, -13.5 ps) | F65 | 35c735c |
+| Port-register skew across levels, SS | 60 ps | 60.5 ps, 1 of 38 interfaces over, `u_slice3`'s put stream (F56: 83.8 ps, 27 of 38) | F65 | 35c735c |
+| Partition clock balance at the top | registers within a delay buffer | top 842.8 ps against partitions 826.1 to 840.3 ps (SS plus FF sums, placement parasitics) | R63 | 35c735c |
 
 The runs and the commit of the flow and RTL that each used are in
 runs/runs.rst.
@@ -177,31 +181,38 @@ records.
 
 - Whole `signoff run` at every level. The tracker six times (S15, S24, S35
   as a rebuild, S38 after its ECO, S47 on R42, S52 on R50, which says
-  SIGNOFF PASS), the slice twice (S26, S36 as a rebuild), the top twice to
-  the end (S39 on R37, S53 on R49). S53 took 36 minutes at -j 8; its verdict
-  and items are in runs/r49_top_rebuild.rst.
+  SIGNOFF PASS), the slice three times (S26, S36 as a rebuild, S62 on R60),
+  the top three times to the end (S39 on R37, S53 on R49, S64 on R63). S62
+  ran beside S64, so S64's power and drop read the slice's power of its
+  last finished run (S36, 40.0 mW; S62 measured 39.8 mW). The top's
+  'tool:' rows were tried again with signoff 1.6d on R49 (S59, `--only`),
+  with the same figures.
 - Every level was built again by `make` from committed files on a new
   machine (R34), and every stage figure came out as before, so the flow
-  repeats at a fixed thread count. In this pass the tracker was rebuilt twice
-  from its grid (R42, R50) and the top once from its floorplan (R49); the
-  slice was rebuilt four times from synthesis in a second checkout and each
-  run was stopped (R46, R48, R51, R54; runs/r46_slice_port_edges.rst).
-  R49 was built with `make -o` on the partitions' hand-off targets, because
-  the flow's later edits would otherwise have rebuilt the tracker from its
-  tree stage; the tracker's stages that R50 ran are those of commit e30529f.
-- The ECO stage runs for the tracker (electrical and setup) and the top
-  (electrical and setup). The slice has none: its ECO settings were added
-  with the port registers at the pins and taken out again with them.
+  repeats at a fixed thread count. In this pass the slice was rebuilt from
+  synthesis in a second checkout (R60, and R61, which was stopped in its
+  router's first iteration), and the top from its floorplan on R60's slice
+  before its ECO (R63). R63 was built with `make -o` on the partitions'
+  hand-off targets, because the flow's later edits would otherwise have
+  rebuilt the tracker from its tree stage; the tracker's stages that R50 ran
+  are those of commit e30529f. The slice's ECO stage did not finish (see
+  Open items), so the slice's files in the build are R60's route, and a
+  fresh `make` would run that ECO again.
+- The ECO stage runs for the tracker (electrical and setup), the top
+  (electrical and setup) and the slice (electrical, setup and hold, with
+  every net rerouted from its guides); the slice's has not yet finished.
 - Scratch trials, on copies of routed layouts with sign-off's own drop
   scripts or the own drop check: the slice's grid (I43) and the top's grid
   (I48). Trials of the slice's port-register placement and clocking from
   placement to the tree (E44) and of the top's reset stations to a trial
   global route (E45) ran in a scratch checkout of the flow.
-- Flat timing on R49 with R25's slice and R50's tracker (F56): `func` setup
-  -207.2 ps at SS in 934 endpoints and hold -58.7 ps at FF in 2,841; `shift`
-  setup +559.3 ps and hold -13.5 ps in 37. The port-register skew check
-  failed 27 of 38 interfaces against 60 ps (worst 83.8 ps, inside the R25
-  slice's store port), and the bus plan table is written from R49 and F56.
+- Flat timing on R63 with R60's slice and R50's tracker (F65): `func` setup
+  -248.7 ps at SS in 1,974 endpoints (the egress's grant register into
+  `u_slice1`'s select copies) and hold -38.5 ps at FF in 2,827; `shift`
+  setup +553.1 ps and hold -12.5 ps in 41. The port-register skew check
+  failed 1 of 38 interfaces against 60 ps (60.5 ps at `u_slice3`'s put
+  stream; F56: 27 of 38, 83.8 ps), and the bus plan table is written from
+  R63 and F65.
 - Static drop at the top: sign-off's ir check reads 4.081% and 3.927% on R49
   (S53, pending as 'tool:'; 6.09% and 5.79% on the old grid in S39). The own
   drop check (`scripts/check_top_ir.sh`) spreads each partition's current
@@ -212,9 +223,10 @@ records.
   at `u_slice2` (R37: 1.813% and 1.973%), with the R25 slice's own 0.815% and
   0.884% still over its 0.4% share.
 - The abutted-port check passed all 2,672 store and acknowledgment ports of
-  R49, as many as S53 finds without a buffer and without parasitics.
+  R63 (and of R49), as many as S64 finds without a buffer and without
+  parasitics.
 - The own checks were each seen to fail on their bad input, and CI runs those
-  cases (C57 on 3da6515 and C58 on 6057358: 14 of 14 passed each), but the drop check, which needs a
+  cases (C57 on 3da6515, C58 on 6057358 and C60 on b0a8d54: 14 of 14 passed each), but the drop check, which needs a
   routed top, was seen to fail here only. Utilization and SLVT share run in
   CI on the placed slice only.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
@@ -225,39 +237,37 @@ records.
 
 ## Open items
 
-- Slice timing at its store inputs: the input may change at the mean clock
-  arrival (a minimum budget of 0, which the top's store ports inherit from
-  the specification's limit) and the 5% derates take about 17 ps at FF from
-  the register's and the reference's clock paths, so hold costs two or three
-  buffers an input, about 2,000 in all, and those buffers crowd the west
-  edge. With them the store inputs miss setup (-244.9 ps in S26). Held at
-  their pins, the port registers overflowed global route at both pin edges
-  (R46 packed: 10,217 tracks; R51 spread over 40 um: 2,949); clocking the
-  store registers early was tried two ways and reached neither goal (E44).
-  `out_valid` (-155.8 ps) leaves a register that the placer puts 176 um from
-  its pin. R54 (port registers with the placer, their clock leaves
-  balanced) had 1,701 tracks of overflow at global route and was stopped in
-  the router's first iteration.
-- Slice drop, clock slew and `scan_en` slew: fixed in the flow (1.8 um M5
-  pairs, gate clusters bounded by half perimeter, `scan_en` repaired with its
-  case lifted), not yet on a routed slice; `scan_in[0]` still has no port
-  buffer, because the scan ports get their first load only when the chains are
-  stitched, after the port buffers are placed.
-- The slice's ECO stage was set up and left out again with the port
-  registers; an electrical ECO trial went to 12 router violations in 13
-  iterations (E33).
-- Top (S53): the slices' store-port setup (-229.6 ps) and hold (-56.7 ps),
-  which follow the slice's port registers; the partition clock balance
-  leaves the slices' registers 9 to 20 ps of SS-plus-FF sum after the top's
-  (R49, placement parasitics), which adds to that hold;
-  `scan_out[0]` 9.8 ps late from `u_slice0`'s chain; two slew pins after the
-  ECO.
-- Flat timing and the bus plan (F56): `func` setup -207.2 ps (put stream 1
-  through `u_slice3`'s feedthrough), the entries and feedthroughs of store
-  ports 2 and 3 at -139 ps, hold -58.7 ps; port-register skew over 60 ps at
-  27 of 38 interfaces, worst inside the R25 slice's store port (83.8 ps).
-  The feedthrough band is read on M1 to M5 or M6, not on the M4 and M6 tracks
-  that the specification plans; building it as planned is not started.
+- Slice setup at the grant (S62: -230.8 ps at SS, 557 endpoints): the grant
+  arrives at 420 ps of its budget and selects the output buffer's next
+  state through the read pointer's multiplexer and decoder, fanning out to
+  17 select copies and 41 head gate clones across the output buffer. Moving
+  the cone's first gates to their loads (R61) gained nothing at global
+  route. A budget derived from the measured delays (the return feedthrough
+  takes 197.2 ps of its 240) gives about 100 ps, not the 200 to 240 that
+  are missing; RTL that decodes both outcomes ahead of the grant, or a
+  station on the grant with its design review, is what remains (record
+  r60_slice_hold_cells).
+- The slice's ECO: its repair reached setup -101.2 ps and hold -5.1 ps on
+  extracted parasitics (849 cells), but its route did not finish: twice
+  DRT-1231 on flops' SE pins that it had not touched, then, rerouting every
+  net from its guides, 3 violations from the 16th iteration to the 32nd,
+  where the kernel stopped it for memory. Also open on R60 as routed: 440
+  slew pins on nets routed around the west SRAM into the pin channel, one
+  capacitance pin, hold -22.4 ps at FF on flop-to-flop scan connections,
+  `out_next_valid` -70.4 ps, and one crossbar port register clocked 49.9 ps
+  early against 44.4 ps.
+- Top (S64 on R63, with R60's slice): setup -233.1 ps from the egress's
+  grant register into `u_slice1`'s grant pin (the slice's cone, through its
+  view), hold -23.3 ps at FF at the store inputs of `u_slice1`, and three
+  egress inputs over the slew limit (worst 364.1 ps), each on a net that
+  `u_slice3`'s feedthrough output drives straight over 75 um with no
+  repeater: the repair after global route and the ECO's repair, with a 10%
+  margin, both left those nets.
+- Flat timing and the bus plan (F65): `func` setup -248.7 ps and hold
+  -38.5 ps, led by the slices' grant cones; port-register skew is over 60 ps
+  at one interface of 38 (60.5 ps, `u_slice3`'s put stream). The feedthrough
+  band is read on M1 to M5 or M6, not on the M4 and M6 tracks that the
+  specification plans; building it as planned is not started.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
