@@ -613,7 +613,13 @@ delay lifts hold to 15 ps while setup at SS keeps 15 ps, and the cells are
 kept from the resizer (``flow/port_hold.tcl``). On R60's tree the 658 cells
 took the store inputs' hold from -51.4 ps to -9.3 ps (median +3.4 ps), with
 setup at +12.9 ps or better, and the hold repair that follows placed 1,217
-buffers in the whole slice (R54: 2,734).
+buffers in the whole slice (R54: 2,734). In the slice's own sign-off (S62) the
+store inputs then meet setup and hold. At the top they do not: there a store
+register's clock also runs through the top's tree, about 290 ps at FF
+against the slice's own 165 ps, so the 5% derates take some 12 ps more, and
+S64 reads -23.3 ps at the top's store ports (flat timing F65: -38.5 ps). The
+margin that the cells are sized for has to cover that difference, within a
+setup window that left the cells a median of 25 ps at SS.
 
 The grant arrives 420 ps into the cycle and selects the output buffer's
 next state: the read pointer's 17 select copies, the head gate's 41 clones
@@ -657,17 +663,17 @@ routed layouts):
      - FF
      - Run
    * - ``psu_slice``
-     - 252.8 ps
-     - 165.0 ps
-     - R25
+     - 234.9 ps (R25: 252.8 ps)
+     - 156.1 ps (R25: 165.0 ps)
+     - R60
    * - ``psu_tracker``
      - 226.4 ps
      - 148.0 ps
      - R50
    * - ``kohatu_psu`` (``clk``, its own registers)
-     - 267.8 ps
-     - 155.2 ps
-     - R49
+     - 249.6 ps (R49: 267.8 ps)
+     - 146.8 ps (R49: 155.2 ps)
+     - R63
 
 These are the targets that the top's branches are balanced to: each
 partition's registers stand at its pin's latency plus its insertion delay,
@@ -678,9 +684,9 @@ leave: a skew s between the registers at the two ends moves s of the cycle
 from one side's budget to the other's, in setup at SS and in hold at FF. The
 levels close hold with 0 ps (slice, top) and 10 ps (tracker) of margin, so
 flat hold bounds the skew first; the flat check holds every interface to 60
-ps (about 7% of the period) as the project's own bound, and F56 measured 27
-of 38 interfaces over it, worst 83.8 ps, inside the slice's own port
-registers (R25).
+ps (about 7% of the period) as the project's own bound, and F65 measured 1
+of 38 interfaces over it, 60.5 ps at ``u_slice3``'s put stream (F56: 27 of
+38, worst 83.8 ps inside R25's slice).
 
 Hold inside a partition reads a few picoseconds worse in flat timing than at
 the partition alone. The tracker therefore closes hold with 10 ps of margin
