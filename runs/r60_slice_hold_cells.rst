@@ -160,3 +160,60 @@ cells new or resized. Routing the change did not finish:
   top's sign-off runs and flat timing ran beside it.
 
 So the slice of this pass is R60 without its ECO, and S62 judged that.
+
+S62: R60's full sign-off run
+----------------------------
+
+``signoff run signoff/psu_slice.toml --record`` (-j 5, 22 minutes, beside
+S64 and flat timing) on R60 as routed, before its ECO::
+
+   SIGNOFF FAIL psu_slice (not signed off): 23 passed; failed: ir, slack, clocks, electrical
+
+ir and the clock slew failed only on their pending rows, which stood for R25
+with nothing failing under them any more, and so did the port buffers and the
+output setup at FF; those rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S26 (R25)
+     - S62 (R60)
+   * - ir
+     - FAIL: 0.815% and 0.884% against 0.4%
+     - pass: 0.210% (VDD) and 0.249% (VSS), with the M5 pairs at 1.8 um
+   * - clocks
+     - slew 87.1 ps at TT over 246 pins
+     - slew 46.4 ps (pass); port skew 49.9 ps at SS against 44.4 ps at one
+       of 1,408 port registers (``u_crossbar.merged_data[133]``, clocked
+       early)
+   * - slack, setup
+     - -244.9 ps at SS, store inputs
+     - -230.8 ps at SS (557 endpoints, -41.9 ns), TT -132.0, FF -81.9 ps,
+       the grant into the select copies; store inputs met
+   * - slack, output setup
+     - -155.8 ps at SS, ``out_valid``
+     - -70.4 ps at SS, ``out_next_valid``; TT -19.9 ps at a feedthrough;
+       FF met
+   * - slack, hold
+     - -43.3 ps at FF, store inputs
+     - -22.4 ps at FF (537 endpoints), flop-to-flop scan connections; store
+       inputs met
+   * - electrical
+     - ``scan_en`` tree 684 ps; ``scan_in[0]`` without a port buffer
+     - 440 pins over 320 ps at SS, worst 898 ps, on nets from logic west of
+       the west SRAM into the pin channel beside it; one capacitance pin
+       (46.55 fF against 46.08); the ``scan_en`` tree and every port buffer
+       pass
+   * - power at TT
+     - 40.0 mW
+     - 39.8 mW
+   * - drc, lvs, routing, grid, gatesim, equiv, rtl, mutants, bench, coverage
+     - pass
+     - pass
+
+S62 and S64 both ran with ``--record``, side by side, and the run that
+finished last wrote its own figures over the other's; S64's power, besides,
+left out the four slices, whose own run was being written at the time. The
+figures file was therefore left as S36 and S53 wrote it, and the next runs
+must record again.

@@ -16,9 +16,9 @@ R63: the top rebuilt (flow of commit 35c735c, eight threads)
 
 R63 rebuilt ``kohatu_psu`` from its floorplan on R50's tracker and on R60's
 slice as it stood before its ECO (routed, extracted, its views written), so
-that the top's build and the slice's ECO ran side by side. Once the slice's
-ECO was done, the top's GDS merge and views were made again with it
-(``make -o kohatu_psu-final ...``), and the sign-off runs read that state.
+that the top's build and the slice's ECO ran side by side. The slice's ECO
+did not finish (record r60_slice_hold_cells), so the top's database, GDS and
+views, and the sign-off runs below, are on R60 as routed.
 Changes at the top since R49:
 
 * ``scan_out[0]`` and ``scan_out[1]`` beside the clock pin over the channel
@@ -56,3 +56,88 @@ Changes at the top since R49:
    * - Own cells, final (without taps and fill)
      - 5,339
      - 5,150
+
+S64: R63's full sign-off run
+----------------------------
+
+``signoff run signoff/kohatu_psu.toml --record`` (-j 6, 52 minutes, beside
+S62 and flat timing)::
+
+   SIGNOFF FAIL kohatu_psu (not signed off): 24 passed; failed: slack, levels; open: ir, parasitics, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S53 (R49)
+     - S64 (R63)
+   * - slack, setup
+     - -229.6 ps at SS, 360 endpoints, store inputs of ``u_slice2``
+     - -233.1 ps at SS, 77 endpoints (-1.77 ns), the egress's grant register
+       into ``u_slice1``'s grant pin; TT -43.6 ps; store inputs met
+   * - slack, hold
+     - -56.7 ps at FF, 814 endpoints
+     - -23.3 ps at FF, 1,298 endpoints (-14.7 ns), store inputs of
+       ``u_slice1``
+   * - slack, output setup
+     - ``scan_out[0]`` -9.8 ps
+     - met (the scan outputs of chains 0 and 1 beside the clock pin); its
+       pending row, left with nothing under it, made slack FAIL
+   * - electrical
+     - 2 slew pins, 326.6 ps
+     - 3 slew pins, 364.1 ps worst, on nets that ``u_slice3``'s feedthrough
+       outputs drive straight over 75 um to the egress; the repairs, with a
+       10% margin in the ECO, left them
+   * - clocks
+     - pass; slew 44.7 ps
+     - pass; slew 49.9 ps, port skew 18.1 ps at SS
+   * - drc, lvs, routing, gatesim, equiv, rtl, mutants, goals
+     - pass
+     - pass (die 132,768 um2 against 133,000)
+   * - levels
+     - slice OPEN
+     - fails: S62 had not finished when S64 read the slice's folder, and
+       S62 says FAIL
+   * - ir, parasitics, port buffers ('tool:')
+     - 4.081% and 3.927%; 2,672 abutted ports
+     - the same
+   * - power at TT
+     - 252.0 mW
+     - 91.5 mW: the four slices left out, since S62 was writing their
+       figures at the time; S66 below reads it again
+
+F65: flat timing, port skew and bus plan on R63
+-----------------------------------------------
+
+``scripts/flat_timing.sh`` with both partitions' netlists and SPEF (two
+threads, 9 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - F56 (R49, R25, R50)
+     - F65 (R63, R60, R50)
+   * - ``func``, SS setup
+     - -207.2 ps, 934 endpoints
+     - -248.7 ps, 1,974 endpoints (TNS -123.1 ns): the egress's grant
+       register into ``u_slice1``'s select copies
+   * - ``func``, FF hold
+     - -58.7 ps, 2,841 endpoints
+     - -38.5 ps, 2,827 endpoints: ``st1_beat`` and ``st0_beat`` into the
+       slices' port registers
+   * - ``shift``, SS setup
+     - +559.3 ps
+     - +553.1 ps
+   * - ``shift``, FF hold
+     - -13.5 ps, 37 endpoints
+     - -12.5 ps, 41 endpoints
+
+``scripts/check_port_skew.sh``: 1 of 38 interfaces over 60 ps, 60.5 ps at
+``u_slice3``'s put stream (F56: 27 of 38, worst 83.8 ps). The bus plan
+(doc/bus_plan.rst) is written from R63 and F65: store ports 0 and 1 +242.8
+ps (F56: +69.1), the entries and feedthroughs of store ports 2 and 3 -33.3
+and -31.7 ps (F56: -139.1 and -137.0), put streams 0 and 1 -153.8 and
+-248.7 ps (through the slices' grant), update ports 0 and 1 -14.7 and
+-0.7 ps (F56: +40.4 and +50.7), scan chains +66.2 ps (F56: -4.9). The
+abutted-port check passed all 2,672 ports of R63.

@@ -757,3 +757,23 @@ record where the work tree held more.
      - 
      - 
      - r63_top_rebuild.rst
+   * - S62
+     - psu_slice
+     - full sign-off of R60 before its ECO: SIGNOFF FAIL, 23 passed; drop 0.210% and 0.249%, clock slew 46.4 ps, port buffers pass; open: slack (grant -230.8 ps, hold -22.4 ps), 440 slew pins, 1 capacitance pin, one port register's clock 49.9 ps early
+     - -230.8
+     - -41,880
+     - -22.4
+     - 
+     - 0
+     - 5,542.3
+     - r60_slice_hold_cells.rst
+   * - S64
+     - kohatu_psu
+     - full sign-off of R63: SIGNOFF FAIL, 24 passed, DRC and LVS among them; open: slack (grant into the slice's view -233.1 ps, store hold -23.3 ps), 3 slew pins, levels, and the three 'tool:' items
+     - -233.1
+     - -1,774
+     - -23.3
+     - 0
+     - 0
+     - 803.7
+     - r63_top_rebuild.rst
