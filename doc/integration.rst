@@ -115,10 +115,10 @@ two-stage synchronizers (specification, section Clock domain crossings).
 Port budgets count from the mean clock arrival at the block's registers, so
 the NIC's registers at the other end of a port must be clocked within the
 block's insertion delay as the timing model gives it (``min_clock_tree_path``
-and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R49 that is, for ``clk`` at the top's own registers, 263.5 to 272.0 ps
-at SS and 152.6 to 157.8 ps at FF; the partitions' registers stand at
-their clock pin's latency plus their own insertion delay (slice 252.8 ps at
-SS and 165.0 ps at FF, tracker 226.4 and 148.0 ps), balanced to the top's
+and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R63 that is, for ``clk`` at the top's own registers, 244.3 to 254.9 ps
+at SS and 144.9 to 148.7 ps at FF (rising); the partitions' registers stand at
+their clock pin's latency plus their own insertion delay (slice 234.9 ps at
+SS and 156.1 ps at FF, R60; tracker 226.4 and 148.0 ps, R50), balanced to the top's
 registers within one delay buffer (specification, section Clocking). For
 ``hclk``, 111.0 to 121.4 ps at SS and 70.0 to 78.2 ps at FF.
 
@@ -177,7 +177,9 @@ Known misses and limits
 
 The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S52), and
 ``psu_slice`` and ``kohatu_psu`` do not. Chief among the misses at the
-block's ports: the store ports' setup and hold inside the slices (the top
-reads -229.6 ps and -56.7 ps through the slices' views, S53) and ``scan_out[0]``
-9.8 ps late in ``func``. The misses of each level, with their figures and
+block's ports: hold at the store ports (the top reads -23.3 ps at FF through
+the slices' views in S64, flat timing -38.5 ps in F65), since the top's
+longer clock path costs the derates more than the slices' store hold cells
+were sized for. Inside the block, the slices' grant cone misses setup by
+about 230 ps (S62, S64). The misses of each level, with their figures and
 causes, are in the README (Open items) and in ``signoff/pending``.

@@ -48,19 +48,20 @@ runs/.
   route, and `failed` above also counts six pending rows that no longer had
   anything failing under them (drop, clock slew, port buffers, output setup
   at FF), now removed.
-- `kohatu_psu` (R49, S53 on R50's tracker and R25's slice): SIGNOFF FAIL,
-  23 checks pass, the deck among them (its 279 judged windows hold 987 of the
-  tracker's macro-grid via cuts, where S39 found 1,496 M4.W.3 markers), and
-  LVS, routing and gatesim. clocks fails only because its pending row still
-  stood with nothing failing under it: the reset stations now stand beside
-  the others in the top region, and port skew and clock slew pass at every
-  corner; the row is gone since this landing. Open on listed items: slack
-  (setup -229.6 ps at SS and hold -56.7 ps at FF at the R25 slice's store
-  inputs, `scan_out[0]` 9.8 ps late), electrical (two pins at 326.6 and
-  325.1 ps against 320 ps), levels (the slice is OPEN), and three items whose
-  reason starts with 'tool:' (the ir check's lumped partition current, 4.081%
-  and 3.927% against the own check's 0.792% and 0.727% spread along the
-  pins; parasitics and port buffers on the 2,672 abutted ports).
+- `kohatu_psu` (R63, S64 on R50's tracker and R60's slice): SIGNOFF FAIL,
+  24 checks pass, among them DRC, LVS, routing, gatesim, clocks (port skew
+  18.1 ps, slew 49.9 ps) and the die-area goal. Open: slack (setup -233.1 ps
+  at SS from the egress's grant register into `u_slice1`'s grant pin, which
+  is the slice's grant cone through its view; hold -23.3 ps at FF at the
+  store ports, where the top's longer clock path costs the derates about
+  12 ps more than the slice's own run sized its hold cells for), three
+  egress inputs over the slew limit on nets that `u_slice3`'s feedthrough
+  outputs drive straight over 75 um, levels (the slice fails), and three
+  items whose reason starts with 'tool:' (the ir check's lumped partition
+  current, and parasitics and port buffers on the 2,672 abutted ports),
+  tried again with signoff 1.6d (S59) with the same figures. `scan_out[0]`
+  now meets its budget. S64's power left out the slices (their own run was
+  being written beside it); see Open items.
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -115,16 +116,16 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Slice DRC, LVS, routing | clean | pass | S62 | 35c735c |
 | Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 46.4 ps; 440 pins over 320 ps, worst 898 ps on nets routed around the west SRAM (the `scan_en` tree passes; S26: 87.1 ps and 684 ps there) | S62 | 35c735c |
 | Slice power at TT on the top bench workload | recorded | 39.8 mW (S26: 40.0 mW) | S62 | 35c735c |
-| Top router violations | 0 | 0 after seven iterations, and 0 after the ECO's six (R37: 0; R49's first placement overflowed and was stopped) | R49 | 3da6515 |
-| Top setup and hold on the partitions' views, extracted | 0 | -229.7 ps and -56.8 ps (flow's report; R37: -271.4 and -33.0) | R49 | 3da6515 |
-| Top slack in sign-off | 0 | setup -229.6 ps at SS (360 endpoints), hold -56.7 ps at FF (814), output setup -9.8 ps (`scan_out[0]`) | S53 | 3da6515 |
-| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | pass at every corner (S39: 131.5 ps at a reset station, 60.6 ps) | S53 | 3da6515 |
-| Top slew at SS | Liberty's and the SDC's limits | worst 326.6 ps, 2 pins over | S53 | 3da6515 |
-| Top DRC, LVS, routing | clean | router 0 violations, LVS and routing pass, deck passes its 279 windows, 11 of which hold 987 of the tracker's macro-grid via cuts (S39: 1,496 M4.W.3 markers there) | S53 | 3da6515 |
+| Top router violations | 0 | 0 after eight iterations, and 0 after the ECO's seven | R63 | 35c735c |
+| Top setup and hold on the partitions' views, extracted | 0 | -233.1 ps and -23.1 ps (flow's report; R49: -229.7 and -56.8) | R63 | 35c735c |
+| Top slack in sign-off | 0 | setup -233.1 ps at SS (77 endpoints, the slice's grant), hold -23.3 ps at FF (1,298, store ports), output setup met (S53: -229.6, -56.7 and -9.8 ps) | S64 | 35c735c |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 18.1 ps, 49.9 ps, pass at every corner | S64 | 35c735c |
+| Top slew at SS | Liberty's and the SDC's limits | worst 364.1 ps, 3 pins over, on nets from `u_slice3`'s feedthrough outputs (S53: 326.6 ps, 2) | S64 | 35c735c |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S64 | 35c735c |
 | Top power at TT on the bench workload | recorded | 252.0 mW | S53 | 3da6515 |
 | Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins (R37: 1.580%, 1.280%) | S53, R49 | 3da6515 |
 | IR split, partition plus top at its pins | 2% a rail | worst 1.293% (VDD) and 1.468% (VSS), both at `u_slice2`, own check `--top-pins` with S53, S36 and S52; the slice's own 0.884% is over its 0.4% share | R49, S53 | 3da6515 |
-| Top global-route overflow | 0 | 0 (first placement of R49: 2,833 tracks at the tracker's corner, before the strip beside it was blocked) | R49 | 3da6515 |
+| Top global-route overflow | 0 | 0 | R63 | 35c735c |
 | Flat timing, routed levels | setup and hold met | `func` setup -248.7 ps (SS, 1,974 endpoints), hold -38.5 ps (FF, 2,827); `shift` setup +553.1 ps, hold -12.5 ps (FF, 41) (F56: -207.2, -58.7, +559.3, -13.5 ps) | F65 | 35c735c |
 | Port-register skew across levels, SS | 60 ps | 60.5 ps, 1 of 38 interfaces over, `u_slice3`'s put stream (F56: 83.8 ps, 27 of 38) | F65 | 35c735c |
 | Partition clock balance at the top | registers within a delay buffer | top 842.8 ps against partitions 826.1 to 840.3 ps (SS plus FF sums, placement parasitics) | R63 | 35c735c |
