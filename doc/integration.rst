@@ -78,9 +78,10 @@ Outline, pins and layers
        tracker; acknowledgment ports ``ack0_*`` and ``ack1_*`` on the
        tracker's east edge at the die's east edge
    * - north edge
-     - ``clk`` on M5 over the channel between the slice columns; ``rst_n``,
-       the AHB-Lite port (``h*``) and the scan ports on M5 over the strip
-       east of the second slice column
+     - ``clk`` on M5 over the channel between the slice columns, with
+       ``scan_out[0]`` and ``scan_out[1]`` beside it (0.768 um west and
+       east); ``rst_n``, the AHB-Lite port (``h*``) and the other scan
+       ports on M5 over the strip east of the second slice column
    * - south edge
      - no pins
 
