@@ -141,3 +141,18 @@ and -31.7 ps (F56: -139.1 and -137.0), put streams 0 and 1 -153.8 and
 -248.7 ps (through the slices' grant), update ports 0 and 1 -14.7 and
 -0.7 ps (F56: +40.4 and +50.7), scan chains +66.2 ps (F56: -4.9). The
 abutted-port check passed all 2,672 ports of R63.
+
+S66: the top's power and drop again, and the own drop checks
+------------------------------------------------------------
+
+``signoff run signoff/kohatu_psu.toml --only power,ir`` (-j 6, once S62 had
+finished): power 250.7 mW at TT, the four slices at 39.8 mW each and the
+tracker at 84.5 mW; drop 4.081% and 3.927%, as in S64 and S53.
+``scripts/check_top_ir.sh`` on R63 with S66's instance powers: 0.792%
+(VDD) and 0.727% (VSS), both at the tracker's pins, as on R49.
+``scripts/check_ir_split.py --top-pins`` with S66, S62 and S52 first
+stopped on S62's ``pending/drop/VDD`` item, which sign-off adds for a
+pending row and which carries no drop; the script now passes over such
+items, still refuses its two bad inputs in tests/cases, and passes: worst
+1.016% (VDD) and 0.947% (VSS) at ``u_tracker``, the slices at most 0.685%
+and 0.829% at ``u_slice2``.

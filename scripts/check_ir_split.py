@@ -37,6 +37,10 @@ def rail_drops(path):
     drops = {}
     for item in ir["items"]:
         name = str(item.get("name", ""))
+        # sign-off adds an item for each pending row of the check, named
+        # pending/ITEM, whose text is the row's state and not a drop
+        if name.startswith("pending/"):
+            continue
         for rail in RAILS:
             if rail in name.split("/"):
                 match = PERCENT.search(str(item.get("text", "")))

@@ -122,9 +122,9 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 18.1 ps, 49.9 ps, pass at every corner | S64 | 35c735c |
 | Top slew at SS | Liberty's and the SDC's limits | worst 364.1 ps, 3 pins over, on nets from `u_slice3`'s feedthrough outputs (S53: 326.6 ps, 2) | S64 | 35c735c |
 | Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S64 | 35c735c |
-| Top power at TT on the bench workload | recorded | 252.0 mW | S53 | 3da6515 |
-| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins (R37: 1.580%, 1.280%) | S53, R49 | 3da6515 |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.293% (VDD) and 1.468% (VSS), both at `u_slice2`, own check `--top-pins` with S53, S36 and S52; the slice's own 0.884% is over its 0.4% share | R49, S53 | 3da6515 |
+| Top power at TT on the bench workload | recorded | 250.7 mW, with the slices at 39.8 mW each (S53: 252.0 mW) | S66 | 35c735c |
+| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins, at the tracker's pins (R37: 1.580%, 1.280%) | S66, R63 | 35c735c |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) and 0.947% (VSS), both at `u_tracker`; slices at most 0.685% and 0.829% (`u_slice2`), own check `--top-pins` with S66, S62 and S52 (R49: 1.293% and 1.468% at `u_slice2`) | R63, S66 | 35c735c |
 | Top global-route overflow | 0 | 0 | R63 | 35c735c |
 | Flat timing, routed levels | setup and hold met | `func` setup -248.7 ps (SS, 1,974 endpoints), hold -38.5 ps (FF, 2,827); `shift` setup +553.1 ps, hold -12.5 ps (FF, 41) (F56: -207.2, -58.7, +559.3, -13.5 ps) | F65 | 35c735c |
 | Port-register skew across levels, SS | 60 ps | 60.5 ps, 1 of 38 interfaces over, `u_slice3`'s put stream (F56: 83.8 ps, 27 of 38) | F65 | 35c735c |
@@ -168,6 +168,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 | `scripts/check_ir_split.py [--top-pins LOG] TOP_REPORT PARTITION_REPORT...` | partition plus top drop within 2% a rail, with `--top-pins` at each partition's own pins |
 | `scripts/check_abutted_ports.sh TOP_ODB PARTITION_ODB...` | each abutted store and acknowledgment port lies on its partition pin and meets a buffer behind it (stands in for sign-off's parasitics and port buffers there) |
 | `scripts/flat_timing.sh` | flat timing of the top with both partitions' netlists and SPEF, both modes, SS and FF |
+| `make picture` | renders runs/kohatu_psu_layout.png from the top's final GDS by metal cover (`scripts/render_layout.py GDS PNG [WIDTH]`, about 3 minutes) |
 | `make model` | both Murphi models (outside CI, about 2 minutes) |
 
 Stages are keyed on the content of their inputs, so a fresh checkout rebuilds
@@ -214,15 +215,17 @@ records.
   failed 1 of 38 interfaces against 60 ps (60.5 ps at `u_slice3`'s put
   stream; F56: 27 of 38, 83.8 ps), and the bus plan table is written from
   R63 and F65.
-- Static drop at the top: sign-off's ir check reads 4.081% and 3.927% on R49
-  (S53, pending as 'tool:'; 6.09% and 5.79% on the old grid in S39). The own
-  drop check (`scripts/check_top_ir.sh`) spreads each partition's current
-  along its M6 pins and reads 0.792% and 0.727% on R49 (1.580% and 1.280% on
-  R37, before the grid of I48); it fails at 7.855% with a tracker of 420 mW
-  (tests/cases). The IR split (`scripts/check_ir_split.py --top-pins`) passes
-  on R49 with S53, S36 and S52: worst 1.293% on VDD and 1.468% on VSS, both
-  at `u_slice2` (R37: 1.813% and 1.973%), with the R25 slice's own 0.815% and
-  0.884% still over its 0.4% share.
+- Static drop at the top: sign-off's ir check reads 4.081% and 3.927% on R63
+  as on R49 (S64, and S66 with `--only power,ir` once S62 had finished, so
+  that the slices' 39.8 mW counted; pending as 'tool:'). The own drop check
+  (`scripts/check_top_ir.sh`) spreads each partition's current along its M6
+  pins and reads 0.792% and 0.727% on R63 (R37: 1.580% and 1.280%); it fails
+  at 7.855% with a tracker of 420 mW (tests/cases). The IR split
+  (`scripts/check_ir_split.py --top-pins`) passes on R63 with S66, S62 and
+  S52: worst 1.016% on VDD and 0.947% on VSS, both at `u_tracker` (R49:
+  1.293% and 1.468% at `u_slice2`, when the slice's own drop was 0.884%). It
+  now passes over sign-off's `pending/` items, which carry a pending row's
+  state and no drop; S62's report still had two.
 - The abutted-port check passed all 2,672 store and acknowledgment ports of
   R63 (and of R49), as many as S64 finds without a buffer and without
   parasitics.
