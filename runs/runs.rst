@@ -777,3 +777,13 @@ record where the work tree held more.
      - 0
      - 803.7
      - r63_top_rebuild.rst
+   * - S66
+     - kohatu_psu
+     - ``--only power,ir`` on R63 once S62 had finished: 250.7 mW; drop 4.081% and 3.927% ('tool:'); own drop check 0.792% and 0.727%, IR split worst 1.016% at ``u_tracker``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r63_top_rebuild.rst
