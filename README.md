@@ -60,8 +60,9 @@ runs/.
   items whose reason starts with 'tool:' (the ir check's lumped partition
   current, and parasitics and port buffers on the 2,672 abutted ports),
   tried again with signoff 1.6d (S59) with the same figures. `scan_out[0]`
-  now meets its budget. S64's power left out the slices (their own run was
-  being written beside it); see Open items.
+  now meets its budget. S64's power left out the slices, whose own run was
+  being written beside it; S66 read power and drop again once it had
+  finished (250.7 mW).
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
