@@ -156,3 +156,11 @@ pending row and which carries no drop; the script now passes over such
 items, still refuses its two bad inputs in tests/cases, and passes: worst
 1.016% (VDD) and 0.947% (VSS) at ``u_tracker``, the slices at most 0.685%
 and 0.829% at ``u_slice2``.
+
+Scan shift on R63
+-----------------
+
+``scripts/scan_shift.sh kohatu_psu`` on R63's netlist with R60's slice and
+R50's tracker (four processes, about 30 minutes): all eight chains shift
+their pattern through (7,975 flops four times, 2,722, 1,708, 1,708 and 56),
+SCAN PASS.

@@ -235,10 +235,11 @@ records.
   routed top, was seen to fail here only. Utilization and SLVT share run in
   CI on the placed slice only.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
-  netlists of R25 (slice) and R37 (tracker and top), and on R49's top with
-  R50's tracker and R25's slice: all eight chains (7,975 four times, 2,722,
-  1,708, 1,708 and 56 flops), six processes, 28 minutes. It was not run on
-  R50's tracker alone. It is zero-delay and is not in CI.
+  netlists of R25 (slice) and R37 (tracker and top), on R49's top with
+  R50's tracker and R25's slice, and on R63's top with R50's tracker and
+  R60's slice: all eight chains (7,975 four times, 2,722, 1,708, 1,708 and
+  56 flops), four processes, about 30 minutes. It was not run on R50's
+  tracker alone. It is zero-delay and is not in CI.
 
 ## Open items
 
