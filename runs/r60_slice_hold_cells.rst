@@ -113,8 +113,8 @@ fresh global route overflowed by 1,044 tracks.
      - -239.1 ps (TNS -31.6 ns), -23.3 ps, 109 (full repair: setup
        repair stopped at -146.2 ps on the old route, 76 hold buffers)
 
-Moving the first gates took the grant paths from -196.5 ps to no better at
-global route: the multiplexer's loads are spread over the output buffer, and
+R61 was stopped in its detailed route, since global route showed no gain. Moving the first gates took the
+grant paths from -196.5 ps to no better at global route: the multiplexer's loads are spread over the output buffer, and
 the cone behind them is several gates deep. A trial that drew the whole cone
 (70 cells) onto the lines between the pin and its registers read -171.0 ps
 at placement before repair against R61's -157.7 ps, since the cone's

@@ -719,7 +719,7 @@ record where the work tree held more.
      - r60_slice_hold_cells.rst
    * - R61
      - psu_slice
-     - R60 with the grant's first gates at their loads' centre and the full repair after global route; stopped in the router's first iteration, since global route read no gain
+     - R60 with the grant's first gates at their loads' centre and the full repair after global route; stopped in its detailed route, since global route read no gain
      - -239.1
      - -31,649.3
      - -23.3

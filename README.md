@@ -194,7 +194,7 @@ records.
   machine (R34), and every stage figure came out as before, so the flow
   repeats at a fixed thread count. In this pass the slice was rebuilt from
   synthesis in a second checkout (R60, and R61, which was stopped in its
-  router's first iteration), and the top from its floorplan on R60's slice
+  detailed route after its global route showed no gain), and the top from its floorplan on R60's slice
   before its ECO (R63). R63 was built with `make -o` on the partitions'
   hand-off targets, because the flow's later edits would otherwise have
   rebuilt the tracker from its tree stage; the tracker's stages that R50 ran
