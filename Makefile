@@ -181,4 +181,4 @@ signoff: all
 # cover (scripts/render_layout.py); committed under runs/ with the run named
 .PHONY: picture
 picture: kohatu_psu-gds
-	$(PYTHON_EXE) scripts/render_layout.py build/kohatu_psu/6_final.gds runs/kohatu_psu_layout.png 1000
+	$(PYTHON_EXE) scripts/render_layout.py build/kohatu_psu/6_final.gds runs/kohatu_psu_layout.png 800

@@ -3,10 +3,11 @@ layer covers, composited from the first metal up, so that cells, macros and
 wiring show as textures rather than as flat blocks. Usage:
     $PYTHON_EXE scripts/render_layout.py GDS PNG [WIDTH]
 """
+import struct
 import sys
+import zlib
 
 import klayout.db as db
-import klayout.lay as lay
 import numpy as np
 
 # ASAP7 GDS layers, from the first metal up, with a colour and an opacity
@@ -19,6 +20,25 @@ LAYERS = [
     (60, "M6", (0x80, 0x50, 0xb0), 0.35),
     (70, "M7", (0x10, 0x50, 0x60), 0.60),
 ]
+
+
+def write_png(path, image):
+    """an 8-bit RGB PNG, each row with filter 'up', at the highest compression"""
+    height, width, _ = image.shape
+    rows = image.astype(np.int16)
+    filtered = np.empty_like(image)
+    filtered[0] = image[0]
+    filtered[1:] = ((rows[1:] - rows[:-1]) % 256).astype(np.uint8)
+    raw = b"".join(bytes([0 if y == 0 else 2]) + filtered[y].tobytes() for y in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as channel:
+        channel.write(b"\x89PNG\r\n\x1a\n")
+        channel.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        channel.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        channel.write(chunk(b"IEND", b""))
 
 
 def main():
@@ -46,15 +66,11 @@ def main():
         alpha = (np.clip(cover * 2.5, 0.0, 1.0) * opacity)[:, :, None]
         image = image * (1.0 - alpha) + np.array(colour, dtype=float)[None, None, :] / 255.0 * alpha
         print("%s: %.1f%% covered" % (name, 100.0 * cover.mean()))
-    # rows run from the bottom of the layout up, and pictures from the top down
-    image = (np.flipud(image) * 255.0).astype(np.uint8)
-    buffer = lay.PixelBuffer(nx, ny)
-    for y in range(ny):
-        row = image[y]
-        for x in range(nx):
-            r, g, b = row[x]
-            buffer.set_pixel(x, y, 0xff000000 | (int(r) << 16) | (int(g) << 8) | int(b))
-    buffer.write_png(png)
+    # rows run from the bottom of the layout up, and pictures from the top down;
+    # each channel is kept to 32 levels, which the eye does not tell apart,
+    # so that the PNG compresses to a small file
+    image = (np.flipud(image) * 255.0).astype(np.uint8) & 0xF8
+    write_png(png, image)
     print("%s: %d x %d pixels of %.3f um" % (png, nx, ny, pixel * layout.dbu))
 
 
