@@ -787,3 +787,13 @@ record where the work tree held more.
      - 
      - 
      - r63_top_rebuild.rst
+   * - C67
+     - all
+     - CI on a clean clone of 3cdae89 with an empty HOME: 14 of 14 passed (later commits change records, README, the layout picture and its script only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst

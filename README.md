@@ -231,7 +231,7 @@ records.
   R63 (and of R49), as many as S64 finds without a buffer and without
   parasitics.
 - The own checks were each seen to fail on their bad input, and CI runs those
-  cases (C57 on 3da6515, C58 on 6057358 and C60 on b0a8d54: 14 of 14 passed each), but the drop check, which needs a
+  cases (C57 on 3da6515, C58 on 6057358, C60 on b0a8d54 and C67 on 3cdae89: 14 of 14 passed each), but the drop check, which needs a
   routed top, was seen to fail here only. Utilization and SLVT share run in
   CI on the placed slice only.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
