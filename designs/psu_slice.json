@@ -6,6 +6,7 @@
     "rtl/psu_slice_crossbar.sv",
     "rtl/psu_slice_intake.sv",
     "rtl/psu_slice_output.sv",
+    "rtl/psu_slice_pick.sv",
     "rtl/psu_slice_staging.sv",
     "rtl/psu_slice_update.sv",
     "rtl/psu_sram_64x256.sv",

@@ -32,8 +32,23 @@ set slang_args [list --top $top --blackboxed-module psu_clock_gate]
 foreach module $partitions {
   lappend slang_args --blackboxed-module $module
 }
+# small modules that a level maps one instance at a time, so that no two
+# instances share their cells, flattened once they are mapped. Elaboration
+# takes them as black boxes, and the native reader gives their bodies.
+if {![info exists kept_modules]} {
+  set kept_modules {}
+}
+foreach module $kept_modules {
+  lappend slang_args --blackboxed-module $module
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
+foreach module $kept_modules {
+  read_verilog -sv -overwrite rtl/$module.sv
+}
 hierarchy -check -top $top
+foreach module $kept_modules {
+  setattr -mod -set keep_hierarchy 1 *$module*
+}
 
 # the wrapper's latch and gate become one integrated clock gate
 techmap -map flow/clock_gate_map.v t:psu_clock_gate
@@ -72,6 +87,14 @@ abc -script flow/abc.script {*}$mapping_args {*}$dont_use_args \
   -constr $constraint_file -D $clock_period_ps
 splitnets
 opt_clean -purge
+if {[llength $kept_modules] > 0} {
+  foreach module $kept_modules {
+    setattr -mod -unset keep_hierarchy *$module*
+  }
+  flatten
+  hierarchy -top $top
+  opt_clean -purge
+}
 
 # constants and port to port wires
 hilomap -singleton -hicell {*}[list $tie_high_cell H] -locell {*}[list $tie_low_cell L]

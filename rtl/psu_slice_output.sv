@@ -69,8 +69,9 @@ module psu_slice_output #(
 
   assign release_put = (taken_ahead != 7'd0 || taken_increment) && (out_count != released_count || put_valid);
 
-  // next state for both values of out_grant, with the reset folded in, so the late grant only selects
-  // between two kept nets in front of each register it reaches
+  // next state for both values of out_grant, with the reset folded in. The grant only picks between the
+  // two at each register and clock gate that it reaches, in a pick of its own that synthesis keeps apart,
+  // so that every pick can stand beside its register.
   logic                    ring_waiting;
   logic [COUNT_BITS-1:0]   count_next;
   logic [COUNT_BITS-1:0]   released_next;
@@ -84,7 +85,6 @@ module psu_slice_output #(
   assign read_next = next_pointer(ring_read);
 
   typedef struct packed {
-    logic                    load;
     logic                    head_valid;
     logic [COUNT_BITS-1:0]   out_count;
     logic [COUNT_BITS-1:0]   released_count;
@@ -94,13 +94,16 @@ module psu_slice_output #(
     logic                    out_next_valid;
   } grant_state_t;
 
-  (* keep *) grant_state_t granted;
-  (* keep *) grant_state_t kept;
-  grant_state_t            selected;
+  grant_state_t      granted;
+  grant_state_t      kept;
+  grant_state_t      selected;
+  logic              granted_load;
+  logic              kept_load;
+  logic [BEHIND-1:0] granted_select;
+  logic [BEHIND-1:0] kept_select;
 
   // room counts a staging read in flight, which already owns a place in the buffer
   always_comb begin
-    granted.load = ring_waiting;
     granted.head_valid = ring_waiting;
     granted.out_count = count_next - 1'b1;
     granted.released_count = released_next - 1'b1;
@@ -108,8 +111,8 @@ module psu_slice_output #(
     granted.room = (count_next + COUNT_BITS'(staging_read)) <= COUNT_BITS'(OUT_ENTRIES);
     granted.out_valid = ring_waiting && (released_next > COUNT_BITS'(1));
     granted.out_next_valid = ring_waiting && (released_next > COUNT_BITS'(2));
+    granted_load = ring_waiting;
 
-    kept.load = load_kept;
     kept.head_valid = head_valid || ring_waiting;
     kept.out_count = count_next;
     kept.released_count = released_next;
@@ -117,16 +120,29 @@ module psu_slice_output #(
     kept.room = (count_next + COUNT_BITS'(staging_read)) < COUNT_BITS'(OUT_ENTRIES);
     kept.out_valid = (head_valid || ring_waiting) && (released_next != '0);
     kept.out_next_valid = (head_valid || ring_waiting) && (released_next > COUNT_BITS'(1));
+    kept_load = load_kept;
 
     if (!rst_n) begin
       granted = '0;
       kept = '0;
       granted.room = 1'b1;
       kept.room = 1'b1;
+      granted_load = 1'b0;
+      kept_load = 1'b0;
     end
+
+    granted_select = '0;
+    granted_select[granted.ring_read] = 1'b1;
+    kept_select = '0;
+    kept_select[kept.ring_read] = 1'b1;
   end
 
-  assign selected = out_grant ? granted : kept;
+  psu_slice_pick #(.WIDTH($bits(grant_state_t))) u_state_pick (
+    .select (out_grant),
+    .one    (granted),
+    .zero   (kept),
+    .picked (selected)
+  );
 
   // the port registers are stored inverted because the kit's flops have a QN output only, which then
   // drives the pin without an inverter
@@ -158,29 +174,38 @@ module psu_slice_output #(
     end
   end
 
-  // head register
-  logic head_clk;
-
-  psu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (selected.load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  // the head multiplexer selects by one-hot copies of the read pointer, one for each data word and one for
-  // the mask and header, because a single select net spanning 650 bits misses the period after routing.
-  // Synthesis keeps the copies apart (select_copy).
-  logic [BEHIND-1:0] select_next;
+  // head register, in 17 groups: one for each data word and one for the mask and header
+  // the head multiplexer selects by one-hot copies of the read pointer, one in each group, because a single
+  // select net spanning 650 bits misses the period after routing. Synthesis keeps the copies apart
+  // (select_copy), and each group has its own clock gate.
+  logic              head_clk [17];
   logic [BEHIND-1:0] group_select [17];
 
-  always_comb begin
-    select_next = '0;
-    select_next[selected.ring_read] = 1'b1;
-  end
-
   for (genvar g = 0; g < 17; g++) begin : g_select
+    logic              load;
+    logic [BEHIND-1:0] select_next;
     logic [BEHIND-1:0] select_copy;
+
+    psu_slice_pick u_load_pick (
+      .select (out_grant),
+      .one    (granted_load),
+      .zero   (kept_load),
+      .picked (load)
+    );
+
+    psu_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[g])
+    );
+
+    psu_slice_pick #(.WIDTH(BEHIND)) u_select_pick (
+      .select (out_grant),
+      .one    (granted_select),
+      .zero   (kept_select),
+      .picked (select_next)
+    );
 
     always_ff @(posedge clk) begin
       select_copy <= select_next;
@@ -210,8 +235,13 @@ module psu_slice_output #(
   logic [15:0]  head_mask_n;
   logic [63:0]  head_header_n;
 
-  always_ff @(posedge head_clk) begin
-    out_data_n <= ~head_data;
+  for (genvar w = 0; w < 16; w++) begin : g_head
+    always_ff @(posedge head_clk[w]) begin
+      out_data_n[32*w +: 32] <= ~head_data[32*w +: 32];
+    end
+  end
+
+  always_ff @(posedge head_clk[16]) begin
     head_mask_n <= ~head_mask;
     head_header_n <= ~head_header;
   end

@@ -5,6 +5,8 @@ set macros {fakeram7_64x256}
 set clock_period_ps 888.9
 set logic_flavours {LVT RVT SLVT}
 set keep_registers {*select_copy*}
+# each of the grant's picks keeps its own cells, beside its register
+set kept_modules {psu_slice_pick}
 
 # floorplan
 # the height gives the die its 2.5 to 1 outline with two slice rows and the
