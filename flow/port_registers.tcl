@@ -140,8 +140,17 @@ proc place_port_registers {patterns max_depth_um {pitch_um 0.0}} {
     if {[$reg isPlaced]} continue
     set width [[$reg getMaster] getWidth]
     set west [expr {$px < $mid_x}]
-    # rows by distance from the pin
-    set order [lsort -integer -index 0 [lmap r $rows {
+    # rows by distance from the pin, among the row segments that reach the
+    # pin's edge: R60 took the first row by height alone, and put both
+    # registers at the east end of a segment 140 um from their pins
+    set reaching {}
+    foreach r $rows {
+      lassign $r row x0 y0 x1 y1
+      if {($west && $x0 <= $px + $depth) || (!$west && $x1 >= $px - $depth)} {
+        lappend reaching $r
+      }
+    }
+    set order [lsort -integer -index 0 [lmap r $reaching {
       lassign $r row x0 y0 x1 y1
       list [expr {abs(($y0 + $y1) / 2 - $py)}] $r
     }]]
