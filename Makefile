@@ -110,6 +110,7 @@ $(1)-global: $(1)-pdn
 $(1)-place: $(1)-global
 	@LEVEL=$(1) $$(STAGE) $(1) place \
 	  "$$(COMMON) flow/place.tcl flow/port_registers.tcl flow/buffer_tree.tcl flow/picture.py flow/$(1)/settings.tcl \
+	  $$(if $$(blocks_$(1)),flow/partition_repeaters.tcl) \
 	  constraints/$(1).sdc build/$(1)/4_1_global_place.odb $$(blocks_$(1))" \
 	  "build/$(1)/4_place.odb" \
 	  $$(OPENROAD) flow/place.tcl

@@ -21,6 +21,10 @@ set_max_transition 320 [current_design]
 foreach net $tree_nets {
   buffer_tree $net $tree_group $tree_leaf_cell $tree_trunk_cell
 }
+if {[info exists partition_repeater_length]} {
+  source flow/partition_repeaters.tcl
+  place_partition_repeaters $partition_repeater_length $partition_repeater_cell
+}
 repair_design
 foreach group [$block getGroups] {
   set added 1

@@ -1,0 +1,53 @@
+# a repeater beside each partition output pin whose net reaches a load further
+# than a length (um), because repair_design leaves the nets that a partition's
+# timing view drives: S64 read 364 ps of slew at an egress gate 75 um from one
+# of u_slice3's feedthrough outputs. Nets held from repair (the abutted ports)
+# keep no repeater.
+proc place_partition_repeaters {length_um cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$length_um * $dbu}]
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::partitions} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      if {!$found} {
+        continue
+      }
+      set reach 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        lassign [$load getAvgXY] found x y
+        if {$found} {
+          set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          set reach [expr {max($reach, abs([$box xCenter] - $px) + abs([$box yCenter] - $py))}]
+        }
+      }
+      if {$reach <= $limit} {
+        continue
+      }
+      set name [$inst getName]_[[$iterm getMTerm] getName]
+      regsub -all {[][]} $name _ name
+      insert_buffer -buffer_cell $cell -net [$net getName] \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name ${name}_repeater -net_name ${name}_repeated
+      incr repeaters
+    }
+  }
+  puts "partition repeaters: $repeaters"
+  return $repeaters
+}
