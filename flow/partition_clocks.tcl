@@ -20,6 +20,11 @@ set partition_pin_cell BUFx12_ASAP7_75t_L
 set partition_wire_length 50
 set partition_balance_tolerance 20.0
 set partition_balance_steps 40
+# a level may set a partition's registers ahead of the top's (negative, ps
+# on the sum of the two corners) or behind them, by instance
+if {![info exists partition_clock_offsets]} {
+  set partition_clock_offsets {}
+}
 
 # the partition clock pins on a net
 proc partition_clock_pins {net} {
@@ -245,6 +250,7 @@ proc balance_partition_clocks {} {
     }
   }
   puts $channel "partition clock balance on the sum of the slow corner's late and the fast corner's early rising arrival, in ps"
+  puts $channel "offsets: $::partition_clock_offsets"
   set top_delays 0
   set pin_delays [dict create]
   # the target is the latest group before any delay, since a delay buffer
@@ -262,8 +268,10 @@ proc balance_partition_clocks {} {
       set iterm [$inst findITerm clk]
       set pin [get_pins [$inst getName]/clk]
       set at [expr {[arrival_sum $pin] + [dict get $insertion [[$inst getMaster] getName]]}]
-      dict set registers [$inst getName] [list $iterm [arrival_sum $pin] $at]
-      set latest [expr {max($latest, $at)}]
+      set offset [expr {[dict exists $::partition_clock_offsets [$inst getName]] ? \
+        [dict get $::partition_clock_offsets [$inst getName]] : 0.0}]
+      dict set registers [$inst getName] [list $iterm [arrival_sum $pin] $at [expr {$at - $offset}]]
+      set latest [expr {max($latest, $at - $offset)}]
     }
     if {$target eq ""} {
       set target $latest
@@ -286,8 +294,8 @@ proc balance_partition_clocks {} {
       set inserted 1
     }
     dict for {name entry} $registers {
-      lassign $entry iterm pin_arrival at
-      if {$at < $target - $::partition_balance_tolerance} {
+      lassign $entry iterm pin_arrival at aligned
+      if {$aligned < $target - $::partition_balance_tolerance} {
         dict incr pin_delays $name
         insert_delay $iterm ${name}_clk_delay_[dict get $pin_delays $name]
         set inserted 1
