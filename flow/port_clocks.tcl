@@ -118,7 +118,7 @@ proc balance_port_clocks {skip report} {
       incr undriven
       continue
     }
-    dict lappend leaves "[[$input getInst] getName] [[$input getMTerm] getName]" \
+    dict lappend leaves [list [[$input getInst] getName] [[$input getMTerm] getName]] \
       [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
   }
   set channel [open $report w]
