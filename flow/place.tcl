@@ -25,13 +25,7 @@ if {[info exists partition_repeater_length]} {
   source flow/partition_repeaters.tcl
   place_partition_repeaters $partition_repeater_length $partition_repeater_cell
 }
-# a level may give the longest wire between repeaters (um), so that long
-# buses get repeaters for their delay and not only for slew
-if {[info exists repeater_spacing]} {
-  repair_design -max_wire_length $repeater_spacing
-} else {
-  repair_design
-}
+repair_design
 foreach group [$block getGroups] {
   set added 1
   while {$added > 0} {

@@ -38,9 +38,6 @@ set port_register_ports {out_valid out_next_valid}
 set port_register_depth 10.0
 set port_register_pitch 0.0
 set top_routing_layer M6
-# repeaters every 50 um: R60's feedthrough had two over 197 um, 100 um of wire
-# cost 80 to 90 ps at SS, and ft_in to ft_out missed by 58.8 ps
-set repeater_spacing 50.0
 set place_density 0.60
 set cell_padding 1
 set tree_nets {scan_en}
