@@ -268,8 +268,20 @@ repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 }
+# the port hold cells are free to the hold repair, which otherwise finds no
+# load to buffer on a port buffer whose only load is a kept cell (RSZ-3009)
+set kept_hold_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend kept_hold_cells $inst
+  }
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent 40
+foreach inst $kept_hold_cells {
+  $inst setDoNotTouch 1
+}
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 }

@@ -92,7 +92,17 @@ if {"hold" in $eco_repairs} {
   if {[info exists hold_cells]} {
     unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   }
+  set kept_hold_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match HB* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend kept_hold_cells $inst
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  foreach inst $kept_hold_cells {
+    $inst setDoNotTouch 1
+  }
   if {[info exists hold_cells]} {
     set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   }
