@@ -1,9 +1,11 @@
 # a repeater beside each partition output pin whose net reaches a load further
-# than a length (um), because repair_design leaves the nets that a partition's
-# timing view drives: S64 read 364 ps of slew at an egress gate 75 um from one
-# of u_slice3's feedthrough outputs. Nets held from repair (the abutted ports)
-# keep no repeater.
-proc place_partition_repeaters {length_um cell} {
+# than a length (um) with more than a slew (ps, estimated), because
+# repair_design leaves the nets that a partition's timing view drives: S64
+# read 364 ps of slew at an egress gate 75 um from one of u_slice3's
+# feedthrough outputs. On R63's placement 1,486 nets reached further than
+# 50 um, most of them within the slew limit. Nets held from repair (the
+# abutted ports) keep no repeater.
+proc place_partition_repeaters {length_um slew_ps cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$length_um * $dbu}]
@@ -22,6 +24,7 @@ proc place_partition_repeaters {length_um cell} {
         continue
       }
       set reach 0
+      set slew 0.0
       foreach load [$net getITerms] {
         if {$load eq $iterm} {
           continue
@@ -30,6 +33,10 @@ proc place_partition_repeaters {length_um cell} {
         if {$found} {
           set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
         }
+        set pin [get_pins -quiet "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
+        if {$pin ne ""} {
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
       }
       foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
@@ -37,7 +44,7 @@ proc place_partition_repeaters {length_um cell} {
           set reach [expr {max($reach, abs([$box xCenter] - $px) + abs([$box yCenter] - $py))}]
         }
       }
-      if {$reach <= $limit} {
+      if {$reach <= $limit || $slew <= $slew_ps} {
         continue
       }
       set name [$inst getName]_[[$iterm getMTerm] getName]

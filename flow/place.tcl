@@ -23,7 +23,7 @@ foreach net $tree_nets {
 }
 if {[info exists partition_repeater_length]} {
   source flow/partition_repeaters.tcl
-  place_partition_repeaters $partition_repeater_length $partition_repeater_cell
+  place_partition_repeaters $partition_repeater_length $partition_repeater_slew $partition_repeater_cell
 }
 repair_design
 foreach group [$block getGroups] {

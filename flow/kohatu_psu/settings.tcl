@@ -27,9 +27,11 @@ set unbuffered_ports {st* ack*}
 # the partitions' scan outputs are constant until their chains are stitched,
 # so the top's scan outputs have no path yet
 set unstitched_endpoints {scan_out*}
-# nets that a partition output drives further than this (um) get a repeater
-# beside the pin, as repair_design leaves them
+# nets that a partition output drives further than this (um), with more
+# than this slew (ps), get a repeater beside the pin, as repair_design leaves
+# them
 set partition_repeater_length 50.0
+set partition_repeater_slew 200.0
 set partition_repeater_cell BUFx6f_ASAP7_75t_L
 set tree_group 16
 set tree_leaf_cell BUFx4_ASAP7_75t_L
