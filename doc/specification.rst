@@ -621,13 +621,23 @@ S64 reads -23.3 ps at the top's store ports (flat timing F65: -38.5 ps). The
 margin that the cells are sized for has to cover that difference, within a
 setup window that left the cells a median of 25 ps at SS.
 
-The grant arrives 420 ps into the cycle and selects the output buffer's
-next state: the read pointer's 17 select copies, the head gate's 41 clones
-and the output buffer's counters. Its cone is the slice's worst path after
-global route (R60: -196.5 ps at SS). Moving the cone's first gates to the
-centre of their loads after global placement (run R61) did not improve it at
-global route, and is not in the flow; the miss and the ways to close it are
-in the run record r60_slice_hold_cells.
+The grant arrives 420 ps into the cycle. The output buffer decodes its next
+state for both values of the grant ahead of it: the counters, the read
+pointer, the put-valid registers, the one-hot read select of each of the 17
+select copies and the enable of each of the head register's 17 clock gates,
+one for each data word and one for the mask and header. The grant then only
+picks between two settled values at each of those registers and gates. Each
+pick is an instance of ``psu_slice_pick``, which synthesis maps one instance
+at a time and flattens afterwards, so that no two registers share a pick and
+each pick can stand beside its register. With the read pointer's multiplexer
+and one-hot decoder behind the grant and one head gate (R60), the cone was
+the slice's worst path: -137.2 ps at placement before repair, -196.5 ps after
+global route and -230.8 ps in sign-off (S62), because the multiplexer stood
+150 um from the pin and fed 17 select copies and 41 gate clones spread over
+the output buffer. With the picks (R68) placement reads -26.6 ps before
+repair and +5.7 ps after it. The change keeps the function. The benches,
+coverage and mutants pass on it at the slice and the top; the two RTL
+versions were not compared formally.
 
 The SRAM clock pins hang on the register tree, not on a separate macro tree,
 because a macro tree clocks the SRAMs early and adds to the hold repair at

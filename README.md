@@ -68,10 +68,15 @@ No figure below is a sign-off figure unless its run is a `signoff run`.
 
 ## RTL freeze
 
-The RTL is frozen at commit aea3f8f, and no RTL file has changed since. The
-measured sizes at freeze and the die outline that the specification's
-utilization targets give are derived in the specification (Floorplan,
-Measured outline):
+The RTL was frozen at commit aea3f8f. One change has been made since, for
+closure: commit 3e0c569 restructures the slice's output buffer so that the
+late grant only picks between next states decoded ahead for both of its
+values, at each of 17 select copies and 17 head clock gates, through a pick
+module that synthesis keeps apart (specification, Clocking). The function is
+unchanged. The benches, coverage and mutants pass on the new RTL at the slice
+and the top; the two RTL versions were not compared formally. The measured
+sizes at freeze and the die outline that the specification's utilization
+targets give are derived in the specification (Floorplan, Measured outline):
 
 | Level | Synthesized cells | Standard-cell area with scan | Utilization | Outline |
 |---|---|---|---|---|
