@@ -797,3 +797,33 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - R68
+     - psu_slice
+     - from synthesis on the grant's picks (commit 3e0c569); placement -26.6 ps before repair (R60: -137.2); routed, 0 router violations after ten iterations; extracted before its ECO
+     - -528.8
+     - -18,641.3
+     - -89.0
+     - 101, then 66
+     - 0
+     - 9,885
+     - r68_slice_grant_picks.rst
+   * - C69
+     - all
+     - CI on a clean clone of bcb7ba8 with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst
+   * - T74
+     - kohatu_psu
+     - trial of the top's partition repeaters and clock offsets on R60's and R50's views (445 repeaters); tree stage: the tracker 94.6 ps behind the top's registers on the sum, acknowledgment hold -38.6 ps, so its offset was turned round
+     - -273.4
+     - -1,275.0
+     - -38.6
+     - 
+     - 
+     - 101,162
+     - r68_slice_grant_picks.rst
