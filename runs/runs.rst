@@ -827,3 +827,23 @@ record where the work tree held more.
      - 
      - 101,162
      - r68_slice_grant_picks.rst
+   * - R75
+     - psu_tracker
+     - built again from synthesis on a new machine with the current flow (commit fecb65e), ECO electrical and setup, views
+     - +5.2
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r75_new_machine_rebuild.rst
+   * - S78
+     - psu_tracker
+     - full sign-off run on R75 (-j 8, 16 min): SIGNOFF PASS psu_tracker: 28 passed
+     - +5.0
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r75_new_machine_rebuild.rst
