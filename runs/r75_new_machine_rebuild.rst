@@ -67,3 +67,58 @@ applicable: frozen, antenna, rebuilt, levels, faults, record.
 The hold margin is thinner than R50's (+1.1 ps against +3.8 ps): the flow
 gives the tracker no hold margin of its own, and the top's flat timing will
 judge its ports again.
+
+R76 and R77: the slice with and without timing repair after global route
+------------------------------------------------------------------------
+
+R76 built ``psu_slice`` again from synthesis with R68's flow and settings
+(eight threads to the tree, then five). Every figure to the fresh global
+route came out as R68's: 28,746 cells, the tree's repair at -4.3 ps of setup
+and -10.5 ps of hold (132 hold buffers, RSZ-0066), global route at -411.8 ps
+and -63.7 ps with 101 tracks of overflow, and after the electrical repair and
+the fresh global route -577.1 ps and -99.1 ps with 66. It was stopped early
+in its detailed route, since R68 had already shown where it leads (an ECO of
+1,801 cells and a reroute of every net that had not converged after 16
+iterations), to give its cores to R77 and to the tracker's sign-off.
+
+R77 ran the same tree database through the routing stage's full repair
+(``ROUTE_REPAIR=1``, six threads, in a second checkout of the same commit):
+electrical, setup and hold repair on the first global route's parasitics,
+then legalization and a fresh global route. It asks whether the repair that
+R68's ECO did on the extraction can be done before detailed routing, where
+it costs no reroute of the routed nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R76 (electrical repair only, as R68)
+     - R77 (electrical, setup and hold repair)
+   * - Global route: setup, hold
+     - -411.8 ps, -63.7 ps; 101 tracks of overflow
+     - the same
+   * - The repair
+     - slew and capacitance only
+     - 239 buffers on 111 nets; setup to -51.9 ps (9 endpoints, worst
+       ``ft_out[606]``; 16 buffers, 193 cells resized, 130 of them to
+       another Vt); hold to -9.6 ps with 966 hold buffers (RSZ-0066);
+       32,868 cells
+   * - After the fresh global route: setup, hold
+     - -577.1 ps (TNS -16.9 ns), -99.1 ps (TNS -6.9 ns); 66 tracks
+     - -101.3 ps (TNS -6.1 ns), -49.1 ps (TNS -12.7 ns); 100 tracks
+   * - Detailed route
+     - stopped
+     - 31,259, 9,175, 7,596, 626, 113, 27 violations in its first six
+       iterations, still running when this record was written
+
+The setup repair on global-route parasitics holds up through the fresh
+global route far better than the electrical repair alone (-101.3 ps against
+-577.1 ps), so the grant's RTL and a setup repair before detailed routing
+together leave the ECO a few endpoints rather than a cone. Hold does not:
+the repair's -9.6 ps became -49.1 ps, with more than twice the total, after
+the fresh global route, which also left 100 tracks of overflow against R76's
+66. Which nets' delays change between the two global routes (the clock nets
+are routed again with the rest) was not read: a scratch session on R77's
+database that was to list the hold endpoints by register after the fresh
+global route stopped at once on an unset thread count and was not run
+again before this record was written.

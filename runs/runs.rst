@@ -847,3 +847,23 @@ record where the work tree held more.
      - 0
      - 
      - r75_new_machine_rebuild.rst
+   * - R76
+     - psu_slice
+     - built again from synthesis on a new machine with R68's flow (commit fecb65e): every figure to the fresh global route as R68's; stopped in detailed route
+     - -577.1
+     - -16,939.7
+     - -99.1
+     - 101, then 66
+     - not run
+     - 
+     - r75_new_machine_rebuild.rst
+   * - R77
+     - psu_slice
+     - R76's tree database through the routing stage's full repair (ROUTE_REPAIR=1): setup and hold repaired on global-route parasitics, then a fresh global route; figures after that route; detailed route running when last read (27 violations after six iterations)
+     - -101.3
+     - -6,146.7
+     - -49.1
+     - 101, then 100
+     - 
+     - 
+     - r75_new_machine_rebuild.rst

@@ -26,14 +26,26 @@ runs/.
 
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
-- `psu_tracker` (R50, S52): **SIGNOFF PASS psu_tracker: 28 passed**, with
-  slack at every corner (setup +5.6 ps at SS, hold +3.8 ps at FF), clock
-  slew 56.8 ps at TT, static drop 0.224% and 0.220% against 0.4%, LVS,
-  routing and the deck (whose judged windows hold 165 of the macro-grid
-  vias' cuts). Its macro-grid vias now have one row of cuts and a 24 nm M4
+- `psu_tracker` (R75, S78, built again on a new machine with the current
+  flow): **SIGNOFF PASS psu_tracker: 28 passed**, with slack at every corner
+  (setup +5.0 ps at SS, hold +1.1 ps at FF), clock slew 55.8 ps at TT,
+  static drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck.
+  R50 and S52 passed before it on the flow of commit e30529f (setup
+  +5.6 ps, hold +3.8 ps; the deck's judged windows held 165 of the
+  macro-grid vias' cuts). Its macro-grid vias now have one row of cuts and a 24 nm M4
   part inside the memories' supply stripes, and its clock gates are split by
   their flops' half perimeter as well as their count.
-- `psu_slice` (R60, S62): SIGNOFF FAIL, 23 checks pass, among them the
+- `psu_slice` (R60, S62): SIGNOFF FAIL. Since S62 the slice's RTL decodes
+  the output buffer's next state for both grant values ahead of the grant
+  (commit 3e0c569). R68 built it (placement -26.6 ps before repair, against
+  R60's -137.2 ps) and its ECO read -14.4 ps of setup and -7.7 ps of hold on
+  the extraction, but its reroute was cut off with its machine at 87
+  violations. On the new machine R77 repairs setup and hold after global
+  route, ahead of the detailed route (-101.3 ps and -49.1 ps after its fresh
+  global route, against -577.1 ps and -99.1 ps with the electrical repair
+  alone); it was in detailed route when this was written and has no
+  sign-off run (records r68_slice_grant_picks, r75_new_machine_rebuild).
+  No layout with the new RTL has been signed off. S62 on R60: 23 checks pass, among them the
   static drop (0.210% and 0.249% against 0.4%, S26: 0.815% and 0.884%),
   clock slew (46.4 ps at TT, S26: 87.1 ps), port buffers, DRC, LVS and
   routing. The store inputs now meet setup and hold, each through one sized
@@ -48,7 +60,9 @@ runs/.
   route, and `failed` above also counts six pending rows that no longer had
   anything failing under them (drop, clock slew, port buffers, output setup
   at FF), now removed.
-- `kohatu_psu` (R63, S64 on R50's tracker and R60's slice): SIGNOFF FAIL,
+- `kohatu_psu` (R63, S64 on R50's tracker and R60's slice; not built
+  again on the new machine, since the slice it needs has not been routed
+  with the new RTL): SIGNOFF FAIL,
   24 checks pass, among them DRC, LVS, routing, gatesim, clocks (port skew
   18.1 ps, slew 49.9 ps) and the die-area goal. Open: slack (setup -233.1 ps
   at SS from the egress's grant register into `u_slice1`'s grant pin, which
@@ -103,13 +117,13 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | +5.6 ps (S24: -26.5 ps in 17 endpoints before the ECO stage) | S52 | e30529f |
-| Tracker hold slack at FF | 0 | +3.8 ps | S52 | e30529f |
-| Tracker static IR drop | 0.4% a rail | VDD 0.224%, VSS 0.220% | S52 | e30529f |
-| Tracker clock slew at TT | 60 ps | 56.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S52 | e30529f |
+| Tracker setup slack at SS, routed and extracted | 0 | +5.0 ps (S52: +5.6 ps; S24: -26.5 ps in 17 endpoints before the ECO stage) | S78 | fecb65e |
+| Tracker hold slack at FF | 0 | +1.1 ps (S52: +3.8 ps) | S78 | fecb65e |
+| Tracker static IR drop | 0.4% a rail | VDD 0.224%, VSS 0.221% | S78 | fecb65e |
+| Tracker clock slew at TT | 60 ps | 55.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S78 | fecb65e |
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
-| Tracker power at TT on the bench workload | recorded | 84.5 mW | S52 | e30529f |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed | S52 | e30529f |
+| Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S52 on e30529f) | S78 | fecb65e |
 | Slice setup slack at SS, routed and extracted | 0 | -230.8 ps (grant cone), hold -22.4 ps at FF (scan connections); store inputs met (S26: -244.9 ps and -43.3 ps there) | S62 | 35c735c |
 | Slice router violations | 0 | 0 after nine iterations (R25: 13); its ECO's route stood at 3 after 32 and was stopped by the kernel for memory | R60 | e912f91 |
 | Slice global-route overflow after the clock tree | 0 | 107 tracks, then 101 after the electrical repair (R25: 193; R54: 1,701) | R60 | e912f91 |
@@ -187,16 +201,21 @@ records.
 
 ## What was run and what was not
 
-- Whole `signoff run` at every level. The tracker six times (S15, S24, S35
-  as a rebuild, S38 after its ECO, S47 on R42, S52 on R50, which says
-  SIGNOFF PASS), the slice three times (S26, S36 as a rebuild, S62 on R60),
+- Whole `signoff run` at every level. The tracker seven times (S15, S24,
+  S35 as a rebuild, S38 after its ECO, S47 on R42, S52 on R50 and S78 on
+  R75, both of which say SIGNOFF PASS), the slice three times (S26, S36 as a rebuild, S62 on R60),
   the top three times to the end (S39 on R37, S53 on R49, S64 on R63). S62
   ran beside S64, so S64's power and drop read the slice's power of its
   last finished run (S36, 40.0 mW; S62 measured 39.8 mW). The top's
   'tool:' rows were tried again with signoff 1.6d on R49 (S59, `--only`),
   with the same figures.
-- Every level was built again by `make` from committed files on a new
-  machine (R34), and every stage figure came out as before, so the flow
+- The build folder was lost with a machine twice. The second time (this
+  pass) the tracker was built again from synthesis with the current flow
+  (R75, signed off by S78) and the slice twice from one tree database (R76,
+  which repeated R68's figures to its fresh global route and was stopped in
+  detailed route, and R77 with timing repair after global route); the top
+  was not built again. Earlier, every level was built again by `make` from
+  committed files on a new machine (R34), and every stage figure came out as before, so the flow
   repeats at a fixed thread count. In this pass the slice was rebuilt from
   synthesis in a second checkout (R60, and R61, which was stopped in its
   detailed route after its global route showed no gain), and the top from its floorplan on R60's slice
@@ -248,7 +267,11 @@ records.
 
 ## Open items
 
-- Slice setup at the grant (S62: -230.8 ps at SS, 557 endpoints): the grant
+- Slice setup at the grant (S62: -230.8 ps at SS, 557 endpoints; since
+  then addressed in the RTL by commit 3e0c569, with no layout of it routed
+  to the end: R68's ECO route was cut off, R77 was in detailed route when
+  this was written, and the hold lost between R77's two global routes,
+  -9.6 ps after its repair to -49.1 ps, is not yet explained): the grant
   arrives at 420 ps of its budget and selects the output buffer's next
   state through the read pointer's multiplexer and decoder, fanning out to
   17 select copies and 41 head gate clones across the output buffer. Moving
