@@ -117,8 +117,32 @@ global route far better than the electrical repair alone (-101.3 ps against
 together leave the ECO a few endpoints rather than a cone. Hold does not:
 the repair's -9.6 ps became -49.1 ps, with more than twice the total, after
 the fresh global route, which also left 100 tracks of overflow against R76's
-66. Which nets' delays change between the two global routes (the clock nets
-are routed again with the rest) was not read: a scratch session on R77's
-database that was to list the hold endpoints by register after the fresh
-global route stopped at once on an unset thread count and was not run
-again before this record was written.
+66.
+
+A scratch session (openroad, four threads) read R77's database after its
+fresh global route, routed it globally once more with the stage's settings
+and reported hold at FF: -41.3 ps, TNS -4.9 ns, 568 endpoints, led by
+``u_crossbar.match_lane`` (126), ``u_intake.port_beat`` (101),
+``u_output.g_ring`` (91) and ``u_builder.closed_data`` (55). The worst paths
+are flop-to-flop scan connections (QN to SI) between registers under
+different clock leaves. The cause is the clock tree on global-route
+parasitics, not the data paths::
+
+   launch  clkbuf_2_0__f_clk   91.8  clkbuf_leaf_1_clk  +51.6  (20 loads, 52.6 fF)
+           u_intake.u_port_gate.u_icg_clone23/GCLK  173.6
+   capture clkbuf_2_1__f_clk  100.3  clkbuf_leaf_2_clk +108.8  (20 loads, 58.6 fF)
+           u_intake.u_port_gate.u_icg_clone32/GCLK  240.0
+   u_intake.port_beat[526] QN -> u_intake.port_beat[520] SI: -41.3 ps
+
+The router also dropped the clock root's non-default rule to relieve
+congestion (GRT-0273 on ``clk``). One BUFx8 leaf reads twice the delay of
+its neighbour with a similar load, so its net is routed long or on a
+resistive layer once the repair's 1,221 new cells crowd the rows; every
+flop under it captures late, and hold repair on the first global route's
+parasitics cannot see that. The next step is to route the clock nets ahead
+of the signal nets and keep their rule, or to repair hold only on the
+clock as the fresh global route leaves it; neither was tried here.
+
+R77's detailed route reached 0 violations after nine iterations (31,259,
+9,175, 7,596, 626, 113, 27, 14, 14, 0). Its ECO stage and sign-off were not
+run before this record was written.

@@ -859,7 +859,7 @@ record where the work tree held more.
      - r75_new_machine_rebuild.rst
    * - R77
      - psu_slice
-     - R76's tree database through the routing stage's full repair (ROUTE_REPAIR=1): setup and hold repaired on global-route parasitics, then a fresh global route; figures after that route; detailed route running when last read (27 violations after six iterations)
+     - R76's tree database through the routing stage's full repair (ROUTE_REPAIR=1): setup and hold repaired on global-route parasitics, then a fresh global route; figures after that route; router 0 violations after nine iterations; no ECO or sign-off yet
      - -101.3
      - -6,146.7
      - -49.1

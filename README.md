@@ -43,8 +43,8 @@ runs/.
   violations. On the new machine R77 repairs setup and hold after global
   route, ahead of the detailed route (-101.3 ps and -49.1 ps after its fresh
   global route, against -577.1 ps and -99.1 ps with the electrical repair
-  alone); it was in detailed route when this was written and has no
-  sign-off run (records r68_slice_grant_picks, r75_new_machine_rebuild).
+  alone); its router reached 0 violations after nine iterations, and it
+  has no ECO or sign-off run yet (records r68_slice_grant_picks, r75_new_machine_rebuild).
   No layout with the new RTL has been signed off. S62 on R60: 23 checks pass, among them the
   static drop (0.210% and 0.249% against 0.4%, S26: 0.815% and 0.884%),
   clock slew (46.4 ps at TT, S26: 87.1 ps), port buffers, DRC, LVS and
@@ -270,8 +270,10 @@ records.
 - Slice setup at the grant (S62: -230.8 ps at SS, 557 endpoints; since
   then addressed in the RTL by commit 3e0c569, with no layout of it routed
   to the end: R68's ECO route was cut off, R77 was in detailed route when
-  this was written, and the hold lost between R77's two global routes,
-  -9.6 ps after its repair to -49.1 ps, is not yet explained): the grant
+  this was written; the hold lost between R77's two global routes, -9.6 ps
+  after its repair to -49.1 ps, comes from the clock tree on the fresh
+  route, where one BUFx8 leaf reads 108.8 ps at FF against its neighbour's
+  51.6 ps, and is not yet fixed): the grant
   arrives at 420 ps of its budget and selects the output buffer's next
   state through the read pointer's multiplexer and decoder, fanning out to
   17 select copies and 41 head gate clones across the output buffer. Moving
