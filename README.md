@@ -268,9 +268,9 @@ records.
 ## Open items
 
 - Slice setup at the grant (S62: -230.8 ps at SS, 557 endpoints; since
-  then addressed in the RTL by commit 3e0c569, with no layout of it routed
-  to the end: R68's ECO route was cut off, R77 was in detailed route when
-  this was written; the hold lost between R77's two global routes, -9.6 ps
+  then addressed in the RTL by commit 3e0c569, with no layout of it through
+  its ECO: R68's ECO route was cut off, R77 routed clean without its ECO;
+  the hold lost between R77's two global routes, -9.6 ps
   after its repair to -49.1 ps, comes from the clock tree on the fresh
   route, where one BUFx8 leaf reads 108.8 ps at FF against its neighbour's
   51.6 ps, and is not yet fixed): the grant
