@@ -144,5 +144,12 @@ of the signal nets and keep their rule, or to repair hold only on the
 clock as the fresh global route leaves it; neither was tried here.
 
 R77's detailed route reached 0 violations after nine iterations (31,259,
-9,175, 7,596, 626, 113, 27, 14, 14, 0). Its ECO stage and sign-off were not
-run before this record was written.
+9,175, 7,596, 626, 113, 27, 14, 14, 0), in about three hours on six threads.
+Its ECO stage (eight threads) read -138.6 ps of setup (TNS -13.1 ns) and
+-35.9 ps of hold (TNS -8.4 ns) on the extraction before its repair (R68:
+-528.8 ps and -89.0 ps), and -31.7 ps and -21.8 ps (TNS -3.0 ns) after it,
+with 1,684 cells new or resized and 3,112 nets to route again; as set for
+the slice, it removed every wire (29,264) and the router's first iteration
+left 62,360 violations. The stage was still routing when this record was
+written and has no result; the slice has no sign-off run on this machine.
+The hold that the ECO could not repair is the clock leaf's, above.

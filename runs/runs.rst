@@ -867,3 +867,13 @@ record where the work tree held more.
      - 
      - 
      - r75_new_machine_rebuild.rst
+   * - C79
+     - all
+     - CI on a clean clone of 8de00fd with an empty HOME: 14 of 14 passed (later commits change records, README and pending rows only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - c04_ci_own_checks.rst

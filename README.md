@@ -43,8 +43,9 @@ runs/.
   violations. On the new machine R77 repairs setup and hold after global
   route, ahead of the detailed route (-101.3 ps and -49.1 ps after its fresh
   global route, against -577.1 ps and -99.1 ps with the electrical repair
-  alone); its router reached 0 violations after nine iterations, and it
-  has no ECO or sign-off run yet (records r68_slice_grant_picks, r75_new_machine_rebuild).
+  alone); its router reached 0 violations after nine iterations; its ECO
+  read -138.6 ps and -35.9 ps on the extraction and -31.7 ps and -21.8 ps
+  after its repair, and did not finish its reroute; no sign-off run (records r68_slice_grant_picks, r75_new_machine_rebuild).
   No layout with the new RTL has been signed off. S62 on R60: 23 checks pass, among them the
   static drop (0.210% and 0.249% against 0.4%, S26: 0.815% and 0.884%),
   clock slew (46.4 ps at TT, S26: 87.1 ps), port buffers, DRC, LVS and
