@@ -151,27 +151,46 @@ set channel [open $out/reports/eco.txt a]
 puts $channel "$touched cells new or resized, [dict size $nets] nets routed again"
 close $channel
 global_route -end_incremental
-# a level may route every net again from its guides: on the slice's ECO the
-# router stopped twice on pins of untouched flops without an access point
-# (DRT-1231 at SE pins, R60), once also with the nets of the cells beside the
-# changed ones rerouted
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+filler_placement $fill_cells
+global_connect
+# the router can stop on a pin without an access point (DRT-1231) on a cell
+# that the ECO did not touch, beside one that it placed: on the slice's ECOs
+# at SE pins of flops (runs R60 and R68). The nets of that cell then lose
+# their wires as well and the router runs again, a few times at most. (The
+# slice's earlier answer, every wire of the block removed and routed again
+# from its guides, had not converged after 16 iterations and three hours in
+# runs R68 and R77.)
+set route_tries 0
+while {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 \
+                 -verbose 1} message]} {
+  incr route_tries
+  set pins {}
+  foreach word [regexp -all -inline {[^\s'\"(),]+} $message] {
+    set iterm [$block findITerm [string trimright $word .:]]
+    if {$iterm ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {![string match *DRT-1231* $message] || $route_tries > 4} {
+    error $message
+  }
+  set freed {}
+  foreach pin $pins {
+    foreach iterm [[$pin getInst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend freed [$net getName]
+      }
     }
   }
   set channel [open $out/reports/eco.txt a]
-  puts $channel "every net routed again from its guides: $destroyed wires removed"
+  puts $channel "router stopped: $message"
+  puts $channel "nets of [llength $pins] cells routed again: $freed"
   close $channel
+  if {[llength $freed] == 0} {
+    error $message
+  }
 }
-
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $out/reports/eco_antenna.txt
 write_stage 5_eco

@@ -11,7 +11,6 @@ set eco_setup_margin 5
 set eco_slew_margin 10
 # scan_en is under case analysis in the flow's mode; its tree is repaired too
 set repair_case_ports {scan_en 0}
-# every net is routed again from its guides after the repair: the incremental
-# route stopped twice on flops' SE pins without an access point (DRT-1231),
-# once with the nets of the cells beside the changed ones rerouted as well
-set eco_reroute_all 1
+# only the changed nets are routed again; where the router stops on a pin
+# without an access point beside a placed cell (DRT-1231), the ECO stage
+# reroutes that cell's nets as well (flow/eco.tcl)

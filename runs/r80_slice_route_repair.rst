@@ -1,0 +1,106 @@
+R80 to R83: rebuild, repair after global route, and the slice's clock tree
+=========================================================================
+
+The machine was replaced again with its build folder, so both partitions were
+built again from committed files (commit e8051ee, then the flow changes named
+below), each stage keyed on its inputs' content. The tracker ran on four
+threads (R80), the slice on eight to the tree and ten from routing on.
+
+The slice to its tree
+---------------------
+
+Synthesis, floorplan, grid, placement and tree came out as in R76 and R77:
+after the tree's repair -4.3 ps of setup (TNS -8.6 ps) and -10.5 ps of hold
+on placement parasitics; global route -411.8 ps and -63.7 ps with 101 tracks
+of overflow. The same tree database is the start of R81 to R83.
+
+R81 and R82: the repair routed incrementally
+--------------------------------------------
+
+R77 had shown that the full repair on the global route's parasitics
+(electrical, setup, hold) leaves far less setup than the electrical repair
+alone, but that its fresh global route loses hold. R81 and R82 routed the
+repair's changes incrementally instead (``global_route -start_incremental``,
+legalization, ``global_route -end_incremental``), so that nets the repair did
+not touch, the clock among them, would keep their first route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+     - Overflow
+   * - global route
+     - -411.8 ps, -26.0 ns
+     - -63.7 ps, -5.2 ns
+     - 101
+   * - repair (239 buffers on 111 nets; 193 cells resized; 966 hold buffers)
+     - -51.9 ps
+     - -9.6 ps
+     - 
+   * - legalized (35.6 um at most), incremental route of 12,578 nets
+     - -137.7 ps, -4.8 ns
+     - -56.4 ps, -16.9 ns
+     - 131
+   * - second repair (303 cells resized, 19 buffers; 649 hold buffers, to
+       -30.5 ps at ``u_intake.port_beat[508]`` D)
+     - -76.4 ps
+     - -30.5 ps
+     - 
+   * - legalized (42.3 um at most), incremental route of 3,433 nets
+     - -300.2 ps, -11.7 ns
+     - -47.8 ps, -7.3 ns
+     - 640
+
+The incremental route rerouted 12,578 nets, not only those of the moved
+cells, and again dropped the clock root's non-default rule to relieve
+congestion (GRT-0273 on ``clknet_0_clk``). R81 stopped in its second hold
+repair on an input buffer whose every load was a kept HB delay cell
+(RSZ-3009 at ``input370/Y``); R82 freed those cells during the repair, as the
+tree stage does, and ran both passes. Neither converges: each repair's cells
+are legalized up to 42 um away and the route that follows is worse, so R82
+was stopped before detailed routing and the mode was taken out of the flow.
+
+R83: the full repair and a fresh global route, as the slice's setting
+---------------------------------------------------------------------
+
+The slice's routing settings now name the full repair with a fresh global
+route (``route_repair 1``), which R77 ran by an override. R83 repeats R77's
+figures exactly: after the repair and the fresh global route -101.3 ps of
+setup (TNS -6.1 ns) and -49.1 ps of hold (TNS -12.7 ns); the router started
+with 31,259 and 9,175 violations as R77's did.
+
+Why hold falls after the fresh global route
+-------------------------------------------
+
+A scratch session read R83's database after its fresh global route (routed
+globally once more with the stage's settings: -107.1 ps and -41.3 ps) and
+listed every hold endpoint at FF: 568, of which ``u_crossbar.match_lane``
+126, ``u_intake.port_beat`` 101, ``u_output.g_ring`` 91,
+``u_builder.closed_data`` 55, ``u_crossbar.merged_data`` 37 and
+``u_intake.skid_beat`` 36. Of the 40 worst, 31 are scan connections (QN to
+SI) with 740 to 770 ps of setup slack, so buffers could repair them; the
+others end at D pins, some with 186 to 330 ps of setup slack.
+
+The worst path (-41.3 ps, ``u_intake.port_beat[526]`` to ``[520]``) launches
+from a flop under ``clkbuf_leaf_1_clk`` (GCLK at 173.6 ps at FF) and
+captures under ``clkbuf_leaf_2_clk`` (240.0 ps). The two leaf nets are alike
+(21 pins; 116 um and 68 um of global route on M4 and M5; 60.8 fF and
+52.7 fF). The difference is upstream: ``clkbuf_2_1__f_clk``, a BUFx24 of the
+tree's second level, drives 13 loads spread over 102 by 51 um
+(x 7.4 to 109.0 um, y 56.0 to 107.3 um) through 386 um of global route
+(140 um on M4, 147 um on M5, 99 um on M6; 59.1 fF of wire against the
+placement estimate's 46.7 fF), and ``clkbuf_leaf_2_clk`` stands at its far
+west corner (8, 58 um), next to the store pins. There its input arrives at
+141.0 ps at FF (222.5 ps at SS) with 184 ps of slew at SS, against 110.9 ps
+and 77 ps at ``clkbuf_leaf_1_clk``, whose level-2 net spans 83 by 22 um.
+
+So the tree's second level has an unbuffered net of some 400 um whose far
+load the placement estimate reads too early, and the port-clock balance and
+the hold repair, both struck before routing, inherit that error. The fix
+belongs in the tree stage: repeaters on long tree nets (the tree builder's
+distance between buffers) or a smaller cluster span at the upper levels, so
+that no tree net's far end depends on how the router detours it. It needs a
+new tree, route and ECO, about four hours of this machine, and was not tried
+in this pass.
