@@ -104,3 +104,35 @@ distance between buffers) or a smaller cluster span at the upper levels, so
 that no tree net's far end depends on how the router detours it. It needs a
 new tree, route and ECO, about four hours of this machine, and was not tried
 in this pass.
+
+A trial of the first way (scratch checkout, tree stage only, one thread):
+the tree builder's distance between buffers set to 50 um on the slice's
+tree, then the tree stage's own repair and, in a scratch session, one global
+route with the stage's settings, against R83's tree database read the same
+way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R83's tree
+     - Trial, 50 um between tree buffers
+   * - after the tree stage's repair (placement parasitics): setup, hold,
+       hold TNS
+     - -4.3 ps, -10.5 ps, -1.6 ns
+     - -34.5 ps, -17.8 ps, -0.6 ns
+   * - leaf buffer outputs at FF, placement parasitics: earliest to latest
+     - 104.8 to 133.9 ps (29.1 ps)
+     - 93.8 to 131.6 ps (37.8 ps)
+   * - the same on global-route parasitics
+     - 129.2 to 211.3 ps (82.1 ps)
+     - 104.8 to 163.1 ps (58.3 ps)
+   * - global route: setup, hold (TNS), hold endpoints
+     - -290.7 ps, -47.7 ps (-8.6 ns), 843
+     - -250.4 ps, -42.6 ps (-7.2 ns), 739
+
+Repeaters on the tree's long nets narrow the leaves' spread on the routed
+estimate by a third and leave hold 5 ps better, but the spread on
+global-route parasitics is still twice that on placement parasitics: the
+tree is balanced on a wire model (M5's resistance) that its routed nets do
+not keep. The trial was not taken further in this pass.
