@@ -109,14 +109,29 @@ if {"hold" in $eco_repairs} {
 }
 eco_report "after the repair, on extracted parasitics of the old wires"
 
+# a cell swapped to another threshold flavour of the same cell keeps its
+# layout: the kit's L, R and SL cells differ only in their implant layers, so
+# it keeps its place and its nets their wires. (The slice's first ECO on R83
+# rerouted the nets of 583 such swaps among 1,684 cells and its router still
+# stood at 9,824 violations after seven iterations.)
+proc same_layout {old new} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_cell
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_cell
+  return [expr {$old_cell eq $new_cell}]
+}
 # new and resized cells are legalized; the rest are locked where they stand
 set touched 0
+set swapped 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![info exists before($name)] || ![same_layout [lindex $before($name) 0] $master]} {
     incr touched
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[lindex $before($name) 0] ne $master} {
+      incr swapped
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -133,6 +148,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {![info exists before($name)] || $before($name) ne $now} {
+    if {[info exists before($name)] && [lrange $before($name) 1 end] eq [lrange $now 1 end]
+        && [same_layout [lindex $before($name) 0] [lindex $now 0]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -148,7 +167,7 @@ dict for {name net} $nets {
   }
 }
 set channel [open $out/reports/eco.txt a]
-puts $channel "$touched cells new or resized, [dict size $nets] nets routed again"
+puts $channel "$touched cells new or resized, $swapped swapped to another flavour in place, [dict size $nets] nets routed again"
 close $channel
 global_route -end_incremental
 filler_placement $fill_cells

@@ -6,6 +6,20 @@ built again from committed files (commit e8051ee, then the flow changes named
 below), each stage keyed on its inputs' content. The tracker ran on four
 threads (R80), the slice on eight to the tree and ten from routing on.
 
+R80 and S84: the tracker
+------------------------
+
+R80 built ``psu_tracker`` from synthesis to its views (four threads; its
+route stage was stopped once by mistake and ran again from the tree
+database). Every figure repeats R75's: after the repair following global
+route -4.1 ps and -0.7 ps, router 13,917 violations to 0; ECO on the
+extraction -7.8 ps and +1.1 ps before its repair, +5.2 ps and +1.1 ps after
+it, 28 cells, 74 nets routed again.
+
+S84 (``signoff run signoff/psu_tracker.toml -j 4 --record``, 21 minutes
+beside the slice's ECO) says **SIGNOFF PASS psu_tracker: 28 passed**, with
+S78's figures: setup +5.0 ps at SS, hold +1.1 ps at FF, 84.5 mW at TT.
+
 The slice to its tree
 ---------------------
 
@@ -105,7 +119,7 @@ that no tree net's far end depends on how the router detours it. It needs a
 new tree, route and ECO, about four hours of this machine, and was not tried
 in this pass.
 
-A trial of the first way (scratch checkout, tree stage only, one thread):
+T85, a trial of the first way (scratch checkout, tree stage only, one thread):
 the tree builder's distance between buffers set to 50 um on the slice's
 tree, then the tree stage's own repair and, in a scratch session, one global
 route with the stage's settings, against R83's tree database read the same
@@ -136,3 +150,61 @@ estimate by a third and leave hold 5 ps better, but the spread on
 global-route parasitics is still twice that on placement parasitics: the
 tree is balanced on a wire model (M5's resistance) that its routed nets do
 not keep. The trial was not taken further in this pass.
+
+S87: R83 as routed, before its ECO
+----------------------------------
+
+``signoff run signoff/psu_slice.toml -j 4 --record`` (25 minutes) in a
+second checkout of commit 202c576 whose ``flow/psu_slice/eco.tcl`` was
+deleted, so that the final stage and the views took R83's routed database.
+It is the first sign-off of a layout with the grant's picks::
+
+   SIGNOFF FAIL psu_slice (not signed off): 23 passed; failed: electrical; open: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S62 (R60, RTL at freeze)
+     - S87 (R83, grant's picks)
+   * - Setup at SS
+     - -230.8 ps, 557 endpoints, -41.88 ns (the grant's cone)
+     - -138.6 ps, 410 endpoints, -11.56 ns; TT and FF met
+   * - Output setup at SS, TT, FF
+     - -70.4 ps (``out_next_valid``), -19.9 ps, met
+     - -69.2 ps (65, ``ft_in[516]`` to ``ft_out[516]``), -30.2 ps (6),
+       -3.1 ps (2)
+   * - Hold at FF, TT, SS
+     - -22.4 ps (537), -16.8 ps, -11.3 ps
+     - -35.9 ps (900, -8.32 ns), -28.9 ps (278), -19.2 ps (81); the same in
+       shift
+   * - Slew pins over 320 ps at SS, TT, FF
+     - 440 (worst 898 ps), 273, 267
+     - 386 (worst 581 ps at ``_26314_/A``), 80, 77
+   * - Capacitance
+     - 1 pin
+     - none (its pending row is removed)
+   * - Port skew at SS
+     - 49.9 ps, 1 of 1,408 port registers
+     - 49.2 ps, 15 of 1,407 (worst ``u_update.queue_entry[4][1]`` at
+       233.2 ps against the mean 282.4 ps)
+   * - Clock slew at TT
+     - 46.4 ps
+     - 41.9 ps
+   * - Static drop, worst rail
+     - 0.249%
+     - 0.257%
+   * - Power at TT
+     - 39.8 mW
+     - 40.6 mW
+
+The worst setup path no longer runs through the grant. It starts at
+``u_builder.closed_valid`` (clocked at 307.9 ps through a free leaf) and
+ends at the clock gate enable of ``u_intake.u_skid_gate.u_icg_clone45``,
+whose clock comes from ``clkbuf_leaf_8_clk`` at 128.0 ps into the next
+cycle: the enable passes an OR2x4 and an AO32x2 (198 ps at 3.4 fF after a
+36.8 fF net) and then ten BUFx3 in series (``wire7561`` to ``wire7551``,
+about 37 ps each), which the electrical repair strung along the enable net
+to the skid buffer's gate clones. A buffer tree for gate enables, like the
+one that ``scan_en`` gets, would take that chain to two or three levels.
+The hold misses are those read above on global-route parasitics.

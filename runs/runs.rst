@@ -877,3 +877,83 @@ record where the work tree held more.
      - 
      - 
      - c04_ci_own_checks.rst
+   * - R80
+     - psu_tracker
+     - built again from synthesis on a third machine with the flow of commit 5576c00, ECO electrical and setup, views; every figure as R75's
+     - +5.2
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r80_slice_route_repair.rst
+   * - R81
+     - psu_slice
+     - from the tree database: full repair after global route with incremental routing of the changes; stopped in its second hold repair (RSZ-3009); figures after the first incremental route
+     - -137.7
+     - -4,826.7
+     - -56.4
+     - 101, then 131
+     - not run
+     - 
+     - r80_slice_route_repair.rst
+   * - R82
+     - psu_slice
+     - as R81, with the kept HB cells freed in hold repair and a second repair pass; stopped before detailed routing
+     - -300.2
+     - -11,747.3
+     - -47.8
+     - 101, then 131, then 640
+     - not run
+     - 
+     - r80_slice_route_repair.rst
+   * - R83
+     - psu_slice
+     - from the same tree database: the full repair and a fresh global route, as the slice's setting (commit 5576c00); repeats R77; router 0 violations after nine iterations (38 min, ten threads); figures after the fresh global route
+     - -101.3
+     - -6,146.7
+     - -49.1
+     - 101, then 100
+     - 0
+     - 
+     - r80_slice_route_repair.rst
+   * - S84
+     - psu_tracker
+     - full sign-off run on R80 (-j 4, 21 min): SIGNOFF PASS psu_tracker: 28 passed
+     - +5.0
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r80_slice_route_repair.rst
+   * - T85
+     - psu_slice
+     - trial in a scratch checkout: tree with repeaters every 50 um, tree stage and one scratch global route; leaves' spread at FF on global-route parasitics 58.3 ps against R83's 82.1 ps; figures at that global route
+     - -250.4
+     - -22,790.7
+     - -42.6
+     - 
+     - not run
+     - 
+     - r80_slice_route_repair.rst
+   * - C86
+     - all
+     - CI on a clean clone of 202c576 with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r80_slice_route_repair.rst
+   * - S87
+     - psu_slice
+     - full sign-off run on R83 as routed, before its ECO (-j 4, 25 min, second checkout of 202c576 without the slice's ECO settings): SIGNOFF FAIL, 23 passed; failed electrical; open slack, clocks
+     - -138.6
+     - -11,560
+     - -35.9
+     - 
+     - 0
+     - 
+     - r80_slice_route_repair.rst
