@@ -176,11 +176,12 @@ plan (``doc/bus_plan.rst``) show what each segment achieves.
 Known misses and limits
 -----------------------
 
-The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S52), and
-``psu_slice`` and ``kohatu_psu`` do not. Chief among the misses at the
+The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S84, and
+S78 and S52 before it), and ``psu_slice`` and ``kohatu_psu`` do not. Chief among the misses at the
 block's ports: hold at the store ports (the top reads -23.3 ps at FF through
 the slices' views in S64, flat timing -38.5 ps in F65), since the top's
 longer clock path costs the derates more than the slices' store hold cells
-were sized for. Inside the block, the slices' grant cone misses setup by
-about 230 ps (S62, S64). The misses of each level, with their figures and
+were sized for. Inside the block, the slice as routed misses setup by 138.6 ps and hold by
+35.9 ps before its ECO (S87; S62 on the RTL at freeze: 230.8 ps at the
+grant's cone). The misses of each level, with their figures and
 causes, are in the README (Open items) and in ``signoff/pending``.

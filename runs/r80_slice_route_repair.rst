@@ -208,3 +208,34 @@ about 37 ps each), which the electrical repair strung along the enable net
 to the skid buffer's gate clones. A buffer tree for gate enables, like the
 one that ``scan_en`` gets, would take that chain to two or three levels.
 The hold misses are those read above on global-route parasitics.
+
+R83's ECO
+---------
+
+The ECO stage now reroutes only the nets of new, resized or moved cells,
+and reroutes a cell's nets as well where the router stops on one of its pins
+without an access point (DRT-1231); the slice's earlier setting, every wire
+of the block removed and routed again from its guides, is gone. Its repair
+on the extraction is R77's: -138.6 ps and -35.9 ps before it, -31.7 ps
+(TNS -0.21 ns) and -21.8 ps (TNS -3.03 ns) after it, with 113 buffers on
+108 nets for slew, 1,040 cells resized (583 of them to another threshold
+flavour) and 1,020 hold buffers (RSZ-0066 at ``u_intake.port_beat[425]`` D,
+a store input whose setup leaves no room).
+
+* First ECO: 1,684 cells new or resized, 3,112 nets routed again. The router
+  read 64,844, 21,052, 16,450, 12,484, 11,059, 10,197 and 9,824 violations
+  in its first seven iterations (about ten minutes each on ten threads) and
+  was stopped. Shorts and spacing on every layer from M2 to M6, not only
+  around the new cells.
+* The kit's L, R and SL cells share their layout and differ only in their
+  implant layers, so a cell swapped to another flavour needs neither a new
+  place nor new wires. The second ECO locks such cells (328 of them kept
+  their place) and keeps their nets' wires: 1,356 cells new or resized,
+  2,537 nets routed again. The router read 27,006, 6,426, 4,843, 2,712,
+  2,208, 1,876, 1,615, 1,378, 1,317, 1,232, 986, 754 and 619 violations in
+  its first thirteen iterations (about 65 minutes on twelve threads). It was
+  still routing when this record was written, so there is no sign-off of
+  the slice after its ECO in this pass. No DRT-1231 stop occurred.
+
+The ECO is large because the routed tree's late leaves call for a thousand
+hold buffers; the tree fix above would shrink it.

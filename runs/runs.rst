@@ -957,3 +957,13 @@ record where the work tree held more.
      - 0
      - 
      - r80_slice_route_repair.rst
+   * - C88
+     - all
+     - CI on a clean clone of 4cbc9d3 with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r80_slice_route_repair.rst

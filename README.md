@@ -26,8 +26,9 @@ runs/.
 
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
-- `psu_tracker` (R75, S78, built again on a new machine with the current
-  flow): **SIGNOFF PASS psu_tracker: 28 passed**, with slack at every corner
+- `psu_tracker` (R80, S84, built again on a third machine with the current
+  flow; R75 and S78 before it with the same figures):
+  **SIGNOFF PASS psu_tracker: 28 passed**, with slack at every corner
   (setup +5.0 ps at SS, hold +1.1 ps at FF), clock slew 55.8 ps at TT,
   static drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck.
   R50 and S52 passed before it on the flow of commit e30529f (setup
@@ -35,35 +36,34 @@ runs/.
   macro-grid vias' cuts). Its macro-grid vias now have one row of cuts and a 24 nm M4
   part inside the memories' supply stripes, and its clock gates are split by
   their flops' half perimeter as well as their count.
-- `psu_slice` (R60, S62): SIGNOFF FAIL. Since S62 the slice's RTL decodes
-  the output buffer's next state for both grant values ahead of the grant
-  (commit 3e0c569). R68 built it (placement -26.6 ps before repair, against
-  R60's -137.2 ps) and its ECO read -14.4 ps of setup and -7.7 ps of hold on
-  the extraction, but its reroute was cut off with its machine at 87
-  violations. On the new machine R77 repairs setup and hold after global
-  route, ahead of the detailed route (-101.3 ps and -49.1 ps after its fresh
-  global route, against -577.1 ps and -99.1 ps with the electrical repair
-  alone); its router reached 0 violations after nine iterations; its ECO
-  read -138.6 ps and -35.9 ps on the extraction and -31.7 ps and -21.8 ps
-  after its repair, and did not finish its reroute; no sign-off run (records r68_slice_grant_picks, r75_new_machine_rebuild).
-  No layout with the new RTL has been signed off. S62 on R60: 23 checks pass, among them the
-  static drop (0.210% and 0.249% against 0.4%, S26: 0.815% and 0.884%),
-  clock slew (46.4 ps at TT, S26: 87.1 ps), port buffers, DRC, LVS and
-  routing. The store inputs now meet setup and hold, each through one sized
-  HB delay cell in front of its port register (S26: -244.9 ps and -43.3 ps
-  there). Open: setup -230.8 ps at SS on the grant's cone into the output
-  buffer's select copies (557 endpoints), output setup -70.4 ps at
-  `out_next_valid`, hold -22.4 ps at FF on flop-to-flop scan connections,
-  440 pins over the slew limit on nets routed around the west SRAM, one
-  capacitance pin and one port register's clock 49.9 ps early against a
-  bound of 44.4 ps. S62 judged R60 as routed: its ECO (setup -101.2 ps and
-  hold -5.1 ps after the repair, on extracted parasitics) did not finish its
-  route, and `failed` above also counts six pending rows that no longer had
-  anything failing under them (drop, clock slew, port buffers, output setup
-  at FF), now removed.
+- `psu_slice` (R83, S87 on R83 as routed, before its ECO): SIGNOFF FAIL,
+  23 checks pass, among them the static drop (0.257% against 0.4%), clock
+  slew (41.9 ps at TT), DRC, LVS, routing, the benches and gate-level
+  simulation. S87 is the first sign-off of a layout with the grant's picks
+  (commit 3e0c569, the one RTL change since freeze): setup -138.6 ps at SS
+  in 410 endpoints (S62 on R60: -230.8 ps in 557), no longer at the grant
+  but at a clock gate's enable that reaches the skid buffer's gate clones
+  through a chain of ten buffers; output setup -69.2 ps at SS on
+  feedthrough paths (`ft_in[516]` to `ft_out[516]`); hold -35.9 ps at FF in
+  900 endpoints, on scan connections and store-input port registers under
+  clock leaves that the routed tree makes late; 386 pins over the slew
+  limit at SS; 15 of 1,407 port registers over the port skew bound
+  (49.2 ps against 44.4 ps). The slice now routes with the full repair after
+  global route as its setting (R83 repeats R77: -101.3 ps and -49.1 ps after
+  the fresh global route, against -577.1 ps and -99.1 ps with the
+  electrical repair alone). Routing the repair incrementally instead (R81,
+  R82) did not converge. The cause of the hold loss after global route is
+  read in record r80_slice_route_repair: the tree's second-level net
+  into the west leaves spans 102 by 51 um with 386 um of wire, and the
+  leaves' arrivals spread 82 ps at FF on global-route parasitics against
+  29 ps on the placement estimate that the tree and the port-clock balance
+  were struck on. R83's ECO repaired -31.7 ps and -21.8 ps on the
+  extraction; its route, now with cells swapped between threshold flavours
+  kept in place with their wires, was at 619 violations after thirteen
+  iterations and still routing when this was written.
 - `kohatu_psu` (R63, S64 on R50's tracker and R60's slice; not built
-  again on the new machine, since the slice it needs has not been routed
-  with the new RTL): SIGNOFF FAIL,
+  again on the last two machines, since the slice it needs has not
+  finished its ECO with the new RTL): SIGNOFF FAIL,
   24 checks pass, among them DRC, LVS, routing, gatesim, clocks (port skew
   18.1 ps, slew 49.9 ps) and the die-area goal. Open: slack (setup -233.1 ps
   at SS from the egress's grant register into `u_slice1`'s grant pin, which
@@ -118,14 +118,14 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | +5.0 ps (S52: +5.6 ps; S24: -26.5 ps in 17 endpoints before the ECO stage) | S78 | fecb65e |
-| Tracker hold slack at FF | 0 | +1.1 ps (S52: +3.8 ps) | S78 | fecb65e |
+| Tracker setup slack at SS, routed and extracted | 0 | +5.0 ps (S78 the same; S52: +5.6 ps; S24: -26.5 ps in 17 endpoints before the ECO stage) | S84 | 202c576 |
+| Tracker hold slack at FF | 0 | +1.1 ps (S78 the same; S52: +3.8 ps) | S84 | 202c576 |
 | Tracker static IR drop | 0.4% a rail | VDD 0.224%, VSS 0.221% | S78 | fecb65e |
 | Tracker clock slew at TT | 60 ps | 55.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S78 | fecb65e |
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S52 on e30529f) | S78 | fecb65e |
-| Slice setup slack at SS, routed and extracted | 0 | -230.8 ps (grant cone), hold -22.4 ps at FF (scan connections); store inputs met (S26: -244.9 ps and -43.3 ps there) | S62 | 35c735c |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S78 on fecb65e and S52 on e30529f) | S84 | 202c576 |
+| Slice setup slack at SS, routed and extracted | 0 | -138.6 ps (a gate enable's buffer chain), hold -35.9 ps at FF (scan connections and store-input registers under late leaves), as routed before the ECO (S62: -230.8 ps at the grant cone and -22.4 ps) | S87 | 202c576 |
 | Slice router violations | 0 | 0 after nine iterations (R25: 13); its ECO's route stood at 3 after 32 and was stopped by the kernel for memory | R60 | e912f91 |
 | Slice global-route overflow after the clock tree | 0 | 107 tracks, then 101 after the electrical repair (R25: 193; R54: 1,701) | R60 | e912f91 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
@@ -133,10 +133,10 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | VDD 0.210%, VSS 0.249% (S26: 0.815%, 0.884% on the first grid) | S62 | 35c735c |
-| Slice DRC, LVS, routing | clean | pass | S62 | 35c735c |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 46.4 ps; 440 pins over 320 ps, worst 898 ps on nets routed around the west SRAM (the `scan_en` tree passes; S26: 87.1 ps and 684 ps there) | S62 | 35c735c |
-| Slice power at TT on the top bench workload | recorded | 39.8 mW (S26: 40.0 mW) | S62 | 35c735c |
+| Slice static IR drop | 0.4% a rail | worst 0.257% (S62: 0.210%, 0.249%; S26: 0.815%, 0.884% on the first grid) | S87 | 202c576 |
+| Slice DRC, LVS, routing | clean | pass | S87 | 202c576 |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.9 ps; 386 pins over 320 ps, worst 581 ps (S62: 46.4 ps and 440 pins, worst 898 ps; S26: 87.1 ps and 684 ps on the `scan_en` tree, which passes) | S87 | 202c576 |
+| Slice power at TT on the top bench workload | recorded | 40.6 mW (S62: 39.8 mW) | S87 | 202c576 |
 | Top router violations | 0 | 0 after eight iterations, and 0 after the ECO's seven | R63 | 35c735c |
 | Top setup and hold on the partitions' views, extracted | 0 | -233.1 ps and -23.1 ps (flow's report; R49: -229.7 and -56.8) | R63 | 35c735c |
 | Top slack in sign-off | 0 | setup -233.1 ps at SS (77 endpoints, the slice's grant), hold -23.3 ps at FF (1,298, store ports), output setup met (S53: -229.6, -56.7 and -9.8 ps) | S64 | 35c735c |
@@ -210,8 +210,28 @@ records.
   last finished run (S36, 40.0 mW; S62 measured 39.8 mW). The top's
   'tool:' rows were tried again with signoff 1.6d on R49 (S59, `--only`),
   with the same figures.
-- The build folder was lost with a machine twice. The second time (this
-  pass) the tracker was built again from synthesis with the current flow
+- The build folder was lost with a machine a third time. In this pass
+  (record r80_slice_route_repair) the tracker was built again from
+  synthesis (R80) and signed off by S84 (`-j 4`, 21 minutes), with R75's
+  and S78's figures. The slice was built from synthesis to its tree once;
+  from that tree database R81 and R82 tried the repair after global route
+  with incremental routing (stopped before detailed routing: -300.2 ps and
+  -47.8 ps, 640 tracks of overflow), and R83 ran the full repair with a
+  fresh global route, now the slice's setting, and routed to 0 violations in
+  nine iterations (38 minutes on ten threads). S87 judged R83 as routed
+  (`-j 4`, 25 minutes), in a second checkout of commit 202c576 whose slice
+  ECO settings were deleted so that the final stage took the routed
+  database; that checkout also held trial T85 (the tree with repeaters every
+  50 um, through the tree stage and one scratch global route). R83's ECO
+  ran twice: the first, which rerouted the nets of every cell whose master
+  changed (3,112 nets), stood at 9,824 violations after seven iterations
+  and was stopped; the second keeps cells swapped between threshold
+  flavours in place with their wires (2,537 nets): its router went from
+  27,006 to 619 violations in thirteen iterations (about 65 minutes on
+  twelve threads) and was still routing when this was written. CI
+  rehearsals C86 (202c576) and C88 (4cbc9d3): 14 of 14 passed each. The top
+  was not built on this machine.
+- The build folder was lost with a machine twice before. The second time the tracker was built again from synthesis with the current flow
   (R75, signed off by S78) and the slice twice from one tree database (R76,
   which repeated R68's figures to its fresh global route and was stopped in
   detailed route, and R77 with timing repair after global route); the top
@@ -227,8 +247,11 @@ records.
   Open items), so the slice's files in the build are R60's route, and a
   fresh `make` would run that ECO again.
 - The ECO stage runs for the tracker (electrical and setup), the top
-  (electrical and setup) and the slice (electrical, setup and hold, with
-  every net rerouted from its guides); the slice's has not yet finished.
+  (electrical and setup) and the slice (electrical, setup and hold); it
+  reroutes the nets of new, resized and moved cells, keeps cells swapped
+  between threshold flavours in place with their wires, and reroutes a
+  cell's nets as well where the router finds a pin without an access
+  point; the slice's has not yet finished.
 - Scratch trials, on copies of routed layouts with sign-off's own drop
   scripts or the own drop check: the slice's grid (I43) and the top's grid
   (I48). Trials of the slice's port-register placement and clocking from
@@ -268,31 +291,22 @@ records.
 
 ## Open items
 
-- Slice setup at the grant (S62: -230.8 ps at SS, 557 endpoints; since
-  then addressed in the RTL by commit 3e0c569, with no layout of it through
-  its ECO: R68's ECO route was cut off, R77 routed clean without its ECO;
-  the hold lost between R77's two global routes, -9.6 ps
-  after its repair to -49.1 ps, comes from the clock tree on the fresh
-  route, where one BUFx8 leaf reads 108.8 ps at FF against its neighbour's
-  51.6 ps, and is not yet fixed): the grant
-  arrives at 420 ps of its budget and selects the output buffer's next
-  state through the read pointer's multiplexer and decoder, fanning out to
-  17 select copies and 41 head gate clones across the output buffer. Moving
-  the cone's first gates to their loads (R61) gained nothing at global
-  route. A budget derived from the measured delays (the return feedthrough
-  takes 197.2 ps of its 240) gives about 100 ps, not the 200 to 240 that
-  are missing; RTL that decodes both outcomes ahead of the grant, or a
-  station on the grant with its design review, is what remains (record
-  r60_slice_hold_cells).
-- The slice's ECO: its repair reached setup -101.2 ps and hold -5.1 ps on
-  extracted parasitics (849 cells), but its route did not finish: twice
-  DRT-1231 on flops' SE pins that it had not touched, then, rerouting every
-  net from its guides, 3 violations from the 16th iteration to the 32nd,
-  where the kernel stopped it for memory. Also open on R60 as routed: 440
-  slew pins on nets routed around the west SRAM into the pin channel, one
-  capacitance pin, hold -22.4 ps at FF on flop-to-flop scan connections,
-  `out_next_valid` -70.4 ps, and one crossbar port register clocked 49.9 ps
-  early against 44.4 ps.
+- Slice (S87 on R83 as routed, record r80_slice_route_repair): setup
+  -138.6 ps at SS in 410 endpoints, led by a clock gate enable that
+  reaches the skid buffer's gate clones through a serial chain of ten
+  buffers that the electrical repair strung along the net (a buffer tree
+  for gate enables, as `scan_en` has, is the next step); the grant's cone
+  no longer leads. Output setup -69.2 ps on feedthrough paths (not broken
+  down). Hold -35.9 ps at FF in 900 endpoints: the tree is balanced, and the
+  port-clock balance struck, on placement parasitics, while on global-route
+  parasitics the leaves spread 82 ps at FF instead of 29 ps, led by a
+  second-level net of 386 um into the west leaves; repeaters every 50 um
+  narrowed the spread to 58 ps (T85), not yet in the flow. 386 slew pins at
+  SS (not analysed in this pass) and 15 port registers over the skew bound
+  (49.2 ps against 44.4 ps). The slice's ECO repairs most of it on the
+  extraction (-31.7 ps and -21.8 ps), but its route has not yet finished on
+  any machine (R60, R68, R77 and R83's first ECO were stopped or cut off;
+  R83's second was at 619 violations when this was written).
 - Top (S64 on R63, with R60's slice): setup -233.1 ps from the egress's
   grant register into `u_slice1`'s grant pin (the slice's cone, through its
   view), hold -23.3 ps at FF at the store inputs of `u_slice1`, and three
