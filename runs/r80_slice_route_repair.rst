@@ -232,8 +232,9 @@ a store input whose setup leaves no room).
   place nor new wires. The second ECO locks such cells (328 of them kept
   their place) and keeps their nets' wires: 1,356 cells new or resized,
   2,537 nets routed again. The router read 27,006, 6,426, 4,843, 2,712,
-  2,208, 1,876, 1,615, 1,378, 1,317, 1,232, 986, 754 and 619 violations in
-  its first thirteen iterations (about 65 minutes on twelve threads). It was
+  2,208, 1,876, 1,615, 1,378, 1,317, 1,232, 986, 754, 619, 489 and 393
+  violations in its first fifteen iterations (about 80 minutes on twelve
+  threads). It was
   still routing when this record was written, so there is no sign-off of
   the slice after its ECO in this pass. No DRT-1231 stop occurred.
 

@@ -59,7 +59,7 @@ runs/.
   29 ps on the placement estimate that the tree and the port-clock balance
   were struck on. R83's ECO repaired -31.7 ps and -21.8 ps on the
   extraction; its route, now with cells swapped between threshold flavours
-  kept in place with their wires, was at 619 violations after thirteen
+  kept in place with their wires, was at 393 violations after fifteen
   iterations and still routing when this was written.
 - `kohatu_psu` (R63, S64 on R50's tracker and R60's slice; not built
   again on the last two machines, since the slice it needs has not
@@ -227,7 +227,7 @@ records.
   changed (3,112 nets), stood at 9,824 violations after seven iterations
   and was stopped; the second keeps cells swapped between threshold
   flavours in place with their wires (2,537 nets): its router went from
-  27,006 to 619 violations in thirteen iterations (about 65 minutes on
+  27,006 to 393 violations in fifteen iterations (about 80 minutes on
   twelve threads) and was still routing when this was written. CI
   rehearsals C86 (202c576) and C88 (4cbc9d3): 14 of 14 passed each. The top
   was not built on this machine.
@@ -306,7 +306,7 @@ records.
   (49.2 ps against 44.4 ps). The slice's ECO repairs most of it on the
   extraction (-31.7 ps and -21.8 ps), but its route has not yet finished on
   any machine (R60, R68, R77 and R83's first ECO were stopped or cut off;
-  R83's second was at 619 violations when this was written).
+  R83's second was at 393 violations when this was written).
 - Top (S64 on R63, with R60's slice): setup -233.1 ps from the egress's
   grant register into `u_slice1`'s grant pin (the slice's cone, through its
   view), hold -23.3 ps at FF at the store inputs of `u_slice1`, and three
