@@ -1,7 +1,9 @@
 # ECO on the routed database, for a level with flow/LEVEL/eco.tcl: repair on
-# extracted parasitics, then reroute only the nets whose pins changed or moved.
-# The router's work on the other nets stays as it was; the new and resized
-# cells are legalized with every other cell locked in place.
+# extracted parasitics, legalize the new and resized cells with every other
+# cell locked in place, and route again. The nets whose pins changed or moved
+# lose their wires; the detailed router then routes every net again from its
+# guides (incremental ones, or a fresh global route where the level asks for
+# it), so the other nets keep their global route, not their wires.
 source flow/common.tcl
 source flow/fill.tcl
 if {[file exists flow/$level/closure.tcl]} {
@@ -62,7 +64,18 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-global_route -start_incremental
+# a level may route the ECO's result globally afresh (eco_fresh_route in its
+# ECO settings) instead of incrementally: the router routes every net again
+# from its guides in either case (track assignment takes every net's guides;
+# the tracker's ECO, which destroyed no wire, began its first iteration with
+# 271 violations and ran 14 minutes), and on the slice the incremental
+# guides left it at 314 violations after seventeen iterations (run R90)
+if {![info exists eco_fresh_route]} {
+  set eco_fresh_route 0
+}
+if {!$eco_fresh_route} {
+  global_route -start_incremental
+}
 if {"electrical" in $eco_repairs} {
   # repair_design leaves a net under case analysis alone, so the level may
   # name ports whose case is lifted for it
@@ -169,7 +182,20 @@ dict for {name net} $nets {
 set channel [open $out/reports/eco.txt a]
 puts $channel "$touched cells new or resized, $swapped swapped to another flavour in place, [dict size $nets] nets routed again"
 close $channel
-global_route -end_incremental
+if {$eco_fresh_route} {
+  # every signal net is routed again, so none keeps its old wires
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  tee -file $out/reports/eco_route.txt [list global_route -allow_congestion -verbose \
+    -congestion_iterations $routing_iterations -congestion_report_file $out/reports/eco_congestion.rpt]
+  estimate_parasitics -global_routing
+  eco_report "after the fresh global route, on its parasitics"
+} else {
+  global_route -end_incremental
+}
 filler_placement $fill_cells
 global_connect
 # the router can stop on a pin without an access point (DRT-1231) on a cell

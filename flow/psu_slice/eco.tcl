@@ -11,6 +11,11 @@ set eco_setup_margin 5
 set eco_slew_margin 10
 # scan_en is under case analysis in the flow's mode; its tree is repaired too
 set repair_case_ports {scan_en 0}
-# only the changed nets are routed again; where the router stops on a pin
-# without an access point beside a placed cell (DRT-1231), the ECO stage
-# reroutes that cell's nets as well (flow/eco.tcl)
+# where the router stops on a pin without an access point beside a placed
+# cell (DRT-1231), the ECO stage reroutes that cell's nets as well
+# (flow/eco.tcl)
+# the ECO's result is routed globally afresh with the routing stage's
+# settings, since the router routes every net again from its guides anyway,
+# and on the incremental route's guides it did not converge (run R90: 314
+# violations after seventeen iterations, then 2,331)
+set eco_fresh_route 1
