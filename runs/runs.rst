@@ -967,3 +967,133 @@ record where the work tree held more.
      - 
      - 
      - r80_slice_route_repair.rst
+   * - R89
+     - psu_tracker
+     - ECO stage again with the flow of commit 6aef1c3 on R80's routed database (four threads): 28 cells swapped in place, no wire destroyed; the router still ran its whole course (271 violations, then 0); database identical to R80's by SHA-256, so S84 stands
+     - +5.2
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - R90
+     - psu_slice
+     - ECO stage of commit 6aef1c3 on R83 (eleven threads): repair as R83's ECO, router on incremental guides 27,006 ... 393, 316, 314, then 2,331 in its eighteenth iteration; stopped; figures on the extraction after the repair
+     - -31.7
+     - -213.2
+     - -21.8
+     - 
+     - not finished
+     - 
+     - r89_eco_fresh_route.rst
+   * - T91
+     - psu_slice
+     - trial in a scratch checkout: trees for the clock gates' enables and 50 um between tree buffers; tree stage and one global route; stopped in the repair after it (RSZ-3009); figures at the global route
+     - -398.1
+     - -28,436.4
+     - -74.7
+     - 78
+     - not run
+     - 
+     - r89_eco_fresh_route.rst
+   * - R92
+     - kohatu_psu
+     - top from synthesis to its views with the flow of commit 6aef1c3 in a second checkout (two threads), on the slice views of R83 as routed (S87's) and R80's tracker; router 4,134 ... 6, 0 in eight iterations (54 min), ECO 21 cells and 35 nets with the router again 714 ... 0; figures on the extraction of the final database
+     - -63.7
+     - -3,352.0
+     - -24.4
+     - 0
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - T93
+     - psu_slice
+     - trial in a scratch checkout: trees for the clock gates' enables alone; tree stage, global route, repair and a fresh global route; figures after the fresh global route (R83: -101.3, -49.1)
+     - -144.1
+     - -5,687.6
+     - -58.5
+     - 102, then 92
+     - not run
+     - 
+     - r89_eco_fresh_route.rst
+   * - R94
+     - psu_slice
+     - ECO stage with a fresh global route (commit d54cded) on R83 (twelve threads): router 32,254 ... 18, 0 in nine iterations (35 min); then the final stage and views; figures on the final extraction
+     - -154.5
+     - -11,601.8
+     - -12.9
+     - 146
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - S95
+     - kohatu_psu
+     - full sign-off run on R92 in its second checkout (-j 3, 97 min; partitions' reports S87 and S84): SIGNOFF FAIL, 22 passed; failed levels (slice), goals (die area 133,128 um2 against 133,000); open ir and parasitics ('tool:'), slack (hold -23.6 ps at FF), electrical (72 slew pins at FF on the egress's select nets; port buffers 'tool:')
+     - -62.7
+     - -3,172
+     - -23.6
+     - 
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - R96
+     - psu_tracker
+     - ECO stage again with the flow of commit d54cded: database identical to R80's and R89's, final stage up to date
+     - +5.2
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - S97
+     - psu_slice
+     - full sign-off run on R94 (-j 4, 24 min): SIGNOFF FAIL, 24 passed; failed electrical (1 capacitance pin); open slack (setup, feedthrough output setup -76.3 ps, hold), clocks (port skew 48.8 ps); 116 slew pins at SS
+     - -154.5
+     - -10,230
+     - -12.9
+     - 
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - T98
+     - psu_slice
+     - trial in a scratch session: a second ECO round on R94 (five threads, incremental guides); repair on R94's extraction to the figures given; router 25,237 violations in its first iteration, stopped for memory
+     - -49.7
+     - -491.8
+     - -6.1
+     - 
+     - not finished
+     - 
+     - r89_eco_fresh_route.rst
+   * - R99
+     - kohatu_psu
+     - top from synthesis to its views with the flow of commit d54cded (ten threads) on R94's slice and R80's tracker: global route 732 tracks of overflow, 715 on M6 (R92: 0); router 5,633 ... 0 in eight iterations (22 min); ECO 106 cells, 218 nets, router 3,644 ... 0; figures on the final extraction
+     - -96.0
+     - -8,843.8
+     - -8.8
+     - 732
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - F101
+     - all
+     - flat timing of R99 with R94's slice and R80's tracker, extracted: func setup -154.5 ps at SS (599 endpoints; boundary -139.3 ps), hold -26.1 ps at FF (1,198); shift setup +546.6 ps, hold -4.0 ps (10); bus plan written from R99 and F101
+     - -154.5
+     - -25,223.4
+     - -26.1
+     - 
+     - 
+     - 
+     - r89_eco_fresh_route.rst
+   * - P102
+     - all
+     - port-register skew across the levels on R99, R94 and R80 at SS: 16 of 38 interfaces over 60 ps, worst 96.9 ps at u_slice3's put stream (F65: 1 of 38, 60.5 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r89_eco_fresh_route.rst

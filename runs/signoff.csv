@@ -28,18 +28,18 @@ psu_slice,bench_single_slice_after_credit_stall_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_after_request_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_puts_per_1000_cycles,1000
 psu_slice,bench_store_latency_cycles,10
-psu_slice,cell_area_um2,5626.82
+psu_slice,cell_area_um2,5725.49
 psu_slice,core_area_um2,20922.8
 psu_slice,die_area_um2,21645.9
 psu_slice,excepted_endpoints,0
 psu_slice,exceptions,2
-psu_slice,hold_slack_ns,-0.035946
+psu_slice,hold_slack_ns,-0.012905
 psu_slice,period_ns,0.8889
-psu_slice,power_mw,40.6138
-psu_slice,setup_slack_ns,-0.138603
+psu_slice,power_mw,41.1699
+psu_slice,setup_slack_ns,-0.154489
 psu_slice,synth_cells,28746
 psu_slice,timed_endpoints,37086
-psu_slice,wire_length_um,596242
+psu_slice,wire_length_um,605139
 psu_tracker,bench_same_bank_updates_per_1000_cycles,1006
 psu_tracker,bench_same_signal_updates_per_1000_cycles,1693
 psu_tracker,bench_tracker_arm_at_zero_cycles,14
