@@ -62,7 +62,7 @@ Outline, pins and layers
    * - Item
      - Value
    * - outline
-     - 577.152 x 230.040 um (2.51:1, 132,768 um2), origin at the lower left
+     - 578.718 x 230.040 um (2.52 to 1, 133,128 um2) as built in R99, origin at the lower left; 577.152 x 230.040 um at RTL freeze
    * - layers used
      - signals on M1 to M7, M7 only over the partitions; supply on M8 and M9
        with pins on M9
@@ -116,12 +116,17 @@ two-stage synchronizers (specification, section Clock domain crossings).
 Port budgets count from the mean clock arrival at the block's registers, so
 the NIC's registers at the other end of a port must be clocked within the
 block's insertion delay as the timing model gives it (``min_clock_tree_path``
-and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R63 that is, for ``clk`` at the top's own registers, 244.3 to 254.9 ps
-at SS and 144.9 to 148.7 ps at FF (rising); the partitions' registers stand at
-their clock pin's latency plus their own insertion delay (slice 234.9 ps at
-SS and 156.1 ps at FF, R60; tracker 226.4 and 148.0 ps, R50), balanced to the top's
-registers within one delay buffer (specification, section Clocking). For
-``hclk``, 111.0 to 121.4 ps at SS and 70.0 to 78.2 ps at FF.
+and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R99 that is, for ``clk`` at the top's own registers, 242.7 to 289.7 ps
+at SS and 140.1 to 168.6 ps at FF (rising); the partitions' registers stand at
+their clock pin's latency plus their own mean insertion delay (slice 278.8 ps
+at SS and 175.8 ps at FF, S97 on R94; tracker 249.4 and 156.1 ps, S84 on R80).
+The top's flow balances each partition's clock pin against the top's
+registers on the sum of the SS late and FF early arrivals, with
+``u_slice0`` and ``u_slice1`` set 75 ps and ``u_tracker`` 45 ps of that sum
+ahead of the top's registers, so that the abutted store and acknowledgment
+inputs keep their hold (``flow/kohatu_psu/closure.tcl``); the specification
+(section Clocking) does not yet derive these offsets. For ``hclk``, 106.1 to
+116.9 ps at SS and 66.3 to 74.4 ps at FF.
 
 Resets
 ------
@@ -177,11 +182,15 @@ Known misses and limits
 -----------------------
 
 The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S84, and
-S78 and S52 before it), and ``psu_slice`` and ``kohatu_psu`` do not. Chief among the misses at the
-block's ports: hold at the store ports (the top reads -23.3 ps at FF through
-the slices' views in S64, flat timing -38.5 ps in F65), since the top's
-longer clock path costs the derates more than the slices' store hold cells
-were sized for. Inside the block, the slice as routed misses setup by 138.6 ps and hold by
-35.9 ps before its ECO (S87; S62 on the RTL at freeze: 230.8 ps at the
-grant's cone). The misses of each level, with their figures and
-causes, are in the README (Open items) and in ``signoff/pending``.
+S78 and S52 before it), and ``psu_slice`` (S97) and ``kohatu_psu`` (S100) do
+not. Chief among the misses at the block's ports: setup on the store streams
+of ``u_slice2`` and ``u_slice3`` (st2 and st3), which cross the feedthroughs
+of ``u_slice0`` and ``u_slice1`` (the top reads -96.0 ps at SS through the
+slices' views in S100, flat timing -139.3 ps at the boundary in F101: the
+feedthrough's pin-to-pin paths are slower than their 240 ps), and hold at
+the store ports (-5.6 ps at FF in S100, -26.1 ps in flat timing). Inside the
+block, the slice misses setup by 154.5 ps and hold by 12.9 ps after its ECO
+(S97). The die is 578.718 by 230.040 um, 1.566 um wider than the outline at
+RTL freeze, since each slice grew with the grant's picks. The misses of each
+level, with their figures and causes, are in the README (Open items) and in
+``signoff/pending``.

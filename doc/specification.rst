@@ -1315,41 +1315,49 @@ follow.
    * - Level
      - Planned
      - Synthesized at RTL freeze
+     - Synthesized now
      - Routed
      - Run
    * - ``psu_slice``
      - 21,000
      - 28,456
-     - 32,574 each
-     - R60
+     - 28,746
+     - 34,803 each
+     - R94 (S97)
    * - ``psu_tracker``
      - 19,000
      - 31,415
-     - 32,754
-     - R50
+     - 31,415
+     - 32,746
+     - R80 (S84)
    * - ``kohatu_psu`` (own logic)
      - 12,000
      - 4,063
-     - 5,150
-     - R63
+     - 4,063
+     - 5,470
+     - R99 (S100)
 
-As routed, the block holds 168,200 cells (four slices, the tracker and the
-top's own, R60, R50 and R63), 17,049 taps and 21 SRAMs, against the brief's
-estimate of about 115,000 cells. What makes each differ from the first
-estimate:
+As routed, the block holds 177,428 cells (four slices, the tracker and the
+top's own, runs R94, R80 and R99, as sign-off counts placed cells), against
+the brief's estimate of about 115,000 cells, and 21 SRAMs. What makes each
+differ from the first estimate:
 
 * The slice: synthesis of the 16-lane crossbar and the six-entry output
   buffer with its 17 read-pointer copies came to 28,456 cells, 4,356 of them
   buffers; placement, the clock gate clones (one for each 16 flops), the
   tree and the repairs add about 4,100, among them 658 store hold cells and
-  1,217 hold buffers (R60).
+  1,217 hold buffers (R60). The grant's picks (commit 3e0c569) added 290
+  cells to synthesis, and the ECO's 1,020 hold buffers and 113 repair
+  buffers on the routed slice bring it to 34,803 (R94).
 * The tracker: the banks, the combining stages and the signal-write buffer
-  synthesized to 31,415 cells with 5,443 flops; routing adds 1,339.
+  synthesized to 31,415 cells with 5,443 flops; routing adds 1,331 (R80).
 * The top: it was planned with pipeline stations on the long buses, and
   none has been added (the store ports abut the slices, and the streams run
   through the slices' feedthrough bands), so its own logic is the egress,
   the register block, the reset stations and the configuration copies:
-  4,063 cells at freeze and 5,150 routed.
+  4,063 cells at freeze, 5,150 routed in R63 and 5,470 in R99, whose flow
+  also places repeaters at the partitions' pins (the difference was not
+  broken down).
 
 Verification
 ------------

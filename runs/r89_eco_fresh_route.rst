@@ -208,8 +208,8 @@ repair, ``load_slew5470``, drives 81 select inputs and 62.9 fF from 30 um
 north of them).
 
 S95 (``signoff run signoff/kohatu_psu.toml -j 3 --record`` in that
-checkout, 97 minutes, most of it the deck; the partitions' reports were
-S87's and S84's)::
+checkout, 97 minutes, the deck last; the partitions' reports were S87's and
+S84's)::
 
    SIGNOFF FAIL kohatu_psu (not signed off): 22 passed; failed: levels, goals; open: ir, parasitics, slack, electrical
 
@@ -287,3 +287,31 @@ at 571.4 to 635.8 ps against the egress's 538.9 to 588.5 ps). F65 had 1 of
 (``u_slice0`` and ``u_slice1`` -75 ps, ``u_tracker`` -45 ps on the sum of
 both corners' arrivals), shift whole partitions against the top's registers
 by design; whether they account for the spread was not analysed.
+
+S100: the top's sign-off on R99
+-------------------------------
+
+``signoff run signoff/kohatu_psu.toml -j 8 --record`` (44 minutes, the deck
+last; the partitions' reports S97 and S84)::
+
+   SIGNOFF FAIL kohatu_psu (not signed off): 23 passed; failed: levels, goals; open: ir, parasitics, slack, electrical
+
+Setup -96.0 ps at SS in func (324 endpoints, -8.84 ns, ``st2_beat[424]`` into
+``u_slice2`` through ``u_slice0``'s feedthrough); TT and FF meet. Hold
+-5.6 ps at FF (15 endpoints, ``st1_beat[49]`` into ``u_slice1``; S64 on R63:
+-23.3 ps in 1,298). Four slew pins at SS (worst ``wire4931/A`` 373.5 ps),
+two at TT, one at FF. Clocks pass (port skew 30.3 ps, clock slew 43.7 ps),
+as do the deck, LVS, routing, gate-level simulation and the mutants. Power
+256.2 mW at TT. The ir check reads 4.044% and 3.760% with each partition's
+current at one node of each pin shape, and parasitics and port buffers
+count the 2,672 abutted ports again ('tool:' rows). The die-area goal fails
+(133,128 um2) and ``levels`` fails on the slice's FAIL; their pending rows
+were written after S100 had started, so S100 lists them as failed.
+
+The partition clock balance of R99 (SS plus FF sums of rising arrivals,
+placement parasitics): the top's registers 919.7 ps, ``u_slice0`` and
+``u_slice1`` 853.5 and 853.8 ps (66 ps ahead, set to 75), ``u_slice2`` and
+``u_slice3`` 919.5 and 922.3 ps, ``u_tracker`` 872.9 ps (47 ps ahead, set to
+45), with five delay buffers in front of the top's register tree. Hold at
+the store ports of ``u_slice0`` and ``u_slice1`` went from -23.3 ps (S64) to
+-5.6 ps at FF.

@@ -1077,6 +1077,16 @@ record where the work tree held more.
      - 0
      - 
      - r89_eco_fresh_route.rst
+   * - S100
+     - kohatu_psu
+     - full sign-off run on R99 (-j 8, 44 min; partitions' reports S97 and S84): SIGNOFF FAIL, 23 passed; failed levels, goals (their pending rows were written during the run); open ir, parasitics ('tool:'), slack (hold -5.6 ps at FF, 15), electrical (4 slew pins; port buffers 'tool:'); clocks pass (30.3 ps, 43.7 ps)
+     - -96.0
+     - -8,844
+     - -5.6
+     - 
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
    * - F101
      - all
      - flat timing of R99 with R94's slice and R80's tracker, extracted: func setup -154.5 ps at SS (599 endpoints; boundary -139.3 ps), hold -26.1 ps at FF (1,198); shift setup +546.6 ps, hold -4.0 ps (10); bus plan written from R99 and F101

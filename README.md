@@ -9,9 +9,9 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R63, rendered from its GDS](runs/kohatu_psu_layout.png)
+![kohatu_psu routed, run R99, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R63), rendered from its GDS by
+The top after routing and its ECO (run R99), rendered from its GDS by
 `scripts/render_layout.py` (`make picture`): each pixel shows how much of it
 each metal layer covers, from the cells' first metal (blue) through M2 to M6
 to the top's M7 (dark teal). The four slices stand two by two in the west of
@@ -20,64 +20,55 @@ supply grid) along its outer edge and its logic towards the middle channel;
 the strip east of them carries `u_slice3`'s put wires north on M7 to the
 egress, the top region above the tracker holds the top's own cells, and the
 tracker with its register files holds the south-east corner. The die is
-577.152 by 230.040 um. Pictures of the placed and routed levels as the flow
-draws them (cells, macros, regions and blockages as flat shapes) are in
-runs/.
+578.718 by 230.040 um (577.152 um wide at RTL freeze). Pictures of the
+placed and routed levels as the flow draws them (cells, macros, regions and
+blockages as flat shapes) are in runs/, from earlier runs.
 
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
-- `psu_tracker` (R80, S84, built again on a third machine with the current
-  flow; R75 and S78 before it with the same figures):
+- `psu_tracker` (R80, S84; its ECO stage ran again with the current flow in
+  R89 and R96 and wrote a database identical to R80's by SHA-256):
   **SIGNOFF PASS psu_tracker: 28 passed**, with slack at every corner
   (setup +5.0 ps at SS, hold +1.1 ps at FF), clock slew 55.8 ps at TT,
   static drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck.
-  R50 and S52 passed before it on the flow of commit e30529f (setup
-  +5.6 ps, hold +3.8 ps; the deck's judged windows held 165 of the
-  macro-grid vias' cuts). Its macro-grid vias now have one row of cuts and a 24 nm M4
-  part inside the memories' supply stripes, and its clock gates are split by
-  their flops' half perimeter as well as their count.
-- `psu_slice` (R83, S87 on R83 as routed, before its ECO): SIGNOFF FAIL,
-  23 checks pass, among them the static drop (0.257% against 0.4%), clock
-  slew (41.9 ps at TT), DRC, LVS, routing, the benches and gate-level
-  simulation. S87 is the first sign-off of a layout with the grant's picks
-  (commit 3e0c569, the one RTL change since freeze): setup -138.6 ps at SS
-  in 410 endpoints (S62 on R60: -230.8 ps in 557), no longer at the grant
-  but at a clock gate's enable that reaches the skid buffer's gate clones
-  through a chain of ten buffers; output setup -69.2 ps at SS on
-  feedthrough paths (`ft_in[516]` to `ft_out[516]`); hold -35.9 ps at FF in
-  900 endpoints, on scan connections and store-input port registers under
-  clock leaves that the routed tree makes late; 386 pins over the slew
-  limit at SS; 15 of 1,407 port registers over the port skew bound
-  (49.2 ps against 44.4 ps). The slice now routes with the full repair after
-  global route as its setting (R83 repeats R77: -101.3 ps and -49.1 ps after
-  the fresh global route, against -577.1 ps and -99.1 ps with the
-  electrical repair alone). Routing the repair incrementally instead (R81,
-  R82) did not converge. The cause of the hold loss after global route is
-  read in record r80_slice_route_repair: the tree's second-level net
-  into the west leaves spans 102 by 51 um with 386 um of wire, and the
-  leaves' arrivals spread 82 ps at FF on global-route parasitics against
-  29 ps on the placement estimate that the tree and the port-clock balance
-  were struck on. R83's ECO repaired -31.7 ps and -21.8 ps on the
-  extraction; its route, now with cells swapped between threshold flavours
-  kept in place with their wires, was at 393 violations after fifteen
-  iterations and still routing when this was written.
-- `kohatu_psu` (R63, S64 on R50's tracker and R60's slice; not built
-  again on the last two machines, since the slice it needs has not
-  finished its ECO with the new RTL): SIGNOFF FAIL,
-  24 checks pass, among them DRC, LVS, routing, gatesim, clocks (port skew
-  18.1 ps, slew 49.9 ps) and the die-area goal. Open: slack (setup -233.1 ps
-  at SS from the egress's grant register into `u_slice1`'s grant pin, which
-  is the slice's grant cone through its view; hold -23.3 ps at FF at the
-  store ports, where the top's longer clock path costs the derates about
-  12 ps more than the slice's own run sized its hold cells for), three
-  egress inputs over the slew limit on nets that `u_slice3`'s feedthrough
-  outputs drive straight over 75 um, levels (the slice fails), and three
-  items whose reason starts with 'tool:' (the ir check's lumped partition
-  current, and parasitics and port buffers on the 2,672 abutted ports),
-  tried again with signoff 1.6d (S59) with the same figures. `scan_out[0]`
-  now meets its budget. S64's power left out the slices, whose own run was
-  being written beside it; S66 read power and drop again once it had
-  finished (250.7 mW).
+  Its macro-grid vias have one row of cuts and a 24 nm M4 part inside the
+  memories' supply stripes, and its clock gates are split by their flops'
+  half perimeter as well as their count.
+- `psu_slice` (R94: R83's route and its ECO, whose result is now routed
+  globally afresh; S97): SIGNOFF FAIL, 24 checks pass, among them the
+  static drop, clock slew, DRC, LVS, routing, the benches and gate-level
+  simulation. Setup -154.5 ps at SS in 351 endpoints, led by nets that the
+  ECO's fresh route made longer than the wires its repair had read (a BUFx2
+  driving 70.6 fF); output setup -76.3 ps at SS on the feedthrough's
+  pin-to-pin paths, whose bits detour from their pins down to the band along
+  the south side and back; hold -12.9 ps at FF in 155 endpoints (S87 on R83
+  as routed: -35.9 ps in 900); 116 pins over the slew limit at SS (S87:
+  386) and one over the capacitance limit; port skew 48.8 ps against
+  44.4 ps at 6 of 1,407 port registers. A second ECO round repaired to
+  -49.7 ps and -6.1 ps on the new extraction (trial T98), but on the
+  incremental route's guides its router did not converge either, so it is
+  not in the flow yet (record r89_eco_fresh_route).
+- `kohatu_psu` (R99 on R94's slice and R80's tracker, S100, 44 minutes at
+  `-j 8`): SIGNOFF FAIL, 23 checks pass, among them DRC, LVS, routing,
+  gate-level simulation, clocks (port skew 30.3 ps, clock slew 43.7 ps) and
+  scan crossings. It is the first top built with the current flow
+  (repeaters at the partitions' pins, partition clock offsets) since R63.
+  Setup -96.0 ps at SS in 324 endpoints, all on the store streams of
+  `u_slice2` and `u_slice3` through the feedthroughs of `u_slice0` and
+  `u_slice1`; hold -5.6 ps at FF in 15 endpoints at the store ports (S64:
+  -23.3 ps in 1,298); four pins over the slew limit at SS; the die-area
+  goal fails at 133,128 um2 against 133,000 um2, because each slice grew
+  0.768 um wider with the grant's picks; `levels` fails because the slice
+  does; three items whose reason starts with 'tool:' (the ir check's lumped
+  partition current, and parasitics and port buffers on the 2,672 abutted
+  ports) stand as before. R92 and S95 built and judged the same flow on the
+  slice as routed before its ECO (S87's views): setup -62.7 ps, hold
+  -23.6 ps.
+- Across the levels (F101 on R99, R94 and R80): `func` setup -154.5 ps at
+  SS (inside the slices; -139.3 ps at the boundary, the feedthrough store
+  streams) and hold -26.1 ps at FF; `shift` setup +546.6 ps and hold
+  -4.0 ps. Port-register skew is over 60 ps at 16 of 38 interfaces (P102,
+  worst 96.9 ps).
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -125,31 +116,31 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
 | Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S78 on fecb65e and S52 on e30529f) | S84 | 202c576 |
-| Slice setup slack at SS, routed and extracted | 0 | -138.6 ps (a gate enable's buffer chain), hold -35.9 ps at FF (scan connections and store-input registers under late leaves), as routed before the ECO (S62: -230.8 ps at the grant cone and -22.4 ps) | S87 | 202c576 |
-| Slice router violations | 0 | 0 after nine iterations (R25: 13); its ECO's route stood at 3 after 32 and was stopped by the kernel for memory | R60 | e912f91 |
-| Slice global-route overflow after the clock tree | 0 | 107 tracks, then 101 after the electrical repair (R25: 193; R54: 1,701) | R60 | e912f91 |
+| Slice setup slack at SS, routed and extracted | 0 | -154.5 ps (nets that the ECO's fresh route lengthened behind small drivers), hold -12.9 ps at FF (scan connections and store-input registers), after the ECO (S87 on R83 as routed: -138.6 ps and -35.9 ps; S62: -230.8 ps at the grant cone) | S97 | d54cded |
+| Slice router violations | 0 | 0 after nine iterations, and 0 after the ECO's nine on its fresh global route (R90's ECO on incremental guides: 314 after seventeen, then 2,331; stopped) | R83, R94 | d54cded |
+| Slice global-route overflow after the clock tree | 0 | 101 tracks, then 100 after the repair; 146 on the ECO's fresh global route (R60: 107 and 101; R54: 1,701) | R83, R94 | d54cded |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
-| Slice utilization after placement, routed | 48% | 49.7%, 53.7% | R60 | e912f91 |
+| Slice utilization after placement, routed | 48% | 49.7%, 53.7% (R60); 50.0% as routed after the ECO in sign-off's count, 55.1% in the flow's (core less macros, halos and the band) | R60, S97 | d54cded |
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | worst 0.257% (S62: 0.210%, 0.249%; S26: 0.815%, 0.884% on the first grid) | S87 | 202c576 |
-| Slice DRC, LVS, routing | clean | pass | S87 | 202c576 |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.9 ps; 386 pins over 320 ps, worst 581 ps (S62: 46.4 ps and 440 pins, worst 898 ps; S26: 87.1 ps and 684 ps on the `scan_en` tree, which passes) | S87 | 202c576 |
-| Slice power at TT on the top bench workload | recorded | 40.6 mW (S62: 39.8 mW) | S87 | 202c576 |
-| Top router violations | 0 | 0 after eight iterations, and 0 after the ECO's seven | R63 | 35c735c |
-| Top setup and hold on the partitions' views, extracted | 0 | -233.1 ps and -23.1 ps (flow's report; R49: -229.7 and -56.8) | R63 | 35c735c |
-| Top slack in sign-off | 0 | setup -233.1 ps at SS (77 endpoints, the slice's grant), hold -23.3 ps at FF (1,298, store ports), output setup met (S53: -229.6, -56.7 and -9.8 ps) | S64 | 35c735c |
-| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 18.1 ps, 49.9 ps, pass at every corner | S64 | 35c735c |
-| Top slew at SS | Liberty's and the SDC's limits | worst 364.1 ps, 3 pins over, on nets from `u_slice3`'s feedthrough outputs (S53: 326.6 ps, 2) | S64 | 35c735c |
-| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S64 | 35c735c |
-| Top power at TT on the bench workload | recorded | 250.7 mW, with the slices at 39.8 mW each (S53: 252.0 mW) | S66 | 35c735c |
-| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins, at the tracker's pins (R37: 1.580%, 1.280%) | S66, R63 | 35c735c |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) and 0.947% (VSS), both at `u_tracker`; slices at most 0.685% and 0.829% (`u_slice2`), own check `--top-pins` with S66, S62 and S52 (R49: 1.293% and 1.468% at `u_slice2`) | R63, S66 | 35c735c |
-| Top global-route overflow | 0 | 0 | R63 | 35c735c |
-| Flat timing, routed levels | setup and hold met | `func` setup -248.7 ps (SS, 1,974 endpoints), hold -38.5 ps (FF, 2,827); `shift` setup +553.1 ps, hold -12.5 ps (FF, 41) (F56: -207.2, -58.7, +559.3, -13.5 ps) | F65 | 35c735c |
-| Port-register skew across levels, SS | 60 ps | 60.5 ps, 1 of 38 interfaces over, `u_slice3`'s put stream (F56: 83.8 ps, 27 of 38) | F65 | 35c735c |
-| Partition clock balance at the top | registers within a delay buffer | top 842.8 ps against partitions 826.1 to 840.3 ps (SS plus FF sums, placement parasitics) | R63 | 35c735c |
+| Slice static IR drop | 0.4% a rail | worst 0.245% (S87: 0.257%; S62: 0.249%; S26: 0.884% on the first grid) | S97 | d54cded |
+| Slice DRC, LVS, routing | clean | pass | S97 | d54cded |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.9 ps; 116 pins over 320 ps, worst 705.4 ps, and one pin over its capacitance limit (S87: 386 pins, worst 581 ps; S62: 440, worst 898 ps) | S97 | d54cded |
+| Slice power at TT on the top bench workload | recorded | 41.2 mW (S87: 40.6 mW; S62: 39.8 mW) | S97 | d54cded |
+| Top router violations | 0 | 0 after eight iterations, and 0 after the ECO's eight | R99 | d54cded |
+| Top setup and hold on the partitions' views, extracted | 0 | -96.0 ps and -8.8 ps (flow's report; R92 on the slice before its ECO: -63.7 and -24.4; R63: -233.1 and -23.1) | R99 | d54cded |
+| Top slack in sign-off | 0 | setup -96.0 ps at SS (324 endpoints, the store streams through the slices' feedthroughs), hold -5.6 ps at FF (15, store ports); TT and the other corners met (S95: -62.7 and -23.6 ps; S64: -233.1 and -23.3 ps) | S100 | d54cded |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 30.3 ps, 43.7 ps, pass at every corner (S64: 18.1 ps, 49.9 ps) | S100 | d54cded |
+| Top slew at SS | Liberty's and the SDC's limits | worst 373.5 ps, 4 pins over (S95: 72 at FF on the egress's select nets; S64: 3) | S100 | d54cded |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S100 | d54cded |
+| Top power at TT on the bench workload | recorded | 256.2 mW, with the slices at 41.2 mW each and the tracker at 84.5 mW (S66: 250.7 mW) | S100 | d54cded |
+| Top static IR drop | 1.6% a rail | sign-off 4.044% and 3.760% with each partition's current at one node of each pin (pending as 'tool:'); own check on R63: 0.792% and 0.727% with the current spread along the pins; not run on R99 | S100, R63 | d54cded, 35c735c |
+| IR split, partition plus top at its pins | 2% a rail | on R63: worst 1.016% (VDD) and 0.947% (VSS), both at `u_tracker`, own check `--top-pins` with S66, S62 and S52; not run on R99 | R63, S66 | 35c735c |
+| Top global-route overflow | 0 | 732 tracks, 715 of them on M6, cleared by the router (R92 and R63: 0) | R99 | d54cded |
+| Flat timing, routed levels | setup and hold met | `func` setup -154.5 ps (SS, 599 endpoints, inside the slices; -139.3 ps at the boundary), hold -26.1 ps (FF, 1,198); `shift` setup +546.6 ps, hold -4.0 ps (FF, 10) (F65: -248.7, -38.5, +553.1, -12.5 ps) | F101 | d54cded |
+| Port-register skew across levels, SS | 60 ps | 96.9 ps, 16 of 38 interfaces over, worst `u_slice3`'s put stream (F65: 60.5 ps, 1 of 38) | P102 | d54cded |
+| Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
 The runs and the commit of the flow and RTL that each used are in
 runs/runs.rst.
@@ -202,6 +193,22 @@ records.
 
 ## What was run and what was not
 
+- This pass (record r89_eco_fresh_route) kept the last pass's build folder.
+  The tracker's ECO stage ran again twice with the changed ECO flow (R89,
+  R96) and wrote R80's database again, byte for byte, so S84 stands. The
+  slice's ECO on R83 ran on incremental guides (R90, stopped at iteration
+  eighteen with 2,331 violations) and then, as the committed setting, with
+  a fresh global route (R94, router 0 after nine iterations, 35 minutes on
+  twelve threads), and S97 judged it (`-j 4`, 24 minutes). A second ECO
+  round (T98) and trees for the clock gates' enables with and without tree
+  repeaters (T91, T93, to global route) ran in a scratch checkout and were
+  not taken into the flow. The top was built on the current flow twice: R92
+  in a second checkout on the slice as routed (S87's views), judged by S95
+  (`-j 3`, 97 minutes), and R99 in the main checkout on R94's slice, judged
+  by S100 (`-j 8`). Flat timing F101 and the port-register skew check P102
+  ran on R99, R94 and R80, and the bus plan was written from them. The own
+  drop check, the IR split and the scan shift simulation were not run on
+  R99. CI rehearsal C103 on a clean clone of commit 000f0db.
 - Whole `signoff run` at every level. The tracker seven times (S15, S24,
   S35 as a rebuild, S38 after its ECO, S47 on R42, S52 on R50 and S78 on
   R75, both of which say SIGNOFF PASS), the slice three times (S26, S36 as a rebuild, S62 on R60),
@@ -291,34 +298,32 @@ records.
 
 ## Open items
 
-- Slice (S87 on R83 as routed, record r80_slice_route_repair): setup
-  -138.6 ps at SS in 410 endpoints, led by a clock gate enable that
-  reaches the skid buffer's gate clones through a serial chain of ten
-  buffers that the electrical repair strung along the net (a buffer tree
-  for gate enables, as `scan_en` has, is the next step); the grant's cone
-  no longer leads. Output setup -69.2 ps on feedthrough paths (not broken
-  down). Hold -35.9 ps at FF in 900 endpoints: the tree is balanced, and the
-  port-clock balance struck, on placement parasitics, while on global-route
-  parasitics the leaves spread 82 ps at FF instead of 29 ps, led by a
-  second-level net of 386 um into the west leaves; repeaters every 50 um
-  narrowed the spread to 58 ps (T85), not yet in the flow. 386 slew pins at
-  SS (not analysed in this pass) and 15 port registers over the skew bound
-  (49.2 ps against 44.4 ps). The slice's ECO repairs most of it on the
-  extraction (-31.7 ps and -21.8 ps), but its route has not yet finished on
-  any machine (R60, R68, R77 and R83's first ECO were stopped or cut off;
-  R83's second was at 393 violations when this was written).
-- Top (S64 on R63, with R60's slice): setup -233.1 ps from the egress's
-  grant register into `u_slice1`'s grant pin (the slice's cone, through its
-  view), hold -23.3 ps at FF at the store inputs of `u_slice1`, and three
-  egress inputs over the slew limit (worst 364.1 ps), each on a net that
-  `u_slice3`'s feedthrough output drives straight over 75 um with no
-  repeater: the repair after global route and the ECO's repair, with a 10%
-  margin, both left those nets.
-- Flat timing and the bus plan (F65): `func` setup -248.7 ps and hold
-  -38.5 ps, led by the slices' grant cones; port-register skew is over 60 ps
-  at one interface of 38 (60.5 ps, `u_slice3`'s put stream). The feedthrough
-  band is read on M1 to M5 or M6, not on the M4 and M6 tracks that the
-  specification plans; building it as planned is not started.
+- Slice (S97 on R94, record r89_eco_fresh_route): setup -154.5 ps at SS in
+  351 endpoints, on nets that the ECO's fresh global route made longer than
+  the wires its repair read; a second ECO round repairs them on the new
+  extraction (T98: -49.7 ps and -6.1 ps), but the router converges only on
+  fresh guides, so the round has to be routed afresh as well, and then
+  checked again. Output setup -76.3 ps on the feedthrough: its bits detour
+  from their pins, spread over the edge, down to the band along the south
+  side and back, with two or three buffers each; moving the repeaters to
+  the pins' heights (or the pins to the band) changes the floorplans of the
+  slice and the top. Hold -12.9 ps at FF in 155 endpoints, 116 slew pins
+  and one capacitance pin (the same cause as setup), port skew 48.8 ps
+  against 44.4 ps at 6 registers (the port-clock balance is struck on
+  placement parasitics).
+- Top (S100 on R99): setup -96.0 ps on the store streams through the
+  slices' feedthroughs (the slice's feedthrough arc), hold -5.6 ps at 15
+  store ports, four slew pins; the die-area goal (133,128 um2 against
+  133,000 um2: the slice's width follows its cell area, so the slice has to
+  be held at the freeze outline); 715 tracks of global-route overflow on M6
+  that the router cleared (R92 had none), not analysed.
+- Flat timing and the bus plan (F101): `func` setup -154.5 ps (inside the
+  slices) and hold -26.1 ps at the store ports; store ports 2 and 3
+  -139 ps, put streams 0 and 1 -91.4 and -104.6 ps, update ports 0 and 1
+  -7.0 and -105.5 ps, acknowledgment ports -15.2 ps. Port-register skew
+  over 60 ps at 16 of 38 interfaces (P102, 96.9 ps), not analysed; the
+  partition clock offsets added since R63 move whole partitions against the
+  top's registers.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
