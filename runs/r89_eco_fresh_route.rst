@@ -315,3 +315,26 @@ placement parasitics): the top's registers 919.7 ps, ``u_slice0`` and
 45), with five delay buffers in front of the top's register tree. Hold at
 the store ports of ``u_slice0`` and ``u_slice1`` went from -23.3 ps (S64) to
 -5.6 ps at FF.
+
+Scan shift on R99
+-----------------
+
+``SCAN_JOBS=3 scripts/scan_shift.sh kohatu_psu`` on the final netlists of
+R99, R94 and R80: all eight chains pass (7,975 flops four times, 2,722,
+1,708 twice and 56), 129 bits checked in each, about 55 minutes beside the
+sign-off and CI runs.
+
+Own drop check and IR split on R99
+----------------------------------
+
+``scripts/check_top_ir.sh`` on R99's final database with S100's power table
+and the partitions' S97 and S84 reports, each partition's current spread
+along its M6 pins: VDD 0.780%, VSS 0.830% against 1.6%, worst at
+``u_tracker``'s pins (R63: 0.792% and 0.727%). ``scripts/check_ir_split.py
+--top-pins`` on that output with S100, S97 and S84: passes, worst 1.004% on
+VDD and 1.051% on VSS at ``u_tracker``; the slices at most 0.859%
+(``u_slice2``, VDD) and 0.786% (``u_slice0``, VSS).
+
+``scripts/check_abutted_ports.sh`` on R99 with R94 and R80: 2,672 ports
+checked, 0 failed (726 reach cells of the top, 53 unconnected or supply), as
+on R37; it stands in for the 'tool:' rows on parasitics and port buffers.

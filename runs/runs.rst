@@ -1107,3 +1107,23 @@ record where the work tree held more.
      - 
      - 
      - r89_eco_fresh_route.rst
+   * - C103
+     - all
+     - CI on a clean clone of 000f0db with an empty HOME: 14 of 14 passed (19 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r89_eco_fresh_route.rst
+   * - C104
+     - all
+     - CI on a clean clone of 408d71c with an empty HOME: 14 of 14 passed (1,053 s; later commits change records, README and pending rows only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r89_eco_fresh_route.rst

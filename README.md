@@ -135,8 +135,8 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Top slew at SS | Liberty's and the SDC's limits | worst 373.5 ps, 4 pins over (S95: 72 at FF on the egress's select nets; S64: 3) | S100 | d54cded |
 | Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S100 | d54cded |
 | Top power at TT on the bench workload | recorded | 256.2 mW, with the slices at 41.2 mW each and the tracker at 84.5 mW (S66: 250.7 mW) | S100 | d54cded |
-| Top static IR drop | 1.6% a rail | sign-off 4.044% and 3.760% with each partition's current at one node of each pin (pending as 'tool:'); own check on R63: 0.792% and 0.727% with the current spread along the pins; not run on R99 | S100, R63 | d54cded, 35c735c |
-| IR split, partition plus top at its pins | 2% a rail | on R63: worst 1.016% (VDD) and 0.947% (VSS), both at `u_tracker`, own check `--top-pins` with S66, S62 and S52; not run on R99 | R63, S66 | 35c735c |
+| Top static IR drop | 1.6% a rail | sign-off 4.044% and 3.760% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.780% and 0.830% with the current spread along the pins, at the tracker's pins (R63: 0.792% and 0.727%) | S100, R99 | d54cded |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.004% (VDD) and 1.051% (VSS), both at `u_tracker`; slices at most 0.859% and 0.786% (`u_slice2`, `u_slice0`), own check `--top-pins` with S100, S97 and S84 (R63: 1.016% and 0.947%) | R99, S100 | d54cded |
 | Top global-route overflow | 0 | 732 tracks, 715 of them on M6, cleared by the router (R92 and R63: 0) | R99 | d54cded |
 | Flat timing, routed levels | setup and hold met | `func` setup -154.5 ps (SS, 599 endpoints, inside the slices; -139.3 ps at the boundary), hold -26.1 ps (FF, 1,198); `shift` setup +546.6 ps, hold -4.0 ps (FF, 10) (F65: -248.7, -38.5, +553.1, -12.5 ps) | F101 | d54cded |
 | Port-register skew across levels, SS | 60 ps | 96.9 ps, 16 of 38 interfaces over, worst `u_slice3`'s put stream (F65: 60.5 ps, 1 of 38) | P102 | d54cded |
@@ -206,9 +206,15 @@ records.
   in a second checkout on the slice as routed (S87's views), judged by S95
   (`-j 3`, 97 minutes), and R99 in the main checkout on R94's slice, judged
   by S100 (`-j 8`). Flat timing F101 and the port-register skew check P102
-  ran on R99, R94 and R80, and the bus plan was written from them. The own
-  drop check, the IR split and the scan shift simulation were not run on
-  R99. CI rehearsal C103 on a clean clone of commit 000f0db.
+  ran on R99, R94 and R80, and the bus plan was written from them. The scan
+  shift simulation passed all eight chains on R99's netlist with R94's slice
+  and R80's tracker (three processes, about 55 minutes beside other runs).
+  The own drop check (`scripts/check_top_ir.sh`) read 0.780% and 0.830% on
+  R99 with S100's power and the partitions' S97 and S84 reports, and the IR
+  split (`--top-pins`) passed, worst 1.051% at `u_tracker`; the
+  abutted-port check passed all 2,672 ports of R99. CI rehearsals
+  C103 on a clean clone of commit 000f0db (14 of 14, 19 minutes) and C104 on
+  408d71c (14 of 14, 18 minutes).
 - Whole `signoff run` at every level. The tracker seven times (S15, S24,
   S35 as a rebuild, S38 after its ECO, S47 on R42, S52 on R50 and S78 on
   R75, both of which say SIGNOFF PASS), the slice three times (S26, S36 as a rebuild, S62 on R60),
@@ -291,8 +297,9 @@ records.
   CI on the placed slice only.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
   netlists of R25 (slice) and R37 (tracker and top), on R49's top with
-  R50's tracker and R25's slice, and on R63's top with R50's tracker and
-  R60's slice: all eight chains (7,975 four times, 2,722, 1,708, 1,708 and
+  R50's tracker and R25's slice, on R63's top with R50's tracker and
+  R60's slice, and on R99's top with R94's slice and R80's tracker: all
+  eight chains (7,975 four times, 2,722, 1,708, 1,708 and
   56 flops), four processes, about 30 minutes. It was not run on R50's
   tracker alone. It is zero-delay and is not in CI.
 
