@@ -16,7 +16,14 @@ set eco_setup_margin 0
 set repair_case_ports {}
 source flow/$level/eco.tcl
 
-read_db $out/5_route.odb
+# the ECO runs in rounds (flow/eco.sh): the first reads the routed database,
+# each later one the result of the round before it
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  read_db $out/5_route.odb
+} else {
+  read_db $out/5_eco.odb
+}
 read_corners
 set_parasitics
 set block [ord::get_db_block]
@@ -52,7 +59,12 @@ proc eco_report {title} {
   report_worst_slack -min -digits 1 >> $::out/reports/eco.txt
   report_tns -min -digits 1 >> $::out/reports/eco.txt
 }
-close [open $out/reports/eco.txt w]
+if {$eco_round == 1} {
+  close [open $out/reports/eco.txt w]
+}
+set channel [open $out/reports/eco.txt a]
+puts $channel "round $eco_round"
+close $channel
 eco_report "extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $out/reports/eco_electrical_before.txt

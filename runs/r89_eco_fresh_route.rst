@@ -338,3 +338,56 @@ VDD and 1.051% on VSS at ``u_tracker``; the slices at most 0.859%
 ``scripts/check_abutted_ports.sh`` on R99 with R94 and R80: 2,672 ports
 checked, 0 failed (726 reach cells of the top, 53 unconnected or supply), as
 on R37; it stands in for the 'tool:' rows on parasitics and port buffers.
+
+T105 and S106: the second ECO round routed afresh
+-------------------------------------------------
+
+A scratch session (second checkout of commit d54cded, eight threads) ran the
+ECO stage's repair once more on R94's result with its own extraction, now
+with the fresh global route (the slice's setting) instead of T98's
+incremental guides. The repair is T98's (-154.5 ps and -12.9 ps before it,
+-49.7 ps and -6.1 ps after it; 660 cells new or resized, 177 swapped in
+place). On the fresh global route's parasitics -70.2 ps (TNS -1.51 ns) and
+-19.5 ps, with 114 tracks of overflow. The router read 33,228, 10,076,
+8,138, 627, 108, 49, 11, 11 and 0 violations (about 55 minutes beside other
+runs). The final stage's extraction: -143.8 ps (TNS -3.78 ns) and -12.4 ps
+(TNS -0.31 ns), 62 pins over the electrical limits in the flow's report
+(R94: -154.5 ps, -11.60 ns, -12.9 ps, 117).
+
+S106 (``signoff run signoff/psu_slice.toml -j 12`` in that checkout, not
+recorded to runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S97 (R94, one round)
+     - S106 (T105, two rounds)
+   * - Setup at SS
+     - -154.5 ps, 351 endpoints, -10.23 ns
+     - -143.8 ps, 140 endpoints, -2.98 ns (``u_intake.skid_valid`` to
+       ``u_crossbar.match_lane[0][119]``, through a chain of buffers that
+       fan the skid's valid out to the crossbar, and a hold buffer)
+   * - Output setup at SS, TT, FF
+     - -76.3 ps (84), -40.2 ps (13), -19.1 ps (1)
+     - -46.5 ps (53), -22.7 ps (1), -9.3 ps (1)
+   * - Hold at FF, TT, SS
+     - -12.9 ps (155), -9.5 ps (12), -3.5 ps (6)
+     - -12.4 ps (121), -5.0 ps (6), met
+   * - Slew pins over 320 ps at SS, TT, FF
+     - 116 (worst 705.4 ps), 66, 60
+     - 62 (worst 543.7 ps at ``_30783_/A1``), 38, 33
+   * - Capacitance
+     - 1 pin, 24.65 fF against 23.04 fF
+     - 1 pin, ``_35889_/Y`` 23.28 fF
+   * - Static drop, DRC, LVS, routing, parasitics
+     - pass
+     - pass
+
+Each round's fresh route lengthens some nets that its repair read as
+short, so the worst path moves rather than closes, but every total falls:
+setup TNS by 71%, the failing setup endpoints from 351 to 140, the slew pins
+by half. The slice's ECO settings now ask for two rounds, each routed afresh
+(``eco_rounds``), which repeats R94 and T105 as one stage; that stage has
+not yet run as a whole, and R94 ran on twelve threads and T105 on eight, so
+its figures may differ somewhat.

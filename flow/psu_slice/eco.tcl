@@ -19,3 +19,11 @@ set repair_case_ports {scan_en 0}
 # and on the incremental route's guides it did not converge (run R90: 314
 # violations after seventeen iterations, then 2,331)
 set eco_fresh_route 1
+# a second round repairs on the extraction of the first round's route, whose
+# fresh global route lengthens some nets that the first repair read as short
+# (run S97: 116 slew pins, worst 0.705 ns, and setup -154.5 ps after one
+# round). It is routed afresh too: on incremental guides its router read
+# 25,237 violations in its first iteration (trial T98), afresh it finished in
+# nine (trial T105: setup -143.8 ps with TNS -3.78 ns against -11.60 ns, hold
+# -12.4 ps, on the final extraction)
+set eco_rounds 2

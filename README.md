@@ -260,11 +260,13 @@ records.
   Open items), so the slice's files in the build are R60's route, and a
   fresh `make` would run that ECO again.
 - The ECO stage runs for the tracker (electrical and setup), the top
-  (electrical and setup) and the slice (electrical, setup and hold); it
-  reroutes the nets of new, resized and moved cells, keeps cells swapped
-  between threshold flavours in place with their wires, and reroutes a
-  cell's nets as well where the router finds a pin without an access
-  point; the slice's has not yet finished.
+  (electrical and setup) and the slice (electrical, setup and hold, in two
+  rounds, each routed globally afresh). New and resized cells are legalized
+  with every other cell locked; the detailed router then routes every net
+  again from its guides (R89), so a level's choice is between the
+  incremental guides (tracker, top) and a fresh global route (slice). The
+  slice's two rounds as a flow setting (commit after 9a16e9d) were run as
+  R94 plus trial T105, not yet as one stage.
 - Scratch trials, on copies of routed layouts with sign-off's own drop
   scripts or the own drop check: the slice's grid (I43) and the top's grid
   (I48). Trials of the slice's port-register placement and clocking from
