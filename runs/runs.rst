@@ -1107,6 +1107,26 @@ record where the work tree held more.
      - 
      - 
      - r89_eco_fresh_route.rst
+   * - T105
+     - psu_slice
+     - trial in a scratch checkout: a second ECO round on R94, routed globally afresh (eight threads); router 33,228 ... 11, 0 in nine iterations; figures on the final extraction
+     - -143.8
+     - -3,781.7
+     - -12.4
+     - 114
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
+   * - S106
+     - psu_slice
+     - full sign-off run on T105 in its checkout (-j 12, not recorded): SIGNOFF FAIL; setup -143.8 ps (140, -2.98 ns), feedthrough output setup -46.5 ps (53), hold -12.4 ps (121), 62 slew pins, 1 capacitance pin; drop, DRC, LVS, routing, parasitics pass
+     - -143.8
+     - -2,975
+     - -12.4
+     - 
+     - 0
+     - 
+     - r89_eco_fresh_route.rst
    * - C103
      - all
      - CI on a clean clone of 000f0db with an empty HOME: 14 of 14 passed (19 min)

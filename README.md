@@ -44,10 +44,12 @@ blockages as flat shapes) are in runs/, from earlier runs.
   the south side and back; hold -12.9 ps at FF in 155 endpoints (S87 on R83
   as routed: -35.9 ps in 900); 116 pins over the slew limit at SS (S87:
   386) and one over the capacitance limit; port skew 48.8 ps against
-  44.4 ps at 6 of 1,407 port registers. A second ECO round repaired to
-  -49.7 ps and -6.1 ps on the new extraction (trial T98), but on the
-  incremental route's guides its router did not converge either, so it is
-  not in the flow yet (record r89_eco_fresh_route).
+  44.4 ps at 6 of 1,407 port registers. A second ECO round, routed afresh
+  as well (trial T105 in a scratch checkout, judged by S106), took setup to
+  -143.8 ps in 140 endpoints (TNS -2.98 ns against -10.23 ns), feedthrough
+  output setup to -46.5 ps, hold to -12.4 ps and the slew pins to 62; the
+  slice's ECO settings now ask for two such rounds (commit cdd5e41), which
+  have not yet run as one stage (record r89_eco_fresh_route).
 - `kohatu_psu` (R99 on R94's slice and R80's tracker, S100, 44 minutes at
   `-j 8`): SIGNOFF FAIL, 23 checks pass, among them DRC, LVS, routing,
   gate-level simulation, clocks (port skew 30.3 ps, clock slew 43.7 ps) and
@@ -265,7 +267,7 @@ records.
   with every other cell locked; the detailed router then routes every net
   again from its guides (R89), so a level's choice is between the
   incremental guides (tracker, top) and a fresh global route (slice). The
-  slice's two rounds as a flow setting (commit after 9a16e9d) were run as
+  slice's two rounds as a flow setting (commit cdd5e41) were run as
   R94 plus trial T105, not yet as one stage.
 - Scratch trials, on copies of routed layouts with sign-off's own drop
   scripts or the own drop check: the slice's grid (I43) and the top's grid
@@ -309,10 +311,9 @@ records.
 
 - Slice (S97 on R94, record r89_eco_fresh_route): setup -154.5 ps at SS in
   351 endpoints, on nets that the ECO's fresh global route made longer than
-  the wires its repair read; a second ECO round repairs them on the new
-  extraction (T98: -49.7 ps and -6.1 ps), but the router converges only on
-  fresh guides, so the round has to be routed afresh as well, and then
-  checked again. Output setup -76.3 ps on the feedthrough: its bits detour
+  the wires its repair read; a second round routed afresh (T105, S106) left
+  -143.8 ps in 140 endpoints, with the worst path moved to the skid's valid
+  fan-out, and the two rounds have yet to run as one stage and feed the top. Output setup -76.3 ps on the feedthrough: its bits detour
   from their pins, spread over the edge, down to the band along the south
   side and back, with two or three buffers each; moving the repeaters to
   the pins' heights (or the pins to the band) changes the floorplans of the
