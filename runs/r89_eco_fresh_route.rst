@@ -380,14 +380,28 @@ recorded to runs/signoff.csv):
    * - Capacitance
      - 1 pin, 24.65 fF against 23.04 fF
      - 1 pin, ``_35889_/Y`` 23.28 fF
+   * - Port skew at SS
+     - 48.8 ps, 6 of 1,407
+     - 74.1 ps, 2 of 1,407 (``u_builder.closed_data[198]`` at 347.3 ps
+       against the mean 273.2 ps); TT 66.9 ps and FF 63.1 ps, one register
+       each
    * - Static drop, DRC, LVS, routing, parasitics
      - pass
      - pass
 
+S106's verdict::
+
+   SIGNOFF FAIL psu_slice (not signed off): 23 passed; failed: clocks, electrical, record; open: slack
+
+``record`` compared the figures with that checkout's runs/signoff.csv, which
+held S87's; the port-skew items fail at every corner, with one or two
+registers whose clock leaf the second round's route made late, a new miss
+that the first round did not have at TT and FF.
+
 Each round's fresh route lengthens some nets that its repair read as
 short, so the worst path moves rather than closes, but every total falls:
 setup TNS by 71%, the failing setup endpoints from 351 to 140, the slew pins
-by half. The slice's ECO settings now ask for two rounds, each routed afresh
+by half; port skew grows, at two registers. The slice's ECO settings now ask for two rounds, each routed afresh
 (``eco_rounds``), which repeats R94 and T105 as one stage; that stage has
 not yet run as a whole, and R94 ran on twelve threads and T105 on eight, so
 its figures may differ somewhat.

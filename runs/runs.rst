@@ -1119,7 +1119,7 @@ record where the work tree held more.
      - r89_eco_fresh_route.rst
    * - S106
      - psu_slice
-     - full sign-off run on T105 in its checkout (-j 12, not recorded): SIGNOFF FAIL; setup -143.8 ps (140, -2.98 ns), feedthrough output setup -46.5 ps (53), hold -12.4 ps (121), 62 slew pins, 1 capacitance pin; drop, DRC, LVS, routing, parasitics pass
+     - full sign-off run on T105 in its checkout (-j 12, not recorded): SIGNOFF FAIL, 23 passed; failed clocks (port skew 74.1 ps at 2 registers), electrical (62 slew pins, 1 capacitance pin), record (that checkout's figures were S87's); open slack: setup -143.8 ps (140, -2.98 ns), feedthrough output setup -46.5 ps (53), hold -12.4 ps (121); drop, DRC, LVS, routing, parasitics pass
      - -143.8
      - -2,975
      - -12.4

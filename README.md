@@ -47,7 +47,8 @@ blockages as flat shapes) are in runs/, from earlier runs.
   44.4 ps at 6 of 1,407 port registers. A second ECO round, routed afresh
   as well (trial T105 in a scratch checkout, judged by S106), took setup to
   -143.8 ps in 140 endpoints (TNS -2.98 ns against -10.23 ns), feedthrough
-  output setup to -46.5 ps, hold to -12.4 ps and the slew pins to 62; the
+  output setup to -46.5 ps, hold to -12.4 ps and the slew pins to 62, but
+  port skew to 74.1 ps at two registers; the
   slice's ECO settings now ask for two such rounds (commit cdd5e41), which
   have not yet run as one stage (record r89_eco_fresh_route).
 - `kohatu_psu` (R99 on R94's slice and R80's tracker, S100, 44 minutes at
