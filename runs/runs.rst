@@ -1147,3 +1147,13 @@ record where the work tree held more.
      - 
      - 
      - r89_eco_fresh_route.rst
+   * - C107
+     - all
+     - CI on a clean clone of d674632 with an empty HOME: 14 of 14 passed (996 s; the later commit changes records, README and pending rows only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r89_eco_fresh_route.rst

@@ -216,8 +216,9 @@ records.
   R99 with S100's power and the partitions' S97 and S84 reports, and the IR
   split (`--top-pins`) passed, worst 1.051% at `u_tracker`; the
   abutted-port check passed all 2,672 ports of R99. CI rehearsals
-  C103 on a clean clone of commit 000f0db (14 of 14, 19 minutes) and C104 on
-  408d71c (14 of 14, 18 minutes).
+  C103 on a clean clone of commit 000f0db (14 of 14, 19 minutes), C104 on
+  408d71c (14 of 14, 18 minutes) and C107 on d674632 (14 of 14, 17
+  minutes).
 - Whole `signoff run` at every level. The tracker seven times (S15, S24,
   S35 as a rebuild, S38 after its ECO, S47 on R42, S52 on R50 and S78 on
   R75, both of which say SIGNOFF PASS), the slice three times (S26, S36 as a rebuild, S62 on R60),
