@@ -62,7 +62,7 @@ Outline, pins and layers
    * - Item
      - Value
    * - outline
-     - 578.718 x 230.040 um (2.52 to 1, 133,128 um2) as built in R99, origin at the lower left; 577.152 x 230.040 um at RTL freeze
+     - 578.718 x 230.040 um (2.52 to 1, 133,128 um2) as built in R113, origin at the lower left; 577.152 x 230.040 um at RTL freeze
    * - layers used
      - signals on M1 to M7, M7 only over the partitions; supply on M8 and M9
        with pins on M9
@@ -116,10 +116,10 @@ two-stage synchronizers (specification, section Clock domain crossings).
 Port budgets count from the mean clock arrival at the block's registers, so
 the NIC's registers at the other end of a port must be clocked within the
 block's insertion delay as the timing model gives it (``min_clock_tree_path``
-and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R99 that is, for ``clk`` at the top's own registers, 242.7 to 289.7 ps
-at SS and 140.1 to 168.6 ps at FF (rising); the partitions' registers stand at
-their clock pin's latency plus their own mean insertion delay (slice 278.8 ps
-at SS and 175.8 ps at FF, S97 on R94; tracker 249.4 and 156.1 ps, S84 on R80).
+and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R113 that is, for ``clk`` at the top's own registers, 218.5 to 262.4 ps
+at SS and 125.9 to 152.6 ps at FF (rising); the partitions' registers stand at
+their clock pin's latency plus their own mean insertion delay (slice 273.2 ps
+at SS and 171.9 ps at FF, S114 on R108; tracker 249.4 and 156.1 ps, S84 on R80).
 The top's flow balances each partition's clock pin against the top's
 registers on the sum of the SS late and FF early arrivals, with
 ``u_slice0`` and ``u_slice1`` set 75 ps and ``u_tracker`` 45 ps of that sum
@@ -182,15 +182,15 @@ Known misses and limits
 -----------------------
 
 The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S84, and
-S78 and S52 before it), and ``psu_slice`` (S97) and ``kohatu_psu`` (S100) do
+S78 and S52 before it), and ``psu_slice`` (S114) and ``kohatu_psu`` (S115) do
 not. Chief among the misses at the block's ports: setup on the store streams
 of ``u_slice2`` and ``u_slice3`` (st2 and st3), which cross the feedthroughs
-of ``u_slice0`` and ``u_slice1`` (the top reads -96.0 ps at SS through the
-slices' views in S100, flat timing -139.3 ps at the boundary in F101: the
-feedthrough's pin-to-pin paths are slower than their 240 ps), and hold at
-the store ports (-5.6 ps at FF in S100, -26.1 ps in flat timing). Inside the
-block, the slice misses setup by 154.5 ps and hold by 12.9 ps after its ECO
-(S97). The die is 578.718 by 230.040 um, 1.566 um wider than the outline at
+of ``u_slice0`` and ``u_slice1`` (the top reads -85.3 ps at SS through the
+slices' views in S115, flat timing -25.2 ps at the feedthrough boundary in
+F116: the feedthrough's pin-to-pin paths are slower than their 240 ps), and
+the put stream of ``u_slice1`` through ``u_slice3`` (-108.4 ps in F116).
+Inside the block, the slice misses setup by 143.8 ps and hold by 12.4 ps
+after its ECO (S114), and flat hold is -17.5 ps at FF (F116). The die is 578.718 by 230.040 um, 1.566 um wider than the outline at
 RTL freeze, since each slice grew with the grant's picks. The misses of each
 level, with their figures and causes, are in the README (Open items) and in
 ``signoff/pending``.

@@ -1322,8 +1322,8 @@ follow.
      - 21,000
      - 28,456
      - 28,746
-     - 34,803 each
-     - R94 (S97)
+     - 34,987 each
+     - R108 (S114)
    * - ``psu_tracker``
      - 19,000
      - 31,415
@@ -1334,11 +1334,11 @@ follow.
      - 12,000
      - 4,063
      - 4,063
-     - 5,470
-     - R99 (S100)
+     - 5,409
+     - R113 (S115)
 
-As routed, the block holds 177,428 cells (four slices, the tracker and the
-top's own, runs R94, R80 and R99, as sign-off counts placed cells), against
+As routed, the block holds 178,103 cells (four slices, the tracker and the
+top's own, runs R108, R80 and R113, as sign-off counts placed cells), against
 the brief's estimate of about 115,000 cells, and 21 SRAMs. What makes each
 differ from the first estimate:
 
@@ -1347,15 +1347,15 @@ differ from the first estimate:
   buffers; placement, the clock gate clones (one for each 16 flops), the
   tree and the repairs add about 4,100, among them 658 store hold cells and
   1,217 hold buffers (R60). The grant's picks (commit 3e0c569) added 290
-  cells to synthesis, and the ECO's 1,020 hold buffers and 113 repair
-  buffers on the routed slice bring it to 34,803 (R94).
+  cells to synthesis, and the two ECO rounds' hold and repair buffers on the
+  routed slice bring it to 34,987 (R108; 34,803 after one round in R94).
 * The tracker: the banks, the combining stages and the signal-write buffer
   synthesized to 31,415 cells with 5,443 flops; routing adds 1,331 (R80).
 * The top: it was planned with pipeline stations on the long buses, and
   none has been added (the store ports abut the slices, and the streams run
   through the slices' feedthrough bands), so its own logic is the egress,
   the register block, the reset stations and the configuration copies:
-  4,063 cells at freeze, 5,150 routed in R63 and 5,470 in R99, whose flow
+  4,063 cells at freeze, 5,150 routed in R63, 5,470 in R99 and 5,409 in R113, whose flow
   also places repeaters at the partitions' pins (the difference was not
   broken down).
 

@@ -1157,3 +1157,113 @@ record where the work tree held more.
      - 
      - 
      - r89_eco_fresh_route.rst
+   * - R108
+     - psu_slice
+     - ECO stage, both rounds as one stage on R83 (commit 53d59de, eleven threads, 85 minutes); database equal to T105's by MD5; figures on the final extraction
+     - -143.8
+     - -3,781.7
+     - -12.4
+     - 146 and 114 (the two rounds' fresh global routes)
+     - 0
+     - 
+     - r108_two_round_eco.rst
+   * - R109
+     - psu_tracker
+     - ECO stage again on R80 (four threads, 23 minutes); the final stage's key found its result unchanged
+     - +5.0
+     - 0.0
+     - +1.1
+     - 
+     - 0
+     - 
+     - r108_two_round_eco.rst
+   * - S114
+     - psu_slice
+     - full sign-off run on R108 (-j 4): SIGNOFF FAIL, 24 passed; failed clocks (port skew 74.1 ps at 2 registers, TT and FF at one); open slack: setup -143.8 ps (140, -2.98 ns), feedthrough output setup -46.5 ps (53), hold -12.4 ps (121); electrical 62 slew pins, 1 capacitance pin; drop 0.246%/0.230%, DRC, LVS, routing pass; 41.7 mW
+     - -143.8
+     - -2,975
+     - -12.4
+     - 
+     - 0
+     - 5,784.2 (cells as routed)
+     - r108_two_round_eco.rst
+   * - B111
+     - psu_slice, kohatu_psu
+     - scratch checkout: benches, coverage and mutants on the RTL with 17 skid select copies: pass at both levels (15 of 15 and 16 of 16 bench items)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst
+   * - T110
+     - psu_slice
+     - scratch trial: skid select copies, freeze width 197.760 um, two fixed BUFx6f repeaters a feedthrough bit packed at the band's west end; global-route report stage, four threads
+     - -102.0 (global route, ideal clocks)
+     - -2,141.7
+     - 
+     - 334 (142 of 195 boxes at the band's west end)
+     - not run
+     - 
+     - r108_two_round_eco.rst
+   * - T112
+     - psu_slice
+     - scratch trial: T110 with the entry repeaters in a staircase 2 to 50 um from the edge; routing stage (seven threads; router 23,078 ... 0 in seven iterations) and ECO; extracted as routed -136.5 ps and -81.1 ps
+     - -136.5 (as routed)
+     - -14,927.9
+     - -81.1
+     - 66 (report stage); routing stage not recorded
+     - 0
+     - 48.8% utilization after placement
+     - r108_two_round_eco.rst
+   * - R113
+     - kohatu_psu
+     - synthesis to views on R108's slice and R80's tracker (make handoff, eight threads); first global route 731 tracks (726 on M6 in the strip), none after the repair; router 0; ECO 110 cells and 243 nets
+     - -85.2 (ECO's extraction)
+     - -5,641.0
+     - -8.1
+     - 731, then 0
+     - 0
+     - 
+     - r108_two_round_eco.rst
+   * - S115
+     - kohatu_psu
+     - full sign-off run on R113 (-j 7): SIGNOFF OPEN, 23 passed; open ir ('tool:' 4.044%/3.760%), parasitics and port buffers ('tool:' 2,672), slack (setup -85.3 ps in 260, hold -9.3 ps in 10), electrical (102 slew pins, one net), levels, goals (133,128 um2); clocks 29.2/49.8 ps pass; 258.3 mW
+     - -85.3
+     - -5,558
+     - -9.3
+     - 
+     - 0
+     - 812.3 (top cells)
+     - r108_two_round_eco.rst
+   * - F116
+     - all
+     - flat timing on R113, R108 and R80: func SS setup -143.8 ps (409; boundary -108.4), FF hold -17.5 ps (927); shift +543.8 / -9.3 ps (40); bus plan written from it
+     - -143.8
+     - -11,292.9
+     - -17.5
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst
+   * - P117
+     - all
+     - port-register skew across the levels on R113, R108 and R80 at SS: 19 of 38 interfaces over 60 ps, worst 132.1 ps at the slices' scan interfaces
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst
+   * - I118
+     - kohatu_psu
+     - own drop check on R113 with S115's power and S114 and S84: VDD 0.780%, VSS 0.830%; IR split passes (worst 1.051% at u_tracker); abutted-port check 2,672 of 2,672
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst

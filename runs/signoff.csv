@@ -7,19 +7,19 @@ kohatu_psu,bench_single_slice_after_credit_stall_puts_per_1000_cycles,1000
 kohatu_psu,bench_single_slice_after_request_puts_per_1000_cycles,1000
 kohatu_psu,bench_single_slice_puts_per_1000_cycles,1000
 kohatu_psu,bench_store_latency_cycles,10
-kohatu_psu,cell_area_um2,826.584
+kohatu_psu,cell_area_um2,812.252
 kohatu_psu,core_area_um2,133128
 kohatu_psu,die_area_um2,133128
 kohatu_psu,excepted_endpoints,108
 kohatu_psu,exceptions,8
-kohatu_psu,hold_slack_ns,-0.005576
+kohatu_psu,hold_slack_ns,-0.009325
 kohatu_psu,max_delays_ns,0.8889
 kohatu_psu,period_ns,0.8889
-kohatu_psu,power_mw,256.193
-kohatu_psu,setup_slack_ns,-0.09601
+kohatu_psu,power_mw,258.266
+kohatu_psu,setup_slack_ns,-0.085334
 kohatu_psu,synth_cells,4063
 kohatu_psu,timed_endpoints,10156
-kohatu_psu,wire_length_um,409345
+kohatu_psu,wire_length_um,406716
 psu_slice,bench_egress_puts_per_1000_cycles,1000
 psu_slice,bench_ingress_beats_per_1000_cycles,4000
 psu_slice,bench_release_to_ready_cycles,132
@@ -28,18 +28,18 @@ psu_slice,bench_single_slice_after_credit_stall_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_after_request_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_puts_per_1000_cycles,1000
 psu_slice,bench_store_latency_cycles,10
-psu_slice,cell_area_um2,5725.49
+psu_slice,cell_area_um2,5784.24
 psu_slice,core_area_um2,20922.8
 psu_slice,die_area_um2,21645.9
 psu_slice,excepted_endpoints,0
 psu_slice,exceptions,2
-psu_slice,hold_slack_ns,-0.012905
+psu_slice,hold_slack_ns,-0.012398
 psu_slice,period_ns,0.8889
-psu_slice,power_mw,41.1699
-psu_slice,setup_slack_ns,-0.154489
+psu_slice,power_mw,41.7019
+psu_slice,setup_slack_ns,-0.143826
 psu_slice,synth_cells,28746
 psu_slice,timed_endpoints,37086
-psu_slice,wire_length_um,605139
+psu_slice,wire_length_um,603659
 psu_tracker,bench_same_bank_updates_per_1000_cycles,1006
 psu_tracker,bench_same_signal_updates_per_1000_cycles,1693
 psu_tracker,bench_tracker_arm_at_zero_cycles,14

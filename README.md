@@ -9,9 +9,9 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R99, rendered from its GDS](runs/kohatu_psu_layout.png)
+![kohatu_psu routed, run R113, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R99), rendered from its GDS by
+The top after routing and its ECO (run R113), rendered from its GDS by
 `scripts/render_layout.py` (`make picture`): each pixel shows how much of it
 each metal layer covers, from the cells' first metal (blue) through M2 to M6
 to the top's M7 (dark teal). The four slices stand two by two in the west of
@@ -27,51 +27,46 @@ blockages as flat shapes) are in runs/, from earlier runs.
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
 - `psu_tracker` (R80, S84; its ECO stage ran again with the current flow in
-  R89 and R96 and wrote a database identical to R80's by SHA-256):
+  R89, R96 and R109 and wrote a database identical to R80's, by SHA-256 in
+  R89 and R96 and by the final stage's content key in R109):
   **SIGNOFF PASS psu_tracker: 28 passed**, with slack at every corner
   (setup +5.0 ps at SS, hold +1.1 ps at FF), clock slew 55.8 ps at TT,
   static drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck.
   Its macro-grid vias have one row of cuts and a 24 nm M4 part inside the
   memories' supply stripes, and its clock gates are split by their flops'
   half perimeter as well as their count.
-- `psu_slice` (R94: R83's route and its ECO, whose result is now routed
-  globally afresh; S97): SIGNOFF FAIL, 24 checks pass, among them the
-  static drop, clock slew, DRC, LVS, routing, the benches and gate-level
-  simulation. Setup -154.5 ps at SS in 351 endpoints, led by nets that the
-  ECO's fresh route made longer than the wires its repair had read (a BUFx2
-  driving 70.6 fF); output setup -76.3 ps at SS on the feedthrough's
-  pin-to-pin paths, whose bits detour from their pins down to the band along
-  the south side and back; hold -12.9 ps at FF in 155 endpoints (S87 on R83
-  as routed: -35.9 ps in 900); 116 pins over the slew limit at SS (S87:
-  386) and one over the capacitance limit; port skew 48.8 ps against
-  44.4 ps at 6 of 1,407 port registers. A second ECO round, routed afresh
-  as well (trial T105 in a scratch checkout, judged by S106), took setup to
-  -143.8 ps in 140 endpoints (TNS -2.98 ns against -10.23 ns), feedthrough
-  output setup to -46.5 ps, hold to -12.4 ps and the slew pins to 62, but
-  port skew to 74.1 ps at two registers; the
-  slice's ECO settings now ask for two such rounds (commit cdd5e41), which
-  have not yet run as one stage (record r89_eco_fresh_route).
-- `kohatu_psu` (R99 on R94's slice and R80's tracker, S100, 44 minutes at
-  `-j 8`): SIGNOFF FAIL, 23 checks pass, among them DRC, LVS, routing,
-  gate-level simulation, clocks (port skew 30.3 ps, clock slew 43.7 ps) and
-  scan crossings. It is the first top built with the current flow
-  (repeaters at the partitions' pins, partition clock offsets) since R63.
-  Setup -96.0 ps at SS in 324 endpoints, all on the store streams of
+- `psu_slice` (R108: R83's route and its ECO in two rounds, each routed
+  globally afresh, as one stage; S114): SIGNOFF FAIL, 24 checks pass, among
+  them the static drop, clock slew, DRC, LVS, routing, the benches and
+  gate-level simulation. Setup -143.8 ps at SS in 140 endpoints, led by the
+  skid select register that drives all 656 bits of the beat multiplexer;
+  output setup -46.5 ps at SS on the feedthrough's pin-to-pin paths, on bits
+  that the placer and repair left with two BUFx2 over 190 um; hold -12.4 ps
+  at FF in 121 endpoints (scan connections); 62 pins over the slew limit at
+  SS and one over the capacitance limit; port skew 74.1 ps against 44.4 ps
+  at two port registers. A trial in a scratch checkout (T112) gives the
+  skid select 17 copies in the RTL, the feedthrough two fixed BUFx6f
+  repeaters a bit and the slice its freeze width; it is recorded in
+  r108_two_round_eco and not yet in the flow.
+- `kohatu_psu` (R113 on R108's slice and R80's tracker, S115, about 50
+  minutes at `-j 7`): SIGNOFF OPEN, 23 checks pass, among them DRC, LVS,
+  routing, gate-level simulation, clocks (port skew 29.2 ps, clock slew
+  49.8 ps) and scan crossings; every failing item stands in signoff/pending.
+  Setup -85.3 ps at SS in 260 endpoints, all on the store streams of
   `u_slice2` and `u_slice3` through the feedthroughs of `u_slice0` and
-  `u_slice1`; hold -5.6 ps at FF in 15 endpoints at the store ports (S64:
-  -23.3 ps in 1,298); four pins over the slew limit at SS; the die-area
-  goal fails at 133,128 um2 against 133,000 um2, because each slice grew
-  0.768 um wider with the grant's picks; `levels` fails because the slice
-  does; three items whose reason starts with 'tool:' (the ir check's lumped
-  partition current, and parasitics and port buffers on the 2,672 abutted
-  ports) stand as before. R92 and S95 built and judged the same flow on the
-  slice as routed before its ECO (S87's views): setup -62.7 ps, hold
-  -23.6 ps.
-- Across the levels (F101 on R99, R94 and R80): `func` setup -154.5 ps at
-  SS (inside the slices; -139.3 ps at the boundary, the feedthrough store
-  streams) and hold -26.1 ps at FF; `shift` setup +546.6 ps and hold
-  -4.0 ps. Port-register skew is over 60 ps at 16 of 38 interfaces (P102,
-  worst 96.9 ps).
+  `u_slice1`; hold -9.3 ps at FF in 10 endpoints (scan connections in the
+  egress); 102 pins over the slew limit at SS, the loads of one placement
+  buffer's net in the egress; the die-area goal fails at 133,128 um2
+  against 133,000 um2, because each slice grew 0.768 um wider with the
+  grant's picks; `levels` fails because the slice does; three items whose
+  reason starts with 'tool:' (the ir check's lumped partition current, and
+  parasitics and port buffers on the 2,672 abutted ports) stand as before,
+  tried again with signoff 1.6d.
+- Across the levels (F116 on R113, R108 and R80): `func` setup -143.8 ps at
+  SS (inside the slices; -108.4 ps at the boundary, `u_slice1`'s put stream
+  through `u_slice3`'s feedthrough) and hold -17.5 ps at FF; `shift` setup
+  +543.8 ps and hold -9.3 ps. Port-register skew is over 60 ps at 19 of 38
+  interfaces (P117, worst 132.1 ps at the slices' scan interfaces).
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -119,30 +114,30 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
 | Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S78 on fecb65e and S52 on e30529f) | S84 | 202c576 |
-| Slice setup slack at SS, routed and extracted | 0 | -154.5 ps (nets that the ECO's fresh route lengthened behind small drivers), hold -12.9 ps at FF (scan connections and store-input registers), after the ECO (S87 on R83 as routed: -138.6 ps and -35.9 ps; S62: -230.8 ps at the grant cone) | S97 | d54cded |
-| Slice router violations | 0 | 0 after nine iterations, and 0 after the ECO's nine on its fresh global route (R90's ECO on incremental guides: 314 after seventeen, then 2,331; stopped) | R83, R94 | d54cded |
-| Slice global-route overflow after the clock tree | 0 | 101 tracks, then 100 after the repair; 146 on the ECO's fresh global route (R60: 107 and 101; R54: 1,701) | R83, R94 | d54cded |
+| Slice setup slack at SS, routed and extracted | 0 | -143.8 ps in 140 endpoints (the skid select's fan-out to the beat multiplexer), hold -12.4 ps at FF (scan connections), after two ECO rounds (S97 after one: -154.5 ps and -12.9 ps; S87 on R83 as routed: -138.6 ps and -35.9 ps) | S114 | 53d59de |
+| Slice router violations | 0 | 0 after nine iterations, and 0 after each ECO round's nine on its fresh global route (R90's ECO on incremental guides: 314 after seventeen, then 2,331; stopped) | R83, R108 | 53d59de |
+| Slice global-route overflow after the clock tree | 0 | 101 tracks, then 100 after the repair; 146 on the first ECO round's fresh global route (R60: 107 and 101; R54: 1,701) | R83, R108 | 53d59de |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 49.7%, 53.7% (R60); 50.0% as routed after the ECO in sign-off's count, 55.1% in the flow's (core less macros, halos and the band) | R60, S97 | d54cded |
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | worst 0.245% (S87: 0.257%; S62: 0.249%; S26: 0.884% on the first grid) | S97 | d54cded |
-| Slice DRC, LVS, routing | clean | pass | S97 | d54cded |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.9 ps; 116 pins over 320 ps, worst 705.4 ps, and one pin over its capacitance limit (S87: 386 pins, worst 581 ps; S62: 440, worst 898 ps) | S97 | d54cded |
-| Slice power at TT on the top bench workload | recorded | 41.2 mW (S87: 40.6 mW; S62: 39.8 mW) | S97 | d54cded |
-| Top router violations | 0 | 0 after eight iterations, and 0 after the ECO's eight | R99 | d54cded |
-| Top setup and hold on the partitions' views, extracted | 0 | -96.0 ps and -8.8 ps (flow's report; R92 on the slice before its ECO: -63.7 and -24.4; R63: -233.1 and -23.1) | R99 | d54cded |
-| Top slack in sign-off | 0 | setup -96.0 ps at SS (324 endpoints, the store streams through the slices' feedthroughs), hold -5.6 ps at FF (15, store ports); TT and the other corners met (S95: -62.7 and -23.6 ps; S64: -233.1 and -23.3 ps) | S100 | d54cded |
-| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 30.3 ps, 43.7 ps, pass at every corner (S64: 18.1 ps, 49.9 ps) | S100 | d54cded |
-| Top slew at SS | Liberty's and the SDC's limits | worst 373.5 ps, 4 pins over (S95: 72 at FF on the egress's select nets; S64: 3) | S100 | d54cded |
-| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S100 | d54cded |
-| Top power at TT on the bench workload | recorded | 256.2 mW, with the slices at 41.2 mW each and the tracker at 84.5 mW (S66: 250.7 mW) | S100 | d54cded |
-| Top static IR drop | 1.6% a rail | sign-off 4.044% and 3.760% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.780% and 0.830% with the current spread along the pins, at the tracker's pins (R63: 0.792% and 0.727%) | S100, R99 | d54cded |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.004% (VDD) and 1.051% (VSS), both at `u_tracker`; slices at most 0.859% and 0.786% (`u_slice2`, `u_slice0`), own check `--top-pins` with S100, S97 and S84 (R63: 1.016% and 0.947%) | R99, S100 | d54cded |
-| Top global-route overflow | 0 | 732 tracks, 715 of them on M6, cleared by the router (R92 and R63: 0) | R99 | d54cded |
-| Flat timing, routed levels | setup and hold met | `func` setup -154.5 ps (SS, 599 endpoints, inside the slices; -139.3 ps at the boundary), hold -26.1 ps (FF, 1,198); `shift` setup +546.6 ps, hold -4.0 ps (FF, 10) (F65: -248.7, -38.5, +553.1, -12.5 ps) | F101 | d54cded |
-| Port-register skew across levels, SS | 60 ps | 96.9 ps, 16 of 38 interfaces over, worst `u_slice3`'s put stream (F65: 60.5 ps, 1 of 38) | P102 | d54cded |
+| Slice static IR drop | 0.4% a rail | VDD 0.246%, VSS 0.230% (S97: 0.245%; S87: 0.257%; S26: 0.884% on the first grid) | S114 | 53d59de |
+| Slice DRC, LVS, routing | clean | pass | S114 | 53d59de |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 47.6 ps; 62 pins over 320 ps, worst 543.7 ps, and one pin over its capacitance limit (S97: 116 pins, worst 705.4 ps; S87: 386) | S114 | 53d59de |
+| Slice power at TT on the top bench workload | recorded | 41.7 mW (S97: 41.2 mW; S87: 40.6 mW) | S114 | 53d59de |
+| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R113 | 53d59de |
+| Top setup and hold on the partitions' views, extracted | 0 | -85.2 ps and -8.1 ps on the ECO's extraction (R99: -96.0 and -8.8; R92 on the slice before its ECO: -63.7 and -24.4) | R113 | 53d59de |
+| Top slack in sign-off | 0 | setup -85.3 ps at SS (260 endpoints, the store streams through the slices' feedthroughs), hold -9.3 ps at FF (10, scan connections in the egress); TT met (S100: -96.0 and -5.6 ps; S95: -62.7 and -23.6 ps) | S115 | 53d59de |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 29.2 ps, 49.8 ps, pass at every corner (S100: 30.3 ps, 43.7 ps) | S115 | 53d59de |
+| Top slew at SS | Liberty's and the SDC's limits | worst 437.6 ps, 102 pins over, the loads of one placement buffer's net in the egress (S100: 4; S95: 72 at FF) | S115 | 53d59de |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S115 | 53d59de |
+| Top power at TT on the bench workload | recorded | 258.3 mW, with the slices at 41.7 mW each and the tracker at 84.5 mW (S100: 256.2 mW) | S115 | 53d59de |
+| Top static IR drop | 1.6% a rail | sign-off 4.044% and 3.760% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.780% and 0.830% with the current spread along the pins, at the tracker's pins (R99 the same) | S115, R113 | 53d59de |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.051% (VSS) at `u_tracker`, slices at most 0.788% (`u_slice0`, VSS), own check `--top-pins` with S115, S114 and S84 (R99: 1.051%) | R113, S115 | 53d59de |
+| Top global-route overflow | 0 | 731 tracks on the first global route, 726 on M6 in the strip beside the middle channel; none on the fresh global route after the repair (R99: 732) | R113 | 53d59de |
+| Flat timing, routed levels | setup and hold met | `func` setup -143.8 ps (SS, 409 endpoints, inside the slices; -108.4 ps at the boundary), hold -17.5 ps (FF, 927); `shift` setup +543.8 ps, hold -9.3 ps (FF, 40) (F101: -154.5, -26.1, +546.6, -4.0 ps) | F116 | 53d59de |
+| Port-register skew across levels, SS | 60 ps | 132.1 ps, 19 of 38 interfaces over, worst each slice's scan interface; put streams 62.8 to 92.9 ps (P102: 96.9 ps, 16 of 38) | P117 | 53d59de |
 | Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -196,7 +191,23 @@ records.
 
 ## What was run and what was not
 
-- This pass (record r89_eco_fresh_route) kept the last pass's build folder.
+- This pass (record r108_two_round_eco) kept the last pass's build folder.
+  The slice's ECO stage ran its two rounds as one stage (R108, eleven
+  threads, 85 minutes) and wrote T105's database again, by MD5, and S114
+  judged it (`-j 4`); the tracker's ECO stage ran again (R109) and left its
+  later stages up to date. `make handoff NUM_THREADS=8` built the slice's
+  final stages and views and the top from synthesis on them (R113), judged
+  by S115 (`-j 7`). Flat timing F116 and the port-register skew check P117
+  ran on R113, R108 and R80, and the bus plan was written from them. The
+  own drop check read 0.780% and 0.830% on R113 with S115's power and the
+  partitions' S114 and S84 reports, the IR split passed (worst 1.051% at
+  `u_tracker`), and the abutted-port check passed all 2,672 ports.
+  The scan shift simulation has not been run on R113's netlists.
+  A scratch checkout ran the benches, coverage and mutants on the RTL with
+  17 skid select copies (B111) and the slice with them, its freeze width
+  and fixed feedthrough repeaters through the global-route report (T110),
+  the routing stage and its ECO (T112); the top was not built on it.
+- The pass before (record r89_eco_fresh_route) kept its build folder too.
   The tracker's ECO stage ran again twice with the changed ECO flow (R89,
   R96) and wrote R80's database again, byte for byte, so S84 stands. The
   slice's ECO on R83 ran on incremental guides (R90, stopped at iteration
@@ -269,8 +280,8 @@ records.
   with every other cell locked; the detailed router then routes every net
   again from its guides (R89), so a level's choice is between the
   incremental guides (tracker, top) and a fresh global route (slice). The
-  slice's two rounds as a flow setting (commit cdd5e41) were run as
-  R94 plus trial T105, not yet as one stage.
+  slice's two rounds as a flow setting (commit cdd5e41) ran as one stage
+  in R108.
 - Scratch trials, on copies of routed layouts with sign-off's own drop
   scripts or the own drop check: the slice's grid (I43) and the top's grid
   (I48). Trials of the slice's port-register placement and clocking from
@@ -311,31 +322,34 @@ records.
 
 ## Open items
 
-- Slice (S97 on R94, record r89_eco_fresh_route): setup -154.5 ps at SS in
-  351 endpoints, on nets that the ECO's fresh global route made longer than
-  the wires its repair read; a second round routed afresh (T105, S106) left
-  -143.8 ps in 140 endpoints, with the worst path moved to the skid's valid
-  fan-out, and the two rounds have yet to run as one stage and feed the top. Output setup -76.3 ps on the feedthrough: its bits detour
-  from their pins, spread over the edge, down to the band along the south
-  side and back, with two or three buffers each; moving the repeaters to
-  the pins' heights (or the pins to the band) changes the floorplans of the
-  slice and the top. Hold -12.9 ps at FF in 155 endpoints, 116 slew pins
-  and one capacitance pin (the same cause as setup), port skew 48.8 ps
-  against 44.4 ps at 6 registers (the port-clock balance is struck on
-  placement parasitics).
-- Top (S100 on R99): setup -96.0 ps on the store streams through the
-  slices' feedthroughs (the slice's feedthrough arc), hold -5.6 ps at 15
-  store ports, four slew pins; the die-area goal (133,128 um2 against
-  133,000 um2: the slice's width follows its cell area, so the slice has to
-  be held at the freeze outline); 715 tracks of global-route overflow on M6
-  that the router cleared (R92 had none), not analysed.
-- Flat timing and the bus plan (F101): `func` setup -154.5 ps (inside the
-  slices) and hold -26.1 ps at the store ports; store ports 2 and 3
-  -139 ps, put streams 0 and 1 -91.4 and -104.6 ps, update ports 0 and 1
-  -7.0 and -105.5 ps, acknowledgment ports -15.2 ps. Port-register skew
-  over 60 ps at 16 of 38 interfaces (P102, 96.9 ps), not analysed; the
-  partition clock offsets added since R63 move whole partitions against the
-  top's registers.
+- Slice (S114 on R108, record r108_two_round_eco): setup -143.8 ps at SS in
+  140 endpoints, 93 of them from the skid select's single register through
+  four levels of placement buffers to the beat multiplexer; output setup
+  -46.5 ps on feedthrough bits left with two BUFx2 over 190 um; 47 store
+  inputs at up to -48.9 ps behind hold cells standing far from their
+  registers (9 of 658 more than 10 um); hold -12.4 ps at FF in 121
+  endpoints; 62 slew pins and one capacitance pin on nets that the second
+  round's fresh global route lengthened; port skew 74.1 ps at
+  `u_builder.closed_data[198]`, whose clock leaf the fresh route moved.
+  Trial T112 (skid select copies, fixed BUFx6f feedthrough repeaters in a
+  staircase, the freeze width) routed with fewer router violations and
+  repaired setup further, but read hold -81.1 ps as routed against R83's
+  -35.9 ps, on the intake's store path; its ECO had not finished when this
+  was written.
+- Top (S115 on R113): setup -85.3 ps on the store streams through the
+  slices' feedthroughs (the slice's feedthrough arc), hold -9.3 ps at 10
+  scan connections in the egress, 102 slew pins on one placement buffer's
+  net that the ECO's repair read within its limit; the die-area goal
+  (133,128 um2 against 133,000 um2: the slice has to be held at the freeze
+  outline, as T112 does).
+- Flat timing and the bus plan (F116): `func` setup -143.8 ps (inside the
+  slices) and hold -17.5 ps; 10 of 22 segments negative, worst put stream 1
+  through `u_slice3`'s feedthrough -108.4 ps, update port 0 -50.3 ps, the
+  feedthrough segments -24.5 to -30.3 ps. Port-register skew over 60 ps at
+  19 of 38 interfaces (P117, 132.1 ps at the slices' scan interfaces, put
+  streams 62.8 to 92.9 ps); the partition clock offsets move whole
+  partitions against the top's registers, and the offsets are not yet
+  derived in the specification.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
