@@ -173,10 +173,28 @@ model:
 ci:
 	bash scripts/ci.sh
 
+# every level's sign-off, then the project's own checks on the final
+# databases; each runs whatever failed before it, and the target fails at the
+# end if any did
+TOP_FIRST := kohatu_psu psu_slice psu_tracker
+FINAL_NETLISTS := $(TOP_FIRST:%=build/%/6_final.v)
+FINAL_SPEF := $(TOP_FIRST:%=build/%/6_final.spef)
 signoff: all
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || exit 1; \
-	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	mkdir -p build/checks; \
+	IR_WORK=build/checks/top_ir scripts/check_top_ir.sh build/kohatu_psu/6_final.odb \
+	  build/signoff/kohatu_psu/power/instances.tsv $(PARTITIONS:%=build/signoff/%/report.json) \
+	  >build/checks/top_ir.txt 2>&1 || status=1; \
+	cat build/checks/top_ir.txt; \
+	IR_TOP_PINS=build/checks/top_ir.txt scripts/check_implementation.sh || status=1; \
+	scripts/flat_timing.sh build/checks/flat $(FINAL_NETLISTS) $(FINAL_SPEF) || status=1; \
+	scripts/check_port_skew.sh build/checks/port_skew $(FINAL_NETLISTS) $(FINAL_SPEF) || status=1; \
+	scripts/check_abutted_ports.sh $(TOP_FIRST:%=build/%/6_final.odb) || status=1; \
+	SCAN_JOBS=4 SCAN_WORK=build/checks/scan scripts/scan_shift.sh kohatu_psu $(FINAL_NETLISTS) || status=1; \
+	exit $$status
 
 # the README's layout picture, rendered from the top's final GDS by metal
 # cover (scripts/render_layout.py); committed under runs/ with the run named

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/check_implementation.sh [LEVEL...] (default: every level)
+# usage: [IR_TOP_PINS=log] scripts/check_implementation.sh [LEVEL...] (default: every level)
 # layouts are read from $BUILD/LEVEL/$STAGE.odb (default build/LEVEL/6_final.odb)
 # and sign-off's results from build/signoff/LEVEL/report.json
 set -u
@@ -48,7 +48,9 @@ done
 # block, so they run with the top
 case " $levels " in
   *" $top "*)
-    check ir_split scripts/check_ir_split.py build/signoff/$top/report.json \
+    # IR_TOP_PINS names the own drop check's output, which gives the top's
+    # drop at each partition's pins in place of sign-off's lumped figure
+    check ir_split scripts/check_ir_split.py ${IR_TOP_PINS:+--top-pins "$IR_TOP_PINS"} build/signoff/$top/report.json \
       $(for partition in $partitions; do echo build/signoff/$partition/report.json; done)
     check latency env OUT="$out_base/latency" scripts/check_latency.sh
     check xprop env OUT="$out_base/xprop" scripts/check_xprop.sh

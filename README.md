@@ -171,7 +171,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs Debian's
 | `make ci` | the test command: benches, coverage and mutants at every level, the slice through placement, early sign-off checks at every level, the floorplan target check, the own checks and each own check on its bad input |
 | `make psu_tracker-route` | one level through one stage (stages: synth, floorplan, pdn, global, place, groute, cts, route, eco where the level has ECO settings, final, gds, abstract) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (each in a session of its own), netlist, SPEF under each corner's name (one extraction: the kit has one set of rules) and the SDC of each mode, of every level; doc/integration.rst says what each is |
-| `signoff run signoff/LEVEL.toml` | the sign-off of one level (minutes to an hour; `make signoff` runs all three) |
+| `signoff run signoff/LEVEL.toml` | the sign-off of one level (minutes to an hour) |
+| `make signoff` | every level built and signed off, then the own checks on the final databases (top drop, utilization, SLVT share, IR split at the partitions' pins, latency, unknowns after reset, flat timing, port-register skew, abutted ports, scan shift), each run whatever failed before it; not yet run end to end in this form |
 | `scripts/check_implementation.sh` | utilization, SLVT share, IR split, bench latencies and unknowns after reset |
 | `scripts/scan_shift.sh LEVEL NETLIST...` | shifts a pattern through every scan chain of a netlist (`SCAN_JOBS=N`: one process a chain) |
 | `scripts/check_top_ir.sh TOP_ODB POWER_TSV PARTITION_REPORT...` | the top's static drop with each partition's current spread along its M6 pins (stands in for sign-off's ir at the top) |
