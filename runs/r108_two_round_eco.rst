@@ -265,7 +265,15 @@ none failed. ``scripts/check_top_ir.sh`` on R113 with S115's power table
 and the S114 and S84 reports: VDD 0.780%, VSS 0.830% against 1.6%, worst at
 ``u_tracker``'s pins (R99 the same); ``scripts/check_ir_split.py
 --top-pins`` passes, worst 1.051% (VSS at ``u_tracker``), slices at most
-0.788%. The scan shift simulation has not been run on R113.
+0.788%. ``SCAN_JOBS=3 scripts/scan_shift.sh kohatu_psu`` on the final
+netlists of R113, R108 and R80: all eight chains pass (7,975 flops four
+times, 2,722, 1,708, 1,708 and 56; 129 bits each), ``SCAN PASS``.
+``IR_TOP_PINS=... scripts/check_implementation.sh`` on the final databases:
+9 of 9 pass (utilization and SLVT share at each level, IR split, latency,
+unknowns after reset).
+
+CI on a clean clone of commit 5e8219e with an empty HOME (C119): 14 of 14
+passed in about 18 minutes.
 
 What was not run
 ----------------

@@ -1267,3 +1267,23 @@ record where the work tree held more.
      - 
      - 
      - r108_two_round_eco.rst
+   * - SC120
+     - kohatu_psu
+     - scan shift simulation on the final netlists of R113, R108 and R80 (three processes): all eight chains pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst
+   * - C119
+     - all
+     - CI on a clean clone of 5e8219e with an empty HOME: 14 of 14 passed (about 18 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst

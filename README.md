@@ -203,7 +203,9 @@ records.
   own drop check read 0.780% and 0.830% on R113 with S115's power and the
   partitions' S114 and S84 reports, the IR split passed (worst 1.051% at
   `u_tracker`), and the abutted-port check passed all 2,672 ports.
-  The scan shift simulation has not been run on R113's netlists.
+  The scan shift simulation passed all eight chains on R113's netlist with
+  R108's slice and R80's tracker (three processes, about 50 minutes beside
+  other runs).
   A scratch checkout ran the benches, coverage and mutants on the RTL with
   17 skid select copies (B111) and the slice with them, its freeze width
   and fixed feedthrough repeaters through the global-route report (T110),
@@ -316,9 +318,10 @@ records.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
   netlists of R25 (slice) and R37 (tracker and top), on R49's top with
   R50's tracker and R25's slice, on R63's top with R50's tracker and
-  R60's slice, and on R99's top with R94's slice and R80's tracker: all
+  R60's slice, on R99's top with R94's slice and R80's tracker, and on
+  R113's top with R108's slice and R80's tracker: all
   eight chains (7,975 four times, 2,722, 1,708, 1,708 and
-  56 flops), four processes, about 30 minutes. It was not run on R50's
+  56 flops), three or four processes, 30 to 55 minutes. It was not run on R50's
   tracker alone. It is zero-delay and is not in CI.
 
 ## Open items
