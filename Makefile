@@ -102,7 +102,7 @@ $(1)-pdn: $(1)-floorplan
 
 $(1)-global: $(1)-pdn
 	@LEVEL=$(1) $$(STAGE) $(1) global \
-	  "$$(COMMON) flow/global_place.tcl flow/port_registers.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	  "$$(COMMON) flow/global_place.tcl flow/port_registers.tcl $$(wildcard flow/$(1)/fixed_cells.tcl) flow/$(1)/settings.tcl constraints/$(1).sdc \
 	  build/$(1)/3_pdn.odb $$(blocks_$(1))" \
 	  "build/$(1)/4_1_global_place.odb" \
 	  $$(OPENROAD) flow/global_place.tcl

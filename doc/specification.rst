@@ -901,6 +901,21 @@ It holds no macro and no logic other than the feedthrough's repeaters, because
 the SRAMs block M1 to M4 and the feedthrough cannot share the slice's own
 tracks.
 
+Each feedthrough bit has two repeaters (BUFx6f) fixed in the band, one near
+the edge of its input pin and one at half the slice's width. The bits take
+the band's rows in the order of their pins' heights, about seven to a row.
+The entry repeaters stand in a staircase from 2 um to 50 um inside the west
+edge, the higher the pin the further east, so that the wires from the pins
+turn down into the band over that width without crossing. Packed within 6 um
+of the edge, they overflowed global route by 142 tracks there (trial T110).
+At SS the worst bit as routed takes 209.7 ps from pin to pin against its
+240 ps: 40.6 ps on the wire to the entry repeater, 51.4 ps through it and on
+to the middle one, and 117.8 ps through the middle one and its 34.1 fF to
+the east pin, the longest segment at about 100 um plus the rise to its pin
+(trial T112). Placed and repaired freely, the bits ended behind a BUFx2
+driving 119 um and a BUFx2 driving 74 um, 282 ps from pin to pin (run
+T105).
+
 The band carries 659 wires (658 forward and one return) on the M4 and M6
 tracks, at three quarters of the tracks that the M6 supply straps leave free.
 The straps are planned as in the kit's standard grid, a pair of 0.288 um wires
@@ -1064,6 +1079,13 @@ strip and the tracker, 2 x 197.760 + 11.904 + 29.952 + 139.776 = 577.152 um.
 The die is 2.51:1 and 132,768 um2 (0.133 mm2). Both channels are under the 12
 um limit, and the strip under its 30 um, because the partition origins stay
 on the 0.192 um track grid.
+
+Cells added after freeze would widen the slice, since its width follows from
+its cell area: the grant's picks (commit 3e0c569) made it 198.528 um wide and
+the die 133,128 um2 (run R99), over the die-area goal of 133,000 um2. The
+slice is therefore held at its freeze width of 197.760 um, and its utilization
+rises with the added cells instead (48.8% after placement, leaving out the
+band's repeaters, in trial T112).
 
 Power grid and IR drop
 ----------------------

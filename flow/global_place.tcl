@@ -16,9 +16,6 @@ if {[llength $kept] > 0} {
   set_dont_touch [get_cells $kept]
 }
 remove_buffers
-if {[llength $kept] > 0} {
-  unset_dont_touch [get_cells $kept]
-}
 
 # every port gets its own buffer, except the feedthroughs, which have theirs
 # in the band, and the nets that get a tree
@@ -35,10 +32,35 @@ if {[info exists port_register_ports]} {
 }
 
 # global placement
+set kept_nets {}
+foreach name $kept {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend kept_nets [[$iterm getNet] getName]
+    }
+  }
+}
+if {[llength $kept_nets] > 0} {
+  set kept_nets [get_nets [lsort -unique $kept_nets]]
+  set_dont_touch $kept_nets
+}
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
 if {[info exists port_register_ports]} {
   puts "port registers released: [release_port_registers]"
+}
+
+# the group's buffers and their nets are kept through placement, whose
+# timing-driven repair would otherwise replace them
+if {[llength $kept] > 0} {
+  unset_dont_touch [get_cells $kept]
+  unset_dont_touch $kept_nets
+}
+
+# a level may fix some of its cells by script once they have a place
+if {[file exists flow/$level/fixed_cells.tcl]} {
+  source flow/$level/fixed_cells.tcl
+  place_fixed_cells
 }
 
 write_stage 4_1_global_place

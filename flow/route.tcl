@@ -81,8 +81,21 @@ if {$route_repair eq "electrical"} {
 } elseif {$route_repair} {
   repair_electrical
   repair_timing -setup -skip_last_gasp -max_utilization $repair_max_utilization
+  # the port hold cells are freed for the hold repair, as at the tree stage:
+  # kept, they left a port buffer with no load that the repair may buffer,
+  # and it stopped with RSZ-3009 (trial T112)
+  set kept_hold_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match HB* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend kept_hold_cells $inst
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
     -max_buffer_percent 20
+  foreach inst $kept_hold_cells {
+    $inst setDoNotTouch 1
+  }
   legalize_repair
   tee -append -file $report [list global_route -allow_congestion -verbose \
     -congestion_iterations $routing_iterations \

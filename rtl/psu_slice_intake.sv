@@ -61,7 +61,26 @@ module psu_slice_intake (
   assign beat_valid = skid_valid || port_pending;
   assign beat_signal = skid_valid ? skid_signal : port_signal;
   assign beat_close_before = skid_valid ? skid_close_before : port_close_before;
-  assign beat = skid_valid ? skid_beat : port_beat;
+
+  // the beat multiplexer selects by copies of skid_valid, one for each lane and one for the header, because
+  // the single register's net spanning 656 bits missed the period after routing. Synthesis keeps the copies
+  // apart (select_copy).
+  for (genvar g = 0; g < 17; g++) begin : g_beat_select
+    localparam int LOW = 37 * g;
+    localparam int WIDTH = (g < 16) ? 37 : 64;
+
+    logic select_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_copy <= 1'b0;
+      end else begin
+        select_copy <= skid_valid_next;
+      end
+    end
+
+    assign beat[LOW +: WIDTH] = select_copy ? skid_beat[LOW +: WIDTH] : port_beat[LOW +: WIDTH];
+  end
 
   assign port_taken = port_pending && !skid_valid && beat_taken;
   assign port_move = port_pending && !port_taken && ready;

@@ -170,7 +170,9 @@ database are the store path (310 store inputs into ``u_intake.port_beat``,
 201 ``u_intake.skid_beat`` to ``u_crossbar.match_lane``), larger than
 R83's, with the intake's clock gates placed differently.
 
-T112's ECO had not finished when this was written.
+The flow takes T112's edits (the commit after 17f36a1), since setup and the
+feedthrough improved at their causes; T112's ECO had not finished when they
+were committed.
 
 R113 and S115: the top on R108's slice
 --------------------------------------

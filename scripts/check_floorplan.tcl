@@ -255,13 +255,24 @@ foreach {rect region} $candidates {
   }
 }
 
-# utilization, cell area over the core less macros, halos, the band and blockages
+# utilization, cell area over the core less macros, halos, the band and
+# blockages. The band's repeaters stand on area that the figure leaves out, so
+# they are left out of the cells too.
 if {[dict exists $targets utilization_pct]} {
   lassign [dict get $targets utilization_pct] target tolerance
+  set band_members [dict create]
+  foreach group $band_groups {
+    foreach inst [$group getInsts] {
+      dict set band_members [$inst getName] 1
+    }
+  }
   set cell_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    if {[dict exists $band_members [$inst getName]]} {
       continue
     }
     incr cell_area [expr {[$master getWidth] * [$master getHeight]}]

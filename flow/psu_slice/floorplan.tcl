@@ -52,6 +52,13 @@ set sram_blocked [union_area $sram_rects]
 set core_width [snap_up [expr {($cell_area / $utilization + $sram_blocked) \
   / ($core_height - $band_height)}] $site_width]
 set die_width [snap_up [expr {$core_width + 2 * $core_margin}] 0.192]
+# a level may hold its width at the outline of RTL freeze, which the top's
+# die area counts from, where later cells would otherwise widen it
+if {[info exists freeze_die_width]} {
+  puts [format "slice: width %.3f um from the utilization, held at %.3f um" $die_width $freeze_die_width]
+  set die_width $freeze_die_width
+  set core_width [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 puts [format "slice: band %.2f um for %d wires, core %.2f x %.2f um, die %.3f x %.3f um" \
   $band_height $feedthrough_wires $core_width $core_height $die_width $die_height]
@@ -79,21 +86,48 @@ odb::dbBlockage_create $block \
   [expr {round(($middle_x + $sram_width) * $dbu)}] [expr {round(($sram_y - $macro_halo) * $dbu)}] \
   [expr {round($east_x * $dbu)}] [expr {round($core_y1 * $dbu)}]
 
-# the band holds the feedthrough buffers and nothing else
+# the band holds the feedthrough repeaters and nothing else
 set band_region [odb::dbRegion_create $block feedthrough_band]
 $band_region setRegionType EXCLUSIVE
 odb::dbBox_create $band_region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round(($core_y0 + $band_height) * $dbu)}]
 set band_group [odb::dbGroup_create $band_region feedthrough_band]
+
+# feedthrough repeaters: each bit's buffer from synthesis gives way to two,
+# one that drives the band from the input pin's end and one in the middle.
+# Global placement places them in the band, and flow/psu_slice/fixed_cells.tcl
+# then fixes them in rows. Left to the placer and repair, the bits ended on a
+# BUFx2 driving 119 um and a BUFx2 driving 74 um (run T105, 282 ps from pin
+# to pin against 240).
+set repeater_master [[ord::get_db] findMaster $feedthrough_repeater_cell]
 foreach port [get_ports {ft_out[*] ft_ret_out}] {
-  set net [$block findNet [get_full_name $port]]
-  foreach iterm [$net getITerms] {
+  set out_net [[$block findBTerm [get_full_name $port]] getNet]
+  set buffer ""
+  foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      $band_group addInst [$iterm getInst]
+      set buffer [$iterm getInst]
     }
   }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "feedthrough [get_full_name $port] has no buffer of its own"
+  }
+  set in_net [[$buffer findITerm A] getNet]
+  if {[llength [$in_net getBTerms]] != 1} {
+    error "feedthrough [get_full_name $port] is not driven by a port through one buffer"
+  }
+  set name [regsub -all {[][]} [[lindex [$in_net getBTerms] 0] getName] _]
+  odb::dbInst_destroy $buffer
+  set entry [odb::dbInst_create $block $repeater_master feedthrough_entry_$name]
+  set middle [odb::dbInst_create $block $repeater_master feedthrough_middle_$name]
+  set between [odb::dbNet_create $block feedthrough_entry_${name}_net]
+  [$entry findITerm A] connect $in_net
+  [$entry findITerm Y] connect $between
+  [$middle findITerm A] connect $between
+  [$middle findITerm Y] connect $out_net
+  $band_group addInst $entry
+  $band_group addInst $middle
 }
-puts "feedthrough band: [llength [$band_group getInsts]] buffers"
+puts "feedthrough band: [llength [$band_group getInsts]] repeaters"
 
 # west and east edges: one slot for each bit of the store stream, holding the
 # store pin on M4 and the feedthrough pin on M6 at one height. On the east

@@ -20,6 +20,12 @@ set macro_halo 2.0
 # output buffer at the east edge
 set sram_order {*u_tag* *u_data_low* *u_data_high*}
 set pin_channel 15.0
+# the width at RTL freeze, from which the top's outline and die-area goal
+# follow: left to the utilization, the cells added since widened the slice to
+# 198.528 um (run R94) and the top to 133,128 um2
+set freeze_die_width 197.760
+set feedthrough_repeater_cell BUFx6f_ASAP7_75t_L
+set feedthrough_entry_spread 48.0
 set band_track_share 0.75
 set m6_strap_share 0.13
 set slot_start 1.6

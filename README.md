@@ -44,10 +44,11 @@ blockages as flat shapes) are in runs/, from earlier runs.
   that the placer and repair left with two BUFx2 over 190 um; hold -12.4 ps
   at FF in 121 endpoints (scan connections); 62 pins over the slew limit at
   SS and one over the capacitance limit; port skew 74.1 ps against 44.4 ps
-  at two port registers. A trial in a scratch checkout (T112) gives the
-  skid select 17 copies in the RTL, the feedthrough two fixed BUFx6f
-  repeaters a bit and the slice its freeze width; it is recorded in
-  r108_two_round_eco and not yet in the flow.
+  at two port registers. The flow now gives the skid select 17 copies in
+  the RTL, each feedthrough bit two fixed BUFx6f repeaters and the slice
+  its freeze width, as trial T112 in a scratch checkout ran them (record
+  r108_two_round_eco); the slice in the build and the top on it are R108 and
+  R113 of the flow before that change, and T112 has had no sign-off run.
 - `kohatu_psu` (R113 on R108's slice and R80's tracker, S115, about 50
   minutes at `-j 7`): SIGNOFF OPEN, 23 checks pass, among them DRC, LVS,
   routing, gate-level simulation, clocks (port skew 29.2 ps, clock slew
@@ -72,13 +73,17 @@ No figure below is a sign-off figure unless its run is a `signoff run`.
 
 ## RTL freeze
 
-The RTL was frozen at commit aea3f8f. One change has been made since, for
-closure: commit 3e0c569 restructures the slice's output buffer so that the
-late grant only picks between next states decoded ahead for both of its
-values, at each of 17 select copies and 17 head clock gates, through a pick
-module that synthesis keeps apart (specification, Clocking). The function is
-unchanged. The benches, coverage and mutants pass on the new RTL at the slice
-and the top; the two RTL versions were not compared formally. The measured
+The RTL was frozen at commit aea3f8f. Two changes have been made since, for
+closure, and neither changes the function. Commit 3e0c569 restructures the
+slice's output buffer so that the late grant only picks between next states
+decoded ahead for both of its values, at each of 17 select copies and 17 head
+clock gates, through a pick module that synthesis keeps apart (specification,
+Clocking). A later commit gives the slice's intake 17 copies of its skid
+select, one for each lane of the beat and one for its header, because the
+single register drove all 656 bits of the beat multiplexer and missed the
+period by 143.8 ps after routing (S114). The benches, coverage and mutants
+pass on the new RTL at the slice and the top (runs B111); the RTL versions
+were not compared formally. The measured
 sizes at freeze and the die outline that the specification's utilization
 targets give are derived in the specification (Floorplan, Measured outline):
 
@@ -335,17 +340,20 @@ records.
   endpoints; 62 slew pins and one capacitance pin on nets that the second
   round's fresh global route lengthened; port skew 74.1 ps at
   `u_builder.closed_data[198]`, whose clock leaf the fresh route moved.
-  Trial T112 (skid select copies, fixed BUFx6f feedthrough repeaters in a
-  staircase, the freeze width) routed with fewer router violations and
-  repaired setup further, but read hold -81.1 ps as routed against R83's
-  -35.9 ps, on the intake's store path; its ECO had not finished when this
-  was written.
+  The flow's slice since T112 (skid select copies, fixed BUFx6f
+  feedthrough repeaters in a staircase, the freeze width) routed with fewer
+  router violations, met every feedthrough path as routed (worst +30.3 ps)
+  and read setup -47.7 ps after its first ECO round (R108: -154.5 ps), but
+  hold -51.4 ps against -12.9 ps: 302 store inputs whose port registers
+  hang on an overloaded clock leaf (a BUFx8 with 68 fF, 84 ps after the
+  reference register at FF). It has to be signed off, and the top rebuilt
+  on it.
 - Top (S115 on R113): setup -85.3 ps on the store streams through the
   slices' feedthroughs (the slice's feedthrough arc), hold -9.3 ps at 10
   scan connections in the egress, 102 slew pins on one placement buffer's
   net that the ECO's repair read within its limit; the die-area goal
   (133,128 um2 against 133,000 um2: the slice has to be held at the freeze
-  outline, as T112 does).
+  outline, as the flow now does).
 - Flat timing and the bus plan (F116): `func` setup -143.8 ps (inside the
   slices) and hold -17.5 ps; 10 of 22 segments negative, worst put stream 1
   through `u_slice3`'s feedthrough -108.4 ps, update port 0 -50.3 ps, the
