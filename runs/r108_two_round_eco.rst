@@ -170,9 +170,71 @@ database are the store path (310 store inputs into ``u_intake.port_beat``,
 201 ``u_intake.skid_beat`` to ``u_crossbar.match_lane``), larger than
 R83's, with the intake's clock gates placed differently.
 
-The flow takes T112's edits (the commit after 17f36a1), since setup and the
+The flow takes T112's edits (commit 344536e), since setup and the
 feedthrough improved at their causes; T112's ECO had not finished when they
-were committed.
+were committed. Its second round then read -47.7 ps and -51.4 ps on the
+first round's extraction, -36.4 ps and -32.7 ps after the repair, and
+routed to 0 violations in nine iterations (26,098 ... 4, 0); the ECO stage
+took 95 minutes on eight threads. As routed in T112 the worst feedthrough
+bit takes 209.7 ps from pin to pin at SS (+30.3 ps of slack; 40.6 ps of
+input wire, 51.4 ps through the entry repeater and on, 117.8 ps through the
+middle repeater and its 34.1 fF to the east pin).
+
+The store inputs' hold misses have one cause on T112's first round: the
+port register ``u_intake.port_beat[584]`` hangs on ``clkbuf_leaf_4_clk``, a
+BUFx8 driving 68.1 fF in 111.8 ps at FF, and is clocked at 246.5 ps against
+the reference register's 162.6 ps, so the input, whose budget lets it change
+at the mean arrival, meets its hold with -32.7 ps after the port buffer and
+an HB4xp67.
+
+S122: the slice of the current flow
+-----------------------------------
+
+``signoff run signoff/psu_slice.toml -j 12 --record`` on T112 in its
+scratch checkout (about 20 minutes)::
+
+   SIGNOFF FAIL psu_slice (not signed off): 23 passed; failed: clocks, electrical; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S114 (R108)
+     - S122 (T112)
+   * - Setup at SS
+     - -143.8 ps, 140 endpoints, -2.98 ns (skid select)
+     - -91.4 ps, 132 endpoints, -0.90 ns
+       (``u_crossbar.merged_same_header`` to
+       ``u_builder.closed_data[285]``)
+   * - Output setup at SS
+     - -46.5 ps (53 feedthrough bits)
+     - -33.3 ps at ``in_ready`` alone; every feedthrough path met
+   * - Hold at FF, TT
+     - -12.4 ps (121), -5.0 ps (6)
+     - -25.1 ps (508, -4.07 ns, store inputs), -11.7 ps (86)
+   * - Slew pins at SS
+     - 62
+     - 79 (worst 606.6 ps at ``place3623/A``)
+   * - Capacitance
+     - 1 pin
+     - none
+   * - Port skew at SS
+     - 74.1 ps at 2 registers
+     - 56.0 ps at 202 registers (store port registers)
+   * - Static drop, clock slew
+     - 0.246% and 0.230%, 47.6 ps
+     - 0.226% and 0.218%, 41.4 ps
+   * - DRC, LVS, routing, benches, mutants
+     - pass
+     - pass
+   * - Die, cells as placed, power
+     - 198.528 x 109.032 um, 34,987, 41.7 mW
+     - 197.760 x 109.032 um, 35,752, 42.9 mW
+
+The slice's figures of record are S122's from here on: the flow's slice is
+T112's, and the build folder now holds T112's stages (keys equal, since the
+committed files are those it ran). The top in the build and S115 are on
+R108's slice; the next top is built on T112's.
 
 R113 and S115: the top on R108's slice
 --------------------------------------
@@ -280,4 +342,6 @@ passed in about 18 minutes.
 What was not run
 ----------------
 
-The top was not built on T112's slice, and no sign-off judged T112.
+The top was not built on T112's slice, nor were flat timing, port skew or
+scan shift run on it. CI ran on a clean clone of commit 344536e with an
+empty HOME (C121): 14 of 14 passed.

@@ -1209,10 +1209,10 @@ record where the work tree held more.
      - r108_two_round_eco.rst
    * - T112
      - psu_slice
-     - scratch trial: T110 with the entry repeaters in a staircase 2 to 50 um from the edge; routing stage (seven threads; router 23,078 ... 0 in seven iterations) and ECO; extracted as routed -136.5 ps and -81.1 ps
-     - -136.5 (as routed)
-     - -14,927.9
-     - -81.1
+     - scratch trial, taken into the flow (commit 344536e): T110 with the entry repeaters in a staircase 2 to 50 um from the edge; routing stage (seven threads; router 23,078 ... 0 in seven iterations; as routed -136.5 ps and -81.1 ps) and ECO in two rounds (eight threads, 95 minutes); figures on the final extraction
+     - -91.4
+     - -943.9
+     - -26.3
      - 66 (report stage); routing stage not recorded
      - 0
      - 48.8% utilization after placement
@@ -1280,6 +1280,26 @@ record where the work tree held more.
    * - C119
      - all
      - CI on a clean clone of 5e8219e with an empty HOME: 14 of 14 passed (about 18 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r108_two_round_eco.rst
+   * - S122
+     - psu_slice
+     - full sign-off run on T112 in its checkout (-j 12): SIGNOFF FAIL, 23 passed; failed clocks (port skew 56.0 ps at 202 store port registers), electrical (79 slew pins); open slack: setup -91.4 ps (132, -0.90 ns), in_ready output setup -33.3 ps, hold -25.1 ps (508, -4.07 ns); every feedthrough path met; drop 0.226%/0.218%, DRC, LVS, routing pass; 42.9 mW
+     - -91.4
+     - -899
+     - -25.1
+     - 
+     - 0
+     - 5,858.9 (cells as routed)
+     - r108_two_round_eco.rst
+   * - C121
+     - all
+     - CI on a clean clone of 344536e with an empty HOME: 14 of 14 passed
      - 
      - 
      - 

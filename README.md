@@ -35,20 +35,21 @@ blockages as flat shapes) are in runs/, from earlier runs.
   Its macro-grid vias have one row of cuts and a 24 nm M4 part inside the
   memories' supply stripes, and its clock gates are split by their flops'
   half perimeter as well as their count.
-- `psu_slice` (R108: R83's route and its ECO in two rounds, each routed
-  globally afresh, as one stage; S114): SIGNOFF FAIL, 24 checks pass, among
-  them the static drop, clock slew, DRC, LVS, routing, the benches and
-  gate-level simulation. Setup -143.8 ps at SS in 140 endpoints, led by the
-  skid select register that drives all 656 bits of the beat multiplexer;
-  output setup -46.5 ps at SS on the feedthrough's pin-to-pin paths, on bits
-  that the placer and repair left with two BUFx2 over 190 um; hold -12.4 ps
-  at FF in 121 endpoints (scan connections); 62 pins over the slew limit at
-  SS and one over the capacitance limit; port skew 74.1 ps against 44.4 ps
-  at two port registers. The flow now gives the skid select 17 copies in
-  the RTL, each feedthrough bit two fixed BUFx6f repeaters and the slice
-  its freeze width, as trial T112 in a scratch checkout ran them (record
-  r108_two_round_eco); the slice in the build and the top on it are R108 and
-  R113 of the flow before that change, and T112 has had no sign-off run.
+- `psu_slice` (T112 in a scratch checkout, the flow's slice since commit
+  344536e; S122): SIGNOFF FAIL, 23 checks pass, among them the static
+  drop, clock slew, DRC, LVS, routing, the benches and gate-level
+  simulation. The flow now gives the skid select 17 copies in the RTL, each
+  feedthrough bit two fixed BUFx6f repeaters and the slice its freeze width
+  (197.760 um). Setup -91.4 ps at SS in 132 endpoints (-0.90 ns; long nets
+  from the crossbar's merge registers to the line builder); every
+  feedthrough path is met, and `in_ready` misses its output budget by
+  33.3 ps; hold -25.1 ps at FF in 508 endpoints and port skew 56.0 ps at
+  202 registers, both at the store port registers, which hang on unevenly
+  loaded clock leaves; 79 pins over the slew limit at SS. The slice before
+  that change (R108, both ECO rounds as one stage; S114): setup -143.8 ps
+  (the single skid select), feedthrough output setup -46.5 ps, hold
+  -12.4 ps, port skew 74.1 ps at two registers. The top in the build and
+  its figures below are on R108's slice (record r108_two_round_eco).
 - `kohatu_psu` (R113 on R108's slice and R80's tracker, S115, about 50
   minutes at `-j 7`): SIGNOFF OPEN, 23 checks pass, among them DRC, LVS,
   routing, gate-level simulation, clocks (port skew 29.2 ps, clock slew
@@ -119,18 +120,18 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
 | Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S78 on fecb65e and S52 on e30529f) | S84 | 202c576 |
-| Slice setup slack at SS, routed and extracted | 0 | -143.8 ps in 140 endpoints (the skid select's fan-out to the beat multiplexer), hold -12.4 ps at FF (scan connections), after two ECO rounds (S97 after one: -154.5 ps and -12.9 ps; S87 on R83 as routed: -138.6 ps and -35.9 ps) | S114 | 53d59de |
-| Slice router violations | 0 | 0 after nine iterations, and 0 after each ECO round's nine on its fresh global route (R90's ECO on incremental guides: 314 after seventeen, then 2,331; stopped) | R83, R108 | 53d59de |
-| Slice global-route overflow after the clock tree | 0 | 101 tracks, then 100 after the repair; 146 on the first ECO round's fresh global route (R60: 107 and 101; R54: 1,701) | R83, R108 | 53d59de |
+| Slice setup slack at SS, routed and extracted | 0 | -91.4 ps in 132 endpoints, hold -25.1 ps at FF in 508 (store inputs), after two ECO rounds (S114 on R108 before the skid select copies and feedthrough repeaters: -143.8 ps and -12.4 ps; S97 after one round: -154.5 ps and -12.9 ps) | S122 | 344536e |
+| Slice router violations | 0 | 0 after seven iterations, and 0 after each ECO round's nine on its fresh global route (R83: nine; R90's ECO on incremental guides: 314 after seventeen, then 2,331; stopped) | T112 | 344536e |
+| Slice global-route overflow after the clock tree | 0 | 66 tracks on the global-route report; 65 and 76 on the ECO rounds' fresh global routes (R83: 101 and 100; R108: 146 and 114) | T112 | 344536e |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
-| Slice utilization after placement, routed | 48% | 49.7%, 53.7% (R60); 50.0% as routed after the ECO in sign-off's count, 55.1% in the flow's (core less macros, halos and the band) | R60, S97 | d54cded |
+| Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | VDD 0.246%, VSS 0.230% (S97: 0.245%; S87: 0.257%; S26: 0.884% on the first grid) | S114 | 53d59de |
-| Slice DRC, LVS, routing | clean | pass | S114 | 53d59de |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 47.6 ps; 62 pins over 320 ps, worst 543.7 ps, and one pin over its capacitance limit (S97: 116 pins, worst 705.4 ps; S87: 386) | S114 | 53d59de |
-| Slice power at TT on the top bench workload | recorded | 41.7 mW (S97: 41.2 mW; S87: 40.6 mW) | S114 | 53d59de |
+| Slice static IR drop | 0.4% a rail | VDD 0.226%, VSS 0.218% (S114: 0.246%; S97: 0.245%; S87: 0.257%; S26: 0.884% on the first grid) | S122 | 344536e |
+| Slice DRC, LVS, routing | clean | pass | S122 | 344536e |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.4 ps; 79 pins over 320 ps, worst 606.6 ps (S114: 62 pins and one over its capacitance limit; S97: 116) | S122 | 344536e |
+| Slice power at TT on the top bench workload | recorded | 42.9 mW (S114: 41.7 mW; S97: 41.2 mW) | S122 | 344536e |
 | Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R113 | 53d59de |
 | Top setup and hold on the partitions' views, extracted | 0 | -85.2 ps and -8.1 ps on the ECO's extraction (R99: -96.0 and -8.8; R92 on the slice before its ECO: -63.7 and -24.4) | R113 | 53d59de |
 | Top slack in sign-off | 0 | setup -85.3 ps at SS (260 endpoints, the store streams through the slices' feedthroughs), hold -9.3 ps at FF (10, scan connections in the egress); TT met (S100: -96.0 and -5.6 ps; S95: -62.7 and -23.6 ps) | S115 | 53d59de |
@@ -214,7 +215,11 @@ records.
   A scratch checkout ran the benches, coverage and mutants on the RTL with
   17 skid select copies (B111) and the slice with them, its freeze width
   and fixed feedthrough repeaters through the global-route report (T110),
-  the routing stage and its ECO (T112); the top was not built on it.
+  the routing stage and its ECO (T112), whose edits the flow then took;
+  the top was not built on it, and no sign-off run judged it. Since the
+  routing stage changed for every level (it frees port hold cells, which
+  only the slice has), the next `make` runs the tracker's and the top's
+  routing stages again.
 - The pass before (record r89_eco_fresh_route) kept its build folder too.
   The tracker's ECO stage ran again twice with the changed ECO flow (R89,
   R96) and wrote R80's database again, byte for byte, so S84 stands. The
@@ -331,29 +336,22 @@ records.
 
 ## Open items
 
-- Slice (S114 on R108, record r108_two_round_eco): setup -143.8 ps at SS in
-  140 endpoints, 93 of them from the skid select's single register through
-  four levels of placement buffers to the beat multiplexer; output setup
-  -46.5 ps on feedthrough bits left with two BUFx2 over 190 um; 47 store
-  inputs at up to -48.9 ps behind hold cells standing far from their
-  registers (9 of 658 more than 10 um); hold -12.4 ps at FF in 121
-  endpoints; 62 slew pins and one capacitance pin on nets that the second
-  round's fresh global route lengthened; port skew 74.1 ps at
-  `u_builder.closed_data[198]`, whose clock leaf the fresh route moved.
-  The flow's slice since T112 (skid select copies, fixed BUFx6f
-  feedthrough repeaters in a staircase, the freeze width) routed with fewer
-  router violations, met every feedthrough path as routed (worst +30.3 ps)
-  and read setup -47.7 ps after its first ECO round (R108: -154.5 ps), but
-  hold -51.4 ps against -12.9 ps: 302 store inputs whose port registers
-  hang on an overloaded clock leaf (a BUFx8 with 68 fF, 84 ps after the
-  reference register at FF). It has to be signed off, and the top rebuilt
-  on it.
+- Slice (S122 on T112, record r108_two_round_eco): setup -91.4 ps at SS in
+  132 endpoints, long nets from the crossbar's merge registers to the line
+  builder; `in_ready` 33.3 ps over its output budget; hold -25.1 ps at FF
+  in 508 endpoints and port skew 56.0 ps at 202 registers, both at the store
+  port registers, whose clock leaves the routed tree loads unevenly (one
+  BUFx8 with 68 fF clocks `port_beat[584]` 84 ps after the reference at
+  FF), so the port-clock balance has to hold after routing; 79 slew pins on
+  nets that the second ECO round's fresh global route lengthened. The top
+  has to be built again on this slice (its outline then meets the die-area
+  goal), and flat timing, port skew and scan shift run on it.
 - Top (S115 on R113): setup -85.3 ps on the store streams through the
   slices' feedthroughs (the slice's feedthrough arc), hold -9.3 ps at 10
   scan connections in the egress, 102 slew pins on one placement buffer's
   net that the ECO's repair read within its limit; the die-area goal
-  (133,128 um2 against 133,000 um2: the slice has to be held at the freeze
-  outline, as the flow now does).
+  (133,128 um2 against 133,000 um2 with R108's slice; the flow's slice now
+  keeps the freeze width).
 - Flat timing and the bus plan (F116): `func` setup -143.8 ps (inside the
   slices) and hold -17.5 ps; 10 of 22 segments negative, worst put stream 1
   through `u_slice3`'s feedthrough -108.4 ps, update port 0 -50.3 ps, the
