@@ -106,6 +106,98 @@ set tree_args [list -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
   -clk_nets $tree_nets -no_insertion_delay]
 clock_tree_synthesis {*}$tree_args
 
+# trunk buffers split by the sides of their leaves
+# the tree builder drove eleven leaf buffers of the slice from one trunk
+# buffer, six of them in a column 40 to 80 um west of it, and as routed that
+# trunk reached them 53 to 67 ps after its driver at SS (run R123). A trunk
+# whose farthest leaf buffer lies beyond the level's reach (um) gets a twin,
+# and each takes the half of the leaf buffers nearest it, at their centre.
+if {[info exists clock_trunk_reach]} {
+  set reach [expr {$clock_trunk_reach * [$block getDbUnitsPerMicron]}]
+  set trunk_twins 0
+  foreach net [$block getNets] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]
+        || [string match clkbuf_leaf_* [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set leaves {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend leaves [list $iterm $x $y]
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    if {$farthest <= $reach || [llength $leaves] < 4} {
+      continue
+    }
+    # two groups, seeded by the two leaf buffers farthest apart
+    set seeds {}
+    set apart -1
+    foreach a $leaves {
+      foreach b $leaves {
+        set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+        if {$d > $apart} {
+          set apart $d
+          set seeds [list [lrange $a 1 2] [lrange $b 1 2]]
+        }
+      }
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set groups [list {} {}]
+      foreach leaf $leaves {
+        lassign $leaf iterm x y
+        set best 0
+        set best_distance 1e18
+        foreach k {0 1} {
+          lassign [lindex $seeds $k] cx cy
+          set d [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$d < $best_distance} {
+            set best $k
+            set best_distance $d
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $leaf]]
+      }
+      foreach k {0 1} {
+        set group [lindex $groups $k]
+        set xs [lmap leaf $group {lindex $leaf 1}]
+        set ys [lmap leaf $group {lindex $leaf 2}]
+        lset seeds $k [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      }
+    }
+    set name [$driver getName]_twin
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block $name]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach leaf [lindex $groups 1] {
+      set iterm [lindex $leaf 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [lindex $seeds 0] x y
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    lassign [lindex $seeds 1] x y
+    $twin setLocation [expr {int($x)}] [expr {int($y)}]
+    $twin setPlacementStatus PLACED
+    puts "clock trunk [$driver getName]: [llength [lindex $groups 0]] and [llength [lindex $groups 1]] leaf buffers"
+    incr trunk_twins
+  }
+  puts "clock trunk twins: $trunk_twins"
+  detailed_placement
+}
+
 # each memory gets a buffer of its own beside its clock pin, a twin of the
 # leaf buffer of the nearest flop that the same clock net reaches through tree
 # buffers only. Hung on that leaf net directly, the pin's long wire made the

@@ -1307,3 +1307,103 @@ record where the work tree held more.
      - 
      - 
      - r108_two_round_eco.rst
+   * - R123
+     - psu_slice
+     - synthesis to views on a new machine (make psu_slice-handoff, ten threads, about 100 minutes); every ECO figure equal to T112's
+     - -91.4 (S126)
+     - -899
+     - -25.1 (S126)
+     - 58 after the repair; router 0
+     - 0
+     - 5,858.9 (cells as routed)
+     - r123_rebuild_and_port_clocks.rst
+   * - R124
+     - psu_tracker
+     - synthesis to views (four threads, about 60 minutes); ECO figures equal to R80's
+     - +5.0 (S127)
+     - 0
+     - +1.1 (S127)
+     - none; router 0
+     - 0
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - R125
+     - kohatu_psu
+     - synthesis to views on R123 and R124 (eight threads, about 25 minutes); no overflow; router 0; ECO 24 buffers in 18 nets, -2.7 ps and +0.3 ps on its extraction, +10.7 ps after the repair
+     - +10.6 (S129)
+     - 0
+     - -0.4 (S129)
+     - 0
+     - 0
+     - 777.8 (top cells)
+     - r123_rebuild_and_port_clocks.rst
+   * - S126
+     - psu_slice
+     - full sign-off run on R123 (-j 4, 21 minutes): SIGNOFF OPEN, 24 passed; open slack, clocks, electrical; every figure equal to S122's
+     - -91.4
+     - -899
+     - -25.1
+     - 
+     - 0
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - S127
+     - psu_tracker
+     - full sign-off run on R124 (-j 4): SIGNOFF PASS psu_tracker, 28 passed
+     - +5.0
+     - 0
+     - +1.1
+     - 
+     - 0
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - T128
+     - psu_slice
+     - scratch trials of the tree on R123's placement: a to g through the tree stage (none moved the store port gates), h (trunk twins, platform clock wire figure) through the routing stage and one extraction: hold -9.5 ps at global route (R123 -82.7), latest port leaf +49.8 ps as routed (R123 +123.8); taken into the flow
+     - -117.9 (global route)
+     - -11,017
+     - -9.5 (global route)
+     - 45 after the repair; router 0
+     - not run
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - S129
+     - kohatu_psu
+     - full sign-off run on R125 (-j 8, 40 minutes): SIGNOFF FAIL, 23 passed; failed slack and goals on two stale pending rows (removed); open ir, parasitics (tool:), electrical (1 slew pin at SS, 32 at FF), levels; die area 132,770 um2 passes; 262.9 mW
+     - +10.6
+     - 0
+     - -0.4
+     - 
+     - 0
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - F130
+     - all
+     - flat timing on R125, R123 and R124: func -91.4 ps setup (boundary -31.8), -31.6 ps hold; shift +564.7 and -8.1 ps; bus plan 3 of 22 negative
+     - -91.4
+     - -3,449
+     - -31.6
+     - 
+     - 
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - P131
+     - all
+     - port-register skew on R125, R123 and R124 at SS: 21 of 38 over 60 ps, worst 126.0 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r123_rebuild_and_port_clocks.rst
+   * - SC132
+     - all
+     - scan shift on R125, R123 and R124 (two processes): all eight chains pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r123_rebuild_and_port_clocks.rst

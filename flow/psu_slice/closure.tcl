@@ -22,3 +22,15 @@ set repair_displacement {60 30}
 set port_hold_ports {in_beat* in_valid in_signal}
 set port_hold_margin 15.0
 set port_hold_guard 15.0
+
+# a trunk buffer whose farthest leaf buffer lies beyond this reach (um) is
+# split in two by the sides of its leaves (flow/cts.tcl)
+set clock_trunk_reach 50.0
+
+# the slice's clock wires are estimated with the platform's average figure,
+# not the flow's M5 figure: the routed trunk to the west column of leaf
+# buffers ran on M2 to M5 and came 53 to 67 ps after its driver at SS, where
+# the tree builder had read it on M5 (run R123)
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}

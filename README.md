@@ -9,9 +9,9 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R113, rendered from its GDS](runs/kohatu_psu_layout.png)
+![kohatu_psu routed, run R125, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R113), rendered from its GDS by
+The top after routing and its ECO (run R125), rendered from its GDS by
 `scripts/render_layout.py` (`make picture`): each pixel shows how much of it
 each metal layer covers, from the cells' first metal (blue) through M2 to M6
 to the top's M7 (dark teal). The four slices stand two by two in the west of
@@ -20,55 +20,68 @@ supply grid) along its outer edge and its logic towards the middle channel;
 the strip east of them carries `u_slice3`'s put wires north on M7 to the
 egress, the top region above the tracker holds the top's own cells, and the
 tracker with its register files holds the south-east corner. The die is
-578.718 by 230.040 um (577.152 um wide at RTL freeze). Pictures of the
+577.152 by 230.040 um, the outline at RTL freeze. Pictures of the
 placed and routed levels as the flow draws them (cells, macros, regions and
 blockages as flat shapes) are in runs/, from earlier runs.
 
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
-- `psu_tracker` (R80, S84; its ECO stage ran again with the current flow in
-  R89, R96 and R109 and wrote a database identical to R80's, by SHA-256 in
-  R89 and R96 and by the final stage's content key in R109):
-  **SIGNOFF PASS psu_tracker: 28 passed**, with slack at every corner
-  (setup +5.0 ps at SS, hold +1.1 ps at FF), clock slew 55.8 ps at TT,
-  static drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck.
-  Its macro-grid vias have one row of cuts and a 24 nm M4 part inside the
-  memories' supply stripes, and its clock gates are split by their flops'
-  half perimeter as well as their count.
-- `psu_slice` (T112 in a scratch checkout, the flow's slice since commit
-  344536e; S122): SIGNOFF FAIL, 23 checks pass, among them the static
-  drop, clock slew, DRC, LVS, routing, the benches and gate-level
-  simulation. The flow now gives the skid select 17 copies in the RTL, each
-  feedthrough bit two fixed BUFx6f repeaters and the slice its freeze width
-  (197.760 um). Setup -91.4 ps at SS in 132 endpoints (-0.90 ns; long nets
-  from the crossbar's merge registers to the line builder); every
-  feedthrough path is met, and `in_ready` misses its output budget by
-  33.3 ps; hold -25.1 ps at FF in 508 endpoints and port skew 56.0 ps at
-  202 registers, both at the store port registers, which hang on unevenly
-  loaded clock leaves; 79 pins over the slew limit at SS. The slice before
-  that change (R108, both ECO rounds as one stage; S114): setup -143.8 ps
-  (the single skid select), feedthrough output setup -46.5 ps, hold
-  -12.4 ps, port skew 74.1 ps at two registers. The top in the build and
-  its figures below are on R108's slice (record r108_two_round_eco).
-- `kohatu_psu` (R113 on R108's slice and R80's tracker, S115, about 50
-  minutes at `-j 7`): SIGNOFF OPEN, 23 checks pass, among them DRC, LVS,
-  routing, gate-level simulation, clocks (port skew 29.2 ps, clock slew
-  49.8 ps) and scan crossings; every failing item stands in signoff/pending.
-  Setup -85.3 ps at SS in 260 endpoints, all on the store streams of
-  `u_slice2` and `u_slice3` through the feedthroughs of `u_slice0` and
-  `u_slice1`; hold -9.3 ps at FF in 10 endpoints (scan connections in the
-  egress); 102 pins over the slew limit at SS, the loads of one placement
-  buffer's net in the egress; the die-area goal fails at 133,128 um2
-  against 133,000 um2, because each slice grew 0.768 um wider with the
-  grant's picks; `levels` fails because the slice does; three items whose
-  reason starts with 'tool:' (the ir check's lumped partition current, and
-  parasitics and port buffers on the 2,672 abutted ports) stand as before,
-  tried again with signoff 1.6d.
-- Across the levels (F116 on R113, R108 and R80): `func` setup -143.8 ps at
-  SS (inside the slices; -108.4 ps at the boundary, `u_slice1`'s put stream
-  through `u_slice3`'s feedthrough) and hold -17.5 ps at FF; `shift` setup
-  +543.8 ps and hold -9.3 ps. Port-register skew is over 60 ps at 19 of 38
-  interfaces (P117, worst 132.1 ps at the slices' scan interfaces).
+Every level was built again from committed files on a new machine in this
+pass (record r123_rebuild_and_port_clocks): the slice (R123) and the
+tracker (R124) reproduced their earlier runs, and the top was built for the
+first time on the slice of the current flow (R125).
+
+- `psu_tracker` (R124, S127): **SIGNOFF PASS psu_tracker: 28 passed**, with
+  slack at every corner (setup +5.0 ps at SS, hold +1.1 ps at FF), static
+  drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck, as R80
+  and S84 before it.
+- `psu_slice` (R123, S126, the same figures as T112 and S122): SIGNOFF
+  OPEN, 24 checks pass, among them the static drop, clock slew, DRC, LVS,
+  routing, the benches and gate-level simulation. Setup -91.4 ps at SS in
+  132 endpoints (-0.90 ns; long nets from the crossbar's merge registers to
+  the line builder); every feedthrough path is met, and `in_ready` misses
+  its output budget by 33.3 ps; hold -25.1 ps at FF in 508 endpoints and
+  port skew 56.0 ps at 202 registers, both at the store port registers,
+  whose clock comes late through one trunk of the tree (below); 79 pins
+  over the slew limit at SS.
+- `kohatu_psu` (R125 on R123's slice and R124's tracker, S129, 40 minutes at
+  `-j 8`): SIGNOFF FAIL, 23 checks pass, among them DRC, LVS, routing,
+  gate-level simulation, clocks, scan crossings and the die-area goal
+  (132,770 um2 against 133,000 um2). Setup is met at every corner (+10.6 ps
+  at SS; S115 on the slice before its feedthrough repeaters: -85.3 ps in
+  260 endpoints). Hold misses by 0.4 ps at FF at two store inputs into
+  `u_slice1`, and one pin at SS and 32 at FF are a few ps over the slew
+  limit in the egress; `levels` is open because the slice's sign-off is.
+  The run says FAIL rather than OPEN because two pending rows, for setup
+  and the die area, no longer had a miss under them; they are removed. The
+  three items whose reason starts with 'tool:' (the ir check's lumped
+  partition current, and parasitics and port buffers on the 2,672 abutted
+  ports) stand as before.
+- Across the levels (F130 on R125, R123 and R124): `func` setup -91.4 ps at
+  SS (the slice's own miss; -31.8 ps at the boundary, `u_slice1`'s put
+  stream through `u_slice3`'s feedthrough) and hold -31.6 ps at FF; `shift`
+  setup +564.7 ps and hold -8.1 ps. Three of the bus plan's 22 segments are
+  negative (ten on R113). Port-register skew is over 60 ps at 21 of 38
+  interfaces (P131, worst 126.0 ps, between the top's registers and the
+  registers of `u_slice0` and `u_slice1`, which the top's partition clock
+  offsets place earlier). The own drop check reads 0.792% and 0.727%, the
+  IR split passes (worst 1.016% at `u_tracker`), the abutted-port check
+  passes all 2,672 ports, scan shift passes all eight chains (SC132), and
+  `scripts/check_implementation.sh` passes 9 of 9.
+- The store port registers' clock: as routed, the tree's trunk buffer
+  `clkbuf_2_1__f_clk` reaches the six leaf buffers in the slice's west
+  column 53 to 67 ps after its driver at SS, where the placement estimate
+  read clock wires at M5's resistance. Seven tree-stage trials (T128a to g)
+  moved none of those gates closer to the mean. Trial T128h, a twin for
+  each trunk buffer whose leaves lie beyond 50 um and the platform's clock
+  wire figure in the slice's estimates, read hold -9.5 ps at global route
+  after the repair (R123: -82.7 ps) and setup -117.9 ps (-121.9 ps), routed
+  to 0 violations in a scratch checkout, and as routed put the latest port
+  leaf 49.8 ps (sum of SS late and FF early) over the mean (R123: 123.8 ps).
+  The flow takes it; its ECO and sign-off have not run, and the build's
+  slice is still R123, so the next `make` rebuilds the slice from its tree
+  stage (and the tracker's tree stage, whose settings leave it unchanged)
+  and the top on it.
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -119,7 +132,7 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker clock slew at TT | 60 ps | 55.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S78 | fecb65e |
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S78 on fecb65e and S52 on e30529f) | S84 | 202c576 |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S84 on 202c576, S78 on fecb65e and S52 on e30529f) | S127 | c321599 |
 | Slice setup slack at SS, routed and extracted | 0 | -91.4 ps in 132 endpoints, hold -25.1 ps at FF in 508 (store inputs), after two ECO rounds (S114 on R108 before the skid select copies and feedthrough repeaters: -143.8 ps and -12.4 ps; S97 after one round: -154.5 ps and -12.9 ps) | S122 | 344536e |
 | Slice router violations | 0 | 0 after seven iterations, and 0 after each ECO round's nine on its fresh global route (R83: nine; R90's ECO on incremental guides: 314 after seventeen, then 2,331; stopped) | T112 | 344536e |
 | Slice global-route overflow after the clock tree | 0 | 66 tracks on the global-route report; 65 and 76 on the ECO rounds' fresh global routes (R83: 101 and 100; R108: 146 and 114) | T112 | 344536e |
@@ -132,18 +145,18 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Slice DRC, LVS, routing | clean | pass | S122 | 344536e |
 | Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.4 ps; 79 pins over 320 ps, worst 606.6 ps (S114: 62 pins and one over its capacitance limit; S97: 116) | S122 | 344536e |
 | Slice power at TT on the top bench workload | recorded | 42.9 mW (S114: 41.7 mW; S97: 41.2 mW) | S122 | 344536e |
-| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R113 | 53d59de |
-| Top setup and hold on the partitions' views, extracted | 0 | -85.2 ps and -8.1 ps on the ECO's extraction (R99: -96.0 and -8.8; R92 on the slice before its ECO: -63.7 and -24.4) | R113 | 53d59de |
-| Top slack in sign-off | 0 | setup -85.3 ps at SS (260 endpoints, the store streams through the slices' feedthroughs), hold -9.3 ps at FF (10, scan connections in the egress); TT met (S100: -96.0 and -5.6 ps; S95: -62.7 and -23.6 ps) | S115 | 53d59de |
+| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R125 | c321599 |
+| Top setup and hold on the partitions' views, extracted | 0 | -2.7 ps and +0.3 ps on the ECO's extraction, +10.7 ps after its repair (R113: -85.2 and -8.1) | R125 | c321599 |
+| Top slack in sign-off | 0 | setup +10.6 ps at SS, hold -0.4 ps at FF (2 store inputs into `u_slice1`) (S115: -85.3 and -9.3 ps) | S129 | c321599 |
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 29.2 ps, 49.8 ps, pass at every corner (S100: 30.3 ps, 43.7 ps) | S115 | 53d59de |
-| Top slew at SS | Liberty's and the SDC's limits | worst 437.6 ps, 102 pins over, the loads of one placement buffer's net in the egress (S100: 4; S95: 72 at FF) | S115 | 53d59de |
+| Top slew at SS | Liberty's and the SDC's limits | 1 pin over at SS (326.2 ps), 32 at FF (326.4 ps), egress put-select nets (S115: 102, worst 437.6 ps) | S129 | c321599 |
 | Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S115 | 53d59de |
-| Top power at TT on the bench workload | recorded | 258.3 mW, with the slices at 41.7 mW each and the tracker at 84.5 mW (S100: 256.2 mW) | S115 | 53d59de |
-| Top static IR drop | 1.6% a rail | sign-off 4.044% and 3.760% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.780% and 0.830% with the current spread along the pins, at the tracker's pins (R99 the same) | S115, R113 | 53d59de |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.051% (VSS) at `u_tracker`, slices at most 0.788% (`u_slice0`, VSS), own check `--top-pins` with S115, S114 and S84 (R99: 1.051%) | R113, S115 | 53d59de |
-| Top global-route overflow | 0 | 731 tracks on the first global route, 726 on M6 in the strip beside the middle channel; none on the fresh global route after the repair (R99: 732) | R113 | 53d59de |
-| Flat timing, routed levels | setup and hold met | `func` setup -143.8 ps (SS, 409 endpoints, inside the slices; -108.4 ps at the boundary), hold -17.5 ps (FF, 927); `shift` setup +543.8 ps, hold -9.3 ps (FF, 40) (F101: -154.5, -26.1, +546.6, -4.0 ps) | F116 | 53d59de |
-| Port-register skew across levels, SS | 60 ps | 132.1 ps, 19 of 38 interfaces over, worst each slice's scan interface; put streams 62.8 to 92.9 ps (P102: 96.9 ps, 16 of 38) | P117 | 53d59de |
+| Top power at TT on the bench workload | recorded | 262.9 mW, with the slices at 42.9 mW each and the tracker at 84.5 mW (S115: 258.3 mW) | S129 | c321599 |
+| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins, at the tracker's pins | S129, R125 | c321599 |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) at `u_tracker`, own check `--top-pins` with S129, S126 and S127 (R113: 1.051%) | R125, S129 | c321599 |
+| Top global-route overflow | 0 | none on the first global route nor after the repair (R113: 731 tracks on the first) | R125 | c321599 |
+| Flat timing, routed levels | setup and hold met | `func` setup -91.4 ps (SS, 379 endpoints, inside the slices; -31.8 ps at the boundary), hold -31.6 ps (FF, 1,341); `shift` setup +564.7 ps, hold -8.1 ps (FF, 34) (F116: -143.8, -17.5, +543.8, -9.3 ps) | F130 | c321599 |
+| Port-register skew across levels, SS | 60 ps | 126.0 ps, 21 of 38 interfaces over, worst the put streams of `u_slice0` and `u_slice1` against the top (P117: 132.1 ps, 19 of 38) | P131 | c321599 |
 | Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -198,6 +211,19 @@ records.
 
 ## What was run and what was not
 
+- This pass (record r123_rebuild_and_port_clocks) began on a new machine
+  with an empty build folder. `make psu_slice-handoff NUM_THREADS=10` (R123,
+  about 100 minutes) and `make psu_tracker-handoff NUM_THREADS=4` (R124,
+  about 60 minutes) ran side by side and reproduced T112's and R80's stage
+  figures; S126 (`-j 4`) and S127 (`-j 4`) judged them. `make
+  kohatu_psu-handoff NUM_THREADS=8` built the top on them (R125, about 25
+  minutes), judged by S129 (`-j 8`, 40 minutes). Flat timing F130 and the
+  port-register skew check P131 (two threads each), the bus plan, the own
+  drop check, `scripts/check_implementation.sh` (9 of 9), the abutted-port
+  check and the scan shift simulation (SC132) ran on R125, R123 and R124.
+  Trials of the slice's clock tree ran in a scratch checkout: T128a to g
+  through the tree stage, and T128h through the routing stage (0
+  violations) and one extraction. `make signoff` was not run end to end.
 - This pass (record r108_two_round_eco) kept the last pass's build folder.
   The slice's ECO stage ran its two rounds as one stage (R108, eleven
   threads, 85 minutes) and wrote T105's database again, by MD5, and S114
@@ -328,36 +354,35 @@ records.
 - The scan shift simulation (`scripts/scan_shift.sh`) passed on the routed
   netlists of R25 (slice) and R37 (tracker and top), on R49's top with
   R50's tracker and R25's slice, on R63's top with R50's tracker and
-  R60's slice, on R99's top with R94's slice and R80's tracker, and on
-  R113's top with R108's slice and R80's tracker: all
+  R60's slice, on R99's top with R94's slice and R80's tracker, on
+  R113's top with R108's slice and R80's tracker, and on R125's top with
+  R123's slice and R124's tracker (SC132, two processes): all
   eight chains (7,975 four times, 2,722, 1,708, 1,708 and
   56 flops), three or four processes, 30 to 55 minutes. It was not run on R50's
   tracker alone. It is zero-delay and is not in CI.
 
 ## Open items
 
-- Slice (S122 on T112, record r108_two_round_eco): setup -91.4 ps at SS in
+- Slice (S126 on R123, equal to S122 on T112): setup -91.4 ps at SS in
   132 endpoints, long nets from the crossbar's merge registers to the line
   builder; `in_ready` 33.3 ps over its output budget; hold -25.1 ps at FF
   in 508 endpoints and port skew 56.0 ps at 202 registers, both at the store
-  port registers, whose clock leaves the routed tree loads unevenly (one
-  BUFx8 with 68 fF clocks `port_beat[584]` 84 ps after the reference at
-  FF), so the port-clock balance has to hold after routing; 79 slew pins on
-  nets that the second ECO round's fresh global route lengthened. The top
-  has to be built again on this slice (its outline then meets the die-area
-  goal), and flat timing, port skew and scan shift run on it.
-- Top (S115 on R113): setup -85.3 ps on the store streams through the
-  slices' feedthroughs (the slice's feedthrough arc), hold -9.3 ps at 10
-  scan connections in the egress, 102 slew pins on one placement buffer's
-  net that the ECO's repair read within its limit; the die-area goal
-  (133,128 um2 against 133,000 um2 with R108's slice; the flow's slice now
-  keeps the freeze width).
-- Flat timing and the bus plan (F116): `func` setup -143.8 ps (inside the
-  slices) and hold -17.5 ps; 10 of 22 segments negative, worst put stream 1
-  through `u_slice3`'s feedthrough -108.4 ps, update port 0 -50.3 ps, the
-  feedthrough segments -24.5 to -30.3 ps. Port-register skew over 60 ps at
-  19 of 38 interfaces (P117, 132.1 ps at the slices' scan interfaces, put
-  streams 62.8 to 92.9 ps); the partition clock offsets move whole
+  port registers, whose clock gates hang on leaf buffers that the tree's
+  trunk reaches 53 to 67 ps after its driver at SS as routed (record
+  r123_rebuild_and_port_clocks); 79 slew pins on nets that the second ECO
+  round's fresh global route lengthened. Trial T128h (trunk twins and the
+  platform's clock wire figure), now the flow's tree, waits for its ECO and
+  sign-off.
+- Top (S129 on R125): hold -0.4 ps at two store inputs into `u_slice1`,
+  which follow the slice's late store port registers; 1 pin at SS and 32 at
+  FF up to 6.4 ps over the slew limit on the egress's put-select nets after
+  the ECO's reroute; `levels` waits for the slice.
+- Flat timing and the bus plan (F130): `func` setup -91.4 ps (inside the
+  slices) and hold -31.6 ps (the store port registers); 3 of 22 segments
+  negative, put stream 1 through `u_slice3`'s feedthrough -31.8 ps and the
+  slices' configuration and status -4.8 ps. Port-register skew over 60 ps at
+  21 of 38 interfaces (P131, 126.0 ps between the top's registers and those
+  of `u_slice0` and `u_slice1`); the partition clock offsets move whole
   partitions against the top's registers, and the offsets are not yet
   derived in the specification.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
