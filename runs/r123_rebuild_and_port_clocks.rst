@@ -234,6 +234,9 @@ S129's power, the IR split passed (worst 1.016% at ``u_tracker``),
 passed all 2,672 ports, and ``SCAN_JOBS=2 scripts/scan_shift.sh`` passed all
 eight chains (SC132).
 
+CI on a clean clone of commit 431ac54 with an empty HOME (C133): 14 of 14
+passed in about 19 minutes.
+
 What was not run
 ----------------
 

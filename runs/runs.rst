@@ -1407,3 +1407,13 @@ record where the work tree held more.
      - 
      - 
      - r123_rebuild_and_port_clocks.rst
+   * - C133
+     - all
+     - CI on a clean clone of 431ac54 with an empty HOME: 14 of 14 passed (about 19 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r123_rebuild_and_port_clocks.rst
