@@ -88,6 +88,9 @@ if {![info exists eco_fresh_route]} {
 if {!$eco_fresh_route} {
   global_route -start_incremental
 }
+# the repairs, kept as a script so that a level may run them a second time
+# on the fresh global route (eco_repair_on_route below)
+set repair_script {
 if {"electrical" in $eco_repairs} {
   # repair_design leaves a net under case analysis alone, so the level may
   # name ports whose case is lifted for it
@@ -132,6 +135,8 @@ if {"hold" in $eco_repairs} {
     set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   }
 }
+}
+eval $repair_script
 eco_report "after the repair, on extracted parasitics of the old wires"
 
 # a cell swapped to another threshold flavour of the same cell keeps its
@@ -144,6 +149,7 @@ proc same_layout {old new} {
   regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_cell
   return [expr {$old_cell eq $new_cell}]
 }
+set legalize_script {
 # new and resized cells are legalized; the rest are locked where they stand
 set touched 0
 set swapped 0
@@ -165,6 +171,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+}
+eval $legalize_script
 
 # the nets on a new, resized or moved cell lose their wires and are routed
 # again from the incremental global route
@@ -205,6 +213,27 @@ if {$eco_fresh_route} {
     -congestion_iterations $routing_iterations -congestion_report_file $out/reports/eco_congestion.rpt]
   estimate_parasitics -global_routing
   eco_report "after the fresh global route, on its parasitics"
+  # a level may repair once more on the fresh global route's own estimate
+  # (eco_repair_on_route in its ECO settings), since that route lengthens some
+  # nets that the repair on the old wires read as short (the slice's R134:
+  # +2.3 ps after its second round's repair, -79.3 ps on the fresh global
+  # route, -105.3 ps extracted). The changes are routed globally by the
+  # incremental route and legalized as above, with every other cell locked.
+  if {[info exists eco_repair_on_route] && $eco_repair_on_route} {
+    array unset before
+    foreach inst [$block getInsts] {
+      set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    global_route -start_incremental
+    eval $repair_script
+    eval $legalize_script
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set channel [open $out/reports/eco.txt a]
+    puts $channel "repair on the fresh global route: $touched cells new or resized, $swapped swapped to another flavour in place"
+    close $channel
+    eco_report "after the repair on the fresh global route, on its estimate"
+  }
 } else {
   global_route -end_incremental
 }

@@ -27,3 +27,9 @@ set eco_fresh_route 1
 # nine (trial T105: setup -143.8 ps with TNS -3.78 ns against -11.60 ns, hold
 # -12.4 ps, on the final extraction)
 set eco_rounds 2
+# each round repairs once more on its fresh global route's own estimate before
+# the router runs (flow/eco.tcl), since that route lengthened nets that the
+# repair on the old wires had read as short: R134's second round read +2.3 ps
+# after its repair, -79.3 ps on its fresh global route and -105.3 ps
+# extracted, with 59 slew pins on such nets (S138)
+set eco_repair_on_route 1
