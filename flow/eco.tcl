@@ -227,7 +227,9 @@ if {$eco_fresh_route} {
     global_route -start_incremental
     eval $repair_script
     eval $legalize_script
-    global_route -end_incremental
+    # the fresh route leaves some overflow, which the incremental route
+    # would otherwise stop on (GRT-0232)
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     set channel [open $out/reports/eco.txt a]
     puts $channel "repair on the fresh global route: $touched cells new or resized, $swapped swapped to another flavour in place"
@@ -235,7 +237,9 @@ if {$eco_fresh_route} {
     eco_report "after the repair on the fresh global route, on its estimate"
   }
 } else {
-  global_route -end_incremental
+  # the routing stage may leave some overflow (the slice: 50 tracks), which
+  # the incremental route would otherwise stop on (GRT-0232)
+  global_route -end_incremental -allow_congestion
 }
 filler_placement $fill_cells
 global_connect
