@@ -250,15 +250,23 @@ global_connect
 # slice's earlier answer, every wire of the block removed and routed again
 # from its guides, had not converged after 16 iterations and three hours in
 # runs R68 and R77.)
+# The router names the pin in its log, not in the error it returns, so its
+# output is kept in a file and read back.
 set route_tries 0
-while {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 \
-                 -verbose 1} message]} {
+while {[catch {tee -file $out/reports/eco_detailed_route.txt {detailed_route \
+                 -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
   incr route_tries
+  set channel [open $out/reports/eco_detailed_route.txt]
+  set route_log [read $channel]
+  close $channel
   set pins {}
-  foreach word [regexp -all -inline {[^\s'\"(),]+} $message] {
-    set iterm [$block findITerm [string trimright $word .:]]
-    if {$iterm ne "NULL"} {
-      lappend pins $iterm
+  foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set iterm [$block findITerm $candidate]
+      if {$iterm ne "NULL"} {
+        lappend pins $iterm
+        break
+      }
     }
   }
   if {![string match *DRT-1231* $message] || $route_tries > 4} {
