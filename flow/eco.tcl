@@ -253,8 +253,8 @@ global_connect
 # The router names the pin in its log, not in the error it returns, so its
 # output is kept in a file and read back.
 set route_tries 0
-while {[catch {tee -file $out/reports/eco_detailed_route.txt {detailed_route \
-                 -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+while {[catch {tee -file $out/reports/eco_detailed_route.txt [list detailed_route \
+                 -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
   incr route_tries
   set channel [open $out/reports/eco_detailed_route.txt]
   set route_log [read $channel]
