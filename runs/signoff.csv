@@ -28,18 +28,18 @@ psu_slice,bench_single_slice_after_credit_stall_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_after_request_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_puts_per_1000_cycles,1000
 psu_slice,bench_store_latency_cycles,10
-psu_slice,cell_area_um2,5726.82
+psu_slice,cell_area_um2,5704.02
 psu_slice,core_area_um2,20859.5
 psu_slice,die_area_um2,21562.2
 psu_slice,excepted_endpoints,0
 psu_slice,exceptions,2
-psu_slice,hold_slack_ns,-0.016356
+psu_slice,hold_slack_ns,-0.007684
 psu_slice,period_ns,0.8889
-psu_slice,power_mw,42.4406
-psu_slice,setup_slack_ns,-0.105274
+psu_slice,power_mw,42.1791
+psu_slice,setup_slack_ns,-0.000887
 psu_slice,synth_cells,28895
 psu_slice,timed_endpoints,36978
-psu_slice,wire_length_um,561023
+psu_slice,wire_length_um,558491
 psu_tracker,bench_same_bank_updates_per_1000_cycles,1006
 psu_tracker,bench_same_signal_updates_per_1000_cycles,1693
 psu_tracker,bench_tracker_arm_at_zero_cycles,14

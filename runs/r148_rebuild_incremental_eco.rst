@@ -1,0 +1,131 @@
+R148 to C150: every level built again, and the slice's ECO on its own wires
+==========================================================================
+
+The machine was replaced again and its build folder lost, so every level
+was built from committed files with an empty build folder: the tracker
+(R148, four threads) and the slice (R149, ten threads to the routing stage)
+side by side, then the top on their views (R153, eight threads). CI on a
+clean clone of a87f578 with an empty HOME passed 14 of 14 on the new
+machine (C150, about 15 minutes).
+
+R148 and S152: the tracker
+--------------------------
+
+Synthesis to views on four threads, as R124: global route -65.6 ps and
+-5.4 ps, after the repair -4.1 ps and -0.7 ps with no overflow; the ECO read
++5.2 ps and +1.1 ps after swapping 28 cells between threshold flavours in
+place. Its ECO stage ran three times, because the ECO script changed twice
+while it ran (see below); the last run wrote the same final database, so
+its GDS and views stayed up to date. S152 (``signoff run
+signoff/psu_tracker.toml -j 4 --record``) says **SIGNOFF PASS psu_tracker:
+28 passed**, setup +5.0 ps at SS and hold +1.1 ps at FF, 84.5 mW.
+
+R149: the slice, routed
+-----------------------
+
+The slice's stages before the tree ran on ten threads this time (R123's on
+other counts), and its placement came out different from R134's. The
+routing stage's global route read -174.4 ps and -22.5 ps with 83 tracks of
+overflow, and -52.7 ps, -5.0 ps and 50 tracks after the repair (R134:
+-117.9 ps, -9.5 ps, 45 tracks). The router ended with 0 violations (43
+minutes). Extracted, the routed slice read -26.4 ps of setup (TNS
+-0.22 ns) and -8.2 ps of hold (R134: -115.2 ps and -16.2 ps).
+
+The slice's ECO on its own wires
+--------------------------------
+
+The committed ECO (two rounds, each routed globally afresh) repaired R149
+to +0.2 ps and -7.3 ps on the old wires' extraction (108 cells new or
+resized, 14 swapped in place), and the fresh global route of every net then
+read -39.3 ps and -18.2 ps (TNS -0.22 ns and -0.40 ns). The routed wires
+were better than any global route of them, so the repair was losing to the
+reroute of 35,000 nets that it had not touched.
+
+Two answers were tried on R149's routed database:
+
+* Repair once more on the fresh global route's own estimate, with the
+  changes routed by the incremental global route (the option
+  ``eco_repair_on_route``). Both tries stopped in ``global_route
+  -end_incremental`` with ``[ERROR GRT-0232] Routing congestion too high``
+  after the fresh route's 64 tracks of overflow, the second also with
+  ``-allow_congestion`` (trial T151, four threads). Not taken.
+* Route only the nets of the new, resized and moved cells again, on
+  incremental guides, and keep every other wire (``eco_fresh_route 0``,
+  now the slice's setting). R90's ECO on incremental guides had not
+  converged, but it changed thousands of cells; this one changed 108.
+
+The second needed two fixes to the ECO script. The router's DRT-1231 stop
+names its pin in the log only, so the retry found no cell to free
+(``router stopped: DRT-1231``, ``nets of 0 cells routed again``); the router
+now runs under ``tee`` and the retry reads the pin from that file. The first
+version passed the router's command to ``tee`` in braces, so its report path
+stayed ``$out/...`` and the tracker's ECO stopped with ODB-0269; it is now a
+list. The incremental route also allows the overflow that the routing stage
+leaves (``-allow_congestion``).
+
+R149's ECO on ten threads, from ``build/psu_slice/reports/eco.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Round 1 setup, hold (ps)
+     - Round 2 setup, hold (ps)
+   * - Extracted, before the repair
+     - -26.4, -8.2
+     - 0.0, -7.2
+   * - After the repair, on the old wires
+     - +0.2, -7.3 (108 cells, 216 nets routed again)
+     - 0.0, -7.2 (9 cells, 17 nets)
+   * - Router
+     - DRT-1231 twice (``u_output.g_ring[1].entry_data[19]`` D,
+       ``u_builder.open_data[352]`` SI), then 2,297, 381, 344 and 182
+       violations, at 182 until its 64th iteration
+     - 86, 2, 2, 0 violations
+
+The first round's router stopped at 182 violations, 100 of them V5 cut
+spacing on five nets from the round's own long-wire buffers to
+``u_builder.closed_data`` registers (``net8183``: ``wire8230`` to
+``closed_data[364]``); the second round's router cleared them. The final
+stage read +0.1 ps and -7.1 ps on its extraction, with 13 pins over the
+slew limit at SS.
+
+S154: the slice's sign-off
+--------------------------
+
+``signoff run signoff/psu_slice.toml -j 5 --record`` on R149:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S138 on R134
+     - S154 on R149
+   * - Setup at SS
+     - -105.3 ps, 106 endpoints, -3.69 ns
+     - -0.9 ps, 1 endpoint (``in_beat[611]`` to ``u_intake.port_beat[611]``)
+   * - Output setup at SS
+     - -5.4 ps (``out_data[170]``)
+     - met
+   * - Hold at FF
+     - -16.4 ps, 57 endpoints
+     - -7.7 ps, 38 endpoints (``in_beat[222]`` to
+       ``u_intake.port_beat[222]``); TT -0.4 ps (1)
+   * - Slew pins at SS, TT, FF
+     - 59, 29, 15, worst 581.7 ps
+     - 13, 10, 10, worst 512.4 ps (``_26588_/A``)
+
+Causes, read on R149's final database:
+
+* Hold and the one setup miss are the same store port registers. Their
+  clock arrives 49 ps after the input budget's reference register at FF
+  (203.9 ps against 155.0 ps at ``u_intake.port_beat[222]``), and each
+  input already has a BUFx2 hold buffer, its port buffer and an HB1xp67
+  port hold cell. ``in_beat[611]`` misses setup by 0.9 ps with that chain,
+  so the hold repair cannot add more there.
+* Slew: long nets that the repair has left: ``wire7824``, a BUFx16f at
+  (54, 65) um, drives ``u_builder.closed_data[397]`` at (190, 90) um on
+  44.5 fF; BUFx2 cells in the north strip (``place5307``, ``place5280``)
+  drive 30 to 36 fF; ``wire6353`` drives four scan-enable tree buffers on
+  46.3 fF. The ECO's electrical repair saw these in both rounds and left
+  them.
