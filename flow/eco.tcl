@@ -80,17 +80,15 @@ remove_fillers
 # ECO settings) instead of incrementally: the router routes every net again
 # from its guides in either case (track assignment takes every net's guides;
 # the tracker's ECO, which destroyed no wire, began its first iteration with
-# 271 violations and ran 14 minutes), and on the slice the incremental
-# guides left it at 314 violations after seventeen iterations (run R90)
+# 271 violations and ran 14 minutes). On the slice the incremental guides
+# left an ECO of thousands of cells at 314 violations after seventeen
+# iterations (run R90), and routed one of 108 cells clean in two rounds (R149)
 if {![info exists eco_fresh_route]} {
   set eco_fresh_route 0
 }
 if {!$eco_fresh_route} {
   global_route -start_incremental
 }
-# the repairs, kept as a script so that a level may run them a second time
-# on the fresh global route (eco_repair_on_route below)
-set repair_script {
 if {"electrical" in $eco_repairs} {
   # repair_design leaves a net under case analysis alone, so the level may
   # name ports whose case is lifted for it
@@ -135,8 +133,6 @@ if {"hold" in $eco_repairs} {
     set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
   }
 }
-}
-eval $repair_script
 eco_report "after the repair, on extracted parasitics of the old wires"
 
 # a cell swapped to another threshold flavour of the same cell keeps its
@@ -149,7 +145,6 @@ proc same_layout {old new} {
   regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_cell
   return [expr {$old_cell eq $new_cell}]
 }
-set legalize_script {
 # new and resized cells are legalized; the rest are locked where they stand
 set touched 0
 set swapped 0
@@ -171,8 +166,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-}
-eval $legalize_script
 
 # the nets on a new, resized or moved cell lose their wires and are routed
 # again from the incremental global route
@@ -213,29 +206,6 @@ if {$eco_fresh_route} {
     -congestion_iterations $routing_iterations -congestion_report_file $out/reports/eco_congestion.rpt]
   estimate_parasitics -global_routing
   eco_report "after the fresh global route, on its parasitics"
-  # a level may repair once more on the fresh global route's own estimate
-  # (eco_repair_on_route in its ECO settings), since that route lengthens some
-  # nets that the repair on the old wires read as short (the slice's R134:
-  # +2.3 ps after its second round's repair, -79.3 ps on the fresh global
-  # route, -105.3 ps extracted). The changes are routed globally by the
-  # incremental route and legalized as above, with every other cell locked.
-  if {[info exists eco_repair_on_route] && $eco_repair_on_route} {
-    array unset before
-    foreach inst [$block getInsts] {
-      set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    global_route -start_incremental
-    eval $repair_script
-    eval $legalize_script
-    # the fresh route leaves some overflow, which the incremental route
-    # would otherwise stop on (GRT-0232)
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    set channel [open $out/reports/eco.txt a]
-    puts $channel "repair on the fresh global route: $touched cells new or resized, $swapped swapped to another flavour in place"
-    close $channel
-    eco_report "after the repair on the fresh global route, on its estimate"
-  }
 } else {
   # the routing stage may leave some overflow (the slice: 50 tracks), which
   # the incremental route would otherwise stop on (GRT-0232)

@@ -128,4 +128,10 @@ Causes, read on R149's final database:
   44.5 fF; BUFx2 cells in the north strip (``place5307``, ``place5280``)
   drive 30 to 36 fF; ``wire6353`` drives four scan-enable tree buffers on
   46.3 fF. The ECO's electrical repair saw these in both rounds and left
-  them.
+  them. A scratch session on R149's final database shows why: on the
+  extraction ``repair_design -slew_margin 10`` finds 18 nets (RSZ-0034) and
+  changes none, with EST-0027 (no estimated parasitics, so it sizes on
+  wire-load models), and on the placement estimate none of the 13 pins is
+  over the limit at all. The routed nets are longer than any estimate of
+  them, so they need a repair that reads the routed wire (a repeater placed
+  along the route, or a stronger driver), which the ECO does not yet have.
