@@ -117,12 +117,16 @@ S154: the slice's sign-off
 
 Causes, read on R149's final database:
 
-* Hold and the one setup miss are the same store port registers. Their
-  clock arrives 49 ps after the input budget's reference register at FF
-  (203.9 ps against 155.0 ps at ``u_intake.port_beat[222]``), and each
-  input already has a BUFx2 hold buffer, its port buffer and an HB1xp67
-  port hold cell. ``in_beat[611]`` misses setup by 0.9 ps with that chain,
-  so the hold repair cannot add more there.
+* Hold and setup miss at opposite ends of the store port registers'
+  clock spread (41.2 ps about their mean against the slice's 44.4 ps). The
+  hold misses are clocked 49 ps after the input budget's reference register
+  at FF (``u_intake.port_beat[222]`` at 203.9 ps against 154.4 ps), behind
+  the west trunk's twin and three ``port_clock_delay`` BUFx2 of the
+  port-clock balance. The setup miss (``in_beat[611]``) is clocked 48 ps
+  before its reference at SS and has 95 ps of input buffer, hold buffer and
+  HB3xp67 port hold cell after the 680 ps input delay. The ECO's hold repair
+  inserted 49 buffers in its first round and none in its second, on 34
+  endpoints (RSZ-0066); why was not read.
 * Slew: long nets that the repair has left: ``wire7824``, a BUFx16f at
   (54, 65) um, drives ``u_builder.closed_data[397]`` at (190, 90) um on
   44.5 fF; BUFx2 cells in the north strip (``place5307``, ``place5280``)

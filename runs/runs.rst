@@ -1537,3 +1537,73 @@ record where the work tree held more.
      - 
      - 
      - r134_twinned_trunk_signoff.rst
+   * - R148
+     - psu_tracker
+     - synthesis to views on a new machine, four threads (ECO stage run three times while the ECO script was fixed; the same final database)
+     - +5.2 (ECO, extracted)
+     - 0.0
+     - +1.1
+     - 0
+     - 0
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - R149
+     - psu_slice
+     - synthesis to views on a new machine, ten threads; ECO of two rounds routing only the changed nets (round 1's router stopped at 182, round 2's at 0); final extraction +0.1 ps and -7.1 ps
+     - +0.1
+     - 0.0
+     - -7.1
+     - 50
+     - 0
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - C150
+     - all
+     - CI on a clean clone of a87f578 with an empty HOME on the new machine: 14 of 14 passed (about 15 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - T151
+     - psu_slice
+     - scratch checkout: R149's ECO with a second repair on each round's fresh global route; stopped twice on GRT-0232 in global_route -end_incremental (also with -allow_congestion), not taken
+     - -39.3 (fresh global route, before its repair)
+     - -218
+     - -18.2
+     - 64
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - S152
+     - psu_tracker
+     - sign-off on R148: SIGNOFF PASS psu_tracker, 28 passed
+     - +5.0
+     - 0
+     - +1.1
+     - 
+     - pass
+     - 4,654.6
+     - r148_rebuild_incremental_eco.rst
+   * - R153
+     - kohatu_psu
+     - floorplan to views on R149's slice and R148's tracker, eight threads; ECO extraction +20.9 ps and +2.5 ps, final +21.7 ps and +2.3 ps
+     - +21.7
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - S154
+     - psu_slice
+     - sign-off on R149: FAIL only on the stale output-setup row (removed); setup -0.9 ps (1), hold -7.7 ps (38), 13 slew pins at SS; port skew 41.2 ps; 25 passed
+     - -0.9
+     - -0.9
+     - -7.7
+     - 
+     - pass
+     - 5,704
+     - r148_rebuild_incremental_eco.rst
