@@ -62,7 +62,7 @@ Outline, pins and layers
    * - Item
      - Value
    * - outline
-     - 577.152 x 230.040 um (2.51 to 1, 132,768 um2) as built in R139, the outline at RTL freeze, origin at the lower left
+     - 577.152 x 230.040 um (2.51 to 1, 132,768 um2) as built in R153, the outline at RTL freeze, origin at the lower left
    * - layers used
      - signals on M1 to M7, M7 only over the partitions; supply on M8 and M9
        with pins on M9
@@ -116,10 +116,11 @@ two-stage synchronizers (specification, section Clock domain crossings).
 Port budgets count from the mean clock arrival at the block's registers, so
 the NIC's registers at the other end of a port must be clocked within the
 block's insertion delay as the timing model gives it (``min_clock_tree_path``
-and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R139 that is, for ``clk`` at the top's own registers, 237.8 to 292.1 ps
-at SS and 138.0 to 170.3 ps at FF (rising); the partitions' registers stand at
-their clock pin's latency plus their own mean insertion delay (slice 281.4 ps
-at SS and 174.0 ps at FF, S138 on R134; tracker 249.4 and 156.1 ps, S127 on R124).
+and ``max_clock_tree_path`` of each clock pin in ``kohatu_psu_*.lib``). On R153 that is, for ``clk`` at the top's own registers, 222.2 to 281.9 ps
+at SS and 130.2 to 163.9 ps at FF (rising); the partitions' registers stand at
+their clock pin's latency plus their own insertion delay (slice 186.0 to
+299.1 ps at SS and 125.0 to 187.9 ps at FF, R149; tracker 193.2 to 259.5 ps
+and 126.5 to 171.2 ps, R148, from each level's timing views).
 The top's flow balances each partition's clock pin against the top's
 registers on the sum of the SS late and FF early arrivals, with
 ``u_slice0`` and ``u_slice1`` set 75 ps and ``u_tracker`` 45 ps of that sum
@@ -181,15 +182,16 @@ plan (``doc/bus_plan.rst``) show what each segment achieves.
 Known misses and limits
 -----------------------
 
-The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S127, and
-S84 and S78 before it), and ``psu_slice`` (S138) and ``kohatu_psu`` (S140) do
-not. At the block's ports the top meets setup at every corner (+14.1 ps at
-SS through the partitions' views, S140) and misses hold by 13.8 ps at FF at
-store inputs into ``u_slice0`` and ``u_slice1``, behind the slice's own hold
-miss at those port registers. Flat timing reads -40.8 ps at the
-boundary (``u_slice1``'s update port into the tracker, F141). Inside the
-block, the slice misses setup by 105.3 ps and hold by 16.4 ps after its ECO
-(S138), and flat hold is -24.9 ps at FF (F141). The die is the outline at
+The block is not signed off: ``psu_tracker`` says SIGNOFF PASS (S152, and
+S127, S84 and S78 before it), and ``psu_slice`` (S154) and ``kohatu_psu``
+(S155) do not. At the block's ports the top meets setup (+21.3 ps at SS) and
+hold (+2.3 ps at FF) through the partitions' views (S155), and one pin of
+the top is 5.0 ps over the slew limit at SS. Flat timing reads -60.2 ps of
+setup at the boundary (``u_slice1``'s update port into the tracker, F156)
+and -22.2 ps of hold at FF at the store inputs of ``u_slice0`` and
+``u_slice1``. Inside the block, the slice misses setup by 0.9 ps at one store
+port register and hold by 7.7 ps at FF at 38 others after its ECO (S154),
+and has 13 pins over the slew limit at SS. The die is the outline at
 RTL freeze, 577.152 by 230.040 um. The misses of each
 level, with their figures and causes, are in the README (Open items) and in
 ``signoff/pending``.

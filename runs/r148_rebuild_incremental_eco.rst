@@ -139,3 +139,92 @@ Causes, read on R149's final database:
   over the limit at all. The routed nets are longer than any estimate of
   them, so they need a repair that reads the routed wire (a repeater placed
   along the route, or a stronger driver), which the ECO does not yet have.
+
+R153 and S155: the top on R149 and R148
+---------------------------------------
+
+``make kohatu_psu-handoff NUM_THREADS=8`` built the top from its floorplan
+(routing stage 17 minutes, ECO 12 minutes). Global route had no overflow;
+the routing stage's router and the ECO's ended at 0 violations. The ECO's
+extraction read +20.9 ps and +2.5 ps before its electrical repair (108
+cells, 187 nets routed again on incremental guides), and the final stage
++21.7 ps and +2.3 ps.
+
+``signoff run signoff/kohatu_psu.toml -j 7 --record`` (45 minutes, the deck
+44 of them)::
+
+   SIGNOFF FAIL kohatu_psu (not signed off): 24 passed; failed: slack, electrical; open: ir, parasitics, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S140 on R139
+     - S155 on R153
+   * - Setup at SS
+     - +14.1 ps (``tx_credit``)
+     - +21.3 ps (``ack1_data[0]`` into the tracker)
+   * - Hold at FF
+     - -13.8 ps, 29 store inputs into ``u_slice0`` and ``u_slice1``
+     - +2.3 ps (``st1_beat[222]`` into ``u_slice1``); the pending row
+       is removed
+   * - Slew
+     - met at every corner
+     - 1 pin at SS, ``place4269/A`` 325.0 ps against 320 ps
+   * - Clock port skew at SS, clock slew at TT
+     - 20.3 ps, 44.4 ps
+     - 12.8 ps, 36.4 ps
+   * - Power at TT
+     - 261.2 mW
+     - 260.2 mW
+
+The slew pin is the input of a placement repair buffer, whose net the ECO's
+reroute left 1.5% over the limit; the ECO repairs nets within 20% of the
+limits on the old wires' extraction, and this one was not among them. The
+'tool:' items were tried again and read as before: the ir check's lumped
+partition current (4.081% and 3.927%) and the 2,672 abutted ports without
+parasitics and port buffers. ``levels`` is open for the slice.
+
+F156, P157, SC158 and the own checks
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - F141 (R139, R134, R124)
+     - F156 (R153, R149, R148)
+   * - ``func`` SS setup
+     - -105.3 ps, 376 endpoints (boundary -40.8 ps)
+     - -60.2 ps, 18 endpoints, all at the boundary
+   * - ``func`` FF hold
+     - -24.9 ps (952)
+     - -22.2 ps (742)
+   * - ``shift`` SS setup, FF hold
+     - +560.6 ps, -3.0 ps (2)
+     - +573.1 ps, -3.5 ps (2)
+
+The worst setup path runs from ``u_slice1``'s update port register to
+``u_tracker/g_port[1].u_port.data[277]``: a BUFx5 at the top
+(``place4192``) drives 43.6 fF straight into the tracker's input, and the
+tracker's input hold buffer (``hold5540``) then takes 292 ps on that slew.
+Flat hold misses at the store inputs of ``u_slice0`` and ``u_slice1``
+(-21.8 and -22.2 ps, 364 and 376 endpoints; the slice's own miss is -7.7 ps
+against its budget's reference register) and at two acknowledgment inputs
+of the tracker (-4.0 ps). The bus plan from R153 and F156 has 5 negative
+segments of 22 (R139: 6): put stream 1 through ``u_slice3``'s feedthrough
+and on to the top logic -10.1 ps, update ports 0 and 1 -3.6 and -60.2 ps,
+and the acknowledgment ports -8.1 ps; the scan chains are now +62.3 ps.
+
+P157: 7 of 38 interfaces over 60 ps (P142: 10), worst 111.3 ps, all at
+``u_slice2`` and ``u_slice3``. Their registers stand about 52 ps after
+those of ``u_slice0`` and ``u_slice1`` at SS (mean insertion 576.8 and
+581.2 ps against 524.6 and 524.9 ps), because only ``u_slice0`` and
+``u_slice1`` have a partition clock offset (-75), and every interface of
+those two passes.
+
+The own drop check read 0.792% and 0.727% with S155's power,
+``scripts/check_implementation.sh`` passed 9 of 9 (IR split worst 1.016%
+at ``u_tracker``; utilization 55.2% and 56.1%; SLVT 8.3% and 8.6%), the
+abutted-port check passed all 2,672 ports, and ``SCAN_JOBS=3
+scripts/scan_shift.sh`` passed all eight chains (SC158, about 40 minutes).

@@ -7,19 +7,19 @@ kohatu_psu,bench_single_slice_after_credit_stall_puts_per_1000_cycles,1000
 kohatu_psu,bench_single_slice_after_request_puts_per_1000_cycles,1000
 kohatu_psu,bench_single_slice_puts_per_1000_cycles,1000
 kohatu_psu,bench_store_latency_cycles,10
-kohatu_psu,cell_area_um2,785.702
+kohatu_psu,cell_area_um2,784.375
 kohatu_psu,core_area_um2,132768
 kohatu_psu,die_area_um2,132768
 kohatu_psu,excepted_endpoints,108
 kohatu_psu,exceptions,8
-kohatu_psu,hold_slack_ns,-0.013821
+kohatu_psu,hold_slack_ns,0.002297
 kohatu_psu,max_delays_ns,0.8889
 kohatu_psu,period_ns,0.8889
-kohatu_psu,power_mw,261.226
-kohatu_psu,setup_slack_ns,0.014118
+kohatu_psu,power_mw,260.166
+kohatu_psu,setup_slack_ns,0.021287
 kohatu_psu,synth_cells,4063
 kohatu_psu,timed_endpoints,10156
-kohatu_psu,wire_length_um,416087
+kohatu_psu,wire_length_um,420096
 psu_slice,bench_egress_puts_per_1000_cycles,1000
 psu_slice,bench_ingress_beats_per_1000_cycles,4000
 psu_slice,bench_release_to_ready_cycles,132

@@ -9,9 +9,9 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R139, rendered from its GDS](runs/kohatu_psu_layout.png)
+![kohatu_psu routed, run R153, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R139), rendered from its GDS by
+The top after routing and its ECO (run R153), rendered from its GDS by
 `scripts/render_layout.py` (`make picture`): each pixel shows how much of it
 each metal layer covers, from the cells' first metal (blue) through M2 to M6
 to the top's M7 (dark teal). The four slices stand two by two in the west of
@@ -26,65 +26,52 @@ blockages as flat shapes) are in runs/, from earlier runs.
 
 **Status: `psu_tracker` is signed off; the slice and the top are not.**
 
-In this pass (record r134_twinned_trunk_signoff) the slice was built on the
-flow's clock tree with its trunk buffers twinned by their leaves' sides
-(R134) and signed off (S138), and the top was built on it (R139) and
-signed off (S140).
+This pass (record r148_rebuild_incremental_eco) began on a new machine with
+an empty build folder and built every level again from committed files
+(commit befa784): the tracker (R148), the slice (R149), whose ECO now routes
+only the nets of the cells it changes and keeps every other wire, and the
+top on them (R153).
 
-- `psu_tracker` (R124, S127; its tree stage ran again in R135 and gave the
-  same database): **SIGNOFF PASS psu_tracker: 28 passed**, with slack at
-  every corner (setup +5.0 ps at SS, hold +1.1 ps at FF), static drop
-  0.224% and 0.221% against 0.4%, LVS, routing and the deck.
-- `psu_slice` (R134, S138, 24 minutes at `-j 4`): 24 checks pass, among them
-  port skew (42.7 ps at SS against 44.4 ps; S126 on R123: 56.0 ps at 202
-  registers), clock slew, static drop, DRC, LVS, routing, the benches and
-  gate-level simulation. Setup -105.3 ps at SS in 106 endpoints (-3.69 ns),
-  at the enables of the merged and open clock gates, whose clock pins stand
-  a gate's delay ahead of the registers that launch the line builder's stall
-  decision, on nets that the ECO's last fresh global route lengthened; one
-  output, `out_data[170]`, misses its budget by 5.4 ps (`in_ready`, -33.3 ps
-  in S126, is met); hold -16.4 ps at FF in 57 endpoints at store port
-  registers (S126: -25.1 ps in 508); 59 pins over the slew limit at SS
-  (79). The run reads FAIL only for the port-skew pending row, which no
-  longer had a miss under it and is removed.
-- `kohatu_psu` (R139 on R134's slice and R124's tracker, S140 at `-j 6`):
-  SIGNOFF FAIL, 24 checks pass, among them DRC, LVS, routing, gate-level
-  simulation, clocks, scan crossings and the die-area goal (132,768 um2
-  against 133,000 um2); it read FAIL only for the slew pending row, which
-  no longer had a miss under it and is removed. Setup is met at every corner (+14.1 ps at SS, at the
-  `tx_credit` input), the slew limit is met at every corner (S129: 33 pins a
-  few ps over; the ECO now repairs nets within 20% of the limits), and hold
-  misses by 13.8 ps at FF at 29 store inputs into `u_slice0` and `u_slice1`
-  (`st1_beat[120]` into `u_slice1/in_beat[120]`), behind the slice's own
-  hold miss at the same port register. `levels` is open because the slice's
-  sign-off is. The three items whose reason starts with 'tool:' (the ir
+- `psu_tracker` (R148, S152): **SIGNOFF PASS psu_tracker: 28 passed**, with
+  slack at every corner (setup +5.0 ps at SS, hold +1.1 ps at FF), static
+  drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck, as S127.
+- `psu_slice` (R149, S154, 20 minutes at `-j 5`): 25 checks pass, among them
+  port skew (41.2 ps at SS against 44.4 ps), clock slew (41.6 ps at TT),
+  static drop (0.258% and 0.218%), DRC, LVS, routing, the benches and
+  gate-level simulation, and every output budget. Setup misses by 0.9 ps at
+  one store port register (`in_beat[611]`; S138 on R134: -105.3 ps in 106
+  endpoints at the clock gates' enables), hold by 7.7 ps at FF in 38 store
+  port registers (S138: -16.4 ps in 57), and 13 pins are over the slew limit
+  at SS (59), on routed nets longer than any estimate of them. The run read
+  FAIL only for the output-setup pending row, which no longer had a miss
+  under it and is removed.
+- `kohatu_psu` (R153 on R149's slice and R148's tracker, S155 at `-j 7`):
+  SIGNOFF FAIL, 24 checks pass, among them DRC, LVS, routing,
+  gate-level simulation, clocks (port skew 12.8 ps at SS, clock slew
+  36.4 ps at TT), scan crossings and the die-area goal (132,768 um2 against
+  133,000 um2). Setup +21.3 ps at SS (`ack1_data[0]` into the tracker) and
+  hold +2.3 ps at FF (`st1_beat[222]` into `u_slice1`) are met at every
+  corner through the partitions' views (S140: hold -13.8 ps), so the hold
+  pending row is removed. One pin is over the slew limit at SS
+  (`place4269/A`, 325.0 ps against 320 ps) after the ECO's reroute, and
+  `levels` is open because the slice's sign-off is. The three items whose
+  reason starts with 'tool:' were tried again and read as before (the ir
   check's lumped partition current, 4.081% and 3.927%, and parasitics and
-  port buffers on the 2,672 abutted ports) stand as before.
-- Across the levels (F141 on R139, R134 and R124): `func` setup -105.3 ps at
-  SS (the slice's own miss; -40.8 ps at the boundary, `u_slice1`'s update
-  port into the tracker) and hold -24.9 ps at FF in 952 endpoints (F130:
-  -31.6 ps in 1,341); `shift` setup +560.6 ps and hold -3.0 ps (2). Six of
-  the bus plan's 22 segments are negative (three on R125): put stream 1
-  through `u_slice3`'s feedthrough -24.4 ps, update ports 0 and 1 -17.7 and
-  -40.8 ps, the acknowledgment ports -16.0 ps and the scan chains -30.5 ps.
-  Port-register skew is over 60 ps at 10 of 38 interfaces (P142; P131: 21),
-  worst 114.3 ps, `u_slice3`'s update port against the tracker's: the new
-  tree puts the slices' registers about 30 ps later than before, and the
-  partition clock offsets (`u_slice0` and `u_slice1` -75, `u_tracker` -45)
-  were not changed. The own drop check reads 0.792% and 0.727%, the
-  abutted-port check passes all 2,672 ports, and
-  `scripts/check_implementation.sh` passes 9 of 9 (IR split worst 1.016% at
-  `u_tracker`); the scan shift simulation SC143 passes all
-  eight chains.
-- Trial T137, in a scratch checkout: the slice's put multiplexer selected
-  by 17 copies of its read-pending register (function unchanged; benches,
-  coverage and mutants pass at the slice and the top, B136) read -16.0 ps
-  at global route after the routing stage's repair (R134: -117.9 ps) and
-  -45.8 ps routed and extracted (R134: -115.2 ps), with hold worse at the
-  store port registers (-32.9 ps against -16.2 ps); after the ECO's first
-  round both read about the same (-55.6 ps against -59.1 ps), and its
-  second round had not finished at the end of this pass. It is not in the
-  flow.
+  port buffers on the 2,672 abutted ports). 260.2 mW at TT.
+- Across the levels (F156 on R153, R149 and R148): `func` setup -60.2 ps at
+  SS in 18 endpoints, all at the boundary (`u_slice1`'s update port into the
+  tracker; F141: -105.3 ps inside the slices, -40.8 ps at the boundary), and
+  hold -22.2 ps at FF in 742 endpoints (F141: -24.9 ps in 952); `shift`
+  setup +573.1 ps and hold -3.5 ps (2). Five of the bus plan's 22 segments
+  are negative (six on R139): put stream 1 through `u_slice3`'s feedthrough
+  and on to the top logic -10.1 ps, update ports 0 and 1 -3.6 and -60.2 ps,
+  and the acknowledgment ports -8.1 ps. Port-register skew is over 60 ps
+  at 7 of 38 interfaces (P157; P142: 10), worst 111.3 ps, all at
+  `u_slice2` and `u_slice3`, whose registers stand 50 to 90 ps after the
+  top's and the tracker's (they have no partition clock offset). The own drop check reads 0.792% and 0.727%, the
+  abutted-port check passes all 2,672 ports, `scripts/check_implementation.sh`
+  passes 9 of 9 (IR split worst 1.016% at `u_tracker`), and the scan shift
+  simulation SC158 passes all eight chains.
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -135,32 +122,32 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker clock slew at TT | 60 ps | 55.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S78 | fecb65e |
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
 | Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (also S84 on 202c576, S78 on fecb65e and S52 on e30529f) | S127 | c321599 |
-| Slice setup slack at SS, routed and extracted | 0 | -105.3 ps in 106 endpoints at the merged and open clock gates' enables, hold -16.4 ps at FF in 57 (store inputs), after two ECO rounds (S126 on R123: -91.4 ps in 132 and -25.1 ps in 508; S114 on R108: -143.8 ps and -12.4 ps) | S138 | d36b66e |
-| Slice router violations | 0 | 0 at the end of the routing stage and of each ECO round's route on its fresh global route (R90's ECO on incremental guides: 314 after seventeen iterations, then 2,331; stopped) | R134 | d36b66e |
-| Slice global-route overflow after the clock tree | 0 | 45 tracks after the routing stage's repair, 46 on the second ECO round's fresh global route (R123: 58; T112: 66) | R134 | d36b66e |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed, setup +5.0 ps at SS, hold +1.1 ps at FF, 84.5 mW (also S127, S84, S78 and S52) | S152 | befa784 |
+| Slice setup slack at SS, routed and extracted | 0 | -0.9 ps at one store port register (`in_beat[611]`), hold -7.7 ps at FF in 38 store port registers, after two ECO rounds that reroute only the changed nets (S138 on R134: -105.3 ps in 106 and -16.4 ps in 57; S126 on R123: -91.4 ps and -25.1 ps) | S154 | befa784 |
+| Slice router violations | 0 | 0 at the end of the routing stage and of the second ECO round (the first round's router stopped at 182, which the second cleared) | R149 | befa784 |
+| Slice global-route overflow after the clock tree | 0 | 50 tracks after the routing stage's repair, 83 before it (R134: 45; R123: 58) | R149 | befa784 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | VDD 0.267%, VSS 0.218% (S126: 0.226%; S26: 0.884% on the first grid) | S138 | d36b66e |
-| Slice DRC, LVS, routing | clean | pass | S138 | d36b66e |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 42.1 ps; 59 pins over 320 ps, worst 581.7 ps (S126: 79 pins, worst 606.6 ps) | S138 | d36b66e |
-| Slice clock port skew at SS | 44.4 ps | 42.7 ps at 0 of 1,406 port registers, 31.9 ps at TT, 25.6 ps at FF (S126 on R123: 56.0 ps at 202) | S138 | d36b66e |
-| Slice power at TT on the top bench workload | recorded | 42.4 mW (S126: 42.9 mW) | S138 | d36b66e |
-| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R139 | d99927c |
-| Top setup and hold on the partitions' views, extracted | 0 | +14.4 ps and -13.9 ps on the ECO's extraction (R125: -2.7 and +0.3 ps; R113: -85.2 and -8.1) | R139 | d99927c |
-| Top slack in sign-off | 0 | setup +14.1 ps at SS, hold -13.8 ps at FF (29 store inputs into `u_slice0` and `u_slice1`) (S129: +10.6 and -0.4 ps; S115: -85.3 and -9.3 ps) | S140 | d99927c |
-| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 20.3 ps, 44.4 ps, pass at every corner (S115: 29.2 ps, 49.8 ps) | S140 | d99927c |
-| Top slew at SS | Liberty's and the SDC's limits | met at every corner (S129: 1 pin at SS and 32 at FF up to 326.4 ps, egress put-select nets) | S140 | d99927c |
-| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S140 | d99927c |
-| Top power at TT on the bench workload | recorded | 261.2 mW, with the slices at 42.4 mW each and the tracker at 84.5 mW (S129: 262.9 mW) | S140 | d99927c |
-| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins, at the tracker's pins | S140, R139 | d99927c |
-| IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) at `u_tracker`, own check `--top-pins` with S140, S138 and S127 (R125: 1.016%) | R139, S140 | d99927c |
-| Top global-route overflow | 0 | none on the first global route nor after the repair | R139 | d99927c |
-| Flat timing, routed levels | setup and hold met | `func` setup -105.3 ps (SS, 376 endpoints, inside the slices; -40.8 ps at the boundary), hold -24.9 ps (FF, 952); `shift` setup +560.6 ps, hold -3.0 ps (FF, 2) (F130: -91.4, -31.6, +564.7, -8.1 ps) | F141 | d99927c |
-| Port-register skew across levels, SS | 60 ps | 114.3 ps, 10 of 38 interfaces over, worst `u_slice3`'s update port against the tracker (P131: 126.0 ps, 21 of 38) | P142 | d99927c |
+| Slice static IR drop | 0.4% a rail | VDD 0.258%, VSS 0.218% (S138: 0.267%; S26: 0.884% on the first grid) | S154 | befa784 |
+| Slice DRC, LVS, routing | clean | pass | S154 | befa784 |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.6 ps; 13 pins over 320 ps, worst 512.4 ps (S138: 59 pins, worst 581.7 ps) | S154 | befa784 |
+| Slice clock port skew at SS | 44.4 ps | 41.2 ps at 0 of 1,406 port registers, 30.8 ps at TT, 24.1 ps at FF (S138: 42.7 ps) | S154 | befa784 |
+| Slice power at TT on the top bench workload | recorded | 42.2 mW (S138: 42.4 mW) | S154 | befa784 |
+| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R153 | befa784 |
+| Top setup and hold on the partitions' views, extracted | 0 | +21.7 ps and +2.3 ps on the final extraction (R139: +14.4 and -13.9 ps) | R153 | befa784 |
+| Top slack in sign-off | 0 | setup +21.3 ps at SS, hold +2.3 ps at FF, met at every corner (S140: +14.1 and -13.8 ps; S129: +10.6 and -0.4 ps) | S155 | befa784 |
+| Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 12.8 ps, 36.4 ps, pass at every corner (S140: 20.3 ps, 44.4 ps) | S155 | befa784 |
+| Top slew at SS | Liberty's and the SDC's limits | 1 pin at SS, `place4269/A` 325.0 ps against 320 ps; TT and FF met (S140: met at every corner) | S155 | befa784 |
+| Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S155 | befa784 |
+| Top power at TT on the bench workload | recorded | 260.2 mW, with the slices at 42.2 mW each and the tracker at 84.5 mW (S140: 261.2 mW) | S155 | befa784 |
+| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins, at the tracker's pins | S155, R153 | befa784 |
+| IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) at `u_tracker`, own check `--top-pins` with S155, S154 and S152 (R139: 1.016%) | R153, S155 | befa784 |
+| Top global-route overflow | 0 | none on the first global route nor after the repair | R153 | befa784 |
+| Flat timing, routed levels | setup and hold met | `func` setup -60.2 ps (SS, 18 endpoints, all at the boundary: `u_slice1`'s update port into the tracker), hold -22.2 ps (FF, 742); `shift` setup +573.1 ps, hold -3.5 ps (FF, 2) (F141: -105.3, -24.9, +560.6, -3.0 ps) | F156 | befa784 |
+| Port-register skew across levels, SS | 60 ps | 111.3 ps, 7 of 38 interfaces over, all at `u_slice2` and `u_slice3`, worst `u_slice3`'s update port against the tracker (P142: 114.3 ps, 10 of 38) | P157 | befa784 |
 | Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -215,7 +202,24 @@ records.
 
 ## What was run and what was not
 
-- This pass (record r134_twinned_trunk_signoff) kept the last pass's build
+- This pass (record r148_rebuild_incremental_eco) began on a new machine
+  with an empty build folder. `make psu_tracker-handoff NUM_THREADS=4`
+  (R148) and `make psu_slice-handoff` (R149, ten threads) ran side by side; both ECO stages
+  ran more than once while the ECO script was being fixed (see the record),
+  and the databases of record were built with commit befa784. S152 (`-j 4`)
+  and S154 (`-j 5`) judged them. `make kohatu_psu-handoff NUM_THREADS=8`
+  built the top on them (R153, about 40 minutes), judged by S155 (`-j 7`).
+  Flat timing F156 and the port-register skew check P157 (two threads
+  each), the bus plan, the own drop check, the abutted-port check (2,672
+  ports pass), `scripts/check_implementation.sh` and the scan shift
+  simulation (SC158, three processes) ran on R153, R149 and R148. Trial
+  T151 (the repair on each round's fresh global route) stopped twice on
+  GRT-0232 and was taken out of the flow again. CI on a clean clone of
+  a87f578 with an empty HOME passed 14 of 14 on the new machine (C150).
+  The later commit that takes the trial's option out of the ECO script
+  changes no level's path, but it changes the ECO stages' keys, so the next
+  `make` runs those stages again. `make signoff` was not run end to end.
+- The pass before (record r134_twinned_trunk_signoff) kept its build
   folder. `make psu_slice-handoff NUM_THREADS=10` ran the slice from its
   tree stage (R134, about 130 minutes beside other runs) and `make
   psu_tracker-handoff NUM_THREADS=4` the tracker's tree stage, whose
@@ -386,32 +390,31 @@ records.
 
 ## Open items
 
-- Slice (S138 on R134): setup -105.3 ps at SS in 106 endpoints, the line
-  builder's stall decision into the merged and open clock gates, whose
-  clock pins stand a gate's delay (105 ps at SS) ahead of the registers that
-  launch it, on nets that the second ECO round's fresh global route
-  lengthened after its repair had read +2.3 ps; `out_data[170]` 5.4 ps over
-  its output budget (an SDFHx1 driving 11.2 fF); hold -16.4 ps at FF in 57
-  store port registers behind the west trunk's twin, 23 ps of it from a
-  delay buffer that the port-clock balance placed on placement parasitics;
-  59 slew pins on nets that the last fresh global route lengthened. Each ECO
-  round's fresh global route undoes part of its repair (record
-  r134_twinned_trunk_signoff); a first attempt with critical nets first
-  (T146) read worse and was stopped. The RTL of trial T137 (read-pending
-  copies) is not in the flow.
-- Top (S140 on R139): hold -13.8 ps at FF at 29 store inputs into
-  `u_slice0` and `u_slice1`, which follow the slice's late store port
-  registers; `levels` waits for the slice.
-- Flat timing and the bus plan (F141): `func` setup -105.3 ps (inside the
-  slices; -40.8 ps at the boundary) and hold -24.9 ps; 6 of 22 segments
-  negative (put stream 1 through `u_slice3`'s feedthrough, update ports 0
-  and 1, the acknowledgment ports, the scan chains). Port-register skew over
-  60 ps at 10 of 38 interfaces (P142, 114.3 ps at `u_slice3`'s update port
-  against the tracker): the slices' own port registers span 79 ps across
-  their ports (scan early, update late), which the slice's own bound of
-  44.4 ps about its mean allows and the 60 ps bound across two levels does
-  not; the partition clock offsets move whole partitions against the top's
-  registers, and the offsets are not yet derived in the specification.
+- Slice (S154 on R149): hold -7.7 ps at FF in 38 store port registers and
+  setup -0.9 ps at another (`in_beat[611]`). The hold misses are clocked
+  49 ps after the input budget's reference register at FF, behind the west
+  trunk's twin and three delay buffers of the port-clock balance; the setup
+  miss is clocked 48 ps before its reference at SS. The store port
+  registers spread 41.2 ps about their mean, within the slice's 44.4 ps, so
+  the earliest lose setup and the latest hold. The ECO's hold repair added
+  49 buffers in its first round and none in its second (RSZ-0066), for a
+  reason not yet read. 13 slew pins at SS on routed nets that are longer
+  than their placement estimate, which the ECO's electrical repair cannot
+  see (it sizes on wire-load models on the extraction and reads none of them
+  over on the estimate); they need a repair on the routed wire itself.
+- Top (S155 on R153): one pin over the slew limit at SS (`place4269/A`,
+  325.0 ps against 320 ps), on a net that the ECO rerouted; `levels` waits
+  for the slice.
+- Flat timing and the bus plan (F156): `func` setup -60.2 ps at the
+  boundary (`u_slice1`'s update port into the tracker: a BUFx5 at the top
+  drives 43.6 fF straight into the tracker's input, whose hold buffer then
+  takes 292 ps) and hold -22.2 ps at FF; five of 22 segments negative (put
+  stream 1 through `u_slice3`'s feedthrough, update ports 0 and 1, the
+  acknowledgment ports). Port-register skew over 60 ps at 7 of 38
+  interfaces (P157, 111.3 ps), all at `u_slice2` and `u_slice3`, which
+  have no partition clock offset while `u_slice0` and `u_slice1` (-75 ps)
+  pass; an offset for them has to be weighed against the setup left at
+  their store inputs.
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
