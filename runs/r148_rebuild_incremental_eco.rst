@@ -150,7 +150,7 @@ extraction read +20.9 ps and +2.5 ps before its electrical repair (108
 cells, 187 nets routed again on incremental guides), and the final stage
 +21.7 ps and +2.3 ps.
 
-``signoff run signoff/kohatu_psu.toml -j 7 --record`` (45 minutes, the deck
+``signoff run signoff/kohatu_psu.toml -j 7 --record`` (48 minutes, the deck
 44 of them)::
 
    SIGNOFF FAIL kohatu_psu (not signed off): 24 passed; failed: slack, electrical; open: ir, parasitics, levels

@@ -1607,3 +1607,43 @@ record where the work tree held more.
      - pass
      - 5,704
      - r148_rebuild_incremental_eco.rst
+   * - S155
+     - kohatu_psu
+     - sign-off on R153: FAIL on the stale hold row (removed) and one slew pin at SS (325.0 ps); setup +21.3 ps, hold +2.3 ps; 'tool:' rows as before; 24 passed
+     - +21.3
+     - 0
+     - +2.3
+     - 
+     - pass
+     - 784.4
+     - r148_rebuild_incremental_eco.rst
+   * - F156
+     - all
+     - flat timing on R153, R149 and R148: func setup -60.2 ps (18, all at the boundary), hold -22.2 ps (742); shift +573.1 ps, -3.5 ps (2)
+     - -60.2
+     - -432.2
+     - -22.2
+     - 
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - P157
+     - all
+     - port-register skew on R153, R149 and R148 at SS: 7 of 38 over 60 ps, worst 111.3 ps (all at u_slice2 and u_slice3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst
+   * - SC158
+     - all
+     - scan shift on R153, R149 and R148 (three processes): all eight chains pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst
