@@ -1647,3 +1647,13 @@ record where the work tree held more.
      - 
      - 
      - r148_rebuild_incremental_eco.rst
+   * - C160
+     - all
+     - CI on a clean clone of 211a37e with an empty HOME: 14 of 14 passed (about 16 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst

@@ -214,8 +214,8 @@ records.
   ports pass), `scripts/check_implementation.sh` and the scan shift
   simulation (SC158, three processes) ran on R153, R149 and R148. Trial
   T151 (the repair on each round's fresh global route) stopped twice on
-  GRT-0232 and was taken out of the flow again. CI on a clean clone of
-  a87f578 with an empty HOME passed 14 of 14 on the new machine (C150).
+  GRT-0232 and was taken out of the flow again. CI on clean clones with an empty HOME passed 14 of 14 on the new machine
+  (C150 on a87f578, C160 on 211a37e).
   The later commit that takes the trial's option out of the ECO script
   changes no level's path, but it changes the ECO stages' keys, so the next
   `make` runs those stages again. `make signoff` was not run end to end.
