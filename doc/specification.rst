@@ -673,17 +673,17 @@ routed layouts):
      - FF
      - Run
    * - ``psu_slice``
-     - 249.1 ps (R60: 234.9 ps; R25: 252.8 ps)
-     - 161.6 ps (R60: 156.1 ps; R25: 165.0 ps)
-     - R134
+     - 242.6 ps (R134: 249.1 ps; R60: 234.9 ps; R25: 252.8 ps)
+     - 156.5 ps (R134: 161.6 ps; R60: 156.1 ps; R25: 165.0 ps)
+     - R149
    * - ``psu_tracker``
      - 226.4 ps
      - 148.9 ps (R50: 148.0 ps)
-     - R124
+     - R148 (R124 the same)
    * - ``kohatu_psu`` (``clk``, its own registers)
-     - 264.9 ps (R63: 249.6 ps; R49: 267.8 ps)
-     - 154.2 ps (R63: 146.8 ps; R49: 155.2 ps)
-     - R139
+     - 252.1 ps (R139: 264.9 ps; R63: 249.6 ps; R49: 267.8 ps)
+     - 147.1 ps (R139: 154.2 ps; R63: 146.8 ps; R49: 155.2 ps)
+     - R153
 
 These are the targets that the top's branches are balanced to: each
 partition's registers stand at its pin's latency plus its insertion delay,
@@ -701,17 +701,20 @@ of 38 interfaces over it, 60.5 ps at ``u_slice3``'s put stream (F56: 27 of
 The top's flow sets ``u_slice0`` and ``u_slice1`` 75 ps and ``u_tracker`` 45
 ps of that sum ahead of the top's registers, for the hold of the abutted
 store and acknowledgment inputs (R63). These offsets are settings, not yet
-derived from the bound. On R139 with R134's slice (P142) the bound fails at
-10 of 38 interfaces, worst 114.3 ps at ``u_slice3``'s update port against
-the tracker: the slice's own port registers span about 79 ps across its
-ports (scan registers earliest, update port registers latest), which its
-own port-skew limit of 44.4 ps about its mean allows, so that no whole-
-partition offset brings every interface within 60 ps. Slices 2 and 3 would
-need to stand 51 ps earlier at SS for their update ports, more than the 39.7
-ps of setup left at their store inputs, and the tracker later would take its
-acknowledgment inputs' 8.3 ps of hold at FF. Meeting the bound needs each
-partition's port registers within about 30 ps of each other across its ports,
-not only within its own limit about its mean.
+derived from the bound. On R153 with R149's slice (P157) the bound fails at
+7 of 38 interfaces, all at ``u_slice2`` and ``u_slice3``, whose registers
+stand about 52 ps after those of ``u_slice0`` and ``u_slice1`` at SS; every
+interface of ``u_slice0`` and ``u_slice1`` passes. With the same 75 ps for
+all four slices (trial T159) every interface passes (worst 56.0 ps), the
+top keeps +8.0 ps of setup on the partitions' views and flat setup improves
+from -60.2 to -42.1 ps, but flat hold at the store inputs of ``u_slice0`` and
+``u_slice1`` falls from -22.2 to -34.0 ps at FF, because the input budgets
+count from the register nearest the block's mean clock arrival, which moves
+11 ps earlier with slices 2 and 3, while the store port registers of
+``u_slice0`` and ``u_slice1`` stay where they were. The offsets therefore
+have to be derived together with the store port registers' own clock
+arrival inside the slice, which is 49 ps after the slice's reference
+register at FF (S154).
 
 Hold inside a partition reads a few picoseconds worse in flat timing than at
 the partition alone. The tracker therefore closes hold with 10 ps of margin

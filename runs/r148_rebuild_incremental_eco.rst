@@ -228,3 +228,41 @@ The own drop check read 0.792% and 0.727% with S155's power,
 at ``u_tracker``; utilization 55.2% and 56.1%; SLVT 8.3% and 8.6%), the
 abutted-port check passed all 2,672 ports, and ``SCAN_JOBS=3
 scripts/scan_shift.sh`` passed all eight chains (SC158, about 40 minutes).
+
+T159: the same clock offset for all four slices (trial)
+-------------------------------------------------------
+
+In a scratch checkout, the top was built again from its tree stage on R149
+and R148 with ``partition_clock_offsets {u_slice0 -75 u_slice1 -75 u_slice2
+-75 u_slice3 -75 u_tracker -45}`` (five threads). The balance then gave
+``u_slice2`` and ``u_slice3`` two and one delay buffers (four and three in
+R153). The final stage read +8.0 ps and +2.2 ps on the partitions' views
+(R153: +21.7 ps and +2.3 ps) and no pin over the slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R153 (F156, P157)
+     - T159
+   * - Port-register skew, SS
+     - 7 of 38 over 60 ps, worst 111.3 ps
+     - 0 of 38, worst 56.0 ps (``u_slice3``'s update port)
+   * - ``func`` SS setup, flat
+     - -60.2 ps (18)
+     - -42.1 ps (26), at the update ports of ``u_slice0`` and ``u_slice1``
+   * - ``func`` FF hold, flat
+     - -22.2 ps (742)
+     - -34.0 ps (1,366): store inputs of ``u_slice0`` and ``u_slice1``
+       -33.6 and -34.0 ps, acknowledgment inputs -17.1 ps
+   * - ``shift`` FF hold, flat
+     - -3.5 ps (2)
+     - -6.7 ps (25)
+
+Flat hold is worse because the input budgets count from the register nearest
+the block's mean clock arrival (``at_mean_arrival``), which stood 11 ps
+earlier (``u_slice1``'s ``u_output.g_ring[2].entry_data[436]`` at 273.0 ps
+at FF, against 284.0 ps), while the store port registers of ``u_slice0``
+and ``u_slice1`` stayed where they were. The trial is not in the flow; a
+whole sign-off run on it (``-j 7``) was started and is not part of the
+figures above.
