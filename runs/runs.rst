@@ -1657,3 +1657,13 @@ record where the work tree held more.
      - 
      - 
      - r148_rebuild_incremental_eco.rst
+   * - T159
+     - kohatu_psu
+     - scratch checkout: the top from its tree stage with the same clock offset (-75) for all four slices, five threads; final +8.0 ps and +2.2 ps; port-register skew 0 of 38 (56.0 ps), flat func setup -42.1 ps, hold -34.0 ps; not taken
+     - +8.0
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 
+     - r148_rebuild_incremental_eco.rst

@@ -214,7 +214,11 @@ records.
   ports pass), `scripts/check_implementation.sh` and the scan shift
   simulation (SC158, three processes) ran on R153, R149 and R148. Trial
   T151 (the repair on each round's fresh global route) stopped twice on
-  GRT-0232 and was taken out of the flow again. CI on clean clones with an empty HOME passed 14 of 14 on the new machine
+  GRT-0232 and was taken out of the flow again. Trial T159 built the top
+  again from its tree stage with the same clock offset for all four slices
+  (five threads), and flat timing and the port-register skew check ran on
+  it (four threads each); a sign-off run on it was started and was not
+  read. CI on clean clones with an empty HOME passed 14 of 14 on the new machine
   (C150 on a87f578, C160 on 211a37e).
   The later commit that takes the trial's option out of the ECO script
   changes no level's path, but it changes the ECO stages' keys, so the next
@@ -413,8 +417,12 @@ records.
   acknowledgment ports). Port-register skew over 60 ps at 7 of 38
   interfaces (P157, 111.3 ps), all at `u_slice2` and `u_slice3`, which
   have no partition clock offset while `u_slice0` and `u_slice1` (-75 ps)
-  pass; an offset for them has to be weighed against the setup left at
-  their store inputs.
+  pass. With the same offset for all four (trial T159) every interface
+  passes (56.0 ps) and flat setup reads -42.1 ps, but flat hold at the
+  store inputs of `u_slice0` and `u_slice1` falls to -34.0 ps, since the
+  budgets' reference (the register nearest the block's mean arrival) moves
+  earlier; the offsets and the slice's store port clocking have to be
+  derived together (specification, Clocking).
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
