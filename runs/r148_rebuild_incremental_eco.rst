@@ -126,7 +126,11 @@ Causes, read on R149's final database:
   before its reference at SS and has 95 ps of input buffer, hold buffer and
   HB3xp67 port hold cell after the 680 ps input delay. The ECO's hold repair
   inserted 49 buffers in its first round and none in its second, on 34
-  endpoints (RSZ-0066); why was not read.
+  endpoints (RSZ-0066). In a scratch session on R149's final database with
+  the ECO's settings, ``repair_timing -hold`` again inserted none for 31
+  endpoints; with ``-allow_setup_violations`` it cleared hold with 31
+  buffers and left setup at -24.3 ps, so each of those buffers costs some
+  path more setup than it has (which paths was not read).
 * Slew: long nets that the repair has left: ``wire7824``, a BUFx16f at
   (54, 65) um, drives ``u_builder.closed_data[397]`` at (190, 90) um on
   44.5 fF; BUFx2 cells in the north strip (``place5307``, ``place5280``)

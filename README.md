@@ -401,8 +401,9 @@ records.
   miss is clocked 48 ps before its reference at SS. The store port
   registers spread 41.2 ps about their mean, within the slice's 44.4 ps, so
   the earliest lose setup and the latest hold. The ECO's hold repair added
-  49 buffers in its first round and none in its second (RSZ-0066), for a
-  reason not yet read. 13 slew pins at SS on routed nets that are longer
+  49 buffers in its first round and none in its second (RSZ-0066); allowed
+  to break setup, it clears hold with 31 buffers and leaves setup at
+  -24.3 ps. 13 slew pins at SS on routed nets that are longer
   than their placement estimate, which the ECO's electrical repair cannot
   see (it sizes on wire-load models on the extraction and reads none of them
   over on the estimate); they need a repair on the routed wire itself.
