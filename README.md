@@ -35,7 +35,7 @@ top on them (R153).
 - `psu_tracker` (R148, S152): **SIGNOFF PASS psu_tracker: 28 passed**, with
   slack at every corner (setup +5.0 ps at SS, hold +1.1 ps at FF), static
   drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck, as S127.
-- `psu_slice` (R149, S154, 20 minutes at `-j 5`): 25 checks pass, among them
+- `psu_slice` (R149, S154, 23 minutes at `-j 5`): 25 checks pass, among them
   port skew (41.2 ps at SS against 44.4 ps), clock slew (41.6 ps at TT),
   static drop (0.258% and 0.218%), DRC, LVS, routing, the benches and
   gate-level simulation, and every output budget. Setup misses by 0.9 ps at
