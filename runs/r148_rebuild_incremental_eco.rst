@@ -6,7 +6,7 @@ was built from committed files with an empty build folder: the tracker
 (R148, four threads) and the slice (R149, ten threads to the routing stage)
 side by side, then the top on their views (R153, eight threads). CI on a
 clean clone of a87f578 with an empty HOME passed 14 of 14 on the new
-machine (C150, about 15 minutes), and again on 211a37e (C160).
+machine (C150, about 15 minutes), and again on 211a37e (C160) and 3c00632 (C161).
 
 R148 and S152: the tracker
 --------------------------

@@ -1667,3 +1667,13 @@ record where the work tree held more.
      - 0
      - 
      - r148_rebuild_incremental_eco.rst
+   * - C161
+     - all
+     - CI on a clean clone of 3c00632 with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r148_rebuild_incremental_eco.rst

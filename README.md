@@ -219,7 +219,7 @@ records.
   (five threads), and flat timing and the port-register skew check ran on
   it (four threads each); a sign-off run on it was started and was not
   read. CI on clean clones with an empty HOME passed 14 of 14 on the new machine
-  (C150 on a87f578, C160 on 211a37e).
+  (C150 on a87f578, C160 on 211a37e, C161 on 3c00632).
   The later commit that takes the trial's option out of the ECO script
   changes no level's path, but it changes the ECO stages' keys, so the next
   `make` runs those stages again. `make signoff` was not run end to end.
