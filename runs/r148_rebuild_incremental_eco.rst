@@ -267,6 +267,10 @@ Flat hold is worse because the input budgets count from the register nearest
 the block's mean clock arrival (``at_mean_arrival``), which stood 11 ps
 earlier (``u_slice1``'s ``u_output.g_ring[2].entry_data[436]`` at 273.0 ps
 at FF, against 284.0 ps), while the store port registers of ``u_slice0``
-and ``u_slice1`` stayed where they were. The trial is not in the flow; a
-whole sign-off run on it (``-j 7``) was started and is not part of the
-figures above.
+and ``u_slice1`` stayed where they were. A whole sign-off run on it in the
+scratch checkout (``signoff run signoff/kohatu_psu.toml -j 7``, not
+recorded, with this pass's pending rows) read SIGNOFF FAIL, 25 passed,
+failed only on the top's slew row, which had no miss under it there: setup
++8.2 ps at SS (``st2_beat[633]`` into ``u_slice2``, the store inputs that
+the earlier clock takes from), hold +2.2 ps at FF, the slew limit met at
+every corner, DRC and LVS pass, 260.2 mW. The trial is not in the flow.
