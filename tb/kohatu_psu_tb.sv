@@ -169,6 +169,7 @@ module kohatu_psu_tb;
   typedef struct {
     int signal;
     longint due;
+    int port;
   } unacked_t;
 
   typedef struct {
@@ -181,6 +182,7 @@ module kohatu_psu_tb;
   int ack_delay_min;
   int ack_delay_max;
   int ack_combine_max;
+  bit ack_port_random;
   int zero_ack_percent;
   bit ack_enable [2];
   ack_t ack_inject [2][$];
@@ -268,14 +270,16 @@ module kohatu_psu_tb;
     model.reset();
   endfunction
 
-  function automatic bit ack_pick(output ack_t ack);
+  // a put bound to one port waits for that port
+  function automatic bit ack_pick(int port, output ack_t ack);
     int signal;
     int limit;
     int count;
     int index;
     signal = -1;
     foreach (unacked[index]) begin
-      if (unacked[index].due <= cycle && !ack_hold[unacked[index].signal]) begin
+      if (unacked[index].due <= cycle && !ack_hold[unacked[index].signal] &&
+          (unacked[index].port < 0 || unacked[index].port == port)) begin
         signal = unacked[index].signal;
         break;
       end
@@ -287,7 +291,8 @@ module kohatu_psu_tb;
     count = 0;
     index = 0;
     while (index < unacked.size() && count < limit) begin
-      if (unacked[index].signal == signal && unacked[index].due <= cycle) begin
+      if (unacked[index].signal == signal && unacked[index].due <= cycle &&
+          (unacked[index].port < 0 || unacked[index].port == port)) begin
         unacked.delete(index);
         count++;
       end else begin
@@ -401,7 +406,11 @@ module kohatu_psu_tb;
             if (cycle >= window_start && cycle < window_end) begin
               window_puts++;
             end
-            unacked.push_back('{signal: int'(tx_header[10:0]), due: cycle + random.range(ack_delay_min, ack_delay_max)});
+            unacked.push_back('{signal: int'(tx_header[10:0]), due: cycle + random.range(ack_delay_min, ack_delay_max),
+                                port: -1});
+            if (ack_port_random) begin
+              unacked[$].port = random.below(2);
+            end
             if (measure_latency && model.put_full) begin
               latency = int'(cycle - model.put_last_beat_cycle);
               store_samples++;
@@ -478,7 +487,7 @@ module kohatu_psu_tb;
           if (ack_inject[port].size() > 0) begin
             ack_current[port] = ack_inject[port].pop_front();
             ack_busy[port] = 1'b1;
-          end else if (ack_enable[port] && ack_pick(ack)) begin
+          end else if (ack_enable[port] && ack_pick(port, ack)) begin
             ack_current[port] = ack;
             ack_busy[port] = 1'b1;
           end else if (ack_enable[port] && random.chance(zero_ack_percent)) begin
@@ -954,6 +963,7 @@ module kohatu_psu_tb;
     ack_delay_min = 4;
     ack_delay_max = 20;
     ack_combine_max = 31;
+    ack_port_random = 1'b0;
     zero_ack_percent = 0;
   endtask
 
@@ -1602,6 +1612,50 @@ module kohatu_psu_tb;
     final_checks(1'b0);
   endtask
 
+  task automatic run_lone_slice_acks();
+    logic [11:0] pe;
+    logic [40:0] line;
+    idle_link();
+    set_pool(255);
+
+    // delays count from the edge that samples the transfer, so 0 is the next cycle
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    ack_delay_min = 0;
+    ack_delay_max = 3;
+    ack_combine_max = 1;
+    ack_port_random = 1'b1;
+    wait_core_ready();
+    pe = port_pe(2);
+    line = random_line();
+    feeding = 1'b1;
+
+    // one slice, a full line in order on a new address every cycle
+    fork
+      begin
+        while (feeding) begin
+          while (send_queue[2].size() < 8) begin
+            beat_t beat;
+            beat = header_beat(pe, line, 11'(random.below(SIGNALS)));
+            for (int lane = 0; lane < 16; lane++) begin
+              beat = with_lane(beat, lane, 4'(lane), random.word());
+            end
+            send(2, beat, 1'b0);
+            line++;
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    wait_cycles(200);
+    for (int window = 0; window < 2; window++) begin
+      count_window(1000, "lone_slice_acks_puts_per_1000_cycles", 1000);
+    end
+    feeding = 1'b0;
+    wait_drained(3000, "lone slice with acknowledgments");
+    final_checks(1'b0);
+  endtask
+
   task automatic run_held_arm();
     int port;
     logic [10:0] armed;
@@ -1966,6 +2020,7 @@ module kohatu_psu_tb;
     ack_delay_min = 4;
     ack_delay_max = 20;
     ack_combine_max = 31;
+    ack_port_random = 1'b0;
     zero_ack_percent = 0;
     for (int port = 0; port < 2; port++) begin
       ack_enable[port] = 1'b1;
@@ -2028,6 +2083,7 @@ module kohatu_psu_tb;
       "credits": run_credits();
       "credits_early": run_credits_early();
       "single_slice": run_single_slice();
+      "lone_slice_acks": run_lone_slice_acks();
       "held_arm": run_held_arm();
       "registers": run_registers();
       "random": run_random();
