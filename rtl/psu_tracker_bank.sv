@@ -61,11 +61,31 @@ module psu_tracker_bank (
   logic        head_half;
   logic [1:0]  head_port;
   logic [1:0]  head_need;
+  logic        second_valid;
+  logic [6:0]  second_row;
+  logic [8:0]  second_delta [2];
+  logic [1:0]  second_op;
+  logic        second_half;
+  logic [1:0]  second_port;
+  logic [1:0]  second_need;
   logic        stolen;
+  logic        head_waits;
+  logic        pass;
   logic        pop_ready;
   logic        pop;
+  logic        pop_head;
+  logic        pop_second;
   logic        pop_queue;
+  logic        drop_second;
   logic        a_insert;
+  logic        b_insert;
+
+  // group sent to the read
+  logic [6:0]  pop_row;
+  logic [8:0]  pop_delta [2];
+  logic [1:0]  pop_op;
+  logic        pop_half;
+  logic [1:0]  pop_port;
 
   // new groups
   logic        new_valid [2];
@@ -175,15 +195,65 @@ module psu_tracker_bank (
 
   assign head_need = head_from_queue ? queue_need[0] : new_need[0];
 
+  // the next group in age order, from the queue or from the combining buffer
+  always_comb begin
+    if (queue_valid[1]) begin
+      second_valid = 1'b1;
+      second_row = queue_row[1];
+      second_delta = queue_delta[1];
+      second_op = queue_op[1];
+      second_half = queue_half[1];
+      second_port = queue_port[1];
+      second_need = queue_need[1];
+    end else begin
+      second_valid = head_from_queue ? new_valid[0] : new_valid[1];
+      second_row = head_from_queue ? new_row[0] : new_row[1];
+      second_half = head_from_queue ? new_half[0] : new_half[1];
+      second_delta[0] = second_half ? 9'd0 : head_from_queue ? new_delta[0] : new_delta[1];
+      second_delta[1] = second_half ? (head_from_queue ? new_delta[0] : new_delta[1]) : 9'd0;
+      second_op = head_from_queue ? new_op[0] : new_op[1];
+      second_port = arm_port;
+      second_need = head_from_queue ? new_need[0] : new_need[1];
+    end
+  end
+
   // a map read or a map steal takes the read port, and so leaves no count
   // write in this bank two cycles later for a map write. A head that can
   // fire pops only with tokens that the arbiter granted in the cycle before,
   // for the head it would have now.
   assign stolen = map_read || map_steal;
-  assign pop_ready = head_valid && !stolen && (head_need == 2'b00 || grant);
+  assign head_waits = head_need != 2'b00 && !grant;
+  assign pop_head = head_valid && !stolen && !head_waits && !sweep;
+
+  // while the head waits for tokens, the group behind it is read instead if
+  // it needs none, is a plain count update and names another signal, so
+  // that an acknowledgment waiting for its token holds up no increment
+  assign pass = head_valid && head_waits && second_valid && second_need == 2'b00 && second_op == 2'b00
+                && !(second_row == head_row && second_half == head_half);
+  assign pop_ready = head_valid && !stolen && (!head_waits || pass);
   assign pop = pop_ready && !sweep;
-  assign pop_queue = pop && head_from_queue;
-  assign a_insert = new_valid[0] && !(pop && !head_from_queue);
+  assign pop_second = pop && head_waits;
+  assign pop_queue = pop_head && head_from_queue;
+  assign drop_second = pop_second && queue_valid[1];
+  assign a_insert = new_valid[0] && !(pop_head && !head_from_queue)
+                    && !(pop_second && head_from_queue && !queue_valid[1]);
+  assign b_insert = new_valid[1] && !(pop_second && !head_from_queue);
+
+  always_comb begin
+    if (head_waits) begin
+      pop_row = second_row;
+      pop_delta = second_delta;
+      pop_op = second_op;
+      pop_half = second_half;
+      pop_port = second_port;
+    end else begin
+      pop_row = head_row;
+      pop_delta = head_delta;
+      pop_op = head_op;
+      pop_half = head_half;
+      pop_port = head_port;
+    end
+  end
 
   // head of the next cycle, and the tokens that it asks for
   always_comb begin
@@ -194,7 +264,7 @@ module psu_tracker_bank (
       next_valid = 1'b1;
       next_need = pop_queue ? queue_need[1] : queue_need[0];
     end else begin
-      next_valid = a_insert || (pop && !head_from_queue && new_valid[1]);
+      next_valid = a_insert || (pop_head && !head_from_queue && new_valid[1]);
       next_need = a_insert ? new_need[0] : new_need[1];
     end
     need = next_valid && !steal_next && !sweep ? next_need : 2'b00;
@@ -219,7 +289,7 @@ module psu_tracker_bank (
         shift_port[i] = queue_port[i + 1];
         shift_need[i] = queue_need[i + 1];
       end else begin
-        shift_valid[i] = queue_valid[i] && !pop_queue;
+        shift_valid[i] = queue_valid[i] && !pop_queue && !(drop_second && i == 1);
         shift_row[i] = queue_row[i];
         shift_delta[i] = queue_delta[i];
         shift_op[i] = queue_op[i];
@@ -228,7 +298,7 @@ module psu_tracker_bank (
         shift_need[i] = queue_need[i];
       end
     end
-    shift_count = count - {1'b0, pop_queue};
+    shift_count = count - {1'b0, pop_queue} - {1'b0, drop_second};
   end
 
   always_ff @(posedge clk) begin
@@ -240,7 +310,7 @@ module psu_tracker_bank (
       queue_port[i] <= shift_port[i];
       queue_need[i] <= shift_need[i];
       for (int n = 0; n < 2; n++) begin
-        if ((n == 0 ? a_insert : new_valid[1])
+        if ((n == 0 ? a_insert : b_insert)
             && shift_count + (n == 1 ? {1'b0, a_insert} : 2'd0) == 2'(i)) begin
           queue_row[i] <= new_row[n];
           queue_delta[i][0] <= new_half[n] ? 9'd0 : new_delta[n];
@@ -263,7 +333,7 @@ module psu_tracker_bank (
       for (int i = 0; i < DEPTH; i++) begin
         queue_valid[i] <= shift_valid[i]
                           || (a_insert && shift_count == 2'(i))
-                          || (new_valid[1] && shift_count + {1'b0, a_insert} == 2'(i));
+                          || (b_insert && shift_count + {1'b0, a_insert} == 2'(i));
       end
     end
   end
@@ -272,7 +342,7 @@ module psu_tracker_bank (
   psu_rf_128x64 u_bank (
     .clk   (clk),
     .ren   (pop || map_read),
-    .raddr (map_read ? {2'b00, map_read_row} : head_row),
+    .raddr (map_read ? {2'b00, map_read_row} : pop_row),
     .rdata (macro_data),
     .wen   (execute_valid || map_write),
     .waddr (write_address),
@@ -291,11 +361,11 @@ module psu_tracker_bank (
   end
 
   always_ff @(posedge clk) begin
-    read_row <= sweep ? sweep_row : head_row;
-    read_delta <= head_delta;
-    read_op <= sweep ? OP_CLEAR : head_op;
-    read_half <= head_half;
-    read_port <= head_port;
+    read_row <= sweep ? sweep_row : pop_row;
+    read_delta <= pop_delta;
+    read_op <= sweep ? OP_CLEAR : pop_op;
+    read_half <= pop_half;
+    read_port <= pop_port;
     read_token <= token;
   end
 

@@ -44,6 +44,9 @@ module psu_tracker_combine (
   logic [1:0]         op [SOURCES];
   logic [SOURCES-1:0] high;
   logic [1:0]         rank [SOURCES];
+  logic [SOURCES-1:0] first;
+  logic [7:0]         increment_present;
+  logic [7:0]         other_present;
   logic [SOURCES-1:0] leader_accept;
   logic [SOURCES-1:0] conflict;
   logic [SOURCES-1:0] staged;
@@ -132,19 +135,43 @@ module psu_tracker_combine (
     end
   end
 
-  // rank among the groups of one bank, sources turned away last cycle
-  // first, then by source index
+  // rank among the groups of one bank, increments ahead of the others and,
+  // within each kind, sources turned away last cycle first, then by source
+  // index. The others enter only where the bank has room for two groups, and
+  // take one of them, so the room left by a head that waits for tokens is
+  // kept for the increments, which a slice sends in every cycle.
   always_comb begin
+    increment_present = '0;
+    other_present = '0;
     for (int s = 0; s < SOURCES; s++) begin
+      if (leader[s] && is_increment[s]) begin
+        increment_present[id[s][2:0]] = 1'b1;
+      end
+      if (leader[s] && !is_increment[s]) begin
+        other_present[id[s][2:0]] = 1'b1;
+      end
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      logic [1:0] bank_room;
+      logic       other_in;
+
       rank[s] = 2'd0;
       for (int t = 0; t < SOURCES; t++) begin
-        if (t != s && leader[t] && id[t][2:0] == id[s][2:0]
+        if (t != s && leader[t] && id[t][2:0] == id[s][2:0] && is_increment[t] == is_increment[s]
             && ((high[t] && !high[s]) || (high[t] == high[s] && t < s))
             && rank[s] != 2'd2) begin
           rank[s] = rank[s] + 2'd1;
         end
       end
-      leader_accept[s] = leader[s] && rank[s] < room[2*id[s][2:0] +: 2];
+      bank_room = room[2*id[s][2:0] +: 2];
+      other_in = bank_room == 2'd2 && other_present[id[s][2:0]];
+      if (is_increment[s]) begin
+        leader_accept[s] = leader[s] && {1'b0, rank[s]} + {2'b00, other_in} < {1'b0, bank_room};
+        first[s] = rank[s] == 2'd0;
+      end else begin
+        leader_accept[s] = leader[s] && rank[s] == 2'd0 && bank_room == 2'd2;
+        first[s] = !increment_present[id[s][2:0]];
+      end
     end
     for (int s = 0; s < SOURCES; s++) begin
       accept[s] = 1'b0;
@@ -183,7 +210,7 @@ module psu_tracker_combine (
     for (int b = 0; b < 8; b++) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (leader_accept[s] && id[s][2:0] == 3'(b)) begin
-          if (rank[s] == 2'd0) begin
+          if (first[s]) begin
             next_a_valid[b] = 1'b1;
             next_a_need[2*b +: 2] = next_a_need[2*b +: 2] | group_need[s];
           end else begin
@@ -216,7 +243,7 @@ module psu_tracker_combine (
     staged_port <= arm_port;
     for (int s = 0; s < SOURCES; s++) begin
       staged_bank[s] <= id[s][2:0];
-      staged_first[s] <= rank[s] == 2'd0;
+      staged_first[s] <= first[s];
       staged_group[s] <= group[s];
     end
   end
