@@ -92,6 +92,10 @@ bad_inputs_fail() {
   refuses port_skew "port skew FAIL: " \
     env FLAT_SDC=tests/cases/skew_clock.sdc FLAT_TOP_MODULE=skew_top scripts/check_port_skew.sh \
     $logs/skew_bad tests/cases/skew_top_late.v tests/cases/skew_slice.v tests/cases/skew_tracker.v || status=1
+  # din has no input delay in the case's constraints, so launch_reg misses hold at FF
+  refuses flat_timing "FAIL flat timing: 2 of 4 runs have failing endpoints" \
+    env FLAT_SDC=tests/cases/skew_clock.sdc FLAT_TOP_MODULE=skew_top NUM_THREADS=1 scripts/flat_timing.sh \
+    $logs/flat_bad tests/cases/skew_top.v tests/cases/skew_slice.v tests/cases/skew_tracker.v || status=1
   local cases=$logs/abut_cases
   mkdir -p $cases
   for case in abut_part abut_part_nand abut_top abut_top_shifted; do

@@ -31,7 +31,8 @@ for mode in func shift; do
   done
 done
 
-# sta can stop on an error and still exit 0, so every run must leave its summary line
+# sta can stop on an error and still exit 0, so every run must leave its summary line,
+# and any failing endpoint fails the check
 status=0
 missed=0
 ideal=0
@@ -62,9 +63,10 @@ if [ $ideal -eq 1 ]; then
   echo "ideal clocks: no clock tree is timed, and skew between the levels is left out"
 fi
 if [ $status -ne 0 ]; then
-  echo "flat timing: a run left no summary"
+  echo "FAIL flat timing: a run left no summary"
 elif [ $missed -gt 0 ]; then
-  echo "flat timing: complete, $missed of 4 runs have failing endpoints"
+  echo "FAIL flat timing: $missed of 4 runs have failing endpoints"
+  status=1
 else
   echo "flat timing: complete, every run met"
 fi
