@@ -492,15 +492,8 @@ if {[dict exists $targets placed_orientations]} {
 if {[dict exists $targets channel_max_um]} {
   set limit [expr {round([dict get $targets channel_max_um] * $dbu)}]
   set wide {}
-  set region {}
-  if {[dict exists $targets top_region_sides]} {
-    set region [dict get $targets top_region_sides]
-  }
   foreach inst $macro_insts rect $macro_boxes {
     foreach side {east north} {
-      if {[lsearch -exact $region "[$inst getName] $side"] >= 0} {
-        continue
-      }
       set room [gap $rect $side $macro_boxes $core]
       set facing [gap $rect $side $macro_boxes [grow $core [expr {100000 * $dbu}]]]
       if {$facing == $room && $room > $limit} {
