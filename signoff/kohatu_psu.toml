@@ -54,9 +54,14 @@ reason = "the raw core reset is asynchronous and enters only the two-stage psu_r
 # fixed header fields, constants inside the partitions
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.out_header", "u_tracker.sig_header"]
+from = [
+  "u_slice*.out_header[71]", "u_slice*.out_header[70]", "u_slice*.out_header[16]", "u_slice*.out_header[15]",
+  "u_slice*.out_header[14]", "u_slice*.out_header[13]", "u_slice*.out_header[12]", "u_slice*.out_header[11]",
+  "u_tracker.sig_header[71]", "u_tracker.sig_header[70]", "u_tracker.sig_header[13]", "u_tracker.sig_header[12]",
+  "u_tracker.sig_header[11]", "u_tracker.sig_header[10]", "u_tracker.sig_header[9]", "u_tracker.sig_header[8]",
+  "u_tracker.sig_header[7]", "u_tracker.sig_header[6]", "u_tracker.sig_header[5]", "u_tracker.sig_header[4]"]
 to = ["u_egress.tx_header"]
-reason = "the fixed fields of the put and signal-write headers (kind, the alignment bits of the byte address, the signal write's tag) are constants inside the partitions, so their timing views give those output pins no arc and no clock; the egress captures a constant"
+reason = "the fixed fields of the put header (kind and the six alignment bits of the byte address) and of the signal-write header (kind, the three alignment bits and the seven zero bits of the tag) are constants inside the partitions, so their timing views give those output pins no arc and no clock; the egress captures a constant"
 
 # register block to core
 [[crossing]]
