@@ -132,8 +132,9 @@ inputs keep their hold (``flow/kohatu_psu/closure.tcl``); the specification
 Resets
 ------
 
-``rst_n`` (core, active low) may be asserted and released at any time; it
-passes a two-stage synchronizer and one reset station for each partition,
+``rst_n`` (core, active low) may be asserted and released at any time, and
+``rst_n`` must be held low for at least five ``clk`` cycles. It passes a
+two-stage synchronizer and one reset station for each partition,
 and the core enters and leaves reset at most five ``clk`` edges after
 ``rst_n`` changes. After the release the tracker clears its counts in 128
 cycles; ``ack0_ready`` rises 131 edges after the release and the store

@@ -31,7 +31,8 @@ Top-level ports
      - in
      - 1
      - ``clk``
-     - core reset, active low, may be asserted and released at any time
+     - core reset, active low, must be held low for at least five ``clk``
+       cycles
    * - ``hclk``
      - in
      - 1
@@ -46,7 +47,8 @@ Top-level ports
      - in
      - 1
      - ``clk``
-     - store port i holds a beat
+     - store port i holds a beat. ``stI_valid`` may fall, and the beat change,
+       before the beat is accepted.
    * - ``st0_ready`` .. ``st3_ready``
      - out
      - 1
@@ -315,8 +317,8 @@ Cases where requests meet
        is kept in ``UNDERFLOW_ID`` if the flag was clear. An armed signal
        whose count this leaves at zero is written.
    * - Underflows of several signals found in the same cycle
-     - The signal ID with the lowest bits [2:0], then the lowest bit [3], is
-       kept.
+     - In different banks, the signal ID with the lowest bits [2:0] is kept.
+       A bank finds one underflow per cycle, and the first found is kept.
    * - A new underflow in the cycle in which a clear reaches the core
      - The flag stays set and ``UNDERFLOW_ID`` takes the new signal ID.
    * - Link credits at zero
@@ -353,9 +355,10 @@ same cycle as the tracker's ``sts_ready``.
 Reset
 -----
 
-``rst_n`` resets the core, which is the slices, the tracker and the egress. It
-passes the two-stage ``psu_reset_sync``, a reset station for each partition at
-the top and, in each slice, one more register. Counting the edges at which
+``rst_n`` resets the core, which is the slices, the tracker and the egress.
+``rst_n`` must be held low for at least five ``clk`` cycles. It passes the
+two-stage ``psu_reset_sync``, a reset station for each partition at the top
+and, in each slice, one more register. Counting the edges at which
 ``rst_n`` is sampled low (or high, for the release) from 1, the tracker, the
 egress, the core side of the register crossings and the slices' ``in_ready``
 registers act on the reset at edge 4, and the rest of each slice at edge 5.
@@ -421,6 +424,7 @@ write to ``IDLE_CYCLES`` while an earlier copy to the core is in flight is
 held with ``hreadyout`` low until that copy is done. Only 32-bit transfers
 (``hsize`` 2) write a register, and narrower writes are ignored. A read of any
 size returns the whole word. Unmapped addresses read 0 and ignore writes.
+Bits outside the fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +486,13 @@ size returns the whole word. Unmapped addresses read 0 and ignore writes.
 ``CORE_READY``, ``UNDERFLOW`` and ``BUSY`` each pass a register in the core
 and a two-stage synchronizer, so they lag the core by up to two ``clk``
 cycles and three ``hclk`` cycles. ``UNDERFLOW_ID`` is captured one ``hclk``
-cycle after ``UNDERFLOW`` first reads 1, and a read in that cycle returns 0.
+cycle after ``UNDERFLOW`` first reads 1. A read in the ``hclk`` cycle in which
+``UNDERFLOW`` first reads 1 returns 0, and later reads return the ID.
 A cleared ``UNDERFLOW`` reads 1 until the clear has reached the core and the
 result has come back. The clear crosses as a four-phase handshake, because a
 toggle cleared by ``hresetn`` alone would look like a new clear to the core.
+A ``CLEAR`` written while an earlier clear is in progress is carried out after
+it.
 
 Latency
 -------
@@ -659,7 +666,8 @@ acknowledgment of the same put is always applied after it. When the tracker
 can take an increment at once, its ``upd_taken`` pulse comes two cycles after
 the cycle in which ``upd_valid`` carried it. The slice's output buffer is
 sized for that delay, and a later pulse is legal but lowers that slice's put
-rate. An arm is taken only when the tracker has accepted it, and its four
+rate. The tracker keeps room for increments ahead of acknowledgments, so a
+lone slice keeps one put per cycle while the link acknowledges its puts. An arm is taken only when the tracker has accepted it, and its four
 pulses then come in four consecutive cycles, so nothing behind an arm that
 waits is taken.
 

@@ -86,8 +86,9 @@ The crossbar width is a parameter of ``psu_slice``.
      - Below 16 a beat takes two passes in the crossbar, the slice accepts one
        beat every two cycles, and the store path is longer.
 
-At 8 lanes the store latency is 12 cycles and four busy slices give 500 puts
-per 1,000 cycles, half the egress target (top bench, runs ``latency`` and
+At 8 lanes the slice alone registers ``out_valid`` 9 cycles after acceptance,
+with the taken pulse two cycles after ``upd_valid``, the store latency at the
+top is 12 cycles, and four busy slices give 500 puts per 1,000 cycles, half the egress target (top bench, runs ``latency`` and
 ``workload``, with the slice built at 8 lanes).
 
 Staging queue and output buffer
@@ -134,7 +135,8 @@ A put that waits holds the line builder, and the slice lowers ``in_ready``.
 Reads take priority until the queue and its reads in flight are empty, so puts
 leave in the order in which they closed. The read-first rule also matters for
 rate. After a stall, a lone busy slice drains its queue at one read per cycle
-while its input waits, and then returns to one put per cycle on the bypass.
+while its input waits, and then, after one cycle without a put, returns to
+one put per cycle on the bypass.
 If closed puts kept entering the queue instead, every put would need both a
 write and a read of a single-port memory, and the slice would stay at half
 rate.
@@ -160,7 +162,7 @@ Each slice has an update port to the tracker, 40 wires along the middle
 channel, with no station on the way. Its beats and credits are given in the
 Kohatu-PSU interface (section Update port). Increments and arm markers wait
 in an event queue of eight entries, and an arm is sent from the arm register
-as four beats in consecutive cycles. An increment that finds the queue empty
+as four beats in order, each when a credit is in hand. An increment that finds the queue empty
 and a credit in hand is loaded into the ``upd_valid`` register at edge 4,
 together with the closed put.
 
@@ -251,8 +253,15 @@ group. The disarm goes, and the arm waits a cycle and then sees the disarm.
 
 An increment is taken when its group is accepted, and its taken pulse is
 registered at that edge. A bank accepts at most two groups a cycle (entries A
-and B) as its queue room allows, sources turned away in the last cycle first,
-then by source index. A source that is not accepted waits. An update port
+and B) as its queue room allows. Groups led by an increment rank first, then
+the others, and within each kind the sources turned away in the last cycle
+come first, then the lower source index. A group of the other kind
+(acknowledgments, an arm or the disarm) enters only where the bank has room
+for two groups, and then takes one of them, so a bank whose head waits for a
+fire token still has room for an increment. A source that is not accepted
+waits. A slice sends its beats in consecutive cycles and its port takes one
+per cycle, so an increment turned away would delay every later beat of that
+port for as long as the slice keeps sending, and the slice would lose rate. An update port
 keeps the beat at the head of its buffer, and an acknowledgment stays in its
 port's three-entry buffer, whose registered ``ack_ready`` falls when it is
 full.
@@ -264,9 +273,11 @@ the entry. Only the updates of one signal in one cycle are combined, which
 the Kohatu-PSU interface allows.
 
 Each bank has a queue of two entries and its pipeline beside it. When the
-queue is empty, entry A goes straight to the read. The room offered to the
+queue is empty, entry A goes straight to the read. While the head waits for a
+fire token, the group behind it is read instead if it needs no token, is a
+plain count update and names another signal. The room offered to the
 combining stage counts this cycle's entries A and B as entering the queue and
-the head as leaving whenever it pops.
+a group as leaving whenever one is read.
 
 ========== =================================================================
 Stage      Action
@@ -912,8 +923,8 @@ Slice floorplan
 ~~~~~~~~~~~~~~~
 
 The three staging SRAMs stand in a row along the master north edge, mirrored
-in alternation (R0, MY, R0). The first two stand back to back, and every pin
-edge faces an open logic channel of about 15 um. Gaps too narrow for a pin
+in alternation (MY, R0, MY). The first two face each other across the pin
+channel and the last two stand back to back, and every pin edge faces an open logic channel of about 15 um. Gaps too narrow for a pin
 channel are blocked. The feedthrough band runs along the master south side.
 It holds no macro and no logic other than the feedthrough's repeaters, because
 the SRAMs block M1 to M4 and the feedthrough cannot share the slice's own
@@ -1256,7 +1267,10 @@ partition's own.
    * - ``rst_n``
      - 250 ps
      -
-     - from the slice's reset station in the middle channel
+     - from the slice's reset station, which stands with the others in the top
+       region above the tracker, about 370 um from the pins of ``u_slice0``
+       and ``u_slice1``. The 250 ps covers the station's clock-to-output delay
+       and the buffered wire to the pin.
    * - ``scan_in``, ``scan_out``
      - 500 ps
      - 500 ps

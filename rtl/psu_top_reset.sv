@@ -14,7 +14,7 @@ module psu_top_reset (
     .rst_n_out (synced_rst_n)
   );
 
-  // one station per partition, placed at its reset pin; keep stops synthesis from merging the copies
+  // one station per partition, all in the top region; keep stops synthesis from merging the copies
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice_station
     (* keep *)
     always_ff @(posedge clk) begin
