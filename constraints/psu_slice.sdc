@@ -20,9 +20,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the staging SRAMs have a typical view only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# the staging SRAMs have a typical view only, so their delays and setup checks
+# take the widest spread of the kit's BUFx2 (LVT) between the corners: SS/TT
+# up to 1.52 and FF/TT down to 0.70
+set_timing_derate -early -cell_delay 0.70 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.52 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_check 1.52 [get_lib_cells */fakeram7_64x256]
 
 # scan_en is held low in func and high in shift, so each mode times one
 # setting of every scan multiplexer and clock gate test input

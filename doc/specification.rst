@@ -539,7 +539,13 @@ supplies that count.
 All pins sit on M4 along one edge (west in R0). The Liberty views give 218 ps
 from clock to read data and 50 ps of setup and of hold at each input. They
 exist at one typical condition only (0.7 V, 25 C), so the same view serves
-all corners with 10% derates, and any slack at an SRAM pin is an estimate.
+all corners, derated by the widest spread of the kit's BUFx2 (LVT) between
+its corners. Over that cell's delay table SS is 1.20 to 1.52 times slower
+than TT and FF 0.70 to 0.83 times as slow, so the SRAMs' delays are taken
+at 0.70 (early) and 1.52 (late) of their typical values in every corner,
+which gives a read of 331 ps at SS and 153 ps at FF, and their setup checks at
+1.52 (76 ps). Their hold checks keep the typical 50 ps, above the 35 to 42 ps
+that the FF ratio gives. Any slack at an SRAM pin is an estimate.
 The 50 ps of hold needs up to about five buffers on each input, which the
 sizes below count.
 
