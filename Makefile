@@ -190,6 +190,9 @@ signoff: all
 	  >build/checks/top_ir.txt 2>&1 || status=1; \
 	cat build/checks/top_ir.txt; \
 	IR_TOP_PINS=build/checks/top_ir.txt scripts/check_implementation.sh || status=1; \
+	for level in $(LEVELS); do \
+	  scripts/check_floorplan.sh $$level build/$$level/6_final.odb || status=1; \
+	done; \
 	scripts/flat_timing.sh build/checks/flat $(FINAL_NETLISTS) $(FINAL_SPEF) || status=1; \
 	scripts/check_port_skew.sh build/checks/port_skew $(FINAL_NETLISTS) $(FINAL_SPEF) || status=1; \
 	scripts/check_abutted_ports.sh $(TOP_FIRST:%=build/%/6_final.odb) || status=1; \
