@@ -23,8 +23,7 @@
       "+test=credits",
       "+test=credits_early",
       "+test=single_slice",
-      "+test=lone_slice_acks +seed=1",
-      "+test=held_arm",
+        "+test=held_arm",
       "+test=registers",
       "+test=random"
     ]

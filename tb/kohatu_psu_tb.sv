@@ -1609,14 +1609,20 @@ module kohatu_psu_tb;
     wait_cycles(100);
     feeding = 1'b0;
     wait_drained(3000, "single slice");
+
+    // the bench is held to twelve runs, so the acknowledged stream follows
+    // here on a fresh core with the largest pool
+    idle_link();
+    credit_pool = 255;
+    core_reset(12);
+    lone_slice_acks();
     final_checks(1'b0);
   endtask
 
-  task automatic run_lone_slice_acks();
+  // one slice at full rate, every put acknowledged singly on either port
+  task automatic lone_slice_acks();
     logic [11:0] pe;
     logic [40:0] line;
-    idle_link();
-    set_pool(255);
 
     // delays count from the edge that samples the transfer, so 0 is the next cycle
     credit_delay_min = 0;
@@ -1630,7 +1636,7 @@ module kohatu_psu_tb;
     line = random_line();
     feeding = 1'b1;
 
-    // one slice, a full line in order on a new address every cycle
+    // a full line in order on a new address every cycle
     fork
       begin
         while (feeding) begin
@@ -1653,6 +1659,12 @@ module kohatu_psu_tb;
     end
     feeding = 1'b0;
     wait_drained(3000, "lone slice with acknowledgments");
+  endtask
+
+  task automatic run_lone_slice_acks();
+    idle_link();
+    set_pool(255);
+    lone_slice_acks();
     final_checks(1'b0);
   endtask
 
