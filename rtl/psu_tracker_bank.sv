@@ -38,7 +38,7 @@ module psu_tracker_bank (
   output logic [1:0]  answer_port
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 3;
 
   localparam logic [1:0] OP_ARM = 2'b01;
   localparam logic [1:0] OP_DISARM = 2'b10;
@@ -52,6 +52,7 @@ module psu_tracker_bank (
   logic        queue_half [DEPTH];
   logic [1:0]  queue_port [DEPTH];
   logic [1:0]  queue_need [DEPTH];
+  logic        queue_other;
 
   logic        head_from_queue;
   logic        head_valid;
@@ -61,13 +62,6 @@ module psu_tracker_bank (
   logic        head_half;
   logic [1:0]  head_port;
   logic [1:0]  head_need;
-  logic        second_valid;
-  logic [6:0]  second_row;
-  logic [8:0]  second_delta [2];
-  logic [1:0]  second_op;
-  logic        second_half;
-  logic [1:0]  second_port;
-  logic [1:0]  second_need;
   logic        stolen;
   logic        head_waits;
   logic        pass;
@@ -79,6 +73,8 @@ module psu_tracker_bank (
   logic        drop_second;
   logic        a_insert;
   logic        b_insert;
+  logic [6:0]  next_row [DEPTH];
+  logic        next_half [DEPTH];
 
   // group sent to the read
   logic [6:0]  pop_row;
@@ -195,28 +191,6 @@ module psu_tracker_bank (
 
   assign head_need = head_from_queue ? queue_need[0] : new_need[0];
 
-  // the next group in age order, from the queue or from the combining buffer
-  always_comb begin
-    if (queue_valid[1]) begin
-      second_valid = 1'b1;
-      second_row = queue_row[1];
-      second_delta = queue_delta[1];
-      second_op = queue_op[1];
-      second_half = queue_half[1];
-      second_port = queue_port[1];
-      second_need = queue_need[1];
-    end else begin
-      second_valid = head_from_queue ? new_valid[0] : new_valid[1];
-      second_row = head_from_queue ? new_row[0] : new_row[1];
-      second_half = head_from_queue ? new_half[0] : new_half[1];
-      second_delta[0] = second_half ? 9'd0 : head_from_queue ? new_delta[0] : new_delta[1];
-      second_delta[1] = second_half ? (head_from_queue ? new_delta[0] : new_delta[1]) : 9'd0;
-      second_op = head_from_queue ? new_op[0] : new_op[1];
-      second_port = arm_port;
-      second_need = head_from_queue ? new_need[0] : new_need[1];
-    end
-  end
-
   // a map read or a map steal takes the read port, and so leaves no count
   // write in this bank two cycles later for a map write. A head that can
   // fire pops only with tokens that the arbiter granted in the cycle before,
@@ -225,27 +199,28 @@ module psu_tracker_bank (
   assign head_waits = head_need != 2'b00 && !grant;
   assign pop_head = head_valid && !stolen && !head_waits && !sweep;
 
-  // while the head waits for tokens, the group behind it is read instead if
+  // while the head waits for tokens, the entry behind it is read instead if
   // it needs none, is a plain count update and names another signal, so
-  // that an acknowledgment waiting for its token holds up no increment
-  assign pass = head_valid && head_waits && second_valid && second_need == 2'b00 && second_op == 2'b00
-                && !(second_row == head_row && second_half == head_half);
+  // that an acknowledgment waiting for its token holds up no increment. The
+  // signal test is registered with the queue, to keep the group fields off
+  // the room.
+  assign pass = head_from_queue && head_waits && queue_valid[1] && queue_need[1] == 2'b00
+                && queue_op[1] == 2'b00 && queue_other;
   assign pop_ready = head_valid && !stolen && (!head_waits || pass);
   assign pop = pop_ready && !sweep;
   assign pop_second = pop && head_waits;
   assign pop_queue = pop_head && head_from_queue;
-  assign drop_second = pop_second && queue_valid[1];
-  assign a_insert = new_valid[0] && !(pop_head && !head_from_queue)
-                    && !(pop_second && head_from_queue && !queue_valid[1]);
-  assign b_insert = new_valid[1] && !(pop_second && !head_from_queue);
+  assign drop_second = pop_second;
+  assign a_insert = new_valid[0] && !(pop_head && !head_from_queue);
+  assign b_insert = new_valid[1];
 
   always_comb begin
     if (head_waits) begin
-      pop_row = second_row;
-      pop_delta = second_delta;
-      pop_op = second_op;
-      pop_half = second_half;
-      pop_port = second_port;
+      pop_row = queue_row[1];
+      pop_delta = queue_delta[1];
+      pop_op = queue_op[1];
+      pop_half = queue_half[1];
+      pop_port = queue_port[1];
     end else begin
       pop_row = head_row;
       pop_delta = head_delta;
@@ -270,17 +245,21 @@ module psu_tracker_bank (
     need = next_valid && !steal_next && !sweep ? next_need : 2'b00;
   end
 
-  // room for at most two new groups in the next cycle, counting the groups
-  // of this cycle as entering the queue. The sweep is left out, which keeps
-  // its wide fanout off the combining stage, because no group can reach a
-  // bank before the sweep has ended.
+  // free entries in the next cycle, counting the groups of this cycle as
+  // entering the queue, where 3 tells the combining stage that the bank is
+  // empty. The sweep is left out, which keeps its wide fanout off the
+  // combining stage, because no group can reach a bank before the sweep has
+  // ended.
   assign free = 3'(DEPTH) - {1'b0, count} - {2'b00, new_valid[0]} - {2'b00, new_valid[1]} + {2'b00, pop_ready};
-  assign room = free[2] ? 2'd0 : free[1] ? 2'd2 : free[1:0];
+  assign room = free[2] ? 2'd0 : free[1:0];
 
-  // queue after the pop
+  // queue after the pop, which removes the head or the entry behind it
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (pop_queue && i < DEPTH - 1) begin
+      logic removed;
+
+      removed = pop_queue || (drop_second && i >= 1);
+      if (removed && i < DEPTH - 1) begin
         shift_valid[i] = queue_valid[i + 1];
         shift_row[i] = queue_row[i + 1];
         shift_delta[i] = queue_delta[i + 1];
@@ -289,7 +268,7 @@ module psu_tracker_bank (
         shift_port[i] = queue_port[i + 1];
         shift_need[i] = queue_need[i + 1];
       end else begin
-        shift_valid[i] = queue_valid[i] && !pop_queue && !(drop_second && i == 1);
+        shift_valid[i] = queue_valid[i] && !removed;
         shift_row[i] = queue_row[i];
         shift_delta[i] = queue_delta[i];
         shift_op[i] = queue_op[i];
@@ -299,6 +278,26 @@ module psu_tracker_bank (
       end
     end
     shift_count = count - {1'b0, pop_queue} - {1'b0, drop_second};
+  end
+
+  // signal of the first two entries after this edge
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_row[i] = shift_row[i];
+      next_half[i] = shift_half[i];
+      if (a_insert && shift_count == 2'(i)) begin
+        next_row[i] = new_row[0];
+        next_half[i] = new_half[0];
+      end
+      if (b_insert && shift_count + {1'b0, a_insert} == 2'(i)) begin
+        next_row[i] = new_row[1];
+        next_half[i] = new_half[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_other <= !(next_row[1] == next_row[0] && next_half[1] == next_half[0]);
   end
 
   always_ff @(posedge clk) begin

@@ -137,9 +137,10 @@ module psu_tracker_combine (
 
   // rank among the groups of one bank, increments ahead of the others and,
   // within each kind, sources turned away last cycle first, then by source
-  // index. The others enter only where the bank has room for two groups, and
-  // take one of them, so the room left by a head that waits for tokens is
-  // kept for the increments, which a slice sends in every cycle.
+  // index. A bank takes at most two groups, and room 3 means that it is
+  // empty. The others enter only an empty bank, and take one of the two, so
+  // the room left by a head that waits for tokens is kept for the
+  // increments, which a slice sends in every cycle.
   always_comb begin
     increment_present = '0;
     other_present = '0;
@@ -153,6 +154,7 @@ module psu_tracker_combine (
     end
     for (int s = 0; s < SOURCES; s++) begin
       logic [1:0] bank_room;
+      logic [1:0] limit;
       logic       other_in;
 
       rank[s] = 2'd0;
@@ -164,12 +166,13 @@ module psu_tracker_combine (
         end
       end
       bank_room = room[2*id[s][2:0] +: 2];
-      other_in = bank_room == 2'd2 && other_present[id[s][2:0]];
+      limit = bank_room == 2'd3 ? 2'd2 : bank_room;
+      other_in = bank_room == 2'd3 && other_present[id[s][2:0]];
       if (is_increment[s]) begin
-        leader_accept[s] = leader[s] && {1'b0, rank[s]} + {2'b00, other_in} < {1'b0, bank_room};
+        leader_accept[s] = leader[s] && {1'b0, rank[s]} + {2'b00, other_in} < {1'b0, limit};
         first[s] = rank[s] == 2'd0;
       end else begin
-        leader_accept[s] = leader[s] && rank[s] == 2'd0 && bank_room == 2'd2;
+        leader_accept[s] = leader[s] && rank[s] == 2'd0 && bank_room == 2'd3;
         first[s] = !increment_present[id[s][2:0]];
       end
     end
