@@ -20,6 +20,8 @@
       "+test=same_signal_all",
       "+test=bank_load",
       "+test=ack_bank",
+      "+test=increment_first",
+      "+test=waiting_head",
       "+test=table_full",
       "+test=arm_zero",
       "+test=underflow",

@@ -11,6 +11,7 @@ module psu_tracker_tb;
   localparam int ARM_LATENCY_BOUND = 16;
   localparam int TOKEN_WAIT_BOUND = 4;
   localparam int UNDERFLOW_DELAY = 12;
+  localparam int TAKEN_DELAY = 2;
 
   // clock
 
@@ -166,6 +167,10 @@ module psu_tracker_tb;
   int max_busy_arm_latency;
   bit measure_latency;
   int signal_samples;
+  int steady_port;
+  int taken_delay_min;
+  int taken_delay_max;
+  longint steady_taken;
 
   typedef struct {
     longint cycle;
@@ -349,6 +354,17 @@ module psu_tracker_tb;
 
       // update ports
       for (int port = 0; port < 4; port++) begin
+        // a beat recorded in one cycle is on upd_valid in the next
+        if (upd_taken[port] && port == steady_port && model.sent[port].size() > 0) begin
+          latency = int'(cycle - model.sent[port][0].cycle) - 1;
+          steady_taken++;
+          if (latency < taken_delay_min) begin
+            taken_delay_min = latency;
+          end
+          if (latency > taken_delay_max) begin
+            taken_delay_max = latency;
+          end
+        end
         if (upd_taken[port]) begin
           if (model.sent[port].size() > 0 && model.sent[port][0].kind == 2'b00) begin
             increments_taken++;
@@ -1172,6 +1188,233 @@ module psu_tracker_tb;
     wait_drained(200, "busy banks");
   endtask
 
+  task automatic run_increment_first();
+    int loaded [8][$];
+    int stream [$];
+    int signals [$];
+    int signal;
+    int bank;
+    int same_port;
+    int reference;
+    wait_ready();
+    ack_auto = 1'b0;
+
+    // counts of two on 32 signals of every bank
+    for (int index = 0; index < 256; index++) begin
+      signal = 1024 + index;
+      signals.push_back(signal);
+      for (int count = 0; count < 2; count++) begin
+        increment((index + count) % 4, signal);
+        loaded[signal % 8].push_back(signal);
+      end
+    end
+    wait_drained(300, "counts for the increment stream");
+
+    // port 0 increments a new signal in every cycle, bank after bank. One acknowledgment port takes a
+    // loaded signal of the bank that the increment reaches in the same cycle, the other one an earlier
+    // increment of the stream in another bank, and the ports swap halfway.
+    steady_port = 0;
+    for (int step = 0; step < 512; step++) begin
+      @(negedge clk);
+      signal = (613 * step) % 1024;
+      bank = signal % 8;
+      signals.push_back(signal);
+      stream.push_back(signal);
+      increment(0, signal);
+      same_port = step < 256 ? 0 : 1;
+      if (ack_inject[same_port].size() == 0 && loaded[bank].size() > 0) begin
+        inject_ack(same_port, loaded[bank].pop_front(), 1, 1'b1);
+      end
+      if (ack_inject[1 - same_port].size() == 0 && taken_count(stream[0]) > 0 && stream[0] % 8 != bank) begin
+        inject_ack(1 - same_port, stream.pop_front(), 1, 1'b1);
+      end
+    end
+    wait_drained(100, "increment stream");
+    steady_port = -1;
+    $display("FIGURE tracker_increment_taken_cycles %0d", taken_delay_max);
+    if (steady_taken != 512 || taken_delay_min != TAKEN_DELAY || taken_delay_max != TAKEN_DELAY) begin
+      fail($sformatf("%0d increments of the stream taken %0d to %0d cycles after upd_valid, expected %0d", steady_taken,
+                     taken_delay_min, taken_delay_max, TAKEN_DELAY));
+    end
+
+    // the rest of the counts, then an arm on every signal, which must find its count at zero
+    foreach (stream[index]) begin
+      inject_ack(index % 2, stream[index], 1, 1'b1);
+    end
+    for (int index = 0; index < 8; index++) begin
+      foreach (loaded[index][position]) begin
+        inject_ack(position % 2, loaded[index][position], 1, 1'b1);
+      end
+    end
+    wait_drained(600, "acknowledgments after the stream");
+    foreach (signals[index]) begin
+      arm(index % 4, signals[index], unique_value());
+    end
+    wait_drained(4000, "arms after the stream");
+
+    // acknowledgments that take an armed count to zero on an idle tracker fire after the same number
+    // of cycles in every bank, and one that enters beside an increment of its bank asks for its token
+    // as the increment is read, so it fires as early as one that enters alone
+    reference = -1;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 2; port++) begin
+        int alone;
+        int beside;
+        int latency [2];
+        logic [63:0] values [2];
+        alone = 16 * (90 + 2 * port) + 8 * port + bank;
+        beside = alone + 16;
+        increment(bank % 4, alone);
+        increment((bank + 1) % 4, beside);
+        wait_drained(40, "counts for acknowledgments beside increments");
+        values[0] = unique_value();
+        values[1] = unique_value();
+        arm(bank % 4, alone, values[0]);
+        arm((bank + 1) % 4, beside, values[1]);
+        wait_armed(2, 60, "arms for acknowledgments beside increments");
+        wait_cycles(8);
+        inject_ack(port, alone, 1, 1'b1);
+        wait_written(values[0], 40, "acknowledgment alone");
+        latency[0] = int'(written_cycle(values[0]) - ack_accepted_cycle[port]);
+        wait_cycles(12);
+        increment(0, 16 * 100 + bank);
+        inject_ack(port, beside, 1, 1'b1);
+        wait_written(values[1], 40, "acknowledgment beside an increment");
+        latency[1] = int'(written_cycle(values[1]) - ack_accepted_cycle[port]);
+        if (reference < 0) begin
+          reference = latency[0];
+        end
+        if (latency[0] != reference || latency[1] != reference) begin
+          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone and %0d beside an increment, bank 0 after %0d",
+                         port, bank, latency[0], latency[1], reference));
+        end
+        inject_ack(port, 16 * 100 + bank, 1, 1'b1);
+        wait_drained(60, "acknowledgment beside an increment");
+      end
+    end
+    $display("FIGURE tracker_acknowledgment_to_write_cycles %0d", reference);
+  endtask
+
+  task automatic run_waiting_head();
+    int loaded [8][16];
+    int acked [int];
+    int signal;
+    int bank;
+    int next_arm;
+    wait_ready();
+    ack_auto = 1'b0;
+
+    // counts of six on 16 signals of every bank
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int index = 0; index < 16; index++) begin
+        loaded[bank][index] = 256 + 8 * index + bank;
+        acked[loaded[bank][index]] = 0;
+        for (int count = 0; count < 6; count++) begin
+          increment((index + count) % 4, loaded[bank][index]);
+        end
+      end
+    end
+    wait_drained(400, "counts for waiting heads");
+
+    // one round for each bank. Armed signals with counts of one hold the slots below the bank's first
+    // slot, so the arms at zero on ports 2 and 3, which name signals of this bank, take slots of this
+    // bank too, and their slot map writes and reads take its read port while the arm checks wait for
+    // tokens. Both acknowledgment ports keep four other banks asking for tokens.
+    next_arm = 0;
+    for (int focus = 0; focus < 8; focus++) begin
+      logic [63:0] held [$];
+      held.delete();
+      for (int slot = 0; slot < focus; slot++) begin
+        held.push_back(unique_value());
+        increment(slot % 4, 1536 + slot);
+        arm(slot % 4, 1536 + slot, held[slot]);
+      end
+      wait_armed(focus, 100, "arms holding the lower slots");
+
+      for (int step = 0; step < 100; step++) begin
+        @(negedge clk);
+        if (random.chance(60)) begin
+          increment(0, loaded[focus][random.below(16)]);
+        end
+        bank = random.chance(30) ? focus : (focus + 1 + random.below(4)) % 8;
+        increment(1, loaded[bank][random.below(16)]);
+        for (int port = 0; port < 2; port++) begin
+          if (ack_inject[port].size() == 0) begin
+            bank = (focus + 1 + port + 2 * (step % 2)) % 8;
+            signal = loaded[bank][0];
+            foreach (loaded[bank][index]) begin
+              if (taken_count(loaded[bank][index]) - acked[loaded[bank][index]] > taken_count(signal) - acked[signal]) begin
+                signal = loaded[bank][index];
+              end
+            end
+            if (taken_count(signal) - acked[signal] >= 2) begin
+              inject_ack(port, signal, 1, 1'b1);
+              acked[signal]++;
+            end
+          end
+        end
+        for (int port = 2; port < 4; port++) begin
+          if (operations[port].size() == 0 && drive[port].size() == 0) begin
+            arm(port, 1024 + 8 * (next_arm % 128) + focus, unique_value());
+            next_arm++;
+          end
+        end
+      end
+
+      for (int slot = 0; slot < focus; slot++) begin
+        inject_ack(slot % 2, 1536 + slot, 1, 1'b1);
+      end
+      wait_drained(400, "waiting heads");
+      foreach (held[index]) begin
+        if (written_cycle(held[index]) < 0) begin
+          fail($sformatf("signal %0d holding slot %0d never written", 1536 + index, index));
+        end
+      end
+    end
+
+    // the rest of the counts, then an arm on every loaded signal, which must find its count at zero
+    for (int bank = 0; bank < 8; bank++) begin
+      foreach (loaded[bank][index]) begin
+        signal = loaded[bank][index];
+        for (int left = taken_count(signal) - acked[signal]; left > 0; left -= 31) begin
+          inject_ack(index % 2, signal, left > 31 ? 31 : left, 1'b1);
+        end
+      end
+    end
+    wait_drained(1000, "acknowledgments after waiting heads");
+    for (int bank = 0; bank < 8; bank++) begin
+      foreach (loaded[bank][index]) begin
+        arm(index % 4, loaded[bank][index], unique_value());
+      end
+    end
+    wait_drained(1000, "arms after waiting heads");
+
+    // arms on port 0 while port 1 increments other signals of the same bank in every cycle, so that
+    // each arm enters as the second group of its bank
+    max_arm_latency = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [63:0] value;
+      longint start;
+      for (int index = 0; index < 48; index++) begin
+        increment(1, 16 * (index % 16) + 8 * (index / 16 % 2) + bank);
+      end
+      value = unique_value();
+      start = cycle;
+      arm(0, 16 * 20 + bank, value, 4);
+      wait_written(value, 60, "arm beside increments");
+      if (written_cycle(value) - start > max_arm_latency) begin
+        max_arm_latency = int'(written_cycle(value) - start);
+      end
+      wait_drained(100, "increments beside an arm");
+      for (int row = 0; row < 16; row++) begin
+        inject_ack(0, 16 * row + bank, 2, 1'b1);
+        inject_ack(1, 16 * row + 8 + bank, 1, 1'b1);
+      end
+      wait_drained(100, "acknowledgments beside an arm");
+    end
+    $display("FIGURE tracker_arm_beside_increments_cycles %0d", max_arm_latency);
+  endtask
+
   task automatic run_underflow();
     logic [63:0] value;
     wait_ready();
@@ -1459,6 +1702,10 @@ module psu_tracker_tb;
     max_busy_arm_latency = 0;
     measure_latency = 1'b0;
     signal_samples = 0;
+    steady_port = -1;
+    taken_delay_min = 1000;
+    taken_delay_max = 0;
+    steady_taken = 0;
 
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1479,6 +1726,8 @@ module psu_tracker_tb;
       "same_signal_all": run_same_signal(1'b1);
       "bank_load": run_bank_load();
       "ack_bank": run_ack_bank();
+      "increment_first": run_increment_first();
+      "waiting_head": run_waiting_head();
       "table_full": run_table_full();
       "arm_zero": run_arm_zero();
       "underflow": run_underflow();
