@@ -256,8 +256,8 @@ registered at that edge. A bank accepts at most two groups a cycle (entries A
 and B) as its queue room allows. Groups led by an increment rank first, then
 the others, and within each kind the sources turned away in the last cycle
 come first, then the lower source index. A group of the other kind
-(acknowledgments, an arm or the disarm) enters only where the bank has room
-for two groups, and then takes one of them, so a bank whose head waits for a
+(acknowledgments, an arm or the disarm) enters only an empty bank, and then
+takes one of the two entries, so a bank whose head waits for a
 fire token still has room for an increment. A source that is not accepted
 waits. A slice sends its beats in consecutive cycles and its port takes one
 per cycle, so an increment turned away would delay every later beat of that
@@ -272,12 +272,14 @@ a later increment, or could let an increment pass an arm check queued behind
 the entry. Only the updates of one signal in one cycle are combined, which
 the Kohatu-PSU interface allows.
 
-Each bank has a queue of two entries and its pipeline beside it. When the
+Each bank has a queue of three entries and its pipeline beside it. When the
 queue is empty, entry A goes straight to the read. While the head waits for a
-fire token, the group behind it is read instead if it needs no token, is a
-plain count update and names another signal. The room offered to the
-combining stage counts this cycle's entries A and B as entering the queue and
-a group as leaving whenever one is read.
+fire token, the entry behind it is read instead if it needs no token, is a
+plain count update and names another signal, a test that is registered as
+the queue is written so that the group fields stay off the room. The room
+offered to the combining stage counts this cycle's entries A and B as
+entering the queue and an entry as leaving whenever one is read, and reads 3
+for an empty bank.
 
 ========== =================================================================
 Stage      Action

@@ -135,7 +135,7 @@ reason = "with LANES_PER_CYCLE at 16 every beat takes a single pass, so match_fi
 [[coverage.exclude]]
 module = "psu_tracker_bank"
 text = ["assign room = free[2] ? 2'd0"]
-reason = "the combining stage accepts no more groups for a bank than the room given in the cycle before, so the two-entry queue never overfills and free stays between 0 and 2"
+reason = "the combining stage accepts no more groups for a bank than the room given in the cycle before, so the three-entry queue never overfills and free stays between 0 and 3"
 
 [[coverage.exclude]]
 module = "psu_tracker_port"
