@@ -1004,7 +1004,8 @@ only: like the channels it is a soft placement blockage, which keeps the
 placer's own cells out and lets repair buffers in. Where the placer filled it
 (445 cells between 60 and 100 um in R49's first placement), global route
 overflowed by 2,833 tracks at the tracker's north-west corner; kept free,
-none (R49).
+none (R49). Beside the tracker the strip is therefore a channel 29.952 um
+wide, which misses the 12 um limit and is listed as a miss.
 
 Layers
 ~~~~~~

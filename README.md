@@ -77,8 +77,13 @@ No figure below is a sign-off figure unless its run is a `signoff run`.
 
 ## RTL freeze
 
-The RTL was frozen at commit aea3f8f. Two changes have been made since, for
-closure, and neither changes the function. Commit 3e0c569 restructures the
+The RTL was frozen at commit aea3f8f. Three changes have been made since.
+The tracker's combining stage ranks increments ahead of acknowledgments and
+lets the others into a bank only where it has room for two groups, and a
+bank reads the group behind a head that waits for its fire token (commit
+5e7b5f4, specification, Counting), because a lone slice fed every cycle
+fell to 982 to 990 puts per 1000 cycles once the link acknowledged its
+puts. The other two are for closure and do not change the function. Commit 3e0c569 restructures the
 slice's output buffer so that the late grant only picks between next states
 decoded ahead for both of its values, at each of 17 select copies and 17 head
 clock gates, through a pick module that synthesis keeps apart (specification,
@@ -112,6 +117,7 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Store latency without contention | at most 14 cycles | 10 | top bench `latency` (C01), and `scripts/check_latency.sh` | 38d30b8 |
 | Signal latency without contention | at most 13 cycles | 10 | top bench `latency` (C01) | 38d30b8 |
 | Lone slice, full lines | 1000 puts per 1000 cycles | 1000, also after a stall | top bench `single_slice` (C01) | 38d30b8 |
+| Lone slice, full lines, every put acknowledged singly on either port 1 to 4 cycles after it leaves | 1000 puts per 1000 cycles | 1000 and 1000 in two windows at seeds 1 to 8 (worst windows 982 to 990 at seeds 1 to 4 on the RTL before commit 5e7b5f4) | top bench `single_slice` and `lone_slice_acks` (B164) | d94ecd4 |
 | Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5931 | tracker bench `workload` (S15) | a5195b5 |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
@@ -129,7 +135,7 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
 | Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
-| Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um, strip 30.0 um | R22 | b1122e7 |
+| Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um; **missed** by the strip between `u_slice3` and `u_tracker`, 29.952 um wide | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
 | Slice static IR drop | 0.4% a rail | VDD 0.258%, VSS 0.218% (S138: 0.267%; S26: 0.884% on the first grid) | S154 | befa784 |
 | Slice DRC, LVS, routing | clean | pass | S154 | befa784 |
@@ -425,6 +431,18 @@ records.
   budgets' reference (the register nearest the block's mean arrival) moves
   earlier; the offsets and the slice's store port clocking have to be
   derived together (specification, Clocking).
+- The strip between `u_slice3` and `u_tracker` is 29.952 um wide against
+  the 12 um channel limit. It carries `u_slice3`'s put wires north on M7 to
+  the egress and holds only wires and repair buffers under the channels'
+  soft blockage. The floorplan check reports it (`scripts/check_floorplan.sh
+  kohatu_psu`, channels FAIL), and signoff/pending lists it. Held to 12 um,
+  the 1,318 put wires that turn north there gave 48,771 tracks of
+  global-route overflow (R22), so meeting the limit needs another route for
+  those wires, a change of the top's floorplan that has not been made.
+- The SRAMs have typical views only. Their delays are derated by the kit's
+  widest corner spread (0.70 and 1.52) and their setup checks by 1.52, but
+  their hold checks keep the typical 50 ps, and every slack at an SRAM pin
+  is an estimate (specification, Memories).
 - Top items pending with a 'tool:' reason: the ir check's lumped partition
   current (own drop check stands in), and parasitics and port buffers on the
   abutted store and acknowledgment ports (own abutted-port check stands in).
