@@ -1677,3 +1677,53 @@ record where the work tree held more.
      - 
      - 
      - r148_rebuild_incremental_eco.rst
+   * - R162
+     - psu_slice
+     - synthesis to views on a new machine, ten threads, with the derived SRAM derates; two ECO rounds
+     - -2.9 (final report)
+     - -7.4
+     - -3.6
+     - 0
+     - 0
+     - 5,779.7
+     - r162_increment_rank_relayout.rst
+   * - R163
+     - psu_tracker
+     - synthesis to views, five threads, with the tracker's new rank and three-entry bank queues (a first try on the two-entry form was stopped after its tree stage at -66.7 ps placed)
+     - +0.4 (final report)
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 4,986.7
+     - r162_increment_rank_relayout.rst
+   * - B164
+     - psu_tracker, kohatu_psu
+     - benches, coverage and mutants on the changed RTL: tracker 26 and 18 of 30 and 20 caught, top pass; lone-slice stream 1000 and 1000 per 1000 cycles at seeds 1 to 8 (982 to 990 before the mend)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r162_increment_rank_relayout.rst
+   * - S165
+     - psu_slice
+     - sign-off on R162: SIGNOFF OPEN psu_slice, 25 passed; open slack and electrical
+     - -2.1
+     - -5.1
+     - -3.5
+     - 
+     - pass
+     - 5,779.7
+     - r162_increment_rank_relayout.rst
+   * - S166
+     - psu_tracker
+     - sign-off on R163: SIGNOFF FAIL psu_tracker, 27 passed; failed ir (VDD 0.491%)
+     - +0.4
+     - 0
+     - +4.3
+     - 
+     - pass
+     - 4,986.7
+     - r162_increment_rank_relayout.rst

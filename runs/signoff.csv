@@ -22,39 +22,43 @@ kohatu_psu,timed_endpoints,10156
 kohatu_psu,wire_length_um,420096
 psu_slice,bench_egress_puts_per_1000_cycles,1000
 psu_slice,bench_ingress_beats_per_1000_cycles,4000
+psu_slice,bench_lone_slice_acks_puts_per_1000_cycles,1000
 psu_slice,bench_release_to_ready_cycles,132
 psu_slice,bench_signal_latency_cycles,10
 psu_slice,bench_single_slice_after_credit_stall_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_after_request_puts_per_1000_cycles,1000
 psu_slice,bench_single_slice_puts_per_1000_cycles,1000
 psu_slice,bench_store_latency_cycles,10
-psu_slice,cell_area_um2,5704.02
+psu_slice,cell_area_um2,5779.66
 psu_slice,core_area_um2,20859.5
 psu_slice,die_area_um2,21562.2
 psu_slice,excepted_endpoints,0
 psu_slice,exceptions,2
-psu_slice,hold_slack_ns,-0.007684
+psu_slice,hold_slack_ns,-0.003494
 psu_slice,period_ns,0.8889
-psu_slice,power_mw,42.1791
-psu_slice,setup_slack_ns,-0.000887
+psu_slice,power_mw,42.5956
+psu_slice,setup_slack_ns,-0.002146
 psu_slice,synth_cells,28895
-psu_slice,timed_endpoints,36978
-psu_slice,wire_length_um,558491
-psu_tracker,bench_same_bank_updates_per_1000_cycles,1006
+psu_slice,timed_endpoints,36982
+psu_slice,wire_length_um,557885
+psu_tracker,bench_same_bank_updates_per_1000_cycles,1000
 psu_tracker,bench_same_signal_updates_per_1000_cycles,1693
+psu_tracker,bench_tracker_acknowledgment_to_write_cycles,8
 psu_tracker,bench_tracker_arm_at_zero_cycles,14
-psu_tracker,bench_tracker_signal_latency_cycles,8
+psu_tracker,bench_tracker_arm_beside_increments_cycles,19
+psu_tracker,bench_tracker_increment_taken_cycles,2
+psu_tracker,bench_tracker_signal_latency_cycles,9
 psu_tracker,bench_tracker_table_fill_cycles,713
-psu_tracker,bench_tracker_updates_per_1000_cycles,5931
-psu_tracker,cell_area_um2,4654.58
-psu_tracker,core_area_um2,13443
-psu_tracker,die_area_um2,13978.7
+psu_tracker,bench_tracker_updates_per_1000_cycles,5876
+psu_tracker,cell_area_um2,4986.71
+psu_tracker,core_area_um2,13986.6
+psu_tracker,die_area_um2,14535.6
 psu_tracker,excepted_endpoints,0
 psu_tracker,exceptions,2
-psu_tracker,hold_slack_ns,0.001073
+psu_tracker,hold_slack_ns,0.004327
 psu_tracker,period_ns,0.8889
-psu_tracker,power_mw,84.4941
-psu_tracker,setup_slack_ns,0.004961
-psu_tracker,synth_cells,31415
-psu_tracker,timed_endpoints,24664
-psu_tracker,wire_length_um,236199
+psu_tracker,power_mw,85.3678
+psu_tracker,setup_slack_ns,0.00043
+psu_tracker,synth_cells,33669
+psu_tracker,timed_endpoints,25632
+psu_tracker,wire_length_um,257846
