@@ -1384,15 +1384,15 @@ follow.
    * - ``psu_slice``
      - 21,000
      - 28,456
-     - 28,746
-     - 34,987 each
-     - R108 (S114)
+     - 28,895
+     - 34,871 each
+     - R162 (S165)
    * - ``psu_tracker``
      - 19,000
      - 31,415
-     - 31,415
-     - 32,746
-     - R80 (S84)
+     - 33,669
+     - 35,337
+     - R163 (S166)
    * - ``kohatu_psu`` (own logic)
      - 12,000
      - 4,063
@@ -1414,6 +1414,9 @@ differ from the first estimate:
   routed slice bring it to 34,987 (R108; 34,803 after one round in R94).
 * The tracker: the banks, the combining stages and the signal-write buffer
   synthesized to 31,415 cells with 5,443 flops; routing adds 1,331 (R80).
+  The third queue entry of each bank and the rank that puts increments
+  first bring synthesis to 33,669 cells with 5,683 flops, and 35,337 as
+  routed (R163).
 * The top: it was planned with pipeline stations on the long buses, and
   none has been added (the store ports abut the slices, and the streams run
   through the slices' feedthrough bands), so its own logic is the egress,
