@@ -100,3 +100,64 @@ after the ECO (final)       -2.9, -3.6     +0.4, +4.5
 
 The slice's ECO ran two rounds (302 and 69 cells new or resized, 581 and 133
 nets routed again), the tracker's one (10 cells, 41 nets).
+
+S165 and S166
+-------------
+
+S165 (``signoff run signoff/psu_slice.toml -j 5 --record``) on R162:
+SIGNOFF OPEN psu_slice, 25 passed. Setup -2.1 ps at SS at 4 store port
+registers (``in_beat[515]``), hold -3.5 ps at FF at 8 (``in_beat[575]``),
+18 slew pins at every corner (worst ``u_builder.closed_data[385]`` D,
+379.3 ps), all under their pending rows. Port skew 41.6 ps, clock slew
+41.4 ps, static drop 0.299%, 42.6 mW.
+
+S166 (``signoff run signoff/psu_tracker.toml -j 2 --record``) on R163:
+SIGNOFF FAIL psu_tracker, 27 passed, failed ``ir``::
+
+    fail drop/VDD: 0.49114 % (at most 0.4), 3.44 mV at clkbuf_5_23__f_clk (92.124, 25.65)
+
+The worst drops sit at three clock-tree leaf buffers (``clkbuf_5_21``,
+``5_22`` and ``5_23``) placed together at the east ends of rows 86 to 91
+beside a bank macro, against an average drop of 0.03% (VSS 0.21%). The
+grid there was not read further, so the row is pending. Setup +0.4 ps, hold
++4.3 ps, clock slew 59.4 ps, 85.4 mW, mutants 28 of 30 and 19 of 20.
+
+R167 and S168: the top
+----------------------
+
+``make kohatu_psu-handoff NUM_THREADS=8`` on R162 and R163: global route
+-40.1 ps and after the repair -44.0 ps setup with no overflow, router 0
+violations, extracted +16.4 ps and -0.4 ps before the ECO, whose reroute of
+183 nets left -4.1 ps and -0.4 ps in the final report. S168 (``-j 8``):
+setup -4.1 ps at SS at 2 endpoints inside the egress
+(``u_egress.put_select[0]`` into ``tx_data[184]``), hold -0.4 ps at FF at
+one scan path, both now pending; the slew row of S155 had nothing under it
+and was removed. Crossings pass with the waiver narrowed to the 20 constant
+header bits (8 of 8 items).
+
+Across the levels
+-----------------
+
+====================================== ================== ==================
+Check                                  F156, P157 (R153)  F169, P170 (R167)
+====================================== ================== ==================
+``func`` setup at SS                   -60.2 ps (18)      -42.0 ps (22)
+``func`` hold at FF                    -22.2 ps (742)     -11.8 ps (311)
+``shift`` setup, hold                  +573.1, -3.5 ps    +577.6, -4.6 ps
+bus plan segments negative             5 of 22            5 of 22
+port-register skew over 60 ps          7 of 38, 111.3 ps  14 of 38, 101.0 ps
+====================================== ================== ==================
+
+The flat check now exits 1 on any failing endpoint (``FAIL flat timing: 3
+of 4 runs have failing endpoints`` here), and CI shows it refusing the
+port-skew case netlists, whose input has no input delay. The floorplan check
+no longer exempts a side, and reports ``FAIL channels: channels wider than
+12 um: u_slice3 east (29.95 um)``; the strip is a listed miss, since at
+12 um its put wires overflowed the global route (R22). ``make signoff`` runs
+the floorplan check on the partitions' placement and on the top's final
+database. The abutted-port check passed all 2,672 ports.
+
+C172
+----
+
+CI on a clean clone of eb1f85f with an empty HOME: 14 of 14 passed.
