@@ -9,9 +9,9 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R153, rendered from its GDS](runs/kohatu_psu_layout.png)
+![kohatu_psu routed, run R167, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R153), rendered from its GDS by
+The top after routing and its ECO (run R167), rendered from its GDS by
 `scripts/render_layout.py` (`make picture`): each pixel shows how much of it
 each metal layer covers, from the cells' first metal (blue) through M2 to M6
 to the top's M7 (dark teal). The four slices stand two by two in the west of
@@ -24,54 +24,57 @@ tracker with its register files holds the south-east corner. The die is
 placed and routed levels as the flow draws them (cells, macros, regions and
 blockages as flat shapes) are in runs/, from earlier runs.
 
-**Status: `psu_tracker` is signed off; the slice and the top are not.**
+**Status: no level is signed off.** The tracker, signed off in the pass
+before, misses its static drop limit on its new layout; the slice misses
+setup and hold by a few picoseconds at its store port registers and the
+slew limit at 18 pins; the top's sign-off is described below.
 
-This pass (record r148_rebuild_incremental_eco) began on a new machine with
-an empty build folder and built every level again from committed files
-(commit befa784): the tracker (R148), the slice (R149), whose ECO now routes
-only the nets of the cells it changes and keeps every other wire, and the
-top on them (R153).
+This pass (record r162_increment_rank_relayout) began on a new machine with
+an empty build folder. The tracker's combining stage and bank queues were
+changed so that acknowledgments no longer hold a lone slice below one put
+per cycle, the SRAM derates were derived from the kit's corner spread, and
+every level was laid out again from committed files: the slice (R162), the
+tracker (R163) and the top on them (R167).
 
-- `psu_tracker` (R148, S152): **SIGNOFF PASS psu_tracker: 28 passed**, with
-  slack at every corner (setup +5.0 ps at SS, hold +1.1 ps at FF), static
-  drop 0.224% and 0.221% against 0.4%, LVS, routing and the deck, as S127.
-- `psu_slice` (R149, S154, 23 minutes at `-j 5`): 25 checks pass, among them
-  port skew (41.2 ps at SS against 44.4 ps), clock slew (41.6 ps at TT),
-  static drop (0.258% and 0.218%), DRC, LVS, routing, the benches and
-  gate-level simulation, and every output budget. Setup misses by 0.9 ps at
-  one store port register (`in_beat[611]`; S138 on R134: -105.3 ps in 106
-  endpoints at the clock gates' enables), hold by 7.7 ps at FF in 38 store
-  port registers (S138: -16.4 ps in 57), and 13 pins are over the slew limit
-  at SS (59), on routed nets longer than any estimate of them. The run read
-  FAIL only for the output-setup pending row, which no longer had a miss
-  under it and is removed.
-- `kohatu_psu` (R153 on R149's slice and R148's tracker, S155 at `-j 7`):
-  SIGNOFF FAIL, 24 checks pass, among them DRC, LVS, routing,
-  gate-level simulation, clocks (port skew 12.8 ps at SS, clock slew
-  36.4 ps at TT), scan crossings and the die-area goal (132,768 um2 against
-  133,000 um2). Setup +21.3 ps at SS (`ack1_data[0]` into the tracker) and
-  hold +2.3 ps at FF (`st1_beat[222]` into `u_slice1`) are met at every
-  corner through the partitions' views (S140: hold -13.8 ps), so the hold
-  pending row is removed. One pin is over the slew limit at SS
-  (`place4269/A`, 325.0 ps against 320 ps) after the ECO's reroute, and
-  `levels` is open because the slice's sign-off is. The three items whose
-  reason starts with 'tool:' were tried again and read as before (the ir
-  check's lumped partition current, 4.081% and 3.927%, and parasitics and
-  port buffers on the 2,672 abutted ports). 260.2 mW at TT.
-- Across the levels (F156 on R153, R149 and R148): `func` setup -60.2 ps at
-  SS in 18 endpoints, all at the boundary (`u_slice1`'s update port into the
-  tracker; F141: -105.3 ps inside the slices, -40.8 ps at the boundary), and
-  hold -22.2 ps at FF in 742 endpoints (F141: -24.9 ps in 952); `shift`
-  setup +573.1 ps and hold -3.5 ps (2). Five of the bus plan's 22 segments
-  are negative (six on R139): put stream 1 through `u_slice3`'s feedthrough
-  and on to the top logic -10.1 ps, update ports 0 and 1 -3.6 and -60.2 ps,
-  and the acknowledgment ports -8.1 ps. Port-register skew is over 60 ps
-  at 7 of 38 interfaces (P157; P142: 10), worst 111.3 ps, all at
-  `u_slice2` and `u_slice3`, whose registers stand 50 to 90 ps after the
-  top's and the tracker's (they have no partition clock offset). The own drop check reads 0.792% and 0.727%, the
-  abutted-port check passes all 2,672 ports, `scripts/check_implementation.sh`
-  passes 9 of 9 (IR split worst 1.016% at `u_tracker`), and the scan shift
-  simulation SC158 passes all eight chains.
+- `psu_tracker` (R163, S166 at `-j 2`): SIGNOFF FAIL, 27 checks pass, among
+  them slack at every corner (setup +0.4 ps at SS, hold +4.3 ps at FF),
+  clock slew (59.4 ps at TT), LVS, routing, the deck, benches, coverage and
+  mutants (28 of 30 and 19 of 20). The static drop on VDD is 0.491% against
+  0.4% (VSS 0.21%), at one pocket of three clock-tree leaf buffers placed
+  together beside a bank macro (S152 on R148: 0.224%). 85.4 mW at TT.
+- `psu_slice` (R162, S165 at `-j 5`): SIGNOFF OPEN, 25 checks pass, among
+  them port skew (41.6 ps at SS against 44.4 ps), clock slew (41.4 ps at TT),
+  static drop (0.299%), DRC, LVS, routing, the benches and gate-level
+  simulation. Setup misses by 2.1 ps at 4 store port registers (`in_beat[515]`;
+  S154: -0.9 ps at 1), hold by 3.5 ps at FF at 8 (S154: -7.7 ps at 38), and
+  18 pins are over the slew limit (S154: 13). 42.6 mW at TT.
+- `kohatu_psu` (R167 on R162's slice and R163's tracker, S168 at `-j 8`):
+  no verdict at this landing. Every group but the deck (DRC), which was
+  still running, had passed or opened, except slack and electrical, which
+  failed on the two misses below and on a slew row with nothing under it,
+  since removed. Setup misses by 4.1 ps at SS at 2 endpoints inside the egress
+  (`u_egress.put_select[0]` into `tx_data[184]`) and hold by 0.4 ps at FF at
+  one scan path between two transmit data registers, through the
+  partitions' views (S155 on R153: +21.3 and +2.3 ps). Crossings pass with
+  the waiver narrowed to the 20 constant header bits, and clocks, routing,
+  gate-level simulation, power, LVS and equivalence pass. The own drop
+  check reads 0.768% and 0.707% (R167). The items whose reason starts with
+  'tool:' read as before (2,672 abutted ports).
+- Across the levels (F169 on R167, R162 and R163): `func` setup -42.0 ps at
+  SS in 22 endpoints, all at the boundary (`u_slice0`'s update port into the
+  tracker; F156: -60.2 ps), and hold -11.8 ps at FF in 311 (F156: -22.2 ps
+  in 742); `shift` setup +577.6 ps and hold -4.6 ps (16). Five of the bus
+  plan's 22 segments are negative (put stream 1 -14.2 ps, update ports 0
+  and 1 -42.0 and -6.3 ps, the reset -10.6 ps). Port-register skew is over
+  60 ps at 14 of 38 interfaces (P170; P157: 7), worst 101.0 ps at
+  `u_slice3`'s update port. The floorplan check reports the 29.952 um strip
+  against the 12 um channel limit; the abutted-port check passes all 2,672
+  ports. The scan shift simulation SC171 had not finished at this landing.
+
+Timing at SRAM pins rests on views that exist at the typical condition
+only, so every slack of a path that starts or ends at an SRAM pin is an
+estimate (specification, Memories), in the figures above and in the table
+below.
 
 No figure below is a sign-off figure unless its run is a `signoff run`.
 
@@ -118,42 +121,42 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Signal latency without contention | at most 13 cycles | 10 | top bench `latency` (C01) | 38d30b8 |
 | Lone slice, full lines | 1000 puts per 1000 cycles | 1000, also after a stall | top bench `single_slice` (C01) | 38d30b8 |
 | Lone slice, full lines, every put acknowledged singly on either port 1 to 4 cycles after it leaves | 1000 puts per 1000 cycles | 1000 and 1000 in two windows at seeds 1 to 8 (worst windows 982 to 990 at seeds 1 to 4 on the RTL before commit 5e7b5f4) | top bench `single_slice` and `lone_slice_acks` (B164) | d94ecd4 |
-| Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5931 | tracker bench `workload` (S15) | a5195b5 |
+| Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5876 (S15: 5931, before increments ranked first) | tracker bench `workload` (S166) | eb1f85f |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | +5.0 ps (S78 the same; S52: +5.6 ps; S24: -26.5 ps in 17 endpoints before the ECO stage) | S84 | 202c576 |
-| Tracker hold slack at FF | 0 | +1.1 ps (S78 the same; S52: +3.8 ps) | S84 | 202c576 |
-| Tracker static IR drop | 0.4% a rail | VDD 0.224%, VSS 0.221% | S78 | fecb65e |
-| Tracker clock slew at TT | 60 ps | 55.8 ps (S38: 78.4 ps, before the gate clusters were bounded by half perimeter) | S78 | fecb65e |
+| Tracker setup slack at SS, routed and extracted | 0 | +0.4 ps (S152 on R148: +5.0 ps) | S166 | eb1f85f |
+| Tracker hold slack at FF | 0 | +4.3 ps (S152: +1.1 ps) | S166 | eb1f85f |
+| Tracker static IR drop | 0.4% a rail | **missed**: VDD 0.491% at one pocket of clock-tree leaf buffers, VSS 0.21% (S152: 0.224% and 0.221%) | S166 | eb1f85f |
+| Tracker clock slew at TT | 60 ps | 59.4 ps (S152: 55.8 ps) | S166 | eb1f85f |
 | Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
-| Tracker power at TT on the bench workload | recorded | 84.5 mW | S78 | fecb65e |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed, setup +5.0 ps at SS, hold +1.1 ps at FF, 84.5 mW (also S127, S84, S78 and S52) | S152 | befa784 |
-| Slice setup slack at SS, routed and extracted | 0 | -0.9 ps at one store port register (`in_beat[611]`), hold -7.7 ps at FF in 38 store port registers, after two ECO rounds that reroute only the changed nets (S138 on R134: -105.3 ps in 106 and -16.4 ps in 57; S126 on R123: -91.4 ps and -25.1 ps) | S154 | befa784 |
-| Slice router violations | 0 | 0 at the end of the routing stage and of the second ECO round (the first round's router stopped at 182, which the second cleared) | R149 | befa784 |
-| Slice global-route overflow after the clock tree | 0 | 50 tracks after the routing stage's repair, 83 before it (R134: 45; R123: 58) | R149 | befa784 |
+| Tracker power at TT on the bench workload | recorded | 85.4 mW (S152: 84.5 mW) | S166 | eb1f85f |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF FAIL psu_tracker: 27 passed, failed on ir (S152 on R148: SIGNOFF PASS, 28 passed) | S166 | eb1f85f |
+| Slice setup slack at SS, routed and extracted | 0 | -2.1 ps at 4 store port registers (`in_beat[515]`), hold -3.5 ps at FF at 8, after two ECO rounds (S154 on R149: -0.9 ps at 1 and -7.7 ps at 38) | S165 | eb1f85f |
+| Slice router violations | 0 | 0 at the end of the routing stage and of both ECO rounds | R162 | f188c35 |
+| Slice global-route overflow after the clock tree | 0 | none after the routing stage's repair, 38 tracks before it (R149: 50 after it) | R162 | f188c35 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
-| Tracker utilization, routed | 54% | 56.0% | R23 | 2eed552 |
+| Tracker utilization, routed | 54% | 62.2% of the core after the ECO, sign-off's figure (R23: 56.0% at placement); synthesized cells 33,669 (31,415 at freeze), the larger bank queues and the new rank included | S166 | eb1f85f |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um; **missed** by the strip between `u_slice3` and `u_tracker`, 29.952 um wide | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | VDD 0.258%, VSS 0.218% (S138: 0.267%; S26: 0.884% on the first grid) | S154 | befa784 |
-| Slice DRC, LVS, routing | clean | pass | S154 | befa784 |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.6 ps; 13 pins over 320 ps, worst 512.4 ps (S138: 59 pins, worst 581.7 ps) | S154 | befa784 |
-| Slice clock port skew at SS | 44.4 ps | 41.2 ps at 0 of 1,406 port registers, 30.8 ps at TT, 24.1 ps at FF (S138: 42.7 ps) | S154 | befa784 |
-| Slice power at TT on the top bench workload | recorded | 42.2 mW (S138: 42.4 mW) | S154 | befa784 |
-| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R153 | befa784 |
-| Top setup and hold on the partitions' views, extracted | 0 | +21.7 ps and +2.3 ps on the final extraction (R139: +14.4 and -13.9 ps) | R153 | befa784 |
-| Top slack in sign-off | 0 | setup +21.3 ps at SS, hold +2.3 ps at FF, met at every corner (S140: +14.1 and -13.8 ps; S129: +10.6 and -0.4 ps) | S155 | befa784 |
+| Slice static IR drop | 0.4% a rail | 0.299% (S154: 0.258%; S26: 0.884% on the first grid) | S165 | eb1f85f |
+| Slice DRC, LVS, routing | clean | pass | S165 | eb1f85f |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.4 ps; 18 pins over 320 ps at every corner, worst 379.3 ps at SS (S154: 13, worst 512.4 ps) | S165 | eb1f85f |
+| Slice clock port skew at SS | 44.4 ps | 41.6 ps (S154: 41.2 ps) | S165 | eb1f85f |
+| Slice power at TT on the top bench workload | recorded | 42.6 mW (S154: 42.2 mW) | S165 | eb1f85f |
+| Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R167 | f188c35 |
+| Top setup and hold on the partitions' views, extracted | 0 | -4.1 ps and -0.4 ps on the final extraction (R153: +21.7 and +2.3 ps) | R167 | f188c35 |
+| Top slack in sign-off | 0 | setup -4.1 ps at SS (2 endpoints in the egress), hold -0.4 ps at FF (1 scan path) (S155: +21.3 and +2.3 ps) | S168 | 20cd2ab |
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 12.8 ps, 36.4 ps, pass at every corner (S140: 20.3 ps, 44.4 ps) | S155 | befa784 |
-| Top slew at SS | Liberty's and the SDC's limits | 1 pin at SS, `place4269/A` 325.0 ps against 320 ps; TT and FF met (S140: met at every corner) | S155 | befa784 |
+| Top slew at SS | Liberty's and the SDC's limits | met at every corner (S155: 1 pin at SS) | S168 | 20cd2ab |
 | Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S155 | befa784 |
 | Top power at TT on the bench workload | recorded | 260.2 mW, with the slices at 42.2 mW each and the tracker at 84.5 mW (S140: 261.2 mW) | S155 | befa784 |
-| Top static IR drop | 1.6% a rail | sign-off 4.081% and 3.927% with each partition's current at one node of each pin (pending as 'tool:'); own check 0.792% and 0.727% with the current spread along the pins, at the tracker's pins | S155, R153 | befa784 |
+| Top static IR drop | 1.6% a rail | sign-off pending as 'tool:' (S155: 4.081% and 3.927% with each partition's current at one node of each pin); own check 0.768% and 0.707% with the current spread along the pins, at the tracker's pins | R167 | f188c35 |
 | IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) at `u_tracker`, own check `--top-pins` with S155, S154 and S152 (R139: 1.016%) | R153, S155 | befa784 |
-| Top global-route overflow | 0 | none on the first global route nor after the repair | R153 | befa784 |
-| Flat timing, routed levels | setup and hold met | `func` setup -60.2 ps (SS, 18 endpoints, all at the boundary: `u_slice1`'s update port into the tracker), hold -22.2 ps (FF, 742); `shift` setup +573.1 ps, hold -3.5 ps (FF, 2) (F141: -105.3, -24.9, +560.6, -3.0 ps) | F156 | befa784 |
-| Port-register skew across levels, SS | 60 ps | 111.3 ps, 7 of 38 interfaces over, all at `u_slice2` and `u_slice3`, worst `u_slice3`'s update port against the tracker (P142: 114.3 ps, 10 of 38) | P157 | befa784 |
+| Top global-route overflow | 0 | none on the first global route nor after the repair | R167 | f188c35 |
+| Flat timing, routed levels | setup and hold met | `func` setup -42.0 ps (SS, 22 endpoints, all at the boundary: `u_slice0`'s update port into the tracker), hold -11.8 ps (FF, 311); `shift` setup +577.6 ps, hold -4.6 ps (FF, 16) (F156: -60.2, -22.2, +573.1, -3.5 ps) | F169 | f188c35 |
+| Port-register skew across levels, SS | 60 ps | 101.0 ps, 14 of 38 interfaces over, worst `u_slice3`'s update port against the tracker (P157: 111.3 ps, 7 of 38) | P170 | f188c35 |
 | Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -208,6 +211,27 @@ records.
 
 ## What was run and what was not
 
+- This pass (record r162_increment_rank_relayout) began on a new machine
+  with an empty build folder. `make psu_slice-handoff NUM_THREADS=10` (R162)
+  and `make psu_tracker-handoff NUM_THREADS=5` (R163) ran side by side from
+  commit f188c35's content; each was stopped once and started again when
+  the SRAM derates changed, and the tracker once more when its bank queue
+  changed (its first placement read -66.7 ps). S165 (`-j 5`) and S166
+  (`-j 2`) judged them. `make kohatu_psu-handoff NUM_THREADS=8` built the
+  top on them (R167), judged by S168 (`-j 8`). Flat timing F169 and the
+  port-register skew check P170 (two threads each), the bus plan, the
+  floorplan check at every level, the abutted-port check, the own drop
+  check, `scripts/check_implementation.sh` (8 of 9: its IR split needs the top's
+  sign-off report, which S168 had not yet written) and the scan shift
+  simulation (SC171, three processes, not finished at this landing) ran on
+  R167, R162 and R163. The benches, coverage and mutants of the tracker
+  and of the top ran on the changed RTL (`signoff run ... --only
+  lock,design,bench,coverage,mutants`, B164), and the top bench's
+  lone-slice stream ran at seeds 1 to 8 alone and on the RTL before the
+  mend. The worst paths at the slice's SRAM pins were read with the derived
+  derates in a scratch STA session on R162 (the tracker's were not). CI on a
+  clean clone of eb1f85f with an empty HOME passed 14 of 14 (C172). `make
+  signoff` was not run end to end.
 - This pass (record r148_rebuild_incremental_eco) began on a new machine
   with an empty build folder. `make psu_tracker-handoff NUM_THREADS=4`
   (R148) and `make psu_slice-handoff` (R149, ten threads) ran side by side; both ECO stages
