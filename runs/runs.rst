@@ -1727,3 +1727,63 @@ record where the work tree held more.
      - pass
      - 4,986.7
      - r162_increment_rank_relayout.rst
+   * - R167
+     - kohatu_psu
+     - synthesis to views on R162 and R163, eight threads
+     - -4.1 (final report)
+     - -7.1
+     - -0.4
+     - 0
+     - 0
+     - 
+     - r162_increment_rank_relayout.rst
+   * - S168
+     - kohatu_psu
+     - sign-off on R167: no verdict at the landing (the deck still running); slack and electrical failed (setup -4.1 ps, hold -0.4 ps, and a stale slew row since removed)
+     - -4.1
+     - -7.1
+     - -0.4
+     - 
+     - 
+     - 
+     - r162_increment_rank_relayout.rst
+   * - F169
+     - all
+     - flat timing on R167, R162 and R163: func setup -42.0 ps (22, all at the boundary), hold -11.8 ps (311); shift +577.6 ps, -4.6 ps (16)
+     - -42.0
+     - -312.2
+     - -11.8
+     - 
+     - 
+     - 
+     - r162_increment_rank_relayout.rst
+   * - P170
+     - all
+     - port-register skew on R167, R162 and R163: 14 of 38 interfaces over 60 ps, worst 101.0 ps at u_slice3's update port
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r162_increment_rank_relayout.rst
+   * - SC171
+     - all
+     - scan shift simulation on R167, R162 and R163: not finished at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r162_increment_rank_relayout.rst
+   * - C172
+     - all
+     - CI on a clean clone of eb1f85f with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r162_increment_rank_relayout.rst
