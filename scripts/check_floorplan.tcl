@@ -890,6 +890,79 @@ if {[dict exists $targets supply_pin_layers]} {
     "[some $wrong]" : $pins ? "supply pins on {$wanted}" : "no supply pins"}]
 }
 
+# every end of an M2 rail lies within the target of a via that joins the
+# rail to the straps above it; a rail that no via joins fails too
+if {[dict exists $targets rail_end_um]} {
+  set limit [expr {round([dict get $targets rail_end_um] * $dbu)}]
+  set details {}
+  set ok 1
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set ok 0
+      lappend details "no $net_name net"
+      continue
+    }
+    set rails {}
+    set feeds [dict create]
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend feeds [expr {([$shape yMin] + [$shape yMax]) / 2}] \
+              [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          }
+        } elseif {[[$shape getTechLayer] getName] eq "M2" && [$shape getWireShapeType] eq "FOLLOWPIN"} {
+          lappend rails [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+        }
+      }
+    }
+    set worst -1
+    set where ""
+    set unfed {}
+    set far 0
+    foreach rail $rails {
+      lassign $rail x0 x1 y
+      set xs {}
+      if {[dict exists $feeds $y]} {
+        foreach x [dict get $feeds $y] {
+          if {$x >= $x0 && $x <= $x1} {
+            lappend xs $x
+          }
+        }
+      }
+      if {![llength $xs]} {
+        lappend unfed "([um $x0]..[um $x1], [um $y])"
+        continue
+      }
+      set xs [lsort -integer $xs]
+      foreach gap [list [expr {[lindex $xs 0] - $x0}] [expr {$x1 - [lindex $xs end]}]] end [list $x0 $x1] {
+        if {$gap > $limit} {
+          incr far
+        }
+        if {$gap > $worst} {
+          set worst $gap
+          set where "([um $end], [um $y])"
+        }
+      }
+    }
+    if {![llength $rails]} {
+      set ok 0
+      lappend details "$net_name has no M2 rails"
+      continue
+    }
+    if {[llength $unfed] || $far} {
+      set ok 0
+    }
+    lappend details "$net_name [llength $rails] rails, worst end [um $worst] um from a via at $where[expr {$far ? ", $far ends beyond [dict get $targets rail_end_um] um" : ""}][expr {[llength $unfed] ? ", no via on [some $unfed]" : ""}]"
+  }
+  result rail_ends $ok [join $details {; }]
+}
+
 puts "floorplan targets $level: $passed passed, $failed failed, $opened open"
 if {$failed} {
   exit 1

@@ -96,6 +96,10 @@ bad_inputs_fail() {
   refuses flat_timing "FAIL flat timing: 2 of 4 runs have failing endpoints" \
     env FLAT_SDC=tests/cases/skew_clock.sdc FLAT_TOP_MODULE=skew_top NUM_THREADS=1 scripts/flat_timing.sh \
     $logs/flat_bad tests/cases/skew_top.v tests/cases/skew_slice.v tests/cases/skew_tracker.v || status=1
+  # one VDD rail fed 17 um from its end and one that no via joins
+  refuses rail_ends "FAIL rail_ends: VDD 2 rails, worst end 16.96 um" \
+    env TARGETS=tests/cases/rails_targets.tsv scripts/check_floorplan.sh psu_tracker \
+    tests/cases/rails_far_feed_tracker.def || status=1
   local cases=$logs/abut_cases
   mkdir -p $cases
   for case in abut_part abut_part_nand abut_top abut_top_shifted; do

@@ -19,6 +19,8 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set pair_clearance 0.384
+# room between a rail end and the outer edge of the pair beside it
+set rail_end_inset 0.12
 
 set halo_boxes {}
 foreach inst [$block getInsts] {
@@ -56,8 +58,12 @@ foreach edge $edges {
     continue
   }
 
-  # power strap centre, over the first stretch of rail beyond the halo
-  set centre [expr {$side > 0 ? $x + 0.12 : $x - 0.312}]
+  # the rows end on the site grid, short of the halo edge. pdngen leaves out,
+  # without a message, a strap whose edge comes within about 0.05 um of the
+  # rails' end, so the pair is set a clearance inside the rows' end (the
+  # centre of its first strap is computed here)
+  set rows_end [expr {$core_x0 + ($side > 0 ? ceil(($x - $core_x0) / $::site_width - 1e-6) : floor(($x - $core_x0) / $::site_width + 1e-6)) * $::site_width}]
+  set centre [expr {$side > 0 ? $rows_end + $rail_end_inset + 0.06 : $rows_end - $rail_end_inset - 0.06 - 0.192}]
   set nearest [expr {$core_x0 + $pair_offset + round(($centre - $core_x0 - $pair_offset) / $pair_pitch) * $pair_pitch}]
   if {abs($centre - $nearest) < $pair_clearance} {
     if {($nearest - $centre) * $side >= 0} {
