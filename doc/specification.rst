@@ -1134,6 +1134,14 @@ straps through via stacks. The top is fed where the parent's bumps land, at a
 50 um pitch, and each bump is modelled as the M9 strap segments under its pad
 rather than one point.
 
+In a partition every end of an M2 rail lies within 2.0 um of a via that
+joins it to the M5 straps, and every rail has such a via. In the tracker the
+M5 pairs stand every 2.7 um, and a pair stands 0.12 um inside the rows' end
+at each macro halo and at the core's east edge, so that the clock-tree
+leaves, which line those edges, draw from both sides. The floorplan check
+(``scripts/check_floorplan.sh``) measures the rail ends on each partition's
+placed database.
+
 The static drop limit of 2% per rail is shared between the levels, because
 their drops add. IR analysis runs at the typical corner (0.7 V).
 
