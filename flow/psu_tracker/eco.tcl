@@ -8,3 +8,8 @@
 # margin covers the extraction of the rerouted nets.
 set eco_repairs {electrical setup}
 set eco_setup_margin 5
+# a second round repairs on the extraction of the first round's route: the
+# first round times the nets of the buffers it inserts without parasitics,
+# and on R175 its slew buffer on the reset tree (91 loads) read -31.6 ps
+# once routed and extracted, against +5.0 ps before
+set eco_rounds 2
