@@ -73,6 +73,13 @@ foreach x [column_offsets $min_channel] {
 }
 set macro_blocked [union_area $macro_rects]
 set core_width [snap_up [expr {($cell_area / $utilization + $macro_blocked) / $core_height}] $site_width]
+# a level may hold its width at the outline of RTL freeze, which the top's
+# outline and die-area goal follow
+if {[info exists freeze_die_width]} {
+  puts [format "tracker: width %.3f um from the utilization, held at %.3f um" \
+    [snap_up [expr {$core_width + 2 * $core_margin}] 0.192] $freeze_die_width]
+  set core_width [snap_down [expr {$freeze_die_width - 2 * $core_margin}] $site_width]
+}
 set channel [expr {($core_width - $table_width - 4 * $bank_width - 4 * $macro_halo) / 3}]
 if {$channel < $min_channel} {
   set channel $min_channel

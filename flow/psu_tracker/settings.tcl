@@ -12,6 +12,11 @@ set core_margin 1.08
 set utilization 0.54
 set macro_halo 2.0
 set min_channel 10.0
+# the width at RTL freeze, from which the top's outline and die-area goal
+# follow: left to the utilization, the cells that the bank queues and the
+# increment rank added widened the tracker to 145.344 um (run R163) and the
+# top to 134,060 um2 (S173)
+set freeze_die_width 139.776
 
 # placement
 set top_routing_layer M6
