@@ -1125,6 +1125,15 @@ slice is therefore held at its freeze width of 197.760 um, and its utilization
 rises with the added cells instead (48.8% after placement, leaving out the
 band's repeaters, in trial T112).
 
+The tracker's width followed its cell area in the same way: the deeper bank
+queues and the increment rank (commit 5e7b5f4) made it 145.344 um wide and
+the die 582.720 x 230.040 um, 134,060 um2 (R163 and the top on it, R167;
+sign-off S173 failed the die-area goal). The tracker is therefore held at its
+freeze width of 139.776 um as well, and its utilization rises with the added
+cells: 57.4% of the free core from the synthesized netlist at the
+floorplan, against the starting 54%. Its channels between bank columns are
+26.48 um.
+
 Power grid and IR drop
 ----------------------
 

@@ -5,8 +5,10 @@
 # E33) met setup with 16 threshold swaps. Electrical: with the clock gates
 # split by their flops' half perimeter, the enables of u_fire's next-slot
 # gate and its clone reached 320.9 ps of slew against 320 ps (S47). The
-# margin covers the extraction of the rerouted nets.
-set eco_repairs {electrical setup}
+# margin covers the extraction of the rerouted nets. Hold: held at its
+# freeze width, the tracker came out of the routing stage's repair at
+# -3.4 ps of hold at FF (R178).
+set eco_repairs {electrical setup hold}
 set eco_setup_margin 5
 # a second round repairs on the extraction of the first round's route: the
 # first round times the nets of the buffers it inserts without parasitics,
