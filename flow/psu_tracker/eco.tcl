@@ -15,3 +15,15 @@ set eco_setup_margin 5
 # and on R175 its slew buffer on the reset tree (91 loads) read -31.6 ps
 # once routed and extracted, against +5.0 ps before
 set eco_rounds 2
+# the setup repair sizes, swaps and clones but inserts no buffer: on R178's
+# routed database its rebuffering from the global routes stopped the ECO
+# (RSZ-0074, a route found to 1 of 4 pins of g_bank[7]'s queue_need net)
+if {[info commands repair_timing_with_buffering] eq ""} {
+  rename repair_timing repair_timing_with_buffering
+  proc repair_timing {args} {
+    if {"-setup" in $args} {
+      lappend args -skip_buffering
+    }
+    repair_timing_with_buffering {*}$args
+  }
+}
