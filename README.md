@@ -19,8 +19,11 @@ the die, each with its row of three SRAMs (the pale squares with their
 supply grid) along its outer edge and its logic towards the middle channel;
 the strip east of them carries `u_slice3`'s put wires north on M7 to the
 egress, the top region above the tracker holds the top's own cells, and the
-tracker with its register files holds the south-east corner. The die is
-577.152 by 230.040 um, the outline at RTL freeze. Pictures of the
+tracker with its register files holds the south-east corner. R167's die is
+582.720 by 230.040 um, 5.568 um wider than the outline at RTL freeze,
+because R163's tracker followed its cell area; the tracker is now held at
+its freeze width, which gives the freeze outline of 577.152 by 230.040 um
+once the top is built on it. Pictures of the
 placed and routed levels as the flow draws them (cells, macros, regions and
 blockages as flat shapes) are in runs/, from earlier runs.
 
@@ -425,36 +428,39 @@ records.
 
 ## Open items
 
-- Slice (S154 on R149): hold -7.7 ps at FF in 38 store port registers and
-  setup -0.9 ps at another (`in_beat[611]`). The hold misses are clocked
-  49 ps after the input budget's reference register at FF, behind the west
-  trunk's twin and three delay buffers of the port-clock balance; the setup
-  miss is clocked 48 ps before its reference at SS. The store port
-  registers spread 41.2 ps about their mean, within the slice's 44.4 ps, so
-  the earliest lose setup and the latest hold. The ECO's hold repair added
-  49 buffers in its first round and none in its second (RSZ-0066); allowed
-  to break setup, it clears hold with 31 buffers and leaves setup at
-  -24.3 ps. 13 slew pins at SS on routed nets that are longer
-  than their placement estimate, which the ECO's electrical repair cannot
-  see (it sizes on wire-load models on the extraction and reads none of them
-  over on the estimate); they need a repair on the routed wire itself.
-- Top (S155 on R153): one pin over the slew limit at SS (`place4269/A`,
-  325.0 ps against 320 ps), on a net that the ECO rerouted; `levels` waits
-  for the slice.
-- Flat timing and the bus plan (F156): `func` setup -60.2 ps at the
-  boundary (`u_slice1`'s update port into the tracker: a BUFx5 at the top
-  drives 43.6 fF straight into the tracker's input, whose hold buffer then
-  takes 292 ps) and hold -22.2 ps at FF; five of 22 segments negative (put
-  stream 1 through `u_slice3`'s feedthrough, update ports 0 and 1, the
-  acknowledgment ports). Port-register skew over 60 ps at 7 of 38
-  interfaces (P157, 111.3 ps), all at `u_slice2` and `u_slice3`, which
-  have no partition clock offset while `u_slice0` and `u_slice1` (-75 ps)
-  pass. With the same offset for all four (trial T159) every interface
-  passes (56.0 ps) and flat setup reads -42.1 ps, but flat hold at the
-  store inputs of `u_slice0` and `u_slice1` falls to -34.0 ps, since the
-  budgets' reference (the register nearest the block's mean arrival) moves
-  earlier; the offsets and the slice's store port clocking have to be
-  derived together (specification, Clocking).
+- The top has not been built on the tracker held at its freeze width
+  (R178): its last sign-off (S173) is on R167, whose die of 134,060 um2
+  fails the die-area goal of 133,000 um2. Flat timing, the port-register
+  skew check, the bus plan and the scan shift simulation were last run on
+  R167 (F169, P170; SC174 was stopped unfinished).
+- Slice (S165 on R162): setup -2.1 ps at SS at 4 store port registers and
+  hold -3.5 ps at FF at 8. The store port registers spread about their mean
+  within the slice's port skew limit, so the earliest lose setup and the
+  latest hold (specification, Clocking). 18 pins over the slew limit at
+  every corner on routed nets that are longer than their placement
+  estimate, which the ECO's electrical repair does not see (it sizes on
+  wire-load models for the nets that it changes); they need a repair on the
+  routed wire itself.
+- Top (S173 on R167): setup -4.1 ps at SS at 2 endpoints inside the egress
+  (`u_egress.put_select[0]` into `tx_data[184]`) and hold -0.4 ps at FF on
+  one scan path, both after the ECO's reroute and not read further.
+- Flat timing and the bus plan (F169 on R167): `func` setup -42.0 ps at
+  the boundary (`u_slice0`'s update port into the tracker: a BUFx5 at the
+  top drives 47.4 fF straight into the tracker's input, whose hold buffer
+  then takes 336 ps) and hold -11.8 ps at FF in 311 endpoints; five of 22
+  bus-plan segments negative. Port-register skew over 60 ps at 14 of 38
+  interfaces (P170, 101.0 ps), worst at `u_slice3`'s update port against
+  the tracker; `u_slice2` and `u_slice3` have no partition clock offset.
+  The offsets and the slice's store port clocking have to be derived
+  together (specification, Clocking).
+- The tracker's utilization after placement is 57.8% at its freeze width
+  (R178) against the starting 54% +- 2 of the floorplan targets; the
+  floorplan check reports it and signoff/pending lists it.
+- At the top, one M2 rail pair ends 23.1 um from its nearest via to the
+  straps, at (409.43, 229.77), and the rails at the core's east edge about
+  4 um (measured on R167's grid with the floorplan check's rail-end measure,
+  which sets no target at the top). The top's drop is judged by the own
+  drop check, and this was not read further.
 - The strip between `u_slice3` and `u_tracker` is 29.952 um wide against
   the 12 um channel limit. It carries `u_slice3`'s put wires north on M7 to
   the egress and holds only wires and repair buffers under the channels'
