@@ -116,8 +116,63 @@ placement setup, hold           +10.3, -9.5
 after the tree's repair         -5.1, -13.6
 global route setup              -48.3
 after the routing repair        -21.5, -3.4
+router                          0 violations
+extracted before the ECO        -32.1, -5.6
+ECO round 1, on old wires       +5.0, +10.0
+round 1 extracted               -15.0, +9.0
+ECO round 2, on old wires       +5.3, +10.0
+final extraction                -8.5, +10.0
 =============================== ==============
 
-The floorplan check passes ``rail_ends`` on R178's placement and fails its
-utilization (57.8% against the starting 54% +- 2), which signoff/pending
-lists.
+The first start of the ECO stage stopped in its setup repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'g_bank\[7\].u_bank.queue_need\[1\]\[1\]$_DFFE_PP_/QN' and net '_00637_'
+   at grid (127965, 60135): found route to 1 pins, expected 4
+
+The tracker's setup repair in the ECO now sizes, swaps and clones but
+inserts no buffer, and the stage ran again from the routed database: round
+1 changed 122 cells and swapped 39 (262 nets routed again), round 2 changed
+3 and swapped 8 (8 nets), each reroute ending with 0 violations. Each round's
+reroute lost 13 to 20 ps against its estimate on the old wires.
+
+The floorplan check passes ``rail_ends`` on R178's placement (worst VDD end
+0.82 um from a via) and fails its utilization (57.8% against the starting
+54% +- 2), which signoff/pending lists.
+
+S179: the tracker on R178
+-------------------------
+
+``signoff run signoff/psu_tracker.toml -j 12 --record``:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 173 s
+           fail setup/func/SS: -0.008538 ns (at least 0), g_ack[1].u_ack.arrived$_DFF_P_/QN to g_port[1].u_port.head_id[3]$_DFF_P_/D; 7 of 12664 endpoints miss, by 0.02949 ns in all
+   FAIL  clocks       5 of 10 items passed, 498 s
+           fail port_skew/func/SS/clk: 0.059633 ns (at most 0.044445), g_port[3].u_port.data[107]$_DFFE_PP_/CLK at 0.314, mean 0.2544; 35 of 2497 port registers over
+           fail slew/func/TT: 156.68 ps (at most 60), g_bank[2].u_bank.execute_delta[1]$_DFF_P_/CLK; 1 of 5683 pins over
+   FAIL  ir           2 of 3 items passed, 658 s
+           fail pending/drop/VDD: nothing fails under the pending row psu_tracker:ir:drop/VDD: remove the row
+   SIGNOFF FAIL psu_tracker (not signed off): 25 passed; failed: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop passes at worst 0.243% (1.70 mV), and its pending row was
+removed. Hold +10.0 ps at FF, DRC (36 windows), LVS, routing, electrical,
+benches, coverage and mutants pass; 85.4 mW at TT. The setup miss is a path
+of 22 cells from an acknowledgment's arrival flag through the combining
+stage's rank and the bank's room into a port's head register. The register
+with 156.7 ps of clock slew hangs on the level-5 net
+``clknet_5_4__leaf_clk``, beside eleven leaf buffers, whose driver stands
+about 50 um away; the 35 port registers over the skew limit were not read
+further. All three are pending. The tracker at the freeze width closes less
+easily than at 145.344 um (R175 before its ECO: -16.6 ps against -32.1 ps).
+
+Open at the end of this pass
+----------------------------
+
+- The top on R178 (``make kohatu_psu-handoff``), its sign-off, flat timing,
+  the port-register skew check, the bus plan and the scan shift simulation.
+  R181 (``make kohatu_psu-handoff NUM_THREADS=10``, started before this
+  landing) gave the top's floorplan 577.152 x 230.040 um (132,768 um2); its
+  later stages had not finished at the landing.
+- The tracker's setup, clock slew and port skew misses above.

@@ -1787,3 +1787,93 @@ record where the work tree held more.
      - 
      - 
      - r162_increment_rank_relayout.rst
+   * - S173
+     - kohatu_psu
+     - sign-off on R167: SIGNOFF FAIL kohatu_psu, 23 passed; failed goals (die 134,060 um2 against 133,000); slack and electrical open as in S168
+     - -4.1
+     - -7.1
+     - -0.4
+     - 
+     - pass
+     - 787.7
+     - r173_tracker_grid_and_width.rst
+   * - SC174
+     - kohatu_psu
+     - scan shift simulation on R167, R162 and R163, three processes: stopped unfinished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - R175
+     - psu_tracker
+     - pdn stage to final with the mended grid at 145.344 um, ten threads (scratch checkout); stopped in its views
+     - -31.6 (final report)
+     - -236.5
+     - +5.1
+     - 0
+     - 0
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - C176
+     - all
+     - CI on a clean clone of 42b6f69 with an empty HOME: 14 of 14 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - R177
+     - psu_tracker
+     - R175's ECO again in two rounds: stopped in its first round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - R178
+     - psu_tracker
+     - floorplan to views at the freeze width of 139.776 um, twelve threads (scratch checkout); ECO in two rounds
+     - -8.5 (final report)
+     - -29.5
+     - +10.0
+     - 0
+     - 0
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - S179
+     - psu_tracker
+     - sign-off on R178: SIGNOFF FAIL psu_tracker, 25 passed; failed slack (setup -8.5 ps), clocks (slew 156.7 ps at one pin, port skew 59.6 ps) and ir (a pending row with nothing under it, removed)
+     - -8.5
+     - -29.5
+     - +10.0
+     - 
+     - pass
+     - 5,004.1
+     - r173_tracker_grid_and_width.rst
+   * - C180
+     - all
+     - CI on a clean clone of e1dbef9 with an empty HOME: RESULT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - R181
+     - kohatu_psu
+     - synthesis to views on R162 and R178, ten threads: floorplan 577.152 x 230.040 um; later stages not finished at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r173_tracker_grid_and_width.rst

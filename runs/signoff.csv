@@ -50,15 +50,15 @@ psu_tracker,bench_tracker_increment_taken_cycles,2
 psu_tracker,bench_tracker_signal_latency_cycles,9
 psu_tracker,bench_tracker_table_fill_cycles,713
 psu_tracker,bench_tracker_updates_per_1000_cycles,5876
-psu_tracker,cell_area_um2,4986.71
-psu_tracker,core_area_um2,13986.6
-psu_tracker,die_area_um2,14535.6
+psu_tracker,cell_area_um2,5004.09
+psu_tracker,core_area_um2,13448.2
+psu_tracker,die_area_um2,13978.7
 psu_tracker,excepted_endpoints,0
 psu_tracker,exceptions,2
-psu_tracker,hold_slack_ns,0.004327
+psu_tracker,hold_slack_ns,0.010002
 psu_tracker,period_ns,0.8889
-psu_tracker,power_mw,85.3678
-psu_tracker,setup_slack_ns,0.00043
+psu_tracker,power_mw,85.3715
+psu_tracker,setup_slack_ns,-0.008538
 psu_tracker,synth_cells,33669
-psu_tracker,timed_endpoints,25632
-psu_tracker,wire_length_um,257846
+psu_tracker,timed_endpoints,25626
+psu_tracker,wire_length_um,251052

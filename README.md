@@ -27,52 +27,61 @@ once the top is built on it. Pictures of the
 placed and routed levels as the flow draws them (cells, macros, regions and
 blockages as flat shapes) are in runs/, from earlier runs.
 
-**Status: no level is signed off.** The tracker, signed off in the pass
-before, misses its static drop limit on its new layout; the slice misses
-setup and hold by a few picoseconds at its store port registers and the
-slew limit at 18 pins; the top's sign-off is described below.
+**Status: no level is signed off.** The tracker was laid out again at its
+freeze width with its supply grid mended (R178): its static drop now passes,
+but it misses setup by 8.5 ps, the clock slew limit at one register and the
+port-register clock skew limit. The slice misses setup and hold by a few
+picoseconds at its store port registers and the slew limit at 18 pins. The
+top's last sign-off (S173, on R167 and the tracker before this pass) fails
+the die-area goal, and the top has not yet been built on R178.
 
-This pass (record r162_increment_rank_relayout) began on a new machine with
-an empty build folder. The tracker's combining stage and bank queues were
-changed so that acknowledgments no longer hold a lone slice below one put
-per cycle, the SRAM derates were derived from the kit's corner spread, and
-every level was laid out again from committed files: the slice (R162), the
-tracker (R163) and the top on them (R167).
+This pass (record r173_tracker_grid_and_width) kept the build folder of the
+pass before (record r162_increment_rank_relayout), in which the tracker's
+combining stage and bank queues were changed so that acknowledgments no
+longer hold a lone slice below one put per cycle, the SRAM derates were
+derived from the kit's corner spread, and every level was laid out again:
+the slice (R162), the tracker (R163) and the top on them (R167).
 
-- `psu_tracker` (R163, S166 at `-j 2`): SIGNOFF FAIL, 27 checks pass, among
-  them slack at every corner (setup +0.4 ps at SS, hold +4.3 ps at FF),
-  clock slew (59.4 ps at TT), LVS, routing, the deck, benches, coverage and
-  mutants (28 of 30 and 19 of 20). The static drop on VDD is 0.491% against
-  0.4% (VSS 0.21%), at one pocket of three clock-tree leaf buffers placed
-  together beside a bank macro (S152 on R148: 0.224%). 85.4 mW at TT.
+- `psu_tracker` (R178, S179 at `-j 12`): SIGNOFF FAIL, 25 checks pass, among
+  them hold (+10.0 ps at FF), static drop (worst 0.243%; S166 on R163:
+  0.491% on VDD), LVS, routing, the deck, electrical, benches, coverage and
+  mutants. Setup misses by 8.5 ps at SS at 7 endpoints, from an
+  acknowledgment's arrival into a port's head (S166 on R163: +0.4 ps); one
+  register's clock pin reads 156.7 ps of slew at TT against 60 ps; and 35 of
+  2,497 port registers are clocked up to 59.6 ps from their mean at SS
+  against 44.4 ps. All three are pending. 85.4 mW at TT. The tracker is
+  139.776 um wide, its width at RTL freeze, and its cells cover 57.8% of its
+  free core after placement, against the starting 54%.
 - `psu_slice` (R162, S165 at `-j 5`): SIGNOFF OPEN, 25 checks pass, among
   them port skew (41.6 ps at SS against 44.4 ps), clock slew (41.4 ps at TT),
   static drop (0.299%), DRC, LVS, routing, the benches and gate-level
   simulation. Setup misses by 2.1 ps at 4 store port registers (`in_beat[515]`;
   S154: -0.9 ps at 1), hold by 3.5 ps at FF at 8 (S154: -7.7 ps at 38), and
   18 pins are over the slew limit (S154: 13). 42.6 mW at TT.
-- `kohatu_psu` (R167 on R162's slice and R163's tracker, S168 at `-j 8`):
-  no verdict at this landing. Every group but the deck (DRC), which was
-  still running, had passed or opened, except slack and electrical, which
-  failed on the two misses below and on a slew row with nothing under it,
-  since removed. Setup misses by 4.1 ps at SS at 2 endpoints inside the egress
-  (`u_egress.put_select[0]` into `tx_data[184]`) and hold by 0.4 ps at FF at
-  one scan path between two transmit data registers, through the
-  partitions' views (S155 on R153: +21.3 and +2.3 ps). Crossings pass with
-  the waiver narrowed to the 20 constant header bits, and clocks, routing,
-  gate-level simulation, power, LVS and equivalence pass. The own drop
-  check reads 0.768% and 0.707% (R167). The items whose reason starts with
-  'tool:' read as before (2,672 abutted ports).
-- Across the levels (F169 on R167, R162 and R163): `func` setup -42.0 ps at
-  SS in 22 endpoints, all at the boundary (`u_slice0`'s update port into the
-  tracker; F156: -60.2 ps), and hold -11.8 ps at FF in 311 (F156: -22.2 ps
-  in 742); `shift` setup +577.6 ps and hold -4.6 ps (16). Five of the bus
-  plan's 22 segments are negative (put stream 1 -14.2 ps, update ports 0
-  and 1 -42.0 and -6.3 ps, the reset -10.6 ps). Port-register skew is over
-  60 ps at 14 of 38 interfaces (P170; P157: 7), worst 101.0 ps at
-  `u_slice3`'s update port. The floorplan check reports the 29.952 um strip
-  against the 12 um channel limit; the abutted-port check passes all 2,672
-  ports. The scan shift simulation SC171 had not finished at this landing.
+- `kohatu_psu` (R167 on R162's slice and R163's tracker, S173 at `-j 8`):
+  SIGNOFF FAIL, 23 checks pass. The die is 582.720 x 230.040 um, 134,060
+  um2 against the goal of 133,000 um2, because R163's tracker was 5.568 um
+  wider than at freeze. Setup misses by 4.1 ps at SS at 2 endpoints inside
+  the egress (`u_egress.put_select[0]` into `tx_data[184]`) and hold by
+  0.4 ps at FF at one scan path between two transmit data registers,
+  through the partitions' views (S155 on R153: +21.3 and +2.3 ps). Clocks,
+  crossings (8 of 8, with the waiver narrowed to the 20 constant header
+  bits), routing, DRC, LVS, gate-level simulation, equivalence, benches,
+  coverage and mutants pass; 262.8 mW at TT. The own drop check reads
+  0.768% and 0.707% (R167). The items whose reason starts with 'tool:' read
+  as before (ir 3.519% and 3.746% with each partition's current at one node
+  of each pin, 2,672 abutted ports).
+- Across the levels (F169 on R167, R162 and R163; not yet run on R178):
+  `func` setup -42.0 ps at SS in 22 endpoints, all at the boundary
+  (`u_slice0`'s update port into the tracker; F156: -60.2 ps), and hold
+  -11.8 ps at FF in 311 (F156: -22.2 ps in 742); `shift` setup +577.6 ps
+  and hold -4.6 ps (16). Five of the bus plan's 22 segments are negative.
+  Port-register skew is over 60 ps at 14 of 38 interfaces (P170; P157: 7),
+  worst 101.0 ps at `u_slice3`'s update port. The floorplan check reports
+  the 29.952 um strip against the 12 um channel limit and the tracker's
+  utilization, and passes the new rail-end target at both partitions; the
+  abutted-port check passes all 2,672 ports. The scan shift simulation
+  (SC174, on R167) was stopped unfinished.
 
 Timing at SRAM pins rests on views that exist at the typical condition
 only, so every slack of a path that starts or ends at an SRAM pin is an
@@ -124,23 +133,23 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Signal latency without contention | at most 13 cycles | 10 | top bench `latency` (C01) | 38d30b8 |
 | Lone slice, full lines | 1000 puts per 1000 cycles | 1000, also after a stall | top bench `single_slice` (C01) | 38d30b8 |
 | Lone slice, full lines, every put acknowledged singly on either port 1 to 4 cycles after it leaves | 1000 puts per 1000 cycles | 1000 and 1000 in two windows at seeds 1 to 8 (worst windows 982 to 990 at seeds 1 to 4 on the RTL before commit 5e7b5f4) | top bench `single_slice` and `lone_slice_acks` (B164) | d94ecd4 |
-| Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5876 (S15: 5931, before increments ranked first) | tracker bench `workload` (S166) | eb1f85f |
+| Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5876 (S15: 5931, before increments ranked first) | tracker bench `workload` (S179) | dff2712 |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | +0.4 ps (S152 on R148: +5.0 ps) | S166 | eb1f85f |
-| Tracker hold slack at FF | 0 | +4.3 ps (S152: +1.1 ps) | S166 | eb1f85f |
-| Tracker static IR drop | 0.4% a rail | **missed**: VDD 0.491% at one pocket of clock-tree leaf buffers, VSS 0.21% (S152: 0.224% and 0.221%) | S166 | eb1f85f |
-| Tracker clock slew at TT | 60 ps | 59.4 ps (S152: 55.8 ps) | S166 | eb1f85f |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations, LVS passes, deck passes its 36 judged windows, 5 of which hold 165 of the macro-grid vias' cuts; no antenna rules in the kit | S52 | e30529f |
-| Tracker power at TT on the bench workload | recorded | 85.4 mW (S152: 84.5 mW) | S166 | eb1f85f |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF FAIL psu_tracker: 27 passed, failed on ir (S152 on R148: SIGNOFF PASS, 28 passed) | S166 | eb1f85f |
+| Tracker setup slack at SS, routed and extracted | 0 | **missed**: -8.5 ps at 7 endpoints, -29.5 ps in all (S166 on R163: +0.4 ps) | S179 | dff2712 |
+| Tracker hold slack at FF | 0 | +10.0 ps (S166: +4.3 ps) | S179 | dff2712 |
+| Tracker static IR drop | 0.4% a rail | worst 0.243% (S166 on R163: 0.491% on VDD, where the grid left VDD rails fed from 2.37 um away) | S179 | dff2712 |
+| Tracker clock slew at TT, port-register clock skew at SS | 60 ps, 44.4 ps | **missed**: 156.7 ps at one register (1 of 5,683 clock pins); 59.6 ps, 35 of 2,497 port registers over (S166: 59.4 ps, skew met) | S179 | dff2712 |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations at the end of the routing stage and of both ECO rounds, LVS passes, the deck passes its 36 judged windows; no antenna rules in the kit | S179 | dff2712 |
+| Tracker power at TT on the bench workload | recorded | 85.4 mW (S166: 85.4 mW) | S179 | dff2712 |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF FAIL psu_tracker: 25 passed, failed on slack, clocks and ir (the last only because the drop's pending row had nothing left under it, since removed) (S166 on R163: failed on ir; S152 on R148: SIGNOFF PASS) | S179 | dff2712 |
 | Slice setup slack at SS, routed and extracted | 0 | -2.1 ps at 4 store port registers (`in_beat[515]`), hold -3.5 ps at FF at 8, after two ECO rounds (S154 on R149: -0.9 ps at 1 and -7.7 ps at 38) | S165 | eb1f85f |
 | Slice router violations | 0 | 0 at the end of the routing stage and of both ECO rounds | R162 | f188c35 |
 | Slice global-route overflow after the clock tree | 0 | none after the routing stage's repair, 38 tracks before it (R149: 50 after it) | R162 | f188c35 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
-| Tracker utilization, routed | 54% | 62.2% of the core after the ECO, sign-off's figure (R23: 56.0% at placement); synthesized cells 33,669 (31,415 at freeze), the larger bank queues and the new rank included | S166 | eb1f85f |
+| Tracker utilization, placed | 54% starting | **over**: 57.8% after placement and 60.3% after the ECO (flow's figure, the free core), at the freeze width of 139.776 um; synthesized cells 33,669 (31,415 at freeze), the larger bank queues and the new rank included | R178 | dff2712 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um; **missed** by the strip between `u_slice3` and `u_tracker`, 29.952 um wide | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
 | Slice static IR drop | 0.4% a rail | 0.299% (S154: 0.258%; S26: 0.884% on the first grid) | S165 | eb1f85f |
@@ -150,9 +159,10 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Slice power at TT on the top bench workload | recorded | 42.6 mW (S154: 42.2 mW) | S165 | eb1f85f |
 | Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R167 | f188c35 |
 | Top setup and hold on the partitions' views, extracted | 0 | -4.1 ps and -0.4 ps on the final extraction (R153: +21.7 and +2.3 ps) | R167 | f188c35 |
-| Top slack in sign-off | 0 | setup -4.1 ps at SS (2 endpoints in the egress), hold -0.4 ps at FF (1 scan path) (S155: +21.3 and +2.3 ps) | S168 | 20cd2ab |
+| Top slack in sign-off | 0 | setup -4.1 ps at SS (2 endpoints in the egress), hold -0.4 ps at FF (1 scan path) (S155: +21.3 and +2.3 ps) | S173 | f188c35 |
+| Die area | at most 133,000 um2 | **missed** by R167: 134,060 um2, 582.720 x 230.040 um, on R163's tracker 5.568 um wider than at freeze; the freeze outline with the tracker held at its width is 132,768 um2, not yet built | S173 | f188c35 |
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 12.8 ps, 36.4 ps, pass at every corner (S140: 20.3 ps, 44.4 ps) | S155 | befa784 |
-| Top slew at SS | Liberty's and the SDC's limits | met at every corner (S155: 1 pin at SS) | S168 | 20cd2ab |
+| Top slew at SS | Liberty's and the SDC's limits | met at every corner (S155: 1 pin at SS) | S173 | f188c35 |
 | Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S155 | befa784 |
 | Top power at TT on the bench workload | recorded | 260.2 mW, with the slices at 42.2 mW each and the tracker at 84.5 mW (S140: 261.2 mW) | S155 | befa784 |
 | Top static IR drop | 1.6% a rail | sign-off pending as 'tool:' (S155: 4.081% and 3.927% with each partition's current at one node of each pin); own check 0.768% and 0.707% with the current spread along the pins, at the tracker's pins | R167 | f188c35 |
@@ -214,7 +224,21 @@ records.
 
 ## What was run and what was not
 
-- This pass (record r162_increment_rank_relayout) began on a new machine
+- This pass (record r173_tracker_grid_and_width) kept the build folder of
+  the pass before. S173 (`-j 8`, at a lower priority than the runs beside
+  it) judged R167. The scan shift simulation SC174 on R167 (three
+  processes) was stopped unfinished. The tracker was laid out in a scratch
+  checkout: R175 (`NUM_THREADS=10`, from the pdn stage, with the mended
+  grid at the old width) to its final stage; R177 (its second ECO round)
+  was stopped in its first; R178 (`NUM_THREADS=12`, from the floorplan, at
+  the freeze width) ran to its views, its ECO stage started twice (the first
+  stopped on RSZ-0074). S179 (`-j 12`) judged R178 in the build folder. The
+  floorplan check ran on R163's and R178's placement and on the pdn stage
+  of the mend. CI on clean clones with an empty HOME: C176 on 42b6f69
+  passed 14 of 14; C180 on e1dbef9 (see the run table). The top was not
+  built on R178, and flat timing, the port-register skew check, the bus
+  plan, the own drop check and `make signoff` were not run in this pass.
+- The pass before (record r162_increment_rank_relayout) began on a new machine
   with an empty build folder. `make psu_slice-handoff NUM_THREADS=10` (R162)
   and `make psu_tracker-handoff NUM_THREADS=5` (R163) ran side by side from
   commit f188c35's content; each was stopped once and started again when
