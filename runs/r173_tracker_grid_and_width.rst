@@ -176,3 +176,13 @@ Open at the end of this pass
   landing) gave the top's floorplan 577.152 x 230.040 um (132,768 um2); its
   later stages had not finished at the landing.
 - The tracker's setup, clock slew and port skew misses above.
+
+C176 and C182
+-------------
+
+CI on clean clones with an empty HOME: C176 on 42b6f69 and C182 on e7126b1,
+14 of 14 each. Both show the floorplan check refusing the rail-end case
+(``rail_ends refused its bad input: FAIL rail_ends: VDD 2 rails, worst end
+16.96 um from a via at (19.12, 1.35), 1 ends beyond 2.0 um, no via on
+(1.08..19.12, 2.43)``). C180 on e1dbef9 was stopped in its flow step and
+replaced by C182.

@@ -1859,7 +1859,7 @@ record where the work tree held more.
      - r173_tracker_grid_and_width.rst
    * - C180
      - all
-     - CI on a clean clone of e1dbef9 with an empty HOME: RESULT
+     - CI on a clean clone of e1dbef9 with an empty HOME, at a low priority beside S179: stopped unfinished in its flow step, replaced by C182
      - 
      - 
      - 
@@ -1870,6 +1870,16 @@ record where the work tree held more.
    * - R181
      - kohatu_psu
      - synthesis to views on R162 and R178, ten threads: floorplan 577.152 x 230.040 um; later stages not finished at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r173_tracker_grid_and_width.rst
+   * - C182
+     - all
+     - CI on a clean clone of e7126b1 with an empty HOME: 14 of 14 passed
      - 
      - 
      - 

@@ -235,8 +235,10 @@ records.
   stopped on RSZ-0074). S179 (`-j 12`) judged R178 in the build folder. The
   floorplan check ran on R163's and R178's placement and on the pdn stage
   of the mend. CI on clean clones with an empty HOME: C176 on 42b6f69
-  passed 14 of 14; C180 on e1dbef9 (see the run table). The top was not
-  built on R178, and flat timing, the port-register skew check, the bus
+  passed 14 of 14; C182 on e7126b1 passed 14 of 14. The top on R178 (R181,
+  `make kohatu_psu-handoff NUM_THREADS=10`) was started before this
+  landing: its floorplan reads 577.152 x 230.040 um, and its later stages
+  had not finished. Flat timing, the port-register skew check, the bus
   plan, the own drop check and `make signoff` were not run in this pass.
 - The pass before (record r162_increment_rank_relayout) began on a new machine
   with an empty build folder. `make psu_slice-handoff NUM_THREADS=10` (R162)
