@@ -36,7 +36,7 @@ module psu_tracker_combine (
   logic [SOURCES-1:0] valid;
   logic [10:0]        id [SOURCES];
   logic [SOURCES-1:0] is_increment;
-  logic [SOURCES-1:0] starving;
+  logic [1:0]         waited [SOURCES];
   logic [SOURCES-1:0] same [SOURCES];
   logic [SOURCES-1:0] leader;
   logic [SOURCES-1:0] member [SOURCES];
@@ -45,8 +45,7 @@ module psu_tracker_combine (
   logic [SOURCES-1:0] high;
   logic [1:0]         rank [SOURCES];
   logic [SOURCES-1:0] first;
-  logic [7:0]         increment_present;
-  logic [7:0]         other_present;
+  logic [1:0]         class_rank [SOURCES];
   logic [SOURCES-1:0] leader_accept;
   logic [SOURCES-1:0] conflict;
   logic [SOURCES-1:0] staged;
@@ -122,7 +121,7 @@ module psu_tracker_combine (
       if (member[s][6]) begin
         op[s] = OP_DISARM;
       end
-      high[s] = starving[s];
+      high[s] = waited[s] != 2'd0;
     end
   end
 
@@ -135,46 +134,45 @@ module psu_tracker_combine (
     end
   end
 
-  // rank among the groups of one bank, increments ahead of the others and,
-  // within each kind, sources turned away last cycle first, then by source
-  // index. A bank takes at most two groups, and room 3 means that it is
-  // empty. The others enter only an empty bank, and take one of the two, so
-  // the room left by a head that waits for tokens is kept for the
-  // increments, which a slice sends in every cycle.
+  // rank among the groups of one bank, in four classes: acknowledgments,
+  // arms and disarms turned away three cycles running, then increments,
+  // then the others turned away before, then the others new this cycle. A
+  // bank takes at most two groups, and room 3 means that it is empty. A new
+  // group of the others enters only an empty bank, so the room left by a
+  // head that waits for its tokens is kept for the increments that a slice
+  // sends in every cycle. Once turned away it takes any room behind the
+  // increments, because a stream into one bank keeps it from ever being
+  // empty, and the first class bounds its wait whatever the increments do.
+  // Within a class, sources turned away before go first, then by index.
   always_comb begin
-    increment_present = '0;
-    other_present = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (leader[s] && is_increment[s]) begin
-        increment_present[id[s][2:0]] = 1'b1;
-      end
-      if (leader[s] && !is_increment[s]) begin
-        other_present[id[s][2:0]] = 1'b1;
+      if (is_increment[s]) begin
+        class_rank[s] = 2'd1;
+      end else if (waited[s] == 2'd3) begin
+        class_rank[s] = 2'd0;
+      end else if (high[s]) begin
+        class_rank[s] = 2'd2;
+      end else begin
+        class_rank[s] = 2'd3;
       end
     end
     for (int s = 0; s < SOURCES; s++) begin
       logic [1:0] bank_room;
       logic [1:0] limit;
-      logic       other_in;
 
       rank[s] = 2'd0;
       for (int t = 0; t < SOURCES; t++) begin
-        if (t != s && leader[t] && id[t][2:0] == id[s][2:0] && is_increment[t] == is_increment[s]
-            && ((high[t] && !high[s]) || (high[t] == high[s] && t < s))
+        if (t != s && leader[t] && id[t][2:0] == id[s][2:0]
+            && (class_rank[t] < class_rank[s]
+                || (class_rank[t] == class_rank[s] && ((high[t] && !high[s]) || (high[t] == high[s] && t < s))))
             && rank[s] != 2'd2) begin
           rank[s] = rank[s] + 2'd1;
         end
       end
       bank_room = room[2*id[s][2:0] +: 2];
       limit = bank_room == 2'd3 ? 2'd2 : bank_room;
-      other_in = bank_room == 2'd3 && other_present[id[s][2:0]];
-      if (is_increment[s]) begin
-        leader_accept[s] = leader[s] && {1'b0, rank[s]} + {2'b00, other_in} < {1'b0, limit};
-        first[s] = rank[s] == 2'd0;
-      end else begin
-        leader_accept[s] = leader[s] && rank[s] == 2'd0 && bank_room == 2'd3;
-        first[s] = !increment_present[id[s][2:0]];
-      end
+      leader_accept[s] = leader[s] && rank[s] < limit && (class_rank[s] != 2'd3 || bank_room == 2'd3);
+      first[s] = rank[s] == 2'd0;
     end
     for (int s = 0; s < SOURCES; s++) begin
       accept[s] = 1'b0;
@@ -267,11 +265,20 @@ module psu_tracker_combine (
     end
   end
 
+  // consecutive cycles that each source was turned away, up to three
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      starving <= '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        waited[s] <= 2'd0;
+      end
     end else begin
-      starving <= valid & ~accept;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (!valid[s] || accept[s]) begin
+          waited[s] <= 2'd0;
+        end else if (waited[s] != 2'd3) begin
+          waited[s] <= waited[s] + 2'd1;
+        end
+      end
     end
   end
 
