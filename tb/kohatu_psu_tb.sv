@@ -16,6 +16,15 @@ module kohatu_psu_tb;
   localparam int STORE_LATENCY_BOUND = 14;
   localparam int SIGNAL_LATENCY_BOUND = 13;
 
+  // a write beside a stream into its bank may take 64 cycles, the uncontended 13 with room for the
+  // stream's increments to go first a few times
+  localparam int BANK_WAIT_BOUND = 64;
+  localparam int BANK_WAIT_LIMIT = 1000;
+  localparam int STREAM_GAP = 8;
+
+  // bank 7 in either half, one in the stream's own row
+  localparam logic [10:0] WAIT_SIGNALS [4] = '{11'h0ff, 11'h177, 11'h3f7, 11'h27f};
+
   // clocks
 
   real clk_period;
@@ -1616,13 +1625,17 @@ module kohatu_psu_tb;
     credit_pool = 255;
     core_reset(12);
     lone_slice_acks();
+
+    // a second signal in the stream's bank, each case on a fresh core
+    core_reset(12);
+    bank_wait(1'b0);
+    core_reset(12);
+    bank_wait(1'b1);
     final_checks(1'b0);
   endtask
 
-  // one slice at full rate, every put acknowledged singly on either port
-  task automatic lone_slice_acks();
-    logic [11:0] pe;
-    logic [40:0] line;
+  // every credit back the next cycle, every put acknowledged singly on either port
+  task automatic quick_link();
 
     // delays count from the edge that samples the transfer, so 0 is the next cycle
     credit_delay_min = 0;
@@ -1631,6 +1644,22 @@ module kohatu_psu_tb;
     ack_delay_max = 3;
     ack_combine_max = 1;
     ack_port_random = 1'b1;
+  endtask
+
+  function automatic beat_t ordered_beat(logic [11:0] pe, logic [40:0] line, logic [10:0] signal);
+    beat_t beat;
+    beat = header_beat(pe, line, signal);
+    for (int lane = 0; lane < 16; lane++) begin
+      beat = with_lane(beat, lane, 4'(lane), random.word());
+    end
+    return beat;
+  endfunction
+
+  // one slice at full rate, every put acknowledged singly on either port
+  task automatic lone_slice_acks();
+    logic [11:0] pe;
+    logic [40:0] line;
+    quick_link();
     wait_core_ready();
     pe = port_pe(2);
     line = random_line();
@@ -1641,12 +1670,7 @@ module kohatu_psu_tb;
       begin
         while (feeding) begin
           while (send_queue[2].size() < 8) begin
-            beat_t beat;
-            beat = header_beat(pe, line, 11'(random.below(SIGNALS)));
-            for (int lane = 0; lane < 16; lane++) begin
-              beat = with_lane(beat, lane, 4'(lane), random.word());
-            end
-            send(2, beat, 1'b0);
+            send(2, ordered_beat(pe, line, 11'(random.below(SIGNALS))), 1'b0);
             line++;
           end
           @(negedge clk);
@@ -1665,6 +1689,109 @@ module kohatu_psu_tb;
     idle_link();
     set_pool(255);
     lone_slice_acks();
+    final_checks(1'b0);
+  endtask
+
+  // port 0 streams a put a cycle to signal 0x3ff while port 1 signals other IDs of bank 7,
+  // once at count zero or in rounds behind a put of their own
+  task automatic bank_wait(bit with_put);
+    logic [11:0] pe;
+    logic [40:0] line;
+    logic [10:0] signal;
+    logic [63:0] value;
+    int beats;
+    longint accepted;
+    longint start;
+    longint written;
+    longint worst;
+    longint stopped;
+    bit late;
+    string name;
+    quick_link();
+    wait_core_ready();
+    pe = port_pe(0);
+    line = random_line();
+    feeding = 1'b1;
+
+    fork
+      begin
+        while (feeding) begin
+          while (send_queue[0].size() < 8) begin
+            send(0, ordered_beat(pe, line, 11'h3ff), 1'b0);
+            line++;
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    wait_cycles(300);
+
+    // a request follows its put after 0 to 3 cycles, and each is written, with port 0 still taking a beat
+    // every cycle, before the next is sent
+    name = with_put ? "bank_wait_ack_to_write_cycles" : "bank_wait_request_to_write_cycles";
+    worst = 0;
+    late = 1'b0;
+    for (int round = 0; round < (with_put ? 4 : 1); round++) begin
+      signal = with_put ? WAIT_SIGNALS[round] : 11'h187;
+      value = unique_value();
+      beats = port_beats[1] + 1;
+      if (with_put) begin
+        send(1, full_beat(port_pe(1), random_line(), signal), 1'b0);
+        beats++;
+      end
+      send_request(1, port_pe(1), random_line(), signal, value, 4'd1, with_put ? round : 0);
+      while (port_beats[1] < beats) begin
+        @(negedge clk);
+      end
+      accepted = port_accepted[1];
+      while (written_cycle(value) < 0 && cycle - accepted < BANK_WAIT_LIMIT) begin
+        @(negedge clk);
+      end
+      written = written_cycle(value);
+      if (written < 0) begin
+        late = 1'b1;
+        break;
+      end
+      start = with_put ? model.signal_state(signal).last_ack_cycle : accepted;
+      if (written - start > worst) begin
+        worst = written - start;
+      end
+      if (cycle - port_accepted[0] > STREAM_GAP) begin
+        fail($sformatf("signal %0d written in cycle %0d, but port 0 took no beat after cycle %0d", signal, written,
+                       port_accepted[0]));
+      end
+      if (written - start > BANK_WAIT_BOUND) begin
+        fail($sformatf("signal %0d written %0d cycles after its %s (cycle %0d) while port 0 streamed into its bank",
+                       signal, written - start, with_put ? "acknowledgment" : "request", start));
+      end
+      wait_cycles(random.range(20, 60));
+    end
+    feeding = 1'b0;
+    stopped = cycle;
+    wait_drained(3000, "stream into one bank");
+
+    // a late write is timed once the stream has stopped
+    if (late) begin
+      written = written_cycle(value);
+      start = with_put ? model.signal_state(signal).last_ack_cycle : accepted;
+      if (written < 0 || start < 0) begin
+        fail($sformatf("signal %0d never written (request of cycle %0d)", signal, accepted));
+        return;
+      end
+      worst = written - start;
+      fail($sformatf("signal %0d not written within %0d cycles of its request (cycle %0d) while port 0 streamed to signal %0d (%s), written in cycle %0d after the stream stopped in cycle %0d",
+                     signal, BANK_WAIT_LIMIT, accepted, 11'h3ff,
+                     with_put ? $sformatf("acknowledgment taken in cycle %0d", start) : "count zero", written, stopped));
+    end
+    $display("FIGURE %s %0d", name, worst);
+  endtask
+
+  task automatic run_bank_wait();
+    idle_link();
+    set_pool(255);
+    bank_wait(1'b0);
+    core_reset(12);
+    bank_wait(1'b1);
     final_checks(1'b0);
   endtask
 
@@ -2096,6 +2223,7 @@ module kohatu_psu_tb;
       "credits_early": run_credits_early();
       "single_slice": run_single_slice();
       "lone_slice_acks": run_lone_slice_acks();
+      "bank_wait": run_bank_wait();
       "held_arm": run_held_arm();
       "registers": run_registers();
       "random": run_random();
