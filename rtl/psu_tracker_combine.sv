@@ -11,6 +11,7 @@ module psu_tracker_combine (
   input  logic        disarm_valid,
   input  logic [10:0] disarm_id,
   input  logic [15:0] room,
+  input  logic [7:0]  held,
 
   output logic [3:0]  increment_take,
   output logic        arm_take,
@@ -46,6 +47,13 @@ module psu_tracker_combine (
   logic [1:0]         rank [SOURCES];
   logic [SOURCES-1:0] first;
   logic [1:0]         class_rank [SOURCES];
+  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] other_ahead;
+  logic [7:0]         a_other;
+  logic [7:0]         b_other;
+  logic [7:0]         bank_held;
+  logic [7:0]         next_a_other;
+  logic [7:0]         next_b_other;
   logic [SOURCES-1:0] leader_accept;
   logic [SOURCES-1:0] conflict;
   logic [SOURCES-1:0] staged;
@@ -134,44 +142,53 @@ module psu_tracker_combine (
     end
   end
 
-  // rank among the groups of one bank, in four classes: acknowledgments,
+  // rank among the groups of one bank, in three classes: acknowledgments,
   // arms and disarms turned away three cycles running, then increments,
-  // then the others turned away before, then the others new this cycle. A
-  // bank takes at most two groups, and room 3 means that it is empty. A new
-  // group of the others enters only an empty bank, so the room left by a
-  // head that waits for its tokens is kept for the increments that a slice
-  // sends in every cycle. Once turned away it takes any room behind the
-  // increments, because a stream into one bank keeps it from ever being
-  // empty, and the first class bounds its wait whatever the increments do.
-  // Within a class, sources turned away before go first, then by index.
+  // then the other acknowledgments, arms and disarms. A bank takes at most
+  // two groups, and room 3 means that it is empty. A bank holds at most one
+  // group that needs a fire token or carries an arm or a disarm, because the
+  // bank reads past a head that waits for its token only when the entry
+  // behind it is a plain count update, and the increments that a slice sends
+  // in every cycle must not wait behind two such heads. Such a group enters
+  // only a bank that holds none, counting the groups of the last cycle, and
+  // the first class bounds its wait whatever the increments do. Within a
+  // class, sources turned away in the cycle before go first, then the lower
+  // source index.
   always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_held[b] = held[b] || a_other[b] || b_other[b];
+    end
     for (int s = 0; s < SOURCES; s++) begin
       if (is_increment[s]) begin
         class_rank[s] = 2'd1;
       end else if (waited[s] == 2'd3) begin
         class_rank[s] = 2'd0;
-      end else if (high[s]) begin
-        class_rank[s] = 2'd2;
       end else begin
-        class_rank[s] = 2'd3;
+        class_rank[s] = 2'd2;
       end
+      eligible[s] = leader[s] && (is_increment[s] || !bank_held[id[s][2:0]]);
     end
     for (int s = 0; s < SOURCES; s++) begin
       logic [1:0] bank_room;
       logic [1:0] limit;
 
       rank[s] = 2'd0;
+      other_ahead[s] = 1'b0;
       for (int t = 0; t < SOURCES; t++) begin
-        if (t != s && leader[t] && id[t][2:0] == id[s][2:0]
+        if (t != s && eligible[t] && id[t][2:0] == id[s][2:0]
             && (class_rank[t] < class_rank[s]
-                || (class_rank[t] == class_rank[s] && ((high[t] && !high[s]) || (high[t] == high[s] && t < s))))
-            && rank[s] != 2'd2) begin
-          rank[s] = rank[s] + 2'd1;
+                || (class_rank[t] == class_rank[s] && ((high[t] && !high[s]) || (high[t] == high[s] && t < s))))) begin
+          if (rank[s] != 2'd2) begin
+            rank[s] = rank[s] + 2'd1;
+          end
+          if (!is_increment[t]) begin
+            other_ahead[s] = 1'b1;
+          end
         end
       end
       bank_room = room[2*id[s][2:0] +: 2];
       limit = bank_room == 2'd3 ? 2'd2 : bank_room;
-      leader_accept[s] = leader[s] && rank[s] < limit && (class_rank[s] != 2'd3 || bank_room == 2'd3);
+      leader_accept[s] = eligible[s] && rank[s] < limit && (is_increment[s] || !other_ahead[s]);
       first[s] = rank[s] == 2'd0;
     end
     for (int s = 0; s < SOURCES; s++) begin
@@ -208,15 +225,19 @@ module psu_tracker_combine (
     next_b_valid = '0;
     next_a_need = '0;
     next_b_need = '0;
+    next_a_other = '0;
+    next_b_other = '0;
     for (int b = 0; b < 8; b++) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (leader_accept[s] && id[s][2:0] == 3'(b)) begin
           if (first[s]) begin
             next_a_valid[b] = 1'b1;
             next_a_need[2*b +: 2] = next_a_need[2*b +: 2] | group_need[s];
+            next_a_other[b] = next_a_other[b] || group_need[s] != 2'b00 || op[s] != OP_NONE;
           end else begin
             next_b_valid[b] = 1'b1;
             next_b_need[2*b +: 2] = next_b_need[2*b +: 2] | group_need[s];
+            next_b_other[b] = next_b_other[b] || group_need[s] != 2'b00 || op[s] != OP_NONE;
           end
         end
       end
@@ -228,10 +249,14 @@ module psu_tracker_combine (
       staged <= '0;
       a_valid <= '0;
       b_valid <= '0;
+      a_other <= '0;
+      b_other <= '0;
     end else begin
       staged <= leader_accept;
       a_valid <= next_a_valid;
       b_valid <= next_b_valid;
+      a_other <= next_a_other;
+      b_other <= next_b_other;
     end
   end
 
