@@ -666,10 +666,14 @@ acknowledgment of the same put is always applied after it. When the tracker
 can take an increment at once, its ``upd_taken`` pulse comes two cycles after
 the cycle in which ``upd_valid`` carried it. The slice's output buffer is
 sized for that delay, and a later pulse is legal but lowers that slice's put
-rate. The tracker keeps room for increments ahead of acknowledgments, so a
-lone slice keeps one put per cycle while the link acknowledges its puts. An arm is taken only when the tracker has accepted it, and its four
-pulses then come in four consecutive cycles, so nothing behind an arm that
-waits is taken.
+rate. The tracker lets at most one acknowledgment, arm or disarm that needs
+a fire token or changes the armed state stand in each of its banks, so the
+room of a bank is kept for increments and a lone slice keeps one put per cycle
+while the link acknowledges its puts. Any other source is served within a
+bounded time, so a slice that streams into one bank can lose a cycle for each
+acknowledgment, arm or disarm of another signal in that bank. An arm is
+taken only when the tracker has accepted it, and its four pulses then come
+in four consecutive cycles, so nothing behind an arm that waits is taken.
 
 A slice sends a put's increment when the put closes and sends an arm when a
 signal request reaches its line builder. A put is released to the egress

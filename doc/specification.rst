@@ -253,15 +253,29 @@ group. The disarm goes, and the arm waits a cycle and then sees the disarm.
 
 An increment is taken when its group is accepted, and its taken pulse is
 registered at that edge. A bank accepts at most two groups a cycle (entries A
-and B) as its queue room allows. Groups led by an increment rank first, then
-the others, and within each kind the sources turned away in the last cycle
-come first, then the lower source index. A group of the other kind
-(acknowledgments, an arm or the disarm) enters only an empty bank, and then
-takes one of the two entries, so a bank whose head waits for a
-fire token still has room for an increment. A source that is not accepted
-waits. A slice sends its beats in consecutive cycles and its port takes one
-per cycle, so an increment turned away would delay every later beat of that
-port for as long as the slice keeps sending, and the slice would lose rate. An update port
+and B) as its queue room allows. The groups of one bank are ranked in three
+classes:
+
+#. acknowledgments, arms and disarms whose source has been turned away in
+   three cycles running
+#. groups led by an increment
+#. the other acknowledgments, arms and disarms
+
+Within a class, sources turned away in the cycle before come first, then the
+lower source index. A bank holds at most one group that needs a fire token or
+carries an arm or a disarm, because the bank reads past a head that waits for
+its token only when the entry behind it is a plain count update. Such a group
+therefore enters only a bank that holds none, counting the entries A and B of
+the cycle before, and only the first of them in a bank's rank is accepted.
+The rank keeps the room of a bank whose head waits for a token for the
+increments, and the first class bounds the wait of every other source
+whatever the increments do. A source that is not accepted waits.
+
+A slice sends its beats in consecutive cycles and its port takes one per
+cycle, so an increment turned away delays every later beat of that port for
+as long as the slice keeps sending, and the slice loses rate. One bank
+performs one access per cycle, so a slice that streams into one bank can lose
+a cycle for each further group that the bank is asked to take. An update port
 keeps the beat at the head of its buffer, and an acknowledgment stays in its
 port's three-entry buffer, whose registered ``ack_ready`` falls when it is
 full.
@@ -490,7 +504,7 @@ Throughput
      - four updates per cycle
      - Eight banks each take one access per cycle, which covers four update
        ports and two acknowledgment ports.
-     - tracker bench, run ``workload``: 5,931 updates per 1,000 cycles
+     - tracker bench, run ``workload``: 5,799 updates per 1,000 cycles
    * - tracker, one signal
      - one update per cycle
      - The count loop closes in one cycle through the bypass.
@@ -499,7 +513,7 @@ Throughput
    * - tracker, one bank
      - one access per cycle
      - Every update port and acknowledgment port aimed at one bank.
-     - tracker bench, run ``ack_bank``: 1,006 updates per 1,000 cycles
+     - tracker bench, run ``ack_bank``: 1,010 updates per 1,000 cycles
 
 Memories
 --------
@@ -1499,7 +1513,16 @@ listed in the design descriptions.
        used, and a pool of 255 after a core reset.
    * - ``single_slice``
      - One slice with a full line every cycle, also after a credit stall and
-       after a signal request. Prints three ``single_slice`` figures.
+       after a signal request. Then, on a fresh core with a pool of 255, the
+       slice again with every put acknowledged singly on either port 1 to 4
+       cycles after it leaves (``lone_slice_acks``), and a stream of full
+       lines into bank 7 from port 0 beside a count-zero request and four
+       puts with their requests on other signals of that bank from port 1
+       (``bank_wait``), each of whose writes must leave within 64 cycles
+       while the stream goes on. Prints three ``single_slice`` figures,
+       ``lone_slice_acks_puts_per_1000_cycles``,
+       ``bank_wait_request_to_write_cycles`` and
+       ``bank_wait_ack_to_write_cycles``.
    * - ``held_arm``
      - Put A, arm X twice, put B for S and arm S on one port with X's
        acknowledgments held, so that nothing behind the held arm is written.
@@ -1533,6 +1556,19 @@ listed in the design descriptions.
      - Two acknowledgments a cycle to one bank, some to one signal on both
        ports, then every port aimed at one bank. Prints
        ``same_bank_updates_per_1000_cycles``.
+   * - ``increment_first``
+     - Port 0 increments a new signal in every cycle, bank after bank, while
+       the acknowledgment ports load the bank that the increment reaches and
+       another one. Every increment of the stream must be taken two cycles
+       after ``upd_valid``. Prints ``tracker_increment_taken_cycles``.
+   * - ``waiting_head``
+     - One round for each bank, in which arms at zero take slots of that
+       bank, so that their slot-map writes and reads take its read port while
+       their arm checks wait for tokens, beside increments and
+       acknowledgments that keep four other banks asking for tokens. Then
+       arms on port 0 that enter a bank as its second group beside
+       increments of other signals from port 1. Prints
+       ``tracker_arm_beside_increments_cycles``.
    * - ``table_full``
      - 256 armed signals, one more arm that waits and stalls only its own
        port, and a write that frees a slot. Prints
