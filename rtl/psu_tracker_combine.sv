@@ -37,13 +37,15 @@ module psu_tracker_combine (
   logic [SOURCES-1:0] valid;
   logic [10:0]        id [SOURCES];
   logic [SOURCES-1:0] is_increment;
-  logic [1:0]         waited [SOURCES];
+  logic [2:0]         waited [SOURCES];
   logic [SOURCES-1:0] same [SOURCES];
   logic [SOURCES-1:0] leader;
   logic [SOURCES-1:0] member [SOURCES];
   logic [7:0]         sum [SOURCES];
   logic [1:0]         op [SOURCES];
   logic [SOURCES-1:0] high;
+  logic [SOURCES-1:0] older [SOURCES];
+  logic [SOURCES-1:0] waiting;
   logic [1:0]         rank [SOURCES];
   logic [SOURCES-1:0] first;
   logic [1:0]         class_rank [SOURCES];
@@ -129,7 +131,7 @@ module psu_tracker_combine (
       if (member[s][6]) begin
         op[s] = OP_DISARM;
       end
-      high[s] = waited[s] != 2'd0;
+      high[s] = waited[s] != 3'd0;
     end
   end
 
@@ -143,7 +145,7 @@ module psu_tracker_combine (
   end
 
   // rank among the groups of one bank, in three classes: acknowledgments,
-  // arms and disarms turned away three cycles running, then increments,
+  // arms and disarms turned away seven cycles running, then increments,
   // then the other acknowledgments, arms and disarms. A bank takes at most
   // two groups, and room 3 means that it is empty. A bank holds at most one
   // group that needs a fire token or carries an arm or a disarm, because the
@@ -152,8 +154,10 @@ module psu_tracker_combine (
   // in every cycle must not wait behind two such heads. Such a group enters
   // only a bank that holds none, counting the groups of the last cycle, and
   // the first class bounds its wait whatever the increments do. Within a
-  // class, sources turned away in the cycle before go first, then the lower
-  // source index.
+  // class, the source that has waited longer goes first, and of two that
+  // began to wait in one cycle the lower index. The age order keeps sources
+  // that reach the first class together from serving one of them again and
+  // again while the other waits for its bank.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_held[b] = held[b] || a_other[b] || b_other[b];
@@ -161,7 +165,7 @@ module psu_tracker_combine (
     for (int s = 0; s < SOURCES; s++) begin
       if (is_increment[s]) begin
         class_rank[s] = 2'd1;
-      end else if (waited[s] == 2'd3) begin
+      end else if (waited[s] == 3'd7) begin
         class_rank[s] = 2'd0;
       end else begin
         class_rank[s] = 2'd2;
@@ -177,14 +181,20 @@ module psu_tracker_combine (
       for (int t = 0; t < SOURCES; t++) begin
         if (t != s && eligible[t] && id[t][2:0] == id[s][2:0]
             && (class_rank[t] < class_rank[s]
-                || (class_rank[t] == class_rank[s] && ((high[t] && !high[s]) || (high[t] == high[s] && t < s))))) begin
-          if (rank[s] != 2'd2) begin
-            rank[s] = rank[s] + 2'd1;
-          end
+                || (class_rank[t] == class_rank[s]
+                    && (high[t] && high[s] ? (t < s ? older[t][s] : !older[s][t])
+                                           : high[t] || (!high[s] && t < s))))) begin
           if (!is_increment[t]) begin
             other_ahead[s] = 1'b1;
+          end else if (rank[s] != 2'd2) begin
+            rank[s] = rank[s] + 2'd1;
           end
         end
+      end
+
+      // only the first of the others can be accepted, so the rest take no room
+      if (other_ahead[s] && rank[s] != 2'd2) begin
+        rank[s] = rank[s] + 2'd1;
       end
       bank_room = room[2*id[s][2:0] +: 2];
       limit = bank_room == 2'd3 ? 2'd2 : bank_room;
@@ -290,18 +300,40 @@ module psu_tracker_combine (
     end
   end
 
-  // consecutive cycles that each source was turned away, up to three
+  // consecutive cycles that each source was turned away, up to seven
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SOURCES; s++) begin
-        waited[s] <= 2'd0;
+        waited[s] <= 3'd0;
       end
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         if (!valid[s] || accept[s]) begin
-          waited[s] <= 2'd0;
-        end else if (waited[s] != 2'd3) begin
-          waited[s] <= waited[s] + 2'd1;
+          waited[s] <= 3'd0;
+        end else if (waited[s] != 3'd7) begin
+          waited[s] <= waited[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // age order of the sources that wait, for each pair the lower index first
+  // when both began to wait in the same cycle
+  always_comb begin
+    waiting = valid & ~accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < SOURCES; t++) begin
+        older[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < SOURCES; t++) begin
+        for (int s = t + 1; s < SOURCES; s++) begin
+          if (waiting[t] && waiting[s] && !(high[t] && high[s])) begin
+            older[t][s] <= high[t] || !high[s];
+          end
         end
       end
     end
