@@ -257,19 +257,26 @@ and B) as its queue room allows. The groups of one bank are ranked in three
 classes:
 
 #. acknowledgments, arms and disarms whose source has been turned away in
-   three cycles running
+   seven cycles running
 #. groups led by an increment
 #. the other acknowledgments, arms and disarms
 
-Within a class, sources turned away in the cycle before come first, then the
-lower source index. A bank holds at most one group that needs a fire token or
-carries an arm or a disarm, because the bank reads past a head that waits for
-its token only when the entry behind it is a plain count update. Such a group
-therefore enters only a bank that holds none, counting the entries A and B of
-the cycle before, and only the first of them in a bank's rank is accepted.
+Within a class, the source that has waited longer comes first, and of two
+that began to wait in the same cycle the lower source index. A 21-bit age
+matrix keeps that order. A bank holds at most one group that needs a fire
+token or carries an arm or a disarm, because the bank reads past a head that
+waits for its token only when the entry behind it is a plain count update.
+Such a group therefore enters only a bank that holds none, counting the
+entries A and B of the cycle before, and only the first of them in a bank's
+rank is accepted, so the others behind it take no room from the increments.
 The rank keeps the room of a bank whose head waits for a token for the
 increments, and the first class bounds the wait of every other source
-whatever the increments do. A source that is not accepted waits.
+whatever the increments do. The age order keeps two sources that reach the
+first class together from serving one of them again and again. Seven cycles
+lie above the longest wait of an acknowledgment of a lone slice fed every
+cycle (six cycles over 40 seeds of the top bench's ``lone_slice_acks``), so
+the first class does not take an increment's room at the rated load. A source
+that is not accepted waits.
 
 A slice sends its beats in consecutive cycles and its port takes one per
 cycle, so an increment turned away delays every later beat of that port for
@@ -504,7 +511,7 @@ Throughput
      - four updates per cycle
      - Eight banks each take one access per cycle, which covers four update
        ports and two acknowledgment ports.
-     - tracker bench, run ``workload``: 5,799 updates per 1,000 cycles
+     - tracker bench, run ``workload``: 5,828 updates per 1,000 cycles
    * - tracker, one signal
      - one update per cycle
      - The count loop closes in one cycle through the bypass.
@@ -513,7 +520,7 @@ Throughput
    * - tracker, one bank
      - one access per cycle
      - Every update port and acknowledgment port aimed at one bank.
-     - tracker bench, run ``ack_bank``: 1,010 updates per 1,000 cycles
+     - tracker bench, run ``ack_bank``: 996 updates per 1,000 cycles
 
 Memories
 --------
