@@ -1,20 +1,31 @@
--- one count bank, cycle by cycle: combining buffer entries A and B, bank
--- queue, read, read-data register, add and zero test with bypass, and the
--- write in the same cycle. Signals 0 and 1 share row 0 and signal 2 is alone
--- in row 1. Both table slots keep their signal map in this bank, slot n in
--- row n. The combining stage is reduced to its output, at most two groups a
--- cycle, each one signal's combined sum; the other seven banks are left out,
--- and the token arbiter is reduced to turning a head away, never twice
--- running. The macro returns the old word when a row is read at the edge
--- that writes it. A run is bounded by GROUPS and ARMS.
+-- one count bank, cycle by cycle, behind a reduced combining stage with the
+-- rank of the RTL: an update port that may offer an increment in every
+-- cycle, an acknowledgment port and a port for arms and disarms, each
+-- holding its group until the stage takes it and counting the cycles it is
+-- turned away. The bank has combining buffer entries A and B, a queue of
+-- three read with the pass, the read, read-data register, add and zero test
+-- with bypass, and the write in the same cycle. Signals 0 and 1 share row 0
+-- and signal 2 is alone in row 1. Both table slots keep their signal map in
+-- this bank, slot n in row n. An arm comes from an update port below the
+-- increments, so it leads a group that it shares with an increment, and a
+-- disarm comes from the last source. The other update ports, the second
+-- acknowledgment port, acknowledgments of more than one, the conflict of an
+-- arm with the disarm of its signal, the sweep and the other seven banks are
+-- left out, and the token arbiter is reduced to turning a head away for at
+-- most TURNS cycles running. The macro returns the old word when a row is
+-- read at the edge that writes it, and its output is undefined when it is
+-- not read. A run is bounded by GROUPS offers, of which ARMS are arms.
 const
   ROWS: 2;
   SIGNALS: 3;
   SLOTS: 2;
-  DEPTH: 2;
-  COUNT_MAX: 3;
-  ENTRY_MAX: 3;
-  GROUPS: 4;
+  DEPTH: 3;
+  COUNT_MAX: 2;
+  ACK_MAX: 1;
+  TURNS: 1;
+  WAIT_LIMIT: 4;
+  IN_FLIGHT: 7;
+  GROUPS: 5;
   ARMS: 2;
 
 type
@@ -23,10 +34,16 @@ type
   signal_t: 0..SIGNALS-1;
   slot_t: 0..SLOTS-1;
   count_t: 0..COUNT_MAX;
-  entry_delta_t: -ENTRY_MAX..ENTRY_MAX;
-  groups_t: 0..GROUPS;
+  delta_t: -ACK_MAX..1;
+  ahead_t: 0..IN_FLIGHT-1;
+  room_t: 0..DEPTH;
+  class_t: 0..3;
+  rank_t: 0..2;
+  turned_t: 0..WAIT_LIMIT+1;
+  port_t: 0..6;
 
   op_t: enum { NO_OP, ARM_CHECK, DISARM };
+  source_t: enum { INCREMENT, ACK, ARM_OR_DISARM };
 
   half_state_t: record
     count: count_t;
@@ -44,13 +61,12 @@ type
   entry_t: record
     valid: boolean;
     row: row_t;
-    delta: array [half_t] of entry_delta_t;
+    half: half_t;
+    delta: delta_t;
     op: op_t;
-    op_half: half_t;
     slot: slot_t;
-    arrivals: array [half_t] of groups_t;
     accept: boolean;
-    seen: groups_t;
+    ahead: ahead_t;
   end;
 
   stage_t: record
@@ -72,16 +88,32 @@ type
     signal: signal_t;
   end;
 
-  -- a group: signal * 6 + kind, kind 0 none, 1 increment, 2 and 3
-  -- acknowledgments of one and two, 4 arm check, 5 disarm
-  choice_t: 0..SIGNALS*6-1;
-  kind_t: 0..5;
+  -- port is the source index in the RTL, which breaks ties in the rank
+  offer_t: record
+    valid: boolean;
+    signal: signal_t;
+    amount: 1..ACK_MAX;
+    op: op_t;
+    port: port_t;
+    turned: turned_t;
+  end;
+  offers_t: array [source_t] of offer_t;
+
+  -- new offers, the last value of each is none. An acknowledgment is
+  -- signal * ACK_MAX + amount - 1, and an arm or disarm is signal * 2 + 0
+  -- for an arm, 1 for a disarm
+  increment_choice_t: 0..SIGNALS;
+  ack_choice_t: 0..SIGNALS*ACK_MAX;
+  op_choice_t: 0..SIGNALS*2;
+  take_t: 0..SLOTS;
 
 var
+  offers: offers_t;
   memory: array [row_t] of word_t;
   input_a: entry_t;
   input_b: entry_t;
   queue: array [0..DEPTH-1] of entry_t;
+  queue_other: boolean;
   read_stage: stage_t;
   execute_stage: stage_t;
   macro_out: word_t;
@@ -91,18 +123,14 @@ var
   result_2: result_t;
   map_writes: array [0..2] of map_write_t;
   map_read: map_write_t;
-  deny: boolean;
-  denied: boolean;
-  grant_request: boolean;
-  grant_slot: slot_t;
+  head_turns: 0..TURNS;
+  offered: 0..GROUPS;
+  arms: 0..ARMS;
 
   -- reference: every group applied whole, in arrival order
   reference: array [signal_t] of half_state_t;
   architectural: array [row_t] of data_t;
-  groups: groups_t;
-  arms: 0..ARMS;
-  arrived: array [signal_t] of groups_t;
-  applied: array [signal_t] of groups_t;
+  in_flight: array [signal_t] of 0..IN_FLIGHT;
   slot_busy: array [slot_t] of boolean;
   slot_owner: array [slot_t] of signal_t;
   reference_fired: array [slot_t] of boolean;
@@ -122,27 +150,6 @@ end;
 function signal_exists(r: row_t; h: half_t): boolean;
 begin
   return r * 2 + h < SIGNALS;
-end;
-
-function kind_of(c: choice_t): kind_t;
-begin
-  return c % 6;
-end;
-
-function signal_of(c: choice_t): signal_t;
-begin
-  return c / 6;
-end;
-
-function delta_of(k: kind_t): -2..2;
-begin
-  switch k
-    case 1: return 1;
-    case 2: return -1;
-    case 3: return -2;
-  else
-    return 0;
-  endswitch;
 end;
 
 function queue_length(): 0..DEPTH;
@@ -180,20 +187,16 @@ begin
   w.valid := false;
 end;
 
-function needs_token(e: entry_t): boolean;
+procedure clear_offer(var o: offer_t);
 begin
-  return e.delta[0] < 0 | e.delta[1] < 0 | e.op = ARM_CHECK;
+  undefine o;
+  o.valid := false;
+  o.turned := 0;
 end;
 
--- the head that the bank would read this cycle: the queue, or combining
--- buffer entry A when the queue is empty
-function head_entry(): entry_t;
+function needs_token(e: entry_t): boolean;
 begin
-  if queue[0].valid then
-    return queue[0];
-  else
-    return input_a;
-  endif;
+  return e.delta < 0 | e.op = ARM_CHECK;
 end;
 
 function stolen(): boolean;
@@ -201,76 +204,108 @@ begin
   return map_read.valid | map_writes[0].valid;
 end;
 
-function head_needs_token(): boolean;
-var
-  head: entry_t;
+-- the head is the queue, or combining buffer entry A when the queue is empty
+function may_turn_away(): boolean;
 begin
-  head := head_entry();
-  if !head.valid | stolen() then
+  if stolen() | head_turns = TURNS then
     return false;
   endif;
-  return needs_token(head);
+  if queue[0].valid then
+    return needs_token(queue[0]);
+  endif;
+  return input_a.valid & needs_token(input_a);
 end;
 
-function will_pop(): boolean;
-var
-  head: entry_t;
+-- queue_other is the registered signal test of the first two entries
+function passes(deny: boolean): boolean;
 begin
-  head := head_entry();
-  return head.valid & !stolen() & !(deny & needs_token(head));
+  return deny & queue[0].valid & queue[1].valid & !needs_token(queue[1])
+    & queue[1].op = NO_OP & queue_other;
 end;
 
--- a group is legal if the acknowledgments do not exceed the count, an arm has
--- a free slot and a disarm follows the write of its signal
-function group_legal(c: choice_t): boolean;
-var
-  s: signal_t;
-  k: kind_t;
+function pop_ready(deny: boolean): boolean;
 begin
-  s := signal_of(c);
-  k := kind_of(c);
-  switch k
-    case 0: return true;
-    case 1: return reference[s].count + delta_of(k) <= COUNT_MAX;
-    case 2, 3: return reference[s].count + delta_of(k) >= 0;
-    case 4: return free_slot() >= 0 & arms < ARMS & !disarm_due[s];
-    case 5: return disarm_due[s];
-  endswitch;
-  return false;
+  return (queue[0].valid | input_a.valid) & !stolen() & (!deny | passes(deny));
 end;
 
-function inputs_legal(a: choice_t; b: choice_t): boolean;
+function bank_room(deny: boolean): room_t;
 var
-  used: 0..4;
-  head: entry_t;
+  free: -2..DEPTH+1;
 begin
-  used := 0;
-  if kind_of(a) != 0 then
-    used := used + 1;
-  endif;
-  if kind_of(b) != 0 then
-    used := used + 1;
-    if kind_of(a) = 0 | signal_of(a) >= signal_of(b) | (kind_of(a) >= 4 & kind_of(b) >= 4) then
-      return false;
-    endif;
-  endif;
-  if groups + used > GROUPS | !group_legal(a) | !group_legal(b) then
-    return false;
-  endif;
-
-  -- room: this cycle's entries A and B count as entering the queue, and the
-  -- head as leaving if it pops
+  free := DEPTH - queue_length();
   if input_a.valid then
-    used := used + 1;
+    free := free - 1;
   endif;
   if input_b.valid then
-    used := used + 1;
+    free := free - 1;
   endif;
-  if kind_of(a) != 0 & queue_length() + used > DEPTH + (will_pop() ? 1 : 0) then
+  if pop_ready(deny) then
+    free := free + 1;
+  endif;
+  if free < 0 then
+    return 0;
+  elsif free > DEPTH then
+    return DEPTH;
+  endif;
+  return free;
+end;
+
+-- a source offers a new group only when it holds none. Acknowledgments do
+-- not exceed the count, an arm has a free slot, and a disarm follows the map
+-- read of its signal.
+function increment_legal(c: increment_choice_t): boolean;
+begin
+  if c = SIGNALS then
+    return true;
+  endif;
+  return !offers[INCREMENT].valid & reference[c].count < COUNT_MAX;
+end;
+
+function ack_legal(c: ack_choice_t): boolean;
+begin
+  if c = SIGNALS * ACK_MAX then
+    return true;
+  endif;
+  return !offers[ACK].valid & reference[c / ACK_MAX].count >= c % ACK_MAX + 1;
+end;
+
+function op_legal(c: op_choice_t): boolean;
+begin
+  if c = SIGNALS * 2 then
+    return true;
+  endif;
+  if offers[ARM_OR_DISARM].valid then
     return false;
   endif;
+  if c % 2 = 1 then
+    return disarm_due[c / 2];
+  endif;
+  return free_slot() >= 0 & !disarm_due[c / 2] & arms < ARMS;
+end;
 
-  return true;
+function within_run(i: increment_choice_t; a: ack_choice_t; o: op_choice_t): boolean;
+var
+  n: 0..3;
+begin
+  n := 0;
+  if i != SIGNALS then
+    n := n + 1;
+  endif;
+  if a != SIGNALS * ACK_MAX then
+    n := n + 1;
+  endif;
+  if o != SIGNALS * 2 then
+    n := n + 1;
+  endif;
+  return offered + n <= GROUPS;
+end;
+
+function take_legal(take: take_t): boolean;
+begin
+  if take = SLOTS then
+    return true;
+  endif;
+  return !map_read.valid & slot_busy[take] & bank_fired[take];
 end;
 
 function same_state(x: half_state_t; y: half_state_t): boolean;
@@ -285,9 +320,9 @@ begin
 end;
 
 -- reference application of one group, and the outcome of an arm check
-procedure apply_reference(s: signal_t; d: entry_delta_t; op: op_t; slot: slot_t; var accept: boolean);
+procedure apply_reference(s: signal_t; d: delta_t; op: op_t; slot: slot_t; var accept: boolean);
 var
-  sum: -ENTRY_MAX..COUNT_MAX+ENTRY_MAX;
+  sum: -ACK_MAX..COUNT_MAX+1;
 begin
   sum := reference[s].count + d;
   assert sum >= 0 & sum <= COUNT_MAX "reference count out of range";
@@ -314,51 +349,52 @@ begin
   endif;
 end;
 
--- one combining-buffer group
-procedure make_group(var e: entry_t; c: choice_t);
+-- one accepted group: the sum and the operation of every source that names
+-- the leader's signal
+procedure make_group(var e: entry_t; offer: offers_t; leader: source_t);
 var
   s: signal_t;
-  k: kind_t;
-  h: half_t;
+  delta: delta_t;
   accept: boolean;
   slot: slot_t;
 begin
-  s := signal_of(c);
-  k := kind_of(c);
-  h := half_of(s);
+  assert !e.valid "two accepted groups in one combining entry";
+  s := offer[leader].signal;
+  delta := 0;
   clear_entry(e);
-  if k != 0 then
-    e.valid := true;
-    e.row := row_of(s);
-    e.delta[h] := delta_of(k);
-    e.delta[1-h] := 0;
-    e.arrivals[h] := 1;
-    e.arrivals[1-h] := 0;
-    e.op := NO_OP;
-    if k = 4 then
-      e.op := ARM_CHECK;
-      e.op_half := h;
-      slot := free_slot();
-      e.slot := slot;
-      slot_busy[slot] := true;
-      slot_owner[slot] := s;
-      arms := arms + 1;
-      map_writes[0].valid := true;
-      map_writes[0].slot := slot;
-      map_writes[0].signal := s;
-    elsif k = 5 then
-      e.op := DISARM;
-      e.op_half := h;
-      disarm_due[s] := false;
+  e.valid := true;
+  e.op := NO_OP;
+  for m: source_t do
+    if offer[m].valid then
+      if offer[m].signal = s then
+        switch m
+          case INCREMENT: delta := delta + 1;
+          case ACK: delta := delta - offer[m].amount;
+          case ARM_OR_DISARM: e.op := offer[m].op;
+        endswitch;
+      endif;
     endif;
-    apply_reference(s, e.delta[h], e.op, e.slot, accept);
-    if k = 4 then
-      e.accept := accept;
-    endif;
-    arrived[s] := arrived[s] + 1;
-    e.seen := arrived[s];
-    groups := groups + 1;
+  endfor;
+  e.row := row_of(s);
+  e.half := half_of(s);
+  e.delta := delta;
+  if e.op = ARM_CHECK then
+    slot := free_slot();
+    e.slot := slot;
+    slot_busy[slot] := true;
+    slot_owner[slot] := s;
+    map_writes[0].valid := true;
+    map_writes[0].slot := slot;
+    map_writes[0].signal := s;
+  elsif e.op = DISARM then
+    disarm_due[s] := false;
   endif;
+  apply_reference(s, delta, e.op, e.slot, accept);
+  if e.op = ARM_CHECK then
+    e.accept := accept;
+  endif;
+  e.ahead := in_flight[s];
+  in_flight[s] := in_flight[s] + 1;
 end;
 
 procedure insert_entry(e: entry_t);
@@ -372,12 +408,26 @@ begin
   endif;
 end;
 
+-- a younger group of the signal that has just been applied
+procedure one_less_ahead(var e: entry_t; r: row_t; h: half_t);
+begin
+  if e.valid then
+    if e.row = r & e.half = h then
+      assert e.ahead > 0 "a group overtakes an older group of its signal";
+      e.ahead := e.ahead - 1;
+    endif;
+  endif;
+end;
+
 -- add, clamp, zero test, fire, then the arm check or the disarm
 procedure execute_half(var d: half_state_t; e: entry_t; h: half_t; var fire: boolean; var answer: boolean);
 var
-  sum: -ENTRY_MAX..COUNT_MAX+ENTRY_MAX;
+  sum: -ACK_MAX..COUNT_MAX+1;
 begin
-  sum := d.count + e.delta[h];
+  sum := d.count;
+  if e.half = h then
+    sum := sum + e.delta;
+  endif;
   assert sum >= 0 "count below zero from legal traffic";
   assert sum <= COUNT_MAX "count range of the model exceeded";
   d.count := sum;
@@ -386,22 +436,20 @@ begin
     d.fired := true;
     fire := true;
   endif;
-  if e.op != NO_OP then
-    if e.op_half = h then
-      if e.op = ARM_CHECK then
-        answer := !d.armed;
-        if !d.armed then
-          d.armed := true;
-          d.slot := e.slot;
-          d.fired := sum = 0;
-          fire := sum = 0;
-        endif;
-      else
-        assert d.armed & d.fired "disarm of a signal that is not waiting for its write";
-        d.armed := false;
-        d.fired := false;
-        undefine d.slot;
+  if e.op != NO_OP & e.half = h then
+    if e.op = ARM_CHECK then
+      answer := !d.armed;
+      if !d.armed then
+        d.armed := true;
+        d.slot := e.slot;
+        d.fired := sum = 0;
+        fire := sum = 0;
       endif;
+    else
+      assert d.armed & d.fired "disarm of a signal that is not waiting for its write";
+      d.armed := false;
+      d.fired := false;
+      undefine d.slot;
     endif;
   endif;
 end;
@@ -414,6 +462,9 @@ end;
 
 startstate
 begin
+  for s: source_t do
+    clear_offer(offers[s]);
+  endfor;
   for r: row_t do
     for h: half_t do
       memory[r].data[h].count := 0;
@@ -429,6 +480,7 @@ begin
   for i: 0..DEPTH-1 do
     clear_entry(queue[i]);
   endfor;
+  queue_other := false;
   clear_entry(read_stage.entry);
   read_stage.map_read := false;
   undefine read_stage.map_slot;
@@ -450,21 +502,17 @@ begin
   endfor;
   undefine map_read;
   map_read.valid := false;
-  deny := false;
-  denied := false;
-  grant_request := false;
-  undefine grant_slot;
+  head_turns := 0;
+  offered := 0;
+  arms := 0;
   for s: signal_t do
     reference[s].count := 0;
     reference[s].armed := false;
     reference[s].fired := false;
     undefine reference[s].slot;
-    arrived[s] := 0;
-    applied[s] := 0;
+    in_flight[s] := 0;
     disarm_due[s] := false;
   endfor;
-  groups := 0;
-  arms := 0;
   for slot: slot_t do
     slot_busy[slot] := false;
     undefine slot_owner[slot];
@@ -473,32 +521,30 @@ begin
   endfor;
 end;
 
--- the token arbiter may turn a head away in the next cycle, never twice
--- running, and the egress may take a fired slot's write at the next edge
-rule "arbiter will turn the head away"
-  !deny & !denied & head_needs_token()
-==>
-begin
-  deny := true;
-end;
-
-ruleset slot: slot_t do
-  rule "egress will take a signal write"
-    !grant_request & !map_read.valid & slot_busy[slot] & bank_fired[slot]
-  ==>
-  begin
-    grant_request := true;
-    grant_slot := slot;
-  end;
-endruleset;
-
-ruleset a: choice_t; b: choice_t do
+-- in each cycle the free sources may offer new groups, the token arbiter
+-- may turn away a head that needs tokens, and the egress may take the
+-- signal write of a fired slot
+ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choice: op_choice_t;
+        deny: boolean; take: take_t do
   rule "clock edge"
-    inputs_legal(a, b)
+    within_run(increment_choice, ack_choice, op_choice)
+    & increment_legal(increment_choice) & ack_legal(ack_choice) & op_legal(op_choice)
+    & (!deny | may_turn_away()) & take_legal(take)
   ==>
   var
+    offer: offers_t;
+    leader: array [source_t] of boolean;
+    class: array [source_t] of class_t;
+    high: array [source_t] of boolean;
+    rank: array [source_t] of rank_t;
+    taken: array [source_t] of boolean;
+    accepted: array [source_t] of boolean;
+    waited: 0..3;
+    room: room_t;
+    limit: rank_t;
     head: entry_t;
     head_from_queue: boolean;
+    pass: boolean;
     pop: boolean;
     next_read: stage_t;
     next_execute: stage_t;
@@ -509,15 +555,8 @@ ruleset a: choice_t; b: choice_t do
     e: entry_t;
     fire: boolean;
     answer: boolean;
-    h_signal: signal_t;
+    s: signal_t;
   begin
-    -- pop: the queue head, or combining buffer entry A when the queue is empty
-    head_from_queue := queue[0].valid;
-    head := head_entry();
-    pop := will_pop();
-    denied := head.valid & !stolen() & !pop;
-    deny := false;
-
     -- execute: the base word is the newer of the two results that the read
     -- could not see, and the result is written at this edge
     clear_result(next_result);
@@ -533,23 +572,13 @@ ruleset a: choice_t; b: choice_t do
       answer := false;
       for h: half_t do
         if signal_exists(e.row, h) then
-          h_signal := e.row * 2 + h;
           assert same_state(base[h], architectural[e.row][h]) "bypass gives a stale count";
           execute_half(base[h], e, h, fire, answer);
           if fire then
-            assert e.delta[h] < 0 | (e.op = ARM_CHECK & e.op_half = h) "fire without a token";
+            assert e.delta < 0 & e.half = h | (e.op = ARM_CHECK & e.half = h) "fire without a token";
             assert !bank_fired[base[h].slot] "slot fired twice";
             assert reference_fired[base[h].slot] "fire that serial application does not give";
             bank_fired[base[h].slot] := true;
-          endif;
-          applied[h_signal] := applied[h_signal] + e.arrivals[h];
-          if e.op = ARM_CHECK & e.op_half = h then
-            assert applied[h_signal] = e.seen "arm check sees a different set of updates";
-            assert answer = e.accept "arm answer differs from serial application";
-            if !answer then
-              slot_busy[e.slot] := false;
-              undefine slot_owner[e.slot];
-            endif;
           endif;
         endif;
       endfor;
@@ -557,6 +586,25 @@ ruleset a: choice_t; b: choice_t do
       next_result.valid := true;
       next_result.row := e.row;
       next_result.data := base;
+
+      -- groups of one signal are applied in arrival order
+      assert e.ahead = 0 "a group overtakes an older group of its signal";
+      s := e.row * 2 + e.half;
+      in_flight[s] := in_flight[s] - 1;
+      one_less_ahead(read_stage.entry, e.row, e.half);
+      for i: 0..DEPTH-1 do
+        one_less_ahead(queue[i], e.row, e.half);
+      endfor;
+      one_less_ahead(input_a, e.row, e.half);
+      one_less_ahead(input_b, e.row, e.half);
+
+      if e.op = ARM_CHECK then
+        assert answer = e.accept "arm answer differs from serial application";
+        if !answer then
+          slot_busy[e.slot] := false;
+          undefine slot_owner[e.slot];
+        endif;
+      endif;
     endif;
 
     -- map read result, and the disarm that it starts
@@ -565,6 +613,101 @@ ruleset a: choice_t; b: choice_t do
       assert read_data.map = execute_stage.map_signal "map names another signal";
       disarm_due[read_data.map] := true;
     endif;
+
+    -- pop: the head, or the entry behind it while the head waits for tokens
+    room := bank_room(deny);
+    pass := passes(deny);
+    pop := pop_ready(deny);
+    head_from_queue := queue[0].valid;
+    if pass then
+      head := queue[1];
+    elsif head_from_queue then
+      head := queue[0];
+    else
+      head := input_a;
+    endif;
+
+    -- offers of this cycle
+    offer := offers;
+    if increment_choice != SIGNALS then
+      offer[INCREMENT].valid := true;
+      offer[INCREMENT].signal := increment_choice;
+      offer[INCREMENT].op := NO_OP;
+      offer[INCREMENT].port := 1;
+      offered := offered + 1;
+    endif;
+    if ack_choice != SIGNALS * ACK_MAX then
+      offer[ACK].valid := true;
+      offer[ACK].signal := ack_choice / ACK_MAX;
+      offer[ACK].amount := ack_choice % ACK_MAX + 1;
+      offer[ACK].op := NO_OP;
+      offer[ACK].port := 4;
+      offered := offered + 1;
+    endif;
+    if op_choice != SIGNALS * 2 then
+      offer[ARM_OR_DISARM].valid := true;
+      offer[ARM_OR_DISARM].signal := op_choice / 2;
+      offered := offered + 1;
+      if op_choice % 2 = 0 then
+        offer[ARM_OR_DISARM].op := ARM_CHECK;
+        offer[ARM_OR_DISARM].port := 0;
+        arms := arms + 1;
+      else
+        offer[ARM_OR_DISARM].op := DISARM;
+        offer[ARM_OR_DISARM].port := 6;
+      endif;
+    endif;
+
+    -- groups and their leaders
+    for m: source_t do
+      leader[m] := offer[m].valid;
+      for t: source_t do
+        if offer[t].valid & offer[m].valid then
+          if offer[t].signal = offer[m].signal & offer[t].port < offer[m].port then
+            leader[m] := false;
+          endif;
+        endif;
+      endfor;
+      waited := offer[m].turned > 3 ? 3 : offer[m].turned;
+      high[m] := waited != 0;
+      if m = INCREMENT then
+        class[m] := 1;
+      elsif waited = 3 then
+        class[m] := 0;
+      elsif high[m] then
+        class[m] := 2;
+      else
+        class[m] := 3;
+      endif;
+    endfor;
+
+    -- rank and acceptance
+    limit := room = DEPTH ? 2 : room;
+    for m: source_t do
+      rank[m] := 0;
+      taken[m] := false;
+      if leader[m] then
+        for t: source_t do
+          if t != m & leader[t] & rank[m] != 2 then
+            if class[t] < class[m]
+               | (class[t] = class[m] & ((high[t] & !high[m]) | (high[t] = high[m] & offer[t].port < offer[m].port))) then
+              rank[m] := rank[m] + 1;
+            endif;
+          endif;
+        endfor;
+        taken[m] := rank[m] < limit & (class[m] != 3 | room = DEPTH);
+      endif;
+    endfor;
+    for m: source_t do
+      accepted[m] := false;
+      for t: source_t do
+        if taken[t] & offer[m].valid then
+          if offer[t].signal = offer[m].signal then
+            accepted[m] := true;
+          endif;
+        endif;
+      endfor;
+    endfor;
 
     -- read stage: match flags against the results the read could not see
     clear_entry(next_execute.entry);
@@ -588,8 +731,9 @@ ruleset a: choice_t; b: choice_t do
       endif;
     endif;
 
-    -- read port, sampled before this edge's write; the macro holds its
-    -- output when not read, and the read-data register follows one edge later
+    -- read port, sampled before this edge's write. The macro holds its
+    -- output when not read, which the model leaves undefined so that a stale
+    -- word is never used.
     next_read_data := macro_out;
     clear_entry(next_read.entry);
     next_read.map_read := false;
@@ -603,6 +747,8 @@ ruleset a: choice_t; b: choice_t do
       next_read.map_read := true;
       next_read.map_slot := map_read.slot;
       next_read.map_signal := map_read.signal;
+    else
+      undefine macro_out;
     endif;
 
     -- write port: the count fields of the result, or a map write in the
@@ -620,39 +766,61 @@ ruleset a: choice_t; b: choice_t do
     undefine map_writes[0];
     map_writes[0].valid := false;
 
-    -- grant frees the slot and asks for its map read
+    -- the egress frees the slot and asks for its map read
     undefine map_read;
     map_read.valid := false;
-    if grant_request then
+    if take != SLOTS then
       map_read.valid := true;
-      map_read.slot := grant_slot;
-      map_read.signal := slot_owner[grant_slot];
-      slot_busy[grant_slot] := false;
-      undefine slot_owner[grant_slot];
-      bank_fired[grant_slot] := false;
-      reference_fired[grant_slot] := false;
-      grant_request := false;
-      undefine grant_slot;
+      map_read.slot := take;
+      map_read.signal := slot_owner[take];
+      slot_busy[take] := false;
+      undefine slot_owner[take];
+      bank_fired[take] := false;
+      reference_fired[take] := false;
     endif;
 
     -- queue: pop, then this cycle's combining buffer entries
-    if pop & head_from_queue then
-      for i: 0..DEPTH-1 do
-        if i + 1 < DEPTH then
-          queue[i] := queue[i+1];
-        else
-          clear_entry(queue[i]);
-        endif;
+    if pop & pass then
+      queue[1] := queue[2];
+      clear_entry(queue[2]);
+    elsif pop & head_from_queue then
+      for i: 0..DEPTH-2 do
+        queue[i] := queue[i+1];
       endfor;
+      clear_entry(queue[DEPTH-1]);
     endif;
     if !(pop & !head_from_queue) then
       insert_entry(input_a);
     endif;
     insert_entry(input_b);
+    queue_other := queue[1].valid & !(queue[0].row = queue[1].row & queue[0].half = queue[1].half);
+    head_turns := deny ? head_turns + 1 : 0;
 
-    -- the groups chosen in this cycle become entries A and B
-    make_group(input_a, a);
-    make_group(input_b, b);
+    -- accepted groups become entries A and B, by rank
+    clear_entry(input_a);
+    clear_entry(input_b);
+    for m: source_t do
+      if taken[m] then
+        assert rank[m] < 2 "an accepted group has no combining entry";
+        if rank[m] = 0 then
+          make_group(input_a, offer, m);
+        else
+          make_group(input_b, offer, m);
+        endif;
+      endif;
+    endfor;
+
+    -- a source turned away keeps its group and counts the cycle
+    for m: source_t do
+      if offer[m].valid & !accepted[m] then
+        if offer[m].turned <= WAIT_LIMIT then
+          offer[m].turned := offer[m].turned + 1;
+        endif;
+        offers[m] := offer[m];
+      else
+        clear_offer(offers[m]);
+      endif;
+    endfor;
 
     read_stage := next_read;
     execute_stage := next_execute;
@@ -660,8 +828,24 @@ ruleset a: choice_t; b: choice_t do
     match := next_match;
     result_2 := result;
     result := next_result;
+
+    -- drop the words that no stage will use, as the RTL never reads them
+    if !(execute_stage.entry.valid & match[2] & !match[1]) then
+      clear_result(result_2);
+    endif;
+    if !(execute_stage.entry.valid & match[1]) & !read_stage.entry.valid then
+      clear_result(result);
+    endif;
+    if !(execute_stage.entry.valid & !match[1] & !match[2]) & !execute_stage.map_read then
+      undefine read_data;
+    endif;
   end;
 endruleset;
+
+invariant "a source is turned away at most WAIT_LIMIT cycles running"
+  forall m: source_t do
+    offers[m].turned <= WAIT_LIMIT
+  endforall;
 
 invariant "an armed signal waiting for its count has a count above zero"
   forall r: row_t do
@@ -687,13 +871,20 @@ invariant "a drained bank has made every fire that serial application made"
 invariant "every arrival is applied once the bank drains"
   drained() ->
     forall s: signal_t do
-      applied[s] = arrived[s]
+      in_flight[s] = 0
     endforall;
 
 cover "two updates to one row in consecutive cycles"
   execute_stage.entry.valid & read_stage.entry.valid & execute_stage.entry.row = read_stage.entry.row;
 cover "a head is turned away while the queue is full"
-  denied & queue[0].valid & queue[1].valid;
+  head_turns > 0 & queue[DEPTH-1].valid;
+cover "an update passes a head that waits for its tokens"
+  head_turns > 0 & read_stage.entry.valid;
 cover "bypass from the second result back"
   execute_stage.entry.valid & match[2] & !match[1];
 cover "an arm is refused" exists s: signal_t do reference[s].armed endexists & input_a.valid & input_a.op = ARM_CHECK & !input_a.accept;
+cover "an increment waits" offers[INCREMENT].turned > 0;
+cover "a group turned away three cycles running"
+  offers[ACK].turned >= 3 | offers[ARM_OR_DISARM].turned >= 3;
+cover "both groups of one cycle need tokens"
+  input_a.valid & input_b.valid & needs_token(input_a) & needs_token(input_b);
