@@ -2,19 +2,23 @@
 -- rank of the RTL: an update port that may offer an increment in every
 -- cycle, an acknowledgment port and a port for arms and disarms, each
 -- holding its group until the stage takes it and counting the cycles it is
--- turned away. The bank has combining buffer entries A and B, a queue of
--- three read with the pass, the read, read-data register, add and zero test
--- with bypass, and the write in the same cycle. Signals 0 and 1 share row 0
--- and signal 2 is alone in row 1. Both table slots keep their signal map in
--- this bank, slot n in row n. An arm comes from an update port below the
--- increments, so it leads a group that it shares with an increment, and a
--- disarm comes from the last source. The other update ports, the second
--- acknowledgment port, acknowledgments of more than one, the conflict of an
--- arm with the disarm of its signal, the sweep and the other seven banks are
--- left out, and the token arbiter is reduced to turning a head away for at
--- most TURNS cycles running. The macro returns the old word when a row is
--- read at the edge that writes it, and its output is undefined when it is
--- not read. A run is bounded by GROUPS offers, of which ARMS are arms.
+-- turned away. Waiting groups are ordered by age, an acknowledgment, arm or
+-- disarm enters only a bank that holds no such group, and one turned away
+-- ESCALATE cycles running ranks ahead of the increments. The bank has
+-- combining buffer entries A and B, a queue of three read with the pass, the
+-- read, read-data register, add and zero test with bypass, and the write in
+-- the same cycle. Signals 0 and 1 share row 0 and signal 2 is alone in row 1.
+-- Both table slots keep their signal map in this bank, slot n in row n. An
+-- arm comes from an update port below the increments, so it leads a group
+-- that it shares with an increment, and a disarm comes from the last source.
+-- The other update ports, the second acknowledgment port, acknowledgments of
+-- more than one, the conflict of an arm with the disarm of its signal, the
+-- sweep and the other seven banks are left out, and the token arbiter is
+-- reduced to turning a head away for at most TURNS cycles running. The macro
+-- returns the old word when a row is read at the edge that writes it, and
+-- its output is undefined when it is not read. A run is bounded by GROUPS
+-- offers, of which ARMS are arms, and at that size neither the age order nor
+-- the escalation is needed for the wait bound.
 const
   ROWS: 2;
   SIGNALS: 3;
@@ -23,7 +27,8 @@ const
   COUNT_MAX: 2;
   ACK_MAX: 1;
   TURNS: 1;
-  WAIT_LIMIT: 4;
+  ESCALATE: 7;
+  WAIT_LIMIT: 11;
   IN_FLIGHT: 7;
   GROUPS: 5;
   ARMS: 2;
@@ -37,7 +42,7 @@ type
   delta_t: -ACK_MAX..1;
   ahead_t: 0..IN_FLIGHT-1;
   room_t: 0..DEPTH;
-  class_t: 0..3;
+  class_t: 0..2;
   rank_t: 0..2;
   turned_t: 0..WAIT_LIMIT+1;
   port_t: 0..6;
@@ -197,6 +202,23 @@ end;
 function needs_token(e: entry_t): boolean;
 begin
   return e.delta < 0 | e.op = ARM_CHECK;
+end;
+
+-- a group that needs a fire token or carries an arm or a disarm, of which a
+-- bank holds at most one so that a plain update can pass a waiting head
+function held_group(e: entry_t): boolean;
+begin
+  return e.valid & (needs_token(e) | e.op != NO_OP);
+end;
+
+function bank_held(): boolean;
+begin
+  for i: 0..DEPTH-1 do
+    if held_group(queue[i]) then
+      return true;
+    endif;
+  endfor;
+  return held_group(input_a) | held_group(input_b);
 end;
 
 function stolen(): boolean;
@@ -538,8 +560,11 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
     high: array [source_t] of boolean;
     rank: array [source_t] of rank_t;
     taken: array [source_t] of boolean;
+    eligible: array [source_t] of boolean;
+    other_ahead: array [source_t] of boolean;
+    held: boolean;
     accepted: array [source_t] of boolean;
-    waited: 0..3;
+    waited: 0..ESCALATE;
     room: room_t;
     limit: rank_t;
     head: entry_t;
@@ -668,34 +693,51 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
           endif;
         endif;
       endfor;
-      waited := offer[m].turned > 3 ? 3 : offer[m].turned;
+      waited := offer[m].turned > ESCALATE ? ESCALATE : offer[m].turned;
       high[m] := waited != 0;
       if m = INCREMENT then
         class[m] := 1;
-      elsif waited = 3 then
+      elsif waited = ESCALATE then
         class[m] := 0;
-      elsif high[m] then
-        class[m] := 2;
       else
-        class[m] := 3;
+        class[m] := 2;
       endif;
     endfor;
 
-    -- rank and acceptance
+    -- rank and acceptance. A group other than an increment's enters only a
+    -- bank that holds none, counting this cycle's entries A and B, and only
+    -- the first of them in the rank.
+    held := bank_held();
+    for m: source_t do
+      eligible[m] := leader[m] & (m = INCREMENT | !held);
+    endfor;
     limit := room = DEPTH ? 2 : room;
     for m: source_t do
       rank[m] := 0;
+      other_ahead[m] := false;
       taken[m] := false;
-      if leader[m] then
+      if eligible[m] then
         for t: source_t do
-          if t != m & leader[t] & rank[m] != 2 then
+          if t != m & eligible[t] then
+            -- the age order of the RTL: the longer wait first, then the port
             if class[t] < class[m]
-               | (class[t] = class[m] & ((high[t] & !high[m]) | (high[t] = high[m] & offer[t].port < offer[m].port))) then
-              rank[m] := rank[m] + 1;
+               | (class[t] = class[m]
+                  & ((high[t] & !high[m])
+                     | (high[t] & high[m] & (offer[t].turned > offer[m].turned
+                        | (offer[t].turned = offer[m].turned & offer[t].port < offer[m].port)))
+                     | (!high[t] & !high[m] & offer[t].port < offer[m].port))) then
+              if t != INCREMENT then
+                other_ahead[m] := true;
+              elsif rank[m] != 2 then
+                rank[m] := rank[m] + 1;
+              endif;
             endif;
           endif;
         endfor;
-        taken[m] := rank[m] < limit & (class[m] != 3 | room = DEPTH);
+        if other_ahead[m] & rank[m] != 2 then
+          rank[m] := rank[m] + 1;
+        endif;
+        taken[m] := rank[m] < limit & (m = INCREMENT | !other_ahead[m]);
       endif;
     endfor;
     for m: source_t do
@@ -884,7 +926,10 @@ cover "bypass from the second result back"
   execute_stage.entry.valid & match[2] & !match[1];
 cover "an arm is refused" exists s: signal_t do reference[s].armed endexists & input_a.valid & input_a.op = ARM_CHECK & !input_a.accept;
 cover "an increment waits" offers[INCREMENT].turned > 0;
-cover "a group turned away three cycles running"
-  offers[ACK].turned >= 3 | offers[ARM_OR_DISARM].turned >= 3;
-cover "both groups of one cycle need tokens"
-  input_a.valid & input_b.valid & needs_token(input_a) & needs_token(input_b);
+cover "a group ranks ahead of the increments"
+  offers[ACK].turned >= ESCALATE | offers[ARM_OR_DISARM].turned >= ESCALATE;
+cover "an acknowledgment and an arm wait together"
+  offers[ACK].turned > 0 & offers[ARM_OR_DISARM].turned > 0;
+
+invariant "a bank holds one group that needs a token or changes the armed state, unless an increment leads another"
+  (held_group(input_a) & held_group(input_b)) -> (input_a.op = DISARM | input_b.op = DISARM);
