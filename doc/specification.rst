@@ -1601,7 +1601,7 @@ Protocol models
 
 The tracker's count and arm protocol was model-checked in Murphi before its
 RTL was written. ``make model`` runs both models outside CI with Rumur (three
-threads), in about 2 minutes 15 seconds.
+threads), in about 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1621,22 +1621,36 @@ threads), in about 2 minutes 15 seconds.
        one bank entry are left to the bank model.
      - 3,395,149 states in 66 s, no error
    * - bank pipeline
-     - One bank cycle by cycle with combining entries A and B, a queue of
-       two, the read, read-data and add stages with the bypass and the write,
-       three signals (two sharing row 0), two slots whose map entries sit in
-       this bank, counts up to three, and runs of four groups and two arms.
-     - The combining stage is reduced to its output, at most two groups a
-       cycle, the other seven banks are left out, and the token arbiter only
-       turns a head away, never twice running.
-     - 460,567 states in 48 s, no error
+     - One bank cycle by cycle behind a combining stage of three sources (an
+       update port that may offer an increment in every cycle, an
+       acknowledgment port and a port for arms and disarms) with the rank,
+       age order and wait counters of the RTL, combining entries A and B, a
+       queue of three with the read past a waiting head, the read, read-data
+       and add stages with the bypass and the write, three signals (two
+       sharing row 0), two slots whose map entries sit in this bank, counts
+       up to two, and runs of five offers of which two are arms.
+     - The other three update ports, the second acknowledgment port,
+       acknowledgments of more than one, the conflict of an arm with the
+       disarm of its signal, the sweep and the other seven banks. The token
+       arbiter only turns a head away, never twice running. At this size
+       neither the age order nor the escalation is needed for the wait
+       bound, and the model still passes with either taken out.
+     - 769,622 states in 97 to 146 s, no error. No source is turned away
+       more than 11 cycles running (a bound of 10 fails).
 
 The message model checks that no signal is written before every put counted
 ahead of its arm is acknowledged, that two writes of one signal leave in
 request order, that an armed slot has one owner and a pending slot is busy, that
 every released put was counted, and that every put is acknowledged and every
 signal written. The bank model checks each result against the serial
-application of the groups in arrival order: counts, fires, arm answers, the
-set of updates that an arm sees, and the signal that a map read returns.
+application of the groups in arrival order: counts, fires, arm answers and
+the signal that a map read returns. It also checks that every group of a
+signal is applied in arrival order, so an arm sees exactly the updates ahead
+of it,
+that the queue never overflows, that each accepted group has its own
+combining entry, that a bank holds at most one group that needs a token or
+changes the armed state (besides a disarm that an increment leads), and the
+bound on the cycles that a source is turned away.
 
 The counterexamples found on the way, and the decisions they forced, are the
 following. Each is exercised by the bench runs named.
