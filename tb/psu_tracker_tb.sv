@@ -171,6 +171,7 @@ module psu_tracker_tb;
   int taken_delay_min;
   int taken_delay_max;
   longint steady_taken;
+  int late_increments [4];
 
   typedef struct {
     longint cycle;
@@ -367,6 +368,9 @@ module psu_tracker_tb;
         end
         if (upd_taken[port]) begin
           if (model.sent[port].size() > 0 && model.sent[port][0].kind == 2'b00) begin
+            if (cycle - model.sent[port][0].cycle - 1 > TAKEN_DELAY) begin
+              late_increments[port]++;
+            end
             increments_taken++;
             if (in_window) begin
               window_updates++;
@@ -1254,24 +1258,32 @@ module psu_tracker_tb;
 
     // acknowledgments that take an armed count to zero on an idle tracker fire after the same number
     // of cycles in every bank, and one that enters beside an increment of its bank asks for its token
-    // as the increment is read, so it fires as early as one that enters alone
+    // as the increment is read, so it fires as early as one that enters alone. Increments hold no
+    // group that needs a token, so an acknowledgment that reaches its bank one cycle after two
+    // increments, ranked first and second there, also enters at once.
     reference = -1;
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
         int alone;
         int beside;
-        int latency [2];
-        logic [63:0] values [2];
+        int after;
+        int pair;
+        int latency [3];
+        logic [63:0] values [3];
         alone = 16 * (90 + 2 * port) + 8 * port + bank;
         beside = alone + 16;
+        after = alone + 64;
         increment(bank % 4, alone);
         increment((bank + 1) % 4, beside);
+        increment((bank + 2) % 4, after);
         wait_drained(40, "counts for acknowledgments beside increments");
-        values[0] = unique_value();
-        values[1] = unique_value();
+        foreach (values[index]) begin
+          values[index] = unique_value();
+        end
         arm(bank % 4, alone, values[0]);
         arm((bank + 1) % 4, beside, values[1]);
-        wait_armed(2, 60, "arms for acknowledgments beside increments");
+        arm((bank + 2) % 4, after, values[2]);
+        wait_armed(3, 80, "arms for acknowledgments beside increments");
         wait_cycles(8);
         inject_ack(port, alone, 1, 1'b1);
         wait_written(values[0], 40, "acknowledgment alone");
@@ -1281,18 +1293,58 @@ module psu_tracker_tb;
         inject_ack(port, beside, 1, 1'b1);
         wait_written(values[1], 40, "acknowledgment beside an increment");
         latency[1] = int'(written_cycle(values[1]) - ack_accepted_cycle[port]);
+        wait_cycles(12);
+
+        // every pair of update ports in turn
+        pair = (2 * bank + port) % 6;
+        increment(pair < 3 ? 0 : pair < 5 ? 1 : 2, 16 * 101 + bank);
+        increment(pair == 0 ? 1 : pair == 1 || pair == 3 ? 2 : 3, 16 * 102 + bank);
+        wait_cycles(1);
+        inject_ack(port, after, 1, 1'b1);
+        wait_written(values[2], 40, "acknowledgment after two increments");
+        latency[2] = int'(written_cycle(values[2]) - ack_accepted_cycle[port]);
         if (reference < 0) begin
           reference = latency[0];
         end
-        if (latency[0] != reference || latency[1] != reference) begin
-          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone and %0d beside an increment, bank 0 after %0d",
-                         port, bank, latency[0], latency[1], reference));
+        if (latency[0] != reference || latency[1] != reference || latency[2] != reference) begin
+          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d beside an increment and %0d after two, bank 0 after %0d",
+                         port, bank, latency[0], latency[1], latency[2], reference));
         end
-        inject_ack(port, 16 * 100 + bank, 1, 1'b1);
+        for (int row = 100; row < 103; row++) begin
+          inject_ack(port, 16 * row + bank, 1, 1'b1);
+        end
         wait_drained(60, "acknowledgment beside an increment");
       end
     end
     $display("FIGURE tracker_acknowledgment_to_write_cycles %0d", reference);
+
+    // two increments and a fresh acknowledgment reach an idle bank together. The increments rank
+    // ahead of an acknowledgment that has not been turned away, and an idle bank takes two groups,
+    // so both increments are taken two cycles after upd_valid whatever the port.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 2; port++) begin
+        int pair;
+        int ports [2];
+        int late;
+        pair = (2 * bank + port) % 6;
+        ports[0] = pair < 3 ? 0 : pair < 5 ? 1 : 2;
+        ports[1] = pair == 0 ? 1 : pair == 1 || pair == 3 ? 2 : 3;
+        increment(bank % 4, 16 * 103 + bank);
+        wait_drained(40, "count for an acknowledgment beside two increments");
+        late = late_increments[ports[0]] + late_increments[ports[1]];
+        increment(ports[0], 16 * 104 + bank);
+        increment(ports[1], 16 * 105 + bank);
+        inject_ack(port, 16 * 103 + bank, 1, 1'b1);
+        wait_cycles(8);
+        if (late_increments[ports[0]] + late_increments[ports[1]] != late) begin
+          fail($sformatf("increments on ports %0d and %0d to idle bank %0d taken late beside an acknowledgment on port %0d",
+                         ports[0], ports[1], bank, port));
+        end
+        inject_ack(0, 16 * 104 + bank, 1, 1'b1);
+        inject_ack(1, 16 * 105 + bank, 1, 1'b1);
+        wait_drained(60, "acknowledgment beside two increments");
+      end
+    end
   endtask
 
   task automatic run_waiting_head();
@@ -1706,6 +1758,9 @@ module psu_tracker_tb;
     taken_delay_min = 1000;
     taken_delay_max = 0;
     steady_taken = 0;
+    foreach (late_increments[port]) begin
+      late_increments[port] = 0;
+    end
 
     rst_n = 1'b0;
     scan_en = 1'b0;
