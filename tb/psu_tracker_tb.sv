@@ -852,6 +852,36 @@ module psu_tracker_tb;
       end
     end
 
+    // an increment of the other half of a row, then an acknowledgment that takes an armed count to
+    // zero in the same cycle or one, two or three cycles later, in every bank and half. The increment
+    // needs no token and is read at once, while an acknowledgment that enters alone waits a cycle for
+    // its token, so the acknowledgment meets the increment's result in each bypass and in the bank.
+    signals.delete();
+    values.delete();
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          signals.push_back(16 * (50 + 2 * spacing + half) + 8 * half + bank);
+          increment(bank % 4, signals[signals.size() - 1]);
+        end
+      end
+    end
+    wait_drained(200, "counts for the bypass from an increment");
+    foreach (signals[index]) begin
+      values.push_back(unique_value());
+      arm(index % 4, signals[index], values[index]);
+    end
+    wait_armed(signals.size(), 800, "arms for the bypass from an increment");
+    foreach (signals[index]) begin
+      increment(index % 4, signals[index] ^ 8);
+      wait_cycles(index / 16);
+      inject_ack(0, signals[index], 1, 1'b1);
+      wait_written(values[index], 40, "acknowledgment behind an increment of its row");
+      inject_ack(1, signals[index] ^ 8, 1, 1'b1);
+      wait_cycles(8);
+    end
+    wait_drained(100, "bypass from an increment");
+
     // fires on both acknowledgment ports in one cycle, the first in a bank that update port 0 loads
     // in the same cycles, so that its group is often the second of the bank
     for (int bank = 0; bank < 8; bank++) begin
@@ -1143,11 +1173,12 @@ module psu_tracker_tb;
     end
     wait_drained(3000, "egress stalls");
 
-    // arms at zero while both acknowledgment ports keep the two banks before the arm's bank asking
-    // for fire tokens every cycle. The token arbiter serves a bank that it turned away first, so the
-    // arm may lose only a few cycles to the acknowledgments. The arm's bank steps through the banks
-    // at every stride, so that each bank is turned away after each other bank, and the arbiter starts
-    // from a different bank each time.
+    // arms at zero while both acknowledgment ports keep the other banks asking for fire tokens, two
+    // new requests a cycle, which is all that the arbiter grants. A bank takes one acknowledgment that
+    // needs a token at a time, so each port spreads its acknowledgments over three banks. The token
+    // arbiter serves a bank that it turned away first, so the arm may lose only a few cycles to the
+    // acknowledgments. The arm's bank steps through the banks at every stride, so that each bank is
+    // turned away after each other bank, and the arbiter starts from a different bank each time.
     grant_percent = 100;
     ack_auto = 1'b0;
     for (int stride = 1; stride < 8; stride++) begin
@@ -1163,19 +1194,20 @@ module psu_tracker_tb;
   endtask
 
   task automatic arm_beside_busy_banks(int bank);
-    int loaded [2];
+    int loaded [6];
     int latency;
     logic [63:0] value;
     longint start;
-    loaded[0] = 16 * 60 + (bank + 6) % 8;
-    loaded[1] = 16 * 61 + 8 + (bank + 7) % 8;
-    for (int count = 0; count < 64; count++) begin
-      increment(count % 4, loaded[count % 2]);
+    foreach (loaded[index]) begin
+      loaded[index] = 16 * (56 + index) + 8 * (index % 2) + (bank + 1 + index) % 8;
+    end
+    for (int count = 0; count < 66; count++) begin
+      increment(count % 4, loaded[count % 6]);
     end
     wait_drained(200, "counts for busy banks");
-    for (int count = 0; count < 32; count++) begin
-      inject_ack(0, loaded[0], 1, 1'b1);
-      inject_ack(1, loaded[1], 1, 1'b1);
+    for (int count = 0; count < 33; count++) begin
+      inject_ack(0, loaded[count % 3], 1, 1'b1);
+      inject_ack(1, loaded[3 + count % 3], 1, 1'b1);
     end
     wait_cycles(6);
     value = unique_value();
