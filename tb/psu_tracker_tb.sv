@@ -1289,10 +1289,10 @@ module psu_tracker_tb;
     wait_drained(4000, "arms after the stream");
 
     // acknowledgments that take an armed count to zero on an idle tracker fire after the same number
-    // of cycles in every bank, and one that enters beside an increment of its bank asks for its token
-    // as the increment is read, so it fires as early as one that enters alone. Increments hold no
-    // group that needs a token, so an acknowledgment that reaches its bank one cycle after two
-    // increments, ranked first and second there, also enters at once.
+    // of cycles in every bank, and one that enters beside an increment of its bank, from any port,
+    // asks for its token as the increment is read, so it fires as early as one that enters alone.
+    // Increments hold no group that needs a token, so an acknowledgment that reaches its bank one
+    // cycle after two increments, ranked first and second there, also enters at once.
     reference = -1;
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
@@ -1321,7 +1321,7 @@ module psu_tracker_tb;
         wait_written(values[0], 40, "acknowledgment alone");
         latency[0] = int'(written_cycle(values[0]) - ack_accepted_cycle[port]);
         wait_cycles(12);
-        increment(0, 16 * 100 + bank);
+        increment((bank + port) % 4, 16 * 100 + bank);
         inject_ack(port, beside, 1, 1'b1);
         wait_written(values[1], 40, "acknowledgment beside an increment");
         latency[1] = int'(written_cycle(values[1]) - ack_accepted_cycle[port]);
