@@ -1300,14 +1300,20 @@ module psu_tracker_tb;
         int beside;
         int after;
         int pair;
+        int leading;
+        int trailing;
         int latency [3];
-        logic [63:0] values [3];
+        logic [63:0] values [5];
         alone = 16 * (90 + 2 * port) + 8 * port + bank;
         beside = alone + 16;
         after = alone + 64;
+        leading = 16 * (106 + 2 * port) + 8 * port + bank;
+        trailing = 16 * (107 + 2 * port) + 8 * (1 - port) + bank;
         increment(bank % 4, alone);
         increment((bank + 1) % 4, beside);
         increment((bank + 2) % 4, after);
+        increment((bank + 3) % 4, leading);
+        increment(bank % 4, trailing);
         wait_drained(40, "counts for acknowledgments beside increments");
         foreach (values[index]) begin
           values[index] = unique_value();
@@ -1315,7 +1321,9 @@ module psu_tracker_tb;
         arm(bank % 4, alone, values[0]);
         arm((bank + 1) % 4, beside, values[1]);
         arm((bank + 2) % 4, after, values[2]);
-        wait_armed(3, 80, "arms for acknowledgments beside increments");
+        arm((bank + 3) % 4, leading, values[3]);
+        arm(bank % 4, trailing, values[4]);
+        wait_armed(5, 120, "arms for acknowledgments beside increments");
         wait_cycles(8);
         inject_ack(port, alone, 1, 1'b1);
         wait_written(values[0], 40, "acknowledgment alone");
@@ -1335,6 +1343,22 @@ module psu_tracker_tb;
         inject_ack(port, after, 1, 1'b1);
         wait_written(values[2], 40, "acknowledgment after two increments");
         latency[2] = int'(written_cycle(values[2]) - ack_accepted_cycle[port]);
+        wait_cycles(12);
+
+        // a second acknowledgment to the bank one cycle after the first, which enters beside an
+        // increment. The bank holds the first until it is read, so the second enters at the earliest
+        // in the cycle after that read and, entering alone, is read two cycles after it enters. The
+        // two writes are at least three cycles apart.
+        increment((bank + port + 1) % 4, 16 * 110 + bank);
+        inject_ack(port, leading, 1, 1'b1);
+        wait_cycles(1);
+        inject_ack(1 - port, trailing, 1, 1'b1);
+        wait_written(values[3], 40, "acknowledgment beside an increment");
+        wait_written(values[4], 40, "acknowledgment behind another");
+        if (written_cycle(values[4]) < written_cycle(values[3]) + 3) begin
+          fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart", bank, port,
+                         1 - port, written_cycle(values[4]) - written_cycle(values[3])));
+        end
         if (reference < 0) begin
           reference = latency[0];
         end
@@ -1345,6 +1369,7 @@ module psu_tracker_tb;
         for (int row = 100; row < 103; row++) begin
           inject_ack(port, 16 * row + bank, 1, 1'b1);
         end
+        inject_ack(1 - port, 16 * 110 + bank, 1, 1'b1);
         wait_drained(60, "acknowledgment beside an increment");
       end
     end
