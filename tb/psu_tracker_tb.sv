@@ -12,6 +12,7 @@ module psu_tracker_tb;
   localparam int TOKEN_WAIT_BOUND = 4;
   localparam int UNDERFLOW_DELAY = 12;
   localparam int TAKEN_DELAY = 2;
+  localparam int PORT_PAIRS [6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
 
   // clock
 
@@ -1337,8 +1338,8 @@ module psu_tracker_tb;
 
         // every pair of update ports in turn
         pair = (2 * bank + port) % 6;
-        increment(pair < 3 ? 0 : pair < 5 ? 1 : 2, 16 * 101 + bank);
-        increment(pair == 0 ? 1 : pair == 1 || pair == 3 ? 2 : 3, 16 * 102 + bank);
+        increment(PORT_PAIRS[pair][0], 16 * 101 + bank);
+        increment(PORT_PAIRS[pair][1], 16 * 102 + bank);
         wait_cycles(1);
         inject_ack(port, after, 1, 1'b1);
         wait_written(values[2], 40, "acknowledgment after two increments");
@@ -1380,12 +1381,9 @@ module psu_tracker_tb;
     // so both increments are taken two cycles after upd_valid whatever the port.
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
-        int pair;
         int ports [2];
         int late;
-        pair = (2 * bank + port) % 6;
-        ports[0] = pair < 3 ? 0 : pair < 5 ? 1 : 2;
-        ports[1] = pair == 0 ? 1 : pair == 1 || pair == 3 ? 2 : 3;
+        ports = PORT_PAIRS[(2 * bank + port) % 6];
         increment(bank % 4, 16 * 103 + bank);
         wait_drained(40, "count for an acknowledgment beside two increments");
         late = late_increments[ports[0]] + late_increments[ports[1]];
