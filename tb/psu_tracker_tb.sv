@@ -12,6 +12,7 @@ module psu_tracker_tb;
   localparam int TOKEN_WAIT_BOUND = 4;
   localparam int UNDERFLOW_DELAY = 12;
   localparam int TAKEN_DELAY = 2;
+  localparam int PORT_PAIRS [6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
 
   // clock
 
@@ -171,6 +172,7 @@ module psu_tracker_tb;
   int taken_delay_min;
   int taken_delay_max;
   longint steady_taken;
+  int late_increments [4];
 
   typedef struct {
     longint cycle;
@@ -367,6 +369,9 @@ module psu_tracker_tb;
         end
         if (upd_taken[port]) begin
           if (model.sent[port].size() > 0 && model.sent[port][0].kind == 2'b00) begin
+            if (cycle - model.sent[port][0].cycle - 1 > TAKEN_DELAY) begin
+              late_increments[port]++;
+            end
             increments_taken++;
             if (in_window) begin
               window_updates++;
@@ -848,6 +853,36 @@ module psu_tracker_tb;
       end
     end
 
+    // an increment of the other half of a row, then an acknowledgment that takes an armed count to
+    // zero in the same cycle or one, two or three cycles later, in every bank and half. The increment
+    // needs no token and is read at once, while an acknowledgment that enters alone waits a cycle for
+    // its token, so the acknowledgment meets the increment's result in each bypass and in the bank.
+    signals.delete();
+    values.delete();
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          signals.push_back(16 * (50 + 2 * spacing + half) + 8 * half + bank);
+          increment(bank % 4, signals[signals.size() - 1]);
+        end
+      end
+    end
+    wait_drained(200, "counts for the bypass from an increment");
+    foreach (signals[index]) begin
+      values.push_back(unique_value());
+      arm(index % 4, signals[index], values[index]);
+    end
+    wait_armed(signals.size(), 800, "arms for the bypass from an increment");
+    foreach (signals[index]) begin
+      increment(index % 4, signals[index] ^ 8);
+      wait_cycles(index / 16);
+      inject_ack(0, signals[index], 1, 1'b1);
+      wait_written(values[index], 40, "acknowledgment behind an increment of its row");
+      inject_ack(1, signals[index] ^ 8, 1, 1'b1);
+      wait_cycles(8);
+    end
+    wait_drained(100, "bypass from an increment");
+
     // fires on both acknowledgment ports in one cycle, the first in a bank that update port 0 loads
     // in the same cycles, so that its group is often the second of the bank
     for (int bank = 0; bank < 8; bank++) begin
@@ -1139,11 +1174,12 @@ module psu_tracker_tb;
     end
     wait_drained(3000, "egress stalls");
 
-    // arms at zero while both acknowledgment ports keep the two banks before the arm's bank asking
-    // for fire tokens every cycle. The token arbiter serves a bank that it turned away first, so the
-    // arm may lose only a few cycles to the acknowledgments. The arm's bank steps through the banks
-    // at every stride, so that each bank is turned away after each other bank, and the arbiter starts
-    // from a different bank each time.
+    // arms at zero while both acknowledgment ports keep the other banks asking for fire tokens, two
+    // new requests a cycle, which is all that the arbiter grants. A bank takes one acknowledgment that
+    // needs a token at a time, so each port spreads its acknowledgments over three banks. The token
+    // arbiter serves a bank that it turned away first, so the arm may lose only a few cycles to the
+    // acknowledgments. The arm's bank steps through the banks at every stride, so that each bank is
+    // turned away after each other bank, and the arbiter starts from a different bank each time.
     grant_percent = 100;
     ack_auto = 1'b0;
     for (int stride = 1; stride < 8; stride++) begin
@@ -1159,19 +1195,20 @@ module psu_tracker_tb;
   endtask
 
   task automatic arm_beside_busy_banks(int bank);
-    int loaded [2];
+    int loaded [6];
     int latency;
     logic [63:0] value;
     longint start;
-    loaded[0] = 16 * 60 + (bank + 6) % 8;
-    loaded[1] = 16 * 61 + 8 + (bank + 7) % 8;
-    for (int count = 0; count < 64; count++) begin
-      increment(count % 4, loaded[count % 2]);
+    foreach (loaded[index]) begin
+      loaded[index] = 16 * (56 + index) + 8 * (index % 2) + (bank + 1 + index) % 8;
+    end
+    for (int count = 0; count < 66; count++) begin
+      increment(count % 4, loaded[count % 6]);
     end
     wait_drained(200, "counts for busy banks");
-    for (int count = 0; count < 32; count++) begin
-      inject_ack(0, loaded[0], 1, 1'b1);
-      inject_ack(1, loaded[1], 1, 1'b1);
+    for (int count = 0; count < 33; count++) begin
+      inject_ack(0, loaded[count % 3], 1, 1'b1);
+      inject_ack(1, loaded[3 + count % 3], 1, 1'b1);
     end
     wait_cycles(6);
     value = unique_value();
@@ -1253,46 +1290,116 @@ module psu_tracker_tb;
     wait_drained(4000, "arms after the stream");
 
     // acknowledgments that take an armed count to zero on an idle tracker fire after the same number
-    // of cycles in every bank, and one that enters beside an increment of its bank asks for its token
-    // as the increment is read, so it fires as early as one that enters alone
+    // of cycles in every bank, and one that enters beside an increment of its bank, from any port,
+    // asks for its token as the increment is read, so it fires as early as one that enters alone.
+    // Increments hold no group that needs a token, so an acknowledgment that reaches its bank one
+    // cycle after two increments, ranked first and second there, also enters at once.
     reference = -1;
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
         int alone;
         int beside;
-        int latency [2];
-        logic [63:0] values [2];
+        int after;
+        int pair;
+        int leading;
+        int trailing;
+        int latency [3];
+        logic [63:0] values [5];
         alone = 16 * (90 + 2 * port) + 8 * port + bank;
         beside = alone + 16;
+        after = alone + 64;
+        leading = 16 * (106 + 2 * port) + 8 * port + bank;
+        trailing = 16 * (107 + 2 * port) + 8 * (1 - port) + bank;
         increment(bank % 4, alone);
         increment((bank + 1) % 4, beside);
+        increment((bank + 2) % 4, after);
+        increment((bank + 3) % 4, leading);
+        increment(bank % 4, trailing);
         wait_drained(40, "counts for acknowledgments beside increments");
-        values[0] = unique_value();
-        values[1] = unique_value();
+        foreach (values[index]) begin
+          values[index] = unique_value();
+        end
         arm(bank % 4, alone, values[0]);
         arm((bank + 1) % 4, beside, values[1]);
-        wait_armed(2, 60, "arms for acknowledgments beside increments");
+        arm((bank + 2) % 4, after, values[2]);
+        arm((bank + 3) % 4, leading, values[3]);
+        arm(bank % 4, trailing, values[4]);
+        wait_armed(5, 120, "arms for acknowledgments beside increments");
         wait_cycles(8);
         inject_ack(port, alone, 1, 1'b1);
         wait_written(values[0], 40, "acknowledgment alone");
         latency[0] = int'(written_cycle(values[0]) - ack_accepted_cycle[port]);
         wait_cycles(12);
-        increment(0, 16 * 100 + bank);
+        increment((bank + port) % 4, 16 * 100 + bank);
         inject_ack(port, beside, 1, 1'b1);
         wait_written(values[1], 40, "acknowledgment beside an increment");
         latency[1] = int'(written_cycle(values[1]) - ack_accepted_cycle[port]);
+        wait_cycles(12);
+
+        // every pair of update ports in turn
+        pair = (2 * bank + port) % 6;
+        increment(PORT_PAIRS[pair][0], 16 * 101 + bank);
+        increment(PORT_PAIRS[pair][1], 16 * 102 + bank);
+        wait_cycles(1);
+        inject_ack(port, after, 1, 1'b1);
+        wait_written(values[2], 40, "acknowledgment after two increments");
+        latency[2] = int'(written_cycle(values[2]) - ack_accepted_cycle[port]);
+        wait_cycles(12);
+
+        // a second acknowledgment to the bank one cycle after the first, which enters beside an
+        // increment. The bank holds the first until it is read, so the second enters at the earliest
+        // in the cycle after that read and, entering alone, is read two cycles after it enters. The
+        // two writes are at least three cycles apart.
+        increment((bank + port + 1) % 4, 16 * 110 + bank);
+        inject_ack(port, leading, 1, 1'b1);
+        wait_cycles(1);
+        inject_ack(1 - port, trailing, 1, 1'b1);
+        wait_written(values[3], 40, "acknowledgment beside an increment");
+        wait_written(values[4], 40, "acknowledgment behind another");
+        if (written_cycle(values[4]) < written_cycle(values[3]) + 3) begin
+          fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart", bank, port,
+                         1 - port, written_cycle(values[4]) - written_cycle(values[3])));
+        end
         if (reference < 0) begin
           reference = latency[0];
         end
-        if (latency[0] != reference || latency[1] != reference) begin
-          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone and %0d beside an increment, bank 0 after %0d",
-                         port, bank, latency[0], latency[1], reference));
+        if (latency[0] != reference || latency[1] != reference || latency[2] != reference) begin
+          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d beside an increment and %0d after two, bank 0 after %0d",
+                         port, bank, latency[0], latency[1], latency[2], reference));
         end
-        inject_ack(port, 16 * 100 + bank, 1, 1'b1);
+        for (int row = 100; row < 103; row++) begin
+          inject_ack(port, 16 * row + bank, 1, 1'b1);
+        end
+        inject_ack(1 - port, 16 * 110 + bank, 1, 1'b1);
         wait_drained(60, "acknowledgment beside an increment");
       end
     end
     $display("FIGURE tracker_acknowledgment_to_write_cycles %0d", reference);
+
+    // two increments and a fresh acknowledgment reach an idle bank together. The increments rank
+    // ahead of an acknowledgment that has not been turned away, and an idle bank takes two groups,
+    // so both increments are taken two cycles after upd_valid whatever the port.
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int port = 0; port < 2; port++) begin
+        int ports [2];
+        int late;
+        ports = PORT_PAIRS[(2 * bank + port) % 6];
+        increment(bank % 4, 16 * 103 + bank);
+        wait_drained(40, "count for an acknowledgment beside two increments");
+        late = late_increments[ports[0]] + late_increments[ports[1]];
+        increment(ports[0], 16 * 104 + bank);
+        increment(ports[1], 16 * 105 + bank);
+        inject_ack(port, 16 * 103 + bank, 1, 1'b1);
+        wait_cycles(8);
+        if (late_increments[ports[0]] + late_increments[ports[1]] != late) begin
+          fail($sformatf("increments on ports %0d and %0d to idle bank %0d taken late beside an acknowledgment on port %0d",
+                         ports[0], ports[1], bank, port));
+        end
+        inject_ack(0, 16 * 104 + bank, 1, 1'b1);
+        inject_ack(1, 16 * 105 + bank, 1, 1'b1);
+        wait_drained(60, "acknowledgment beside two increments");
+      end
+    end
   endtask
 
   task automatic run_waiting_head();
@@ -1706,6 +1813,9 @@ module psu_tracker_tb;
     taken_delay_min = 1000;
     taken_delay_max = 0;
     steady_taken = 0;
+    foreach (late_increments[port]) begin
+      late_increments[port] = 0;
+    end
 
     rst_n = 1'b0;
     scan_en = 1'b0;
