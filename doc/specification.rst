@@ -269,6 +269,10 @@ waits for its token only when the entry behind it is a plain count update.
 Such a group therefore enters only a bank that holds none, counting the
 entries A and B of the cycle before, and only the first of them in a bank's
 rank is accepted, so the others behind it take no room from the increments.
+A group led by an increment is exempt, even where acknowledgments of the
+same signal give it a negative sum or it carries the disarm of its signal,
+so a bank can hold a second such group for as long as one signal's
+increments and acknowledgments meet in one cycle.
 The rank keeps the room of a bank whose head waits for a token for the
 increments, and the first class bounds the wait of every other source
 whatever the increments do. The age order keeps two sources that reach the
@@ -1561,13 +1565,21 @@ listed in the design descriptions.
        increment and its arm to that bank, from one port and from two.
    * - ``ack_bank``
      - Two acknowledgments a cycle to one bank, some to one signal on both
-       ports, then every port aimed at one bank. Prints
+       ports, then every port aimed at one bank, and in every bank and half
+       an increment to the other half of a row followed 0 to 3 cycles later
+       by an acknowledgment that fires, whose write must carry its own arm. Prints
        ``same_bank_updates_per_1000_cycles``.
    * - ``increment_first``
      - Port 0 increments a new signal in every cycle, bank after bank, while
        the acknowledgment ports load the bank that the increment reaches and
        another one. Every increment of the stream must be taken two cycles
-       after ``upd_valid``. Prints ``tracker_increment_taken_cycles``.
+       after ``upd_valid``. Then, from every update port in turn: two
+       increments and a new acknowledgment that reach an idle bank together
+       must all be taken at once, an acknowledgment that follows two
+       increments into its bank must fire as early as one alone, and of two
+       acknowledgments that reach one bank a cycle apart the second must
+       write at least three cycles after the first. Prints
+       ``tracker_increment_taken_cycles``.
    * - ``waiting_head``
      - One round for each bank, in which arms at zero take slots of that
        bank, so that their slot-map writes and reads take its read port while
