@@ -41,24 +41,24 @@ psu_slice,setup_slack_ns,-0.002146
 psu_slice,synth_cells,28895
 psu_slice,timed_endpoints,36982
 psu_slice,wire_length_um,557885
-psu_tracker,bench_same_bank_updates_per_1000_cycles,1000
+psu_tracker,bench_same_bank_updates_per_1000_cycles,996
 psu_tracker,bench_same_signal_updates_per_1000_cycles,1693
 psu_tracker,bench_tracker_acknowledgment_to_write_cycles,8
 psu_tracker,bench_tracker_arm_at_zero_cycles,14
 psu_tracker,bench_tracker_arm_beside_increments_cycles,19
 psu_tracker,bench_tracker_increment_taken_cycles,2
-psu_tracker,bench_tracker_signal_latency_cycles,9
+psu_tracker,bench_tracker_signal_latency_cycles,10
 psu_tracker,bench_tracker_table_fill_cycles,713
-psu_tracker,bench_tracker_updates_per_1000_cycles,5876
-psu_tracker,cell_area_um2,5004.09
+psu_tracker,bench_tracker_updates_per_1000_cycles,5828
+psu_tracker,cell_area_um2,5067.35
 psu_tracker,core_area_um2,13448.2
 psu_tracker,die_area_um2,13978.7
 psu_tracker,excepted_endpoints,0
 psu_tracker,exceptions,2
-psu_tracker,hold_slack_ns,0.010002
+psu_tracker,hold_slack_ns,0.010007
 psu_tracker,period_ns,0.8889
-psu_tracker,power_mw,85.3715
-psu_tracker,setup_slack_ns,-0.008538
-psu_tracker,synth_cells,33669
-psu_tracker,timed_endpoints,25626
-psu_tracker,wire_length_um,251052
+psu_tracker,power_mw,85.4081
+psu_tracker,setup_slack_ns,0.00551
+psu_tracker,synth_cells,34022
+psu_tracker,timed_endpoints,25842
+psu_tracker,wire_length_um,246450
