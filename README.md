@@ -9,9 +9,9 @@ transmit port. The block is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C) as a top level (`kohatu_psu`) with two hardened partitions: the slice
 (`psu_slice`, placed four times) and the tracker (`psu_tracker`).
 
-![kohatu_psu routed, run R167, rendered from its GDS](runs/kohatu_psu_layout.png)
+![kohatu_psu routed, run R187, rendered from its GDS](runs/kohatu_psu_layout.png)
 
-The top after routing and its ECO (run R167), rendered from its GDS by
+The top after routing and its ECO (run R187), rendered from its GDS by
 `scripts/render_layout.py` (`make picture`): each pixel shows how much of it
 each metal layer covers, from the cells' first metal (blue) through M2 to M6
 to the top's M7 (dark teal). The four slices stand two by two in the west of
@@ -19,69 +19,68 @@ the die, each with its row of three SRAMs (the pale squares with their
 supply grid) along its outer edge and its logic towards the middle channel;
 the strip east of them carries `u_slice3`'s put wires north on M7 to the
 egress, the top region above the tracker holds the top's own cells, and the
-tracker with its register files holds the south-east corner. R167's die is
-582.720 by 230.040 um, 5.568 um wider than the outline at RTL freeze,
-because R163's tracker followed its cell area; the tracker is now held at
-its freeze width, which gives the freeze outline of 577.152 by 230.040 um
-once the top is built on it. Pictures of the
+tracker with its register files holds the south-east corner. R187's die is
+577.152 by 230.040 um, the outline at RTL freeze, with both partitions held
+at their freeze widths. Pictures of the
 placed and routed levels as the flow draws them (cells, macros, regions and
 blockages as flat shapes) are in runs/, from earlier runs.
 
-**Status: no level is signed off.** The tracker was laid out again at its
-freeze width with its supply grid mended (R178): its static drop now passes,
-but it misses setup by 8.5 ps, the clock slew limit at one register and the
-port-register clock skew limit. The slice misses setup and hold by a few
-picoseconds at its store port registers and the slew limit at 18 pins. The
-top's last sign-off (S173, on R167 and the tracker before this pass) fails
-the die-area goal, and the top has not yet been built on R178.
+**Status: no level is signed off.** The tracker's combining stage was
+mended so that every acknowledgment, arm and disarm is served within a
+bounded time beside a stream of increments into its bank, and the tracker was
+laid out again on it (R183). It now meets setup, hold, clock slew and
+port-register skew, and misses sign-off on two pins 0.1 ps over the slew limit
+at FF and on the RTL comparison of its token arbiter's registers. The slice
+misses setup and hold by a few picoseconds at its store port registers and
+the slew limit at 18 pins. The top was built again on R183 (R187) at the
+freeze outline; its sign-off is reported below as far as it ran.
 
-This pass (record r173_tracker_grid_and_width) kept the build folder of the
-pass before (record r162_increment_rank_relayout), in which the tracker's
-combining stage and bank queues were changed so that acknowledgments no
-longer hold a lone slice below one put per cycle, the SRAM derates were
-derived from the kit's corner spread, and every level was laid out again:
-the slice (R162), the tracker (R163) and the top on them (R167).
+This pass (record r183_rank_bounded_wait) kept the build folder of the
+passes before: the slice is R162's.
 
-- `psu_tracker` (R178, S179 at `-j 12`): SIGNOFF FAIL, 25 checks pass, among
-  them hold (+10.0 ps at FF), static drop (worst 0.243%; S166 on R163:
-  0.491% on VDD), LVS, routing, the deck, electrical, benches, coverage and
-  mutants. Setup misses by 8.5 ps at SS at 7 endpoints, from an
-  acknowledgment's arrival into a port's head (S166 on R163: +0.4 ps); one
-  register's clock pin reads 156.7 ps of slew at TT against 60 ps; and 35 of
-  2,497 port registers are clocked up to 59.6 ps from their mean at SS
-  against 44.4 ps. All three are pending. 85.4 mW at TT. The tracker is
-  139.776 um wide, its width at RTL freeze, and its cells cover 57.8% of its
-  free core after placement, against the starting 54%.
+- `psu_tracker` (R183, S188 at `-j 3`): SIGNOFF FAIL, 24 checks pass, among
+  them setup (+5.5 ps at SS), hold (+10.0 ps at FF), clocks (clock slew 50.6 ps at TT and
+  port-register skew 25.7 ps at SS; S179 on R178: 156.7 ps and 59.6 ps),
+  static drop (worst 0.224%), DRC,
+  LVS, routing, crossings, gate-level simulation, benches, coverage and
+  mutants (29 of 30 and 18 of 20). Two pins are over the slew limit at FF by
+  0.1 ps or less (pending). The RTL comparison fails on 28 registers of the
+  token arbiter, whose next states it reads as different from the RTL while
+  40 of the arbiter's order registers have no partner in the netlist; the
+  outputs are proved equal and every bench passes on the final netlist, and
+  the cause was not found (pending). The tracker is 139.776 um wide, its
+  width at RTL freeze, and its cells cover 58.8% of its free core after
+  placement, against the starting 54%. 85.4 mW at TT.
 - `psu_slice` (R162, S165 at `-j 5`): SIGNOFF OPEN, 25 checks pass, among
   them port skew (41.6 ps at SS against 44.4 ps), clock slew (41.4 ps at TT),
   static drop (0.299%), DRC, LVS, routing, the benches and gate-level
   simulation. Setup misses by 2.1 ps at 4 store port registers (`in_beat[515]`;
   S154: -0.9 ps at 1), hold by 3.5 ps at FF at 8 (S154: -7.7 ps at 38), and
   18 pins are over the slew limit (S154: 13). 42.6 mW at TT.
-- `kohatu_psu` (R167 on R162's slice and R163's tracker, S173 at `-j 8`):
-  SIGNOFF FAIL, 23 checks pass. The die is 582.720 x 230.040 um, 134,060
-  um2 against the goal of 133,000 um2, because R163's tracker was 5.568 um
-  wider than at freeze. Setup misses by 4.1 ps at SS at 2 endpoints inside
-  the egress (`u_egress.put_select[0]` into `tx_data[184]`) and hold by
-  0.4 ps at FF at one scan path between two transmit data registers,
-  through the partitions' views (S155 on R153: +21.3 and +2.3 ps). Clocks,
-  crossings (8 of 8, with the waiver narrowed to the 20 constant header
-  bits), routing, DRC, LVS, gate-level simulation, equivalence, benches,
-  coverage and mutants pass; 262.8 mW at TT. The own drop check reads
-  0.768% and 0.707% (R167). The items whose reason starts with 'tool:' read
-  as before (ir 3.519% and 3.746% with each partition's current at one node
-  of each pin, 2,672 abutted ports).
-- Across the levels (F169 on R167, R162 and R163; not yet run on R178):
-  `func` setup -42.0 ps at SS in 22 endpoints, all at the boundary
-  (`u_slice0`'s update port into the tracker; F156: -60.2 ps), and hold
-  -11.8 ps at FF in 311 (F156: -22.2 ps in 742); `shift` setup +577.6 ps
-  and hold -4.6 ps (16). Five of the bus plan's 22 segments are negative.
-  Port-register skew is over 60 ps at 14 of 38 interfaces (P170; P157: 7),
-  worst 101.0 ps at `u_slice3`'s update port. The floorplan check reports
-  the 29.952 um strip against the 12 um channel limit and the tracker's
-  utilization, and passes the new rail-end target at both partitions; the
-  abutted-port check passes all 2,672 ports. The scan shift simulation
-  (SC174, on R167) was stopped unfinished.
+- `kohatu_psu` (R187 on R162's slice and R183's tracker, S189 at `-j 10`):
+  the die is 577.152 x 230.040 um (132,768 um2, within the goal of 133,000
+  um2; S173 on R167: 134,060 um2). S189 was still running its deck, LVS,
+  gate-level simulation and mutants when this pass landed. Of the checks it
+  had finished, placement, size, structure, equivalence, the RTL comparison,
+  corners, grid, crossings (8 of 8), benches, power, constraints, macros,
+  coverage and the SDC checks pass. Setup misses by 1.9 ps at SS at one
+  endpoint (`u_slice1`'s update port through the top into the tracker, read
+  through the partitions' views; S173: -4.1 ps at 2 in the egress) and hold
+  by 3.1 ps at FF at 4 scan paths between transmit registers in the egress
+  (S173: -0.4 ps at 1). Three pins are over the slew limit at SS, worst a
+  repair buffer's input at 0.341 ns against 0.32 ns (pending; S173 met). The
+  items whose reason starts with 'tool:' read as before (2,672 abutted ports
+  without parasitics or a buffer).
+- Across the levels (F190 and P191 on R187, R162 and R183): `func` setup
+  -107.6 ps at SS in 31 endpoints, all at the boundary, worst `u_slice1`'s
+  update port into the tracker's port buffer (`u_update.upd_data_n[17]` to
+  `g_port[1].u_port.data[269]`; F169 on R167: -42.0 ps in 22), and hold
+  -14.9 ps at FF in 609 (F169: -11.8 ps in 311); `shift` setup +557.3 ps.
+  The tracker's clock tree changed with the trunk split, and the partition
+  clock offsets, which the specification derives from the partitions'
+  insertion delays, were not derived again for it. PORT_SKEW_LINE
+  The abutted-port check, the own drop check, the bus plan and the scan
+  shift simulation were not run on R187.
 
 Timing at SRAM pins rests on views that exist at the typical condition
 only, so every slack of a path that starts or ends at an SRAM pin is an
@@ -143,19 +142,19 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | **missed**: -8.5 ps at 7 endpoints, -29.5 ps in all (S166 on R163: +0.4 ps) | S179 | dff2712 |
-| Tracker hold slack at FF | 0 | +10.0 ps (S166: +4.3 ps) | S179 | dff2712 |
-| Tracker static IR drop | 0.4% a rail | worst 0.243% (S166 on R163: 0.491% on VDD, where the grid left VDD rails fed from 2.37 um away) | S179 | dff2712 |
-| Tracker clock slew at TT, port-register clock skew at SS | 60 ps, 44.4 ps | **missed**: 156.7 ps at one register (1 of 5,683 clock pins); 59.6 ps, 35 of 2,497 port registers over (S166: 59.4 ps, skew met) | S179 | dff2712 |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations at the end of the routing stage and of both ECO rounds, LVS passes, the deck passes its 36 judged windows; no antenna rules in the kit | S179 | dff2712 |
-| Tracker power at TT on the bench workload | recorded | 85.4 mW (S166: 85.4 mW) | S179 | dff2712 |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF FAIL psu_tracker: 25 passed, failed on slack, clocks and ir (the last only because the drop's pending row had nothing left under it, since removed) (S166 on R163: failed on ir; S152 on R148: SIGNOFF PASS) | S179 | dff2712 |
+| Tracker setup slack at SS, routed and extracted | 0 | +5.5 ps (S179 on R178: -8.5 ps at 7 endpoints) | S188 | b36ce10 |
+| Tracker hold slack at FF | 0 | +10.0 ps (S179: +10.0 ps) | S188 | b36ce10 |
+| Tracker static IR drop | 0.4% a rail | worst 0.224% (S179: 0.243%; S166 on R163: 0.491% on VDD, where the grid left VDD rails fed from 2.37 um away) | S188 | b36ce10 |
+| Tracker clock slew at TT, port-register clock skew at SS | 60 ps, 44.4 ps | 50.6 ps, 25.7 ps, after the trunk split (S179 on R178: 156.7 ps at one register and 59.6 ps, 35 of 2,497 port registers over) | S188 | b36ce10 |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations at the end of the routing stage and of both ECO rounds, LVS passes, the deck passes its 36 judged windows; no antenna rules in the kit | S188 | b36ce10 |
+| Tracker power at TT on the bench workload | recorded | 85.4 mW (S179: 85.4 mW) | S188 | b36ce10 |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF FAIL psu_tracker: 24 passed; failed on electrical (2 pins 0.1 ps over the slew limit at FF) and rtl (28 token arbiter registers, cause not found), and on slack and clocks only for their pending rows having nothing left under them (since removed) (S179 on R178: 25 passed, failed on slack, clocks and ir; S152 on R148: SIGNOFF PASS) | S188 | b36ce10 |
 | Slice setup slack at SS, routed and extracted | 0 | -2.1 ps at 4 store port registers (`in_beat[515]`), hold -3.5 ps at FF at 8, after two ECO rounds (S154 on R149: -0.9 ps at 1 and -7.7 ps at 38) | S165 | eb1f85f |
 | Slice router violations | 0 | 0 at the end of the routing stage and of both ECO rounds | R162 | f188c35 |
 | Slice global-route overflow after the clock tree | 0 | none after the routing stage's repair, 38 tracks before it (R149: 50 after it) | R162 | f188c35 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
-| Tracker utilization, placed | 54% starting | **over**: 57.8% after placement and 60.3% after the ECO (flow's figure, the free core), at the freeze width of 139.776 um; synthesized cells 33,669 (31,415 at freeze), the larger bank queues and the new rank included | R178 | dff2712 |
+| Tracker utilization, placed | 54% starting | **over**: 58.8% after placement (R183; R178: 57.8%), at the freeze width of 139.776 um | R178 | dff2712 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um; **missed** by the strip between `u_slice3` and `u_tracker`, 29.952 um wide | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
 | Slice static IR drop | 0.4% a rail | 0.299% (S154: 0.258%; S26: 0.884% on the first grid) | S165 | eb1f85f |
@@ -164,17 +163,17 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Slice clock port skew at SS | 44.4 ps | 41.6 ps (S154: 41.2 ps) | S165 | eb1f85f |
 | Slice power at TT on the top bench workload | recorded | 42.6 mW (S154: 42.2 mW) | S165 | eb1f85f |
 | Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R167 | f188c35 |
-| Top setup and hold on the partitions' views, extracted | 0 | -4.1 ps and -0.4 ps on the final extraction (R153: +21.7 and +2.3 ps) | R167 | f188c35 |
-| Top slack in sign-off | 0 | setup -4.1 ps at SS (2 endpoints in the egress), hold -0.4 ps at FF (1 scan path) (S155: +21.3 and +2.3 ps) | S173 | f188c35 |
-| Die area | at most 133,000 um2 | **missed** by R167: 134,060 um2, 582.720 x 230.040 um, on R163's tracker 5.568 um wider than at freeze; the freeze outline with the tracker held at its width is 132,768 um2, not yet built | S173 | f188c35 |
+| Top setup and hold on the partitions' views, extracted | 0 | -1.9 ps and -3.1 ps on the final extraction (R167: -4.1 and -0.4 ps) | R187 | b683ebe |
+| Top slack in sign-off | 0 | setup -1.9 ps at SS (1 endpoint, `u_slice1`'s update port into the tracker), hold -3.1 ps at FF (4 scan paths in the egress) (S173: -4.1 and -0.4 ps) | S189 | b683ebe |
+| Die area | at most 133,000 um2 | 132,768 um2, 577.152 x 230.040 um, the freeze outline, with the tracker held at its freeze width (R167: 134,060 um2) | R187 | b683ebe |
 | Top clock port skew at SS, clock slew at TT | 44.4 ps, 60 ps | 12.8 ps, 36.4 ps, pass at every corner (S140: 20.3 ps, 44.4 ps) | S155 | befa784 |
-| Top slew at SS | Liberty's and the SDC's limits | met at every corner (S155: 1 pin at SS) | S173 | f188c35 |
+| Top slew at SS | Liberty's and the SDC's limits | **missed**: 3 pins at SS, worst 0.341 ns against 0.32 ns (S173: met at every corner) | S189 | b683ebe |
 | Top DRC, LVS, routing | clean | router 0 violations, LVS, routing and the deck pass | S155 | befa784 |
 | Top power at TT on the bench workload | recorded | 260.2 mW, with the slices at 42.2 mW each and the tracker at 84.5 mW (S140: 261.2 mW) | S155 | befa784 |
 | Top static IR drop | 1.6% a rail | sign-off pending as 'tool:' (S155: 4.081% and 3.927% with each partition's current at one node of each pin); own check 0.768% and 0.707% with the current spread along the pins, at the tracker's pins | R167 | f188c35 |
 | IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) at `u_tracker`, own check `--top-pins` with S155, S154 and S152 (R139: 1.016%) | R153, S155 | befa784 |
 | Top global-route overflow | 0 | none on the first global route nor after the repair | R167 | f188c35 |
-| Flat timing, routed levels | setup and hold met | `func` setup -42.0 ps (SS, 22 endpoints, all at the boundary: `u_slice0`'s update port into the tracker), hold -11.8 ps (FF, 311); `shift` setup +577.6 ps, hold -4.6 ps (FF, 16) (F156: -60.2, -22.2, +573.1, -3.5 ps) | F169 | f188c35 |
+| Flat timing, routed levels | setup and hold met | **missed**: `func` setup -107.6 ps (SS, 31 endpoints, all at the boundary: `u_slice1`'s update port into the tracker), hold -14.9 ps (FF, 609), `shift` setup +557.3 ps (F169 on R167: -42.0 ps and -11.8 ps) | F190 | b683ebe |
 | Port-register skew across levels, SS | 60 ps | 101.0 ps, 14 of 38 interfaces over, worst `u_slice3`'s update port against the tracker (P157: 111.3 ps, 7 of 38) | P170 | f188c35 |
 | Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
@@ -460,11 +459,22 @@ records.
 
 ## Open items
 
-- The top has not been built on the tracker held at its freeze width
-  (R178): its last sign-off (S173) is on R167, whose die of 134,060 um2
-  fails the die-area goal of 133,000 um2. Flat timing, the port-register
-  skew check, the bus plan and the scan shift simulation were last run on
-  R167 (F169, P170; SC174 was stopped unfinished).
+- The top's sign-off on R187 (S189) had not finished its deck, LVS,
+  gate-level simulation and mutants when this pass landed, and its figures
+  were not recorded in runs/signoff.csv. The abutted-port check, the own
+  drop check with the IR split, the bus plan and the scan shift simulation
+  were not run on R187.
+- Tracker (S188 on R183): the RTL comparison reads 28 of the token
+  arbiter's registers as having next states that differ from the RTL, and
+  40 of its order registers as having no partner in the netlist. The
+  arbiter's RTL did not change, the check passed on R178, the outputs are
+  proved equal and every bench passes on the final netlist, but the cause
+  was not found. Two pins are 0.1 ps or less over the slew limit at FF.
+- The tracker's bank model runs with runs of five offers, at which neither
+  the age order nor the escalation of the rank is needed for its wait bound:
+  the model passes with either taken out (specification, Protocol models).
+  In the tracker's control draw of mutants, one tie-break term of the age
+  order survives (`high[t] || (!high[s] && t < s)` stuck at 1).
 - Slice (S165 on R162): setup -2.1 ps at SS at 4 store port registers and
   hold -3.5 ps at FF at 8. The store port registers spread about their mean
   within the slice's port skew limit, so the earliest lose setup and the
@@ -473,20 +483,19 @@ records.
   estimate, which the ECO's electrical repair does not see (it sizes on
   wire-load models for the nets that it changes); they need a repair on the
   routed wire itself.
-- Top (S173 on R167): setup -4.1 ps at SS at 2 endpoints inside the egress
-  (`u_egress.put_select[0]` into `tx_data[184]`) and hold -0.4 ps at FF on
-  one scan path, both after the ECO's reroute and not read further.
-- Flat timing and the bus plan (F169 on R167): `func` setup -42.0 ps at
-  the boundary (`u_slice0`'s update port into the tracker: a BUFx5 at the
-  top drives 47.4 fF straight into the tracker's input, whose hold buffer
-  then takes 336 ps) and hold -11.8 ps at FF in 311 endpoints; five of 22
-  bus-plan segments negative. Port-register skew over 60 ps at 14 of 38
-  interfaces (P170, 101.0 ps), worst at `u_slice3`'s update port against
-  the tracker; `u_slice2` and `u_slice3` have no partition clock offset.
-  The offsets and the slice's store port clocking have to be derived
-  together (specification, Clocking).
-- The tracker's utilization after placement is 57.8% at its freeze width
-  (R178) against the starting 54% +- 2 of the floorplan targets; the
+- Top (S189 on R187): setup -1.9 ps at SS at one endpoint (`u_slice1`'s
+  update port into the tracker), hold -3.1 ps at FF at 4 scan paths in the
+  egress, and 3 pins over the slew limit at SS, all after the ECO's reroute
+  and not read further.
+- Flat timing (F190 on R187): `func` setup -107.6 ps at the boundary in 31
+  endpoints, worst `u_slice1`'s update port into the tracker's port buffer,
+  and hold -14.9 ps at FF in 609. The tracker's insertion delay changed with
+  the trunk split, and the partition clock offsets were not derived again.
+  Port-register skew across the levels: see the status above (P191). The
+  offsets and the slice's store port clocking have to be derived together
+  (specification, Clocking).
+- The tracker's utilization after placement is 58.8% at its freeze width
+  (R183) against the starting 54% +- 2 of the floorplan targets; the
   floorplan check reports it and signoff/pending lists it.
 - At the top, one M2 rail pair ends 23.1 um from its nearest via to the
   straps, at (409.43, 229.77), and the rails at the core's east edge about
