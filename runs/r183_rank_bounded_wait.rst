@@ -153,3 +153,60 @@ clocks, resets and macro inputs are proved equal, and gate-level
 simulation of every bench run on the final netlist passes. The check ran
 again alone with the same result (300 s); the cause was not found in this
 pass, and the item is pending.
+
+R187: the top on R183
+---------------------
+
+``make kohatu_psu-handoff NUM_THREADS=12`` in the main build folder, from
+synthesis, on R162's slice and R183's tracker. The die is 577.152 x 230.040
+um (132,768 um2), the outline at RTL freeze, against S173's 582.720 um on
+R163's wider tracker.
+
+=============================== ============== ==============
+Figure                          R167           R187
+=============================== ============== ==============
+after the tree's repair         ..             -34.0, -1.7
+global route setup, hold        ..             -29.7, -2.5
+global-route overflow           none           none
+after the routing repair        ..             -32.7, -3.5
+router                          0 violations   0 violations
+extracted before the ECO        ..             -46.6, -3.2
+ECO, on old wires               ..             +6.5, -3.2
+final extraction                -4.1, -0.4     -1.9, -3.1
+=============================== ============== ==============
+
+S189 (``signoff run signoff/kohatu_psu.toml -j 10 --record``) was started
+on R187 beside the flat checks and had not finished its deck, LVS,
+gate-level simulation and mutants when this pass landed. The lines it had
+printed by then:
+
+.. code-block:: text
+
+   OPEN  slack        27 of 30 items passed, 102 s
+           fail setup/func/SS: -0.001881 ns (at least 0), u_slice1/upd_data[17] to u_tracker/upd_data[53]; 1 of 4395 endpoints miss
+           fail hold/func/FF: -0.003128 ns (at least 0), u_egress.tx_mask[36]$_DFF_P_/QN to u_egress.tx_mask[28]$_DFF_P_/SI; 4 of 4387 endpoints miss
+   FAIL  electrical   10 of 13 items passed, 102 s
+           fail slew/func/SS: 3 pins over; worst place4721/A 0.3406 ns (at most 0.32), tree_scan_en_0_04855/A 0.3363 ns (at most 0.32)
+
+Placement, size, structure, equivalence, the RTL comparison, corners, grid,
+crossings (8 of 8), benches, power, constraints, macros, coverage and the
+SDC checks pass; parasitics and port buffers read the 2,672 abutted ports
+as before ('tool:' rows).
+
+F190: flat timing on R187
+-------------------------
+
+``scripts/flat_timing.sh`` on the three final netlists and extractions:
+
+.. code-block:: text
+
+   mode func corner slow check setup ... wns -107.6 tns -702.4 violations 31 boundary_wns -107.6
+   mode func corner fast check hold ... wns -14.9 tns -2351.5 violations 609 boundary_wns -14.9
+   mode shift corner slow check setup ... wns 557.3 tns 0.0 violations 0 boundary_wns 557.3
+
+The worst path runs from ``u_slice1``'s ``u_update.upd_data_n[17]`` into the
+tracker's ``g_port[1].u_port.data[269]``, and the update ports of
+``u_slice0`` and ``u_slice1`` hold all the setup misses (F169 on R167: -42.0
+ps in 22). The tracker's clock tree changed with the trunk split, and the
+partition clock offsets, derived from the partitions' insertion delays,
+were not derived again for R183.
