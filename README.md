@@ -75,7 +75,8 @@ passes before: the slice is R162's.
   -107.6 ps at SS in 31 endpoints, all at the boundary, worst `u_slice1`'s
   update port into the tracker's port buffer (`u_update.upd_data_n[17]` to
   `g_port[1].u_port.data[269]`; F169 on R167: -42.0 ps in 22), and hold
-  -14.9 ps at FF in 609 (F169: -11.8 ps in 311); `shift` setup +557.3 ps.
+  -14.9 ps at FF in 609 (F169: -11.8 ps in 311); `shift` setup +557.3 ps and
+  hold -3.1 ps at FF in 3.
   The tracker's clock tree changed with the trunk split, and the partition
   clock offsets, which the specification derives from the partitions'
   insertion delays, were not derived again for it. PORT_SKEW_LINE
