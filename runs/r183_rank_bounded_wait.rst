@@ -210,3 +210,21 @@ tracker's ``g_port[1].u_port.data[269]``, and the update ports of
 ps in 22). The tracker's clock tree changed with the trunk split, and the
 partition clock offsets, derived from the partitions' insertion delays,
 were not derived again for R183.
+
+P191: port-register skew on R187
+--------------------------------
+
+.. code-block:: text
+
+   u_slice3   update_port            40    597.7    621.8   319    519.1    544.0    102.7 FAIL
+   u_tracker  update_port          1276    519.1    544.0   160    541.1    621.8    102.7 FAIL
+   port skew FAIL: 38 interfaces measured, 12 failed, 0 without registers, worst spread 102.7 ps at u_slice3 update_port, bound 60 ps, corner slow, mode func
+
+P170 on R167 read 14 of 38 over, worst 101.0 ps at the same interface. The
+second column's slices (``u_slice2`` and ``u_slice3``) have no partition
+clock offset and are clocked 50 to 80 ps after the tracker's update-port
+registers.
+
+Not run on R187 in this pass: the abutted-port check, the bus plan and the
+scan shift simulation. The own drop check was started on S189's power
+figures at the landing.

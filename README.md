@@ -79,7 +79,9 @@ passes before: the slice is R162's.
   hold -3.1 ps at FF in 3.
   The tracker's clock tree changed with the trunk split, and the partition
   clock offsets, which the specification derives from the partitions'
-  insertion delays, were not derived again for it. PORT_SKEW_LINE
+  insertion delays, were not derived again for it. Port-register skew
+  is over 60 ps at 12 of 38 interfaces (P191; P170 on R167: 14), worst
+  102.7 ps at `u_slice3`'s update port against the tracker.
   The abutted-port check, the own drop check, the bus plan and the scan
   shift simulation were not run on R187.
 
@@ -175,7 +177,7 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | IR split, partition plus top at its pins | 2% a rail | worst 1.016% (VDD) at `u_tracker`, own check `--top-pins` with S155, S154 and S152 (R139: 1.016%) | R153, S155 | befa784 |
 | Top global-route overflow | 0 | none on the first global route nor after the repair | R167 | f188c35 |
 | Flat timing, routed levels | setup and hold met | **missed**: `func` setup -107.6 ps (SS, 31 endpoints, all at the boundary: `u_slice1`'s update port into the tracker), hold -14.9 ps (FF, 609), `shift` setup +557.3 ps (F169 on R167: -42.0 ps and -11.8 ps) | F190 | b683ebe |
-| Port-register skew across levels, SS | 60 ps | 101.0 ps, 14 of 38 interfaces over, worst `u_slice3`'s update port against the tracker (P157: 111.3 ps, 7 of 38) | P170 | f188c35 |
+| Port-register skew across levels, SS | 60 ps | **missed**: 102.7 ps, 12 of 38 interfaces over, worst `u_slice3`'s update port against the tracker (P170 on R167: 101.0 ps, 14 of 38) | P191 | b683ebe |
 | Partition clock balance at the top | registers within a delay buffer of their offset (`u_slice0` and `u_slice1` -75 ps, `u_tracker` -45 ps) | top 919.7 ps; `u_slice0` and `u_slice1` 853.5 and 853.8 ps (-66 ps), `u_slice2` and `u_slice3` 919.5 and 922.3 ps, `u_tracker` 872.9 ps (-47 ps) (SS plus FF sums, placement parasitics; R63 without offsets: 842.8 against 826.1 to 840.3 ps) | R99 | d54cded |
 
 The runs and the commit of the flow and RTL that each used are in
@@ -492,7 +494,8 @@ records.
   endpoints, worst `u_slice1`'s update port into the tracker's port buffer,
   and hold -14.9 ps at FF in 609. The tracker's insertion delay changed with
   the trunk split, and the partition clock offsets were not derived again.
-  Port-register skew across the levels: see the status above (P191). The
+  Port-register skew is over 60 ps at 12 of 38 interfaces (P191), worst
+  102.7 ps at `u_slice3`'s update port against the tracker. The
   offsets and the slice's store port clocking have to be derived together
   (specification, Clocking).
 - The tracker's utilization after placement is 58.8% at its freeze width
