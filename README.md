@@ -232,6 +232,24 @@ records.
 
 ## What was run and what was not
 
+- This pass (record r183_rank_bounded_wait) kept the build folder of the
+  passes before. The top bench's `single_slice`, `bank_wait` and
+  `lone_slice_acks` ran alone at seeds 1 to 40 on each version of the
+  combining stage, and the benches, coverage and mutants of the tracker and
+  the top through `signoff run --only` (B184). The bank model ran with
+  Rumur (M185), and with its wait bound at 9, 10 and 11 and with the age
+  order or the escalation taken out. R181 (the top on R178) and two starts
+  of R183 were stopped when the RTL changed. R183 (`NUM_THREADS=12`, from
+  synthesis, in a scratch checkout) ran to its views and was copied into
+  the build folder; S188 (`-j 3`) judged it, and its RTL comparison ran
+  again alone. R187 (`make kohatu_psu-handoff NUM_THREADS=12`) built the top
+  on it; S189 (`-j 10`) was still running at the landing. Flat timing F190,
+  the port-register skew check P191 and the floorplan check on R183's
+  placement ran; the own drop check on S189's power figures was started at
+  the landing. The abutted-port check, the bus plan, the scan shift
+  simulation and `make signoff` were not run. CI on clean clones with an
+  empty HOME: C186 on b683ebe passed 14 of 14; C192 on 997ae4a was running
+  at the landing.
 - This pass (record r173_tracker_grid_and_width) kept the build folder of
   the pass before. S173 (`-j 8`, at a lower priority than the runs beside
   it) judged R167. The scan shift simulation SC174 on R167 (three
