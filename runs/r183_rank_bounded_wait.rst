@@ -225,6 +225,8 @@ second column's slices (``u_slice2`` and ``u_slice3``) have no partition
 clock offset and are clocked 50 to 80 ps after the tracker's update-port
 registers.
 
-Not run on R187 in this pass: the abutted-port check, the bus plan and the
-scan shift simulation. The own drop check was started on S189's power
-figures at the landing.
+The own drop check (``scripts/check_top_ir.sh`` on S189's power figures)
+reads 0.800% on VDD and 0.735% on VSS, and the abutted-port check passes
+all 2,672 ports. ``scripts/check_implementation.sh`` passes 8 of 9; its IR
+split fails because S189 had not yet written the top's report. Not run on
+R187 in this pass: the bus plan and the scan shift simulation.

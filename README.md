@@ -82,8 +82,9 @@ passes before: the slice is R162's.
   insertion delays, were not derived again for it. Port-register skew
   is over 60 ps at 12 of 38 interfaces (P191; P170 on R167: 14), worst
   102.7 ps at `u_slice3`'s update port against the tracker.
-  The abutted-port check, the own drop check, the bus plan and the scan
-  shift simulation were not run on R187.
+  The own drop check reads 0.800% and 0.735% (R187), and the abutted-port
+  check passes all 2,672 ports. The bus plan and the scan shift simulation
+  were not run on R187.
 
 Timing at SRAM pins rests on views that exist at the typical condition
 only, so every slack of a path that starts or ends at an SRAM pin is an
@@ -244,10 +245,12 @@ records.
   the build folder; S188 (`-j 3`) judged it, and its RTL comparison ran
   again alone. R187 (`make kohatu_psu-handoff NUM_THREADS=12`) built the top
   on it; S189 (`-j 10`) was still running at the landing. Flat timing F190,
-  the port-register skew check P191 and the floorplan check on R183's
-  placement ran; the own drop check on S189's power figures was started at
-  the landing. The abutted-port check, the bus plan, the scan shift
-  simulation and `make signoff` were not run. CI on clean clones with an
+  the port-register skew check P191, the floorplan check on R183's
+  placement, the own drop check on S189's power figures (0.800% on VDD and
+  0.735% on VSS, both within 1.6%), the abutted-port check (2,672 ports, 0
+  failed) and `scripts/check_implementation.sh` (8 of 9: its IR split needs
+  the top's sign-off report, which S189 had not yet written) ran on R187.
+  The bus plan, the scan shift simulation and `make signoff` were not run. CI on clean clones with an
   empty HOME: C186 on b683ebe passed 14 of 14; C192 on 997ae4a was running
   at the landing.
 - This pass (record r173_tracker_grid_and_width) kept the build folder of
@@ -482,9 +485,8 @@ records.
 
 - The top's sign-off on R187 (S189) had not finished its deck, LVS,
   gate-level simulation and mutants when this pass landed, and its figures
-  were not recorded in runs/signoff.csv. The abutted-port check, the own
-  drop check with the IR split, the bus plan and the scan shift simulation
-  were not run on R187.
+  were not recorded in runs/signoff.csv. The IR split, which reads that
+  report, the bus plan and the scan shift simulation were not run on R187.
 - Tracker (S188 on R183): the RTL comparison reads 28 of the token
   arbiter's registers as having next states that differ from the RTL, and
   40 of its order registers as having no partner in the netlist. The
