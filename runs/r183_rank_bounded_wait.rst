@@ -176,8 +176,8 @@ final extraction                -4.1, -0.4     -1.9, -3.1
 =============================== ============== ==============
 
 S189 (``signoff run signoff/kohatu_psu.toml -j 10 --record``) was started
-on R187 beside the flat checks and had not finished its deck, LVS,
-gate-level simulation and mutants when this pass landed. The lines it had
+on R187 beside the flat checks and had not finished its deck and
+gate-level simulation when this pass landed. The lines it had
 printed by then:
 
 .. code-block:: text
@@ -189,8 +189,8 @@ printed by then:
            fail slew/func/SS: 3 pins over; worst place4721/A 0.3406 ns (at most 0.32), tree_scan_en_0_04855/A 0.3363 ns (at most 0.32)
 
 Placement, size, structure, equivalence, the RTL comparison, corners, grid,
-crossings (8 of 8), benches, power, constraints, macros, coverage and the
-SDC checks pass; parasitics and port buffers read the 2,672 abutted ports
+crossings (8 of 8), benches, power, constraints, macros, coverage, the
+SDC checks, mutants and LVS pass; parasitics and port buffers read the 2,672 abutted ports
 as before ('tool:' rows).
 
 F190: flat timing on R187

@@ -59,11 +59,11 @@ passes before: the slice is R162's.
   18 pins are over the slew limit (S154: 13). 42.6 mW at TT.
 - `kohatu_psu` (R187 on R162's slice and R183's tracker, S189 at `-j 10`):
   the die is 577.152 x 230.040 um (132,768 um2, within the goal of 133,000
-  um2; S173 on R167: 134,060 um2). S189 was still running its deck, LVS,
-  gate-level simulation and mutants when this pass landed. Of the checks it
-  had finished, placement, size, structure, equivalence, the RTL comparison,
+  um2; S173 on R167: 134,060 um2). S189 was still running its deck and
+  gate-level simulation when this pass landed. Of the checks it had
+  finished, placement, size, structure, equivalence, the RTL comparison,
   corners, grid, crossings (8 of 8), benches, power, constraints, macros,
-  coverage and the SDC checks pass. Setup misses by 1.9 ps at SS at one
+  coverage, the SDC checks, mutants and LVS pass. Setup misses by 1.9 ps at SS at one
   endpoint (`u_slice1`'s update port through the top into the tracker, read
   through the partitions' views; S173: -4.1 ps at 2 in the egress) and hold
   by 3.1 ps at FF at 4 scan paths between transmit registers in the egress
@@ -483,8 +483,8 @@ records.
 
 ## Open items
 
-- The top's sign-off on R187 (S189) had not finished its deck, LVS,
-  gate-level simulation and mutants when this pass landed, and its figures
+- The top's sign-off on R187 (S189) had not finished its deck and gate-level
+  simulation when this pass landed, and its figures
   were not recorded in runs/signoff.csv. The IR split, which reads that
   report, the bus plan and the scan shift simulation were not run on R187.
 - Tracker (S188 on R183): the RTL comparison reads 28 of the token
