@@ -251,8 +251,8 @@ records.
   failed) and `scripts/check_implementation.sh` (8 of 9: its IR split needs
   the top's sign-off report, which S189 had not yet written) ran on R187.
   The bus plan, the scan shift simulation and `make signoff` were not run. CI on clean clones with an
-  empty HOME: C186 on b683ebe passed 14 of 14; C192 on 997ae4a was running
-  at the landing.
+  empty HOME: C186 on b683ebe passed 14 of 14; C192 on 997ae4a passed 14 of
+  14.
 - This pass (record r173_tracker_grid_and_width) kept the build folder of
   the pass before. S173 (`-j 8`, at a lower priority than the runs beside
   it) judged R167. The scan shift simulation SC174 on R167 (three
