@@ -57,7 +57,6 @@ module psu_tracker (
   logic [143:0] a_group;
   logic [143:0] b_group;
   logic [15:0]  room;
-  logic [7:0]   held;
 
   // arms and slots
   logic [3:0]   arm_issue;
@@ -199,7 +198,6 @@ module psu_tracker (
     .disarm_valid    (disarm_valid),
     .disarm_id       (disarm_id),
     .room            (room),
-    .held            (held),
     .increment_take  (increment_take),
     .arm_take        (arm_take),
     .ack_take        (ack_take),
@@ -263,7 +261,6 @@ module psu_tracker (
       .b_group       (b_group[18*b +: 18]),
       .arm_port      (staged_port),
       .room          (room[2*b +: 2]),
-      .held          (held[b]),
       .need          (need[2*b +: 2]),
       .grant         (grant[b]),
       .token         (token[2*b +: 2]),

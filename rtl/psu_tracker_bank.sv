@@ -12,7 +12,6 @@ module psu_tracker_bank (
   input  logic [17:0] b_group,
   input  logic [1:0]  arm_port,
   output logic [1:0]  room,
-  output logic        held,
 
   output logic [1:0]  need,
   input  logic        grant,
@@ -253,16 +252,6 @@ module psu_tracker_bank (
   // ended.
   assign free = 3'(DEPTH) - {1'b0, count} - {2'b00, new_valid[0]} - {2'b00, new_valid[1]} + {2'b00, pop_ready};
   assign room = free[2] ? 2'd0 : free[1:0];
-
-  // a queued group that needs a fire token or carries an arm or a disarm
-  always_comb begin
-    held = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (queue_valid[i] && (queue_need[i] != 2'b00 || queue_op[i] != 2'b00)) begin
-        held = 1'b1;
-      end
-    end
-  end
 
   // queue after the pop, which removes the head or the entry behind it
   always_comb begin

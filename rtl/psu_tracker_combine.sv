@@ -11,7 +11,6 @@ module psu_tracker_combine (
   input  logic        disarm_valid,
   input  logic [10:0] disarm_id,
   input  logic [15:0] room,
-  input  logic [7:0]  held,
 
   output logic [3:0]  increment_take,
   output logic        arm_take,
@@ -49,13 +48,7 @@ module psu_tracker_combine (
   logic [1:0]         rank [SOURCES];
   logic [SOURCES-1:0] first;
   logic [1:0]         class_rank [SOURCES];
-  logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] other_ahead;
-  logic [7:0]         a_other;
-  logic [7:0]         b_other;
-  logic [7:0]         bank_held;
-  logic [7:0]         next_a_other;
-  logic [7:0]         next_b_other;
   logic [SOURCES-1:0] leader_accept;
   logic [SOURCES-1:0] conflict;
   logic [SOURCES-1:0] staged;
@@ -144,24 +137,20 @@ module psu_tracker_combine (
     end
   end
 
-  // rank among the groups of one bank, in three classes: acknowledgments,
-  // arms and disarms turned away seven cycles running, then increments,
-  // then the other acknowledgments, arms and disarms. A bank takes at most
-  // two groups, and room 3 means that it is empty. A bank holds at most one
-  // group that needs a fire token or carries an arm or a disarm, because the
-  // bank reads past a head that waits for its token only when the entry
-  // behind it is a plain count update, and the increments that a slice sends
-  // in every cycle must not wait behind two such heads. Such a group enters
-  // only a bank that holds none, counting the groups of the last cycle, and
-  // the first class bounds its wait whatever the increments do. Within a
-  // class, the source that has waited longer goes first, and of two that
-  // began to wait in one cycle the lower index. The age order keeps sources
-  // that reach the first class together from serving one of them again and
-  // again while the other waits for its bank.
+  // rank among the groups of one bank, in three classes: acknowledgments, arms
+  // and disarms turned away seven cycles running, then increments, then the
+  // other acknowledgments, arms and disarms. A bank takes at most two groups,
+  // and room 3 means that it is empty. At most one group that no increment
+  // leads enters a bank in a cycle. In the third class it enters only where a
+  // free entry is left after it, because a bank cannot read past a head that
+  // waits for its fire token when such a group stands behind it, and the
+  // increment that a slice sends in the next cycle must still find room. The
+  // first class bounds the wait of every other source whatever the increments
+  // do. Within a class, the source that has waited longer goes first, and of
+  // two that began to wait in one cycle the lower index. The age order keeps
+  // sources that reach the first class together from serving one of them again
+  // and again while the other waits for its bank.
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_held[b] = held[b] || a_other[b] || b_other[b];
-    end
     for (int s = 0; s < SOURCES; s++) begin
       if (is_increment[s]) begin
         class_rank[s] = 2'd1;
@@ -170,7 +159,6 @@ module psu_tracker_combine (
       end else begin
         class_rank[s] = 2'd2;
       end
-      eligible[s] = leader[s] && (is_increment[s] || !bank_held[id[s][2:0]]);
     end
     for (int s = 0; s < SOURCES; s++) begin
       logic [1:0] bank_room;
@@ -179,7 +167,7 @@ module psu_tracker_combine (
       rank[s] = 2'd0;
       other_ahead[s] = 1'b0;
       for (int t = 0; t < SOURCES; t++) begin
-        if (t != s && eligible[t] && id[t][2:0] == id[s][2:0]
+        if (t != s && leader[t] && id[t][2:0] == id[s][2:0]
             && (class_rank[t] < class_rank[s]
                 || (class_rank[t] == class_rank[s]
                     && (high[t] && high[s] ? (t < s ? older[t][s] : !older[s][t])
@@ -198,7 +186,11 @@ module psu_tracker_combine (
       end
       bank_room = room[2*id[s][2:0] +: 2];
       limit = bank_room == 2'd3 ? 2'd2 : bank_room;
-      leader_accept[s] = eligible[s] && rank[s] < limit && (is_increment[s] || !other_ahead[s]);
+      if (is_increment[s] || class_rank[s] == 2'd0) begin
+        leader_accept[s] = leader[s] && rank[s] < limit && (is_increment[s] || !other_ahead[s]);
+      end else begin
+        leader_accept[s] = leader[s] && {1'b0, rank[s]} + 3'd1 < {1'b0, bank_room} && !other_ahead[s];
+      end
       first[s] = rank[s] == 2'd0;
     end
     for (int s = 0; s < SOURCES; s++) begin
@@ -235,19 +227,15 @@ module psu_tracker_combine (
     next_b_valid = '0;
     next_a_need = '0;
     next_b_need = '0;
-    next_a_other = '0;
-    next_b_other = '0;
     for (int b = 0; b < 8; b++) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (leader_accept[s] && id[s][2:0] == 3'(b)) begin
           if (first[s]) begin
             next_a_valid[b] = 1'b1;
             next_a_need[2*b +: 2] = next_a_need[2*b +: 2] | group_need[s];
-            next_a_other[b] = next_a_other[b] || group_need[s] != 2'b00 || op[s] != OP_NONE;
           end else begin
             next_b_valid[b] = 1'b1;
             next_b_need[2*b +: 2] = next_b_need[2*b +: 2] | group_need[s];
-            next_b_other[b] = next_b_other[b] || group_need[s] != 2'b00 || op[s] != OP_NONE;
           end
         end
       end
@@ -259,14 +247,10 @@ module psu_tracker_combine (
       staged <= '0;
       a_valid <= '0;
       b_valid <= '0;
-      a_other <= '0;
-      b_other <= '0;
     end else begin
       staged <= leader_accept;
       a_valid <= next_a_valid;
       b_valid <= next_b_valid;
-      a_other <= next_a_other;
-      b_other <= next_b_other;
     end
   end
 
