@@ -43,7 +43,7 @@ module psu_tracker_combine (
   logic [7:0]         sum [SOURCES];
   logic [1:0]         op [SOURCES];
   logic [SOURCES-1:0] high;
-  logic [SOURCES-1:0] older [SOURCES];
+  logic [SOURCES-1:0][SOURCES-1:0] older;
   logic [SOURCES-1:0] waiting;
   logic [1:0]         rank [SOURCES];
   logic [SOURCES-1:0] first;

@@ -11,7 +11,9 @@ module psu_tracker_token (
 
   logic [2:0] first;
   logic [2:0] first_next;
-  logic [7:0] order [8];
+  // packed, so that synthesis keeps each bit as a register of its own name
+  // rather than folding the rows into a memory of wider words
+  logic [7:0][7:0] order;
   logic [7:0] any;
   logic [7:0] both;
   logic [7:0] one_ahead;

@@ -9,6 +9,9 @@
 # freeze width, the tracker came out of the routing stage's repair at
 # -3.4 ps of hold at FF (R178).
 set eco_repairs {electrical setup hold}
+# slew and capacitance are repaired 10% inside their limits, because S188
+# found two pins 0.1 ps over the slew limit at FF after the ECO
+set eco_slew_margin 10
 set eco_setup_margin 5
 # a second round repairs on the extraction of the first round's route: the
 # first round times the nets of the buffers it inserts without parasitics,
