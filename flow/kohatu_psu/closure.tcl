@@ -12,8 +12,10 @@ set hold_margin 0
 set free_clock_buffer BUFx6f_ASAP7_75t_L
 
 # partition clocks ahead of the top's registers (ps, on the sum of SS late
-# and FF early arrivals, about three times the shift at FF). On R63 at FF the
-# abutted store inputs of u_slice0 and u_slice1 missed hold by 23.3 ps with
-# 255 ps of setup left at SS, and the tracker's abutted acknowledgment inputs
-# missed by 12.7 ps with 42.6 ps of setup left.
-set partition_clock_offsets {u_slice0 -75 u_slice1 -75 u_tracker -45}
+# and FF early arrivals), from scripts/derive_partition_offsets.py on the
+# port-register skew and flat hold of R187 (P191, F190): the offsets that
+# give the largest worst margin over the 60 ps skew bound and the hold of the
+# abutted store and acknowledgment inputs at FF. No whole-partition offsets
+# meet both: the derivation's worst margin is -20.7 ps (the tracker's update
+# port skew), against -42.7 ps with the offsets of R187.
+set partition_clock_offsets {u_slice0 -110 u_slice1 -110 u_slice2 -35 u_slice3 -35 u_tracker -50}
