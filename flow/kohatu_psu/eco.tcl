@@ -2,10 +2,11 @@
 
 # electrical and setup: the repair after global route saw the routed wires
 # only as estimates, and S31 found 146 pins over the slew limit at SS (worst
-# 0.428 ns at u_egress.tx_data[117]/D) and scan_out[1] 28.4 ps late. Hold is
-# left out: the top's hold misses are the abutted store nets into the slices,
-# which carry no top cell.
-set eco_repairs {electrical setup}
+# 0.428 ns at u_egress.tx_data[117]/D) and scan_out[1] 28.4 ps late. Hold:
+# S189 on R187 missed by 3.1 ps at four scan paths between the egress's
+# transmit registers, which are top cells. The abutted store nets into the
+# slices met hold at the top against the slices' views in S189.
+set eco_repairs {electrical setup hold}
 set eco_setup_margin 5
 # scan_en is under case analysis in the flow's mode; its tree is repaired too
 set repair_case_ports {scan_en 0}
