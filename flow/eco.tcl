@@ -13,6 +13,7 @@ if {[file exists flow/$level/closure.tcl]} {
 # any ports whose case analysis is lifted for the electrical repair
 set eco_repairs {}
 set eco_setup_margin 0
+set eco_repeater_cell BUFx6f_ASAP7_75t_L
 set repair_case_ports {}
 source flow/$level/eco.tcl
 
@@ -89,6 +90,78 @@ if {![info exists eco_fresh_route]} {
 if {!$eco_fresh_route} {
   global_route -start_incremental
 }
+# repair_design buffers a net on its own wire estimate, and passes nets whose
+# extracted slew is over the limit: S165 read 18 pins over on the slice, the
+# same pins at the same slews as before its second round's repair. Each load
+# still over the limit on a net that the repair left gets a repeater halfway
+# from its driver, which drives those loads alone.
+proc extracted_slew_loads {report} {
+  set loads {}
+  set channel [open $report]
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^max (\S+)} $line -> section]} {
+      continue
+    }
+    if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        error "$report: no pin $name"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend loads $pin $iterm [[$iterm getNet] getName]
+    }
+  }
+  close $channel
+  return $loads
+}
+
+proc place_slew_repeaters {loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach {pin iterm net_name} $loads {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name || [$iterm isOutputSignal]} {
+      continue
+    }
+    dict lappend by_net $net_name [list $pin $iterm]
+  }
+  set repeaters 0
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach load $iterms {
+      lassign $load pin iterm
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins $pin
+    }
+    set n [llength $iterms]
+    set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::eco_repeater_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name slew_repeater -net_name slew_repeater_net
+    incr repeaters
+  }
+  set channel [open $::out/reports/eco.txt a]
+  puts $channel "[expr {[llength $loads] / 3}] loads over the slew limit on the extraction, $repeaters halfway repeaters"
+  close $channel
+}
+
 if {"electrical" in $eco_repairs} {
   # repair_design leaves a net under case analysis alone, so the level may
   # name ports whose case is lifted for it
@@ -98,11 +171,13 @@ if {"electrical" in $eco_repairs} {
   # a level may repair nets within a margin of the limits (percent), since the
   # repair reads the old wires' extraction and the rerouted nets come out
   # somewhat different
+  set slew_loads [extracted_slew_loads $out/reports/eco_electrical_before.txt]
   if {[info exists eco_slew_margin]} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   } else {
     repair_design
   }
+  place_slew_repeaters $slew_loads
   foreach {port value} $repair_case_ports {
     set_case_analysis $value [get_ports $port]
   }
