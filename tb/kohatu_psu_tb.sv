@@ -25,6 +25,10 @@ module kohatu_psu_tb;
   // bank 7 in either half, one in the stream's own row
   localparam logic [10:0] WAIT_SIGNALS [4] = '{11'h0ff, 11'h177, 11'h3f7, 11'h27f};
 
+  // the acknowledged signal is in bank 4, and so are the requests beside it, one in its own word
+  localparam logic [10:0] ACK_SIGNAL = 11'h14c;
+  localparam logic [10:0] PAIR_WAIT_SIGNALS [4] = '{11'h064, 11'h144, 11'h7f4, 11'h2ac};
+
   // clocks
 
   real clk_period;
@@ -190,9 +194,12 @@ module kohatu_psu_tb;
   bit ack_hold [SIGNALS];
   int ack_delay_min;
   int ack_delay_max;
+  int ack_combine_min;
   int ack_combine_max;
   bit ack_port_random;
   int zero_ack_percent;
+  int ack_gap;
+  bit ack_split;
   bit ack_enable [2];
   ack_t ack_inject [2][$];
   bit ack_busy [2];
@@ -296,7 +303,21 @@ module kohatu_psu_tb;
     if (signal < 0) begin
       return 1'b0;
     end
-    limit = random.range(1, ack_combine_max);
+
+    // fewer puts received than the link acknowledges at once
+    if (ack_combine_min > 1) begin
+      count = 0;
+      foreach (unacked[index]) begin
+        if (unacked[index].signal == signal && unacked[index].due <= cycle &&
+            (unacked[index].port < 0 || unacked[index].port == port)) begin
+          count++;
+        end
+      end
+      if (count < ack_combine_min) begin
+        return 1'b0;
+      end
+    end
+    limit = random.range(ack_combine_min, ack_combine_max);
     count = 0;
     index = 0;
     while (index < unacked.size() && count < limit) begin
@@ -311,6 +332,11 @@ module kohatu_psu_tb;
     ack.data = {5'(count), 11'(signal)};
     ack.legal = 1'b1;
     return 1'b1;
+  endfunction
+
+  // a port rests for ack_gap cycles after an acknowledgment is taken
+  function automatic bit ack_open(int port);
+    return cycle - ack_accepted_cycle[port] >= ack_gap;
   endfunction
 
   // core clock: store ports, link and checks
@@ -490,13 +516,22 @@ module kohatu_psu_tb;
         credit_owed--;
       end
 
-      // next acknowledgments
+      // next acknowledgments, a split pair on both ports in one cycle
+      if (ack_split) begin
+        if (!ack_busy[0] && !ack_busy[1] && ack_open(0) && ack_open(1) && ack_pick(0, ack)) begin
+          ack.data[15:11] = 5'd1;
+          for (int port = 0; port < 2; port++) begin
+            ack_current[port] = ack;
+            ack_busy[port] = 1'b1;
+          end
+        end
+      end
       for (int port = 0; port < 2; port++) begin
         if (!ack_busy[port]) begin
           if (ack_inject[port].size() > 0) begin
             ack_current[port] = ack_inject[port].pop_front();
             ack_busy[port] = 1'b1;
-          end else if (ack_enable[port] && ack_pick(port, ack)) begin
+          end else if (ack_enable[port] && !ack_split && ack_open(port) && ack_pick(port, ack)) begin
             ack_current[port] = ack;
             ack_busy[port] = 1'b1;
           end else if (ack_enable[port] && random.chance(zero_ack_percent)) begin
@@ -971,8 +1006,11 @@ module kohatu_psu_tb;
     credit_delay_max = 4;
     ack_delay_min = 4;
     ack_delay_max = 20;
+    ack_combine_min = 1;
     ack_combine_max = 31;
     ack_port_random = 1'b0;
+    ack_gap = 0;
+    ack_split = 1'b0;
     zero_ack_percent = 0;
   endtask
 
@@ -1631,6 +1669,10 @@ module kohatu_psu_tb;
     bank_wait(1'b0);
     core_reset(12);
     bank_wait(1'b1);
+
+    // and beside a stream acknowledged in pairs
+    core_reset(12);
+    ack_pair_patterns();
     final_checks(1'b0);
   endtask
 
@@ -1792,6 +1834,125 @@ module kohatu_psu_tb;
     bank_wait(1'b0);
     core_reset(12);
     bank_wait(1'b1);
+    final_checks(1'b0);
+  endtask
+
+  // port 0 streams a put a cycle to signal 0x14c, which the link acknowledges two at a time, either as one
+  // acknowledgment of two on port 0 or as one of one on each port, and port 1 signals other IDs of bank 4
+  // at count zero
+  task automatic ack_pairs(bit split, inout longint worst);
+    logic [11:0] pe;
+    logic [40:0] line;
+    logic [10:0] signal;
+    logic [63:0] value;
+    int beats;
+    longint accepted;
+    longint written;
+    longint stopped;
+    bit late;
+    string pattern;
+    quick_link();
+    ack_port_random = 1'b0;
+    ack_delay_max = 0;
+    zero_ack_percent = 0;
+    ack_combine_min = 2;
+    ack_combine_max = 2;
+    ack_gap = 1;
+    ack_split = split;
+    if (split) begin
+      pattern = "one of count 1 on each port every other cycle";
+    end else begin
+      pattern = "one of count 2 on port 0 every other cycle";
+    end
+    wait_core_ready();
+    pe = port_pe(0);
+    line = random_line();
+    feeding = 1'b1;
+
+    // beats go in twos, so that every put is acknowledged in a pair
+    fork
+      begin
+        while (feeding) begin
+          while (send_queue[0].size() < 8) begin
+            repeat (2) begin
+              send(0, ordered_beat(pe, line, ACK_SIGNAL), 1'b0);
+              line++;
+            end
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    wait_cycles(300);
+
+    // each request is written, with port 0 still taking a beat every cycle, before the next is sent
+    late = 1'b0;
+    foreach (PAIR_WAIT_SIGNALS[round]) begin
+      signal = PAIR_WAIT_SIGNALS[round];
+      value = unique_value();
+      beats = port_beats[1] + 1;
+      send_request(1, port_pe(1), random_line(), signal, value, 4'd1);
+      while (port_beats[1] < beats) begin
+        @(negedge clk);
+      end
+      accepted = port_accepted[1];
+      while (written_cycle(value) < 0 && cycle - accepted < BANK_WAIT_LIMIT) begin
+        @(negedge clk);
+      end
+      written = written_cycle(value);
+      if (written < 0) begin
+        late = 1'b1;
+        break;
+      end
+      if (written - accepted > worst) begin
+        worst = written - accepted;
+      end
+      if (cycle - port_accepted[0] > STREAM_GAP) begin
+        fail($sformatf("signal %0d written in cycle %0d, but port 0 took no beat after cycle %0d", signal, written,
+                       port_accepted[0]));
+      end
+      if (written - accepted > BANK_WAIT_BOUND) begin
+        fail($sformatf("signal %0d written %0d cycles after its request (cycle %0d) while port 0 streamed to signal %0d with acknowledgments %s",
+                       signal, written - accepted, accepted, ACK_SIGNAL, pattern));
+      end
+      wait_cycles(random.range(20, 60));
+    end
+    feeding = 1'b0;
+    wait_drained(3000, "stream acknowledged in pairs");
+    stopped = port_accepted[0];
+
+    // a late write is timed once the stream has stopped
+    if (late) begin
+      written = written_cycle(value);
+      if (written < 0) begin
+        fail($sformatf("signal %0d never written (request of cycle %0d)", signal, accepted));
+      end else begin
+        if (written - accepted > worst) begin
+          worst = written - accepted;
+        end
+        fail($sformatf("signal %0d not written within %0d cycles of its request (cycle %0d) while port 0 streamed to signal %0d with acknowledgments %s, written in cycle %0d after the stream stopped (last beat in cycle %0d)",
+                       signal, BANK_WAIT_LIMIT, accepted, ACK_SIGNAL, pattern, written, stopped));
+      end
+    end
+    ack_combine_min = 1;
+    ack_gap = 0;
+    ack_split = 1'b0;
+  endtask
+
+  // both patterns, each on a fresh core
+  task automatic ack_pair_patterns();
+    longint worst;
+    worst = 0;
+    ack_pairs(1'b0, worst);
+    core_reset(12);
+    ack_pairs(1'b1, worst);
+    $display("FIGURE ack_pairs_request_to_write_cycles %0d", worst);
+  endtask
+
+  task automatic run_ack_pairs();
+    idle_link();
+    set_pool(255);
+    ack_pair_patterns();
     final_checks(1'b0);
   endtask
 
@@ -2158,8 +2319,11 @@ module kohatu_psu_tb;
     end
     ack_delay_min = 4;
     ack_delay_max = 20;
+    ack_combine_min = 1;
     ack_combine_max = 31;
     ack_port_random = 1'b0;
+    ack_gap = 0;
+    ack_split = 1'b0;
     zero_ack_percent = 0;
     for (int port = 0; port < 2; port++) begin
       ack_enable[port] = 1'b1;
@@ -2224,6 +2388,7 @@ module kohatu_psu_tb;
       "single_slice": run_single_slice();
       "lone_slice_acks": run_lone_slice_acks();
       "bank_wait": run_bank_wait();
+      "ack_pairs": run_ack_pairs();
       "held_arm": run_held_arm();
       "registers": run_registers();
       "random": run_random();
