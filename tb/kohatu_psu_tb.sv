@@ -28,6 +28,9 @@ module kohatu_psu_tb;
   // the acknowledged signal is in bank 4, and so are the requests beside it, one in its own word
   localparam logic [10:0] ACK_SIGNAL = 11'h14c;
   localparam logic [10:0] PAIR_WAIT_SIGNALS [4] = '{11'h064, 11'h144, 11'h7f4, 11'h2ac};
+  localparam logic [10:0] ACK_BANK_FIRST = 11'h104;
+  localparam int ACK_STREAM_PUTS = 240;
+  localparam int ACK_STREAM_SETTLE = 20;
 
   // clocks
 
@@ -205,6 +208,7 @@ module kohatu_psu_tb;
   bit ack_busy [2];
   ack_t ack_current [2];
   longint ack_accepted_cycle [2];
+  longint acks_taken;
 
   // records
   typedef struct {
@@ -499,6 +503,7 @@ module kohatu_psu_tb;
           end
           ack_accepted_cycle[port] = cycle;
           ack_busy[port] = 1'b0;
+          acks_taken++;
         end
       end
       // the core acts on rst_n four edges late, so a short reset can leave ack0_ready high just after it
@@ -1956,6 +1961,101 @@ module kohatu_psu_tb;
     final_checks(1'b0);
   endtask
 
+  // puts to signals whose acknowledgments are held, then the acknowledgments alone, one of count 1 in every
+  // cycle in which port 0 is free, or in which each port is free
+  task automatic ack_stream(bit spread, bit both_ports);
+    logic [11:0] pe;
+    logic [40:0] line;
+    logic [10:0] signals [$];
+    longint puts;
+    longint base;
+    longint start;
+    longint counted;
+    longint rate;
+    int count;
+    string target;
+    string ports;
+    string name;
+    quick_link();
+    ack_port_random = 1'b0;
+    ack_delay_max = 0;
+    ack_combine_max = 1;
+    zero_ack_percent = 0;
+    ack_enable[1] = both_ports;
+    if (spread) begin
+      target = "16 signals of bank 4";
+      name = "ack_stream_bank";
+    end else begin
+      target = $sformatf("signal %0d", ACK_SIGNAL);
+      name = "ack_stream_signal";
+    end
+    if (both_ports) begin
+      ports = "both ports";
+      name = {name, "_two_ports"};
+    end else begin
+      ports = "port 0";
+    end
+    name = {name, "_acks_per_1000_cycles"};
+    wait_core_ready();
+
+    // one signal, or 16 signals of its bank taken in turn
+    for (int index = 0; index < (spread ? 16 : 1); index++) begin
+      signals.push_back(spread ? 11'(ACK_BANK_FIRST + 8 * index) : ACK_SIGNAL);
+      ack_hold[signals[index]] = 1'b1;
+    end
+    pe = port_pe(0);
+    line = random_line();
+    puts = tx_puts;
+    for (int index = 0; index < ACK_STREAM_PUTS; index++) begin
+      send(0, ordered_beat(pe, line, signals[index % signals.size()]), 1'b0);
+      line++;
+    end
+    count = 0;
+    while (tx_puts - puts < ACK_STREAM_PUTS && count < 2000) begin
+      @(negedge clk);
+      count++;
+    end
+    wait_cycles(20);
+
+    // the first cycles fill the tracker's acknowledgment buffers, so the count starts later
+    base = acks_taken;
+    foreach (signals[index]) begin
+      ack_hold[signals[index]] = 1'b0;
+    end
+    count = 0;
+    while (acks_taken == base && count < 100) begin
+      @(negedge clk);
+      count++;
+    end
+    wait_cycles(ACK_STREAM_SETTLE);
+    start = cycle;
+    counted = acks_taken;
+    while (acks_taken - base < ACK_STREAM_PUTS && cycle - start < 4000) begin
+      @(negedge clk);
+    end
+    rate = ((acks_taken - counted) * 1000) / (cycle - start);
+    $display("FIGURE %s %0d", name, rate);
+    if (rate < 1000) begin
+      fail($sformatf("%0d acknowledgments of count 1 to %s on %s taken in cycles %0d to %0d, fewer than one a cycle",
+                     acks_taken - counted, target, ports, start + 1, cycle));
+    end
+    wait_drained(3000, "acknowledgments alone");
+    ack_enable[1] = 1'b1;
+  endtask
+
+  task automatic ack_streams();
+    ack_stream(1'b0, 1'b0);
+    ack_stream(1'b0, 1'b1);
+    ack_stream(1'b1, 1'b0);
+    ack_stream(1'b1, 1'b1);
+  endtask
+
+  task automatic run_ack_stream();
+    idle_link();
+    ack_streams();
+    final_checks(1'b0);
+  endtask
+
   task automatic run_held_arm();
     int port;
     logic [10:0] armed;
@@ -2069,6 +2169,10 @@ module kohatu_psu_tb;
       end
     end
     wait_drained(500, "requests from four ports in one cycle");
+
+    // held acknowledgments released one a cycle, on a fresh core
+    core_reset(12);
+    ack_streams();
     final_checks(1'b0);
   endtask
 
@@ -2324,6 +2428,7 @@ module kohatu_psu_tb;
     ack_port_random = 1'b0;
     ack_gap = 0;
     ack_split = 1'b0;
+    acks_taken = 0;
     zero_ack_percent = 0;
     for (int port = 0; port < 2; port++) begin
       ack_enable[port] = 1'b1;
@@ -2389,6 +2494,7 @@ module kohatu_psu_tb;
       "lone_slice_acks": run_lone_slice_acks();
       "bank_wait": run_bank_wait();
       "ack_pairs": run_ack_pairs();
+      "ack_stream": run_ack_stream();
       "held_arm": run_held_arm();
       "registers": run_registers();
       "random": run_random();
