@@ -31,6 +31,11 @@ module kohatu_psu_tb;
   localparam logic [10:0] ACK_BANK_FIRST = 11'h104;
   localparam int ACK_STREAM_PUTS = 240;
   localparam int ACK_STREAM_SETTLE = 20;
+  localparam int RETURN_FIRST_PUTS = 600;
+  localparam int RETURN_ACK_DELAY = 100;
+  localparam int RETURN_WARMUP = 200;
+  localparam int RETURN_WINDOW = 250;
+  localparam int RETURN_WINDOWS = 8;
 
   // clocks
 
@@ -180,6 +185,7 @@ module kohatu_psu_tb;
   bit credit_driven;
   bit credit_pending;
   int dut_credits;
+  bit credit_after_ack;
 
   // link acknowledgments
   typedef struct {
@@ -431,7 +437,9 @@ module kohatu_psu_tb;
         end
         dut_credits--;
         tx_transfers++;
-        credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+        if (!(credit_after_ack && tx_header[71:70] == KIND_PUT)) begin
+          credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+        end
         if (tx_header[71:70] == KIND_PUT) begin
           if ((tx_data & ~byte_enables(tx_mask)) != '0) begin
             fail($sformatf("put %h has data outside its mask %h", tx_header, tx_mask));
@@ -500,6 +508,11 @@ module kohatu_psu_tb;
         if (ack_busy[port] && ack_ready[port]) begin
           if (ack_current[port].legal) begin
             model.acknowledge(int'(ack_current[port].data[10:0]), int'(ack_current[port].data[15:11]), cycle);
+            if (credit_after_ack) begin
+              repeat (int'(ack_current[port].data[15:11])) begin
+                credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+              end
+            end
           end
           ack_accepted_cycle[port] = cycle;
           ack_busy[port] = 1'b0;
@@ -1016,6 +1029,7 @@ module kohatu_psu_tb;
     ack_port_random = 1'b0;
     ack_gap = 0;
     ack_split = 1'b0;
+    credit_after_ack = 1'b0;
     zero_ack_percent = 0;
   endtask
 
@@ -1065,6 +1079,12 @@ module kohatu_psu_tb;
       end
     end
     wait_drained(8000, "workload");
+
+    // the bench is held to twelve runs, so the link that returns credits after acknowledgment follows here
+    // on a fresh core with the largest pool
+    credit_pool = 255;
+    core_reset(12);
+    ack_return();
     final_checks(1'b0);
   endtask
 
@@ -2056,6 +2076,82 @@ module kohatu_psu_tb;
     final_checks(1'b0);
   endtask
 
+  // four ports offer a full line every cycle, the first 600 puts to signal 0x14c and the rest to IDs drawn
+  // from 0 to 2047, and the link returns each put's credit only once its acknowledgment is taken
+  task automatic ack_return();
+    logic [11:0] pes [4];
+    logic [40:0] lines [4];
+    int sent [4];
+    longint puts;
+    longint fewest;
+    string counts;
+    bit missing;
+    quick_link();
+
+    // the delay counts from the edge that samples the transfer
+    ack_delay_min = RETURN_ACK_DELAY - 1;
+    ack_delay_max = RETURN_ACK_DELAY - 1;
+    ack_combine_max = 1;
+    ack_port_random = 1'b1;
+    zero_ack_percent = 0;
+    credit_after_ack = 1'b1;
+    wait_core_ready();
+    for (int port = 0; port < 4; port++) begin
+      pes[port] = port_pe(port);
+      lines[port] = random_line();
+      sent[port] = 0;
+    end
+    feeding = 1'b1;
+
+    fork
+      begin
+        while (feeding) begin
+          for (int port = 0; port < 4; port++) begin
+            while (send_queue[port].size() < 8) begin
+              send(port, ordered_beat(pes[port], lines[port],
+                                      sent[port] < RETURN_FIRST_PUTS / 4 ? ACK_SIGNAL : 11'(random.below(SIGNALS))),
+                   1'b0);
+              lines[port]++;
+              sent[port]++;
+            end
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    wait_cycles(RETURN_WARMUP);
+
+    // every window holds a put per cycle, through the acknowledgments of the first 600 puts and beyond
+    fewest = RETURN_WINDOW;
+    counts = "";
+    missing = 1'b0;
+    for (int window = 0; window < RETURN_WINDOWS; window++) begin
+      puts = tx_puts;
+      wait_cycles(RETURN_WINDOW);
+      counts = {counts, $sformatf(" %0d", tx_puts - puts)};
+      if (tx_puts - puts < fewest) begin
+        fewest = tx_puts - puts;
+      end
+      if (tx_puts - puts < RETURN_WINDOW) begin
+        missing = 1'b1;
+      end
+    end
+    if (missing) begin
+      fail($sformatf("puts in windows of %0d cycles from cycle %0d, with credits returned after acknowledgment:%s (expected %0d each)",
+                     RETURN_WINDOW, cycle - RETURN_WINDOW * RETURN_WINDOWS + 1, counts, RETURN_WINDOW));
+    end
+    $display("FIGURE ack_return_puts_per_1000_cycles %0d", (fewest * 1000) / RETURN_WINDOW);
+    feeding = 1'b0;
+    wait_drained(4000, "puts limited by acknowledgments");
+    credit_after_ack = 1'b0;
+  endtask
+
+  task automatic run_ack_return();
+    set_pool(255);
+    ack_return();
+    final_checks(1'b0);
+  endtask
+
   task automatic run_held_arm();
     int port;
     logic [10:0] armed;
@@ -2418,6 +2514,7 @@ module kohatu_psu_tb;
     credit_driven = 1'b0;
     credit_pending = 1'b0;
     dut_credits = 0;
+    credit_after_ack = 1'b0;
     foreach (ack_hold[index]) begin
       ack_hold[index] = 1'b0;
     end
@@ -2495,6 +2592,7 @@ module kohatu_psu_tb;
       "bank_wait": run_bank_wait();
       "ack_pairs": run_ack_pairs();
       "ack_stream": run_ack_stream();
+      "ack_return": run_ack_return();
       "held_arm": run_held_arm();
       "registers": run_registers();
       "random": run_random();
