@@ -13,6 +13,10 @@ module psu_tracker_tb;
   localparam int UNDERFLOW_DELAY = 12;
   localparam int TAKEN_DELAY = 2;
   localparam int PORT_PAIRS [6][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+  localparam int ACK_SIGNAL = 'h14c;
+  localparam int ACK_BANK_FIRST = 'h104;
+  localparam int ACK_ALONE_COUNT = 240;
+  localparam int ACK_ALONE_SETTLE = 20;
 
   // clock
 
@@ -965,6 +969,82 @@ module psu_tracker_tb;
         end
       end
     end
+
+    // acknowledgments alone, one signal and one bank
+    ack_alone_rates();
+  endtask
+
+  // counts on one signal or on 16 signals of bank 4, then their acknowledgments alone, one of count 1 in
+  // every cycle in which port 0 is free, or in which each port is free
+  task automatic ack_alone(bit spread, bit both_ports);
+    int signals [$];
+    longint base;
+    longint start;
+    longint counted;
+    longint rate;
+    int count;
+    string target;
+    string ports;
+    string name;
+    ack_auto = 1'b0;
+    if (spread) begin
+      target = "16 signals of bank 4";
+      name = "tracker_bank_acks";
+    end else begin
+      target = $sformatf("signal %0d", ACK_SIGNAL);
+      name = "tracker_signal_acks";
+    end
+    if (both_ports) begin
+      ports = "both ports";
+      name = {name, "_two_ports"};
+    end else begin
+      ports = "port 0";
+    end
+    name = {name, "_per_1000_cycles"};
+
+    for (int index = 0; index < (spread ? 16 : 1); index++) begin
+      signals.push_back(spread ? ACK_BANK_FIRST + 8 * index : ACK_SIGNAL);
+    end
+    for (int index = 0; index < ACK_ALONE_COUNT; index++) begin
+      increment(index % 4, signals[index % signals.size()]);
+    end
+    wait_drained(600, "counts for acknowledgments alone");
+
+    // the first cycles fill the acknowledgment buffers, so the count starts later
+    base = acks_taken;
+    for (int index = 0; index < ACK_ALONE_COUNT; index++) begin
+      inject_ack(both_ports ? index % 2 : 0, signals[index % signals.size()], 1, 1'b1);
+    end
+    count = 0;
+    while (acks_taken == base && count < 100) begin
+      @(negedge clk);
+      count++;
+    end
+    wait_cycles(ACK_ALONE_SETTLE);
+    start = cycle;
+    counted = acks_taken;
+    while (acks_taken - base < ACK_ALONE_COUNT && cycle - start < 4000) begin
+      @(negedge clk);
+    end
+    rate = ((acks_taken - counted) * 1000) / (cycle - start);
+    $display("FIGURE %s %0d", name, rate);
+    if (!both_ports && rate < 1000) begin
+      fail($sformatf("%0d acknowledgments of count 1 to %s on %s taken in cycles %0d to %0d, fewer than one a cycle",
+                     acks_taken - counted, target, ports, start + 1, cycle));
+    end
+    wait_drained(2000, "acknowledgments alone");
+  endtask
+
+  task automatic ack_alone_rates();
+    ack_alone(1'b0, 1'b0);
+    ack_alone(1'b0, 1'b1);
+    ack_alone(1'b1, 1'b0);
+    ack_alone(1'b1, 1'b1);
+  endtask
+
+  task automatic run_ack_alone();
+    wait_ready();
+    ack_alone_rates();
   endtask
 
   task automatic run_table_full();
@@ -1836,6 +1916,7 @@ module psu_tracker_tb;
       "same_signal_all": run_same_signal(1'b1);
       "bank_load": run_bank_load();
       "ack_bank": run_ack_bank();
+      "ack_alone": run_ack_alone();
       "increment_first": run_increment_first();
       "waiting_head": run_waiting_head();
       "table_full": run_table_full();
