@@ -25,6 +25,18 @@ module kohatu_psu_tb;
   // bank 7 in either half, one in the stream's own row
   localparam logic [10:0] WAIT_SIGNALS [4] = '{11'h0ff, 11'h177, 11'h3f7, 11'h27f};
 
+  // the acknowledged signal is in bank 4, and so are the requests beside it, one in its own word
+  localparam logic [10:0] ACK_SIGNAL = 11'h14c;
+  localparam logic [10:0] PAIR_WAIT_SIGNALS [4] = '{11'h064, 11'h144, 11'h7f4, 11'h2ac};
+  localparam logic [10:0] ACK_BANK_FIRST = 11'h104;
+  localparam int ACK_STREAM_PUTS = 240;
+  localparam int ACK_STREAM_SETTLE = 20;
+  localparam int RETURN_FIRST_PUTS = 600;
+  localparam int RETURN_ACK_DELAY = 100;
+  localparam int RETURN_WARMUP = 200;
+  localparam int RETURN_WINDOW = 250;
+  localparam int RETURN_WINDOWS = 8;
+
   // clocks
 
   real clk_period;
@@ -173,6 +185,7 @@ module kohatu_psu_tb;
   bit credit_driven;
   bit credit_pending;
   int dut_credits;
+  bit credit_after_ack;
 
   // link acknowledgments
   typedef struct {
@@ -190,14 +203,18 @@ module kohatu_psu_tb;
   bit ack_hold [SIGNALS];
   int ack_delay_min;
   int ack_delay_max;
+  int ack_combine_min;
   int ack_combine_max;
   bit ack_port_random;
   int zero_ack_percent;
+  int ack_gap;
+  bit ack_split;
   bit ack_enable [2];
   ack_t ack_inject [2][$];
   bit ack_busy [2];
   ack_t ack_current [2];
   longint ack_accepted_cycle [2];
+  longint acks_taken;
 
   // records
   typedef struct {
@@ -296,7 +313,21 @@ module kohatu_psu_tb;
     if (signal < 0) begin
       return 1'b0;
     end
-    limit = random.range(1, ack_combine_max);
+
+    // fewer puts received than the link acknowledges at once
+    if (ack_combine_min > 1) begin
+      count = 0;
+      foreach (unacked[index]) begin
+        if (unacked[index].signal == signal && unacked[index].due <= cycle &&
+            (unacked[index].port < 0 || unacked[index].port == port)) begin
+          count++;
+        end
+      end
+      if (count < ack_combine_min) begin
+        return 1'b0;
+      end
+    end
+    limit = random.range(ack_combine_min, ack_combine_max);
     count = 0;
     index = 0;
     while (index < unacked.size() && count < limit) begin
@@ -311,6 +342,11 @@ module kohatu_psu_tb;
     ack.data = {5'(count), 11'(signal)};
     ack.legal = 1'b1;
     return 1'b1;
+  endfunction
+
+  // a port rests for ack_gap cycles after an acknowledgment is taken
+  function automatic bit ack_open(int port);
+    return cycle - ack_accepted_cycle[port] >= ack_gap;
   endfunction
 
   // core clock: store ports, link and checks
@@ -401,7 +437,9 @@ module kohatu_psu_tb;
         end
         dut_credits--;
         tx_transfers++;
-        credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+        if (!(credit_after_ack && tx_header[71:70] == KIND_PUT)) begin
+          credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+        end
         if (tx_header[71:70] == KIND_PUT) begin
           if ((tx_data & ~byte_enables(tx_mask)) != '0) begin
             fail($sformatf("put %h has data outside its mask %h", tx_header, tx_mask));
@@ -470,9 +508,15 @@ module kohatu_psu_tb;
         if (ack_busy[port] && ack_ready[port]) begin
           if (ack_current[port].legal) begin
             model.acknowledge(int'(ack_current[port].data[10:0]), int'(ack_current[port].data[15:11]), cycle);
+            if (credit_after_ack) begin
+              repeat (int'(ack_current[port].data[15:11])) begin
+                credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+              end
+            end
           end
           ack_accepted_cycle[port] = cycle;
           ack_busy[port] = 1'b0;
+          acks_taken++;
         end
       end
       // the core acts on rst_n four edges late, so a short reset can leave ack0_ready high just after it
@@ -490,13 +534,22 @@ module kohatu_psu_tb;
         credit_owed--;
       end
 
-      // next acknowledgments
+      // next acknowledgments, a split pair on both ports in one cycle
+      if (ack_split) begin
+        if (!ack_busy[0] && !ack_busy[1] && ack_open(0) && ack_open(1) && ack_pick(0, ack)) begin
+          ack.data[15:11] = 5'd1;
+          for (int port = 0; port < 2; port++) begin
+            ack_current[port] = ack;
+            ack_busy[port] = 1'b1;
+          end
+        end
+      end
       for (int port = 0; port < 2; port++) begin
         if (!ack_busy[port]) begin
           if (ack_inject[port].size() > 0) begin
             ack_current[port] = ack_inject[port].pop_front();
             ack_busy[port] = 1'b1;
-          end else if (ack_enable[port] && ack_pick(port, ack)) begin
+          end else if (ack_enable[port] && !ack_split && ack_open(port) && ack_pick(port, ack)) begin
             ack_current[port] = ack;
             ack_busy[port] = 1'b1;
           end else if (ack_enable[port] && random.chance(zero_ack_percent)) begin
@@ -971,8 +1024,12 @@ module kohatu_psu_tb;
     credit_delay_max = 4;
     ack_delay_min = 4;
     ack_delay_max = 20;
+    ack_combine_min = 1;
     ack_combine_max = 31;
     ack_port_random = 1'b0;
+    ack_gap = 0;
+    ack_split = 1'b0;
+    credit_after_ack = 1'b0;
     zero_ack_percent = 0;
   endtask
 
@@ -1022,6 +1079,12 @@ module kohatu_psu_tb;
       end
     end
     wait_drained(8000, "workload");
+
+    // the bench is held to twelve runs, so the link that returns credits after acknowledgment follows here
+    // on a fresh core with the largest pool
+    credit_pool = 255;
+    core_reset(12);
+    ack_return();
     final_checks(1'b0);
   endtask
 
@@ -1631,6 +1694,10 @@ module kohatu_psu_tb;
     bank_wait(1'b0);
     core_reset(12);
     bank_wait(1'b1);
+
+    // and beside a stream acknowledged in pairs
+    core_reset(12);
+    ack_pair_patterns();
     final_checks(1'b0);
   endtask
 
@@ -1795,6 +1862,296 @@ module kohatu_psu_tb;
     final_checks(1'b0);
   endtask
 
+  // port 0 streams a put a cycle to signal 0x14c, which the link acknowledges two at a time, either as one
+  // acknowledgment of two on port 0 or as one of one on each port, and port 1 signals other IDs of bank 4
+  // at count zero
+  task automatic ack_pairs(bit split, inout longint worst);
+    logic [11:0] pe;
+    logic [40:0] line;
+    logic [10:0] signal;
+    logic [63:0] value;
+    int beats;
+    longint accepted;
+    longint written;
+    longint stopped;
+    bit late;
+    string pattern;
+    quick_link();
+    ack_port_random = 1'b0;
+    ack_delay_max = 0;
+    zero_ack_percent = 0;
+    ack_combine_min = 2;
+    ack_combine_max = 2;
+    ack_gap = 1;
+    ack_split = split;
+    if (split) begin
+      pattern = "one of count 1 on each port every other cycle";
+    end else begin
+      pattern = "one of count 2 on port 0 every other cycle";
+    end
+    wait_core_ready();
+    pe = port_pe(0);
+    line = random_line();
+    feeding = 1'b1;
+
+    // beats go in twos, so that every put is acknowledged in a pair
+    fork
+      begin
+        while (feeding) begin
+          while (send_queue[0].size() < 8) begin
+            repeat (2) begin
+              send(0, ordered_beat(pe, line, ACK_SIGNAL), 1'b0);
+              line++;
+            end
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    wait_cycles(300);
+
+    // each request is written, with port 0 still taking a beat every cycle, before the next is sent
+    late = 1'b0;
+    foreach (PAIR_WAIT_SIGNALS[round]) begin
+      signal = PAIR_WAIT_SIGNALS[round];
+      value = unique_value();
+      beats = port_beats[1] + 1;
+      send_request(1, port_pe(1), random_line(), signal, value, 4'd1);
+      while (port_beats[1] < beats) begin
+        @(negedge clk);
+      end
+      accepted = port_accepted[1];
+      while (written_cycle(value) < 0 && cycle - accepted < BANK_WAIT_LIMIT) begin
+        @(negedge clk);
+      end
+      written = written_cycle(value);
+      if (written < 0) begin
+        late = 1'b1;
+        break;
+      end
+      if (written - accepted > worst) begin
+        worst = written - accepted;
+      end
+      if (cycle - port_accepted[0] > STREAM_GAP) begin
+        fail($sformatf("signal %0d written in cycle %0d, but port 0 took no beat after cycle %0d", signal, written,
+                       port_accepted[0]));
+      end
+      if (written - accepted > BANK_WAIT_BOUND) begin
+        fail($sformatf("signal %0d written %0d cycles after its request (cycle %0d) while port 0 streamed to signal %0d with acknowledgments %s",
+                       signal, written - accepted, accepted, ACK_SIGNAL, pattern));
+      end
+      wait_cycles(random.range(20, 60));
+    end
+    feeding = 1'b0;
+    wait_drained(3000, "stream acknowledged in pairs");
+    stopped = port_accepted[0];
+
+    // a late write is timed once the stream has stopped
+    if (late) begin
+      written = written_cycle(value);
+      if (written < 0) begin
+        fail($sformatf("signal %0d never written (request of cycle %0d)", signal, accepted));
+      end else begin
+        if (written - accepted > worst) begin
+          worst = written - accepted;
+        end
+        fail($sformatf("signal %0d not written within %0d cycles of its request (cycle %0d) while port 0 streamed to signal %0d with acknowledgments %s, written in cycle %0d after the stream stopped (last beat in cycle %0d)",
+                       signal, BANK_WAIT_LIMIT, accepted, ACK_SIGNAL, pattern, written, stopped));
+      end
+    end
+    ack_combine_min = 1;
+    ack_gap = 0;
+    ack_split = 1'b0;
+  endtask
+
+  // both patterns, each on a fresh core
+  task automatic ack_pair_patterns();
+    longint worst;
+    worst = 0;
+    ack_pairs(1'b0, worst);
+    core_reset(12);
+    ack_pairs(1'b1, worst);
+    $display("FIGURE ack_pairs_request_to_write_cycles %0d", worst);
+  endtask
+
+  task automatic run_ack_pairs();
+    idle_link();
+    set_pool(255);
+    ack_pair_patterns();
+    final_checks(1'b0);
+  endtask
+
+  // puts to signals whose acknowledgments are held, then the acknowledgments alone, one of count 1 in every
+  // cycle in which port 0 is free, or in which each port is free
+  task automatic ack_stream(bit spread, bit both_ports);
+    logic [11:0] pe;
+    logic [40:0] line;
+    logic [10:0] signals [$];
+    longint puts;
+    longint base;
+    longint start;
+    longint counted;
+    longint rate;
+    int count;
+    string target;
+    string ports;
+    string name;
+    quick_link();
+    ack_port_random = 1'b0;
+    ack_delay_max = 0;
+    ack_combine_max = 1;
+    zero_ack_percent = 0;
+    ack_enable[1] = both_ports;
+    if (spread) begin
+      target = "16 signals of bank 4";
+      name = "ack_stream_bank";
+    end else begin
+      target = $sformatf("signal %0d", ACK_SIGNAL);
+      name = "ack_stream_signal";
+    end
+    if (both_ports) begin
+      ports = "both ports";
+      name = {name, "_two_ports"};
+    end else begin
+      ports = "port 0";
+    end
+    name = {name, "_acks_per_1000_cycles"};
+    wait_core_ready();
+
+    // one signal, or 16 signals of its bank taken in turn
+    for (int index = 0; index < (spread ? 16 : 1); index++) begin
+      signals.push_back(spread ? 11'(ACK_BANK_FIRST + 8 * index) : ACK_SIGNAL);
+      ack_hold[signals[index]] = 1'b1;
+    end
+    pe = port_pe(0);
+    line = random_line();
+    puts = tx_puts;
+    for (int index = 0; index < ACK_STREAM_PUTS; index++) begin
+      send(0, ordered_beat(pe, line, signals[index % signals.size()]), 1'b0);
+      line++;
+    end
+    count = 0;
+    while (tx_puts - puts < ACK_STREAM_PUTS && count < 2000) begin
+      @(negedge clk);
+      count++;
+    end
+    wait_cycles(20);
+
+    // the first cycles fill the tracker's acknowledgment buffers, so the count starts later
+    base = acks_taken;
+    foreach (signals[index]) begin
+      ack_hold[signals[index]] = 1'b0;
+    end
+    count = 0;
+    while (acks_taken == base && count < 100) begin
+      @(negedge clk);
+      count++;
+    end
+    wait_cycles(ACK_STREAM_SETTLE);
+    start = cycle;
+    counted = acks_taken;
+    while (acks_taken - base < ACK_STREAM_PUTS && cycle - start < 4000) begin
+      @(negedge clk);
+    end
+    rate = ((acks_taken - counted) * 1000) / (cycle - start);
+    $display("FIGURE %s %0d", name, rate);
+    if (rate < 1000) begin
+      fail($sformatf("%0d acknowledgments of count 1 to %s on %s taken in cycles %0d to %0d, fewer than one a cycle",
+                     acks_taken - counted, target, ports, start + 1, cycle));
+    end
+    wait_drained(3000, "acknowledgments alone");
+    ack_enable[1] = 1'b1;
+  endtask
+
+  task automatic ack_streams();
+    ack_stream(1'b0, 1'b0);
+    ack_stream(1'b0, 1'b1);
+    ack_stream(1'b1, 1'b0);
+    ack_stream(1'b1, 1'b1);
+  endtask
+
+  task automatic run_ack_stream();
+    idle_link();
+    ack_streams();
+    final_checks(1'b0);
+  endtask
+
+  // four ports offer a full line every cycle, the first 600 puts to signal 0x14c and the rest to IDs drawn
+  // from 0 to 2047, and the link returns each put's credit only once its acknowledgment is taken
+  task automatic ack_return();
+    logic [11:0] pes [4];
+    logic [40:0] lines [4];
+    int sent [4];
+    longint puts;
+    longint fewest;
+    string counts;
+    bit missing;
+    quick_link();
+
+    // the delay counts from the edge that samples the transfer
+    ack_delay_min = RETURN_ACK_DELAY - 1;
+    ack_delay_max = RETURN_ACK_DELAY - 1;
+    ack_combine_max = 1;
+    ack_port_random = 1'b1;
+    zero_ack_percent = 0;
+    credit_after_ack = 1'b1;
+    wait_core_ready();
+    for (int port = 0; port < 4; port++) begin
+      pes[port] = port_pe(port);
+      lines[port] = random_line();
+      sent[port] = 0;
+    end
+    feeding = 1'b1;
+
+    fork
+      begin
+        while (feeding) begin
+          for (int port = 0; port < 4; port++) begin
+            while (send_queue[port].size() < 8) begin
+              send(port, ordered_beat(pes[port], lines[port],
+                                      sent[port] < RETURN_FIRST_PUTS / 4 ? ACK_SIGNAL : 11'(random.below(SIGNALS))),
+                   1'b0);
+              lines[port]++;
+              sent[port]++;
+            end
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    wait_cycles(RETURN_WARMUP);
+
+    // every window holds a put per cycle, through the acknowledgments of the first 600 puts and beyond
+    fewest = RETURN_WINDOW;
+    counts = "";
+    missing = 1'b0;
+    for (int window = 0; window < RETURN_WINDOWS; window++) begin
+      puts = tx_puts;
+      wait_cycles(RETURN_WINDOW);
+      counts = {counts, $sformatf(" %0d", tx_puts - puts)};
+      if (tx_puts - puts < fewest) begin
+        fewest = tx_puts - puts;
+      end
+      if (tx_puts - puts < RETURN_WINDOW) begin
+        missing = 1'b1;
+      end
+    end
+    if (missing) begin
+      fail($sformatf("puts in windows of %0d cycles from cycle %0d, with credits returned after acknowledgment:%s (expected %0d each)",
+                     RETURN_WINDOW, cycle - RETURN_WINDOW * RETURN_WINDOWS + 1, counts, RETURN_WINDOW));
+    end
+    $display("FIGURE ack_return_puts_per_1000_cycles %0d", (fewest * 1000) / RETURN_WINDOW);
+    feeding = 1'b0;
+    wait_drained(4000, "puts limited by acknowledgments");
+    credit_after_ack = 1'b0;
+  endtask
+
+  task automatic run_ack_return();
+    set_pool(255);
+    ack_return();
+    final_checks(1'b0);
+  endtask
+
   task automatic run_held_arm();
     int port;
     logic [10:0] armed;
@@ -1908,6 +2265,10 @@ module kohatu_psu_tb;
       end
     end
     wait_drained(500, "requests from four ports in one cycle");
+
+    // held acknowledgments released one a cycle, on a fresh core
+    core_reset(12);
+    ack_streams();
     final_checks(1'b0);
   endtask
 
@@ -2153,13 +2514,18 @@ module kohatu_psu_tb;
     credit_driven = 1'b0;
     credit_pending = 1'b0;
     dut_credits = 0;
+    credit_after_ack = 1'b0;
     foreach (ack_hold[index]) begin
       ack_hold[index] = 1'b0;
     end
     ack_delay_min = 4;
     ack_delay_max = 20;
+    ack_combine_min = 1;
     ack_combine_max = 31;
     ack_port_random = 1'b0;
+    ack_gap = 0;
+    ack_split = 1'b0;
+    acks_taken = 0;
     zero_ack_percent = 0;
     for (int port = 0; port < 2; port++) begin
       ack_enable[port] = 1'b1;
@@ -2224,6 +2590,9 @@ module kohatu_psu_tb;
       "single_slice": run_single_slice();
       "lone_slice_acks": run_lone_slice_acks();
       "bank_wait": run_bank_wait();
+      "ack_pairs": run_ack_pairs();
+      "ack_stream": run_ack_stream();
+      "ack_return": run_ack_return();
       "held_arm": run_held_arm();
       "registers": run_registers();
       "random": run_random();
