@@ -263,24 +263,21 @@ classes:
 
 Within a class, the source that has waited longer comes first, and of two
 that began to wait in the same cycle the lower source index. A 21-bit age
-matrix keeps that order. A bank holds at most one group that needs a fire
-token or carries an arm or a disarm, because the bank reads past a head that
-waits for its token only when the entry behind it is a plain count update.
-Such a group therefore enters only a bank that holds none, counting the
-entries A and B of the cycle before, and only the first of them in a bank's
-rank is accepted, so the others behind it take no room from the increments.
-A group led by an increment is exempt, even where acknowledgments of the
-same signal give it a negative sum or it carries the disarm of its signal,
-so a bank can hold a second such group for as long as one signal's
-increments and acknowledgments meet in one cycle.
-The rank keeps the room of a bank whose head waits for a token for the
-increments, and the first class bounds the wait of every other source
-whatever the increments do. The age order keeps two sources that reach the
-first class together from serving one of them again and again. Seven cycles
-lie above the longest wait of an acknowledgment of a lone slice fed every
-cycle (six cycles over 40 seeds of the top bench's ``lone_slice_acks``), so
-the first class does not take an increment's room at the rated load. A source
-that is not accepted waits.
+matrix keeps that order. At most one group that no increment leads enters a
+bank in a cycle, and the others behind it in the rank take no room. In the
+third class such a group enters only where a free entry is left after it
+and the increments ahead of it. The bank reads past a head that waits for
+its fire token only when the entry behind it is a plain count update, so a
+bank that holds two groups needing tokens can stand still for a cycle when
+the token arbiter turns its head away. The free entry keeps the room for the
+increment that a slice sends in that cycle. The first class enters wherever
+the room allows, which bounds the wait of every other source whatever the
+increments and their acknowledgments do. The age order keeps two sources that
+reach the first class together from serving one of them again and again.
+Seven cycles lie above the waits of acknowledgments at the rated load, so the
+first class does not take an increment's room there (the top bench's
+``lone_slice_acks`` and ``single_slice`` give 1,000 puts in every window at
+seeds 1 to 200). A source that is not accepted waits.
 
 A slice sends its beats in consecutive cycles and its port takes one per
 cycle, so an increment turned away delays every later beat of that port for
