@@ -666,12 +666,15 @@ acknowledgment of the same put is always applied after it. When the tracker
 can take an increment at once, its ``upd_taken`` pulse comes two cycles after
 the cycle in which ``upd_valid`` carried it. The slice's output buffer is
 sized for that delay, and a later pulse is legal but lowers that slice's put
-rate. The tracker lets at most one acknowledgment, arm or disarm that needs
-a fire token or changes the armed state stand in each of its banks, so the
-room of a bank is kept for increments and a lone slice keeps one put per cycle
-while the link acknowledges its puts. Any other source is served within a
-bounded time, so a slice that streams into one bank can lose a cycle for each
-acknowledgment, arm or disarm of another signal in that bank. An arm is
+rate. The tracker ranks increments ahead of acknowledgments, arms and
+disarms, and lets one of those into a bank only where it leaves room for the
+next cycle's increment, so a lone slice keeps one put per cycle while the link
+acknowledges its puts. An acknowledgment, arm or disarm that has waited seven
+cycles goes ahead of the increments, so every source is served within a
+bounded time, and a slice that streams into one bank can lose a cycle for
+each acknowledgment, arm or disarm of another signal in that bank. The
+tracker takes acknowledgments alone at one per cycle to one signal or to one
+bank. An arm is
 taken only when the tracker has accepted it, and its four pulses then come
 in four consecutive cycles, so nothing behind an arm that waits is taken.
 

@@ -512,7 +512,7 @@ Throughput
      - four updates per cycle
      - Eight banks each take one access per cycle, which covers four update
        ports and two acknowledgment ports.
-     - tracker bench, run ``workload``: 5,828 updates per 1,000 cycles
+     - tracker bench, run ``workload``: 5,937 updates per 1,000 cycles
    * - tracker, one signal
      - one update per cycle
      - The count loop closes in one cycle through the bypass.
@@ -521,7 +521,22 @@ Throughput
    * - tracker, one bank
      - one access per cycle
      - Every update port and acknowledgment port aimed at one bank.
-     - tracker bench, run ``ack_bank``: 996 updates per 1,000 cycles
+     - tracker bench, run ``ack_bank``: 1,006 updates per 1,000 cycles
+   * - tracker, acknowledgments alone
+     - one per cycle to one signal or to one bank
+     - An acknowledgment group needs a fire token and so waits one cycle in
+       the queue, and the next enters beside it. The two ports' groups of one
+       signal combine.
+     - tracker bench, run ``ack_bank``: one signal 1,000 (one port) and
+       2,000 (both ports), 16 signals of one bank 1,000 (one port and both
+       ports) per 1,000 cycles; top bench, run ``held_arm`` (``ack_stream``)
+       the same
+   * - egress, puts limited by acknowledgments
+     - one put per cycle
+     - The link returns a put's credit after its acknowledgment, so the
+       tracker's acknowledgment rate sets the put rate.
+     - top bench, run ``workload`` (``ack_return``): 250 puts in every
+       window of 250 cycles
 
 Memories
 --------
@@ -1487,9 +1502,14 @@ listed in the design descriptions.
      - Content
    * - ``workload``
      - All four ports busy with four-beat puts, then mixed traffic with
-       signal requests for activity. Prints
-       ``egress_puts_per_1000_cycles`` and
-       ``ingress_beats_per_1000_cycles``.
+       signal requests for activity. Then, on a fresh core with a pool of
+       255, all four ports stream full lines, the first 600 puts to one
+       signal and the rest spread, while the link acknowledges each put 100
+       cycles after it leaves and returns its credit once the acknowledgment
+       is taken (``ack_return``); every window of 250 cycles must hold 250
+       puts. Prints ``egress_puts_per_1000_cycles``,
+       ``ingress_beats_per_1000_cycles`` and
+       ``ack_return_puts_per_1000_cycles``.
    * - ``latency``
      - Lone full lines and four-beat lines on each port, and requests whose
        last acknowledgment arrives long after the arm. Prints
@@ -1527,13 +1547,21 @@ listed in the design descriptions.
        lines into bank 7 from port 0 beside a count-zero request and four
        puts with their requests on other signals of that bank from port 1
        (``bank_wait``), each of whose writes must leave within 64 cycles
-       while the stream goes on. Prints three ``single_slice`` figures,
-       ``lone_slice_acks_puts_per_1000_cycles``,
-       ``bank_wait_request_to_write_cycles`` and
-       ``bank_wait_ack_to_write_cycles``.
+       while the stream goes on. Then the stream into bank 4 acknowledged two
+       at a time, as one acknowledgment of count 2 or as two of count 1 in one
+       cycle, beside four count-zero requests on other signals of that bank
+       (``ack_pairs``), under the same bound. Prints three ``single_slice``
+       figures, ``lone_slice_acks_puts_per_1000_cycles``,
+       ``bank_wait_request_to_write_cycles``,
+       ``bank_wait_ack_to_write_cycles`` and
+       ``ack_pairs_request_to_write_cycles``.
    * - ``held_arm``
      - Put A, arm X twice, put B for S and arm S on one port with X's
        acknowledgments held, so that nothing behind the held arm is written.
+       Then 240 puts to one signal with their acknowledgments held, delivered
+       afterwards at one per cycle on one port and on both, to that signal
+       and spread over 16 signals of one bank (``ack_stream``), at least one
+       taken per cycle in each case. Prints four ``ack_stream`` figures.
    * - ``registers``
      - Reset values, the map's repeats, unmapped offsets, ignored writes,
        back-to-back ``IDLE_CYCLES`` writes, the idle close at gaps around
@@ -1564,8 +1592,11 @@ listed in the design descriptions.
      - Two acknowledgments a cycle to one bank, some to one signal on both
        ports, then every port aimed at one bank, and in every bank and half
        an increment to the other half of a row followed 0 to 3 cycles later
-       by an acknowledgment that fires, whose write must carry its own arm. Prints
-       ``same_bank_updates_per_1000_cycles``.
+       by an acknowledgment that fires, whose write must carry its own arm.
+       Then acknowledgments alone at one per cycle, to one signal and to 16
+       signals of one bank, on one port and on both, at least 1,000 per
+       1,000 cycles on one port. Prints
+       ``same_bank_updates_per_1000_cycles`` and four acknowledgment rates.
    * - ``increment_first``
      - Port 0 increments a new signal in every cycle, bank after bank, while
        the acknowledgment ports load the bank that the increment reaches and
