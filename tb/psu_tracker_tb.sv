@@ -138,6 +138,7 @@ module psu_tracker_tb;
   bit ack_busy [2];
   ack_t ack_current [2];
   longint ack_accepted_cycle [2];
+  longint signal_ack_cycle [int];
   longint first_ack_ready [2];
 
   // signal-write stream
@@ -421,6 +422,7 @@ module psu_tracker_tb;
             end
           end
           ack_accepted_cycle[port] = cycle;
+          signal_ack_cycle[int'(ack_current[port].data[10:0])] = cycle;
           ack_busy[port] = 1'b0;
         end
       end
@@ -1255,11 +1257,12 @@ module psu_tracker_tb;
     wait_drained(3000, "egress stalls");
 
     // arms at zero while both acknowledgment ports keep the other banks asking for fire tokens, two
-    // new requests a cycle, which is all that the arbiter grants. A bank takes one acknowledgment that
-    // needs a token at a time, so each port spreads its acknowledgments over three banks. The token
-    // arbiter serves a bank that it turned away first, so the arm may lose only a few cycles to the
-    // acknowledgments. The arm's bank steps through the banks at every stride, so that each bank is
-    // turned away after each other bank, and the arbiter starts from a different bank each time.
+    // new requests a cycle, which is all that the arbiter grants. Each port spreads its
+    // acknowledgments over three banks, so that each of the six banks asks for a token about every
+    // third cycle. The token arbiter serves a bank that it turned away first, so the arm may lose
+    // only a few cycles to the acknowledgments. The arm's bank steps through the banks at every
+    // stride, so that each bank is turned away after each other bank, and the arbiter starts from a
+    // different bank each time.
     grant_percent = 100;
     ack_auto = 1'b0;
     for (int stride = 1; stride < 8; stride++) begin
@@ -1372,8 +1375,8 @@ module psu_tracker_tb;
     // acknowledgments that take an armed count to zero on an idle tracker fire after the same number
     // of cycles in every bank, and one that enters beside an increment of its bank, from any port,
     // asks for its token as the increment is read, so it fires as early as one that enters alone.
-    // Increments hold no group that needs a token, so an acknowledgment that reaches its bank one
-    // cycle after two increments, ranked first and second there, also enters at once.
+    // Two increments that enter together leave a room of 2 in the next cycle, so an acknowledgment
+    // that reaches the bank one cycle after them still leaves a free entry and enters at once.
     reference = -1;
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
@@ -1383,7 +1386,7 @@ module psu_tracker_tb;
         int pair;
         int leading;
         int trailing;
-        int latency [3];
+        int latency [4];
         logic [63:0] values [5];
         alone = 16 * (90 + 2 * port) + 8 * port + bank;
         beside = alone + 16;
@@ -1409,6 +1412,9 @@ module psu_tracker_tb;
         inject_ack(port, alone, 1, 1'b1);
         wait_written(values[0], 40, "acknowledgment alone");
         latency[0] = int'(written_cycle(values[0]) - ack_accepted_cycle[port]);
+        if (reference < 0) begin
+          reference = latency[0];
+        end
         wait_cycles(12);
         increment((bank + port) % 4, 16 * 100 + bank);
         inject_ack(port, beside, 1, 1'b1);
@@ -1427,25 +1433,23 @@ module psu_tracker_tb;
         wait_cycles(12);
 
         // a second acknowledgment to the bank one cycle after the first, which enters beside an
-        // increment. The bank holds the first until it is read, so the second enters at the earliest
-        // in the cycle after that read and, entering alone, is read two cycles after it enters. The
-        // two writes are at least three cycles apart.
+        // increment with the room at 3. The increment is read at once and the first is queued, so the
+        // room reads 2 and the second, alone, enters at once. The two are read in consecutive cycles,
+        // and the egress presents the second write two cycles after the first.
         increment((bank + port + 1) % 4, 16 * 110 + bank);
         inject_ack(port, leading, 1, 1'b1);
         wait_cycles(1);
         inject_ack(1 - port, trailing, 1, 1'b1);
         wait_written(values[3], 40, "acknowledgment beside an increment");
         wait_written(values[4], 40, "acknowledgment behind another");
-        if (written_cycle(values[4]) < written_cycle(values[3]) + 3) begin
-          fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart", bank, port,
-                         1 - port, written_cycle(values[4]) - written_cycle(values[3])));
+        latency[3] = int'(written_cycle(values[3]) - signal_ack_cycle[leading]);
+        if (written_cycle(values[4]) != written_cycle(values[3]) + 2) begin
+          fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart, expected 2",
+                         bank, port, 1 - port, written_cycle(values[4]) - written_cycle(values[3])));
         end
-        if (reference < 0) begin
-          reference = latency[0];
-        end
-        if (latency[0] != reference || latency[1] != reference || latency[2] != reference) begin
-          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d beside an increment and %0d after two, bank 0 after %0d",
-                         port, bank, latency[0], latency[1], latency[2], reference));
+        if (latency[0] != reference || latency[1] != reference || latency[2] != reference || latency[3] != reference) begin
+          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d and %0d beside an increment and %0d after two, bank 0 after %0d",
+                         port, bank, latency[0], latency[1], latency[3], latency[2], reference));
         end
         for (int row = 100; row < 103; row++) begin
           inject_ack(port, 16 * row + bank, 1, 1'b1);
