@@ -177,6 +177,7 @@ module psu_tracker_tb;
   int taken_delay_min;
   int taken_delay_max;
   longint steady_taken;
+  int steady_delays [$];
   int late_increments [4];
 
   typedef struct {
@@ -365,6 +366,7 @@ module psu_tracker_tb;
         if (upd_taken[port] && port == steady_port && model.sent[port].size() > 0) begin
           latency = int'(cycle - model.sent[port][0].cycle) - 1;
           steady_taken++;
+          steady_delays.push_back(latency);
           if (latency < taken_delay_min) begin
             taken_delay_min = latency;
           end
@@ -1386,18 +1388,31 @@ module psu_tracker_tb;
         int pair;
         int leading;
         int trailing;
-        int latency [4];
-        logic [63:0] values [5];
+        int first;
+        int second;
+        int crowded [2];
+        int stream_port;
+        int stream_count [int];
+        int latency [5];
+        logic [63:0] values [6];
         alone = 16 * (90 + 2 * port) + 8 * port + bank;
         beside = alone + 16;
         after = alone + 64;
         leading = 16 * (106 + 2 * port) + 8 * port + bank;
         trailing = 16 * (107 + 2 * port) + 8 * (1 - port) + bank;
+        first = 16 * (80 + 2 * port) + 8 * port + bank;
+        second = 16 * (81 + 2 * port) + 8 * (1 - port) + bank;
+        crowded[0] = 16 * (84 + port) + 8 * port + bank;
+        crowded[1] = 16 * (86 + port) + 8 * (1 - port) + bank;
         increment(bank % 4, alone);
         increment((bank + 1) % 4, beside);
         increment((bank + 2) % 4, after);
         increment((bank + 3) % 4, leading);
         increment(bank % 4, trailing);
+        increment((bank + 1) % 4, first);
+        increment((bank + 2) % 4, second);
+        increment((bank + 3) % 4, crowded[0]);
+        increment(bank % 4, crowded[1]);
         wait_drained(40, "counts for acknowledgments beside increments");
         foreach (values[index]) begin
           values[index] = unique_value();
@@ -1407,7 +1422,8 @@ module psu_tracker_tb;
         arm((bank + 2) % 4, after, values[2]);
         arm((bank + 3) % 4, leading, values[3]);
         arm(bank % 4, trailing, values[4]);
-        wait_armed(5, 120, "arms for acknowledgments beside increments");
+        arm((bank + 1) % 4, second, values[5]);
+        wait_armed(6, 160, "arms for acknowledgments beside increments");
         wait_cycles(8);
         inject_ack(port, alone, 1, 1'b1);
         wait_written(values[0], 40, "acknowledgment alone");
@@ -1447,6 +1463,49 @@ module psu_tracker_tb;
           fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart, expected 2",
                          bank, port, 1 - port, written_cycle(values[4]) - written_cycle(values[3])));
         end
+        wait_cycles(12);
+
+        // two acknowledgments reach the idle bank together, and from the next cycle on an update port
+        // sends an increment to the bank in every cycle. The bank takes the one from port 0, then
+        // keeps one entry queued, so its room reads 2 and the other, offered beside an increment, would
+        // leave no free entry. It is turned away for seven cycles and enters in the first class, and the
+        // room reads 1 from then on. Two more acknowledgments, offered with the ninth increment, reach
+        // the first class together and enter with the sixteenth and the seventeenth, each alone, so
+        // the port loses two cycles there. The egress is held meanwhile, because a slot-map read would
+        // take the bank's read port.
+        stream_port = (bank + port + 2) % 4;
+        stream_count.delete();
+        egress_hold = 1'b1;
+        inject_ack(0, first, 1, 1'b1);
+        inject_ack(1, second, 1, 1'b1);
+        wait_cycles(1);
+        steady_port = stream_port;
+        steady_delays.delete();
+        for (int index = 0; index < 22; index++) begin
+          signal = 16 * (112 + index % 16) + 8 * (index / 16 % 2) + bank;
+          increment(stream_port, signal);
+          stream_count[signal] = stream_count.exists(signal) ? stream_count[signal] + 1 : 1;
+        end
+        wait_cycles(8);
+        inject_ack(0, crowded[0], 1, 1'b1);
+        inject_ack(1, crowded[1], 1, 1'b1);
+        wait_written(values[5], 40, "acknowledgment turned away under an increment stream");
+        wait_cycles(24);
+        steady_port = -1;
+        egress_hold = 1'b0;
+        latency[4] = int'(written_cycle(values[5]) - signal_ack_cycle[second]);
+        if (latency[4] != reference + 7) begin
+          fail($sformatf("acknowledgment to bank %0d turned away under an increment stream fired after %0d cycles, expected %0d",
+                         bank, latency[4], reference + 7));
+        end
+        foreach (steady_delays[index]) begin
+          if (steady_delays.size() != 22 || steady_delays[index] != (index < 15 ? TAKEN_DELAY : TAKEN_DELAY + 2)) begin
+            fail($sformatf("increment %0d of %0d in the stream to bank %0d taken %0d cycles after upd_valid, expected %0d",
+                           index + 1, steady_delays.size(), bank, steady_delays[index], index < 15 ? TAKEN_DELAY : TAKEN_DELAY + 2));
+            break;
+          end
+        end
+
         if (latency[0] != reference || latency[1] != reference || latency[2] != reference || latency[3] != reference) begin
           fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d and %0d beside an increment and %0d after two, bank 0 after %0d",
                          port, bank, latency[0], latency[1], latency[3], latency[2], reference));
@@ -1455,6 +1514,9 @@ module psu_tracker_tb;
           inject_ack(port, 16 * row + bank, 1, 1'b1);
         end
         inject_ack(1 - port, 16 * 110 + bank, 1, 1'b1);
+        foreach (stream_count[index]) begin
+          inject_ack(index % 2, index, stream_count[index], 1'b1);
+        end
         wait_drained(60, "acknowledgment beside an increment");
       end
     end
