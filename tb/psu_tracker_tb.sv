@@ -138,6 +138,7 @@ module psu_tracker_tb;
   bit ack_busy [2];
   ack_t ack_current [2];
   longint ack_accepted_cycle [2];
+  longint signal_ack_cycle [int];
   longint first_ack_ready [2];
 
   // signal-write stream
@@ -176,6 +177,7 @@ module psu_tracker_tb;
   int taken_delay_min;
   int taken_delay_max;
   longint steady_taken;
+  int steady_delays [$];
   int late_increments [4];
 
   typedef struct {
@@ -364,6 +366,7 @@ module psu_tracker_tb;
         if (upd_taken[port] && port == steady_port && model.sent[port].size() > 0) begin
           latency = int'(cycle - model.sent[port][0].cycle) - 1;
           steady_taken++;
+          steady_delays.push_back(latency);
           if (latency < taken_delay_min) begin
             taken_delay_min = latency;
           end
@@ -421,6 +424,7 @@ module psu_tracker_tb;
             end
           end
           ack_accepted_cycle[port] = cycle;
+          signal_ack_cycle[int'(ack_current[port].data[10:0])] = cycle;
           ack_busy[port] = 1'b0;
         end
       end
@@ -1255,11 +1259,12 @@ module psu_tracker_tb;
     wait_drained(3000, "egress stalls");
 
     // arms at zero while both acknowledgment ports keep the other banks asking for fire tokens, two
-    // new requests a cycle, which is all that the arbiter grants. A bank takes one acknowledgment that
-    // needs a token at a time, so each port spreads its acknowledgments over three banks. The token
-    // arbiter serves a bank that it turned away first, so the arm may lose only a few cycles to the
-    // acknowledgments. The arm's bank steps through the banks at every stride, so that each bank is
-    // turned away after each other bank, and the arbiter starts from a different bank each time.
+    // new requests a cycle, which is all that the arbiter grants. Each port spreads its
+    // acknowledgments over three banks, so that each of the six banks asks for a token about every
+    // third cycle. The token arbiter serves a bank that it turned away first, so the arm may lose
+    // only a few cycles to the acknowledgments. The arm's bank steps through the banks at every
+    // stride, so that each bank is turned away after each other bank, and the arbiter starts from a
+    // different bank each time.
     grant_percent = 100;
     ack_auto = 1'b0;
     for (int stride = 1; stride < 8; stride++) begin
@@ -1372,8 +1377,8 @@ module psu_tracker_tb;
     // acknowledgments that take an armed count to zero on an idle tracker fire after the same number
     // of cycles in every bank, and one that enters beside an increment of its bank, from any port,
     // asks for its token as the increment is read, so it fires as early as one that enters alone.
-    // Increments hold no group that needs a token, so an acknowledgment that reaches its bank one
-    // cycle after two increments, ranked first and second there, also enters at once.
+    // Two increments that enter together leave a room of 2 in the next cycle, so an acknowledgment
+    // that reaches the bank one cycle after them still leaves a free entry and enters at once.
     reference = -1;
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
@@ -1383,18 +1388,31 @@ module psu_tracker_tb;
         int pair;
         int leading;
         int trailing;
-        int latency [3];
-        logic [63:0] values [5];
+        int first;
+        int second;
+        int crowded [2];
+        int stream_port;
+        int stream_count [int];
+        int latency [5];
+        logic [63:0] values [6];
         alone = 16 * (90 + 2 * port) + 8 * port + bank;
         beside = alone + 16;
         after = alone + 64;
         leading = 16 * (106 + 2 * port) + 8 * port + bank;
         trailing = 16 * (107 + 2 * port) + 8 * (1 - port) + bank;
+        first = 16 * (80 + 2 * port) + 8 * port + bank;
+        second = 16 * (81 + 2 * port) + 8 * (1 - port) + bank;
+        crowded[0] = 16 * (84 + port) + 8 * port + bank;
+        crowded[1] = 16 * (86 + port) + 8 * (1 - port) + bank;
         increment(bank % 4, alone);
         increment((bank + 1) % 4, beside);
         increment((bank + 2) % 4, after);
         increment((bank + 3) % 4, leading);
         increment(bank % 4, trailing);
+        increment((bank + 1) % 4, first);
+        increment((bank + 2) % 4, second);
+        increment((bank + 3) % 4, crowded[0]);
+        increment(bank % 4, crowded[1]);
         wait_drained(40, "counts for acknowledgments beside increments");
         foreach (values[index]) begin
           values[index] = unique_value();
@@ -1404,11 +1422,15 @@ module psu_tracker_tb;
         arm((bank + 2) % 4, after, values[2]);
         arm((bank + 3) % 4, leading, values[3]);
         arm(bank % 4, trailing, values[4]);
-        wait_armed(5, 120, "arms for acknowledgments beside increments");
+        arm((bank + 1) % 4, second, values[5]);
+        wait_armed(6, 160, "arms for acknowledgments beside increments");
         wait_cycles(8);
         inject_ack(port, alone, 1, 1'b1);
         wait_written(values[0], 40, "acknowledgment alone");
         latency[0] = int'(written_cycle(values[0]) - ack_accepted_cycle[port]);
+        if (reference < 0) begin
+          reference = latency[0];
+        end
         wait_cycles(12);
         increment((bank + port) % 4, 16 * 100 + bank);
         inject_ack(port, beside, 1, 1'b1);
@@ -1427,30 +1449,74 @@ module psu_tracker_tb;
         wait_cycles(12);
 
         // a second acknowledgment to the bank one cycle after the first, which enters beside an
-        // increment. The bank holds the first until it is read, so the second enters at the earliest
-        // in the cycle after that read and, entering alone, is read two cycles after it enters. The
-        // two writes are at least three cycles apart.
+        // increment with the room at 3. The increment is read at once and the first is queued, so the
+        // room reads 2 and the second, alone, enters at once. The two are read in consecutive cycles,
+        // and the egress presents the second write two cycles after the first.
         increment((bank + port + 1) % 4, 16 * 110 + bank);
         inject_ack(port, leading, 1, 1'b1);
         wait_cycles(1);
         inject_ack(1 - port, trailing, 1, 1'b1);
         wait_written(values[3], 40, "acknowledgment beside an increment");
         wait_written(values[4], 40, "acknowledgment behind another");
-        if (written_cycle(values[4]) < written_cycle(values[3]) + 3) begin
-          fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart", bank, port,
-                         1 - port, written_cycle(values[4]) - written_cycle(values[3])));
+        latency[3] = int'(written_cycle(values[3]) - signal_ack_cycle[leading]);
+        if (written_cycle(values[4]) != written_cycle(values[3]) + 2) begin
+          fail($sformatf("acknowledgments to bank %0d one cycle apart on ports %0d and %0d written %0d cycles apart, expected 2",
+                         bank, port, 1 - port, written_cycle(values[4]) - written_cycle(values[3])));
         end
-        if (reference < 0) begin
-          reference = latency[0];
+        wait_cycles(12);
+
+        // two acknowledgments reach the idle bank together, and from the next cycle on an update port
+        // sends an increment to the bank in every cycle. The bank takes the one from port 0, then
+        // keeps one entry queued, so its room reads 2 and the other, offered beside an increment, would
+        // leave no free entry. It is turned away for seven cycles and enters in the first class, and the
+        // room reads 1 from then on. Two more acknowledgments, offered with the ninth increment, reach
+        // the first class together and enter with the sixteenth and the seventeenth, each alone, so
+        // the port loses two cycles there. The egress is held meanwhile, because a slot-map read would
+        // take the bank's read port.
+        stream_port = (bank + port + 2) % 4;
+        stream_count.delete();
+        egress_hold = 1'b1;
+        inject_ack(0, first, 1, 1'b1);
+        inject_ack(1, second, 1, 1'b1);
+        wait_cycles(1);
+        steady_port = stream_port;
+        steady_delays.delete();
+        for (int index = 0; index < 22; index++) begin
+          signal = 16 * (112 + index % 16) + 8 * (index / 16 % 2) + bank;
+          increment(stream_port, signal);
+          stream_count[signal] = stream_count.exists(signal) ? stream_count[signal] + 1 : 1;
         end
-        if (latency[0] != reference || latency[1] != reference || latency[2] != reference) begin
-          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d beside an increment and %0d after two, bank 0 after %0d",
-                         port, bank, latency[0], latency[1], latency[2], reference));
+        wait_cycles(8);
+        inject_ack(0, crowded[0], 1, 1'b1);
+        inject_ack(1, crowded[1], 1, 1'b1);
+        wait_written(values[5], 40, "acknowledgment turned away under an increment stream");
+        wait_cycles(24);
+        steady_port = -1;
+        egress_hold = 1'b0;
+        latency[4] = int'(written_cycle(values[5]) - signal_ack_cycle[second]);
+        if (latency[4] != reference + 7) begin
+          fail($sformatf("acknowledgment to bank %0d turned away under an increment stream fired after %0d cycles, expected %0d",
+                         bank, latency[4], reference + 7));
+        end
+        foreach (steady_delays[index]) begin
+          if (steady_delays.size() != 22 || steady_delays[index] != (index < 15 ? TAKEN_DELAY : TAKEN_DELAY + 2)) begin
+            fail($sformatf("increment %0d of %0d in the stream to bank %0d taken %0d cycles after upd_valid, expected %0d",
+                           index + 1, steady_delays.size(), bank, steady_delays[index], index < 15 ? TAKEN_DELAY : TAKEN_DELAY + 2));
+            break;
+          end
+        end
+
+        if (latency[0] != reference || latency[1] != reference || latency[2] != reference || latency[3] != reference) begin
+          fail($sformatf("acknowledgment on port %0d to bank %0d fired after %0d cycles alone, %0d and %0d beside an increment and %0d after two, bank 0 after %0d",
+                         port, bank, latency[0], latency[1], latency[3], latency[2], reference));
         end
         for (int row = 100; row < 103; row++) begin
           inject_ack(port, 16 * row + bank, 1, 1'b1);
         end
         inject_ack(1 - port, 16 * 110 + bank, 1, 1'b1);
+        foreach (stream_count[index]) begin
+          inject_ack(index % 2, index, stream_count[index], 1'b1);
+        end
         wait_drained(60, "acknowledgment beside an increment");
       end
     end
