@@ -1606,8 +1606,13 @@ listed in the design descriptions.
        must all be taken at once, an acknowledgment that follows two
        increments into its bank must fire as early as one alone, and of two
        acknowledgments that reach one bank a cycle apart the second must
-       write at least three cycles after the first. Prints
-       ``tracker_increment_taken_cycles``.
+       write exactly two cycles after the first. Then, in every bank from
+       every port pair, two acknowledgments reach an idle bank together
+       beside a stream of one increment per cycle into it: the second must
+       wait for the first class and fire exactly seven cycles later than
+       one alone, two more that reach the first class together must enter
+       in consecutive cycles, and every increment of the stream must be
+       taken at its exact cycle. Prints ``tracker_increment_taken_cycles``.
    * - ``waiting_head``
      - One round for each bank, in which arms at zero take slots of that
        bank, so that their slot-map writes and reads take its read port while
