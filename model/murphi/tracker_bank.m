@@ -3,8 +3,9 @@
 -- cycle, an acknowledgment port and a port for arms and disarms, each
 -- holding its group until the stage takes it and counting the cycles it is
 -- turned away. Waiting groups are ordered by age, an acknowledgment, arm or
--- disarm enters only a bank that holds no such group, and one turned away
--- ESCALATE cycles running ranks ahead of the increments. The bank has
+-- disarm enters only where it leaves a free entry after itself and the
+-- increments ahead of it, and one turned away ESCALATE cycles running ranks
+-- ahead of the increments and needs only the room. The bank has
 -- combining buffer entries A and B, a queue of three read with the pass, the
 -- read, read-data register, add and zero test with bypass, and the write in
 -- the same cycle. Signals 0 and 1 share row 0 and signal 2 is alone in row 1.
@@ -202,23 +203,6 @@ end;
 function needs_token(e: entry_t): boolean;
 begin
   return e.delta < 0 | e.op = ARM_CHECK;
-end;
-
--- a group that needs a fire token or carries an arm or a disarm, of which a
--- bank holds at most one so that a plain update can pass a waiting head
-function held_group(e: entry_t): boolean;
-begin
-  return e.valid & (needs_token(e) | e.op != NO_OP);
-end;
-
-function bank_held(): boolean;
-begin
-  for i: 0..DEPTH-1 do
-    if held_group(queue[i]) then
-      return true;
-    endif;
-  endfor;
-  return held_group(input_a) | held_group(input_b);
 end;
 
 function stolen(): boolean;
@@ -560,9 +544,7 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
     high: array [source_t] of boolean;
     rank: array [source_t] of rank_t;
     taken: array [source_t] of boolean;
-    eligible: array [source_t] of boolean;
     other_ahead: array [source_t] of boolean;
-    held: boolean;
     accepted: array [source_t] of boolean;
     waited: 0..ESCALATE;
     room: room_t;
@@ -704,21 +686,17 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
       endif;
     endfor;
 
-    -- rank and acceptance. A group other than an increment's enters only a
-    -- bank that holds none, counting this cycle's entries A and B, and only
-    -- the first of them in the rank.
-    held := bank_held();
-    for m: source_t do
-      eligible[m] := leader[m] & (m = INCREMENT | !held);
-    endfor;
+    -- rank and acceptance. Only the first group that no increment leads can
+    -- enter, and in the third class only where it leaves a free entry behind
+    -- it, so the next increment still finds room beside a head that waits.
     limit := room = DEPTH ? 2 : room;
     for m: source_t do
       rank[m] := 0;
       other_ahead[m] := false;
       taken[m] := false;
-      if eligible[m] then
+      if leader[m] then
         for t: source_t do
-          if t != m & eligible[t] then
+          if t != m & leader[t] then
             -- the age order of the RTL: the longer wait first, then the port
             if class[t] < class[m]
                | (class[t] = class[m]
@@ -737,7 +715,11 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
         if other_ahead[m] & rank[m] != 2 then
           rank[m] := rank[m] + 1;
         endif;
-        taken[m] := rank[m] < limit & (m = INCREMENT | !other_ahead[m]);
+        if m = INCREMENT | class[m] = 0 then
+          taken[m] := rank[m] < limit & (m = INCREMENT | !other_ahead[m]);
+        else
+          taken[m] := rank[m] + 1 < room & !other_ahead[m];
+        endif;
       endif;
     endfor;
     for m: source_t do
@@ -931,5 +913,3 @@ cover "a group ranks ahead of the increments"
 cover "an acknowledgment and an arm wait together"
   offers[ACK].turned > 0 & offers[ARM_OR_DISARM].turned > 0;
 
-invariant "a bank holds one group that needs a token or changes the armed state, unless an increment leads another"
-  (held_group(input_a) & held_group(input_b)) -> (input_a.op = DISARM | input_b.op = DISARM);
