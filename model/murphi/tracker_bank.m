@@ -40,7 +40,7 @@ type
   signal_t: 0..SIGNALS-1;
   slot_t: 0..SLOTS-1;
   count_t: 0..COUNT_MAX;
-  delta_t: -ACK_MAX..1;
+  delta_t: -2*ACK_MAX..1;
   ahead_t: 0..IN_FLIGHT-1;
   room_t: 0..DEPTH;
   class_t: 0..2;
@@ -49,7 +49,7 @@ type
   port_t: 0..6;
 
   op_t: enum { NO_OP, ARM_CHECK, DISARM };
-  source_t: enum { INCREMENT, ACK, ARM_OR_DISARM };
+  source_t: enum { INCREMENT, ACK_0, ACK_1, ARM_OR_DISARM };
 
   half_state_t: record
     count: count_t;
@@ -130,6 +130,8 @@ var
   map_writes: array [0..2] of map_write_t;
   map_read: map_write_t;
   head_turns: 0..TURNS;
+  deny: boolean;
+  take: take_t;
   offered: 0..GROUPS;
   arms: 0..ARMS;
 
@@ -256,23 +258,51 @@ begin
   return free;
 end;
 
--- a source offers a new group only when it holds none. Acknowledgments do
--- not exceed the count, an arm has a free slot, and a disarm follows the map
--- read of its signal.
-function increment_legal(c: increment_choice_t): boolean;
+-- a source offers a new group only when it holds none. The acknowledgments
+-- of a signal, waiting and new, do not exceed its count, and with its
+-- increment they keep the count in range. The reference moves only when a
+-- group is accepted, and a group takes every source of its signal.
+procedure add_offer(m: source_t; s: signal_t; var up: 0..1; var down: 0..2*ACK_MAX);
 begin
-  if c = SIGNALS then
-    return true;
+  if offers[m].valid then
+    if offers[m].signal = s then
+      if m = INCREMENT then
+        up := 1;
+      else
+        down := down + offers[m].amount;
+      endif;
+    endif;
   endif;
-  return !offers[INCREMENT].valid & reference[c].count < COUNT_MAX;
 end;
 
-function ack_legal(c: ack_choice_t): boolean;
+function counts_legal(i: increment_choice_t; a0: ack_choice_t; a1: ack_choice_t): boolean;
+var
+  up: 0..1;
+  down: 0..2*ACK_MAX;
 begin
-  if c = SIGNALS * ACK_MAX then
+  if i = SIGNALS & a0 = SIGNALS * ACK_MAX & a1 = SIGNALS * ACK_MAX then
     return true;
   endif;
-  return !offers[ACK].valid & reference[c / ACK_MAX].count >= c % ACK_MAX + 1;
+  for s: signal_t do
+    up := 0;
+    down := 0;
+    add_offer(INCREMENT, s, up, down);
+    add_offer(ACK_0, s, up, down);
+    add_offer(ACK_1, s, up, down);
+    if i = s then
+      up := 1;
+    endif;
+    if a0 != SIGNALS * ACK_MAX & a0 / ACK_MAX = s then
+      down := down + a0 % ACK_MAX + 1;
+    endif;
+    if a1 != SIGNALS * ACK_MAX & a1 / ACK_MAX = s then
+      down := down + a1 % ACK_MAX + 1;
+    endif;
+    if down > reference[s].count | reference[s].count + up - down > COUNT_MAX then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 function op_legal(c: op_choice_t): boolean;
@@ -289,15 +319,18 @@ begin
   return free_slot() >= 0 & !disarm_due[c / 2] & arms < ARMS;
 end;
 
-function within_run(i: increment_choice_t; a: ack_choice_t; o: op_choice_t): boolean;
+function within_run(i: increment_choice_t; a0: ack_choice_t; a1: ack_choice_t; o: op_choice_t): boolean;
 var
-  n: 0..3;
+  n: 0..4;
 begin
   n := 0;
   if i != SIGNALS then
     n := n + 1;
   endif;
-  if a != SIGNALS * ACK_MAX then
+  if a0 != SIGNALS * ACK_MAX then
+    n := n + 1;
+  endif;
+  if a1 != SIGNALS * ACK_MAX then
     n := n + 1;
   endif;
   if o != SIGNALS * 2 then
@@ -306,12 +339,9 @@ begin
   return offered + n <= GROUPS;
 end;
 
-function take_legal(take: take_t): boolean;
+function take_legal(slot: slot_t): boolean;
 begin
-  if take = SLOTS then
-    return true;
-  endif;
-  return !map_read.valid & slot_busy[take] & bank_fired[take];
+  return take = SLOTS & !map_read.valid & slot_busy[slot] & bank_fired[slot];
 end;
 
 function same_state(x: half_state_t; y: half_state_t): boolean;
@@ -328,7 +358,7 @@ end;
 -- reference application of one group, and the outcome of an arm check
 procedure apply_reference(s: signal_t; d: delta_t; op: op_t; slot: slot_t; var accept: boolean);
 var
-  sum: -ACK_MAX..COUNT_MAX+1;
+  sum: -2*ACK_MAX..COUNT_MAX+1;
 begin
   sum := reference[s].count + d;
   assert sum >= 0 & sum <= COUNT_MAX "reference count out of range";
@@ -375,12 +405,13 @@ begin
       if offer[m].signal = s then
         switch m
           case INCREMENT: delta := delta + 1;
-          case ACK: delta := delta - offer[m].amount;
+          case ACK_0, ACK_1: delta := delta - offer[m].amount;
           case ARM_OR_DISARM: e.op := offer[m].op;
         endswitch;
       endif;
     endif;
   endfor;
+  cover "an increment leads a group that needs a fire token" leader = INCREMENT & delta < 0;
   e.row := row_of(s);
   e.half := half_of(s);
   e.delta := delta;
@@ -428,7 +459,7 @@ end;
 -- add, clamp, zero test, fire, then the arm check or the disarm
 procedure execute_half(var d: half_state_t; e: entry_t; h: half_t; var fire: boolean; var answer: boolean);
 var
-  sum: -ACK_MAX..COUNT_MAX+1;
+  sum: -2*ACK_MAX..COUNT_MAX+1;
 begin
   sum := d.count;
   if e.half = h then
@@ -509,6 +540,8 @@ begin
   undefine map_read;
   map_read.valid := false;
   head_turns := 0;
+  deny := false;
+  take := SLOTS;
   offered := 0;
   arms := 0;
   for s: signal_t do
@@ -527,15 +560,34 @@ begin
   endfor;
 end;
 
--- in each cycle the free sources may offer new groups, the token arbiter
--- may turn away a head that needs tokens, and the egress may take the
--- signal write of a fired slot
-ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choice: op_choice_t;
-        deny: boolean; take: take_t do
+-- the token arbiter and the egress choose ahead of the edge in rules of
+-- their own, so that their choices do not multiply the edge's ruleset
+rule "the token arbiter turns the head away"
+  !deny & may_turn_away()
+==>
+begin
+  deny := true;
+end;
+
+ruleset slot: slot_t do
+  rule "the egress takes the signal write of a fired slot"
+    take_legal(slot)
+  ==>
+  begin
+    take := slot;
+  end;
+endruleset;
+
+-- in each cycle the free sources may offer new groups
+ruleset increment_choice: increment_choice_t; ack_0_choice: ack_choice_t;
+        ack_1_choice: ack_choice_t; op_choice: op_choice_t do
   rule "clock edge"
-    within_run(increment_choice, ack_choice, op_choice)
-    & increment_legal(increment_choice) & ack_legal(ack_choice) & op_legal(op_choice)
-    & (!deny | may_turn_away()) & take_legal(take)
+    (increment_choice = SIGNALS | !offers[INCREMENT].valid)
+    & (ack_0_choice = SIGNALS * ACK_MAX | !offers[ACK_0].valid)
+    & (ack_1_choice = SIGNALS * ACK_MAX | !offers[ACK_1].valid)
+    & op_legal(op_choice)
+    & within_run(increment_choice, ack_0_choice, ack_1_choice, op_choice)
+    & counts_legal(increment_choice, ack_0_choice, ack_1_choice)
   ==>
   var
     offer: offers_t;
@@ -643,12 +695,20 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
       offer[INCREMENT].port := 1;
       offered := offered + 1;
     endif;
-    if ack_choice != SIGNALS * ACK_MAX then
-      offer[ACK].valid := true;
-      offer[ACK].signal := ack_choice / ACK_MAX;
-      offer[ACK].amount := ack_choice % ACK_MAX + 1;
-      offer[ACK].op := NO_OP;
-      offer[ACK].port := 4;
+    if ack_0_choice != SIGNALS * ACK_MAX then
+      offer[ACK_0].valid := true;
+      offer[ACK_0].signal := ack_0_choice / ACK_MAX;
+      offer[ACK_0].amount := ack_0_choice % ACK_MAX + 1;
+      offer[ACK_0].op := NO_OP;
+      offer[ACK_0].port := 4;
+      offered := offered + 1;
+    endif;
+    if ack_1_choice != SIGNALS * ACK_MAX then
+      offer[ACK_1].valid := true;
+      offer[ACK_1].signal := ack_1_choice / ACK_MAX;
+      offer[ACK_1].amount := ack_1_choice % ACK_MAX + 1;
+      offer[ACK_1].op := NO_OP;
+      offer[ACK_1].port := 5;
       offered := offered + 1;
     endif;
     if op_choice != SIGNALS * 2 then
@@ -819,6 +879,8 @@ ruleset increment_choice: increment_choice_t; ack_choice: ack_choice_t; op_choic
     insert_entry(input_b);
     queue_other := queue[1].valid & !(queue[0].row = queue[1].row & queue[0].half = queue[1].half);
     head_turns := deny ? head_turns + 1 : 0;
+    deny := false;
+    take := SLOTS;
 
     -- accepted groups become entries A and B, by rank
     clear_entry(input_a);
@@ -909,7 +971,9 @@ cover "bypass from the second result back"
 cover "an arm is refused" exists s: signal_t do reference[s].armed endexists & input_a.valid & input_a.op = ARM_CHECK & !input_a.accept;
 cover "an increment waits" offers[INCREMENT].turned > 0;
 cover "a group ranks ahead of the increments"
-  offers[ACK].turned >= ESCALATE | offers[ARM_OR_DISARM].turned >= ESCALATE;
+  exists m: source_t do m != INCREMENT & offers[m].turned >= ESCALATE endexists;
 cover "an acknowledgment and an arm wait together"
-  offers[ACK].turned > 0 & offers[ARM_OR_DISARM].turned > 0;
+  (offers[ACK_0].turned > 0 | offers[ACK_1].turned > 0) & offers[ARM_OR_DISARM].turned > 0;
+cover "both acknowledgments wait together"
+  offers[ACK_0].turned > 0 & offers[ACK_1].turned > 0;
 
