@@ -29,7 +29,7 @@ const
   ACK_MAX: 1;
   TURNS: 1;
   ESCALATE: 7;
-  WAIT_LIMIT: 11;
+  WAIT_LIMIT: 7;
   IN_FLIGHT: 7;
   GROUPS: 5;
   ARMS: 2;
