@@ -1,24 +1,28 @@
 -- one count bank, cycle by cycle, behind a reduced combining stage with the
 -- rank of the RTL: an update port that may offer an increment in every
--- cycle, an acknowledgment port and a port for arms and disarms, each
--- holding its group until the stage takes it and counting the cycles it is
--- turned away. Waiting groups are ordered by age, an acknowledgment, arm or
+-- cycle, both acknowledgment ports (sources 4 and 5) and a port for arms and
+-- disarms, each holding its group until the stage takes it and counting the
+-- cycles it is turned away. Waiting groups are ordered by age, at most one
+-- group that no increment leads enters in a cycle, an acknowledgment, arm or
 -- disarm enters only where it leaves a free entry after itself and the
 -- increments ahead of it, and one turned away ESCALATE cycles running ranks
--- ahead of the increments and needs only the room. The bank has
--- combining buffer entries A and B, a queue of three read with the pass, the
--- read, read-data register, add and zero test with bypass, and the write in
--- the same cycle. Signals 0 and 1 share row 0 and signal 2 is alone in row 1.
--- Both table slots keep their signal map in this bank, slot n in row n. An
--- arm comes from an update port below the increments, so it leads a group
--- that it shares with an increment, and a disarm comes from the last source.
--- The other update ports, the second acknowledgment port, acknowledgments of
--- more than one, the conflict of an arm with the disarm of its signal, the
--- sweep and the other seven banks are left out, and the token arbiter is
--- reduced to turning a head away for at most TURNS cycles running. The macro
--- returns the old word when a row is read at the edge that writes it, and
--- its output is undefined when it is not read. A run is bounded by GROUPS
--- offers, of which ARMS are arms, and at that size neither the age order nor
+-- ahead of the increments and needs only the room. An increment and both
+-- acknowledgments of one signal form a group that the increment leads and
+-- that needs a fire token. The bank has combining buffer entries A and B, a
+-- queue of three read with the pass, the read, read-data register, add and
+-- zero test with bypass, and the write in the same cycle. Signals 0 and 1
+-- share row 0 and signal 2 is alone in row 1. Both table slots keep their
+-- signal map in this bank, slot n in row n. An arm comes from an update port
+-- below the increments, so it leads a group that it shares with an
+-- increment, and a disarm comes from the last source. The other update
+-- ports, acknowledgments of more than one, the conflict of an arm with the
+-- disarm of its signal, the sweep and the other seven banks are left out,
+-- and the token arbiter is reduced to turning a head away for at most TURNS
+-- cycles running. The macro returns the old word when a row is read at the
+-- edge that writes it, and its output is undefined when it is not read. A
+-- run is bounded by GROUPS offers, of which ARMS are arms. A group that an
+-- increment leads and that needs a token takes a whole run, because the
+-- signal needs two increments first. At this size neither the age order nor
 -- the escalation is needed for the wait bound.
 const
   ROWS: 2;
