@@ -1666,22 +1666,28 @@ threads), in about 4 minutes.
        one bank entry are left to the bank model.
      - 3,395,149 states in 66 s, no error
    * - bank pipeline
-     - One bank cycle by cycle behind a combining stage of three sources (an
-       update port that may offer an increment in every cycle, an
-       acknowledgment port and a port for arms and disarms) with the rank,
+     - One bank cycle by cycle behind a combining stage of four sources (an
+       update port that may offer an increment in every cycle, both
+       acknowledgment ports and a port for arms and disarms) with the rank,
        age order and wait counters of the RTL, combining entries A and B, a
        queue of three with the read past a waiting head, the read, read-data
        and add stages with the bypass and the write, three signals (two
        sharing row 0), two slots whose map entries sit in this bank, counts
-       up to two, and runs of five offers of which two are arms.
-     - The other three update ports, the second acknowledgment port,
-       acknowledgments of more than one, the conflict of an arm with the
-       disarm of its signal, the sweep and the other seven banks. The token
-       arbiter only turns a head away, never twice running. At this size
-       neither the age order nor the escalation is needed for the wait
-       bound, and the model still passes with either taken out.
-     - 769,622 states in 97 to 146 s, no error. No source is turned away
-       more than 11 cycles running (a bound of 10 fails).
+       up to two, and runs of five offers of which two are arms. An
+       increment and both acknowledgments of one signal form a group that
+       the increment leads and that needs a fire token.
+     - The other three update ports, acknowledgments of more than one, the
+       conflict of an arm with the disarm of its signal, the sweep and the
+       other seven banks. The token arbiter only turns a head away, never
+       twice running. A group that an increment leads and that needs a token
+       takes a whole run, because its signal needs two increments first, so
+       it meets no other traffic and a stream of such groups is not
+       modelled. At this size neither the age order nor the escalation is
+       needed for the wait bound, and the model still passes with either or
+       both taken out.
+     - 1,287,353 states in 122 to 130 s, no error (the arbiter's and the
+       egress's choices are states of their own). No source is turned away
+       more than 7 cycles running (a bound of 6 fails).
 
 The message model checks that no signal is written before every put counted
 ahead of its arm is acknowledged, that two writes of one signal leave in
@@ -1693,9 +1699,7 @@ the signal that a map read returns. It also checks that every group of a
 signal is applied in arrival order, so an arm sees exactly the updates ahead
 of it,
 that the queue never overflows, that each accepted group has its own
-combining entry, that a bank holds at most one group that needs a token or
-changes the armed state (besides a disarm that an increment leads), and the
-bound on the cycles that a source is turned away.
+combining entry, and the bound on the cycles that a source is turned away.
 
 The counterexamples found on the way, and the decisions they forced, are the
 following. Each is exercised by the bench runs named.
