@@ -1685,7 +1685,7 @@ threads), in about 4 minutes.
        modelled. At this size neither the age order nor the escalation is
        needed for the wait bound, and the model still passes with either or
        both taken out.
-     - 1,287,353 states in 122 to 130 s, no error (the arbiter's and the
+     - 1,287,353 states in 122 to 163 s, no error (the arbiter's and the
        egress's choices are states of their own). No source is turned away
        more than 7 cycles running (a bound of 6 fails).
 
