@@ -41,24 +41,28 @@ psu_slice,setup_slack_ns,-0.002146
 psu_slice,synth_cells,28895
 psu_slice,timed_endpoints,36982
 psu_slice,wire_length_um,557885
-psu_tracker,bench_same_bank_updates_per_1000_cycles,996
+psu_tracker,bench_same_bank_updates_per_1000_cycles,1006
 psu_tracker,bench_same_signal_updates_per_1000_cycles,1693
 psu_tracker,bench_tracker_acknowledgment_to_write_cycles,8
 psu_tracker,bench_tracker_arm_at_zero_cycles,14
 psu_tracker,bench_tracker_arm_beside_increments_cycles,19
+psu_tracker,bench_tracker_bank_acks_per_1000_cycles,1000
+psu_tracker,bench_tracker_bank_acks_two_ports_per_1000_cycles,1000
 psu_tracker,bench_tracker_increment_taken_cycles,2
-psu_tracker,bench_tracker_signal_latency_cycles,10
+psu_tracker,bench_tracker_signal_acks_per_1000_cycles,1000
+psu_tracker,bench_tracker_signal_acks_two_ports_per_1000_cycles,2000
+psu_tracker,bench_tracker_signal_latency_cycles,8
 psu_tracker,bench_tracker_table_fill_cycles,713
-psu_tracker,bench_tracker_updates_per_1000_cycles,5828
-psu_tracker,cell_area_um2,5067.35
+psu_tracker,bench_tracker_updates_per_1000_cycles,5937
+psu_tracker,cell_area_um2,5015.81
 psu_tracker,core_area_um2,13448.2
 psu_tracker,die_area_um2,13978.7
 psu_tracker,excepted_endpoints,0
 psu_tracker,exceptions,2
-psu_tracker,hold_slack_ns,0.010007
+psu_tracker,hold_slack_ns,0.007421
 psu_tracker,period_ns,0.8889
-psu_tracker,power_mw,85.4081
-psu_tracker,setup_slack_ns,0.00551
-psu_tracker,synth_cells,34022
-psu_tracker,timed_endpoints,25842
-psu_tracker,wire_length_um,246450
+psu_tracker,power_mw,85.3664
+psu_tracker,setup_slack_ns,0.006189
+psu_tracker,synth_cells,33951
+psu_tracker,timed_endpoints,25766
+psu_tracker,wire_length_um,240992

@@ -1,0 +1,77 @@
+B199 to R202: the free-entry rank, laid out again
+=================================================
+
+This pass replaced the tracker's one-held-group rule with a free entry that a
+third-class group leaves in its bank, found the cause of the RTL
+comparison's token-arbiter mismatch, and laid out the tracker (R196), the
+slice's ECO (R198) and the top (R202) again, the top with a buffer beside
+every far-driven partition input and partition clock offsets derived from
+the skew and hold of R187.
+
+The one-held-group rule
+-----------------------
+
+Commit b36ce10 let an acknowledgment, arm or disarm into a bank only while
+the bank held no group that needed a fire token or changed the armed state,
+counting entries A and B of the cycle before. Two faults of that rule:
+
+* A group led by an increment is exempt, but it still marks the bank. With
+  a stream into bank 4 whose acknowledgments come two at a time, every other
+  group is increment-led with sum -1, so ``a_other`` and the queue's
+  ``held`` held bank 4 in every cycle, and an arm that reached the first
+  class stayed ineligible for as long as the stream went on.
+* An acknowledgment group needs a token, so once one is accepted at t the
+  bank is held at t+1 (``a_other``) and t+2 (queued), and the next
+  acknowledgment of that bank enters at t+3: one in three cycles.
+
+The new top-bench sequences show both on b36ce10 (seed 1):
+
+.. code-block:: text
+
+   BENCH FAIL cycle 8004 (single_slice): signal 100 not written within 1000 cycles of its request (cycle 6979) while port 0 streamed to signal 332 with acknowledgments one of count 2 on port 0 every other cycle, written in cycle 8004 after the stream stopped (last beat in cycle 7988)
+   BENCH FAIL cycle 5099 (held_arm): 231 acknowledgments of count 1 to signal 332 on port 0 taken in cycles 4409 to 5099, fewer than one a cycle
+   BENCH FAIL cycle 5883 (workload): puts in windows of 250 cycles from cycle 3884, with credits returned after acknowledgment: 250 250 211 250 250 250 250 250 (expected 250 each)
+
+The rule was taken out (commit 84e3356). Without anything in its place, the
+top bench's ``single_slice`` lost one or two puts of the lone slice at seeds
+140, 175 and 198 of 200: a bank held two groups that needed tokens, the token
+arbiter turned its head away because three banks asked in one cycle (two new
+acknowledgment groups and one promoted from behind a plain head), the bank
+could not read past its head, its room fell to 0 and the slice's increment
+was turned away. A third-class group now enters only where a free entry is
+left after it and the increments ahead of it, so a bank that stands still
+for a cycle still has room for the next increment; the first class is not
+held to it and bounds every wait.
+
+============================================== ============ ============
+Figure                                         b36ce10      84e3356
+============================================== ============ ============
+count-zero request beside paired acks, write   none in 1000 27 cycles
+acknowledgments alone, one signal, one port    334          1,000
+acknowledgments alone, one signal, both ports  670          2,000
+acknowledgments alone, 16 signals of one bank  334          1,000
+puts per 250-cycle window, acks return credits 211 (worst)  250
+lone slice, worst window, seeds 1 to 200       1,000        1,000
+count-zero request to write, ``bank_wait``     20 to 26     26
+tracker updates per 1000 cycles                5,828        5,937
+one bank from every port                       996          1,006
+============================================== ============ ============
+
+The tracker bench's ``increment_first`` check that two acknowledgments
+reaching a bank a cycle apart write at least three cycles apart stated the
+removed rule. It now requires exactly two, and a new stream in every bank
+from every port pair checks the free entry, the one-group limit and the
+first class exactly; each of their mutants is caught (B200).
+
+The RTL comparison's token-arbiter mismatch
+-------------------------------------------
+
+S188 read 28 token-arbiter registers as different and 40 order registers as
+unmatched. Synthesis folded the unpacked ``order`` rows into a memory of two
+32-bit words, so the netlist held ``u_token.order[0][0..31]`` and
+``order[1][0..31]`` and the comparison paired ``order[0][k]`` and
+``order[1][k]`` with the RTL bits of those names, which are other bits.
+The age matrix ``older`` came out with shifted rows in the same way. Both
+are packed now, and Yosys keeps one register per bit under the RTL's flat
+name (``order[1]`` to ``order[63]`` without the constant diagonal, 21 bits of
+``older``).
