@@ -99,14 +99,17 @@ The RTL was frozen at commit aea3f8f. Three changes have been made since.
 The tracker's combining stage ranks the groups of a bank in three classes
 (acknowledgments, arms and disarms turned away seven cycles running, then
 increments, then the others), orders waiting sources by age, and lets a
-group that needs a fire token or changes the armed state into a bank only
-where it holds none such; a bank reads the group behind a head that waits
-for its fire token (commits 5e7b5f4, 3195387 and b36ce10, specification,
-Counting). A lone slice fed every cycle fell to 982 to 990 puts per 1000
-cycles once the link acknowledged its puts, and after the first repair an
-acknowledgment, arm or disarm waited for as long as increments streamed
-into its bank (a count-zero request beside such a stream wrote nothing in
-1000 cycles). The other two are for closure and do not change the function. Commit 3e0c569 restructures the
+third-class group into a bank only where it leaves a free entry; a bank
+reads the group behind a head that waits for its fire token (commits
+5e7b5f4, b36ce10 and 84e3356, specification, Counting). A lone slice fed
+every cycle fell to 982 to 990 puts per 1000 cycles once the link
+acknowledged its puts; after the first repair an acknowledgment, arm or
+disarm waited for as long as increments streamed into its bank, and after
+the second one it still did beside a stream acknowledged two at a time, and
+acknowledgments alone were taken at one in three cycles. The token arbiter's
+order matrix and the age matrix are packed vectors (commit 896ae76), because
+synthesis folded the unpacked rows into memories whose register names the
+RTL comparison paired with the wrong bits. The other two are for closure and do not change the function. Commit 3e0c569 restructures the
 slice's output buffer so that the late grant only picks between next states
 decoded ahead for both of its values, at each of 17 select copies and 17 head
 clock gates, through a pick module that synthesis keeps apart (specification,
@@ -140,9 +143,12 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Store latency without contention | at most 14 cycles | 10 | top bench `latency` (C01), and `scripts/check_latency.sh` | 38d30b8 |
 | Signal latency without contention | at most 13 cycles | 10 | top bench `latency` (C01) | 38d30b8 |
 | Lone slice, full lines | 1000 puts per 1000 cycles | 1000, also after a stall | top bench `single_slice` (C01) | 38d30b8 |
-| Lone slice, full lines, every put acknowledged singly on either port 1 to 4 cycles after it leaves | 1000 puts per 1000 cycles | 1000 and 1000 in two windows at seeds 1 to 40, alone and inside `single_slice` (worst windows 982 to 990 at seeds 1 to 4 on the RTL before commit 5e7b5f4; 998 at seeds 3, 18, 26 and 30 on intermediate versions of the repair) | top bench `single_slice` and `lone_slice_acks` (B184) | b36ce10 |
-| Signal writes beside a stream of full lines into their bank (port 0 to 0x3ff, bank 7) | written while the stream goes on | count-zero request written 20 to 26 cycles after it is offered, a put's write 12 to 20 cycles after its acknowledgment (worst of four rounds), at seeds 1 to 40 of the run alone (no write in 1000 cycles on the RTL before commit 596724e) | top bench `single_slice` and `bank_wait` (B184) | b36ce10 |
-| Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5828 (S15: 5931, before increments ranked first) | tracker bench `workload` (B184) | b36ce10 |
+| Lone slice, full lines, every put acknowledged singly on either port 1 to 4 cycles after it leaves | 1000 puts per 1000 cycles | 1000 and 1000 in two windows at seeds 1 to 200, alone and inside `single_slice` (worst windows 982 to 990 at seeds 1 to 4 on the RTL before commit 5e7b5f4; 998 or 999 at seeds 140, 175 and 198 with the held-group rule taken out and no free entry) | top bench `single_slice` and `lone_slice_acks` (B199, and seeds 2 to 200 alone) | 84e3356 |
+| Signal writes beside a stream of full lines into their bank (port 0 to 0x3ff, bank 7) | written while the stream goes on | count-zero request written 26 cycles after it is offered, a put's write 15 to 19 cycles after its acknowledgment (worst of four rounds), at seeds 1 to 60 of the run alone (no write in 1000 cycles on the RTL before commit 596724e) | top bench `single_slice` and `bank_wait` (B199) | 84e3356 |
+| Count-zero requests beside a stream into their bank acknowledged two at a time | written while the stream goes on | 27 cycles, both patterns, seeds 1 to 60 (no write in 1000 cycles on b36ce10) | top bench `single_slice` and `ack_pairs` (B199) | 84e3356 |
+| Acknowledgments alone, one signal and 16 signals of one bank | at least 1000 per 1000 cycles | 1000 (one port), 2000 (both ports, one signal), 1000 (one bank, one port and both); 334, 670 and 334 on b36ce10 | tracker bench `ack_bank`, top bench `held_arm` (`ack_stream`) (B199, B200) | 84e3356 |
+| Puts when the link returns each credit after the put's acknowledgment | 250 in every window of 250 cycles | 250 in all eight windows (211 in one on b36ce10) | top bench `workload` (`ack_return`) (B199) | 84e3356 |
+| Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5937 (B184: 5828 under the held-group rule) | tracker bench `workload` (B200) | 84e3356 |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
