@@ -20,3 +20,16 @@ set repair_case_ports {scan_en 0}
 # net came out about 12% slower, so nets within 20% of the limits are
 # repaired.
 set eco_slew_margin 20
+# a partition's timing view puts no slew limit on its pins, so the ECO holds
+# every pin to the kit's 320 ps, as the placement stage does: R202 came out
+# of its ECO with 621 ps of slew at u_slice0/scan_in[0] behind 205 ps of
+# wire, 62.7 ps late in func, which the repair did not see
+rename read_constraints read_level_constraints
+proc read_constraints {} {
+  read_level_constraints
+  set_max_transition 320 [current_design]
+}
+# a second round repairs on the extraction of the first round's route: R202's
+# one round left an input buffer beside the tracker at 339 ps of slew behind
+# a rerouted net
+set eco_rounds 2
