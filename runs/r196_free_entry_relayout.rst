@@ -75,3 +75,47 @@ The age matrix ``older`` came out with shifted rows in the same way. Both
 are packed now, and Yosys keeps one register per bit under the RTL's flat
 name (``order[1]`` to ``order[63]`` without the constant diagonal, 21 bits of
 ``older``).
+
+R196: the tracker on 84e3356
+----------------------------
+
+``make psu_tracker-handoff NUM_THREADS=10`` from synthesis, with the packed
+matrices and the tracker's ECO repairing slew and capacitance 10% inside
+their limits. S204 (``signoff run signoff/psu_tracker.toml -j 4 --record``)
+signs it off: ``SIGNOFF PASS psu_tracker: 28 passed``. S203 before it failed
+only on the two pending rows that had nothing left under them.
+
+=============================== ============== ==============
+Figure                          R183 (S188)    R196 (S204)
+=============================== ============== ==============
+synthesized cells               34,022         33,951
+placement utilization           58.8%          58.0%
+setup at SS, hold at FF         +5.5, +10.0    +6.2, +7.4
+slew pins over (FF)             2              0
+RTL comparison, registers       28 differ      5,878 of 5,878 equal
+clock slew TT, port skew SS     50.6, 25.7 ps  45.1, 26.8 ps
+static drop                     0.224%         0.224%
+power at TT                     85.4 mW        85.4 mW
+=============================== ============== ==============
+
+R198: the slice's ECO again
+---------------------------
+
+S165 read 18 pins over the slew limit on R162, the same pins at the same
+slews as the extraction before its second ECO round: repair_design buffers
+on its own wire estimate and passed those nets. The ECO now reads its own
+violator report on the extraction and, after repair_design, puts a BUFx6f
+halfway between the driver and the loads still over on each net that the
+repair left (flow/eco.tcl). The slice's ECO stage ran again from R162's
+route in a scratch checkout (four threads) and was copied into the build
+folder.
+
+.. code-block:: text
+
+   round 1: 143 loads over the slew limit on the extraction, 7 halfway repeaters
+   round 2: 0 loads over the slew limit on the extraction, 0 halfway repeaters
+
+S205 (``-j 4``): no pin over the slew limit at any corner (S165: 18). Setup
+-2.7 ps at SS at 5 store port registers and hold -3.2 ps at FF at 6 (S165:
+-2.1 ps at 4 and -3.5 ps at 8), the store port registers' clock spread that
+the pending rows describe. The slew row was removed.
