@@ -104,7 +104,12 @@ proc extracted_slew_loads {report} {
       continue
     }
     if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      # a bus pin of a block goes by its plain name, a flattened register
+      # by its name with the brackets escaped
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
       if {$pin eq ""} {
         error "$report: no pin $name"
       }
