@@ -119,3 +119,58 @@ S205 (``-j 4``): no pin over the slew limit at any corner (S165: 18). Setup
 -2.7 ps at SS at 5 store port registers and hold -3.2 ps at FF at 6 (S165:
 -2.1 ps at 4 and -3.5 ps at 8), the store port registers' clock spread that
 the pending rows describe. The slew row was removed.
+
+The top: input buffers and derived offsets
+------------------------------------------
+
+F190 on R187 missed flat setup by 107.6 ps at ``u_slice1``'s update port
+into the tracker, where the top's own timing read -1.9 ps: a BUFx5 at the
+top drove 195 um of wire into ``upd_data[53]``, and the tracker's input hold
+buffer then took 341 ps on that slew. The tracker's view takes its inputs as
+driven by a BUFx4 at the pin and holds them to scalar checks, so the top
+could not see it (R153 showed the same at ``place4192``, 292 ps). The
+placement stage now puts a buffer beside every partition input whose driver
+stands more than 50 um away (208 on R202: the tracker's update pins and the
+slices' configuration, reset, taken and scan inputs).
+
+``scripts/derive_partition_offsets.py`` derives the partition clock offsets
+from the port-register skew report and the flat hold report of the layout
+before: it shifts each partition's registers by its share of an offset
+(0.742 of it at SS, measured between the slices of P191), moves the mean
+arrival that the input budgets count from by the register-weighted shifts,
+and picks the offsets with the largest worst margin over the 60 ps skew
+bound and the hold of the abutted store and acknowledgment inputs at FF
+(D197):
+
+.. code-block:: text
+
+   current: u_slice0 -75 u_slice1 -75 u_slice2 0 u_slice3 0 u_tracker -45
+     -42.7 ps  skew u_slice3 update_port
+     -14.9 ps  hold u_slice1 store_port
+   derived: u_slice0 -110 u_slice1 -110 u_slice2 -35 u_slice3 -35 u_tracker -50
+     -20.7 ps  skew u_tracker update_port
+     -13.6 ps  hold u_slice1 store_port
+
+No whole-partition offsets meet both. P208 on R202 agrees with the model:
+13 of 38 interfaces over 60 ps, worst 81.2 ps at ``u_slice0``'s put stream
+(P191: 12, worst 102.7 ps), every slice's scan interface among them (its
+own registers spread 68.8 ps).
+
+R202 (``make kohatu_psu-handoff NUM_THREADS=10`` on R198 and R196) came out
+of its one ECO round at -62.7 ps of setup: ``u_slice0/scan_in[0]``'s net
+reached the slice pin at 621 ps of slew behind 205 ps of wire, a pin that
+no slew limit covers because the view sets none, and one input buffer
+beside the tracker stood at 339 ps after the reroute. F209 on R202:
+
+.. code-block:: text
+
+   func   slow  setup  -147.4 ps, 13 endpoints (scan_in[0] into u_slice0; without it -21.5 ps at u_slice1's put stream and u_slice3's feedthrough return, -21.4 ps at u_slice0's update port into the tracker)
+   func   fast  hold     -8.4 ps, 125 endpoints, all at the store inputs of u_slice0 and u_slice1
+
+The top's ECO now holds every pin to 320 ps as the placement stage does,
+and runs two rounds. Its first start stopped on the new violator, a block's
+bus pin that the ECO looked up by its escaped name; the lookup now tries the
+plain name first (commit 6b8b29e). That edit to flow/eco.tcl also changes
+the keys of the slice's and the tracker's ECO stages, which ran with the
+version before it; the top's last stages were therefore run by their stage
+commands, and the next ``make`` runs those two ECO stages again.
