@@ -25,66 +25,34 @@ at their freeze widths. Pictures of the
 placed and routed levels as the flow draws them (cells, macros, regions and
 blockages as flat shapes) are in runs/, from earlier runs.
 
-**Status: no level is signed off.** The tracker's combining stage was
-mended so that every acknowledgment, arm and disarm is served within a
-bounded time beside a stream of increments into its bank, and the tracker was
-laid out again on it (R183). It now meets setup, hold, clock slew and
-port-register skew, and misses sign-off on two pins 0.1 ps over the slew limit
-at FF and on the RTL comparison of its token arbiter's registers. The slice
-misses setup and hold by a few picoseconds at its store port registers and
-the slew limit at 18 pins. The top was built again on R183 (R187) at the
-freeze outline; its sign-off is reported below as far as it ran.
+**Status: the tracker is signed off (S204); the slice and the top are not.**
+The tracker's combining stage now lets an acknowledgment, arm or disarm
+into a bank wherever it leaves a free entry for the next increment, so every
+source is served within a bounded time and acknowledgments alone are taken at
+one per cycle, while a lone slice keeps one put per cycle. The tracker was
+laid out again on it (R196), the slice's ECO ran again with a repeater for
+each load that its repair left over the slew limit (R198), and the top was
+built again on both with a buffer beside every far-driven partition input
+and with partition clock offsets derived from the skew and hold of R187
+(R202, then its ECO again, R207).
 
-This pass (record r183_rank_bounded_wait) kept the build folder of the
-passes before: the slice is R162's.
+This pass (record r196_free_entry_relayout) kept the build folder of the
+passes before.
 
-- `psu_tracker` (R183, S188 at `-j 3`): SIGNOFF FAIL, 24 checks pass, among
-  them setup (+5.5 ps at SS), hold (+10.0 ps at FF), clocks (clock slew 50.6 ps at TT and
-  port-register skew 25.7 ps at SS; S179 on R178: 156.7 ps and 59.6 ps),
-  static drop (worst 0.224%), DRC,
-  LVS, routing, crossings, gate-level simulation, benches, coverage and
-  mutants (29 of 30 and 18 of 20). Two pins are over the slew limit at FF by
-  0.1 ps or less (pending). The RTL comparison fails on 28 registers of the
-  token arbiter, whose next states it reads as different from the RTL while
-  40 of the arbiter's order registers have no partner in the netlist; the
-  outputs are proved equal and every bench passes on the final netlist, and
-  the cause was not found (pending). The tracker is 139.776 um wide, its
-  width at RTL freeze, and its cells cover 58.8% of its free core after
-  placement, against the starting 54%. 85.4 mW at TT.
-- `psu_slice` (R162, S165 at `-j 5`): SIGNOFF OPEN, 25 checks pass, among
-  them port skew (41.6 ps at SS against 44.4 ps), clock slew (41.4 ps at TT),
-  static drop (0.299%), DRC, LVS, routing, the benches and gate-level
-  simulation. Setup misses by 2.1 ps at 4 store port registers (`in_beat[515]`;
-  S154: -0.9 ps at 1), hold by 3.5 ps at FF at 8 (S154: -7.7 ps at 38), and
-  18 pins are over the slew limit (S154: 13). 42.6 mW at TT.
-- `kohatu_psu` (R187 on R162's slice and R183's tracker, S189 at `-j 10`):
-  the die is 577.152 x 230.040 um (132,768 um2, within the goal of 133,000
-  um2; S173 on R167: 134,060 um2). S189 was still running its deck and
-  gate-level simulation when this pass landed. Of the checks it had
-  finished, placement, size, structure, equivalence, the RTL comparison,
-  corners, grid, crossings (8 of 8), benches, power, constraints, macros,
-  coverage, the SDC checks, mutants and LVS pass. Setup misses by 1.9 ps at SS at one
-  endpoint (`u_slice1`'s update port through the top into the tracker, read
-  through the partitions' views; S173: -4.1 ps at 2 in the egress) and hold
-  by 3.1 ps at FF at 4 scan paths between transmit registers in the egress
-  (S173: -0.4 ps at 1). Three pins are over the slew limit at SS, worst a
-  repair buffer's input at 0.341 ns against 0.32 ns (pending; S173 met). The
-  items whose reason starts with 'tool:' read as before (2,672 abutted ports
-  without parasitics or a buffer).
-- Across the levels (F190 and P191 on R187, R162 and R183): `func` setup
-  -107.6 ps at SS in 31 endpoints, all at the boundary, worst `u_slice1`'s
-  update port into the tracker's port buffer (`u_update.upd_data_n[17]` to
-  `g_port[1].u_port.data[269]`; F169 on R167: -42.0 ps in 22), and hold
-  -14.9 ps at FF in 609 (F169: -11.8 ps in 311); `shift` setup +557.3 ps and
-  hold -3.1 ps at FF in 3.
-  The tracker's clock tree changed with the trunk split, and the partition
-  clock offsets, which the specification derives from the partitions'
-  insertion delays, were not derived again for it. Port-register skew
-  is over 60 ps at 12 of 38 interfaces (P191; P170 on R167: 14), worst
-  102.7 ps at `u_slice3`'s update port against the tracker.
-  The own drop check reads 0.800% and 0.735% (R187), and the abutted-port
-  check passes all 2,672 ports. The bus plan and the scan shift simulation
-  were not run on R187.
+- `psu_tracker` (R196, S204 at `-j 4`): SIGNOFF PASS, 28 checks. Setup +6.2
+  ps at SS, hold +7.4 ps at FF, no pin over the slew limit, clock slew
+  45.1 ps at TT, port-register skew 26.8 ps at SS, static drop 0.224%, the
+  RTL comparison proves all 5,878 registers equal (S188: 28 token-arbiter
+  registers read as different), mutants 29 of 30 and 18 of 20, 85.4 mW at
+  TT. Its cells cover 58.0% of its free core after placement, against the
+  starting 54% (pending).
+- `psu_slice` (R198, S205 at `-j 4`): SIGNOFF FAIL only on the pending row
+  for slew, which nothing fails any more and which was removed, so the
+  verdict now stands at OPEN. No pin is over the slew limit (S165: 18).
+  Setup misses by 2.7 ps at 5 store port registers (S165: -2.1 ps at 4)
+  and hold by 3.2 ps at FF at 6 (S165: -3.5 ps at 8). Port skew 41.2 ps
+  at SS against 44.4 ps, clock slew 41.3 ps at TT, static drop 0.270%.
+TOP_PLACEHOLDER
 
 Timing at SRAM pins rests on views that exist at the typical condition
 only, so every slack of a path that starts or ends at an SRAM pin is an
@@ -151,27 +119,27 @@ were closed by its ECO (R37, S38). Coverage runs in CI at every level.
 | Tracker updates, spread IDs | at least 4000 per 1000 cycles | 5937 (B184: 5828 under the held-group rule) | tracker bench `workload` (B200) | 84e3356 |
 | Tracker updates, one signal | at least 1000 per 1000 cycles | 1693 | tracker bench `same_signal` (S15) | a5195b5 |
 | Coverage, lines and branches | 90% each | tracker 99.5% and 98.3%, slice and top 100% and 100% | `signoff run --only coverage` in CI | 58bed1d |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 19 (S15), slice 28 and 20, top 27 and 15 | S15, CI | 58bed1d |
-| Tracker setup slack at SS, routed and extracted | 0 | +5.5 ps (S179 on R178: -8.5 ps at 7 endpoints) | S188 | b36ce10 |
-| Tracker hold slack at FF | 0 | +10.0 ps (S179: +10.0 ps) | S188 | b36ce10 |
-| Tracker static IR drop | 0.4% a rail | worst 0.224% (S179: 0.243%; S166 on R163: 0.491% on VDD, where the grid left VDD rails fed from 2.37 um away) | S188 | b36ce10 |
-| Tracker clock slew at TT, port-register clock skew at SS | 60 ps, 44.4 ps | 50.6 ps, 25.7 ps, after the trunk split (S179 on R178: 156.7 ps at one register and 59.6 ps, 35 of 2,497 port registers over) | S188 | b36ce10 |
-| Tracker DRC, LVS, routing, antennas | clean | router 0 violations at the end of the routing stage and of both ECO rounds, LVS passes, the deck passes its 36 judged windows; no antenna rules in the kit | S188 | b36ce10 |
-| Tracker power at TT on the bench workload | recorded | 85.4 mW (S179: 85.4 mW) | S188 | b36ce10 |
-| Tracker sign-off | SIGNOFF PASS | SIGNOFF FAIL psu_tracker: 24 passed; failed on electrical (2 pins 0.1 ps over the slew limit at FF) and rtl (28 token arbiter registers, cause not found), and on slack and clocks only for their pending rows having nothing left under them (since removed) (S179 on R178: 25 passed, failed on slack, clocks and ir; S152 on R148: SIGNOFF PASS) | S188 | b36ce10 |
-| Slice setup slack at SS, routed and extracted | 0 | -2.1 ps at 4 store port registers (`in_beat[515]`), hold -3.5 ps at FF at 8, after two ECO rounds (S154 on R149: -0.9 ps at 1 and -7.7 ps at 38) | S165 | eb1f85f |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | tracker 29 and 18, slice 28 and 20, top 26 and 16 | B200, B199, CI | 84e3356 |
+| Tracker setup slack at SS, routed and extracted | 0 | +6.2 ps (S188 on R183: +5.5 ps) | S204 | 896ae76 |
+| Tracker hold slack at FF | 0 | +7.4 ps (S188: +10.0 ps) | S204 | 896ae76 |
+| Tracker static IR drop | 0.4% a rail | worst 0.224% (S188: 0.224%; S166 on R163: 0.491% on VDD, where the grid left VDD rails fed from 2.37 um away) | S204 | 896ae76 |
+| Tracker clock slew at TT, port-register clock skew at SS | 60 ps, 44.4 ps | 45.1 ps, 26.8 ps (S188: 50.6 ps, 25.7 ps; S179 on R178: 156.7 ps and 59.6 ps before the trunk split) | S204 | 896ae76 |
+| Tracker DRC, LVS, routing, antennas | clean | router 0 violations at the end of the routing stage and of both ECO rounds, LVS passes, the deck passes; no antenna rules in the kit | S204 | 896ae76 |
+| Tracker power at TT on the bench workload | recorded | 85.4 mW (S188: 85.4 mW) | S204 | 896ae76 |
+| Tracker sign-off | SIGNOFF PASS | SIGNOFF PASS psu_tracker: 28 passed (S188 on R183: failed on 2 slew pins at FF and on the RTL comparison of 28 token-arbiter registers, whose names synthesis had folded into a memory) | S204 | 896ae76 |
+| Slice setup slack at SS, routed and extracted | 0 | -2.7 ps at 5 store port registers (`in_beat[23]`), hold -3.2 ps at FF at 6, after two ECO rounds (S165 on R162: -2.1 ps at 4 and -3.5 ps at 8) | S205 | b1e127d |
 | Slice router violations | 0 | 0 at the end of the routing stage and of both ECO rounds | R162 | f188c35 |
 | Slice global-route overflow after the clock tree | 0 | none after the routing stage's repair, 38 tracks before it (R149: 50 after it) | R162 | f188c35 |
 | Slice synthesized cells | planned 21,000 (check at 42,000) | 28,456 | R25 | aea3f8f |
 | Slice utilization after placement, routed | 48% | 48.8% after placement at the freeze width, with the band's repeaters left out (check_floorplan); R60: 49.7% and 53.7% | T112, R60 | 344536e |
-| Tracker utilization, placed | 54% starting | **over**: 58.8% after placement (R183; R178: 57.8%), at the freeze width of 139.776 um | R178 | dff2712 |
+| Tracker utilization, placed | 54% starting | **over**: 58.0% after placement (R196; R183: 58.8%), at the freeze width of 139.776 um | R196 | 896ae76 |
 | Outline | about 2.5:1, channels at most 12 um | 2.51:1, channels 11.9 um; **missed** by the strip between `u_slice3` and `u_tracker`, 29.952 um wide | R22 | b1122e7 |
 | SLVT share | at most 32% of cells | slice 6.4% (G10), tracker 8.7% (R14), top 0.1% (P09) | | |
-| Slice static IR drop | 0.4% a rail | 0.299% (S154: 0.258%; S26: 0.884% on the first grid) | S165 | eb1f85f |
-| Slice DRC, LVS, routing | clean | pass | S165 | eb1f85f |
-| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.4 ps; 18 pins over 320 ps at every corner, worst 379.3 ps at SS (S154: 13, worst 512.4 ps) | S165 | eb1f85f |
-| Slice clock port skew at SS | 44.4 ps | 41.6 ps (S154: 41.2 ps) | S165 | eb1f85f |
-| Slice power at TT on the top bench workload | recorded | 42.6 mW (S154: 42.2 mW) | S165 | eb1f85f |
+| Slice static IR drop | 0.4% a rail | 0.270% (S165: 0.299%; S26: 0.884% on the first grid) | S205 | b1e127d |
+| Slice DRC, LVS, routing | clean | pass | S205 | b1e127d |
+| Slice clock slew at TT, transition at SS | 60 ps, 320 ps | 41.3 ps; no pin over 320 ps at any corner, worst 311.4 ps at SS (S165: 18 pins, worst 379.3 ps) | S205 | b1e127d |
+| Slice clock port skew at SS | 44.4 ps | 41.2 ps (S165: 41.6 ps) | S205 | b1e127d |
+| Slice power at TT on the top bench workload | recorded | 37.2 mW, on the workload run that now ends with `ack_return` (S165: 42.6 mW on the shorter run) | S205 | b1e127d |
 | Top router violations | 0 | 0 at the end of the routing stage and of the ECO | R167 | f188c35 |
 | Top setup and hold on the partitions' views, extracted | 0 | -1.9 ps and -3.1 ps on the final extraction (R167: -4.1 and -0.4 ps) | R187 | b683ebe |
 | Top slack in sign-off | 0 | setup -1.9 ps at SS (1 endpoint, `u_slice1`'s update port into the tracker), hold -3.1 ps at FF (4 scan paths in the egress) (S173: -4.1 and -0.4 ps) | S189 | b683ebe |
@@ -238,6 +206,23 @@ with `ROUTE_REPAIR=0` or `ROUTE_ITERATIONS=N`, which the routing stage's key
 records.
 
 ## What was run and what was not
+
+- This pass (record r196_free_entry_relayout) kept the build folder of the
+  passes before. The top bench's `lone_slice_acks`, `single_slice` and
+  `bank_wait` ran alone at seeds 1 to 200 on each version of the combining
+  stage, and every top and tracker run at seeds 1 to 10 or 1 to 60, in a
+  scratch build of the RTL; the benches, coverage and mutants of the tracker
+  and the top ran through `signoff run --only` (B199, B200), and both
+  Murphi models through `make model` (M201). R196 (`make psu_tracker-handoff
+  NUM_THREADS=10`) built the tracker from synthesis and S203 and S204 (`-j
+  4`) judged it. R198 ran the slice's ECO stage again in a scratch checkout
+  (four threads) and was copied into the build folder; S205 (`-j 4`)
+  judged it. The partition clock offsets were derived from P191 and F190
+  (D197). R202 (`make kohatu_psu-handoff NUM_THREADS=10`) built the top,
+  and the port-register skew check P208 and flat timing F209 ran on a copy
+  of it. The top's ECO and later stages then ran again by their stage
+  commands (R207). TOP_RUN_PLACEHOLDER CI on clean clones with an empty
+  HOME: C206 on 6ba95b3 passed 14 of 14; C212 on 5be2d01 CI_PLACEHOLDER.
 
 - This pass (record r183_rank_bounded_wait) kept the build folder of the
   passes before. The top bench's `single_slice`, `bank_wait` and
@@ -489,43 +474,27 @@ records.
 
 ## Open items
 
-- The top's sign-off on R187 (S189) had not finished its deck and gate-level
-  simulation when this pass landed, and its figures
-  were not recorded in runs/signoff.csv. The IR split, which reads that
-  report, the bus plan and the scan shift simulation were not run on R187.
-- Tracker (S188 on R183): the RTL comparison reads 28 of the token
-  arbiter's registers as having next states that differ from the RTL, and
-  40 of its order registers as having no partner in the netlist. The
-  arbiter's RTL did not change, the check passed on R178, the outputs are
-  proved equal and every bench passes on the final netlist, but the cause
-  was not found. Two pins are 0.1 ps or less over the slew limit at FF.
-- The tracker's bank model runs with runs of five offers, at which neither
-  the age order nor the escalation of the rank is needed for its wait bound:
-  the model passes with either taken out (specification, Protocol models).
-  In the tracker's control draw of mutants, one tie-break term of the age
-  order survives (`high[t] || (!high[s] && t < s)` stuck at 1).
-- Slice (S165 on R162): setup -2.1 ps at SS at 4 store port registers and
-  hold -3.5 ps at FF at 8. The store port registers spread about their mean
+- TOP_OPEN_PLACEHOLDER
+- The tracker's bank model runs with runs of five offers, in which a group
+  that an increment leads and that needs a fire token takes a whole run, so
+  a stream of such groups is not modelled, and neither the age order nor the
+  escalation is needed for its wait bound: the model passes with either or
+  both taken out (specification, Protocol models). A variant that starts
+  with a count of two exercised that group 2,013 times and passed in 231 s,
+  too close to the model's 300 s time-out to be kept.
+- Mutant survivors in the rank: in the tracker's control draw one tie-break
+  term of the age order (`high[t] || (!high[s] && t < s)` stuck at 1), and
+  in the top's draw bit 1 of a source's wait counter inverted.
+- Slice (S205 on R198): setup -2.7 ps at SS at 5 store port registers and
+  hold -3.2 ps at FF at 6. The store port registers spread about their mean
   within the slice's port skew limit, so the earliest lose setup and the
-  latest hold (specification, Clocking). 18 pins over the slew limit at
-  every corner on routed nets that are longer than their placement
-  estimate, which the ECO's electrical repair does not see (it sizes on
-  wire-load models for the nets that it changes); they need a repair on the
-  routed wire itself.
-- Top (S189 on R187): setup -1.9 ps at SS at one endpoint (`u_slice1`'s
-  update port into the tracker), hold -3.1 ps at FF at 4 scan paths in the
-  egress, and 3 pins over the slew limit at SS, all after the ECO's reroute
-  and not read further.
-- Flat timing (F190 on R187): `func` setup -107.6 ps at the boundary in 31
-  endpoints, worst `u_slice1`'s update port into the tracker's port buffer,
-  and hold -14.9 ps at FF in 609. The tracker's insertion delay changed with
-  the trunk split, and the partition clock offsets were not derived again.
-  Port-register skew is over 60 ps at 12 of 38 interfaces (P191), worst
-  102.7 ps at `u_slice3`'s update port against the tracker. The
-  offsets and the slice's store port clocking have to be derived together
-  (specification, Clocking).
-- The tracker's utilization after placement is 58.8% at its freeze width
-  (R183) against the starting 54% +- 2 of the floorplan targets; the
+  latest hold (specification, Clocking).
+- The slice's and the tracker's ECO stages ran with flow/eco.tcl as of
+  commit b1e127d. Commit 6b8b29e adds a lookup of a block's bus pin by its
+  plain name for the top, which changes those stages' keys, so the next
+  `make` runs them again; their results were not rebuilt in this pass.
+- The tracker's utilization after placement is 58.0% at its freeze width
+  (R196) against the starting 54% +- 2 of the floorplan targets; the
   floorplan check reports it and signoff/pending lists it.
 - At the top, one M2 rail pair ends 23.1 um from its nearest via to the
   straps, at (409.43, 229.77), and the rails at the core's east edge about
