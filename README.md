@@ -52,7 +52,22 @@ passes before.
   Setup misses by 2.7 ps at 5 store port registers (S165: -2.1 ps at 4)
   and hold by 3.2 ps at FF at 6 (S165: -3.5 ps at 8). Port skew 41.2 ps
   at SS against 44.4 ps, clock slew 41.3 ps at TT, static drop 0.270%.
-TOP_PLACEHOLDER
+- `kohatu_psu` (R202 on R198's slice and R196's tracker): the die is
+  577.152 x 230.040 um (132,768 um2, within the goal of 133,000 um2). After
+  its one ECO round R202 read -62.7 ps of setup on the partitions' views at
+  `scan_in[0]` into `u_slice0`, whose net reached the slice pin at 621 ps of
+  slew, and one input buffer beside the tracker at 339 ps; hold +0.6 ps.
+  The ECO was run again with every pin held to 320 ps and two rounds (R207).
+  The top's sign-off was not run in this pass.
+- Across the levels on R202 (F209, P208): `func` setup -147.4 ps at SS in
+  13 endpoints, the worst at `scan_in[0]` into `u_slice0` and the rest at
+  -21.5 ps or better (F190 on R187: -107.6 ps at `u_slice1`'s update port
+  into the tracker, now -21.4 ps at `u_slice0`'s), and hold -8.4 ps at FF
+  in 125, all at the store inputs of `u_slice0` and `u_slice1` (F190: -14.9
+  ps in 609). Port-register skew is over 60 ps at 13 of 38 interfaces,
+  worst 81.2 ps at `u_slice0`'s put stream (P191: 12, worst 102.7 ps), as
+  the derivation of the offsets predicted (no whole-partition offsets meet
+  the bound and the store inputs' hold together).
 
 Timing at SRAM pins rests on views that exist at the typical condition
 only, so every slack of a path that starts or ends at an SRAM pin is an
@@ -221,8 +236,8 @@ records.
   (D197). R202 (`make kohatu_psu-handoff NUM_THREADS=10`) built the top,
   and the port-register skew check P208 and flat timing F209 ran on a copy
   of it. The top's ECO and later stages then ran again by their stage
-  commands (R207). TOP_RUN_PLACEHOLDER CI on clean clones with an empty
-  HOME: C206 on 6ba95b3 passed 14 of 14; C212 on 5be2d01 CI_PLACEHOLDER.
+  commands (R207). CI on clean clones with an empty
+  HOME: C206 on 6ba95b3 passed 14 of 14; C212 on 5be2d01 was still running when this was written.
 
 - This pass (record r183_rank_bounded_wait) kept the build folder of the
   passes before. The top bench's `single_slice`, `bank_wait` and
@@ -474,7 +489,15 @@ records.
 
 ## Open items
 
-- TOP_OPEN_PLACEHOLDER
+- Top: the sign-off was not run on R202 or R207. R202 misses setup by
+  62.7 ps at `scan_in[0]` into `u_slice0` on the partitions' views, which
+  R207's ECO addresses. Flat timing (F209 on R202) misses setup by 147.4 ps
+  at that path and by up to 21.5 ps at the boundary, and hold by 8.4 ps at
+  FF at the store inputs of `u_slice0` and `u_slice1`; port-register skew
+  is over 60 ps at 13 of 38 interfaces (P208, worst 81.2 ps). The offsets
+  and the slice's store port clocking have to be derived together
+  (specification, Clocking). The IR split, the bus plan and the scan shift
+  simulation were not run on the new top.
 - The tracker's bank model runs with runs of five offers, in which a group
   that an increment leads and that needs a fire token takes a whole run, so
   a stream of such groups is not modelled, and neither the age order nor the
