@@ -754,23 +754,25 @@ ps (about 7% of the period) as the project's own bound, and F65 measured 1
 of 38 interfaces over it, 60.5 ps at ``u_slice3``'s put stream (F56: 27 of
 38, worst 83.8 ps inside R25's slice).
 
-The top's flow sets ``u_slice0`` and ``u_slice1`` 75 ps and ``u_tracker`` 45
-ps of that sum ahead of the top's registers, for the hold of the abutted
-store and acknowledgment inputs (R63). These offsets are settings, not yet
-derived from the bound. On R153 with R149's slice (P157) the bound fails at
-7 of 38 interfaces, all at ``u_slice2`` and ``u_slice3``, whose registers
-stand about 52 ps after those of ``u_slice0`` and ``u_slice1`` at SS; every
-interface of ``u_slice0`` and ``u_slice1`` passes. With the same 75 ps for
-all four slices (trial T159) every interface passes (worst 56.0 ps), the
-top keeps +8.0 ps of setup on the partitions' views and flat setup improves
-from -60.2 to -42.1 ps, but flat hold at the store inputs of ``u_slice0`` and
-``u_slice1`` falls from -22.2 to -34.0 ps at FF, because the input budgets
-count from the register nearest the block's mean clock arrival, which moves
-11 ps earlier with slices 2 and 3, while the store port registers of
-``u_slice0`` and ``u_slice1`` stay where they were. The offsets therefore
-have to be derived together with the store port registers' own clock
-arrival inside the slice, which is 49 ps after the slice's reference
-register at FF (S154).
+The partition clock offsets are derived by
+``scripts/derive_partition_offsets.py`` from the port-register skew report
+and the flat hold report of the layout before. An offset shifts a
+partition's registers by 0.742 of it at SS (measured between the slices of
+P191, whose offsets differed by 75 ps), and the mean arrival that the input
+budgets count from moves by the register-weighted shifts. The script picks
+the offsets with the largest worst margin over the 60 ps bound and the hold
+of the abutted store and acknowledgment inputs at FF. On R187 (P191, F190)
+they are ``u_slice0`` and ``u_slice1`` -110 ps, ``u_slice2`` and
+``u_slice3`` -35 ps and ``u_tracker`` -50 ps, with a worst margin of
+-20.7 ps (the tracker's update port skew) against -42.7 ps with the offsets
+before. No whole-partition offsets meet both the bound and the store
+inputs' hold: the store port registers of ``u_slice0`` and ``u_slice1``
+stand late within their slice, so those slices must lead the others, and
+the interfaces between them then spread beyond the bound. P208 on R202
+measured 13 of 38 interfaces over 60 ps, worst 81.2 ps, as the model
+predicted, and F209 flat hold -8.4 ps at those store inputs. Meeting both
+needs the store port registers' own clock arrival inside the slice moved,
+which is 49 ps after the slice's reference register at FF (S154).
 
 Hold inside a partition reads a few picoseconds worse in flat timing than at
 the partition alone. The tracker therefore closes hold with 10 ps of margin
