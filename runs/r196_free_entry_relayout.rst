@@ -166,6 +166,8 @@ beside the tracker stood at 339 ps after the reroute. F209 on R202:
 
    func   slow  setup  -147.4 ps, 13 endpoints (scan_in[0] into u_slice0; without it -21.5 ps at u_slice1's put stream and u_slice3's feedthrough return, -21.4 ps at u_slice0's update port into the tracker)
    func   fast  hold     -8.4 ps, 125 endpoints, all at the store inputs of u_slice0 and u_slice1
+   shift  slow  setup  +549.6 ps
+   shift  fast  hold     +0.6 ps
 
 The top's ECO now holds every pin to 320 ps as the placement stage does,
 and runs two rounds. Its first start stopped on the new violator, a block's

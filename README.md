@@ -64,7 +64,8 @@ passes before.
   -21.5 ps or better (F190 on R187: -107.6 ps at `u_slice1`'s update port
   into the tracker, now -21.4 ps at `u_slice0`'s), and hold -8.4 ps at FF
   in 125, all at the store inputs of `u_slice0` and `u_slice1` (F190: -14.9
-  ps in 609). Port-register skew is over 60 ps at 13 of 38 interfaces,
+  ps in 609); `shift` setup +549.6 ps and hold +0.6 ps (F190: -3.1 ps in
+  3). Port-register skew is over 60 ps at 13 of 38 interfaces,
   worst 81.2 ps at `u_slice0`'s put stream (P191: 12, worst 102.7 ps), as
   the derivation of the offsets predicted (no whole-partition offsets meet
   the bound and the store inputs' hold together).
