@@ -238,7 +238,7 @@ records.
   and the port-register skew check P208 and flat timing F209 ran on a copy
   of it. The top's ECO and later stages then ran again by their stage
   commands (R207). CI on clean clones with an empty
-  HOME: C206 on 6ba95b3 passed 14 of 14; C212 on 5be2d01 was still running when this was written.
+  HOME: C206 on 6ba95b3 passed 14 of 14; C212 on 5be2d01 passed 14 of 14.
 
 - This pass (record r183_rank_bounded_wait) kept the build folder of the
   passes before. The top bench's `single_slice`, `bank_wait` and
