@@ -176,3 +176,45 @@ plain name first (commit 6b8b29e). That edit to flow/eco.tcl also changes
 the keys of the slice's and the tracker's ECO stages, which ran with the
 version before it; the top's last stages were therefore run by their stage
 commands, and the next ``make`` runs those two ECO stages again.
+
+R207: the top's ECO again
+-------------------------
+
+The top's ECO, final, GDS and abstract stages ran again by their stage
+commands (ten threads), since ``make`` would first have run the slice's
+ECO again for the edited flow/eco.tcl.
+
+.. code-block:: text
+
+   round 1: extracted -75.2 ps; 132 loads over the slew limit on the extraction, 1 halfway repeater; after the repair +9.6 ps
+   round 2: extracted  -8.2 ps; 20 loads over, 0 halfway repeaters; after the repair +6.1 ps
+   final extraction: setup +6.7 ps, hold +0.6 ps, no pin over the slew limit
+
+=================================== ================= ================= =================
+Check                               R187 (F190, P191) R202 (F209, P208) R207 (F213, P214)
+=================================== ================= ================= =================
+top on the views, setup and hold    -1.9, -3.1 ps     -62.7, +0.6 ps    +6.7, +0.6 ps
+top slew pins                       3                 1                 0
+``func`` setup at SS, flat          -107.6 ps (31)    -147.4 ps (13)    -18.1 ps (7)
+``func`` hold at FF, flat           -14.9 ps (609)    -8.4 ps (125)     -12.8 ps (388)
+``shift`` setup, hold, flat         +557.3, -3.1 ps   +549.6, +0.6 ps   +549.6, +0.6 ps
+port-register skew over 60 ps       12, 102.7 ps      13, 81.2 ps       12, 77.3 ps
+=================================== ================= ================= =================
+
+The worst flat setup path on R207 runs from the egress's put grant through
+``u_slice3``'s feedthrough return into ``u_slice1``'s output clock gates, and
+``u_slice1``'s put stream into the egress misses by the same 18.1 ps; the
+update port of ``u_slice0`` into the tracker misses by 4.1 ps. Flat hold
+misses at the store inputs of ``u_slice0`` and ``u_slice1`` and, by 2.1 ps,
+at 6 acknowledgment inputs of the tracker, whose offset moved 5 ps later.
+
+S215 (``signoff run signoff/kohatu_psu.toml -j 6 --record``) was still
+running at the landing. Lock, design, size, structure, placement, corners,
+crossings, grid and equivalence passed; slack and electrical failed only on
+the pending rows for setup, hold and slew, which were removed; parasitics
+and port buffers read the 2,672 abutted ports as before ('tool:'). The deck,
+LVS, gate-level simulation, the RTL comparison, power and IR had not
+reported.
+
+Not run on R207: the top's sign-off to its end, the IR split, the bus plan,
+the scan shift simulation and the abutted-port check.
