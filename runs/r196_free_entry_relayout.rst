@@ -206,7 +206,8 @@ The worst flat setup path on R207 runs from the egress's put grant through
 ``u_slice1``'s put stream into the egress misses by the same 18.1 ps; the
 update port of ``u_slice0`` into the tracker misses by 4.1 ps. Flat hold
 misses at the store inputs of ``u_slice0`` and ``u_slice1`` and, by 2.1 ps,
-at 6 acknowledgment inputs of the tracker, whose offset moved 5 ps later.
+at 6 acknowledgment inputs of the tracker, because the mean arrival that
+the input budgets count from moved earlier with the slices.
 
 S215 (``signoff run signoff/kohatu_psu.toml -j 6 --record``) was still
 running at the landing. Lock, design, size, structure, placement, corners,
