@@ -211,11 +211,10 @@ the input budgets count from moved earlier with the slices.
 
 S215 (``signoff run signoff/kohatu_psu.toml -j 6 --record``) was still
 running at the landing. Lock, design, size, structure, placement, corners,
-crossings, grid and equivalence passed; slack and electrical failed only on
+crossings, grid, equivalence, routing and the RTL comparison passed; slack and electrical failed only on
 the pending rows for setup, hold and slew, which were removed; parasitics
 and port buffers read the 2,672 abutted ports as before ('tool:'). The deck,
-LVS, gate-level simulation, the RTL comparison, power and IR had not
-reported.
+LVS, gate-level simulation, power and IR had not reported.
 
 Not run on R207: the top's sign-off to its end, the IR split, the bus plan,
 the scan shift simulation and the abutted-port check.

@@ -58,7 +58,8 @@ passes before.
   FF) with no pin over the slew limit (R207's final extraction; S189 on
   R187: -1.9 ps, -3.1 ps and 3 slew pins). Its sign-off S215 (`-j 6`) was
   still running when this pass landed: lock, design, size, structure,
-  placement, corners, crossings, grid and equivalence had passed, slack and
+  placement, corners, crossings, grid, equivalence, routing and the RTL
+  comparison had passed, slack and
   electrical failed only on the pending rows for setup, hold and slew, which
   nothing fails any more and which were removed, and the 'tool:' rows read
   as before (2,672 abutted ports).
